@@ -1,0 +1,246 @@
+==========================
+Ancud-CE Design Review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each of them worked concrete cases through one kind of fault across the whole design (ordinary
+operation, limits and mode changes, budgets), and the plan was corrected for findings DR-1 to
+DR-10. Findings DR-11 onward were found while the specification was written. Each finding gives
+the case that fails, its severity, the fix or the reason for none, and the run that covers it.
+Section and figure numbers refer to *Ancud-CE Specification*.
+
+Sign-off runs marked "first full pass" have not been run yet. DR-14 and DR-15 are open, and their
+proposed fixes change the architecture and need the same review before they are built.
+
+.. list-table:: Findings of the plan review and of the specification
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - The lag correlation of a new TRS symbol needs the stored estimates of the older symbols,
+       164 words per antenna and lag during ingest. The only history read path was the pass
+       select into the lane register. The loop would therefore wait a slot for its operands or
+       deadlock.
+     - high
+     - Each antenna channel reads the lag partners during ingest, one word in 20 REs per lag and
+       never from the slot being written, and forms the products locally. Only the sums travel
+       west (section 6.4).
+     - ``test=doppler`` (bin follows a Doppler step within the settling time of section 6.6),
+       ``test=workload`` (DOPPLER register against the model after every symbol)
+   * - DR-2
+     - With slots back to back, the next slot's first TRS symbol overwrites a history slot that
+       the running pass reads. Bin, class and prefetched weights change inside the slot, and lag
+       reads collide with pass reads on a single-port macro.
+     - medium
+     - A pass latches the history pointer, valid flags, bin, class and noise power at its start.
+       The first RE of a new symbol waits with ``fft_ready`` low while a pass runs or is pending.
+     - ``test=workload``, with symbols offered during each pass and each pass checked against
+       the model
+   * - DR-3
+     - An EESM entry written in the middle of a slot makes its BLER come from two tables. A
+       coefficient word written as two 32-bit writes can be read between them.
+     - medium
+     - Table accesses are refused while a pass can use the tables (DR-11). The lower half of a
+       coefficient word is staged and written with the upper half.
+     - ``test=tables``
+   * - DR-4
+     - 819 pilots fill words 0 to 162 and four fields of word 163. With k0 = 0 the REs 3,273 to
+       3,275, and with k0 = 3 the REs 0 to 2, were interpolated toward unwritten data. These
+       42 REs per slot pull the effective SINR of a 20 dB channel down by about 7 dB.
+     - medium
+     - Field 4 of word 163 holds a copy of pilot 818. REs outside the pilot span take the nearest
+       pilot alone, and a missing ICI neighbour is taken as 0.
+     - ``test=edges`` (k0 = 0 and 3) on the RTL, and on the netlist with random memory fill in
+       the first full pass (not yet run)
+   * - DR-5
+     - After power-up or ``rst_n`` the correlators and the first pass read unwritten or stale
+       history. Gate simulation with random memory disagrees with the model, and the loop takes a
+       false Doppler step.
+     - high
+     - Each history slot has a valid flag, cleared by ``rst_n`` and BIST and set when the last
+       word of a symbol is written. Lags to invalid slots are skipped, and a pass needs two
+       valid symbols.
+     - ``test=rst_core``, ``test=rst_min``, four-state reset simulation
+   * - DR-6
+     - A reset on the divider's enable flop either stops ``axi_clk`` while the reset is asserted,
+       so the AXI slave sees no edge and stays unknown, or with a reset value of 1 runs the
+       AXI logic at the full ``clk`` rate.
+     - high
+     - The enable flop has no reset and takes the sampled phase AND NOT its own value. The
+       minimum ``axi_rst_n`` covers the divider's alignment and two ``axi_clk`` periods
+       (section 9.2).
+     - four-state reset simulation with each reset alone and both together, ``test=divphase``,
+       ``test=rst_axi``, ``test=rst_min``
+   * - DR-7
+     - A BIST start in the middle of a pass switches the collars while ``sinr_valid`` stays high
+       with March data, and the run leaves all tables at zero. With the collar select held by
+       case analysis in ``func`` and ``mbist``, its switch was timed only at 10 ns.
+     - medium
+     - BIST starts only while the datapath is idle, the output valids stay low during a run and
+       ``STATUS.tables_lost`` is set. The collar select is free in ``mbist`` mode.
+     - ``test=bist``, ``mbist`` timing in the first full pass (not yet run)
+   * - DR-8
+     - The fake SRAMs' Liberty already charges 2.99 mW per macro at 1.0625 GHz. Adding
+       ``macro_mw`` on top would charge 123 mW of macros against the specification's 57.6 mW.
+     - high
+     - ``macro_mw`` is not in the locked limits. The Liberty figure covers the 1.8 and 1.2 mW
+       macros, and 0.02 mW is added to each 256x128 to reach 3.0 mW. Macro clocks are never
+       gated.
+     - power report of the first full pass, listing each macro (not yet run)
+   * - DR-9
+     - The history band draws about 1.6 W/mm2. Fed at one source point per bump at 50 um pitch,
+       the kit's figure is a 2.7% drop, over the 2.5% limit.
+     - high
+     - Each bump is modelled as the source points on the M9 straps under its 16 um pad, 1.3% on
+       the kit. The integration notes require the bump pitch and pad size.
+     - IR check of the first full pass with its feed-point picture (not yet run)
+   * - DR-10
+     - The 395 um from the clock pin to the far west registers take about 354 ps in seven RVT
+       stages with derate, over the 350 ps cap. SLVT flops and hold buffers would make 33 to 39%
+       of the cells.
+     - medium
+     - LVT first for flops, clock buffers and hold buffers, LVT and RVT logic, SLVT only by
+       repair. Clock wires use the M5 and M6 resistance, and the ``axi_clk`` gate sits at the
+       root of the trunk.
+     - insertion, skew and Vt-share scripts on the clock-tree database of the first full pass
+       (not yet run)
+   * - DR-11
+     - After ``CTRL.run`` falls, or after ``axi_rst_n`` clears it in the middle of a pass, the
+       last pass still reads the EESM and BLER tables. A window that checked only the run bit
+       accepted table writes during that pass.
+     - medium
+     - A table access is also refused while ``STATUS.pass_busy`` is set, while BIST runs and
+       while the core is in reset (section 3.4). ``pass_busy`` stays high until ``rlm_valid``, so
+       the last pass finishes on the old tables.
+     - ``test=tables``
+   * - DR-12
+     - The coefficient window placed word w at 0x1000 + 8w. The 1,024 words need 8 KB and run to
+       0x2FFF, across the EESM window at 0x2000 and the BLER window at 0x2400. Coefficient
+       words 512 to 1,023 overwrite EESM and BLER entries.
+     - high
+     - The coefficient window is moved to its own aligned block at 0x4000 to 0x5FFF. The other
+       windows stay in place.
+     - ``test=tables`` (write and read back the last coefficient word and the first EESM and
+       BLER entries)
+   * - DR-13
+     - The AXI read channel can carry a table read while the write channel sets ``CTRL.run``, so
+       a pass starts while the read reaches the coefficient macro. ``mbist_start`` can arrive
+       during a table access, and an RE can be accepted at the edge at which a BIST start is
+       accepted. Each case puts two masters on a single-port macro or ingests a symbol during
+       BIST.
+     - medium
+     - The window checks are repeated in the core. A pending pass waits for a table access in
+       progress, a BIST start is refused during one, and ``fft_ready`` is low while a BIST start
+       is decided.
+     - ``test=tables`` (table reads racing ``CTRL.run`` writes), ``test=bist`` (start during a
+       table access and with REs offered)
+   * - DR-14
+     - NR sends the TRS in bursts of two slots every 10 to 80 ms. The first two symbols of a burst
+       correlate with symbols of the previous burst. At 843 Hz over 10 ms the phase turns 8.4
+       times, so the loop sees an error of up to half a turn and leaves LOCKED, the class jumps
+       to 3 as the lag-1 correlation vanishes, and the first pass uses a stale older tap.
+     - high
+     - Open. The specification limits operation to TRS in consecutive slots (section 1.3).
+       Proposed: a symbol whose slot tag is neither the newest symbol's slot nor the next one
+       clears the other valid flags at its first RE, so the lags across the gap are skipped.
+       This changes the model and the RTL.
+     - none yet
+   * - DR-15
+     - Lag 2 spans one slot, and the loop resolves half a turn per slot, +-1 kHz. A 100 MHz carrier
+       at 30 kHz usually sits in n77 or n78 (3.3 to 4.2 GHz), where 350 km/h gives 1.07 to
+       1.36 kHz. At 3.5 GHz the phase advance of 0.567 turn per slot aliases to -0.433 turn, and
+       the time weights rotate the taps the wrong way.
+     - medium
+     - Open. The specification states the +-1 kHz range, which covers 350 km/h up to 3.08 GHz.
+       Proposed: take the phase from the lag within a slot (4 symbols, +-3.5 kHz) and use lag 2
+       to refine it.
+     - none yet
+   * - DR-16
+     - The pilot sequence is counted from pilot 0 of the carrier, while NR counts it from common
+       resource block 0. A carrier that does not start at common resource block 0 descrambles
+       all pilots with the wrong bits.
+     - low
+     - None. The requirement fixes a full-carrier TRS, and the specification states the
+       condition. A sequence offset register would lift it.
+     - ``test=workload`` (pilot mapping against the model)
+   * - DR-17
+     - In the first pass after the history is cleared by ``rst_n`` or BIST, age 2 is invalid, so
+       symbols below ``tap_split`` use the newer tap pair with weights computed for the older
+       pair. Symbol 0 then interpolates where it should extrapolate.
+     - low
+     - None. It affects one pass after a reset or BIST, whose RLM result software discards. With
+       the fix proposed for DR-14 it would affect the first pass of every burst and must be
+       reviewed with it.
+     - ``test=rst_core`` (the pass against the model)
+   * - DR-18
+     - ``mbist_start`` held high through ``rst_n`` meets sampling flops that reset to 0. At the
+       release they see a rising edge and start a run that clears all tables right after the
+       reset.
+     - medium
+     - The sampling flops of ``mbist_start`` reset to 1, so only a transition after the reset
+       starts a run.
+     - ``test=bist`` (pin held high through ``rst_n``)
+   * - DR-19
+     - The plan stated that a stuck phase input stops ``axi_clk``. Stuck high, the enable flop
+       toggles by itself, and ``axi_clk`` runs at half rate with a phase set by the power-up
+       state, possibly opposite to the AXI interconnect. In a four-state simulation it stays
+       unknown.
+     - low
+     - The specification states the behaviour, and the integration notes require the modem's
+       phase. The RTL is unchanged.
+     - ``test=divphase`` (phase stuck high and stuck low), four-state reset simulation
+   * - DR-20
+     - The strobe of a slot follows the last RE of its second TRS symbol while that symbol's last
+       word is still in the pipeline. Checking the pass conditions when the strobe arrives finds
+       one valid symbol after a reset and drops the first pass.
+     - medium
+     - Only the overrun check is made when the strobe arrives. The pass conditions are checked
+       at the start decision, after the symbol in progress has ended (section 3.2).
+     - ``test=workload`` (first pass of the case), ``test=rst_core``
+
+2 Runs
+======
+
+The runs named above are listed below with what they check.
+
+.. list-table:: Covering runs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Check
+   * - ``test=workload``
+     - five slots back to back against the model, ``FIGURE slot_cycles`` at most 91,728
+   * - ``test=rst_core``
+     - ``rst_n`` in mid-traffic, then the passes that follow against the model
+   * - ``test=rst_axi``
+     - ``axi_rst_n`` during a pass, which finishes, and the configuration replayed
+   * - ``test=rst_min``
+     - each reset at its minimum length, alone and together, from random start states and in each
+       cycle of a table handshake, with an access in the first cycle after the release
+   * - ``test=tables``
+     - each window refused while a pass can use it, and written and read back when idle
+   * - ``test=bist``
+     - starts refused while busy, a run with its results, the loss status afterwards
+   * - ``test=edges``
+     - k0 = 0 and k0 = 3 against the model
+   * - ``test=divphase``
+     - ``clk_div_phase`` alternating, stuck high and stuck low
+   * - ``test=doppler``
+     - a Doppler step between bursts, DOPPLER register after each symbol
+   * - BIST fault simulation (``tests/bist``)
+     - March C- on all 22 macros, a stuck bit reported with its macro and address
+   * - scan shift simulation
+     - a pattern shifted through each of the 12 chains
+   * - four-state reset simulation
+     - no control output unknown after each reset, alone and together
+   * - first full pass (not yet run)
+     - timing in all three modes, power, IR drop, clock insertion, skew and Vt share

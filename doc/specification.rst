@@ -1,0 +1,816 @@
+========================
+Ancud-CE Specification
+========================
+
+1 Design
+========
+
+Ancud-CE is the channel estimator and radio link monitor of one component carrier of an LTE/NR
+handset modem. It takes the TRS symbols of a 100 MHz carrier at 30 kHz subcarrier spacing from the
+FFT for four receive antennas and keeps least-squares (LS) pilot estimates of the last four TRS
+symbols. From them it tracks the Doppler shift and spread of a high-speed-train channel,
+interpolates the channel to every resource element (RE) of a slot, and sends a per-RE SINR to link
+adaptation. Once per slot it also reports a hypothetical BLER with in-sync and out-of-sync
+indications. The modem contains two instances, one per component carrier.
+
+The block is one flat ASAP7 level named ``ancud_ce`` of about 50,000 standard cells and 22 SRAM
+macros, clocked at 941 ps (1.0625 GHz). It contains a March C- memory BIST and 12 scan chains and
+is configured through 32-bit AXI4-Lite registers. The ports and registers are specified in
+*Ancud-CE Interface*.
+
+1.1 Operation
+-------------
+
+The block alternates between two activities, which do not overlap.
+
+1. Ingest. The FFT delivers a TRS symbol as 3,276 REs, one RE of all four antennas per cycle. The
+   block descrambles each pilot, subtracts the leakage of its two neighbours, forms the LS estimate
+   and writes five estimates per word into the pilot history. While the symbol streams in, the
+   Doppler correlators read the two previous symbols from the history. At the end of the symbol
+   the Doppler estimator and loop update the Doppler bin and class.
+2. Pass. A slot strobe starts a pass over the slot. The pass interpolates the stored estimates in
+   time and frequency, forms the SINR of all 45,864 REs in order, averages them through the EESM
+   table and looks up the BLER, then raises the radio link monitor (RLM) indications.
+
+1.2 Lanes and rate
+------------------
+
+The parameter ``LANES`` sets the size of the pass datapath. Two lanes are built, and 4 is accepted.
+Three lanes give the same rate as two for four antennas and are not used. Each lane serves
+``APL = 4 / LANES`` antennas, one per cycle in ascending order (at ``LANES = 2``, lane 0 serves
+antennas 0 and 1, lane 1 serves antennas 2 and 3). A pass therefore produces one RE every ``APL``
+cycles without gaps.
+
+The rate figures at 941 ps are listed below.
+
+=======  ==============  ===================  ====================
+LANES    Cycles per RE   Cycles per slot      Time per slot
+=======  ==============  ===================  ====================
+2        2               91,728               86.3 us
+4        1               45,864               43.2 us
+=======  ==============  ===================  ====================
+
+The report deadline is a quarter slot (125 us), which leaves 38.7 us at two lanes. With the TRS on
+symbols l and l + 4 of a slot, a pass starts after symbol l + 4 ends, at (l + 5) x 35.7 us into the
+slot, and the next TRS symbol starts 500 us + l x 35.7 us into the slot. The gap between the end of
+a pass and the next TRS symbol is therefore 500 - 5 x 35.7 - 86.3 = 235 us for any l. A TRS
+symbol meets a running pass only in faster-than-real-time stimulus.
+
+1.3 Operating conditions
+------------------------
+
+The block assumes the following carrier and TRS layout.
+
+* The TRS covers the whole carrier of 273 resource blocks, with 819 pilots at subcarriers
+  k = k0 + 4m (m = 0 to 818, k0 = 0 to 3).
+* The pilot sequence counts from pilot 0 of the carrier, which matches NR when the carrier starts
+  at common resource block 0 (DR-16 in *Ancud-CE Design Review*).
+* Each slot with TRS carries two TRS symbols, and consecutive history symbols are the TRS symbols
+  of consecutive slots. Lag 2 then spans one slot (14 symbols, 500 us). After a gap in the TRS, the
+  first two lag correlations and the older tap of the first pass span the gap (DR-14).
+* The Doppler shift lies within +-1 kHz, half a turn of phase per slot. At 350 km/h this holds for
+  carriers up to 3.08 GHz (DR-15).
+
+2 Units
+=======
+
+The block contains the units below, listed in data-flow order with their planned size at two
+lanes.
+
+==========================  ==============================================================  =======
+Unit                        Function                                                        Cells
+==========================  ==============================================================  =======
+FFT ingest                  ``fft_`` port, symbol and slot tags, pilot and neighbour          1,500
+                            capture
+Descrambler                 NR Gold sequence per TRS symbol, QPSK pilot removal               1,500
+ICI canceller and LS        first-order leakage from two neighbours, LS estimate, word        3,000
+                            assembly, noise power
+Pilot history               16 macros, collars, write port, 4:1 symbol and 5:1 word select    7,000
+Doppler correlators         lagged pilot correlations in the history channels                 5,000
+Doppler estimator           CORDIC angle and magnitude of the summed correlations             2,000
+Doppler loop                second-order loop, 64-bin select, lock state, Doppler class       3,000
+Pass control                pass sequencing, history valid flags, latched pass parameters     1,000
+Coefficient table           4 macros, weight prefetch for the next symbol                       500
+Time interpolator           two-tap complex weights, one per lane                             8,000
+Frequency interpolator      linear weights 0, 1/4, 1/2, 3/4 between pilots, one per lane      1,200
+SINR                        channel power, antenna combine, ICI term, SINR in dB              6,000
+EESM and RLM                EESM table, slot average, BLER table, thresholds, indications     4,000
+Memory BIST                 March C- controller, per-macro compare, results                   4,500
+AXI4-Lite                   slave, registers, shadows, table windows                          3,000
+Clocks and resets           divider clock gate, reset synchronizers                             100
+==========================  ==============================================================  =======
+
+The 22 macros are the kit's ASAP7 fake SRAMs. Each is single-port with a read latency of one
+cycle, has all pins on one vertical edge and comes with a typical timing view only.
+
+=====================  ===================  =====  ==================================================
+Use                    Macro                Count  Content
+=====================  ===================  =====  ==================================================
+Pilot history          ``fakeram_256x128``  16     one per antenna and history slot, 164 words of
+                                                   five LS estimates
+Time weights           ``fakeram_256x64``   4      1,024 coefficient words as four banks of 256
+EESM and BLER tables   ``fakeram7_256x32``  2      four Doppler classes of 64 entries each
+=====================  ===================  =====  ==================================================
+
+Each macro sits behind a wrapper with its BIST collar. The macro clocks are never gated.
+
+3 Sequencing
+============
+
+3.1 Ingest
+----------
+
+A symbol is the 3,276 accepted REs that start with an RE carrying ``fft_first``. The tags
+``fft_symbol`` and ``fft_slot`` are taken with that first RE. ``fft_ready`` is high when the core is
+out of reset, BIST is not running, no BIST start is being decided, and either a symbol is in
+progress or no pass is running or pending. The first RE of a new symbol therefore waits while a
+pass runs, and the REs of a symbol in progress are not held.
+
+The history has four slots per antenna. ``hist_ptr`` points to the newest complete symbol and
+resets to 3. At the first RE of a symbol, the target slot ``s = (hist_ptr + 1) mod 4`` is chosen and
+its valid flag cleared. The ingest parameters (``n_id``, ``k0``, ``ICI_COEF``) are copied, and the
+class that selects the ICI coefficient is taken from the loop. When the last word of the symbol has
+been written, ``valid[s]`` is set, ``hist_ptr`` becomes ``s``, and the noise power and correlation
+sums are final. That cycle is the end of the symbol, and the loop updates then.
+
+An RE with ``fft_first`` inside a symbol restarts the symbol into the same slot, and the partial
+symbol is discarded with its valid flag clear. REs that arrive after a complete symbol and before
+the next ``fft_first`` are accepted and ignored. A partial symbol ends only by completion, by a new
+``fft_first`` or by ``rst_n``. Until then it holds off passes and BIST starts.
+
+3.2 Pass
+--------
+
+``fft_strobe`` is sampled in every cycle. A strobe that finds a pass running or pending sets
+``STATUS.pass_overrun`` and is dropped. Any other strobe makes the pass pending. A strobe in the
+cycle in which a pass starts counts as one during the pass. A strobe in the cycle of ``rlm_valid``
+finds no pass and becomes pending.
+
+A pending pass waits for the end of a symbol in progress and for a table access in progress to
+finish. The start conditions are then checked once.
+
+* ``CTRL.run`` is set.
+* ``STATUS.tables_lost`` is clear.
+* BIST is idle.
+* The two newest history slots (ages 0 and 1) are valid.
+
+If they hold, the pass starts. Otherwise the pending pass is dropped without an overrun.
+
+At its start the pass latches ``hist_ptr``, the four valid flags, the Doppler bin and class, the
+noise power and the pass parameters. History age 0 is slot ``hist_ptr``, age 1 is ``hist_ptr - 1``
+and age 2 is ``hist_ptr - 2`` (mod 4). The pass outputs the REs in order l = 0 to 13 and
+k = 0 to 3,275, one every ``APL`` cycles. After the last RE it scans the EESM table for the
+effective index (64 reads), reads the BLER entry and compares it with the thresholds. In the cycle
+in which ``rlm_valid`` is high, the held ``rlm_`` outputs and the RLM register carry the new result
+and ``STATUS.pass_busy`` is low. ``pass_busy`` is high from the cycle after the start decision to
+the cycle before ``rlm_valid``.
+
+The pass timing that verification checks is given below.
+
+===============================================================  ===============
+Interval                                                         Limit
+===============================================================  ===============
+Pass start to first ``sinr_valid``                               at most 32 cycles
+First to last ``sinr_valid`` of a pass, both counted             2 x 45,864 - 1 = 91,727 cycles
+                                                                 at ``LANES = 2``
+Gap between consecutive ``sinr_valid`` of a pass                 ``APL`` cycles
+Last ``sinr_valid`` to ``rlm_valid``                             at most 100 cycles
+===============================================================  ===============
+
+3.3 Shadow registers
+--------------------
+
+Configuration that the datapath uses is copied into the core domain at the points below. An AXI
+write or an AXI reset therefore does not change a symbol or a pass in progress. The copies reset
+with ``rst_n`` to the register reset values. Each copy is taken in the cycle in which it is first
+used.
+
+=============  =========================================================  ============================
+Group          Registers                                                  Copied at
+=============  =========================================================  ============================
+Ingest         ``SCRAMBLE.n_id``, ``LAYOUT.k0``, ``ICI_COEF``             first RE of each symbol
+Loop           ``LOOP_GAIN``, ``LOCK``, ``LOCK_COUNT``, ``CLASS_THRESH``  each loop and class update
+Pass           ``LAYOUT.k0``, ``LAYOUT.tap_split``, ``ICI_RATIO01/23``,   pass start
+               ``EESM_OFFSET``, ``QIN01/23``, ``QOUT01/23``
+=============  =========================================================  ============================
+
+Note that ``k0`` is copied twice. A pass reads the pilots of the stored symbols at its own copy
+of ``k0``. ``LAYOUT.k0`` must therefore change only while ``CTRL.run`` is clear, and two symbols
+must be ingested with the new value before the next pass.
+
+3.4 Table windows
+-----------------
+
+The coefficient, EESM and BLER tables cannot be shadowed, and software writes them between passes
+through AXI windows. A table access (read or write) is refused with SLVERR, without a macro access,
+while any of these holds.
+
+* ``CTRL.run`` is set.
+* A pass is running (``STATUS.pass_busy``).
+* BIST is running or its start is being decided.
+* The core is in reset.
+
+Software clears ``CTRL.run`` and waits for ``pass_busy`` to fall before it accesses a table. The
+last pass always finishes on the old tables, and a table write cannot meet a pass. This also
+holds when ``axi_rst_n`` clears ``CTRL.run`` in the middle of a pass, because ``pass_busy`` stays
+high until that pass ends.
+
+The checks are made again in the core when the access arrives there, because the AXI read channel
+runs beside the write channel that may set ``CTRL.run``. While an accepted table access is in
+progress in the core, a pending pass waits (at most 8 cycles) and a BIST start is refused. A
+refused access changes nothing, including the coefficient staging register.
+
+A coefficient word is 64 bits. A write to its lower half is held in a staging register and
+answered OKAY. A write to its upper half writes the upper half together with the staged lower half
+to the macro. The staging register resets with ``axi_rst_n`` to zero and keeps its value after a
+word write. Reads of either half read the macro word.
+
+3.5 Memory BIST
+---------------
+
+A BIST run is started by a rising edge of ``mbist_start`` or by ``MBIST_CTRL.start``. It is accepted
+only while the datapath is idle, which means no pass running or pending, no symbol in ingest and no
+table access in progress. A refused start sets ``MBIST_STATUS.refused``. An accepted run clears the
+history valid flags and sets ``STATUS.tables_lost``, and while it runs ``fft_ready``,
+``sinr_valid`` and ``rlm_valid`` are low. A strobe during the run is dropped. The algorithm,
+results and run time are given in *Ancud-CE Memory Test*.
+
+The two sampling flops of ``mbist_start`` reset to 1. A pin held high through ``rst_n`` therefore
+starts no run, and only a transition from 0 to 1 after the reset does. A start request and an RE
+cannot meet, because ``fft_ready`` is low in the cycle in which a start is decided. A write of
+``CTRL.tables_ready`` during a run has no effect.
+
+4 Pipeline
+==========
+
+The read of the pilot history takes one cycle. It covers the macro access, the wire, the 4:1
+symbol select and the 5:1 word select into the interpolation register. The stages from that read
+to the ``sinr_`` port are listed below.
+
+==========================================================  ======
+Stage                                                       Cycles
+==========================================================  ======
+History read into the interpolation register                1
+Time interpolation (two complex products and sum)           2
+Frequency interpolation                                     1
+Channel power per antenna                                   2
+Antenna combine, noise and ICI term                         2
+SINR in dB (two logarithms and difference)                  5
+Output register                                             1
+Total                                                       14
+==========================================================  ======
+
+The latency is counted from the clock edge at which the macros sample the read address of an RE
+to the edge that sets ``sinr_valid`` for it. It is 14 cycles for the last antenna that a lane
+reads for the RE. At ``LANES = 2`` the lane reads its first antenna one cycle earlier, which gives
+15 cycles. The limit is 16 cycles for each read of the RE, and an assertion in the RTL checks it.
+
+The Doppler bin reaches the coefficient address through a register, and the word for symbol
+l + 1 is prefetched during symbol l. The bin update, the coefficient read and the interpolation
+therefore do not share a cycle, and the pass has no bubble at symbol boundaries. The multipliers
+are pipelined for 941 ps.
+
+5 Word formats
+==============
+
+The fixed-point formats are listed below. Qm.n is signed with n fraction bits, UQ0.n unsigned.
+Estimate units are LSBs of the FFT output.
+
+=================================  ======  =============  ===================================================
+Quantity                           Bits    Format         Layout and meaning
+=================================  ======  =============  ===================================================
+``fft_data`` per antenna           24      2 x Q11.0      antenna a at [24a+23:24a], I at [24a+23:24a+12],
+                                                          Q at [24a+11:24a]
+LS estimate h                      24      2 x Q11.0      ``{hr, hi}``, hr in bits 23:12, estimate units
+History word                       128     5 fields       pilot 5w + f in bits [24f+23:24f] of word w,
+                                                          bits 127:120 zero
+History word 163                   128     5 fields       pilots 815 to 818 in fields 0 to 3, a copy of
+                                                          pilot 818 in field 4
+Coefficient word                   64      4 x Q1.14      w_old re [63:48], w_old im [47:32],
+                                                          w_new re [31:16], w_new im [15:0], 1.0 = 16384
+Time-interpolated pilot t          32      2 x Q15.0      saturated to 16 bits per component
+Channel power S                    34      unsigned       sum over antennas of gr^2 + gi^2
+Noise power NP                     32      unsigned       section 6.3
+Correlation sum R1, R2             2 x 32  signed         2^-8 estimate units squared
+Correlation power P1               32      unsigned       2^-8 estimate units squared
+CORDIC angle, ``theta``            16      unsigned       one turn = 65,536
+CORDIC magnitude                   34      signed         gain 1.6468
+``omega``                          16      signed         angle units per loop update
+``ICI_COEF`` field                 8       Q0.7           leakage coefficient, -1 to +127/128
+``ICI_RATIO`` field                16      UQ0.16         ICI power relative to signal power
+EESM entry                         32      unsigned       map value, decreasing with the index
+BLER entry                         32      UQ0.16         BLER in bits 15:0, bits 31:16 stored and unused
+``sinr_db``                        12      signed         1/16 dB, -128 to +127.9375 dB
+``EESM_OFFSET``                    12      signed         1/16 dB, SINR of table index 0
+``rlm_bler``, ``QIN``, ``QOUT``    16      UQ0.16         BLER, 0x199A = 0.1
+EESM accumulator                   48      unsigned       sum of 45,864 entries
+=================================  ======  =============  ===================================================
+
+None of the sums can overflow. A correlation product is at most 32,768 after the shift, and
+3,276 of them stay below 2^27. P1 stays below 2^28, and 45,864 EESM entries stay below 2^48.
+
+6 Algorithm
+===========
+
+The model in ``model/`` implements this section bit for bit. The operator ``>>>`` is an
+arithmetic shift (floor), ``>>`` a logical shift of an unsigned value, and ``sat16`` and
+``sat12`` clamp to the signed range of that width.
+
+6.1 Gold sequence
+-----------------
+
+The pilots are scrambled with the NR length-31 Gold sequence, with Nc = 1600. ::
+
+    x1(0) = 1, x1(1..30) = 0,            x1(n+31) = x1(n+3) + x1(n)                  mod 2
+    x2(i) = bit i of c_init (i = 0..30), x2(n+31) = x2(n+3) + x2(n+2) + x2(n+1) + x2(n) mod 2
+    c(n)  = x1(n + 1600) + x2(n + 1600)                                               mod 2
+    c_init = (2^10 x (14 n_s + l + 1) x (2 n_id + 1) + n_id) mod 2^31
+
+Here ``n_s = fft_slot``, ``l = fft_symbol`` and ``n_id = SCRAMBLE.n_id``. Pilot m takes
+``b0 = c(2m)`` and ``b1 = c(2m + 1)``, with signs ``sr = 1 - 2 b0`` and ``si = 1 - 2 b1``. Because
+``c_init`` is known only at the first RE, the descrambler forms the x2 state after 1,600 steps from
+``c_init`` with a fixed linear map in GF(2) (the x1 state after 1,600 steps is a constant), and
+pilot 0 is descrambled without a wait.
+
+6.2 ICI cancellation and LS estimate
+------------------------------------
+
+On a high-speed train the line-of-sight path dominates, and its Doppler shift moves every
+subcarrier by a fraction eps of the subcarrier spacing. To first order, subcarrier p then receives,
+beside its own term, the leakage ``eps (X(p+1) - X(p-1))`` of its two neighbours, a real multiple of
+their difference. The leakage of farther subcarriers falls with their distance and is ignored. The
+canceller replaces the neighbours' terms by the received neighbours and subtracts
+``kappa (y(p+1) - y(p-1))`` with ``kappa = c / 128``, where c is the ``ICI_COEF`` field of the
+Doppler class at the start of the symbol, so c stands for ``round(128 eps)``. The sign of eps
+follows the sign of the tracked shift (bin above or below 32), and software writes ``ICI_COEF``
+when the shift changes sign. At 350 km/h and 2.6 GHz (843 Hz), eps is 0.028 and useful values of c
+are a few LSBs (c = 3 at 700 Hz). A channel whose magnitude changes across the symbol leaks in
+quadrature, and that part is not cancelled.
+
+For pilot m at subcarrier ``p = k0 + 4m`` of each antenna, with 12-bit samples y::
+
+    d   = y(p+1) - y(p-1)                   per component, a missing neighbour taken as 0
+    q   = (c x d) >>> 7                     per component
+    zr  = yr - qr,   zi = yi - qi           z = y(p) - q
+    hr  = sat12((zr sr + zi si) >>> 1)
+    hi  = sat12((zi sr - zr si) >>> 1)
+
+This is ``h = z / (sr + j si)``, and the estimate has the scale of the FFT samples. Word w of a
+history symbol holds pilots 5w to 5w + 4. Each antenna's words go to its own macro at address w.
+The fifth field of word 163 is a copy of pilot 818, so that no read returns unwritten data.
+
+6.3 Noise power
+---------------
+
+The noise power of a symbol is formed from the differences of adjacent pilot estimates. ::
+
+    NP = (sum over a = 0..3, m = 1..818 of (hr(m) - hr(m-1))^2 + (hi(m) - hi(m-1))^2) >> 13
+
+For a flat channel NP is 4 x 818 x 2 / 8192 = 0.80 times the noise variance of one estimate. That
+offset (-0.98 dB) enters the SINR as a constant, which ``EESM_OFFSET`` and the tables absorb.
+
+6.4 Doppler correlators
+-----------------------
+
+The lag partners of a symbol written to slot s are slot ``s - 1`` (lag 1) and slot ``s - 2``
+(lag 2), mod 4. A lag is used only if its valid flag was set at the first RE of the symbol. Word w
+of both partners, for all antennas, is read while word w of the new symbol is assembled, which is
+one read in 20 REs per lag and never from slot s. For pilot m (0 to 818) of antenna a, with new
+estimate h and partner g::
+
+    re  = (hr gr + hi gi) >>> 8,   im = (hi gr - hr gi) >>> 8        h x conj(g)
+    R1 += (re, im),  P1 += (hr^2 + hi^2 + gr^2 + gi^2) >>> 8          lag 1
+    R2 += (re, im)                                                   lag 2
+
+The sums run over all antennas and pilots. Only the sums leave the antenna channels.
+
+6.5 Doppler estimator
+---------------------
+
+At the end of the symbol, each valid lag sum is converted by a CORDIC in vectoring mode with
+34-bit working registers. ::
+
+    z = 0;  if x < 0: x = -x, y = -y, z = 0x8000
+    for i = 0..14:
+        if y >= 0: (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])
+        else:      (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i])
+    A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1
+    angle = z mod 65536,  magnitude = x
+
+``A[i]`` is ``atan(2^-i)`` in units of 1/65,536 turn, rounded. Lag 2 gives ``phi = angle(R2)``,
+the phase advance over one lag-2 interval. Lag 1 gives ``mag1 = magnitude(R1)``.
+
+6.6 Doppler loop
+----------------
+
+The loop state is ``theta``, ``omega``, ``lock_state`` (0 ACQUIRE, 1 LOCKED), ``lock_cnt`` (4 bits)
+and ``cls``. All reset to 0 with ``rst_n``, and BIST leaves them unchanged. At the end of each
+symbol with a valid lag-2 partner the loop updates. ::
+
+    e      = signed16(phi - theta)
+    kp, ki = kp_acq, ki_acq in ACQUIRE;  kp_trk, ki_trk in LOCKED
+    omega  = sat16(omega + (e >>> ki))
+    theta  = (theta + omega + (e >>> kp)) mod 65536        with the new omega
+
+The lock state then changes on ``|e|`` (17 bits). In ACQUIRE, ``lock_cnt`` counts updates with
+``|e| < lock_thresh`` (saturating at 15) and clears on any other, and the loop enters LOCKED when
+``lock_cnt >= lock_count``. In LOCKED, ``|e| > unlock_thresh`` returns it to ACQUIRE with
+``lock_cnt = 0``. The reset thresholds are 1,024 (1/64 turn) and 4,096 (1/16 turn).
+
+The Doppler bin is ``bin = ((theta + 0x8000) mod 65536) >> 10``. Bin 32 covers a phase advance of
+0 to 1/64 turn per lag-2 interval, and each bin spans 1/64 turn. With lag 2 spanning one slot,
+that is 31.25 Hz per bin over +-1 kHz. The bin and class are registered, and a pass reads them at
+its start.
+
+At the end of each symbol with a valid lag-1 partner the class updates. ::
+
+    cls = number of i in {1, 2, 3} with mag1 x 256 < t_i x P1
+
+With the CORDIC gain, ``mag1 / P1`` is 0.823 times the normalised lag-1 correlation rho of the
+channel including noise. Class i is reached when ``rho < t_i / 210.8``, and the reset thresholds
+(200, 180, 140) separate rho at 0.95, 0.85 and 0.66. Class 0 is the slowest channel. With the TRS
+on symbols l and l + 4, the class that a pass reads comes from the lag within the slot (4 symbols).
+
+The loop poles follow from ``z^2 - (2 - Kp - Ki) z + (1 - Kp)`` with ``Kp = 2^-kp`` and
+``Ki = 2^-ki``. The reset gains place them at a radius of 0.707 in ACQUIRE (time constant
+2.9 updates) and 0.968 in LOCKED (31 updates). Iterating the update above with the reset register
+values, for a noise-free lag-2 phase at a bin centre, all start bins and all steps, gives the
+settling times below. The loop updates twice per slot.
+
+===============================================  ==========  ==========
+Settling after a step of the Doppler shift       Updates     Slots
+===============================================  ==========  ==========
+LOCKED, and staying locked                       16          8
+Bin within one of the final bin                  27          14
+Bin equal to the final bin                       55          28
+===============================================  ==========  ==========
+
+While a lag partner is invalid, its update is skipped and the state is held.
+
+6.7 Time interpolation
+----------------------
+
+For symbol l the pass takes two history symbols as taps. It uses (age 2, age 1) when
+``l < tap_split`` and age 2 is valid, and (age 1, age 0) otherwise. With the TRS on symbols 4 and 8
+and the reset ``tap_split`` of 5, symbols 0 to 4 lie between symbol 8 of the previous slot and
+symbol 4, and symbols 5 to 13 lie between symbols 4 and 8 (beyond symbol 8 by extrapolation).
+
+The weights come from coefficient word ``bin x 16 + l`` (bank ``addr[9:8]``, row ``addr[7:0]``).
+Words 14 and 15 of each bin are not read. For each antenna and pilot m::
+
+    sr = wor hor - woi hoi + wnr hnr - wni hni
+    si = wor hoi + woi hor + wnr hni + wni hnr
+    tr = sat16((sr + 8192) >>> 14),  ti = sat16((si + 8192) >>> 14)
+
+Here ``ho`` and ``hn`` are the older and newer tap. The pair ``w_old``, ``w_new`` predicts the
+channel at symbol l from the taps at symbol positions ``p_old`` and ``p_new``. For a bin whose phase
+advance is phi per symbol, the reference table rotates each tap to symbol l and weighs them
+linearly in time::
+
+    a     = (l - p_old) / (p_new - p_old),  limited to [-1/2, 3/2]
+    w_old = (1 - a) exp(j phi (l - p_old))
+    w_new =      a  exp(j phi (l - p_new))
+
+The limit on a keeps the weights inside Q1.14 and the noise gain of an extrapolated estimate at
+most 2.5. The table and ``tap_split`` must be written together, because a word is valid only for
+the tap pair that the rule picks for its symbol. In the first pass after the history is cleared,
+age 2 is invalid and symbols below ``tap_split`` use the newer pair with weights computed for the
+older pair (DR-17).
+
+6.8 Frequency interpolation
+---------------------------
+
+For RE k the pass reads pilot ``r(k) = clamp(ceil((k - k0) / 4), 0, 818)`` from both tap macros of
+each antenna. The interpolator keeps t of the previous distinct r as ``t(m)``. ::
+
+    k <= k0              g = t(0)
+    k >= k0 + 4 x 818    g = t(818)
+    otherwise            m = (k - k0) >> 2,  f = (k - k0) & 3
+                         g = t(m) if f = 0, else ((4 - f) t(m) + f t(m+1)) >>> 2
+
+REs outside the pilot span take the nearest pilot alone.
+
+6.9 SINR
+--------
+
+The SINR of an RE combines the four antennas. ::
+
+    S     = sum over a of gr^2 + gi^2                      34 bits
+    I     = (S x ratio[cls]) >> 16
+    D     = NP + I,  D = 1 if D = 0                        35 bits
+    sinr  = clamp(dB16(S) - dB16(D), -2048, 2047)
+
+The logarithm is a base-2 logarithm with six fraction bits, scaled to 1/16 dB. ::
+
+    L(0)  = 0
+    L(x)  = 64 e + LOG2T[mant],  e = index of the highest set bit,
+            mant = (x << 6 >> e) & 63 (bits e-1 to e-6, zero below bit 0)
+    LOG2T[i] = round(64 log2(1 + i/64)),  i = 0..63
+    dB16(x)  = (L(x) x 193) >> 8
+
+The factor 193/256 approximates 160 log10(2) / 64 = 0.7526 within 0.18%. ``dB16(x)`` is within
+0.2 dB of ``10 log10(x)`` over 35 bits, and the error of the difference stays within about 0.2 dB
+for SINRs up to 40 dB.
+
+6.10 EESM and BLER
+------------------
+
+Each RE selects an EESM entry of its class in steps of 0.5 dB from ``EESM_OFFSET``. ::
+
+    idx  = clamp((sinr - eesm_offset) >>> 3, 0, 63)
+    acc += EESM[cls x 64 + idx]                               48 bits, cleared at pass start
+    eff  = min(63, number of j in 0..63 with EESM[cls x 64 + j] x 45864 > acc)
+    bler = BLER[cls x 64 + eff][15:0]
+
+Entry j of class c stands for the SINR ``gamma_j = EESM_OFFSET + j x 0.5 dB``. The EESM table holds
+a decreasing map, normally ``(2^32 - 1) exp(-gamma_j / beta_c)``. ``acc / 45864`` is then the mean
+map value of the slot, and ``eff`` is the number of grid SINRs below the effective SINR, which is
+the index of the first grid point at or above it. The BLER table holds the BLER of class c at an
+effective SINR of ``gamma_j``. Note that ``idx`` rounds down, and each entry is applied to REs up to
+0.5 dB above its SINR. Tables that are not decreasing still give a defined result.
+
+6.11 RLM decision
+-----------------
+
+After the BLER lookup the indications are formed with the class of the pass. ::
+
+    rlm_in_sync     = bler <= QIN[cls]
+    rlm_out_of_sync = bler >= QOUT[cls]
+
+The reset thresholds are 0.1 for in-sync and 0.4 for out-of-sync. Software keeps ``QIN`` below
+``QOUT``, otherwise both indications can be set. The outputs are held until the next
+``rlm_valid`` and are cleared by ``rst_n``.
+
+7 Floorplan
+===========
+
+The outline is a 1.5:1 rectangle at 53% utilization, counted as standard cells, taps and macros
+over the core. The first outline is 312 x 208 um (section 11). The data flow runs from the FFT port
+on the west edge through the history band along the north edge to the SINR and RLM outputs on the
+east edge. AXI, BIST and scan pins are placed on the south edge, where the clock enters at
+mid-edge. The drawing gives coordinates in um.
+
+::
+
+                                      north
+   0 um     49                                                       263      312
+   +--------+--------------------------------------------------------+--------+  208
+   | coef.  |  antenna 0     antenna 1     antenna 2     antenna 3   |  EESM  |
+   | banks  |  M | ch | M    M | ch | M    M | ch | M    M | ch | M  |  BLER  |
+   | 0 to 3 |  M | ch | M    M | ch | M    M | ch | M    M | ch | M  | tables |
+   |        +--------------------------------------------------------+        |  40
+   |Doppler |   lane 0 (antennas 0, 1)      lane 1 (antennas 2, 3)   |  SINR  |
+   | ingest +--------------------------------------------------------+  RLM   |
+   |   LS   |     AXI slave      clk root, resets         BIST       |outputs |
+   +--------+--------------------------------------------------------+--------+  0
+             south: AXI, BIST and scan pins, resets, clk at mid-edge
+
+The 16 history macros form four antenna groups. Each group has two columns of two stacked
+``fakeram_256x128`` macros (168 um tall) whose pin edges face a channel of 20 um. The left column is
+mirrored about the y axis (MY) and the right column is unmirrored (R0), which turns both pin edges
+toward the channel. Each channel holds its antenna's collars, write buffer, correlator and read
+select, and only selected 24-bit estimates and correlation sums leave the group. Each lane's
+interpolators lie in and below the channels of its two antennas.
+
+The four coefficient macros are stacked in the west strip beside the Doppler loop, and the EESM and
+BLER macros lie in the east strip beside the SINR and RLM logic, whose output registers sit at the
+east edge. The south band holds the AXI slave, the BIST controller and the clock and reset logic.
+The flow scripts find macros, pins and blockages by query.
+
+8 Clocks
+========
+
+The block has one clock input and one derived clock.
+
+===========  =============================  ===========  ===========  =============
+Clock        Source                         func, mbist  scan         Insertion cap
+===========  =============================  ===========  ===========  =============
+``clk``      port ``clk``, south mid-edge   941 ps       10 ns        350 ps
+``axi_clk``  clock gate on ``clk``          1,882 ps     not created  420 ps
+===========  =============================  ===========  ===========  =============
+
+The divider flop ``div_en`` has no reset. It takes ``clk_div_phase & ~div_en`` at each ``clk``
+edge and enables the clock gate, which is placed at the root of the trunk. ``axi_clk`` rises at the
+``clk`` edge that follows an edge at which ``clk_div_phase`` was sampled high with ``div_en``
+low. With the alternating phase input, ``axi_clk`` runs at half rate aligned to the modem's AXI
+interconnect, and from any start state it aligns within two ``clk`` cycles. A phase input stuck
+low stops ``axi_clk``. A phase input stuck high lets ``div_en`` toggle by itself, so ``axi_clk``
+runs at half rate with a phase set by the start state (unknown in a four-state simulation until a
+low phase is sampled). ``axi_clk`` cannot run faster than half the ``clk`` rate.
+
+``axi_clk`` is a generated clock of ``clk``, and its edges coincide with ``clk`` edges. Paths
+between the two domains are therefore timed synchronously at one ``clk`` period and need no
+synchronizer. In scan mode ``test_mode`` opens the gate and the AXI logic runs on ``clk``.
+
+The clock climbs from mid-south on an M6 and M7 trunk with double-width rules to the centre of the
+history band and branches to the four channels, the west and east strips and the south band. The
+macro clock pins hang on the register tree. The tree aims at 300 ps insertion and 60 ps skew at SS,
+against caps of 350 ps, 420 ps and 80 ps. Registers on each port sit within 30 ps of the mean
+arrival. LVT is the first Vt for flops, clock buffers and hold buffers, and SLVT is used only where
+repair needs it.
+
+9 Resets
+========
+
+9.1 Structure
+-------------
+
+Each domain has an active-low reset pin, asserted asynchronously and released through two plain
+flops on ``clk``. ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI slave and the
+configuration registers. Every other flop resets synchronously from the synchronized reset. In
+scan mode ``test_mode`` bypasses both synchronizers. The ready and valid outputs of a domain are
+forced low by its synchronized reset. They fall as soon as the pin falls, and no port accepts a
+transfer while the logic behind it is in reset. During a reset ``clk`` must run and
+``clk_div_phase`` must alternate.
+
+9.2 Minimum lengths
+-------------------
+
+A reset pin must be held low for the number of rising ``clk`` edges given below. Both resets may
+be asserted at any time, alone or together, and released in any order.
+
+==============  ==========  ================================================================
+Reset           Minimum     Derivation
+==============  ==========  ================================================================
+``rst_n``       4 cycles    2 cycles for the divider to align from any start state, then one
+                            ``axi_clk`` period (2 cycles), so the AXI side of the table
+                            handshake sees the core in reset at one ``axi_clk`` edge and an
+                            interrupted table access ends with SLVERR
+``axi_rst_n``   6 cycles    2 cycles for the divider to align, then two ``axi_clk`` periods
+                            (4 cycles). The first ``axi_clk`` edge resets the slave and drops
+                            the table request, the core drops its acknowledge at the next
+                            ``clk`` edge, and the second ``axi_clk`` edge finds the handshake
+                            idle on both sides
+==============  ==========  ================================================================
+
+A synchronous flop of the core needs one edge with the reset asserted, which the 4 cycles
+contain. The synchronizer holds each domain in reset for two more ``clk`` edges after the pin
+rises. That margin absorbs the asynchronous release and is not counted.
+
+9.3 Core reset alone
+--------------------
+
+``rst_n`` abandons all core activity and keeps the configuration.
+
+* ``fft_ready``, ``sinr_valid`` and ``rlm_valid`` fall. A symbol in ingest is discarded, a running
+  or pending pass ends without ``rlm_valid``, and a BIST run is aborted with its results cleared.
+* The history valid flags clear, ``hist_ptr`` returns to 3, the loop state, noise power and shadow
+  copies take their reset values, and ``STATUS.tables_lost`` is set. The macros keep their
+  contents.
+* The held ``rlm_`` outputs, ``mbist_done``, ``mbist_fail`` and the sticky status bits clear.
+* AXI register accesses complete. Core registers read their reset values, writes to core fields
+  (``CTRL.tables_ready``, ``MBIST_CTRL.start``, W1C bits) have no effect, and table accesses get
+  SLVERR. A table write interrupted by the reset may or may not have reached its macro, and it
+  ends with SLVERR.
+
+After the release, software writes ``CTRL.tables_ready`` once the tables are known to be good. The
+first pass needs two newly ingested symbols.
+
+9.4 AXI reset alone
+-------------------
+
+``axi_rst_n`` resets the AXI slave, the configuration registers and the coefficient staging
+register, and nothing in the core.
+
+* The slave's ready and valid outputs are low, and a transfer in flight is abandoned without a
+  response. The AXI master must be reset with it.
+* ``CTRL.run`` clears, and later strobes are dropped. A running pass and a symbol in ingest finish
+  from their shadow copies, and ``pass_busy`` stays high until that pass ends.
+* The loop and ingest copy the reset configuration at their next update. Software therefore
+  rewrites the configuration before the next symbol.
+* A table write in progress in the core completes or not, as a whole 32-bit entry or 64-bit word.
+
+9.5 First access after a reset
+------------------------------
+
+An access offered in the first cycle after a reset waits for its ready and is then served
+normally. ``fft_ready`` is low at each ``clk`` edge up to and including the second edge after
+``rst_n`` rises, and can be high from the fourth. The slave's ready outputs are low at every
+``clk`` edge up to and including the second after ``axi_rst_n`` rises, and high by the second
+``axi_clk`` edge after that. A table access that reaches the core before the core leaves reset
+gets SLVERR, and one whose address handshake completes four or more ``clk`` cycles after ``rst_n``
+rises is served.
+
+10 Modes
+========
+
+Sign-off uses three modes with the settings below.
+
+=========  =========  ===============  ===========================  ==========================================
+Mode       Clock      ``test_mode``    ``scan_en``                  Collar select (``u_mbist/select_q``)
+=========  =========  ===============  ===========================  ==========================================
+func       941 ps     0                0                            0 by case analysis
+mbist      941 ps     0                0                            free, so the switch to and from BIST is
+                                                                    timed at speed
+scan       10 ns      1                free, shift and capture      free
+                                       both timed
+=========  =========  ===============  ===========================  ==========================================
+
+11 Sizes and margins
+====================
+
+The sizes below are derived from the kit's files and the targets. Figures marked as estimates rest
+on the abstract or typical-only SRAM model or on the planned cell count, and are replaced by
+measured figures from the first full pass.
+
+11.1 Macro area and outline
+---------------------------
+
+The macro area follows from the LEF sizes.
+
+====================  =====  ================  =============
+Macro                 Count  Size (um)         Area (um2)
+====================  =====  ================  =============
+``fakeram_256x128``   16     16.72 x 84        22,471.68
+``fakeram_256x64``    4      16.72 x 42        2,808.96
+``fakeram7_256x32``   2      8.36 x 42         702.24
+Total                 22                       25,982.88
+====================  =====  ================  =============
+
+The LEF sizes are the abstracts of the kit's fake SRAMs, and the macro area and the figures derived
+from it are estimates. At about 0.16 um2 per cell, 50,000 cells take about 8,000 um2 (estimate). The
+core area at 53% is (25,983 + 8,000) / 0.53 = 64,120 um2, which at 1.5:1 gives 310 x 207 um. Rounded
+up to 312 x 208 um (64,896 um2), the utilization is 52.4% at the estimate, and the macros fill 40%
+of the core (estimate). The die area is fixed at RTL freeze from the measured cell area.
+
+The history band is 4 x (16.72 + 20 + 16.72) = 213.8 um wide and 168 um tall. It leaves 98 um of
+width for the west and east strips and 40 um of height for the lanes and the south band.
+
+11.2 History channels
+---------------------
+
+A channel holds its antenna's share of the history, correlator and time interpolator logic, about
+1,750 + 1,250 + 2,000 = 5,000 cells or 800 um2 (estimate). A 20 um channel is 3,360 um2, and the
+cell density in it is about 24%. The long vertical wires cross the channel's middle height:
+128 write data bits, 256 read data bits from the upper pair of macros, and about 40 address and
+control bits, about 420 in all. The 20 um carry 555 M3, 416 M5 and 312 M7 tracks at the kit's
+pitches (36, 48 and 64 nm), 1,283 in all. The buses take about a third of the vertical tracks
+(estimate). Each macro has 267 signal pins on M4 at a pitch of 0.288 um along its 84 um edge.
+
+11.3 History read path
+----------------------
+
+The history read has one cycle of 941 ps. The uncertainty takes 28 ps, and the macro's clock to
+output is 218 ps in its typical view, or 240 ps with the 10% derate for typical-only instances. That
+leaves 673 ps for the 4:1 and 5:1 selects, the wire to the lane register and its setup (estimate).
+
+11.4 Slot time
+--------------
+
+At two lanes a slot takes 45,864 x 2 = 91,728 cycles, or 86.3 us at 941 ps. The sustained workload
+reports ``FIGURE slot_cycles``, the cycles from the first to the last ``sinr_valid`` of one slot
+counted both, which is 91,727 against a limit of 91,728.
+
+11.5 Memory test time
+---------------------
+
+March C- makes 10 operations per word. All macros are 256 words deep and run in parallel, and a run
+takes 10 x 256 = 2,560 operation cycles plus the latency of the start, the collar switch, the last
+read and the compare. The limit of 3,000 cycles from the accepted start to ``mbist_done`` leaves
+440 cycles for that latency, which takes a few cycles. At 941 ps a run takes at most 2.82 us.
+
+11.6 Clock insertion
+--------------------
+
+The longest clock path runs about 395 um from the pin to the far west registers. In seven stages of
+RVT clock buffers with derate it takes about 354 ps, over the 350 ps cap, which is why the clock
+tree uses LVT buffers. The tree aims at 300 ps and 60 ps skew, which leaves 50 ps of insertion
+margin on ``clk``, 120 ps on ``axi_clk`` and 20 ps of skew margin (estimate, as the macro clock
+pins have a typical view only).
+
+11.7 Power grid and bumps
+-------------------------
+
+The limit on static IR drop is 2.5% of each rail, 17.5 mV at the typical 0.70 V. The block is one
+level, and the whole budget applies from the bump to the cells. Each macro is taken at 3.0, 1.8 or
+1.2 mW. The macros' Liberty charges 2.99 mW to each macro while its clock runs (1.345 pJ per clock
+edge and 0.13 mW of leakage), and 0.02 mW is added to each 256x128 to reach 3.0 mW. The analysis
+carries 16 x 3.01 + 6 x 2.99 = 66.1 mW of macros (estimate).
+
+The 16 history macros draw 48 mW over 213.8 x 168 um = 0.036 mm2, or 1.34 W/mm2, and about
+1.6 W/mm2 with the channel logic (estimate). A bump grid of 50 um pitch per rail gives one bump of
+each rail per 2,500 um2, which carries 4.0 mW or 5.7 mA at 0.70 V in the history band. Fed at one
+point, that current crowds into one via stack, and the kit's figure at this density is a 2.7% drop.
+Spread over the M9 straps under a 16 um pad, it gives 1.3% (estimate from the plan review, not yet
+run on this design). The grid must therefore place at least two M9 straps of each rail under each
+pad, which holds for a strap pitch per rail of at most 8 um. The IR analysis models each bump as the
+source points on the M9 straps under its pad. Over the block outline the grid holds at least
+6 x 4 = 24 bumps per rail.
+
+11.8 Pins
+---------
+
+The 306 signal and clock pins are placed on three edges. The west edge carries 109 ``fft_`` pins
+over 208 um (1.9 um apart). The east edge carries 29 ``sinr_`` and 21 ``rlm_`` pins. The south edge
+carries 114 ``axi_``, 3 ``mbist_``, 25 scan and 5 clock, reset and mode pins over 312 um (2.1 um
+apart). No pin is placed on the north edge.
+
+12 Verification
+===============
+
+The bit-exact model generates the stimulus and expected outputs of the self-checking testbench.
+The testbench runs are ``test=workload``, ``test=rst_core``, ``test=rst_axi``, ``test=rst_min``,
+``test=tables``, ``test=bist``, ``test=edges``, ``test=divphase`` and ``test=doppler``. Separate
+scripts run the BIST fault simulation (``tests/bist``), the scan shift simulation through all 12
+chains and a four-state reset simulation in Icarus. The runs that cover each finding are listed in
+*Ancud-CE Design Review*.
