@@ -231,7 +231,7 @@ word write. Reads of either half read the macro word.
 A BIST run is started by a rising edge of ``mbist_start`` or by ``MBIST_CTRL.start``. It is accepted
 only while the datapath is idle, which means no pass running or pending, no symbol in ingest and no
 table access in progress. A refused start sets ``MBIST_STATUS.refused``. An accepted run clears the
-history valid flags and sets ``STATUS.tables_lost``, and while it runs ``fft_ready``,
+history valid flags, returns ``hist_ptr`` to 3 and sets ``STATUS.tables_lost``, and while it runs ``fft_ready``,
 ``sinr_valid`` and ``rlm_valid`` are low. A strobe during the run is dropped. The algorithm,
 results and run time are given in *Ancud-CE Memory Test*.
 

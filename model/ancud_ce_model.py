@@ -271,6 +271,7 @@ class AncudCe:
     def bist(self):
         """An accepted March C- run ends with every macro word at zero."""
         self.valid = [False] * HISTORY_SLOTS
+        self.hist_ptr = 3
         self.tables_lost = 1
         self.history[:] = 0
         self.coef_table[:] = 0

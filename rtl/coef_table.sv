@@ -1,0 +1,194 @@
+// ============================================================================
+// coef_table.sv : time weight banks and symbol prefetch
+// ============================================================================
+
+module coef_table
+  import ancud_ce_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  core_rst_n,
+
+  // Pass fetch
+  input  logic [5:0]            pass_bin,
+  input  logic                  coef_fetch,
+  input  logic [3:0]            coef_symbol,
+  input  logic                  coef_load,
+  output logic [COEF_BITS-1:0]  coef_word,
+
+  // Table window
+  input  logic                  tbl_req,
+  input  logic                  tbl_we,
+  input  logic [1:0]            tbl_sel,
+  input  logic [9:0]            tbl_addr,
+  input  logic [COEF_BITS-1:0]  tbl_wdata,
+  output logic [COEF_BITS-1:0]  tbl_rdata,
+
+  // BIST collars
+  input  logic                  bist_sel,
+  input  logic                  bist_ce,
+  input  logic                  bist_we,
+  input  logic [7:0]            bist_addr,
+  input  logic                  bist_wdata,
+  output logic [3:0]            bist_all0,
+  output logic [3:0]            bist_all1
+);
+
+  localparam int BANKS = 4;
+
+  // ==========================================================================
+  // Bank requests
+  // ==========================================================================
+  logic                             table_hit;
+  logic [1:0]                       fetch_bank;
+  logic [7:0]                       fetch_row;
+  logic [BANKS-1:0]                 bank_ce;
+  logic [BANKS-1:0]                 bank_we;
+  logic [BANKS-1:0][7:0]            bank_addr;
+  logic [BANKS-1:0][COEF_BITS-1:0]  bank_rdata;
+
+  // Word address bin * 16 + l splits into bank bin[5:4] and row {bin[3:0], l}
+  assign table_hit  = tbl_req && (tbl_sel == TABLE_COEF);
+  assign fetch_bank = pass_bin[5:4];
+  assign fetch_row  = {pass_bin[3:0], coef_symbol};
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic table_pick;
+    logic fetch_pick;
+
+    assign table_pick = table_hit && (tbl_addr[9:8] == 2'(b));
+    assign fetch_pick = coef_fetch && (fetch_bank == 2'(b));
+
+    assign bank_ce[b]   = table_pick || fetch_pick;
+    assign bank_we[b]   = table_pick && tbl_we;
+    assign bank_addr[b] = table_pick ? tbl_addr[7:0] : fetch_row;
+  end
+
+  // ==========================================================================
+  // Coefficient macros
+  // ==========================================================================
+  sram_256x64 u_coef_b0 (
+    .clk        (clk),
+    .func_ce    (bank_ce[0]),
+    .func_we    (bank_we[0]),
+    .func_addr  (bank_addr[0]),
+    .func_wdata (tbl_wdata),
+    .rdata      (bank_rdata[0]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[0]),
+    .bist_all1  (bist_all1[0])
+  );
+
+  sram_256x64 u_coef_b1 (
+    .clk        (clk),
+    .func_ce    (bank_ce[1]),
+    .func_we    (bank_we[1]),
+    .func_addr  (bank_addr[1]),
+    .func_wdata (tbl_wdata),
+    .rdata      (bank_rdata[1]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[1]),
+    .bist_all1  (bist_all1[1])
+  );
+
+  sram_256x64 u_coef_b2 (
+    .clk        (clk),
+    .func_ce    (bank_ce[2]),
+    .func_we    (bank_we[2]),
+    .func_addr  (bank_addr[2]),
+    .func_wdata (tbl_wdata),
+    .rdata      (bank_rdata[2]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[2]),
+    .bist_all1  (bist_all1[2])
+  );
+
+  sram_256x64 u_coef_b3 (
+    .clk        (clk),
+    .func_ce    (bank_ce[3]),
+    .func_we    (bank_we[3]),
+    .func_addr  (bank_addr[3]),
+    .func_wdata (tbl_wdata),
+    .rdata      (bank_rdata[3]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[3]),
+    .bist_all1  (bist_all1[3])
+  );
+
+  // ==========================================================================
+  // Bank read select
+  // ==========================================================================
+  // Fetches and table reads never meet, so one 4:1 bank select serves both.
+  logic                 fetch_q;
+  logic                 table_read_q;
+  logic [1:0]           read_bank_q;
+  logic [COEF_BITS-1:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      fetch_q      <= 1'b0;
+      table_read_q <= 1'b0;
+      read_bank_q  <= '0;
+    end else begin
+      fetch_q      <= coef_fetch;
+      table_read_q <= table_hit && !tbl_we;
+      read_bank_q  <= table_hit ? tbl_addr[9:8] : fetch_bank;
+    end
+  end
+
+  assign read_word = bank_rdata[read_bank_q];
+
+  // Read data is zero unless the previous request read this table, so the
+  // table units' read data can be ORed at the top.
+  assign tbl_rdata = table_read_q ? read_word : '0;
+
+  // ==========================================================================
+  // Prefetch and weight registers
+  // ==========================================================================
+  // The fetched word waits in next_word beside the banks. coef_load moves it
+  // into coef_word at the symbol boundary, so the long wire to the lanes
+  // starts at a register.
+  logic [COEF_BITS-1:0] next_word;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      next_word <= '0;
+    end else if (fetch_q) begin
+      next_word <= read_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      coef_word <= '0;
+    end else if (coef_load) begin
+      coef_word <= next_word;
+    end
+  end
+
+  // ==========================================================================
+  // Access rules
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      fetch_apart_from_table: assert (!(coef_fetch && table_hit));
+      bist_only_when_idle:    assert (!(bist_sel && (coef_fetch || table_hit)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,139 @@
+// ============================================================================
+// descrambler.sv : NR Gold sequence for TRS pilot signs
+// ============================================================================
+
+module descrambler
+  import ancud_ce_pkg::*;
+(
+  input  logic       clk,
+  input  logic       core_rst_n,
+
+  input  logic       symbol_start,
+  input  logic [9:0] shadow_n_id,
+  input  logic [4:0] tag_slot,
+  input  logic [3:0] tag_symbol,
+
+  // Sign bits of the current pilot, {b1, b0}
+  input  logic       sign_advance,
+  output logic [1:0] pilot_sign
+);
+
+  // ==========================================================================
+  // Sequence offset
+  // ==========================================================================
+  // Both registers start 1600 chips ahead. The x1 state is a constant, and
+  // the x2 state is a GF(2) matrix of the initial value, built here column by
+  // column from unit vectors so that no state is ever stepped 1600 times.
+  localparam int REGISTER_BITS = 31;
+  localparam int OFFSET        = 1600;
+
+  typedef logic [REGISTER_BITS-1:0] lfsr_t;
+
+  function automatic lfsr_t step_x1(lfsr_t state);
+    return {state[3] ^ state[0], state[REGISTER_BITS-1:1]};
+  endfunction
+
+  function automatic lfsr_t step_x2(lfsr_t state);
+    return {state[3] ^ state[2] ^ state[1] ^ state[0], state[REGISTER_BITS-1:1]};
+  endfunction
+
+  function automatic lfsr_t x1_after_offset();
+    lfsr_t state;
+    state = lfsr_t'(1);
+    for (int n = 0; n < OFFSET; n++) begin
+      state = step_x1(state);
+    end
+    return state;
+  endfunction
+
+  function automatic logic [REGISTER_BITS*REGISTER_BITS-1:0] x2_jump_columns();
+    logic [REGISTER_BITS*REGISTER_BITS-1:0] columns;
+    lfsr_t state;
+    for (int bit_index = 0; bit_index < REGISTER_BITS; bit_index++) begin
+      state = lfsr_t'(1) << bit_index;
+      for (int n = 0; n < OFFSET; n++) begin
+        state = step_x2(state);
+      end
+      columns[REGISTER_BITS*bit_index +: REGISTER_BITS] = state;
+    end
+    return columns;
+  endfunction
+
+  localparam lfsr_t                                  X1_START = x1_after_offset();
+  localparam logic [REGISTER_BITS*REGISTER_BITS-1:0] X2_JUMP  = x2_jump_columns();
+
+  // ==========================================================================
+  // c_init
+  // ==========================================================================
+  // The product stays below 2^20, so n_id is appended below it instead of
+  // added.
+  logic        multiply_q;
+  logic        load_q;
+  logic [8:0]  symbol_number_q;
+  logic [10:0] identity_factor_q;
+  lfsr_t       c_init_q;
+  logic [19:0] product;
+
+  assign product = 20'(symbol_number_q * identity_factor_q);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      multiply_q        <= 1'b0;
+      load_q            <= 1'b0;
+      symbol_number_q   <= '0;
+      identity_factor_q <= '0;
+      c_init_q          <= '0;
+    end else begin
+      multiply_q <= symbol_start;
+      load_q     <= multiply_q;
+      if (symbol_start) begin
+        symbol_number_q   <= 9'(tag_slot) * 9'd14 + 9'(tag_symbol) + 9'd1;
+        identity_factor_q <= {shadow_n_id, 1'b1};
+      end
+      if (multiply_q) begin
+        c_init_q <= {1'b0, product, identity_factor_q[10:1]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Generators
+  // ==========================================================================
+  lfsr_t x1_q;
+  lfsr_t x2_q;
+  lfsr_t x2_start;
+
+  always_comb begin
+    x2_start = '0;
+    for (int bit_index = 0; bit_index < REGISTER_BITS; bit_index++) begin
+      if (c_init_q[bit_index]) begin
+        x2_start = x2_start ^ X2_JUMP[REGISTER_BITS*bit_index +: REGISTER_BITS];
+      end
+    end
+  end
+
+  // Two chips per pilot
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      x1_q <= '0;
+      x2_q <= '0;
+    end else if (load_q) begin
+      x1_q <= X1_START;
+      x2_q <= x2_start;
+    end else if (sign_advance) begin
+      x1_q <= step_x1(step_x1(x1_q));
+      x2_q <= step_x2(step_x2(x2_q));
+    end
+  end
+
+  assign pilot_sign = x1_q[1:0] ^ x2_q[1:0];
+
+  // The datapath reaches its first sign no earlier than the cycle after the
+  // load, so an advance must never meet the c_init pipeline.
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(sign_advance && (multiply_q || load_q)));
+    end
+  end
+
+endmodule

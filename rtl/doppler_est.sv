@@ -1,0 +1,265 @@
+// ============================================================================
+// doppler_est.sv : CORDIC angle and magnitude of lag sums
+// ============================================================================
+
+module doppler_est
+  import ancud_ce_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      core_rst_n,
+
+  // Per-antenna correlator sums
+  input  logic                      sums_valid,
+  input  logic                      lag1_valid,
+  input  logic                      lag2_valid,
+  input  logic [ANTENNAS-1:0][25:0] r1_real,
+  input  logic [ANTENNAS-1:0][25:0] r1_imag,
+  input  logic [ANTENNAS-1:0][25:0] r2_real,
+  input  logic [ANTENNAS-1:0][25:0] r2_imag,
+  input  logic [ANTENNAS-1:0][25:0] p1_power,
+
+  // Results for the loop, held until the next est_done
+  output logic                      est_done,
+  output logic                      phi_valid,
+  output logic [15:0]               phi,
+  output logic                      mag_valid,
+  output logic [33:0]               mag1,
+  output logic [31:0]               p1_sum
+);
+
+  // ==========================================================================
+  // Arctangent table, 65536 per turn
+  // ==========================================================================
+  localparam int ITERATIONS = 15;
+
+  function automatic logic [15:0] arctangent(logic [3:0] index);
+    case (index)
+      4'd0:    return 16'd8192;
+      4'd1:    return 16'd4836;
+      4'd2:    return 16'd2555;
+      4'd3:    return 16'd1297;
+      4'd4:    return 16'd651;
+      4'd5:    return 16'd326;
+      4'd6:    return 16'd163;
+      4'd7:    return 16'd81;
+      4'd8:    return 16'd41;
+      4'd9:    return 16'd20;
+      4'd10:   return 16'd10;
+      4'd11:   return 16'd5;
+      4'd12:   return 16'd3;
+      default: return 16'd1;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  // Lag 2 runs first for the angle, then lag 1 for the magnitude, then the
+  // power sum. A step is skipped when its lag partner was not valid.
+  typedef enum logic [3:0] {
+    IDLE,
+    SUM_LAG2,
+    ROTATE_LAG2,
+    VECTOR_LAG2,
+    CLEAR_LAG1,
+    SUM_LAG1,
+    ROTATE_LAG1,
+    VECTOR_LAG1,
+    SUM_POWER,
+    DONE
+  } step_t;
+
+  step_t       step_q;
+  logic        lag1_q;
+  logic        lag2_q;
+  logic [3:0]  count_q;
+  logic [1:0]  antenna;
+
+  logic signed [33:0] x_q;
+  logic signed [33:0] y_q;
+  logic        [15:0] z_q;
+  logic        [15:0] phi_q;
+  logic        [33:0] mag_q;
+  logic        [31:0] power_q;
+
+  assign antenna = count_q[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      step_q  <= IDLE;
+      lag1_q  <= 1'b0;
+      lag2_q  <= 1'b0;
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + 4'd1;
+      case (step_q)
+        IDLE: begin
+          count_q <= '0;
+          if (sums_valid) begin
+            lag1_q <= lag1_valid;
+            lag2_q <= lag2_valid;
+            if (lag2_valid) begin
+              step_q <= SUM_LAG2;
+            end else if (lag1_valid) begin
+              step_q <= SUM_LAG1;
+            end else begin
+              step_q <= DONE;
+            end
+          end
+        end
+        SUM_LAG2: begin
+          if (count_q == 4'd3) begin
+            step_q <= ROTATE_LAG2;
+          end
+        end
+        ROTATE_LAG2: begin
+          count_q <= '0;
+          step_q  <= VECTOR_LAG2;
+        end
+        VECTOR_LAG2: begin
+          if (count_q == 4'(ITERATIONS - 1)) begin
+            if (lag1_q) begin
+              step_q <= CLEAR_LAG1;
+            end else begin
+              step_q <= DONE;
+            end
+          end
+        end
+        CLEAR_LAG1: begin
+          count_q <= '0;
+          step_q  <= SUM_LAG1;
+        end
+        SUM_LAG1: begin
+          if (count_q == 4'd3) begin
+            step_q <= ROTATE_LAG1;
+          end
+        end
+        ROTATE_LAG1: begin
+          count_q <= '0;
+          step_q  <= VECTOR_LAG1;
+        end
+        VECTOR_LAG1: begin
+          if (count_q == 4'(ITERATIONS - 1)) begin
+            count_q <= '0;
+            step_q  <= SUM_POWER;
+          end
+        end
+        SUM_POWER: begin
+          if (count_q == 4'd3) begin
+            step_q <= DONE;
+          end
+        end
+        default: step_q <= IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Shared adders
+  // ==========================================================================
+  logic signed [33:0] x_addend;
+  logic signed [33:0] y_addend;
+  logic signed [33:0] x_shifted;
+  logic signed [33:0] y_shifted;
+  logic               y_negative;
+
+  assign x_shifted  = x_q >>> count_q;
+  assign y_shifted  = y_q >>> count_q;
+  assign y_negative = y_q[33];
+
+  always_comb begin
+    case (step_q)
+      SUM_LAG2: begin
+        x_addend = 34'(signed'(r2_real[antenna]));
+        y_addend = 34'(signed'(r2_imag[antenna]));
+      end
+      SUM_LAG1: begin
+        x_addend = 34'(signed'(r1_real[antenna]));
+        y_addend = 34'(signed'(r1_imag[antenna]));
+      end
+      SUM_POWER: begin
+        x_addend = {8'd0, p1_power[antenna]};
+        y_addend = '0;
+      end
+      default: begin
+        x_addend = y_negative ? -y_shifted : y_shifted;
+        y_addend = y_negative ? x_shifted  : -x_shifted;
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // CORDIC vectoring
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      x_q <= '0;
+      y_q <= '0;
+      z_q <= '0;
+    end else begin
+      case (step_q)
+        IDLE, CLEAR_LAG1: begin
+          x_q <= '0;
+          y_q <= '0;
+        end
+        ROTATE_LAG2, ROTATE_LAG1: begin
+          if (x_q[33]) begin
+            x_q <= -x_q;
+            y_q <= -y_q;
+            z_q <= 16'h8000;
+          end else begin
+            z_q <= 16'h0000;
+          end
+        end
+        VECTOR_LAG2, VECTOR_LAG1: begin
+          x_q <= x_q + x_addend;
+          y_q <= y_q + y_addend;
+          z_q <= y_negative ? z_q - arctangent(count_q) : z_q + arctangent(count_q);
+        end
+        SUM_LAG2, SUM_LAG1, SUM_POWER: begin
+          x_q <= x_q + x_addend;
+          y_q <= y_q + y_addend;
+        end
+        default: begin
+        end
+      endcase
+      if (step_q == VECTOR_LAG1 && count_q == 4'(ITERATIONS - 1)) begin
+        x_q <= '0;
+        y_q <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Held results
+  // ==========================================================================
+  logic signed [33:0] x_last;
+
+  assign x_last = x_q + x_addend;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      phi_q   <= '0;
+      mag_q   <= '0;
+      power_q <= '0;
+    end else begin
+      if (step_q == VECTOR_LAG2 && count_q == 4'(ITERATIONS - 1)) begin
+        phi_q <= y_negative ? z_q - arctangent(count_q) : z_q + arctangent(count_q);
+      end
+      if (step_q == VECTOR_LAG1 && count_q == 4'(ITERATIONS - 1)) begin
+        mag_q <= x_last;
+      end
+      if (step_q == SUM_POWER && count_q == 4'd3) begin
+        power_q <= x_last[31:0];
+      end
+    end
+  end
+
+  assign est_done  = step_q == DONE;
+  assign phi_valid = lag2_q;
+  assign mag_valid = lag1_q;
+  assign phi       = phi_q;
+  assign mag1      = mag_q;
+  assign p1_sum    = power_q;
+
+endmodule

@@ -1,0 +1,306 @@
+// ============================================================================
+// doppler_loop.sv : second-order Doppler tracking loop
+// ============================================================================
+
+module doppler_loop
+  import ancud_ce_pkg::*;
+(
+  input  logic        clk,
+  input  logic        core_rst_n,
+
+  // Estimator results
+  input  logic        est_done,
+  input  logic        phi_valid,
+  input  logic [15:0] phi,
+  input  logic        mag_valid,
+  input  logic [33:0] mag1,
+  input  logic [31:0] p1_sum,
+
+  // Raw configuration, copied at each update
+  input  logic [15:0] loop_gain,
+  input  logic [15:0] lock_thresh,
+  input  logic [15:0] unlock_thresh,
+  input  logic [3:0]  lock_count,
+  input  logic [23:0] class_thresh,
+
+  // Loop state
+  output logic [5:0]  doppler_bin,
+  output logic [1:0]  doppler_class,
+  output logic [1:0]  lock_state,
+  output logic [15:0] theta,
+  output logic        loop_done
+);
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    IDLE,
+    ERROR,
+    SHIFT,
+    OMEGA,
+    THETA,
+    CLASS,
+    FINISH,
+    DONE
+  } step_t;
+
+  step_t       step_q;
+  step_t       step_after_phase;
+
+  logic        update_phase_q;
+  logic        update_class_q;
+  logic [15:0] phi_q;
+  logic [33:0] mag_q;
+  logic [31:0] power_q;
+
+  logic [15:0] gain_q;
+  logic [15:0] lock_thresh_q;
+  logic [15:0] unlock_thresh_q;
+  logic [3:0]  lock_count_q;
+  logic [23:0] class_thresh_q;
+
+  logic [15:0] theta_q;
+  logic [15:0] omega_q;
+  logic        locked_q;
+  logic [3:0]  lock_cnt_q;
+  logic [1:0]  class_q;
+  logic [5:0]  bin_q;
+
+  logic [15:0] error_q;
+  logic [16:0] magnitude_q;
+  logic [15:0] proportional_q;
+  logic [15:0] integral_q;
+
+  logic [1:0]  threshold_q;
+  logic [2:0]  bit_q;
+  logic [38:0] product_q;
+  logic [1:0]  count_q;
+
+  always_comb begin
+    if (update_class_q) begin
+      step_after_phase = CLASS;
+    end else begin
+      step_after_phase = FINISH;
+    end
+  end
+
+  // ==========================================================================
+  // Input and parameter copies
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      update_phase_q  <= 1'b0;
+      update_class_q  <= 1'b0;
+      phi_q           <= '0;
+      mag_q           <= '0;
+      power_q         <= '0;
+      gain_q          <= RESET_LOOP_GAIN;
+      lock_thresh_q   <= RESET_LOCK_THRESH;
+      unlock_thresh_q <= RESET_UNLOCK;
+      lock_count_q    <= RESET_LOCK_COUNT;
+      class_thresh_q  <= RESET_CLASS;
+    end else if (est_done && step_q == IDLE) begin
+      update_phase_q  <= phi_valid;
+      update_class_q  <= mag_valid;
+      phi_q           <= phi;
+      mag_q           <= mag1;
+      power_q         <= p1_sum;
+      gain_q          <= loop_gain;
+      lock_thresh_q   <= lock_thresh;
+      unlock_thresh_q <= unlock_thresh;
+      lock_count_q    <= lock_count;
+      class_thresh_q  <= class_thresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      step_q <= IDLE;
+    end else begin
+      case (step_q)
+        IDLE: begin
+          if (est_done) begin
+            step_q <= ERROR;
+          end
+        end
+        ERROR: begin
+          if (update_phase_q) begin
+            step_q <= SHIFT;
+          end else begin
+            step_q <= step_after_phase;
+          end
+        end
+        SHIFT:   step_q <= OMEGA;
+        OMEGA:   step_q <= THETA;
+        THETA:   step_q <= step_after_phase;
+        CLASS: begin
+          if (threshold_q == 2'd2 && bit_q == 3'd0) begin
+            step_q <= FINISH;
+          end
+        end
+        FINISH:  step_q <= DONE;
+        default: step_q <= IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Phase error and gains
+  // ==========================================================================
+  logic [3:0]  kp;
+  logic [3:0]  ki;
+  logic [16:0] error_wide;
+
+  assign kp         = locked_q ? gain_q[11:8]  : gain_q[3:0];
+  assign ki         = locked_q ? gain_q[15:12] : gain_q[7:4];
+  assign error_wide = {error_q[15], error_q};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      error_q        <= '0;
+      magnitude_q    <= '0;
+      proportional_q <= '0;
+      integral_q     <= '0;
+    end else begin
+      if (step_q == ERROR) begin
+        error_q <= phi_q - theta_q;
+      end
+      if (step_q == SHIFT) begin
+        magnitude_q    <= error_q[15] ? 17'd0 - error_wide : error_wide;
+        proportional_q <= $signed(error_q) >>> kp;
+        integral_q     <= $signed(error_q) >>> ki;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Frequency, phase and lock state
+  // ==========================================================================
+  logic [16:0] omega_sum;
+  logic [15:0] omega_next;
+  logic        below_lock;
+  logic        above_unlock;
+  logic [3:0]  lock_cnt_next;
+
+  assign omega_sum    = {omega_q[15], omega_q} + {integral_q[15], integral_q};
+  assign below_lock   = magnitude_q < {1'b0, lock_thresh_q};
+  assign above_unlock = magnitude_q > {1'b0, unlock_thresh_q};
+
+  always_comb begin
+    if (omega_sum[16] != omega_sum[15]) begin
+      omega_next = omega_sum[16] ? 16'h8000 : 16'h7FFF;
+    end else begin
+      omega_next = omega_sum[15:0];
+    end
+  end
+
+  always_comb begin
+    if (!below_lock) begin
+      lock_cnt_next = 4'd0;
+    end else if (lock_cnt_q == 4'd15) begin
+      lock_cnt_next = 4'd15;
+    end else begin
+      lock_cnt_next = lock_cnt_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      omega_q    <= '0;
+      theta_q    <= '0;
+      locked_q   <= 1'b0;
+      lock_cnt_q <= '0;
+    end else begin
+      if (step_q == OMEGA) begin
+        omega_q <= omega_next;
+        if (!locked_q) begin
+          lock_cnt_q <= lock_cnt_next;
+          if (lock_cnt_next >= lock_count_q) begin
+            locked_q <= 1'b1;
+          end
+        end else if (above_unlock) begin
+          locked_q   <= 1'b0;
+          lock_cnt_q <= 4'd0;
+        end
+      end
+      if (step_q == THETA) begin
+        theta_q <= theta_q + omega_q + proportional_q;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Spread class
+  // ==========================================================================
+  // The three threshold products are formed by shift and add, MSB first, one
+  // multiplier bit per cycle. The update runs once per TRS symbol, so 26
+  // cycles are affordable and no 32x8 array is needed.
+  logic [7:0]  threshold;
+  logic [39:0] product_next;
+  logic [41:0] mag_scaled;
+  logic        below_threshold;
+
+  always_comb begin
+    case (threshold_q)
+      2'd0:    threshold = class_thresh_q[7:0];
+      2'd1:    threshold = class_thresh_q[15:8];
+      default: threshold = class_thresh_q[23:16];
+    endcase
+  end
+
+  assign product_next    = {product_q, 1'b0} + (threshold[bit_q] ? {8'd0, power_q} : 40'd0);
+  assign mag_scaled      = {mag_q, 8'd0};
+  assign below_threshold = mag_scaled < {2'd0, product_next};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      threshold_q <= '0;
+      bit_q       <= 3'd7;
+      product_q   <= '0;
+      count_q     <= '0;
+      class_q     <= '0;
+    end else begin
+      if (step_q == CLASS) begin
+        bit_q <= bit_q - 3'd1;
+        if (bit_q == 3'd0) begin
+          product_q   <= '0;
+          threshold_q <= threshold_q + 2'd1;
+          if (below_threshold) begin
+            count_q <= count_q + 2'd1;
+          end
+        end else begin
+          product_q <= product_next[38:0];
+        end
+      end else begin
+        threshold_q <= '0;
+        bit_q       <= 3'd7;
+        product_q   <= '0;
+      end
+      if (step_q == ERROR) begin
+        count_q <= '0;
+      end
+      if (step_q == FINISH && update_class_q) begin
+        class_q <= count_q;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Registered outputs
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bin_q <= 6'd32;
+    end else if (step_q == FINISH) begin
+      bin_q <= {~theta_q[15], theta_q[14:10]};
+    end
+  end
+
+  assign doppler_bin   = bin_q;
+  assign doppler_class = class_q;
+  assign lock_state    = {1'b0, locked_q};
+  assign theta         = theta_q;
+  assign loop_done     = step_q == DONE;
+
+endmodule

@@ -1,0 +1,330 @@
+// ============================================================================
+// eesm_rlm.sv : effective SINR, BLER lookup and sync indications
+// ============================================================================
+
+module eesm_rlm
+  import ancud_ce_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  core_rst_n,
+
+  input  logic                  bist_busy,
+  input  logic                  pass_start,
+  input  logic [1:0]            pass_class,
+  input  logic [11:0]           pass_eesm_offset,
+  input  logic [15:0]           pass_qin,
+  input  logic [15:0]           pass_qout,
+
+  // SINR port
+  input  logic                  sinr_valid,
+  input  logic [SINR_BITS-1:0]  sinr_db,
+  input  logic [3:0]            sinr_symbol,
+  input  logic [11:0]           sinr_re,
+
+  // Link monitor results
+  output logic                  rlm_finish,
+  output logic                  rlm_valid,
+  output logic                  rlm_in_sync,
+  output logic                  rlm_out_of_sync,
+  output logic [15:0]           rlm_bler,
+  output logic [1:0]            rlm_class,
+  output logic [5:0]            rlm_eff_index,
+
+  // Table window
+  input  logic                  tbl_req,
+  input  logic                  tbl_we,
+  input  logic [1:0]            tbl_sel,
+  input  logic [7:0]            tbl_addr,
+  input  logic [MAP_BITS-1:0]   tbl_wdata,
+  output logic [MAP_BITS-1:0]   tbl_rdata,
+
+  // BIST collars
+  input  logic                  bist_sel,
+  input  logic                  bist_ce,
+  input  logic                  bist_we,
+  input  logic [7:0]            bist_addr,
+  input  logic                  bist_wdata,
+  output logic [1:0]            bist_all0,
+  output logic [1:0]            bist_all1
+);
+
+  localparam int          MAP_ENTRIES = 64;
+  localparam logic [15:0] SLOT_RES    = 16'(RES_PER_SLOT);
+
+  // ==========================================================================
+  // EESM index per RE
+  // ==========================================================================
+  // idx = clamp((sinr - eesm_offset) >>> 3, 0, 63), in 0.5 dB steps
+  logic signed [12:0] offset_sinr;
+  logic signed [9:0]  step;
+  logic               index_valid;
+  logic               index_last;
+  logic [5:0]         index;
+
+  assign offset_sinr = 13'($signed(sinr_db)) - 13'($signed(pass_eesm_offset));
+  assign step        = 10'(offset_sinr >>> 3);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      index_valid <= 1'b0;
+      index_last  <= 1'b0;
+      index       <= '0;
+    end else begin
+      index_valid <= sinr_valid;
+      index_last  <= sinr_valid && (sinr_symbol == 4'(SYMBOLS - 1)) && (sinr_re == 12'(SUBCARRIERS - 1));
+      if (sinr_valid && (step < 0)) begin
+        index <= '0;
+      end else if (sinr_valid && (step > 10'sd63)) begin
+        index <= 6'd63;
+      end else if (sinr_valid) begin
+        index <= step[5:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Map reads
+  // ==========================================================================
+  // The scan starts only after the last RE has been accumulated, so it never
+  // meets a per-RE read.
+  logic                scan_read;
+  logic [5:0]          scan_index;
+  logic                eesm_ce;
+  logic [7:0]          eesm_addr;
+  logic                eesm_table_hit;
+  logic [MAP_BITS-1:0] eesm_rdata;
+
+  assign eesm_table_hit = tbl_req && (tbl_sel == TABLE_EESM);
+  assign eesm_ce        = index_valid || scan_read || eesm_table_hit;
+
+  always_comb begin
+    if (eesm_table_hit) begin
+      eesm_addr = tbl_addr;
+    end else if (scan_read) begin
+      eesm_addr = {pass_class, scan_index};
+    end else begin
+      eesm_addr = {pass_class, index};
+    end
+  end
+
+  sram_256x32 u_eesm_map (
+    .clk        (clk),
+    .func_ce    (eesm_ce),
+    .func_we    (eesm_table_hit && tbl_we),
+    .func_addr  (eesm_addr),
+    .func_wdata (tbl_wdata),
+    .rdata      (eesm_rdata),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[0]),
+    .bist_all1  (bist_all1[0])
+  );
+
+  // ==========================================================================
+  // Accumulation
+  // ==========================================================================
+  logic                map_re;
+  logic                map_last;
+  logic                map_scan;
+  logic                map_scan_last;
+  logic                value_re;
+  logic                value_last;
+  logic                value_scan;
+  logic                value_scan_last;
+  logic [MAP_BITS-1:0] value;
+  logic [47:0]         accumulator;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      map_re          <= 1'b0;
+      map_last        <= 1'b0;
+      map_scan        <= 1'b0;
+      map_scan_last   <= 1'b0;
+      value_re        <= 1'b0;
+      value_last      <= 1'b0;
+      value_scan      <= 1'b0;
+      value_scan_last <= 1'b0;
+      value           <= '0;
+    end else begin
+      map_re          <= index_valid;
+      map_last        <= index_last;
+      map_scan        <= scan_read;
+      map_scan_last   <= scan_read && (scan_index == 6'(MAP_ENTRIES - 1));
+      value_re        <= map_re;
+      value_last      <= map_last;
+      value_scan      <= map_scan;
+      value_scan_last <= map_scan_last;
+      if (map_re || map_scan) begin
+        value <= eesm_rdata;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      accumulator <= '0;
+    end else if (pass_start) begin
+      accumulator <= '0;
+    end else if (value_re) begin
+      accumulator <= accumulator + 48'(value);
+    end
+  end
+
+  // ==========================================================================
+  // Effective index scan
+  // ==========================================================================
+  // eff counts the entries j with EESM[j] * 45864 > acc, which compares the
+  // mean map value without a divider.
+  logic        product_valid;
+  logic        product_last;
+  logic [47:0] product;
+  logic [6:0]  count;
+  logic        count_done;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      scan_read  <= 1'b0;
+      scan_index <= '0;
+    end else if (value_re && value_last) begin
+      scan_read  <= 1'b1;
+      scan_index <= '0;
+    end else if (scan_read) begin
+      scan_read  <= (scan_index != 6'(MAP_ENTRIES - 1));
+      scan_index <= scan_index + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      product_valid <= 1'b0;
+      product_last  <= 1'b0;
+      product       <= '0;
+    end else begin
+      product_valid <= value_scan;
+      product_last  <= value_scan_last;
+      if (value_scan) begin
+        product <= value * SLOT_RES;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      count      <= '0;
+      count_done <= 1'b0;
+    end else begin
+      count_done <= product_valid && product_last;
+      if (pass_start) begin
+        count <= '0;
+      end else if (product_valid && (product > accumulator)) begin
+        count <= count + 7'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // BLER lookup and indications
+  // ==========================================================================
+  logic [5:0]          effective;
+  logic                bler_ce;
+  logic [7:0]          bler_addr;
+  logic                bler_table_hit;
+  logic [MAP_BITS-1:0] bler_rdata;
+  logic [15:0]         bler;
+
+  assign effective      = count[6] ? 6'd63 : count[5:0];
+  assign bler_table_hit = tbl_req && (tbl_sel == TABLE_BLER);
+  assign bler_ce        = count_done || bler_table_hit;
+  assign bler_addr      = bler_table_hit ? tbl_addr : {pass_class, effective};
+  assign bler           = bler_rdata[15:0];
+
+  sram_256x32 u_bler_map (
+    .clk        (clk),
+    .func_ce    (bler_ce),
+    .func_we    (bler_table_hit && tbl_we),
+    .func_addr  (bler_addr),
+    .func_wdata (tbl_wdata),
+    .rdata      (bler_rdata),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[1]),
+    .bist_all1  (bist_all1[1])
+  );
+
+  // rlm_finish marks the cycle of the BLER read data. The pass controller
+  // drops pass_busy on it, so pass_busy falls as rlm_valid rises.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rlm_finish <= 1'b0;
+    end else begin
+      rlm_finish <= count_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rlm_valid       <= 1'b0;
+      rlm_in_sync     <= 1'b0;
+      rlm_out_of_sync <= 1'b0;
+      rlm_bler        <= '0;
+      rlm_class       <= '0;
+      rlm_eff_index   <= '0;
+    end else begin
+      rlm_valid <= rlm_finish && !bist_busy;
+      if (rlm_finish) begin
+        rlm_in_sync     <= (bler <= pass_qin);
+        rlm_out_of_sync <= (bler >= pass_qout);
+        rlm_bler        <= bler;
+        rlm_class       <= pass_class;
+        rlm_eff_index   <= effective;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Table read data
+  // ==========================================================================
+  // Zero unless the previous request read one of these maps, so the table
+  // units' read data can be ORed at the top.
+  logic eesm_read_q;
+  logic bler_read_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      eesm_read_q <= 1'b0;
+      bler_read_q <= 1'b0;
+    end else begin
+      eesm_read_q <= eesm_table_hit && !tbl_we;
+      bler_read_q <= bler_table_hit && !tbl_we;
+    end
+  end
+
+  always_comb begin
+    if (eesm_read_q) begin
+      tbl_rdata = eesm_rdata;
+    end else if (bler_read_q) begin
+      tbl_rdata = bler_rdata;
+    end else begin
+      tbl_rdata = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Access rules
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      eesm_apart_from_table: assert (!((index_valid || scan_read) && eesm_table_hit));
+      scan_apart_from_res:   assert (!(index_valid && scan_read));
+      bler_apart_from_table: assert (!(count_done && bler_table_hit));
+      bist_only_when_idle:   assert (!(bist_sel && (eesm_ce || bler_ce)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,398 @@
+// ============================================================================
+// pass_ctrl.sv : slot pass start, shadows and RE sequencing
+// ============================================================================
+
+module pass_ctrl
+  import ancud_ce_pkg::*;
+#(
+  parameter int LANES = 2
+)
+(
+  input  logic                      clk,
+  input  logic                      core_rst_n,
+
+  // Start conditions
+  input  logic                      fft_strobe,
+  input  logic                      ctrl_run,
+  input  logic                      tables_lost,
+  input  logic                      bist_busy,
+  input  logic                      ingest_busy,
+  input  logic [HISTORY_SLOTS-1:0]  hist_valid,
+  input  logic [1:0]                hist_ptr,
+
+  // Values taken at pass start
+  input  logic [5:0]                doppler_bin,
+  input  logic [1:0]                doppler_class,
+  input  logic [31:0]               noise_power,
+  input  logic [1:0]                cfg_k0,
+  input  logic [3:0]                cfg_tap_split,
+  input  logic [1:0][31:0]          cfg_ici_ratio,
+  input  logic [11:0]               cfg_eesm_offset,
+  input  logic [1:0][31:0]          cfg_qin,
+  input  logic [1:0][31:0]          cfg_qout,
+
+  // Pass state
+  output logic                      pass_busy,
+  output logic                      pass_active,
+  output logic                      pass_overrun,
+  output logic                      pass_start,
+  input  logic                      rlm_finish,
+
+  // Shadows for the datapath
+  output logic [5:0]                pass_bin,
+  output logic [1:0]                pass_class,
+  output logic [31:0]               pass_noise,
+  output logic [15:0]               pass_ici_ratio,
+  output logic [11:0]               pass_eesm_offset,
+  output logic [15:0]               pass_qin,
+  output logic [15:0]               pass_qout,
+
+  // History reads
+  output logic [LANES-1:0]          pass_rd_en,
+  output logic [LANES-1:0]          pass_rd_ant,
+  output logic [LANES-1:0][7:0]     pass_rd_addr,
+  output logic [LANES-1:0][2:0]     pass_rd_field,
+  output logic [1:0]                pass_old_slot,
+  output logic [1:0]                pass_new_slot,
+
+  // Weight fetch
+  output logic                      coef_fetch,
+  output logic [3:0]                coef_symbol,
+  output logic                      coef_load,
+
+  // Frequency interpolation controls
+  output logic                      interp_phase,
+  output logic [1:0]                interp_fraction,
+  output logic                      interp_edge,
+  output logic                      interp_advance,
+
+  // Port observation for the latency check
+  input  logic                      sinr_valid,
+  input  logic [3:0]                sinr_symbol,
+  input  logic [11:0]               sinr_re
+);
+
+  localparam int APL        = ANTENNAS / LANES;
+  localparam int LAST_RE    = SUBCARRIERS - 1;
+  localparam int TAIL_RE    = 4 * LAST_PILOT;
+  localparam int LAST_WORD  = LAST_PILOT / FIELDS_PER_WORD;
+  localparam int LAST_FIELD = LAST_PILOT % FIELDS_PER_WORD;
+  localparam int INTERP_LAG = 4;
+  localparam int PORT_LIMIT = 16;
+
+  // ==========================================================================
+  // Strobe and start
+  // ==========================================================================
+  logic pending_q;
+  logic running_q;
+  logic two_valid;
+  logic evaluate;
+  logic start;
+
+  assign two_valid = hist_valid[hist_ptr] && hist_valid[hist_ptr - 2'd1];
+  assign evaluate  = pending_q && !ingest_busy && !bist_busy;
+  assign start     = evaluate && ctrl_run && !tables_lost && two_valid;
+
+  // A strobe that meets a running or pending pass is dropped with an overrun.
+  // A pending strobe that finds the pass conditions false is dropped quietly.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pending_q    <= 1'b0;
+      pass_overrun <= 1'b0;
+    end else begin
+      pass_overrun <= fft_strobe && (pending_q || running_q);
+      if (evaluate) begin
+        pending_q <= 1'b0;
+      end else if (fft_strobe && !running_q) begin
+        pending_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      running_q  <= 1'b0;
+      pass_start <= 1'b0;
+    end else begin
+      pass_start <= start;
+      if (start) begin
+        running_q <= 1'b1;
+      end else if (rlm_finish) begin
+        running_q <= 1'b0;
+      end
+    end
+  end
+
+  assign pass_busy   = running_q || pending_q;
+  assign pass_active = running_q;
+
+  // ==========================================================================
+  // Pass shadows
+  // ==========================================================================
+  logic [1:0]               k0_q;
+  logic [3:0]               tap_split_q;
+  logic [1:0]               newest_q;
+  logic [HISTORY_SLOTS-1:0] valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      k0_q             <= RESET_K0;
+      tap_split_q      <= RESET_TAP_SPLIT;
+      newest_q         <= 2'd3;
+      valid_q          <= '0;
+      pass_bin         <= 6'd32;
+      pass_class       <= '0;
+      pass_noise       <= '0;
+      pass_ici_ratio   <= '0;
+      pass_eesm_offset <= RESET_EESM_OFFSET;
+      pass_qin         <= RESET_QIN;
+      pass_qout        <= RESET_QOUT;
+    end else if (start) begin
+      k0_q             <= cfg_k0;
+      tap_split_q      <= cfg_tap_split;
+      newest_q         <= hist_ptr;
+      valid_q          <= hist_valid;
+      pass_bin         <= doppler_bin;
+      pass_class       <= doppler_class;
+      pass_noise       <= noise_power;
+      pass_ici_ratio   <= cfg_ici_ratio[doppler_class[1]][16 * doppler_class[0] +: 16];
+      pass_eesm_offset <= cfg_eesm_offset;
+      pass_qin         <= cfg_qin[doppler_class[1]][16 * doppler_class[0] +: 16];
+      pass_qout        <= cfg_qout[doppler_class[1]][16 * doppler_class[0] +: 16];
+    end
+  end
+
+  // ==========================================================================
+  // RE sequencer
+  // ==========================================================================
+  logic        issue_q;
+  logic [3:0]  symbol_q;
+  logic [11:0] re_q;
+  logic        phase_q;
+  logic [7:0]  word_q;
+  logic [2:0]  field_q;
+  logic [1:0]  fraction_q;
+  logic        advance_q;
+  logic        re_done;
+  logic        symbol_done;
+  logic        pass_done;
+  logic [11:0] next_re;
+  logic [1:0]  next_fraction;
+  logic        next_inside;
+  logic        at_last_pilot;
+  logic        step_pilot;
+  logic        head;
+  logic        tail;
+
+  assign re_done     = (APL == 1) || phase_q;
+  assign symbol_done = re_done && (re_q == 12'(LAST_RE));
+  assign pass_done   = symbol_done && (symbol_q == 4'(SYMBOLS - 1));
+
+  // Pilot index r = clamp(ceil((k - k0) / 4), 0, 818) advances on the RE one
+  // past each pilot, and stops at the last pilot.
+  assign next_re       = re_q + 12'd1;
+  assign next_fraction = fraction_q + 2'd1;
+  assign next_inside   = (next_re > 12'(k0_q));
+  assign at_last_pilot = (word_q == 8'(LAST_WORD)) && (field_q == 3'(LAST_FIELD));
+  assign step_pilot    = next_inside && (next_fraction == 2'd1) && !at_last_pilot;
+
+  // Band edges: k <= k0 and k >= k0 + 3272
+  assign head = (re_q < 12'd4) && (re_q[1:0] <= k0_q);
+  assign tail = (re_q >= 12'(TAIL_RE)) && (re_q[1:0] >= k0_q);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      issue_q    <= 1'b0;
+      symbol_q   <= '0;
+      re_q       <= '0;
+      phase_q    <= 1'b0;
+      word_q     <= '0;
+      field_q    <= '0;
+      fraction_q <= '0;
+      advance_q  <= 1'b0;
+    end else if (pass_start) begin
+      issue_q    <= 1'b1;
+      symbol_q   <= '0;
+      re_q       <= '0;
+      phase_q    <= 1'b0;
+      word_q     <= '0;
+      field_q    <= '0;
+      fraction_q <= 2'd0 - k0_q;
+      advance_q  <= 1'b1;
+    end else if (issue_q) begin
+      phase_q <= !re_done;
+      if (pass_done) begin
+        issue_q <= 1'b0;
+      end else if (symbol_done) begin
+        symbol_q   <= symbol_q + 4'd1;
+        re_q       <= '0;
+        word_q     <= '0;
+        field_q    <= '0;
+        fraction_q <= 2'd0 - k0_q;
+        advance_q  <= 1'b1;
+      end else if (re_done) begin
+        re_q       <= next_re;
+        fraction_q <= next_fraction;
+        advance_q  <= step_pilot;
+        if (step_pilot && (field_q == 3'(FIELDS_PER_WORD - 1))) begin
+          word_q  <= word_q + 8'd1;
+          field_q <= '0;
+        end else if (step_pilot) begin
+          field_q <= field_q + 3'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tap selection
+  // ==========================================================================
+  logic [1:0] age0;
+  logic [1:0] age1;
+  logic [1:0] age2;
+  logic       use_older;
+
+  assign age0      = newest_q;
+  assign age1      = newest_q - 2'd1;
+  assign age2      = newest_q - 2'd2;
+  assign use_older = (symbol_q < tap_split_q) && valid_q[age2];
+
+  // ==========================================================================
+  // History read registers
+  // ==========================================================================
+  // One copy per lane, so each antenna channel pair gets its own driver.
+  logic       read_first;
+  logic [1:0] read_fraction;
+  logic       read_edge;
+  logic       read_advance;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        pass_rd_en[j]    <= 1'b0;
+        pass_rd_ant[j]   <= 1'b0;
+        pass_rd_addr[j]  <= '0;
+        pass_rd_field[j] <= '0;
+      end else begin
+        pass_rd_en[j]    <= issue_q;
+        pass_rd_ant[j]   <= phase_q;
+        pass_rd_addr[j]  <= word_q;
+        pass_rd_field[j] <= field_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pass_old_slot <= '0;
+      pass_new_slot <= '0;
+      read_first    <= 1'b0;
+      read_fraction <= '0;
+      read_edge     <= 1'b0;
+      read_advance  <= 1'b0;
+    end else begin
+      pass_old_slot <= use_older ? age2 : age1;
+      pass_new_slot <= use_older ? age1 : age0;
+      read_first    <= issue_q && (re_q == '0) && !phase_q;
+      read_fraction <= fraction_q;
+      read_edge     <= head || tail;
+      read_advance  <= advance_q;
+    end
+  end
+
+  // ==========================================================================
+  // Weight fetch and load
+  // ==========================================================================
+  // Symbol 0 is fetched right after the start. Every later symbol is fetched
+  // in the cycle after the previous word moves into the weight register.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      coef_fetch  <= 1'b0;
+      coef_symbol <= '0;
+      coef_load   <= 1'b0;
+    end else begin
+      coef_load <= read_first;
+      if (start) begin
+        coef_fetch  <= 1'b1;
+        coef_symbol <= '0;
+      end else if (coef_load && (coef_symbol != 4'(SYMBOLS - 1))) begin
+        coef_fetch  <= 1'b1;
+        coef_symbol <= coef_symbol + 4'd1;
+      end else begin
+        coef_fetch  <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Interpolation controls
+  // ==========================================================================
+  // The controls wait out the history read and the two time interpolation
+  // stages, so they meet each estimate at the frequency interpolator.
+  logic [INTERP_LAG-1:0]       phase_delay;
+  logic [INTERP_LAG-1:0][1:0]  fraction_delay;
+  logic [INTERP_LAG-1:0]       edge_delay;
+  logic [INTERP_LAG-1:0]       advance_delay;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      phase_delay    <= '0;
+      fraction_delay <= '0;
+      edge_delay     <= '0;
+      advance_delay  <= '0;
+    end else begin
+      phase_delay    <= {phase_delay[INTERP_LAG-2:0], pass_rd_ant[0]};
+      fraction_delay <= {fraction_delay[INTERP_LAG-2:0], read_fraction};
+      edge_delay     <= {edge_delay[INTERP_LAG-2:0], read_edge};
+      advance_delay  <= {advance_delay[INTERP_LAG-2:0], read_advance};
+    end
+  end
+
+  assign interp_phase    = phase_delay[INTERP_LAG-1];
+  assign interp_fraction = fraction_delay[INTERP_LAG-1];
+  assign interp_edge     = edge_delay[INTERP_LAG-1];
+  assign interp_advance  = advance_delay[INTERP_LAG-1];
+
+  // ==========================================================================
+  // Read to port latency check
+  // ==========================================================================
+  // Every RE read must show at the sinr_ port within 16 cycles of its first
+  // history read. The port count leads the count of reads 16 cycles old,
+  // and the port order is checked against an own symbol and RE count.
+  logic [PORT_LIMIT-1:0] read_window;
+  logic signed [7:0]     port_lead;
+  logic signed [7:0]     port_lead_next;
+  logic [3:0]            expect_symbol;
+  logic [11:0]           expect_re;
+
+  assign port_lead_next = port_lead + 8'(sinr_valid) - 8'(read_window[PORT_LIMIT-1]);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_window   <= '0;
+      port_lead     <= '0;
+      expect_symbol <= '0;
+      expect_re     <= '0;
+    end else begin
+      read_window <= {read_window[PORT_LIMIT-2:0], pass_rd_en[0] && !pass_rd_ant[0]};
+      port_lead   <= port_lead_next;
+      if (pass_start) begin
+        expect_symbol <= '0;
+        expect_re     <= '0;
+      end else if (sinr_valid && (expect_re == 12'(LAST_RE))) begin
+        expect_symbol <= expect_symbol + 4'd1;
+        expect_re     <= '0;
+      end else if (sinr_valid) begin
+        expect_re <= expect_re + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      read_reaches_port: assert (port_lead_next >= 0);
+      port_in_order:     assert (!sinr_valid || ((sinr_symbol == expect_symbol) && (sinr_re == expect_re)));
+    end
+  end
+
+endmodule

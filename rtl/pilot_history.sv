@@ -1,0 +1,514 @@
+// ============================================================================
+// pilot_history.sv : pilot history macros and lane read select
+// ============================================================================
+
+module pilot_history
+  import ancud_ce_pkg::*;
+#(
+  parameter int LANES = 2
+)
+(
+  input  logic                                   clk,
+  input  logic                                   core_rst_n,
+
+  // Write port
+  input  logic                                   hist_wr_en,
+  input  logic [1:0]                             hist_wr_slot,
+  input  logic [7:0]                             hist_wr_addr,
+  input  logic [ANTENNAS-1:0][HISTORY_BITS-1:0]  hist_wr_data,
+  input  logic                                   hist_sym_start,
+  input  logic                                   hist_sym_done,
+
+  // Lag read port
+  input  logic                                   lag_rd_en,
+  input  logic [7:0]                             lag_rd_addr,
+  input  logic [1:0]                             lag1_slot,
+  input  logic [1:0]                             lag2_slot,
+  output logic [ANTENNAS-1:0][HISTORY_BITS-1:0]  lag1_data,
+  output logic [ANTENNAS-1:0][HISTORY_BITS-1:0]  lag2_data,
+
+  // Symbol state
+  input  logic                                   bist_start,
+  output logic [HISTORY_SLOTS-1:0]               hist_valid,
+  output logic [1:0]                             hist_ptr,
+
+  // Pass read port
+  input  logic [LANES-1:0]                       pass_rd_en,
+  input  logic [LANES-1:0]                       pass_rd_ant,
+  input  logic [LANES-1:0][7:0]                  pass_rd_addr,
+  input  logic [LANES-1:0][2:0]                  pass_rd_field,
+  input  logic [1:0]                             pass_old_slot,
+  input  logic [1:0]                             pass_new_slot,
+  output logic [LANES-1:0]                       h_valid,
+  output logic [LANES-1:0][ESTIMATE_BITS-1:0]    h_old,
+  output logic [LANES-1:0][ESTIMATE_BITS-1:0]    h_new,
+
+  // BIST collars
+  input  logic                                   bist_sel,
+  input  logic                                   bist_ce,
+  input  logic                                   bist_we,
+  input  logic [7:0]                             bist_addr,
+  input  logic                                   bist_wdata,
+  output logic [HISTORY_MACROS-1:0]              bist_all0,
+  output logic [HISTORY_MACROS-1:0]              bist_all1
+);
+
+  localparam int APL = ANTENNAS / LANES;
+
+  // ==========================================================================
+  // Slot pointer and valid flags
+  // ==========================================================================
+  logic [1:0] fill_slot;
+
+  assign fill_slot = hist_ptr + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hist_ptr   <= 2'd3;
+      hist_valid <= '0;
+    end else if (bist_start) begin
+      hist_ptr   <= 2'd3;
+      hist_valid <= '0;
+    end else if (hist_sym_done) begin
+      hist_ptr              <= fill_slot;
+      hist_valid[fill_slot] <= 1'b1;
+    end else if (hist_sym_start) begin
+      hist_valid[fill_slot] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Macro port arbitration
+  // ==========================================================================
+  // The write, lag and pass users never meet on one macro, so the address
+  // mux order carries no priority. The access rules below check it.
+  logic [HISTORY_MACROS-1:0]                    macro_ce;
+  logic [HISTORY_MACROS-1:0]                    macro_we;
+  logic [HISTORY_MACROS-1:0][7:0]               macro_addr;
+  logic [HISTORY_MACROS-1:0][HISTORY_BITS-1:0]  macro_rdata;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
+    localparam int LANE = a / APL;
+
+    logic pass_pick;
+
+    if (APL == 1) begin : g_single
+      assign pass_pick = pass_rd_en[LANE];
+    end else begin : g_shared
+      assign pass_pick = pass_rd_en[LANE] && (pass_rd_ant[LANE] == 1'(a % APL));
+    end
+
+    for (genvar s = 0; s < HISTORY_SLOTS; s++) begin : g_slot
+      localparam int INDEX = HISTORY_SLOTS * a + s;
+
+      logic write_hit;
+      logic lag_hit;
+      logic pass_hit;
+
+      assign write_hit = hist_wr_en && (hist_wr_slot == 2'(s));
+      assign lag_hit   = lag_rd_en && ((lag1_slot == 2'(s)) || (lag2_slot == 2'(s)));
+      assign pass_hit  = pass_pick && ((pass_old_slot == 2'(s)) || (pass_new_slot == 2'(s)));
+
+      assign macro_ce[INDEX] = write_hit || lag_hit || pass_hit;
+      assign macro_we[INDEX] = write_hit;
+
+      always_comb begin
+        if (write_hit) begin
+          macro_addr[INDEX] = hist_wr_addr;
+        end else if (lag_hit) begin
+          macro_addr[INDEX] = lag_rd_addr;
+        end else begin
+          macro_addr[INDEX] = pass_rd_addr[LANE];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // History macros
+  // ==========================================================================
+
+  sram_256x128 u_hist_a0_s0 (
+    .clk        (clk),
+    .func_ce    (macro_ce[0]),
+    .func_we    (macro_we[0]),
+    .func_addr  (macro_addr[0]),
+    .func_wdata (hist_wr_data[0]),
+    .rdata      (macro_rdata[0]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[0]),
+    .bist_all1  (bist_all1[0])
+  );
+
+  sram_256x128 u_hist_a0_s1 (
+    .clk        (clk),
+    .func_ce    (macro_ce[1]),
+    .func_we    (macro_we[1]),
+    .func_addr  (macro_addr[1]),
+    .func_wdata (hist_wr_data[0]),
+    .rdata      (macro_rdata[1]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[1]),
+    .bist_all1  (bist_all1[1])
+  );
+
+  sram_256x128 u_hist_a0_s2 (
+    .clk        (clk),
+    .func_ce    (macro_ce[2]),
+    .func_we    (macro_we[2]),
+    .func_addr  (macro_addr[2]),
+    .func_wdata (hist_wr_data[0]),
+    .rdata      (macro_rdata[2]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[2]),
+    .bist_all1  (bist_all1[2])
+  );
+
+  sram_256x128 u_hist_a0_s3 (
+    .clk        (clk),
+    .func_ce    (macro_ce[3]),
+    .func_we    (macro_we[3]),
+    .func_addr  (macro_addr[3]),
+    .func_wdata (hist_wr_data[0]),
+    .rdata      (macro_rdata[3]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[3]),
+    .bist_all1  (bist_all1[3])
+  );
+
+  sram_256x128 u_hist_a1_s0 (
+    .clk        (clk),
+    .func_ce    (macro_ce[4]),
+    .func_we    (macro_we[4]),
+    .func_addr  (macro_addr[4]),
+    .func_wdata (hist_wr_data[1]),
+    .rdata      (macro_rdata[4]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[4]),
+    .bist_all1  (bist_all1[4])
+  );
+
+  sram_256x128 u_hist_a1_s1 (
+    .clk        (clk),
+    .func_ce    (macro_ce[5]),
+    .func_we    (macro_we[5]),
+    .func_addr  (macro_addr[5]),
+    .func_wdata (hist_wr_data[1]),
+    .rdata      (macro_rdata[5]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[5]),
+    .bist_all1  (bist_all1[5])
+  );
+
+  sram_256x128 u_hist_a1_s2 (
+    .clk        (clk),
+    .func_ce    (macro_ce[6]),
+    .func_we    (macro_we[6]),
+    .func_addr  (macro_addr[6]),
+    .func_wdata (hist_wr_data[1]),
+    .rdata      (macro_rdata[6]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[6]),
+    .bist_all1  (bist_all1[6])
+  );
+
+  sram_256x128 u_hist_a1_s3 (
+    .clk        (clk),
+    .func_ce    (macro_ce[7]),
+    .func_we    (macro_we[7]),
+    .func_addr  (macro_addr[7]),
+    .func_wdata (hist_wr_data[1]),
+    .rdata      (macro_rdata[7]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[7]),
+    .bist_all1  (bist_all1[7])
+  );
+
+  sram_256x128 u_hist_a2_s0 (
+    .clk        (clk),
+    .func_ce    (macro_ce[8]),
+    .func_we    (macro_we[8]),
+    .func_addr  (macro_addr[8]),
+    .func_wdata (hist_wr_data[2]),
+    .rdata      (macro_rdata[8]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[8]),
+    .bist_all1  (bist_all1[8])
+  );
+
+  sram_256x128 u_hist_a2_s1 (
+    .clk        (clk),
+    .func_ce    (macro_ce[9]),
+    .func_we    (macro_we[9]),
+    .func_addr  (macro_addr[9]),
+    .func_wdata (hist_wr_data[2]),
+    .rdata      (macro_rdata[9]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[9]),
+    .bist_all1  (bist_all1[9])
+  );
+
+  sram_256x128 u_hist_a2_s2 (
+    .clk        (clk),
+    .func_ce    (macro_ce[10]),
+    .func_we    (macro_we[10]),
+    .func_addr  (macro_addr[10]),
+    .func_wdata (hist_wr_data[2]),
+    .rdata      (macro_rdata[10]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[10]),
+    .bist_all1  (bist_all1[10])
+  );
+
+  sram_256x128 u_hist_a2_s3 (
+    .clk        (clk),
+    .func_ce    (macro_ce[11]),
+    .func_we    (macro_we[11]),
+    .func_addr  (macro_addr[11]),
+    .func_wdata (hist_wr_data[2]),
+    .rdata      (macro_rdata[11]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[11]),
+    .bist_all1  (bist_all1[11])
+  );
+
+  sram_256x128 u_hist_a3_s0 (
+    .clk        (clk),
+    .func_ce    (macro_ce[12]),
+    .func_we    (macro_we[12]),
+    .func_addr  (macro_addr[12]),
+    .func_wdata (hist_wr_data[3]),
+    .rdata      (macro_rdata[12]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[12]),
+    .bist_all1  (bist_all1[12])
+  );
+
+  sram_256x128 u_hist_a3_s1 (
+    .clk        (clk),
+    .func_ce    (macro_ce[13]),
+    .func_we    (macro_we[13]),
+    .func_addr  (macro_addr[13]),
+    .func_wdata (hist_wr_data[3]),
+    .rdata      (macro_rdata[13]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[13]),
+    .bist_all1  (bist_all1[13])
+  );
+
+  sram_256x128 u_hist_a3_s2 (
+    .clk        (clk),
+    .func_ce    (macro_ce[14]),
+    .func_we    (macro_we[14]),
+    .func_addr  (macro_addr[14]),
+    .func_wdata (hist_wr_data[3]),
+    .rdata      (macro_rdata[14]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[14]),
+    .bist_all1  (bist_all1[14])
+  );
+
+  sram_256x128 u_hist_a3_s3 (
+    .clk        (clk),
+    .func_ce    (macro_ce[15]),
+    .func_we    (macro_we[15]),
+    .func_addr  (macro_addr[15]),
+    .func_wdata (hist_wr_data[3]),
+    .rdata      (macro_rdata[15]),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_all0  (bist_all0[15]),
+    .bist_all1  (bist_all1[15])
+  );
+
+  // ==========================================================================
+  // Lag read data
+  // ==========================================================================
+  logic [1:0] lag1_slot_q;
+  logic [1:0] lag2_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lag1_slot_q <= '0;
+      lag2_slot_q <= '0;
+    end else if (lag_rd_en) begin
+      lag1_slot_q <= lag1_slot;
+      lag2_slot_q <= lag2_slot;
+    end
+  end
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_lag
+    assign lag1_data[a] = pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], lag1_slot_q);
+    assign lag2_data[a] = pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], lag2_slot_q);
+  end
+
+  // ==========================================================================
+  // Pass read select
+  // ==========================================================================
+  // Each antenna channel keeps its own copy of the select state, so only the
+  // two chosen 24-bit estimates leave the channel.
+  logic [ANTENNAS-1:0][1:0]                old_slot_q;
+  logic [ANTENNAS-1:0][1:0]                new_slot_q;
+  logic [ANTENNAS-1:0][2:0]                field_q;
+  logic [ANTENNAS-1:0][ESTIMATE_BITS-1:0]  old_estimate;
+  logic [ANTENNAS-1:0][ESTIMATE_BITS-1:0]  new_estimate;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_channel
+    localparam int LANE = a / APL;
+
+    logic [119:0] old_word;
+    logic [119:0] new_word;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        old_slot_q[a] <= '0;
+        new_slot_q[a] <= '0;
+        field_q[a]    <= '0;
+      end else if (pass_rd_en[LANE]) begin
+        old_slot_q[a] <= pass_old_slot;
+        new_slot_q[a] <= pass_new_slot;
+        field_q[a]    <= pass_rd_field[LANE];
+      end
+    end
+
+    // Symbol select
+    assign old_word = 120'(pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], old_slot_q[a]));
+    assign new_word = 120'(pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], new_slot_q[a]));
+
+    // Word select
+    assign old_estimate[a] = pick_field(old_word, field_q[a]);
+    assign new_estimate[a] = pick_field(new_word, field_q[a]);
+  end
+
+  // ==========================================================================
+  // Interpolation registers
+  // ==========================================================================
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic read_q;
+    logic antenna_q;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        read_q    <= 1'b0;
+        antenna_q <= 1'b0;
+      end else begin
+        read_q    <= pass_rd_en[j];
+        antenna_q <= pass_rd_ant[j];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        h_valid[j] <= 1'b0;
+        h_old[j]   <= '0;
+        h_new[j]   <= '0;
+      end else begin
+        h_valid[j] <= read_q;
+        if (read_q) begin
+          h_old[j] <= (antenna_q && (APL > 1)) ? old_estimate[APL * j + APL - 1] : old_estimate[APL * j];
+          h_new[j] <= (antenna_q && (APL > 1)) ? new_estimate[APL * j + APL - 1] : new_estimate[APL * j];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Select functions
+  // ==========================================================================
+  function automatic logic [HISTORY_BITS-1:0] pick_word(input logic [HISTORY_SLOTS-1:0][HISTORY_BITS-1:0] words,
+                                                        input logic [1:0]                                  slot);
+    case (slot)
+      2'd0:    return words[0];
+      2'd1:    return words[1];
+      2'd2:    return words[2];
+      default: return words[3];
+    endcase
+  endfunction
+
+  function automatic logic [ESTIMATE_BITS-1:0] pick_field(input logic [119:0] word,
+                                                          input logic [2:0]   field);
+    case (field)
+      3'd0:    return word[23:0];
+      3'd1:    return word[47:24];
+      3'd2:    return word[71:48];
+      3'd3:    return word[95:72];
+      default: return word[119:96];
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Access rules
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      pass_apart_from_ingest: assert (!((|pass_rd_en) && (hist_wr_en || lag_rd_en)));
+      lag_apart_from_fill:    assert (!(lag_rd_en && ((lag1_slot == fill_slot) || (lag2_slot == fill_slot))));
+      write_to_fill_slot:     assert (!(hist_wr_en && (hist_wr_slot != fill_slot)));
+      bist_only_when_idle:    assert (!(bist_sel && (hist_wr_en || lag_rd_en || (|pass_rd_en))));
+    end
+  end
+
+endmodule
