@@ -145,6 +145,8 @@ module ancud_ce
   logic                                  pass_busy;
   logic                                  pass_active;
   logic                                  pass_overrun;
+  logic                                  sinr_valid_q;
+  logic                                  rlm_valid_q;
   logic                                  pass_start;
   logic                                  rlm_finish;
   logic [5:0]                            pass_bin;
@@ -234,7 +236,7 @@ module ancud_ce
     .fft_symbol      (fft_symbol),
     .fft_slot        (fft_slot),
     .fft_strobe      (fft_strobe),
-    .pass_active     (pass_active),
+    .pass_active     (pass_busy),
     .bist_busy       (bist_busy),
     .hist_valid      (hist_valid),
     .hist_ptr        (hist_ptr),
@@ -455,7 +457,7 @@ module ancud_ce
     .interp_fraction  (interp_fraction),
     .interp_edge      (interp_edge),
     .interp_advance   (interp_advance),
-    .sinr_valid       (sinr_valid),
+    .sinr_valid       (sinr_valid_q),
     .sinr_symbol      (sinr_symbol),
     .sinr_re          (sinr_re)
   );
@@ -529,7 +531,7 @@ module ancud_ce
     .g_phase        (g_phase[0]),
     .g_re           (g_re),
     .g_im           (g_im),
-    .sinr_valid     (sinr_valid),
+    .sinr_valid     (sinr_valid_q),
     .sinr_db        (sinr_db),
     .sinr_symbol    (sinr_symbol),
     .sinr_re        (sinr_re)
@@ -544,12 +546,12 @@ module ancud_ce
     .pass_eesm_offset (pass_eesm_offset),
     .pass_qin         (pass_qin),
     .pass_qout        (pass_qout),
-    .sinr_valid       (sinr_valid),
+    .sinr_valid       (sinr_valid_q),
     .sinr_db          (sinr_db),
     .sinr_symbol      (sinr_symbol),
     .sinr_re          (sinr_re),
     .rlm_finish       (rlm_finish),
-    .rlm_valid        (rlm_valid),
+    .rlm_valid        (rlm_valid_q),
     .rlm_in_sync      (rlm_in_sync),
     .rlm_out_of_sync  (rlm_out_of_sync),
     .rlm_bler         (rlm_bler),
@@ -685,5 +687,11 @@ module ancud_ce
   // Chains are stitched after synthesis, which drives scan_out and reads
   // scan_en and scan_in.
   assign scan_out = '0;
+
+  // Output valids
+  // The valid flops clear on the first clock edge of a reset; the gate also
+  // holds them low between the asynchronous assertion and that edge.
+  assign sinr_valid = sinr_valid_q && core_rst_n;
+  assign rlm_valid  = rlm_valid_q && core_rst_n;
 
 endmodule

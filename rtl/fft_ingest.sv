@@ -79,7 +79,7 @@ module fft_ingest
   logic [11:0] re_index;
   logic [12:0] offset;
 
-  assign fft_ready     = ready_q && !bist_busy;
+  assign fft_ready     = ready_q && !bist_busy && core_rst_n;
   assign accept        = fft_valid && fft_ready;
   assign accept_first  = accept && fft_first;
   assign accept_symbol = accept && (fft_first || receiving_q);

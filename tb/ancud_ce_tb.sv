@@ -1,0 +1,2023 @@
+// ============================================================================
+// ancud_ce_tb.sv : self-checking top-level testbench of ancud_ce
+// ============================================================================
+
+module ancud_ce_tb;
+
+  import ancud_ce_pkg::*;
+
+  // ==========================================================================
+  // Bench limits
+  // ==========================================================================
+  localparam int MAX_SYMBOLS    = 32;
+  localparam int MAX_PASSES     = 8;
+  localparam int MAX_INIT       = 4096;
+  localparam int MAX_RES        = MAX_SYMBOLS * SUBCARRIERS;
+  localparam int MAX_OUTPUTS    = MAX_PASSES * RES_PER_SLOT;
+  localparam int COEF_WORDS     = 1024;
+  localparam int MAP_ENTRIES    = 256;
+  localparam int CORE_RESET_MIN = 4;
+  localparam int AXI_RESET_MIN  = 6;
+  localparam int BIST_LIMIT     = 3000;
+  localparam int AXI_TIMEOUT    = 256;
+
+  // A BIST request passes the pin flops or the register write before it is
+  // decided within 3 cycles, so fft_ready is judged only after this delay.
+  localparam int START_DECISION = 6;
+  localparam int REPORT_LIMIT   = 12;
+
+  // DOPPLER and NOISE are read this many cycles after a symbol's last RE,
+  // which leaves the loop time to update and is well inside the 3,276
+  // cycles before the next symbol can end.
+  localparam int UPDATE_WAIT    = 1000;
+
+  localparam logic [1:0]  OKAY          = 2'b00;
+  localparam logic [1:0]  SLVERR        = 2'b10;
+  localparam logic [47:0] INIT_END      = 48'hFFFF_0000_0000;
+  localparam logic [31:0] STATUS_RESET  = 32'h0000_3008;
+  localparam logic [31:0] DOPPLER_RESET = 32'h0000_0020;
+  localparam logic [31:0] CTRL_RUN      = 32'h0000_0001;
+  localparam logic [31:0] CTRL_READY    = 32'h0000_0002;
+
+  localparam int PASS_BUSY      = 0;
+  localparam int INGEST_BUSY    = 1;
+  localparam int BIST_BUSY      = 2;
+  localparam int TABLES_LOST    = 3;
+  localparam int PASS_OVERRUN   = 4;
+  localparam int BIST_REFUSED   = 5;
+
+  localparam int MBIST_BUSY     = 0;
+  localparam int MBIST_DONE     = 1;
+  localparam int MBIST_FAILED   = 2;
+  localparam int MBIST_REFUSED  = 3;
+
+  localparam int PHASE_TOGGLE   = 0;
+  localparam int PHASE_HIGH     = 1;
+  localparam int PHASE_LOW      = 2;
+
+  localparam int RESET_CORE     = 0;
+  localparam int RESET_AXI      = 1;
+  localparam int RESET_BOTH     = 2;
+
+  // ==========================================================================
+  // Configuration registers with reset values and writable bits
+  // ==========================================================================
+  localparam int CONFIG_REGS = 14;
+
+  localparam logic [15:0] CONFIG_ADDR [CONFIG_REGS] = '{
+    ADDR_SCRAMBLE,     ADDR_LAYOUT,       ADDR_LOOP_GAIN,    ADDR_LOCK,
+    ADDR_LOCK_COUNT,   ADDR_CLASS_THRESH, ADDR_ICI_COEF,     ADDR_ICI_RATIO01,
+    ADDR_ICI_RATIO23,  ADDR_EESM_OFFSET,  ADDR_QIN01,        ADDR_QIN23,
+    ADDR_QOUT01,       ADDR_QOUT23
+  };
+
+  localparam logic [31:0] CONFIG_RESET [CONFIG_REGS] = '{
+    32'h0000_0000,     32'h0000_0050,     32'h0000_6421,     32'h1000_0400,
+    32'h0000_0004,     32'h008C_B4C8,     32'h0000_0000,     32'h0000_0000,
+    32'h0000_0000,     32'h0000_0F60,     32'h199A_199A,     32'h199A_199A,
+    32'h6666_6666,     32'h6666_6666
+  };
+
+  localparam logic [31:0] CONFIG_MASK [CONFIG_REGS] = '{
+    32'h0000_03FF,     32'h0000_00F3,     32'h0000_FFFF,     32'hFFFF_FFFF,
+    32'h0000_000F,     32'h00FF_FFFF,     32'hFFFF_FFFF,     32'hFFFF_FFFF,
+    32'hFFFF_FFFF,     32'h0000_0FFF,     32'hFFFF_FFFF,     32'hFFFF_FFFF,
+    32'hFFFF_FFFF,     32'hFFFF_FFFF
+  };
+
+  // ==========================================================================
+  // Block ports
+  // ==========================================================================
+  logic          clk;
+  logic          rst_n;
+  logic          axi_rst_n;
+  logic          clk_div_phase;
+  logic          test_mode;
+
+  logic          fft_valid;
+  logic          fft_ready;
+  logic [95:0]   fft_data;
+  logic          fft_first;
+  logic [3:0]    fft_symbol;
+  logic [4:0]    fft_slot;
+  logic          fft_strobe;
+
+  logic          sinr_valid;
+  logic [11:0]   sinr_db;
+  logic [3:0]    sinr_symbol;
+  logic [11:0]   sinr_re;
+
+  logic          rlm_valid;
+  logic          rlm_in_sync;
+  logic          rlm_out_of_sync;
+  logic [15:0]   rlm_bler;
+  logic [1:0]    rlm_class;
+
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [15:0]   axi_awaddr;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [31:0]   axi_wdata;
+  logic [3:0]    axi_wstrb;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [1:0]    axi_bresp;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [15:0]   axi_araddr;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [31:0]   axi_rdata;
+  logic [1:0]    axi_rresp;
+
+  logic          mbist_start;
+  logic          mbist_done;
+  logic          mbist_fail;
+
+  logic          scan_en;
+  logic [11:0]   scan_in;
+  logic [11:0]   scan_out;
+
+  ancud_ce dut (.*);
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  real           period_ns;
+  longint        cycle;
+  longint        watchdog_limit;
+  int            errors;
+  int            report_limit;
+  int            reports;
+  int            phase_mode;
+
+  logic          divider_mirror;
+  logic          axi_edge_next;
+  logic          axi_edge_passed;
+
+  int            core_release_edges;
+  int            axi_release_edges;
+  int            core_low_edges;
+  int            axi_low_edges;
+  int            core_resets;
+  int            axi_resets;
+  bit            core_known;
+  bit            axi_known;
+  bit            axi_stall_allowed;
+
+  event          drive_point;
+  event          sample_point;
+  event          symbol_end;
+  event          pass_end;
+
+  // Case data
+  string         case_name;
+  logic [47:0]   init_memory    [MAX_INIT];
+  logic [15:0]   tag_memory     [MAX_SYMBOLS];
+  logic [95:0]   fft_memory     [MAX_RES];
+  logic [7:0]    sched_memory   [MAX_SYMBOLS];
+  logic [11:0]   sinr_memory    [MAX_OUTPUTS];
+  logic [31:0]   rlm_memory     [MAX_PASSES];
+  logic [31:0]   rlm_reg_memory [MAX_PASSES];
+  logic [31:0]   doppler_memory [MAX_SYMBOLS];
+  logic [31:0]   noise_memory   [MAX_SYMBOLS];
+  logic [31:0]   count_memory   [2];
+  int            case_symbols;
+  int            case_passes;
+
+  // Table images from the AXI writes that completed
+  logic [63:0]   coef_image     [COEF_WORDS];
+  logic [31:0]   eesm_image     [MAP_ENTRIES];
+  logic [31:0]   bler_image     [MAP_ENTRIES];
+  logic [31:0]   staged_lower;
+
+  // FFT driver
+  bit            fft_gaps;
+  int            current_symbol;
+  int            ended_symbol;
+  int            symbols_done;
+  int            strobe_passes;
+  bit            strobe_waiting;
+
+  // Output monitor
+  bit            pass_open;
+  int            pass_index;
+  int            passes_allowed;
+  int            passes_done;
+  int            passes_aborted;
+  int            re_index;
+  int            ended_pass;
+  longint        pass_first_cycle;
+  longint        pass_last_cycle;
+  longint        output_spacing;
+  int            figure_pass;
+  int            sinr_mismatches;
+  bit            rlm_known;
+  logic [31:0]   rlm_held;
+  bit            register_checks;
+  logic [31:0]   doppler_seen   [MAX_SYMBOLS];
+
+  // AXI master
+  bit            axi_write_lock;
+  bit            axi_read_lock;
+  bit            axi_skew;
+  longint        write_accept_cycle;
+
+  // ==========================================================================
+  // Error report and verdict
+  // ==========================================================================
+  function automatic void report_error(input string text);
+    errors++;
+    reports++;
+    if (reports <= report_limit) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void check_value(input string what, input logic [31:0] got, input logic [31:0] expected);
+    if (got !== expected) begin
+      report_error($sformatf("%s: expected %08h, got %08h", what, expected, got));
+    end
+  endfunction
+
+  function automatic void note_step(input string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  task automatic finish_run();
+    repeat (8) @(drive_point);
+    $display("cycles %0d, errors %0d, sinr mismatches %0d", cycle, errors, sinr_mismatches);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clock, divider mirror and bench timing points
+  // ==========================================================================
+  // Inputs change at drive_point (falling clk edge) and outputs are judged at
+  // sample_point, a quarter period later, so that both are settled for the
+  // next rising edge. The mirror repeats the block's divider flop
+  // (next = clk_div_phase & ~itself) to know which rising edges of clk are
+  // also axi_clk edges.
+  initial begin : clock
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk                = 1'b0;
+    clk_div_phase      = 1'b0;
+    phase_mode         = PHASE_TOGGLE;
+    divider_mirror     = 1'b0;
+    axi_edge_next      = 1'b0;
+    axi_edge_passed    = 1'b0;
+    cycle              = 0;
+    core_release_edges = 0;
+    axi_release_edges  = 0;
+    core_low_edges     = 0;
+    axi_low_edges      = 0;
+
+    forever begin
+      #(period_ns / 4.0);
+      -> sample_point;
+      #(period_ns / 4.0);
+      clk = 1'b1;
+      cycle++;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+
+      // Divider mirror
+      axi_edge_passed = axi_edge_next;
+      divider_mirror  = clk_div_phase & ~divider_mirror;
+      axi_edge_next   = divider_mirror;
+
+      // Synchronizer mirror
+      core_release_edges = rst_n     ? (core_release_edges < 8 ? core_release_edges + 1 : 8) : 0;
+      axi_release_edges  = axi_rst_n ? (axi_release_edges  < 8 ? axi_release_edges  + 1 : 8) : 0;
+      core_low_edges     = rst_n     ? 0 : core_low_edges + 1;
+      axi_low_edges      = axi_rst_n ? 0 : axi_low_edges + int'(axi_edge_passed);
+
+      case (phase_mode)
+        PHASE_TOGGLE: clk_div_phase = ~clk_div_phase;
+        PHASE_HIGH:   clk_div_phase = 1'b1;
+        default:      clk_div_phase = 1'b0;
+      endcase
+
+      if (cycle >= watchdog_limit) begin
+        $display("ERROR cycle %0d: watchdog expired", cycle);
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+
+      -> drive_point;
+    end
+  end
+
+  function automatic bit core_in_reset();
+    return !rst_n || core_release_edges < 2;
+  endfunction
+
+  function automatic bit axi_in_reset();
+    return !axi_rst_n || axi_release_edges < 2;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(drive_point);
+  endtask
+
+  task automatic wait_axi_drive();
+    int waited;
+    waited = 0;
+    do begin
+      @(drive_point);
+      waited++;
+    end while (!axi_edge_passed && (waited < 64 || axi_stall_allowed));
+    if (!axi_edge_passed) begin
+      report_error("axi_clk has stopped");
+    end
+  endtask
+
+  task automatic wait_axi_sample();
+    int waited;
+    waited = 0;
+    do begin
+      @(sample_point);
+      waited++;
+    end while (!axi_edge_next && (waited < 64 || axi_stall_allowed));
+  endtask
+
+  // ==========================================================================
+  // Idle inputs
+  // ==========================================================================
+  task automatic drive_idle();
+    test_mode   = 1'b0;
+    fft_valid   = 1'b0;
+    fft_data    = '0;
+    fft_first   = 1'b0;
+    fft_symbol  = '0;
+    fft_slot    = '0;
+    fft_strobe  = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr  = '0;
+    axi_wvalid  = 1'b0;
+    axi_wdata   = '0;
+    axi_wstrb   = '0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr  = '0;
+    axi_rready  = 1'b0;
+    mbist_start = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+  endtask
+
+  task automatic axi_pins_idle();
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic assert_reset(input int kind);
+    if (kind != RESET_AXI) begin
+      rst_n = 1'b0;
+      core_resets++;
+      core_known = 1'b1;
+    end
+    if (kind != RESET_CORE) begin
+      axi_rst_n = 1'b0;
+      axi_resets++;
+      axi_known = 1'b1;
+      axi_pins_idle();
+    end
+  endtask
+
+  // Asserted at the current drive point; each pin is released after its own
+  // number of rising clk edges.
+  task automatic hold_reset(input int kind, input int core_cycles, input int axi_cycles);
+    int edges;
+    assert_reset(kind);
+    edges = 0;
+    while (!rst_n || !axi_rst_n) begin
+      @(drive_point);
+      edges++;
+      if (edges >= core_cycles) begin
+        rst_n = 1'b1;
+      end
+      if (edges >= axi_cycles) begin
+        axi_rst_n = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic pulse_reset(input int kind);
+    @(drive_point);
+    hold_reset(kind, CORE_RESET_MIN, AXI_RESET_MIN);
+  endtask
+
+  task automatic reset_block();
+    @(drive_point);
+    hold_reset(RESET_BOTH, 8, 8);
+    wait_cycles(4);
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+  // Valids are driven at the falling clk edge after an axi_clk edge and held
+  // for the whole axi_clk period. A transfer is dropped when axi_rst_n falls,
+  // as the master shares that reset. With now set the caller is already at
+  // the drive point of an axi_clk edge.
+  function automatic int response_limit(input logic [15:0] addr);
+    return table_of(addr) < 0 ? 2 : 8;
+  endfunction
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, output bit done, input bit now);
+    int waited;
+    int aw_delay;
+    int w_delay;
+    int b_delay;
+    int response_wait;
+    bit aw_done;
+    bit w_done;
+
+    while (axi_write_lock) begin
+      @(drive_point);
+    end
+    axi_write_lock = 1'b1;
+    aw_delay = axi_skew ? $urandom_range(0, 2) : 0;
+    w_delay  = axi_skew ? $urandom_range(0, 2) : 0;
+    b_delay  = axi_skew ? $urandom_range(0, 2) : 0;
+    resp     = 2'b11;
+    done     = 1'b0;
+    aw_done  = 1'b0;
+    w_done   = 1'b0;
+    waited   = 0;
+    response_wait = 0;
+    if (!now) begin
+      wait_axi_drive();
+    end
+
+    while (!done && axi_rst_n && waited <= AXI_TIMEOUT) begin
+      axi_awvalid = !aw_done && waited >= aw_delay;
+      axi_awaddr  = addr;
+      axi_wvalid  = !w_done && waited >= w_delay;
+      axi_wdata   = data;
+      axi_wstrb   = strobe;
+      axi_bready  = waited >= b_delay;
+      wait_axi_sample();
+
+      // Response and ready rules
+      if (axi_bvalid && !(aw_done && w_done) && axi_rst_n) begin
+        report_error($sformatf("bvalid before the address and data of the write to %04h", addr));
+      end
+      if ((aw_done && axi_awready) || (w_done && axi_wready)) begin
+        report_error($sformatf("awready or wready high again before the response to %04h", addr));
+      end
+      if (aw_done && w_done && !axi_bvalid) begin
+        response_wait++;
+      end
+      if (axi_bvalid && aw_done && w_done && response_wait > response_limit(addr)) begin
+        report_error($sformatf("write to %04h answered after %0d axi_clk cycles", addr, response_wait));
+        response_wait = 0;
+      end
+      if (axi_bvalid && axi_bready && aw_done && w_done) begin
+        resp = axi_bresp;
+        done = 1'b1;
+      end
+
+      // Handshakes
+      if (axi_awvalid && axi_awready) begin
+        aw_done = 1'b1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_done = 1'b1;
+      end
+      if (aw_done && w_done && write_accept_cycle < 0) begin
+        write_accept_cycle = cycle + 1;
+      end
+      waited++;
+      wait_axi_drive();
+    end
+
+    if (!done && axi_rst_n) begin
+      report_error($sformatf("no response to the write to %04h", addr));
+    end
+    axi_awvalid    = 1'b0;
+    axi_wvalid     = 1'b0;
+    axi_bready     = 1'b0;
+    axi_write_lock = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit done, input bit now);
+    int waited;
+    int r_delay;
+    int response_wait;
+    bit ar_done;
+
+    while (axi_read_lock) begin
+      @(drive_point);
+    end
+    axi_read_lock = 1'b1;
+    r_delay = axi_skew ? $urandom_range(0, 2) : 0;
+    resp    = 2'b11;
+    data    = 32'hDEAD_BEEF;
+    done    = 1'b0;
+    ar_done = 1'b0;
+    waited  = 0;
+    response_wait = 0;
+    if (!now) begin
+      wait_axi_drive();
+    end
+
+    while (!done && axi_rst_n && waited <= AXI_TIMEOUT) begin
+      axi_arvalid = !ar_done;
+      axi_araddr  = addr;
+      axi_rready  = waited >= r_delay;
+      wait_axi_sample();
+
+      if (axi_rvalid && !ar_done && axi_rst_n) begin
+        report_error($sformatf("rvalid before the address of the read of %04h", addr));
+      end
+      if (ar_done && axi_arready) begin
+        report_error($sformatf("arready high again before the data of the read of %04h", addr));
+      end
+      if (ar_done && !axi_rvalid) begin
+        response_wait++;
+      end
+      if (axi_rvalid && ar_done && response_wait > response_limit(addr)) begin
+        report_error($sformatf("read of %04h answered after %0d axi_clk cycles", addr, response_wait));
+        response_wait = 0;
+      end
+      if (axi_rvalid && axi_rready && ar_done) begin
+        data = axi_rdata;
+        resp = axi_rresp;
+        done = 1'b1;
+      end
+      if (axi_arvalid && axi_arready) begin
+        ar_done = 1'b1;
+      end
+      waited++;
+      wait_axi_drive();
+    end
+
+    if (!done && axi_rst_n) begin
+      report_error($sformatf("no response to the read of %04h", addr));
+    end
+    axi_arvalid   = 1'b0;
+    axi_rready    = 1'b0;
+    axi_read_lock = 1'b0;
+  endtask
+
+  task automatic write_expect(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected);
+    logic [1:0] resp;
+    bit         done;
+    axi_write(addr, data, strobe, resp, done, 1'b0);
+    if (done && resp !== expected) begin
+      report_error($sformatf("write %08h to %04h: response %0d, expected %0d", data, addr, resp, expected));
+    end
+    if (done && resp == OKAY) begin
+      note_table_write(addr, data);
+    end
+  endtask
+
+  task automatic write_reg(input logic [15:0] addr, input logic [31:0] data);
+    write_expect(addr, data, 4'hF, OKAY);
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                             input logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    axi_read(addr, data, resp, done, 1'b0);
+    if (done && resp !== expected_resp) begin
+      report_error($sformatf("read of %04h: response %0d, expected %0d", addr, resp, expected_resp));
+    end
+    if (done && (data & mask) !== (expected & mask)) begin
+      report_error($sformatf("read of %04h: expected %08h (mask %08h), got %08h", addr, expected, mask, data));
+    end
+  endtask
+
+  task automatic check_reg(input logic [15:0] addr, input logic [31:0] expected);
+    read_expect(addr, expected, 32'hFFFF_FFFF, OKAY);
+  endtask
+
+  task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit         done;
+    axi_read(addr, data, resp, done, 1'b0);
+    if (done && resp !== OKAY) begin
+      report_error($sformatf("read of %04h: response %0d", addr, resp));
+    end
+  endtask
+
+  // ==========================================================================
+  // Table windows
+  // ==========================================================================
+  function automatic int table_of(input logic [15:0] addr);
+    if (addr >= ADDR_COEF_WINDOW && addr < ADDR_COEF_WINDOW + 16'h2000) begin
+      return int'(TABLE_COEF);
+    end
+    if (addr >= ADDR_EESM_WINDOW && addr < ADDR_EESM_WINDOW + 16'h0400) begin
+      return int'(TABLE_EESM);
+    end
+    if (addr >= ADDR_BLER_WINDOW && addr < ADDR_BLER_WINDOW + 16'h0400) begin
+      return int'(TABLE_BLER);
+    end
+    return -1;
+  endfunction
+
+  function automatic void note_table_write(input logic [15:0] addr, input logic [31:0] data);
+    case (table_of(addr))
+      int'(TABLE_COEF): begin
+        if (!addr[2]) begin
+          staged_lower = data;
+        end
+        else begin
+          coef_image[10'((addr - ADDR_COEF_WINDOW) >> 3)] = {data, staged_lower};
+        end
+      end
+      int'(TABLE_EESM): eesm_image[8'((addr - ADDR_EESM_WINDOW) >> 2)] = data;
+      int'(TABLE_BLER): bler_image[8'((addr - ADDR_BLER_WINDOW) >> 2)] = data;
+      default:    ;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] coef_addr(input int word);
+    return ADDR_COEF_WINDOW + 16'(8 * word);
+  endfunction
+
+  function automatic logic [15:0] eesm_addr(input int entry);
+    return ADDR_EESM_WINDOW + 16'(4 * entry);
+  endfunction
+
+  function automatic logic [15:0] bler_addr(input int entry);
+    return ADDR_BLER_WINDOW + 16'(4 * entry);
+  endfunction
+
+  task automatic check_coef_word(input int word, input logic [63:0] expected);
+    read_expect(coef_addr(word),     expected[31:0],  32'hFFFF_FFFF, OKAY);
+    read_expect(coef_addr(word) + 4, expected[63:32], 32'hFFFF_FFFF, OKAY);
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < MAX_INIT; i++) begin
+      init_memory[i] = INIT_END;
+    end
+    count_memory[0] = 0;
+    count_memory[1] = 0;
+    $readmemh({folder, "axi_init.hex"}, init_memory);
+    $readmemh({folder, "tags.hex"},     tag_memory);
+    $readmemh({folder, "fft.hex"},      fft_memory);
+    $readmemh({folder, "sched.hex"},    sched_memory);
+    $readmemh({folder, "sinr.hex"},     sinr_memory);
+    $readmemh({folder, "rlm.hex"},      rlm_memory);
+    $readmemh({folder, "rlm_reg.hex"},  rlm_reg_memory);
+    $readmemh({folder, "doppler.hex"},  doppler_memory);
+    $readmemh({folder, "noise.hex"},    noise_memory);
+    $readmemh({folder, "counts.hex"},   count_memory);
+    case_name    = name;
+    case_symbols = int'(count_memory[0]);
+    case_passes  = int'(count_memory[1]);
+    if (case_symbols < 1 || case_symbols > MAX_SYMBOLS || case_passes > MAX_PASSES) begin
+      report_error($sformatf("case %s: %0d symbols and %0d passes do not fit the bench", name, case_symbols,
+                             case_passes));
+      finish_run();
+    end
+    $display("case %s: %0d symbols, %0d passes", name, case_symbols, case_passes);
+
+    // Monitor restart
+    pass_open      = 1'b0;
+    pass_index     = 0;
+    passes_allowed = case_passes;
+    passes_done    = 0;
+    passes_aborted = 0;
+    re_index       = 0;
+    rlm_known      = 1'b0;
+    symbols_done   = 0;
+    current_symbol = -1;
+    strobe_waiting = 1'b0;
+  endtask
+
+  function automatic logic [31:0] init_value(input logic [15:0] addr, input logic [31:0] otherwise);
+    logic [31:0] value;
+    value = otherwise;
+    for (int i = 0; i < MAX_INIT && init_memory[i] !== INIT_END; i++) begin
+      if (init_memory[i][47:32] == addr) begin
+        value = init_memory[i][31:0];
+      end
+    end
+    return value;
+  endfunction
+
+  // After an AXI reset only the register lines are played. The line that
+  // sets tables_ready can be held back.
+  task automatic replay_init(input bit registers_only, input bit hold_tables_ready);
+    logic [15:0] addr;
+    logic [31:0] data;
+    int          i;
+    for (i = 0; i < MAX_INIT && init_memory[i] !== INIT_END; i++) begin
+      addr = init_memory[i][47:32];
+      data = init_memory[i][31:0];
+      if (registers_only && addr >= 16'h1000) begin
+        continue;
+      end
+      if (hold_tables_ready && addr == ADDR_CTRL && data[1]) begin
+        continue;
+      end
+      write_reg(addr, data);
+    end
+    if (i == MAX_INIT) begin
+      report_error("axi_init.hex has no end line");
+    end
+  endtask
+
+  function automatic int marked_symbol(input int bit_index);
+    for (int i = 0; i < case_symbols; i++) begin
+      if (sched_memory[i][bit_index]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // FFT driver
+  // ==========================================================================
+  function automatic logic [95:0] random_data();
+    return {$urandom, $urandom, $urandom};
+  endfunction
+
+  // Offers one TRS symbol. A core reset during the transfer restarts it from
+  // its first RE, as the block discards a partial symbol.
+  task automatic send_symbol(input int symbol);
+    int re;
+    int resets_seen;
+    re             = 0;
+    resets_seen    = core_resets;
+    current_symbol = symbol;
+    while (re < SUBCARRIERS) begin
+      @(drive_point);
+      fft_strobe = 1'b0;
+      if (core_resets != resets_seen) begin
+        re          = 0;
+        resets_seen = core_resets;
+      end
+      if (re > 0 && fft_gaps && $urandom_range(0, 7) == 0) begin
+        fft_valid = 1'b0;
+        fft_first = 1'($urandom_range(0, 1));
+        fft_data  = random_data();
+      end
+      else begin
+        fft_valid = 1'b1;
+        fft_first = re == 0;
+        fft_data  = fft_memory[symbol * SUBCARRIERS + re];
+      end
+
+      // Tags only count with fft_first
+      if (fft_valid && fft_first) begin
+        fft_slot   = tag_memory[symbol][12:8];
+        fft_symbol = tag_memory[symbol][3:0];
+      end
+      else begin
+        fft_slot   = 5'($urandom);
+        fft_symbol = 4'($urandom);
+      end
+
+      @(sample_point);
+      if (fft_valid && fft_ready) begin
+        if (re == 0) begin
+          $display("cycle %0d: symbol %0d starts", cycle + 1, symbol);
+          if (strobe_waiting && passes_done + passes_aborted == strobe_passes) begin
+            report_error($sformatf("symbol %0d started before the pass of the last strobe ended", symbol));
+          end
+          strobe_waiting = 1'b0;
+        end
+        re++;
+      end
+    end
+    ended_symbol = symbol;
+    symbols_done++;
+    -> symbol_end;
+  endtask
+
+  task automatic pulse_strobe();
+    @(drive_point);
+    fft_valid  = 1'b0;
+    fft_first  = 1'b0;
+    fft_strobe = 1'b1;
+    @(sample_point);
+    $display("cycle %0d: strobe", cycle + 1);
+    strobe_passes  = passes_done + passes_aborted;
+    strobe_waiting = 1'b1;
+  endtask
+
+  task automatic fft_idle();
+    @(drive_point);
+    fft_valid  = 1'b0;
+    fft_first  = 1'b0;
+    fft_strobe = 1'b0;
+  endtask
+
+  task automatic play_symbols(input int first, input int last);
+    for (int i = first; i <= last; i++) begin
+      send_symbol(i);
+      if (sched_memory[i][0]) begin
+        pulse_strobe();
+      end
+    end
+    fft_idle();
+  endtask
+
+  // REs before any fft_first are dropped, and a second fft_first restarts
+  // the symbol, so this junk leaves the case's results unchanged.
+  task automatic send_junk_prefix();
+    for (int i = 0; i < 40; i++) begin
+      @(drive_point);
+      fft_valid  = 1'b1;
+      fft_first  = i == 12;
+      fft_data   = random_data();
+      fft_slot   = 5'($urandom);
+      fft_symbol = 4'($urandom);
+      @(sample_point);
+    end
+  endtask
+
+  // ==========================================================================
+  // Output monitor
+  // ==========================================================================
+  task automatic check_output();
+    int          symbol;
+    int          subcarrier;
+    logic [11:0] expected;
+    if (pass_index >= passes_allowed) begin
+      report_error($sformatf("sinr_valid outside any expected pass (%0d passes so far)", pass_index));
+      return;
+    end
+    if (!pass_open) begin
+      pass_open        = 1'b1;
+      re_index         = 0;
+      pass_first_cycle = cycle;
+      output_spacing   = 0;
+    end
+    else if (output_spacing == 0) begin
+      output_spacing = cycle - pass_last_cycle;
+    end
+    else if (cycle - pass_last_cycle != output_spacing) begin
+      report_error($sformatf("pass %0d: output %0d came %0d cycles after the previous one, not %0d", pass_index,
+                             re_index, cycle - pass_last_cycle, output_spacing));
+    end
+    if (re_index >= RES_PER_SLOT) begin
+      report_error($sformatf("pass %0d: more than %0d outputs", pass_index, RES_PER_SLOT));
+      return;
+    end
+    symbol     = re_index / SUBCARRIERS;
+    subcarrier = re_index % SUBCARRIERS;
+    expected   = sinr_memory[pass_index * RES_PER_SLOT + re_index];
+    if (sinr_db !== expected || sinr_symbol != 4'(symbol) || sinr_re != 12'(subcarrier)) begin
+      sinr_mismatches++;
+      errors++;
+      if (sinr_mismatches <= 8) begin
+        $display("ERROR cycle %0d: pass %0d RE (%0d, %0d): expected sinr_db %03h, got %03h at (%0d, %0d)", cycle,
+                 pass_index, symbol, subcarrier, expected, sinr_db, sinr_symbol, sinr_re);
+      end
+    end
+    re_index++;
+    pass_last_cycle = cycle;
+  endtask
+
+  task automatic check_result();
+    logic [31:0] got;
+    got = {12'b0, rlm_class, rlm_out_of_sync, rlm_in_sync, rlm_bler};
+    if (!pass_open || re_index != RES_PER_SLOT) begin
+      report_error($sformatf("rlm_valid after %0d outputs of pass %0d", re_index, pass_index));
+    end
+    if (pass_index < passes_allowed) begin
+      check_value($sformatf("pass %0d rlm outputs", pass_index), got, rlm_memory[pass_index]);
+    end
+    $display("pass %0d: %0d outputs in %0d cycles, %0d SINR mismatches so far, rlm %08h", pass_index, re_index,
+             pass_last_cycle - pass_first_cycle + 1, sinr_mismatches, got);
+    if (pass_index == figure_pass) begin
+      $display("FIGURE slot_cycles %0d", pass_last_cycle - pass_first_cycle + 1);
+    end
+    rlm_held   = got;
+    rlm_known  = 1'b1;
+    ended_pass = pass_index;
+    pass_index++;
+    passes_done++;
+    pass_open  = 1'b0;
+    re_index   = 0;
+    -> pass_end;
+  endtask
+
+  always @(sample_point) begin
+    // Ports behind a reset
+    if (core_known && core_in_reset()) begin
+      if (fft_ready) begin
+        report_error($sformatf("fft_ready high while the core is in reset (rst_n %b, %0d edges low, %0d edges after)",
+                               rst_n, core_low_edges, core_release_edges));
+      end
+      if ((rst_n || core_low_edges >= 1) && (sinr_valid || rlm_valid)) begin
+        report_error("sinr_valid or rlm_valid high while the core is in reset");
+      end
+      if ((rst_n || core_low_edges >= 1) && (mbist_done || mbist_fail || sinr_db != 0 || sinr_symbol != 0 || sinr_re != 0 ||
+                                  rlm_in_sync || rlm_out_of_sync || rlm_bler != 0 || rlm_class != 0)) begin
+        report_error("sinr_, rlm_ or mbist_ outputs not at their reset values after a core reset edge");
+      end
+      if (pass_open) begin
+        $display("pass %0d aborted by the core reset after %0d outputs", pass_index, re_index);
+        pass_open = 1'b0;
+        re_index  = 0;
+        pass_index++;
+        passes_aborted++;
+      end
+      rlm_known = 1'b1;
+      rlm_held  = 32'h0;
+    end
+    if (axi_known && axi_in_reset()) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
+        report_error($sformatf("AXI handshake outputs %b%b%b%b%b while the AXI side is in reset",
+                               axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      end
+      if (axi_low_edges >= 1 && (axi_rdata != 0 || axi_rresp != 0 || axi_bresp != 0)) begin
+        report_error("axi_rdata, axi_rresp or axi_bresp not 0 during the AXI reset");
+      end
+    end
+
+    // Outputs
+    if (core_known && !core_in_reset()) begin
+      if (pass_open && fft_valid && fft_first && fft_ready) begin
+        report_error("a TRS symbol was accepted while a pass runs");
+      end
+      if (sinr_valid) begin
+        check_output();
+      end
+      if (rlm_valid) begin
+        check_result();
+      end
+      else if (rlm_known && {12'b0, rlm_class, rlm_out_of_sync, rlm_in_sync, rlm_bler} !== rlm_held) begin
+        report_error("held rlm_ outputs changed between rlm_valid pulses");
+        rlm_held = {12'b0, rlm_class, rlm_out_of_sync, rlm_in_sync, rlm_bler};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register checks after symbols and passes
+  // ==========================================================================
+  initial begin : symbol_registers
+    int          symbol;
+    logic [31:0] value;
+    forever begin
+      @(symbol_end);
+      symbol = ended_symbol;
+      wait_cycles(UPDATE_WAIT);
+      if (register_checks) begin
+        read_reg(ADDR_DOPPLER, value);
+        doppler_seen[symbol] = value;
+        check_value($sformatf("DOPPLER after symbol %0d", symbol), value, doppler_memory[symbol]);
+        read_reg(ADDR_NOISE, value);
+        check_value($sformatf("NOISE after symbol %0d", symbol), value, noise_memory[symbol]);
+      end
+    end
+  end
+
+  initial begin : pass_registers
+    int          pass;
+    logic [31:0] value;
+    forever begin
+      @(pass_end);
+      pass = ended_pass;
+      if (register_checks) begin
+        read_reg(ADDR_RLM, value);
+        check_value($sformatf("RLM after pass %0d", pass), value, rlm_reg_memory[pass]);
+      end
+    end
+  end
+
+  task automatic wait_passes(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (pass_index < count && waited < limit) begin
+      @(drive_point);
+      waited++;
+    end
+    if (pass_index < count) begin
+      report_error($sformatf("%0d of %0d passes seen after %0d cycles", pass_index, count, waited));
+    end
+  endtask
+
+  task automatic wait_outputs(input int count);
+    int waited;
+    int limit;
+    waited = 0;
+    limit  = 4 * count + 4000;
+    while (!(pass_open && re_index >= count) && waited < limit) begin
+      @(drive_point);
+      waited++;
+    end
+    if (!(pass_open && re_index >= count)) begin
+      report_error($sformatf("no pass reached %0d outputs within %0d cycles", count, limit));
+    end
+  endtask
+
+  // Case load, reset and configuration
+  task automatic start_case(input string name, input bit hold_tables_ready);
+    load_case(name);
+    reset_block();
+    replay_init(1'b0, hold_tables_ready);
+    register_checks = 1'b1;
+  endtask
+
+  task automatic finish_case();
+    wait_passes(case_passes, 200000);
+    wait_cycles(UPDATE_WAIT + 200);
+    if (passes_done + passes_aborted != case_passes) begin
+      report_error($sformatf("case %s: %0d passes and %0d aborted, expected %0d", case_name, passes_done,
+                             passes_aborted, case_passes));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register groups
+  // ==========================================================================
+  task automatic check_config_reset();
+    check_reg(ADDR_ID,   BLOCK_ID);
+    check_reg(ADDR_CTRL, 32'h0);
+    for (int i = 0; i < CONFIG_REGS; i++) begin
+      check_reg(CONFIG_ADDR[i], CONFIG_RESET[i]);
+    end
+  endtask
+
+  task automatic check_core_reset();
+    check_reg(ADDR_STATUS,       STATUS_RESET);
+    check_reg(ADDR_DOPPLER,      DOPPLER_RESET);
+    check_reg(ADDR_NOISE,        32'h0);
+    check_reg(ADDR_RLM,          32'h0);
+    check_reg(ADDR_MBIST_STATUS, 32'h0);
+    check_reg(ADDR_MBIST_FAIL,   32'h0);
+    for (int i = 0; i < MACROS; i++) begin
+      check_reg(ADDR_MBIST_ADDR + 16'(4 * i), 32'h0);
+    end
+  endtask
+
+  // Every configuration register takes ones, zeros and a pattern, honours
+  // byte strobes and is left at its reset value.
+  task automatic sweep_config();
+    logic [31:0] pattern;
+    for (int i = 0; i < CONFIG_REGS; i++) begin
+      pattern = $urandom;
+      write_reg(CONFIG_ADDR[i], 32'hFFFF_FFFF);
+      check_reg(CONFIG_ADDR[i], CONFIG_MASK[i]);
+      write_expect(CONFIG_ADDR[i], 32'h0000_0000, 4'b0101, OKAY);
+      check_reg(CONFIG_ADDR[i], CONFIG_MASK[i] & 32'hFF00_FF00);
+      write_reg(CONFIG_ADDR[i], pattern);
+      check_reg(CONFIG_ADDR[i], CONFIG_MASK[i] & pattern);
+      write_expect(CONFIG_ADDR[i], ~pattern, 4'b1010, OKAY);
+      check_reg(CONFIG_ADDR[i], CONFIG_MASK[i] & {~pattern[31:24], pattern[23:16], ~pattern[15:8], pattern[7:0]});
+      write_reg(CONFIG_ADDR[i], CONFIG_RESET[i]);
+    end
+    write_reg(ADDR_CTRL, 32'hFFFF_FFFC);
+    check_reg(ADDR_CTRL, 32'h0);
+    write_reg(ADDR_CTRL, CTRL_RUN);
+    check_reg(ADDR_CTRL, CTRL_RUN);
+    write_reg(ADDR_CTRL, 32'h0);
+    check_reg(ADDR_CTRL, 32'h0);
+  endtask
+
+  task automatic check_unmapped();
+    read_expect(16'h005C, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(16'h00D8, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(16'h0800, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(16'h2800, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(16'hFFFC, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    write_expect(16'h005C, 32'h1234_5678, 4'hF, SLVERR);
+    write_expect(16'h3000, 32'h1234_5678, 4'hF, SLVERR);
+  endtask
+
+  // Needs CTRL.run = 0 and an idle core
+  task automatic check_tables_work();
+    logic [31:0] value;
+    int          word;
+    int          entry;
+    word  = $urandom_range(0, COEF_WORDS - 1);
+    entry = $urandom_range(0, MAP_ENTRIES - 1);
+
+    // EESM and BLER entries
+    value = $urandom;
+    write_expect(eesm_addr(entry), value, 4'hF, OKAY);
+    write_expect(bler_addr(entry), ~value, 4'hF, OKAY);
+    read_expect(eesm_addr(entry), value, 32'hFFFF_FFFF, OKAY);
+    read_expect(bler_addr(entry), ~value, 32'hFFFF_FFFF, OKAY);
+    write_expect(eesm_addr(entry), ~value, 4'h7, SLVERR);
+    read_expect(eesm_addr(entry), value, 32'hFFFF_FFFF, OKAY);
+
+    // Coefficient word in two halves
+    write_expect(coef_addr(word), value ^ 32'h5A5A_5A5A, 4'hF, OKAY);
+    write_expect(coef_addr(word) + 4, ~value, 4'hF, OKAY);
+    check_coef_word(word, coef_image[word]);
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+  task automatic run_workload();
+    watchdog_limit = 800000;
+    fft_gaps = 1'b0;
+    start_case("workload", 1'b0);
+    figure_pass = case_passes / 2;
+    play_symbols(0, case_symbols - 1);
+    finish_case();
+  endtask
+
+  // ==========================================================================
+  // rst_core and rst_axi
+  // ==========================================================================
+  // The reset falls in the middle of the pass started by the last strobe
+  // before the marked symbol, while that symbol waits at the FFT port.
+  task automatic wait_mid_pass(input int pass);
+    int waited;
+    waited = 0;
+    while (!(pass_index == pass && pass_open && re_index >= RES_PER_SLOT / 2) && waited < 600000) begin
+      @(drive_point);
+      waited++;
+    end
+    if (waited >= 600000) begin
+      report_error($sformatf("pass %0d never reached its middle", pass));
+    end
+  endtask
+
+  task automatic core_reset_mid_pass();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+
+    // Core reset while the symbol waits for the pass
+    @(drive_point);
+    assert_reset(RESET_CORE);
+
+    // Registers answer while the core is in reset
+    check_reg(ADDR_STATUS,  STATUS_RESET);
+    check_reg(ADDR_DOPPLER, DOPPLER_RESET);
+    check_reg(ADDR_NOISE,   32'h0);
+    check_reg(ADDR_RLM,     32'h0);
+    check_reg(ADDR_LAYOUT,  init_value(ADDR_LAYOUT, 32'h50));
+    check_reg(ADDR_CTRL,    CTRL_RUN);
+    write_reg(ADDR_SCRAMBLE, init_value(ADDR_SCRAMBLE, 32'h0));
+    read_expect(eesm_addr(1), 32'h0, 32'hFFFF_FFFF, SLVERR);
+
+    // Status read in the first cycle after the reset
+    wait_axi_drive();
+    rst_n = 1'b1;
+    axi_read(ADDR_STATUS, data, resp, done, 1'b1);
+    if (!done || resp !== OKAY || (data & ~(32'h1 << INGEST_BUSY)) !== STATUS_RESET) begin
+      report_error($sformatf("STATUS read in the first cycle after the core reset: %08h, response %0d", data, resp));
+    end
+
+    // Tables back, configuration kept
+    write_reg(ADDR_CTRL, CTRL_RUN | CTRL_READY);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1 << TABLES_LOST, OKAY);
+    check_reg(ADDR_CTRL, CTRL_RUN);
+  endtask
+
+  task automatic axi_reset_mid_pass(input int pass);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int          outputs;
+
+    // AXI reset cutting a read
+    fork
+      axi_read(ADDR_ID, data, resp, done, 1'b0);
+      begin
+        wait_axi_drive();
+        @(drive_point);
+        assert_reset(RESET_AXI);
+      end
+    join
+    outputs = re_index;
+    wait_cycles(10);
+    if (re_index <= outputs) begin
+      report_error("the pass stopped during the AXI reset");
+    end
+
+    // Configuration read in the first cycle after the reset
+    wait_axi_drive();
+    axi_rst_n = 1'b1;
+    axi_read(ADDR_LAYOUT, data, resp, done, 1'b1);
+    if (!done || resp !== OKAY || data !== 32'h50) begin
+      report_error($sformatf("LAYOUT read in the first cycle after the AXI reset: %08h, response %0d", data, resp));
+    end
+    check_reg(ADDR_CTRL,     32'h0);
+    check_reg(ADDR_SCRAMBLE, 32'h0);
+
+    // Configuration back before the waiting symbol starts
+    replay_init(1'b1, 1'b0);
+    check_reg(ADDR_CTRL, CTRL_RUN);
+    if (pass_index != pass || !pass_open) begin
+      report_error("the register replay ended after the pass");
+    end
+  endtask
+
+  task automatic run_reset_case(input string name, input bit core);
+    int symbol;
+    int pass;
+    watchdog_limit = 800000;
+    fft_gaps = 1'b0;
+    start_case(name, 1'b0);
+    figure_pass = -1;
+    symbol = marked_symbol(core ? 1 : 2);
+    if (symbol < 0) begin
+      report_error($sformatf("case %s marks no reset", name));
+      finish_run();
+    end
+    pass = -1;
+    for (int i = 0; i < symbol; i++) begin
+      pass += int'(sched_memory[i][0]);
+    end
+    fork
+      play_symbols(0, case_symbols - 1);
+      begin
+        wait_mid_pass(pass);
+        $display("cycle %0d: %s reset at output %0d of pass %0d, before symbol %0d", cycle, name, re_index, pass,
+                 symbol);
+        if (core) begin
+          core_reset_mid_pass();
+        end
+        else begin
+          axi_reset_mid_pass(pass);
+        end
+      end
+    join
+    finish_case();
+  endtask
+
+  // ==========================================================================
+  // rst_min
+  // ==========================================================================
+  task automatic random_inputs(input int count, input bit core_too, input bit axi_too);
+    repeat (count) begin
+      @(drive_point);
+      if (core_too) begin
+        fft_valid   = 1'($urandom);
+        fft_first   = 1'($urandom);
+        fft_data    = random_data();
+        fft_slot    = 5'($urandom);
+        fft_symbol  = 4'($urandom);
+        fft_strobe  = 1'($urandom);
+        mbist_start = 1'($urandom);
+      end
+      if (axi_too) begin
+        {axi_awvalid, axi_wvalid, axi_bready, axi_arvalid, axi_rready} = 5'($urandom);
+        axi_awaddr = $urandom_range(0, 1) != 0 ? CONFIG_ADDR[$urandom_range(0, CONFIG_REGS - 1)] : 16'($urandom);
+        axi_araddr = 16'($urandom);
+        axi_wdata  = $urandom;
+        axi_wstrb  = 4'($urandom);
+      end
+    end
+  endtask
+
+  task automatic fft_pins_idle();
+    fft_valid   = 1'b0;
+    fft_first   = 1'b0;
+    fft_strobe  = 1'b0;
+    mbist_start = 1'b0;
+  endtask
+
+  // The FFT port must not take REs during the reset, so it is offered random
+  // ones until the reset ends.
+  task automatic reset_with_traffic(input int kind);
+    bit finished;
+    finished = 1'b0;
+    fork
+      begin
+        pulse_reset(kind);
+        finished = 1'b1;
+      end
+      begin
+        while (!finished) begin
+          @(drive_point);
+          fft_valid = !finished && kind != RESET_AXI && 1'($urandom);
+          fft_first = 1'($urandom);
+          fft_data  = random_data();
+        end
+        fft_pins_idle();
+      end
+    join
+  endtask
+
+  task automatic check_core_pins();
+    int waited;
+    waited = 0;
+    while (!fft_ready && waited < 8) begin
+      @(sample_point);
+      waited++;
+    end
+    if (!fft_ready) begin
+      report_error("fft_ready stays low after the core reset");
+    end
+    if (mbist_done || sinr_valid || rlm_valid) begin
+      report_error("mbist_done, sinr_valid or rlm_valid high after the core reset");
+    end
+  endtask
+
+  // Core reset aborting a BIST run
+  task automatic core_reset_during_bist();
+    wait_cycles(2);
+    mbist_start = 1'b1;
+    wait_cycles(200);
+    mbist_start = 1'b0;
+    read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_BUSY, 32'h1 << MBIST_BUSY, OKAY);
+    reset_with_traffic(RESET_CORE);
+    check_core_pins();
+    check_core_reset();
+  endtask
+
+  task automatic cut_transfer(input int kind, input int access, input int offset, input int entry);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] scramble;
+    logic [1:0]  resp;
+    bit          done;
+
+    old_value = $urandom;
+    new_value = ~old_value;
+    scramble  = 32'($urandom_range(1, 1023));
+    write_expect(eesm_addr(entry), old_value, 4'hF, OKAY);
+    write_reg(ADDR_SCRAMBLE, scramble);
+
+    // Transfer and reset from one drive point
+    wait_axi_drive();
+    fork
+      case (access)
+        0:       axi_write(ADDR_SCRAMBLE, new_value & 32'h3FF, 4'hF, resp, done, 1'b1);
+        1:       axi_read(ADDR_SCRAMBLE, data, resp, done, 1'b1);
+        2:       axi_write(eesm_addr(entry), new_value, 4'hF, resp, done, 1'b1);
+        default: axi_read(eesm_addr(entry), data, resp, done, 1'b1);
+      endcase
+      begin
+        repeat (offset) @(drive_point);
+        hold_reset(kind, CORE_RESET_MIN, AXI_RESET_MIN);
+      end
+    join
+
+    // Outcome of the cut transfer
+    if (kind == RESET_CORE && !done) begin
+      report_error($sformatf("access %0d cut by the core reset at cycle %0d got no response", access, offset));
+    end
+    if (done) begin
+      case (access)
+        0: if (resp !== OKAY) report_error($sformatf("register write cut at %0d: response %0d", offset, resp));
+        1: if (resp !== OKAY || data !== scramble) begin
+             report_error($sformatf("register read cut at %0d: %08h, response %0d", offset, data, resp));
+           end
+        2: if (resp !== OKAY && resp !== SLVERR) begin
+             report_error($sformatf("table write cut at %0d: response %0d", offset, resp));
+           end
+        default: if (!(resp === OKAY && data === old_value) && !(resp === SLVERR && data === 32'h0)) begin
+             report_error($sformatf("table read cut at %0d: %08h, response %0d", offset, data, resp));
+           end
+      endcase
+    end
+
+    // State after the reset
+    if (kind == RESET_CORE) begin
+      check_reg(ADDR_SCRAMBLE, access == 0 ? new_value & 32'h3FF : scramble);
+    end
+    else begin
+      check_reg(ADDR_SCRAMBLE, 32'h0);
+    end
+    read_reg(eesm_addr(entry), data);
+    if (access == 2 && done && resp === OKAY) begin
+      check_value("table word after an accepted write", data, new_value);
+    end
+    else if (data !== old_value && !(access == 2 && data === new_value)) begin
+      report_error($sformatf("table word %08h after a cut access %0d at %0d", data, access, offset));
+    end
+    if (kind != RESET_AXI) begin
+      check_reg(ADDR_STATUS, STATUS_RESET);
+    end
+    write_expect(eesm_addr(entry), new_value ^ 32'h0F0F_0F0F, 4'hF, OKAY);
+    read_expect(eesm_addr(entry), new_value ^ 32'h0F0F_0F0F, 32'hFFFF_FFFF, OKAY);
+  endtask
+
+  task automatic run_reset_minimum();
+    string       first;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    longint      start;
+    int          span;
+    int          entry;
+
+    watchdog_limit = 200000;
+    first = "both";
+    void'($value$plusargs("first=%s", first));
+
+    // Random start. The core reset is asserted into the random flops in every
+    // variant, because the core's assertions hold only for states that a
+    // reset has reached.
+    $display("first reset: %s", first);
+    case (first)
+      "core": begin
+        fork
+          hold_reset(RESET_CORE, CORE_RESET_MIN, AXI_RESET_MIN);
+          random_inputs(CORE_RESET_MIN, 1'b1, 1'b0);
+        join
+        fft_pins_idle();
+        check_core_pins();
+        reset_with_traffic(RESET_AXI);
+        check_config_reset();
+        check_core_reset();
+      end
+      "axi": begin
+        core_resets++;
+        core_known = 1'b1;
+        random_inputs(8, 1'b1, 1'b1);
+        axi_pins_idle();
+        fork
+          hold_reset(RESET_AXI, CORE_RESET_MIN, AXI_RESET_MIN);
+          random_inputs(AXI_RESET_MIN, 1'b1, 1'b0);
+        join
+        fft_pins_idle();
+        check_config_reset();
+        check_core_reset();
+        rst_n = 1'b1;
+        check_core_pins();
+        check_core_reset();
+      end
+      default: begin
+        fork
+          hold_reset(RESET_BOTH, CORE_RESET_MIN, AXI_RESET_MIN);
+          random_inputs(AXI_RESET_MIN, 1'b1, 1'b0);
+        join
+        fft_pins_idle();
+        check_core_pins();
+        check_config_reset();
+        check_core_reset();
+      end
+    endcase
+
+    // Block works
+    note_step("block works");
+    axi_skew = 1'b1;
+    sweep_config();
+    check_unmapped();
+    check_tables_work();
+
+    // Core reset alone, aborting a BIST run
+    note_step("core reset during BIST");
+    core_reset_during_bist();
+    check_tables_work();
+
+    // AXI reset alone clears the staging register
+    note_step("AXI reset after traffic");
+    write_expect(coef_addr(7), 32'hCAFE_F00D, 4'hF, OKAY);
+    random_inputs(24, 1'b0, 1'b1);
+    axi_pins_idle();
+    reset_with_traffic(RESET_AXI);
+    check_config_reset();
+    check_reg(ADDR_STATUS, STATUS_RESET);
+    write_expect(coef_addr(7) + 4, 32'h1357_9BDF, 4'hF, OKAY);
+    check_coef_word(7, 64'h1357_9BDF_0000_0000);
+
+    // Both resets after random traffic
+    note_step("both resets after traffic");
+    random_inputs(24, 1'b1, 1'b1);
+    axi_pins_idle();
+    reset_with_traffic(RESET_BOTH);
+    check_core_pins();
+    check_config_reset();
+    check_core_reset();
+    check_tables_work();
+
+    // Access in the first cycle after each reset
+    note_step("first access after reset");
+    entry = $urandom_range(0, MAP_ENTRIES - 1);
+    write_expect(eesm_addr(entry), 32'h0BAD_CAFE, 4'hF, OKAY);
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      wait_axi_drive();
+      hold_reset(kind, CORE_RESET_MIN, AXI_RESET_MIN);
+      axi_read(eesm_addr(entry), data, resp, done, 1'b1);
+      if (!done || !((resp === OKAY && data === 32'h0BAD_CAFE) || (resp === SLVERR && data === 32'h0))) begin
+        report_error($sformatf("table read in the first cycle after reset %0d: %08h, response %0d", kind, data, resp));
+      end
+
+      wait_axi_drive();
+      hold_reset(kind, CORE_RESET_MIN, AXI_RESET_MIN);
+      axi_read(ADDR_LOOP_GAIN, data, resp, done, 1'b1);
+      if (!done || resp !== OKAY || data !== 32'h6421) begin
+        report_error($sformatf("register read in the first cycle after reset %0d: %08h, response %0d", kind, data,
+                               resp));
+      end
+
+      wait_axi_drive();
+      hold_reset(kind, CORE_RESET_MIN, AXI_RESET_MIN);
+      axi_write(ADDR_SCRAMBLE, 32'h0000_02A5, 4'hF, resp, done, 1'b1);
+      if (!done || resp !== OKAY) begin
+        report_error($sformatf("register write in the first cycle after reset %0d: response %0d", kind, resp));
+      end
+      check_reg(ADDR_SCRAMBLE, 32'h0000_02A5);
+      write_reg(ADDR_SCRAMBLE, 32'h0);
+    end
+
+    // Length of a table write, for the cuts below
+    axi_skew = 1'b0;
+    write_accept_cycle = -1;
+    start = cycle;
+    write_expect(eesm_addr(entry), 32'h0, 4'hF, OKAY);
+    span = int'(cycle - start) + 4;
+    $display("table write takes %0d cycles, cuts span %0d cycles", int'(cycle - start), span);
+
+    // Resets in each cycle of a register and a table transfer
+    note_step("resets cutting transfers");
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int access = 0; access < 4; access++) begin
+        for (int offset = 0; offset < span; offset++) begin
+          cut_transfer(kind, access, offset, (entry + offset) % MAP_ENTRIES);
+        end
+      end
+    end
+    check_tables_work();
+  endtask
+
+  // ==========================================================================
+  // tables
+  // ==========================================================================
+  task automatic run_tables();
+    logic [31:0] doppler;
+    int          base;
+    logic [31:0] garbage;
+
+    watchdog_limit = 400000;
+    fft_gaps = 1'b0;
+    start_case("workload", 1'b0);
+    figure_pass    = -1;
+    passes_allowed = 2;
+
+    // Pass 0
+    play_symbols(0, 1);
+    wait_outputs(16);
+    read_reg(ADDR_DOPPLER, doppler);
+    base = int'(doppler[5:0]) * 16;
+    $display("pass 0 runs with bin %0d", doppler[5:0]);
+
+    // Window writes with run set during the pass
+    read_expect(ADDR_STATUS, 32'h1, 32'h1 << PASS_BUSY, OKAY);
+    for (int l = 0; l < 16; l++) begin
+      write_expect(coef_addr(base + l),     ~coef_image[base + l][31:0],  4'hF, SLVERR);
+      write_expect(coef_addr(base + l) + 4, ~coef_image[base + l][63:32], 4'hF, SLVERR);
+    end
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      write_expect(eesm_addr(e), ~eesm_image[e], 4'hF, SLVERR);
+      write_expect(bler_addr(e), ~bler_image[e], 4'hF, SLVERR);
+    end
+    read_expect(coef_addr(base),     32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(coef_addr(base) + 4, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(eesm_addr(3),        32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(bler_addr(200),      32'h0, 32'hFFFF_FFFF, SLVERR);
+
+    // Run cleared, pass still busy
+    write_reg(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_STATUS, 32'h1, 32'h1 << PASS_BUSY, OKAY);
+    for (int l = 0; l < 16; l++) begin
+      write_expect(coef_addr(base + l),     ~coef_image[base + l][31:0],  4'hF, SLVERR);
+      write_expect(coef_addr(base + l) + 4, ~coef_image[base + l][63:32], 4'hF, SLVERR);
+    end
+    for (int e = 0; e < MAP_ENTRIES; e += 17) begin
+      write_expect(eesm_addr(e), ~eesm_image[e], 4'hF, SLVERR);
+      write_expect(bler_addr(e), ~bler_image[e], 4'hF, SLVERR);
+    end
+    read_expect(eesm_addr(3), 32'h0, 32'hFFFF_FFFF, SLVERR);
+    if (pass_index != 0 || !pass_open) begin
+      report_error("pass 0 ended before the window writes were done; the check proves nothing");
+    end
+
+    // Tables unchanged after the pass
+    wait_passes(1, 120000);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1 << PASS_BUSY, OKAY);
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      read_expect(eesm_addr(e), eesm_image[e], 32'hFFFF_FFFF, OKAY);
+      read_expect(bler_addr(e), bler_image[e], 32'hFFFF_FFFF, OKAY);
+    end
+    for (int l = 0; l < 16; l++) begin
+      check_coef_word(base + l, coef_image[base + l]);
+    end
+
+    // Lower halves alone are only staged
+    for (int w = 0; w < COEF_WORDS; w++) begin
+      garbage = ~coef_image[w][31:0] ^ 32'(w);
+      write_expect(coef_addr(w), garbage, 4'hF, OKAY);
+    end
+    for (int w = 0; w < COEF_WORDS; w += 37) begin
+      check_coef_word(w, coef_image[w]);
+    end
+    for (int l = 0; l < 16; l++) begin
+      check_coef_word(base + l, coef_image[base + l]);
+    end
+
+    // Pass 1 with a staged lower half pending
+    write_expect(eesm_addr(0), eesm_image[0], 4'h3, SLVERR);
+    write_reg(ADDR_CTRL, CTRL_RUN);
+    play_symbols(2, 3);
+    wait_passes(2, 120000);
+
+    // Upper half completes the word
+    write_reg(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1 << PASS_BUSY, OKAY);
+    write_expect(coef_addr(base) + 4, 32'h0123_4567, 4'hF, OKAY);
+    check_coef_word(base, {32'h0123_4567, ~coef_image[COEF_WORDS - 1][31:0] ^ 32'(COEF_WORDS - 1)});
+    write_expect(coef_addr(base + 1),     32'h89AB_CDEF, 4'hF, OKAY);
+    check_coef_word(base + 1, coef_image[base + 1]);
+    write_expect(coef_addr(base + 1) + 4, 32'h7654_3210, 4'hF, OKAY);
+    check_coef_word(base + 1, 64'h7654_3210_89AB_CDEF);
+    wait_cycles(UPDATE_WAIT + 200);
+  endtask
+
+  // ==========================================================================
+  // bist
+  // ==========================================================================
+  // Offers non-first REs through the run: they must wait, and once the run
+  // has ended they are dropped as REs outside any symbol.
+  task automatic watch_bist(input longint start, input string how);
+    longint done_cycle;
+    done_cycle = -1;
+    while (done_cycle < 0 && cycle - start < longint'(BIST_LIMIT) + 500) begin
+      @(drive_point);
+      fft_valid = 1'b1;
+      fft_first = 1'b0;
+      fft_data  = random_data();
+      @(sample_point);
+      if (mbist_done) begin
+        done_cycle = cycle;
+      end
+      else begin
+        if (fft_ready && cycle - start > longint'(START_DECISION)) begin
+          report_error("fft_ready high during BIST");
+        end
+        if (sinr_valid || rlm_valid) begin
+          report_error("sinr_valid or rlm_valid high during BIST");
+        end
+      end
+    end
+    fft_pins_idle();
+    if (done_cycle < 0) begin
+      report_error($sformatf("BIST started by %s did not finish", how));
+    end
+    else begin
+      $display("BIST started by %s: %0d cycles to mbist_done", how, done_cycle - start);
+      $display("FIGURE bist_cycles %0d", done_cycle - start);
+      if (done_cycle - start > longint'(BIST_LIMIT)) begin
+        report_error($sformatf("BIST took %0d cycles, more than %0d", done_cycle - start, BIST_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic check_bist_results();
+    if (!mbist_done || mbist_fail) begin
+      report_error($sformatf("after BIST mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+    end
+    read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_DONE, (32'h1 << MBIST_BUSY) | (32'h1 << MBIST_DONE) |
+                (32'h1 << MBIST_FAILED), OKAY);
+    check_reg(ADDR_MBIST_FAIL, 32'h0);
+    for (int i = 0; i < MACROS; i++) begin
+      read_expect(ADDR_MBIST_ADDR + 16'(4 * i), 32'h0, 32'h100, OKAY);
+    end
+    read_expect(ADDR_STATUS, 32'h1 << TABLES_LOST, 32'h0F07 | (32'h1 << TABLES_LOST), OKAY);
+  endtask
+
+  task automatic run_bist();
+    longint start;
+    int     waited;
+
+    watchdog_limit = 300000;
+    fft_gaps = 1'b0;
+    load_case("workload");
+    reset_block();
+    figure_pass     = -1;
+    passes_allowed  = 1;
+    register_checks = 1'b1;
+
+    // BIST over AXI
+    write_accept_cycle = -1;
+    fork
+      write_reg(ADDR_MBIST_CTRL, 32'h1);
+      begin
+        wait (write_accept_cycle >= 0);
+        start = write_accept_cycle;
+        fork
+          watch_bist(start, "MBIST_CTRL");
+          begin
+            wait_cycles(100);
+            read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_BUSY, 32'h3, OKAY);
+            read_expect(ADDR_STATUS, 32'h1 << BIST_BUSY, 32'h1 << BIST_BUSY, OKAY);
+            read_expect(eesm_addr(9), 32'h0, 32'hFFFF_FFFF, SLVERR);
+            read_expect(ADDR_MBIST_CTRL, 32'h0, 32'hFFFF_FFFF, OKAY);
+          end
+        join
+      end
+    join
+    check_bist_results();
+
+    // BIST from the pin
+    @(drive_point);
+    mbist_start = 1'b1;
+    start = cycle + 1;
+    waited = 0;
+    while (mbist_done && waited < 8) begin
+      @(sample_point);
+      waited++;
+    end
+    if (mbist_done) begin
+      report_error("mbist_done stays high after an accepted start");
+    end
+    mbist_start = 1'b0;
+    watch_bist(start, "mbist_start");
+    check_bist_results();
+
+    // Tables back, tables_ready held back
+    replay_init(1'b0, 1'b1);
+    read_expect(ADDR_STATUS, 32'h1 << TABLES_LOST, 32'h1 << TABLES_LOST, OKAY);
+
+    // Start during ingest refused
+    fork
+      play_symbols(0, 1);
+      begin
+        wait (current_symbol == 0);
+        wait_cycles(300);
+        mbist_start = 1'b1;
+        wait_cycles(4);
+        read_expect(ADDR_MBIST_STATUS, 32'hA, 32'hB, OKAY);
+        read_expect(ADDR_STATUS, 32'h1 << BIST_REFUSED, 32'h1 << BIST_REFUSED, OKAY);
+        if (!mbist_done) begin
+          report_error("mbist_done fell at a refused start");
+        end
+      end
+    join
+
+    // Strobe refused while tables are lost
+    wait_cycles(2000);
+    if (pass_index != 0 || pass_open) begin
+      report_error("a pass ran while STATUS.tables_lost was set");
+    end
+    read_expect(ADDR_STATUS, 32'h1 << TABLES_LOST, (32'h1 << PASS_BUSY) | (32'h1 << TABLES_LOST) |
+                (32'h1 << PASS_OVERRUN), OKAY);
+
+    // Refused flags clear by writing ones
+    write_reg(ADDR_MBIST_STATUS, 32'h1 << MBIST_REFUSED);
+    write_reg(ADDR_STATUS, 32'h1 << BIST_REFUSED);
+    read_expect(ADDR_MBIST_STATUS, 32'h2, 32'hF, OKAY);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1 << BIST_REFUSED, OKAY);
+    mbist_start = 1'b0;
+
+    // Strobe runs pass 0 once the tables are ready
+    write_reg(ADDR_CTRL, CTRL_RUN | CTRL_READY);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1 << TABLES_LOST, OKAY);
+    pulse_strobe();
+    fft_idle();
+    wait_outputs(1000);
+
+    // Start during a pass refused, strobe during a pass dropped
+    write_reg(ADDR_MBIST_CTRL, 32'h1);
+    read_expect(ADDR_MBIST_STATUS, 32'hA, 32'hF, OKAY);
+    read_expect(ADDR_STATUS, 32'h1 << BIST_REFUSED, 32'h1 << BIST_REFUSED, OKAY);
+    write_reg(ADDR_MBIST_STATUS, 32'h1 << MBIST_REFUSED);
+    wait_cycles(2);
+    mbist_start = 1'b1;
+    wait_cycles(4);
+    mbist_start = 1'b0;
+    read_expect(ADDR_MBIST_STATUS, 32'hA, 32'hF, OKAY);
+    if (!mbist_done) begin
+      report_error("mbist_done fell at a start refused during a pass");
+    end
+    pulse_strobe();
+    fft_idle();
+    read_expect(ADDR_STATUS, 32'h1 << PASS_OVERRUN, 32'h1 << PASS_OVERRUN, OKAY);
+    write_reg(ADDR_STATUS, (32'h1 << PASS_OVERRUN) | (32'h1 << BIST_REFUSED));
+    read_expect(ADDR_STATUS, 32'h1, (32'h1 << PASS_BUSY) | (32'h1 << PASS_OVERRUN) | (32'h1 << BIST_REFUSED), OKAY);
+    if (pass_index != 0 || !pass_open) begin
+      report_error("pass 0 ended before the refused starts were checked");
+    end
+
+    // No pass from the dropped strobe
+    wait_passes(1, 120000);
+    wait_cycles(3000);
+  endtask
+
+  // ==========================================================================
+  // edges
+  // ==========================================================================
+  task automatic run_edges();
+    string names [2];
+    names[0] = "edge_k0_0";
+    names[1] = "edge_k0_3";
+    watchdog_limit = 900000;
+    fft_gaps = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      start_case(names[i], 1'b0);
+      figure_pass = -1;
+      send_junk_prefix();
+      play_symbols(0, case_symbols - 1);
+      finish_case();
+    end
+  endtask
+
+  // ==========================================================================
+  // divphase
+  // ==========================================================================
+  task automatic run_divider_phase();
+    logic [31:0] data;
+    logic [31:0] scramble;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          read_done;
+    bit          write_done;
+    logic [40:0] frozen;
+    int          outputs;
+
+    watchdog_limit = 300000;
+    fft_gaps = 1'b0;
+    start_case("workload", 1'b0);
+    figure_pass    = -1;
+    passes_allowed = 1;
+    scramble = init_value(ADDR_SCRAMBLE, 32'h0);
+    play_symbols(0, 1);
+    wait_outputs(2000);
+
+    // Phase stuck high keeps axi_clk at half rate
+    phase_mode = PHASE_HIGH;
+    wait_cycles(8);
+    check_reg(ADDR_ID, BLOCK_ID);
+    write_reg(ADDR_ICI_RATIO23, 32'h1234_5678);
+    check_reg(ADDR_ICI_RATIO23, 32'h1234_5678);
+    write_reg(ADDR_ICI_RATIO23, init_value(ADDR_ICI_RATIO23, 32'h0));
+    check_reg(ADDR_SCRAMBLE, scramble);
+
+    // Phase stuck low stops axi_clk, not the core
+    wait_axi_drive();
+    phase_mode = PHASE_LOW;
+    wait_cycles(4);
+    if (axi_edge_next) begin
+      report_error("bench divider mirror still expects axi_clk edges");
+    end
+    axi_stall_allowed = 1'b1;
+    outputs = re_index;
+    frozen  = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata};
+    fork
+      axi_read(ADDR_ID, data, read_resp, read_done, 1'b1);
+      axi_write(ADDR_SCRAMBLE, scramble ^ 32'h155, 4'hF, write_resp, write_done, 1'b1);
+      begin
+        repeat (300) begin
+          @(sample_point);
+          if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata}
+              !== frozen) begin
+            report_error("AXI outputs changed while axi_clk was stopped");
+            frozen = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata};
+          end
+          if (read_done || write_done) begin
+            report_error("AXI answered while axi_clk was stopped");
+          end
+        end
+        if (re_index < outputs + 100) begin
+          report_error($sformatf("%0d outputs in 300 cycles with axi_clk stopped", re_index - outputs));
+        end
+
+        // Phase back to normal
+        @(drive_point);
+        phase_mode = PHASE_TOGGLE;
+      end
+    join
+    axi_stall_allowed = 1'b0;
+    if (!read_done || read_resp !== OKAY || data !== BLOCK_ID) begin
+      report_error($sformatf("read held over the stopped axi_clk: %08h, response %0d", data, read_resp));
+    end
+    if (!write_done || write_resp !== OKAY) begin
+      report_error($sformatf("write held over the stopped axi_clk: response %0d", write_resp));
+    end
+    check_reg(ADDR_SCRAMBLE, scramble ^ 32'h155);
+    write_reg(ADDR_SCRAMBLE, scramble);
+    if (pass_index != 0 || !pass_open) begin
+      report_error("pass 0 ended before the divider checks were done");
+    end
+
+    wait_passes(1, 120000);
+    wait_cycles(500);
+  endtask
+
+  // ==========================================================================
+  // doppler
+  // ==========================================================================
+  localparam int STEP_SYMBOL = 12;
+
+  function automatic int settle_symbol(input logic [31:0] values [MAX_SYMBOLS], input int last);
+    int settle;
+    settle = last + 1;
+    for (int i = last; i >= STEP_SYMBOL && values[i][5:0] == values[last][5:0]; i--) begin
+      settle = i;
+    end
+    return settle;
+  endfunction
+
+  task automatic run_doppler_step();
+    int last;
+    int model_settle;
+    int block_settle;
+
+    watchdog_limit = 600000;
+    fft_gaps = 1'b1;
+    for (int i = 0; i < MAX_SYMBOLS; i++) begin
+      doppler_seen[i] = 32'hFFFF_FFFF;
+    end
+    start_case("doppler_step", 1'b0);
+    figure_pass = -1;
+    play_symbols(0, case_symbols - 1);
+    finish_case();
+
+    // Bin settling after the step
+    last         = case_symbols - 1;
+    model_settle = settle_symbol(doppler_memory, last);
+    block_settle = settle_symbol(doppler_seen, last);
+    $display("bin %0d before the step, %0d after; model settles at symbol %0d, block at symbol %0d",
+             doppler_memory[STEP_SYMBOL - 1][5:0], doppler_memory[last][5:0], model_settle, block_settle);
+    if (doppler_memory[STEP_SYMBOL - 1][5:0] == doppler_memory[last][5:0]) begin
+      report_error("the case has no bin step; the settling check proves nothing");
+    end
+    if (doppler_seen[last][5:0] != doppler_memory[last][5:0] || block_settle > model_settle) begin
+      report_error($sformatf("bin settles at symbol %0d, model at %0d", block_settle, model_settle));
+    end
+    $display("FIGURE doppler_settle_updates %0d", block_settle - STEP_SYMBOL + 1);
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+  initial begin : main
+    string test;
+    errors            = 0;
+    reports           = 0;
+    report_limit      = REPORT_LIMIT;
+    void'($value$plusargs("report_limit=%d", report_limit));
+    sinr_mismatches   = 0;
+    watchdog_limit    = 2000000;
+    core_resets       = 0;
+    axi_resets        = 0;
+    core_known        = 1'b0;
+    axi_known         = 1'b0;
+    axi_stall_allowed = 1'b0;
+    register_checks   = 1'b0;
+    axi_write_lock    = 1'b0;
+    axi_read_lock     = 1'b0;
+    axi_skew          = 1'b0;
+    fft_gaps          = 1'b0;
+    figure_pass       = -1;
+    passes_allowed    = 0;
+    current_symbol    = -1;
+    drive_idle();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+
+    // Resets fall 0.1 ns into the run, ahead of the first clk edge. A value
+    // set at time zero makes no falling edge in Verilator, so the reset
+    // synchronizers would keep their random start until that edge. The
+    // rst_min run leaves the AXI reset to its own start sequence.
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    #0.1;
+    rst_n     = 1'b0;
+    axi_rst_n = test == "rst_min";
+    $display("test %s, clk period %0.3f ns", test, period_ns);
+
+    case (test)
+      "workload": run_workload();
+      "rst_core": run_reset_case("rst_core", 1'b1);
+      "rst_axi":  run_reset_case("rst_axi", 1'b0);
+      "rst_min":  run_reset_minimum();
+      "tables":   run_tables();
+      "bist":     run_bist();
+      "edges":    run_edges();
+      "divphase": run_divider_phase();
+      "doppler":  run_doppler_step();
+      default:    report_error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+# ============================================================================
+# tests.mk : model, cases, bench and sign-off check targets
+# ============================================================================
+
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+SIGNOFF_CONF := signoff/ancud_ce.toml
+CHECK_DIR    := build/checks
+
+.PHONY: cases cases-check model-test bench mutants bist-faults early ci signoff-function
+
+# ============================================================================
+# Model and generated cases
+# ============================================================================
+cases:
+	OPENBLAS_NUM_THREADS=1 $(PYTHON) model/make_cases.py --out tests/cases
+
+cases-check:
+	OPENBLAS_NUM_THREADS=1 $(PYTHON) model/make_cases.py --check tests/cases
+
+model-test:
+	$(PYTHON) -m unittest model/test_model.py
+
+# ============================================================================
+# Bench, mutants and BIST fault runs
+# ============================================================================
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONF) --only lock,design,bench --out $(CHECK_DIR)/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONF) --only lock,design,bench,mutants --out $(CHECK_DIR)/mutants
+
+bist-faults:
+	BIST_BUILD_DIR=$(CURDIR)/build/bist tests/bist/run_bist_faults.sh
+
+# ============================================================================
+# Early sign-off on the placed database
+# ============================================================================
+early: $(FLOW_DIR)/6_stitch.odb
+	$(SIGNOFF) run $(SIGNOFF_CONF) --early $< --out $(CHECK_DIR)/early
