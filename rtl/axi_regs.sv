@@ -210,6 +210,7 @@ module axi_regs
   logic [9:0]  window_index_q;
   logic        window_upper_q;
   logic        window_macro_q;
+  logic        window_in_reset_q;
   logic        window_idle;
   logic        window_done;
   logic        window_abort;
@@ -280,7 +281,9 @@ module axi_regs
   assign window_idle  = !window_req_q && !ack_q;
   assign grant_write  = window_idle && write_needs_window;
   assign grant_read   = window_idle && read_needs_window && !write_needs_window;
-  assign window_abort = window_req_q && !core_rst_n;
+  // A request raised while the core is in reset is refused at the next edge.
+  // The core side never serves it, because it arms only after a low request.
+  assign window_abort = window_req_q && (!core_rst_n || window_in_reset_q);
   assign window_done  = window_req_q && ack_q && core_rst_n;
 
   always_ff @(posedge axi_clk) begin
@@ -650,6 +653,7 @@ module axi_regs
       window_index_q     <= '0;
       window_upper_q     <= 1'b0;
       window_macro_q     <= 1'b0;
+      window_in_reset_q  <= 1'b0;
       staging_q          <= '0;
     end
     else begin
@@ -661,6 +665,7 @@ module axi_regs
         window_index_q     <= write_window.index;
         window_upper_q     <= write_window.upper;
         window_macro_q     <= write_window.sel != TABLE_COEF || write_window.upper;
+        window_in_reset_q  <= !core_rst_n;
       end
       else if (grant_read) begin
         window_req_q       <= 1'b1;
@@ -670,6 +675,7 @@ module axi_regs
         window_index_q     <= read_window.index;
         window_upper_q     <= read_window.upper;
         window_macro_q     <= 1'b1;
+        window_in_reset_q  <= !core_rst_n;
       end
       else if (window_done || window_abort) begin
         window_req_q <= 1'b0;

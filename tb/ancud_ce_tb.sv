@@ -1418,6 +1418,58 @@ module ancud_ce_tb;
     read_expect(eesm_addr(entry), new_value ^ 32'h0F0F_0F0F, 32'hFFFF_FFFF, OKAY);
   endtask
 
+  // The core reset falls first and the table access starts offset cycles
+  // later, at an axi_clk drive point.
+  task automatic access_in_core_reset(input int access, input int offset, input int entry);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+
+    old_value = $urandom;
+    new_value = ~old_value;
+    write_expect(eesm_addr(entry), old_value, 4'hF, OKAY);
+
+    wait_axi_drive();
+    repeat (offset % 2) @(drive_point);
+    fork
+      hold_reset(RESET_CORE, CORE_RESET_MIN, AXI_RESET_MIN);
+      begin
+        repeat (offset) @(drive_point);
+        if (access == 0) begin
+          axi_write(eesm_addr(entry), new_value, 4'hF, resp, done, 1'b1);
+        end
+        else begin
+          axi_read(eesm_addr(entry), data, resp, done, 1'b1);
+        end
+      end
+    join
+
+    // Outcome of the access
+    if (!done) begin
+      report_error($sformatf("table access %0d started %0d cycles into the core reset got no response", access,
+                             offset));
+    end
+    else if (access == 0 && resp !== OKAY && resp !== SLVERR) begin
+      report_error($sformatf("table write started %0d cycles into the core reset: response %0d", offset, resp));
+    end
+    else if (access == 1 && !(resp === OKAY && data === old_value) && !(resp === SLVERR && data === 32'h0)) begin
+      report_error($sformatf("table read started %0d cycles into the core reset: %08h, response %0d", offset, data,
+                             resp));
+    end
+
+    // Entry afterwards
+    read_reg(eesm_addr(entry), data);
+    if (access == 0 && done && resp === OKAY) begin
+      check_value("table word after a write accepted across the core reset", data, new_value);
+    end
+    else if (data !== old_value && !(access == 0 && data === new_value)) begin
+      report_error($sformatf("table word %08h after access %0d started %0d cycles into the core reset", data,
+                             access, offset));
+    end
+  endtask
+
   task automatic run_reset_minimum();
     string       first;
     logic [31:0] data;
@@ -1556,6 +1608,18 @@ module ancud_ce_tb;
       end
     end
     check_tables_work();
+
+    // Table accesses started during a core reset, on both clock phases. The
+    // part runs only in the rst_min run that asks for it with +access_in_reset.
+    if ($test$plusargs("access_in_reset")) begin
+      note_step("table accesses started during a core reset");
+      for (int access = 0; access < 2; access++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          access_in_core_reset(access, offset, (entry + 16 * access + offset) % MAP_ENTRIES);
+        end
+      end
+      check_tables_work();
+    end
   endtask
 
   // ==========================================================================
@@ -1822,6 +1886,78 @@ module ancud_ce_tb;
   endtask
 
   // ==========================================================================
+  // bist_fault
+  // ==========================================================================
+  // The run's +mem_fault plusarg sticks one bit of one macro word, and
+  // +expect_macro and +expect_addr name that macro index and word.
+  task automatic check_bist_fault(input int macro, input int address);
+    logic [31:0] expected;
+    if (!mbist_done || !mbist_fail) begin
+      report_error($sformatf("after BIST with a stuck bit mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+    end
+    check_reg(ADDR_MBIST_STATUS, (32'h1 << MBIST_DONE) | (32'h1 << MBIST_FAILED));
+    check_reg(ADDR_MBIST_FAIL, 32'h1 << macro);
+    for (int i = 0; i < MACROS; i++) begin
+      expected = i == macro ? 32'h100 | 32'(address) : 32'h0;
+      check_reg(ADDR_MBIST_ADDR + 16'(4 * i), expected);
+    end
+  endtask
+
+  task automatic run_bist_fault();
+    int     macro;
+    int     address;
+    longint start;
+    int     waited;
+
+    watchdog_limit = 40000;
+    if (!$value$plusargs("expect_macro=%d", macro) || !$value$plusargs("expect_addr=%d", address)) begin
+      report_error("test bist_fault needs +expect_macro and +expect_addr");
+      finish_run();
+    end
+    if (macro < 0 || macro >= MACROS || address < 0 || address > 255) begin
+      report_error($sformatf("no macro %0d or word %0d", macro, address));
+      finish_run();
+    end
+    $display("stuck bit expected in macro %0d, word %0d", macro, address);
+    reset_block();
+
+    // BIST over AXI
+    write_accept_cycle = -1;
+    fork
+      write_reg(ADDR_MBIST_CTRL, 32'h1);
+      begin
+        wait (write_accept_cycle >= 0);
+        watch_bist(write_accept_cycle, "MBIST_CTRL");
+      end
+    join
+    check_bist_fault(macro, address);
+
+    // BIST from the pin, results cleared at its start
+    @(drive_point);
+    mbist_start = 1'b1;
+    start = cycle + 1;
+    waited = 0;
+    while (mbist_done && waited < 8) begin
+      @(sample_point);
+      waited++;
+    end
+    if (mbist_done) begin
+      report_error("mbist_done stays high after an accepted start");
+    end
+    mbist_start = 1'b0;
+    fork
+      watch_bist(start, "mbist_start");
+      begin
+        wait_cycles(100);
+        read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_BUSY, 32'h7, OKAY);
+        check_reg(ADDR_MBIST_FAIL, 32'h0);
+        check_reg(ADDR_MBIST_ADDR + 16'(4 * macro), 32'h0);
+      end
+    join
+    check_bist_fault(macro, address);
+  endtask
+
+  // ==========================================================================
   // edges
   // ==========================================================================
   task automatic run_edges();
@@ -2006,16 +2142,17 @@ module ancud_ce_tb;
     $display("test %s, clk period %0.3f ns", test, period_ns);
 
     case (test)
-      "workload": run_workload();
-      "rst_core": run_reset_case("rst_core", 1'b1);
-      "rst_axi":  run_reset_case("rst_axi", 1'b0);
-      "rst_min":  run_reset_minimum();
-      "tables":   run_tables();
-      "bist":     run_bist();
-      "edges":    run_edges();
-      "divphase": run_divider_phase();
-      "doppler":  run_doppler_step();
-      default:    report_error($sformatf("unknown test %s", test));
+      "workload":   run_workload();
+      "rst_core":   run_reset_case("rst_core", 1'b1);
+      "rst_axi":    run_reset_case("rst_axi", 1'b0);
+      "rst_min":    run_reset_minimum();
+      "tables":     run_tables();
+      "bist":       run_bist();
+      "bist_fault": run_bist_fault();
+      "edges":      run_edges();
+      "divphase":   run_divider_phase();
+      "doppler":    run_doppler_step();
+      default:      report_error($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
