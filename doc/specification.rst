@@ -13,8 +13,8 @@ interpolates the channel to every resource element (RE) of a slot, and sends a p
 adaptation. Once per slot it also reports a hypothetical BLER with in-sync and out-of-sync
 indications. The modem contains two instances, one per component carrier.
 
-The block is one flat ASAP7 level named ``ancud_ce`` of about 50,000 standard cells and 22 SRAM
-macros, clocked at 941 ps (1.0625 GHz). It contains a March C- memory BIST and 12 scan chains and
+The block is one flat ASAP7 level named ``ancud_ce`` with 22 SRAM macros and about 105,000
+standard cells after synthesis at two lanes (the plan estimated 50,000), clocked at 941 ps (1.0625 GHz). It contains a March C- memory BIST and 12 scan chains and
 is configured through 32-bit AXI4-Lite registers. The ports and registers are specified in
 *Ancud-CE Interface*.
 

@@ -1420,6 +1420,45 @@ module ancud_ce_tb;
 
   // The core reset falls first and the table access starts offset cycles
   // later, at an axi_clk drive point.
+  // A lower coefficient half written during a core reset. A refused write
+  // must leave the staged half unchanged, so the next upper write completes
+  // the word with the half staged before the reset.
+  task automatic staged_in_core_reset(input int offset, input int word);
+    logic [31:0] staged;
+    logic [31:0] replaced;
+    logic [31:0] upper;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+
+    staged   = $urandom;
+    replaced = ~staged;
+    upper    = $urandom;
+    write_expect(coef_addr(word), staged, 4'hF, OKAY);
+
+    wait_axi_drive();
+    repeat (offset % 2) @(drive_point);
+    fork
+      hold_reset(RESET_CORE, CORE_RESET_MIN, AXI_RESET_MIN);
+      begin
+        repeat (offset) @(drive_point);
+        axi_write(coef_addr(word), replaced, 4'hF, resp, done, 1'b1);
+      end
+    join
+
+    if (!done) begin
+      report_error($sformatf("staged write started %0d cycles into the core reset got no response", offset));
+    end
+    write_expect(coef_addr(word) + 4, upper, 4'hF, OKAY);
+    read_reg(coef_addr(word), data);
+    if (resp === SLVERR) begin
+      check_value("lower half after a staged write refused in the core reset", data, staged);
+    end
+    else begin
+      check_value("lower half after a staged write accepted across the core reset", data, replaced);
+    end
+  endtask
+
   task automatic access_in_core_reset(input int access, input int offset, input int entry);
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -1429,6 +1468,10 @@ module ancud_ce_tb;
 
     old_value = $urandom;
     new_value = ~old_value;
+    if (access == 2) begin
+      staged_in_core_reset(offset, entry);
+      return;
+    end
     write_expect(eesm_addr(entry), old_value, 4'hF, OKAY);
 
     wait_axi_drive();
@@ -1613,7 +1656,7 @@ module ancud_ce_tb;
     // part runs only in the rst_min run that asks for it with +access_in_reset.
     if ($test$plusargs("access_in_reset")) begin
       note_step("table accesses started during a core reset");
-      for (int access = 0; access < 2; access++) begin
+      for (int access = 0; access < 3; access++) begin
         for (int offset = 0; offset < 12; offset++) begin
           access_in_core_reset(access, offset, (entry + 16 * access + offset) % MAP_ENTRIES);
         end
