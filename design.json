@@ -82,9 +82,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/mbist.sdc",
-      "constraints/scan.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -206,6 +206,29 @@ proposed fixes change the architecture and need the same review before they are 
        at the start decision, after the symbol in progress has ended (section 3.2).
      - ``test=workload`` (first pass of the case), ``test=rst_core``
 
+   * - DR-21
+     - After a slot strobe, the first RE of the next TRS symbol was accepted in the cycles before
+       the pending pass started, because the ingest held ``fft_ready`` only for a running pass. The
+       symbol then overwrote history that the pass was about to read.
+     - high
+     - The ingest holds a new symbol's first RE while a pass is running or pending
+       (``pass_busy``).
+     - ``test=workload`` (found there), ``test=rst_core``, ``test=edges``, ``test=doppler``
+   * - DR-22
+     - ``fft_ready``, ``sinr_valid`` and ``rlm_valid`` stayed high in the cycle between the
+       asynchronous assertion of ``rst_n`` and the first clock edge of the reset, so a transfer
+       could be taken by logic in reset.
+     - medium
+     - Each is gated by the synchronized core reset.
+     - ``test=rst_min`` (found there)
+   * - DR-23
+     - A table access granted at the last ``axi_clk`` edge of a core reset was never answered,
+       because the core side arms only after it has seen the request line low.
+     - medium
+     - A request raised while the core is in reset is refused with SLVERR at the next edge, and a
+       refused lower coefficient half leaves the staged half unchanged.
+     - ``test=rst_min`` with ``+access_in_reset`` (found by a mutant of the handshake)
+
 2 Runs
 ======
 
@@ -230,6 +253,8 @@ The runs named above are listed below with what they check.
      - each window refused while a pass can use it, and written and read back when idle
    * - ``test=bist``
      - starts refused while busy, a run with its results, the loss status afterwards
+   * - ``test=bist_fault``
+     - a stuck bit in one history macro, reported over AXI with its macro index and address
    * - ``test=edges``
      - k0 = 0 and k0 = 3 against the model
    * - ``test=divphase``

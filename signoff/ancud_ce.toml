@@ -27,6 +27,24 @@ name = "scan"
 sdc  = ["constraints/scan.sdc"]
 
 # ============================================================================
+# Ports without a budget of their own
+# ============================================================================
+# fft_ready leaves toward the FFT on the same modem tree, so it takes the FFT
+# port's budget. Every other port (test, BIST, divider phase, clock and, in
+# scan mode, all ports) is held to the tighter of the two functional budgets
+# and to the same driver and load as the block's neighbours.
+[[timing.port]]
+name      = "fft_ready"
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.423]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]
