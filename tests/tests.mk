@@ -7,7 +7,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_CONF := signoff/ancud_ce.toml
 CHECK_DIR    := build/checks
 
-.PHONY: cases cases-check model-test bench mutants bist-faults early ci signoff-function
+.PHONY: cases cases-check model-test bench mutants bist-faults early ci
 
 # ============================================================================
 # Model and generated cases
@@ -36,5 +36,12 @@ bist-faults:
 # ============================================================================
 # Early sign-off on the placed database
 # ============================================================================
-early: $(FLOW_DIR)/6_stitch.odb
-	$(SIGNOFF) run $(SIGNOFF_CONF) --early $< --out $(CHECK_DIR)/early
+early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONF) --early $(CI_DIR)/6_stitch.odb --out $(CHECK_DIR)/early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The README's test command. Stages run in order so that the flow keeps its
+# own thread count.
+ci: cases-check model-test mutants bist-faults ci-flow early

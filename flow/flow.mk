@@ -1,0 +1,164 @@
+# ============================================================================
+# flow.mk : flow stages from RTL to the placed database
+# ============================================================================
+
+FLOW_HOME         ?= /opt/orfs/flow
+PLATFORM_DIR      := $(FLOW_HOME)/platforms/asap7
+LIB_DIR           := $(PLATFORM_DIR)/lib/NLDM
+OPENROAD          ?= openroad
+YOSYS             ?= yosys
+
+TOP               := ancud_ce
+LANES             ?= 2
+THREADS           ?= 8
+CLOCK_PS          := 941
+PLACE_DENSITY     ?= 0.60
+GPL_TIMING_DRIVEN ?= 1
+SIGNAL_LAYERS     := M2-M7
+CLOCK_LAYERS      := M4-M7
+
+RTL_DIR           ?= rtl
+FLOW_DIR          ?= build/flow
+CI_DIR            ?= build/flow-ci
+LOG_DIR           := $(FLOW_DIR)/logs
+
+RTL_FILES         := $(RTL_DIR)/ancud_ce_pkg.sv $(filter-out $(RTL_DIR)/ancud_ce_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SYNTH_LIBS        := $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS        := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+FLOP_LIB          := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SDC_FILES         := constraints/func.sdc constraints/mbist.sdc constraints/scan.sdc constraints/ports.sdc
+
+export FLOW_HOME PLATFORM_DIR THREADS TOP
+
+# ============================================================================
+# Signatures
+# ============================================================================
+# A stage depends on a digest of its inputs, rewritten only when their content
+# or settings change, so a touched but unchanged file reruns nothing.
+define sign
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a tool into its log and show the tail on failure
+define run
+	@echo "flow: $(notdir $@)"
+	@$(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+$(FLOW_DIR)/synth.sig: $(RTL_FILES) flow/synth.tcl FORCE
+	$(call sign,LANES=$(LANES) $(SYNTH_LIBS) $(MACRO_LIBS))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sig
+	$(call run,env LANES=$(LANES) CLOCK_PERIOD_PS=$(CLOCK_PS) BUILD_DIR=$(FLOW_DIR) \
+	    RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    FLOP_LIB=$(FLOP_LIB) $(YOSYS) -q -l $(LOG_DIR)/1_synth.yosys.log -c flow/synth.tcl,1_synth)
+
+# ============================================================================
+# Floorplan, grid and scan
+# ============================================================================
+$(FLOW_DIR)/floorplan.sig: flow/floorplan.py FORCE
+	$(call sign)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/floorplan.sig
+	$(call run,env NETLIST=$< OUTPUT=$@ $(OPENROAD) -python -exit flow/floorplan.py,2_floorplan)
+
+$(FLOW_DIR)/pdn.sig: flow/pdn.tcl FORCE
+	$(call sign)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn.sig
+	$(call run,env INPUT=$< OUTPUT=$@ $(OPENROAD) -no_splash -exit flow/pdn.tcl,3_pdn)
+
+$(FLOW_DIR)/scan.sig: flow/scan.py FORCE
+	$(call sign)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/scan.sig
+	$(call run,env INPUT=$< OUTPUT=$@ $(OPENROAD) -python -exit flow/scan.py,4_scan)
+
+# ============================================================================
+# Placement
+# ============================================================================
+$(FLOW_DIR)/global_place.sig: flow/global_place.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,PLACE_DENSITY=$(PLACE_DENSITY) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/global_place.sig
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc PLACE_DENSITY=$(PLACE_DENSITY) \
+	    GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    $(OPENROAD) -no_splash -exit flow/global_place.tcl,5_global_place)
+
+$(FLOW_DIR)/stitch.sig: flow/stitch.py FORCE
+	$(call sign)
+
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/stitch.sig
+	$(call run,env INPUT=$< OUTPUT=$@ $(OPENROAD) -python -exit flow/stitch.py,6_stitch)
+
+$(FLOW_DIR)/place.sig: flow/place.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/place.sig
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    $(OPENROAD) -no_splash -exit flow/place.tcl,7_place)
+
+# ============================================================================
+# Reports
+# ============================================================================
+$(FLOW_DIR)/timing.rpt: $(FLOW_DIR)/7_place.odb flow/report.tcl flow/setup.tcl $(SDC_FILES)
+	$(call run,env INPUT=$< REPORT=$@ SDC=constraints/func.sdc \
+	    $(OPENROAD) -no_splash -exit flow/report.tcl,report)
+	@cat $@
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/7_place.odb flow/picture.tcl
+	$(call run,env INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl,picture)
+
+# ============================================================================
+# CI
+# ============================================================================
+# Synthesis through global placement in a folder of its own, then the
+# constraint, macro and supply checks in every mode and the floorplan rules.
+# Placement here is wirelength-driven to keep the run near 20 minutes.
+.PHONY: ci-flow ci-checks
+ci-flow:
+	$(MAKE) FLOW_DIR=$(CI_DIR) GPL_TIMING_DRIVEN=0 ci-checks
+
+ci-checks: $(FLOW_DIR)/6_stitch.odb
+	@status=0; \
+	for mode in func mbist scan; do \
+	    env INPUT=$< MODE=$$mode SDC=constraints/$$mode.sdc LOG_DIR=$(LOG_DIR) $(OPENROAD) -no_splash -exit flow/ci_checks.tcl \
+	        > $(LOG_DIR)/ci_$$mode.log 2>&1 || status=1; \
+	    grep "^check" $(LOG_DIR)/ci_$$mode.log || { tail -20 $(LOG_DIR)/ci_$$mode.log; status=1; }; \
+	done; \
+	env INPUT=$< SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    $(OPENROAD) -python -exit flow/check_floorplan.py > $(LOG_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep "^check" $(LOG_DIR)/check_floorplan.log || { tail -20 $(LOG_DIR)/check_floorplan.log; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; else echo "ci-flow: pass"; fi; \
+	exit $$status
+
+# ============================================================================
+# Aliases
+# ============================================================================
+.PHONY: synth floorplan pdn scan global-place stitch place report picture clean-flow
+synth:        $(FLOW_DIR)/1_synth.v
+floorplan:    $(FLOW_DIR)/2_floorplan.odb
+pdn:          $(FLOW_DIR)/3_pdn.odb
+scan:         $(FLOW_DIR)/4_scan.odb
+global-place: $(FLOW_DIR)/5_global_place.odb
+stitch:       $(FLOW_DIR)/6_stitch.odb
+place:        $(FLOW_DIR)/7_place.odb
+report:       $(FLOW_DIR)/timing.rpt
+picture:      $(FLOW_DIR)/place.png
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,40 @@
+# ============================================================================
+# place.tcl : electrical repair, legalization and timing repair
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+read_sdc $::env(SDC)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+estimate_parasitics -placement
+
+# ============================================================================
+# Electrical repair
+# ============================================================================
+# Port buffers keep the port wires short and give the budgets fixed drivers.
+buffer_ports
+repair_design
+
+# ============================================================================
+# Legalization
+# ============================================================================
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# Setup is repaired against the slow corner. Hold waits for the clock tree,
+# since ideal clocks show none of the skew it has to cover. Repair is bounded
+# to the worst tenth of the failing endpoints: the full set (4,182 endpoints,
+# 2.3 ns short) had not finished one pass in 15 minutes.
+repair_timing -setup -setup_margin 5 -repair_tns 10 -max_passes 50
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $::env(OUTPUT)

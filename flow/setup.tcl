@@ -1,0 +1,43 @@
+# ============================================================================
+# setup.tcl : corners, libraries and parasitic estimates
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir  $platform/lib/NLDM
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Corners
+# ============================================================================
+# The standard cells come first, so the session keeps their ps and fF units.
+# The SRAMs have one typical view, which stands in at both corners.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+
+# ============================================================================
+# Database
+# ============================================================================
+read_db $::env(INPUT)
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# M8 and M9 carry no resistance in the platform, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

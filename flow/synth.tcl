@@ -1,0 +1,84 @@
+# ============================================================================
+# synth.tcl : flat Yosys synthesis onto ASAP7 at SS
+# ============================================================================
+
+yosys -import
+
+set libs       $::env(SYNTH_LIBS)
+set macro_libs $::env(MACRO_LIBS)
+set dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *SLVT*}
+
+# ============================================================================
+# Read
+# ============================================================================
+foreach lib [concat $libs $macro_libs] {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+read_slang --top $::env(TOP) -G LANES=$::env(LANES) --ignore-assertions {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $::env(TOP)
+
+# Mark every register output wire. Flattening leaves several names on one
+# net, and without the mark a flop would later be named after another
+# alias (u_mbist.select_q came out as bist_sel).
+yosys proc
+setattr -set register_output 1 {t:$dff t:$adff %u %co1:+[Q] w:* %i}
+
+# ============================================================================
+# Generic synthesis
+# ============================================================================
+# Booth multipliers and Kogge-Stone carry chains in place of the stock adder
+# map, and no ABC pass inside synth: the one mapping run below sees the clock.
+synth -flatten -top $::env(TOP) -noabc -booth \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Registers take their wire's name now, before a purge drops the marked alias.
+yosys rename -wire
+opt -purge
+
+# ============================================================================
+# Clock gates and flops
+# ============================================================================
+# Enable registers get a gate each. A register whose synchronous reset
+# overrides its enable is left ungated. SE is tied low here and moved onto
+# test_mode by the scan stage, so that scan shift reaches every gated flop.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use_args
+opt
+
+# ============================================================================
+# Logic mapping
+# ============================================================================
+set liberty_args {}
+foreach lib $libs {
+    lappend liberty_args -liberty $lib
+}
+set constraints_file $::env(BUILD_DIR)/abc.constr
+set handle [open $constraints_file w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.898"
+close $handle
+
+setundef -zero
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraints_file -D $::env(CLOCK_PERIOD_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+
+# ============================================================================
+# Reports and netlist
+# ============================================================================
+tee -o $::env(BUILD_DIR)/synth_check.rpt check -assert -mapped
+foreach lib $macro_libs {
+    lappend liberty_args -liberty $lib
+}
+tee -o $::env(BUILD_DIR)/synth_stat.rpt stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $::env(BUILD_DIR)/1_synth.v
