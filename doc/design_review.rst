@@ -12,7 +12,7 @@ DR-10. Findings DR-11 onward were found while the specification was written. Eac
 the case that fails, its severity, the fix or the reason for none, and the run that covers it.
 Section and figure numbers refer to *Ancud-CE Specification*.
 
-Sign-off runs marked "first full pass" have not been run yet. DR-14 and DR-15 are open, and their
+Sign-off runs marked "first full pass" have not been run yet. DR-14, DR-15 and DR-24 are open, and their
 proposed fixes change the architecture and need the same review before they are built.
 
 .. list-table:: Findings of the plan review and of the specification
@@ -228,6 +228,17 @@ proposed fixes change the architecture and need the same review before they are 
      - A request raised while the core is in reset is refused with SLVERR at the next edge, and a
        refused lower coefficient half leaves the staged half unchanged.
      - ``test=rst_min`` with ``+access_in_reset`` (found by a mutant of the handshake)
+
+   * - DR-24
+     - The AXI ready and valid outputs are forced low by the synchronized ``axi_rst_n``, which is a
+       flop on ``clk``. Its release can come at the ``clk`` edge in the middle of an ``axi_clk``
+       period, and the path from that edge to the ``axi_`` ports misses their 1,035 ps budget by
+       about 570 ps in placed timing.
+     - medium
+     - Open. The gate must change only at ``axi_clk`` edges while keeping the immediate assertion,
+       for example with the synchronizer's last stage on ``axi_clk``. The change alters the plan's
+       reset scheme and needs review first.
+     - placed timing in ``runs/placement.rst``
 
 2 Runs
 ======

@@ -45,3 +45,10 @@ early: ci-flow
 # The README's test command. Stages run in order so that the flow keeps its
 # own thread count.
 ci: cases-check model-test mutants bist-faults ci-flow early
+
+# ============================================================================
+# Records
+# ============================================================================
+# The committed picture is the flow's placed picture scaled to 800 pixels.
+runs/place.png: $(FLOW_DIR)/place.png
+	convert $< -resize 800x $@
