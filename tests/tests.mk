@@ -49,6 +49,6 @@ ci: cases-check model-test mutants bist-faults ci-flow early
 # ============================================================================
 # Records
 # ============================================================================
-# The committed picture is the flow's placed picture scaled to 800 pixels.
+# The committed picture is the flow's placed picture scaled to 640 pixels and 32 colours.
 runs/place.png: $(FLOW_DIR)/place.png
-	convert $< -resize 800x $@
+	convert $< -resize 640x -colors 32 PNG8:$@

@@ -1,0 +1,53 @@
+==============
+Table of runs
+==============
+
+Each row is one run that reached the stage named. Slack is at the SS corner in ``func`` with
+placement parasitics, 5% derates and 28 ps of setup uncertainty, and hold is at SS and FF.
+Overflow and DRC counts belong to routing, which no run has reached yet. Area is the design area
+that OpenROAD reports (standard cells, taps and macros) or the synthesized area.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 22 14 14 12 16 8 6 8
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``lanes`` synthesis, ``LANES`` = 2, commit ``f11c998``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 37,361
+   * - ``lanes`` synthesis, ``LANES`` = 4, commit ``f11c998``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 41,054
+   * - CI flow on a clean checkout, commit ``5b8393e``
+     - global placement (wirelength-driven)
+     - not judged
+     - not judged
+     - not judged
+     - n/a
+     - n/a
+     - utilization 51.1%
+   * - ``placement``, commit ``5b8393e`` (``runs/placement.rst``)
+     - detailed placement and repair
+     - -1,505.7
+     - -1,349.9
+     - 13.0 / 2.1
+     - n/a
+     - n/a
+     - 39,810 (53%)
