@@ -177,8 +177,9 @@ The registers are 32 bits wide at byte addresses. The rules below apply to all a
   byte is enabled.
 * Reserved bits read 0 and ignore writes.
 * A write to a read-only register is ignored and answered OKAY.
-* An address with bits 1:0 not zero, or outside the map, is unmapped. A read returns 0 with SLVERR,
-  and a write changes nothing and returns SLVERR.
+* Address bits 1:0 are ignored, so every access addresses a whole 32-bit word. An address outside
+  the map is unmapped. A read of it returns 0 with SLVERR, and a write changes nothing and returns
+  SLVERR.
 * Registers marked "config" are reset by ``axi_rst_n``. Registers marked "core" are held in the core
   domain, are reset by ``rst_n`` and are read through the slave. While ``rst_n`` is asserted they
   read their reset values.

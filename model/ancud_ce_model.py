@@ -299,6 +299,7 @@ class AncudCe:
         return (self.registers[ADDR_CTRL] & 1) == 0
 
     def write(self, address, data):
+        address &= 0xFFFC
         if address in CONFIG_REGISTERS:
             self.registers[address] = data & CONFIG_REGISTERS[address][1]
             if address == ADDR_CTRL and (data >> 1) & 1:
@@ -350,6 +351,7 @@ class AncudCe:
             | (self.pass_overrun << 4) | (self.tables_lost << 3)
 
     def read(self, address):
+        address &= 0xFFFC
         if address in CONFIG_REGISTERS:
             return self.registers[address], OKAY
         fixed = {
