@@ -7,7 +7,7 @@ all: place
 
 help:
 	@echo "synth floorplan pdn scan global-place stitch place   flow stages, each from the last"
-	@echo "report picture                                       placed timing and layout picture"
+	@echo "report picture check-place                           placed timing, layout picture, floorplan rules"
 	@echo "ci-flow                                              CI flow through global placement with its checks"
 	@echo "clean-flow                                           remove build/flow"
 	@echo "cases cases-check model-test                         model, generated cases and their staleness check"

@@ -123,6 +123,13 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/7_place.odb flow/picture.tcl
 	$(call run,env INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl,picture)
 
+# Floorplan and scan rules on the placed design
+.PHONY: check-place
+check-place: $(FLOW_DIR)/7_place.odb
+	@env INPUT=$< SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    $(OPENROAD) -python -exit flow/check_floorplan.py > $(LOG_DIR)/check_place.log 2>&1; \
+	status=$$?; grep "^check" $(LOG_DIR)/check_place.log; exit $$status
+
 # ============================================================================
 # CI
 # ============================================================================

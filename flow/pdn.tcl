@@ -11,8 +11,7 @@ set_thread_count $::env(THREADS)
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master  TAPCELL_ASAP7_75t_R \
-    -halo_width_x 2 -halo_width_y 2 \
-    -row_min_width 10
+    -halo_width_x 2 -halo_width_y 2
 
 # ============================================================================
 # Supply nets

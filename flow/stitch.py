@@ -41,9 +41,6 @@ for index in range(CHAINS):
     falling = sorted(members[half:], key=lambda inst: -centre(inst)[1])
     chains.append(rising + falling)
 
-# The slice nearest the scan pins gets chain 0 only by accident, so chains are
-# matched to ports in slice order, which keeps the port wires short enough.
-
 # ============================================================================
 # Stitch
 # ============================================================================

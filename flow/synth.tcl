@@ -6,7 +6,7 @@ yosys -import
 
 set libs       $::env(SYNTH_LIBS)
 set macro_libs $::env(MACRO_LIBS)
-set dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *SLVT*}
+set dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # ============================================================================
 # Read
@@ -68,6 +68,16 @@ close $handle
 setundef -zero
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
     -constr $constraints_file -D $::env(CLOCK_PERIOD_PS)
+
+# Logic is mapped over LVT and RVT together, because ABC segfaults on the
+# merged library of a single ASAP7 Vt. Every RVT cell then takes its LVT twin
+# of the same footprint, so synthesis gives LVT only and leaves RVT and SLVT
+# to repair. The clock gates keep the RVT cell that the RTL names.
+foreach cell [tee -q -s result.string select -list-mod =A:liberty_cell] {
+    if {[string match *_ASAP7_75t_R $cell] && $cell ne "ICGx1_ASAP7_75t_R"} {
+        chtype -map $cell [string range $cell 0 end-1]L
+    }
+}
 
 splitnets
 opt_clean -purge
