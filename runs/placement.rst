@@ -46,6 +46,25 @@ The target is a worst slack no worse than -47 ps (5% of the period). The run mis
 
 Hold is met at both corners before the clock tree.
 
+2.1 Second run
+--------------
+
+Mapping the logic to LVT only after ABC (flow of commit ``5e775f5``, run in the working tree
+before that commit with the same scripts and RTL) gave 99,801 cells and, after placement::
+
+    wns_ss_ps        -1103.8
+    tns_ss_ps       -693704.1
+    hold_ss_ps          11.6
+    hold_ff_ps           1.6
+
+The worst paths are the same kinds: ``u_sinr.square_re`` from the frequency interpolator
+(-1,104 ps), the frequency interpolator's enables (-705 ps), the time interpolator's products
+(-704 ps), the Doppler loop's class products (-699 ps), the noise-power sum in ``ici_ls``
+(-662 ps) and the correlators (-646 ps). The outputs gated by the reset synchronizers miss by
+up to 556 ps (``axi_arready``), 516 ps (``rlm_valid``) and 406 ps (``sinr_valid``), so the
+valid gates of DR-22 need a registered reset as well. This run was not repeated from a clean
+checkout.
+
 3 What is fixed first
 =====================
 

@@ -51,3 +51,11 @@ that OpenROAD reports (standard cells, taps and macros) or the synthesized area.
      - n/a
      - n/a
      - 39,810 (53%)
+   * - ``placement``, flow of commit ``5e775f5`` (LVT-only mapping), run in the working tree
+     - detailed placement and bounded repair
+     - -1,103.8
+     - -693.7
+     - 11.6 / 1.6
+     - n/a
+     - n/a
+     - 99,801 cells after synthesis, 53.1%

@@ -30,7 +30,7 @@ The table compares each target of the specification with the run that measured i
 | Cells at `LANES` = 2 | plan 50,000; size check at most 1.5 x 100,000 | 104,889 | `runs/lanes.rst` |
 | Outline | 1.5:1 at 53% | 341.8 x 227.9 um, 1.500:1, 51.1% at global placement, 53% after repair | `make ci-flow` |
 | Scan chains | 12, lengths within 5% | 12 chains of 537 to 538 flops | `make ci-flow` |
-| Placed setup slack, SS, `func` | no worse than -47 ps | -1,505.7 ps (TNS -1,350 ns), hold +13.0 ps SS, +2.1 ps FF | `make place report` (`runs/placement.rst`) |
+| Placed setup slack, SS, `func` | no worse than -47 ps | -1,505.7 ps (TNS -1,350 ns), hold +13.0 ps SS, +2.1 ps FF; -1,103.8 ps with LVT-only mapping (flow of `5e775f5`) | `make place report` (`runs/placement.rst`) |
 | Setup and hold in all modes, SS and FF | 0 ps after routing | not run | first full pass |
 | Clock insertion, skew | 350 ps (420 ps `axi_clk`), 80 ps | not run | first full pass |
 | SLVT share | at most 25% of cells | not run | first full pass |
