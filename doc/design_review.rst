@@ -12,8 +12,9 @@ DR-10. Findings DR-11 onward were found while the specification was written. Eac
 the case that fails, its severity, the fix or the reason for none, and the run that covers it.
 Section and figure numbers refer to *Ancud-CE Specification*.
 
-Sign-off runs marked "first full pass" have not been run yet. DR-14, DR-15 and DR-24 are open, and their
-proposed fixes change the architecture and need the same review before they are built.
+Sign-off runs marked "first full pass" have not been run yet. DR-14 and DR-15 are open, and their
+proposed fixes change the architecture and need the same review before they are built. DR-24 and
+DR-25 change the plan's two-flop reset synchronizers, and the specification describes the result.
 
 .. list-table:: Findings of the plan review and of the specification
    :header-rows: 1
@@ -219,8 +220,9 @@ proposed fixes change the architecture and need the same review before they are 
        asynchronous assertion of ``rst_n`` and the first clock edge of the reset, so a transfer
        could be taken by logic in reset.
      - medium
-     - Each is gated by the synchronized core reset.
-     - ``test=rst_min`` (found there)
+     - Each is gated by a copy of the core synchronizer's last stage on ``clk``, placed beside
+       the outputs, so the gate is a flop of the output's own clock.
+     - ``test=rst_min`` (found there), placed port timing in ``runs/placement.rst``
    * - DR-23
      - A table access granted at the last ``axi_clk`` edge of a core reset was never answered,
        because the core side arms only after it has seen the request line low.
@@ -235,10 +237,20 @@ proposed fixes change the architecture and need the same review before they are 
        period, and the path from that edge to the ``axi_`` ports misses their 1,035 ps budget by
        about 570 ps in placed timing.
      - medium
-     - Open. The gate must change only at ``axi_clk`` edges while keeping the immediate assertion,
-       for example with the synchronizer's last stage on ``axi_clk``. The change alters the plan's
-       reset scheme and needs review first.
-     - placed timing in ``runs/placement.rst``
+     - The AXI synchronizer has a port-gate copy of its last stage, clocked by ``axi_clk`` and
+       cleared asynchronously by ``axi_rst_n``. The outputs still fall as soon as the pin falls.
+       The gate changes only at ``axi_clk`` edges and agrees with the slave's synchronized reset at
+       each of them, so no transfer is taken in reset. The readies rise at most one ``axi_clk``
+       period later than before.
+     - ``test=rst_min``, ``test=rst_axi``, placed port timing in ``runs/placement.rst``
+   * - DR-25
+     - The second stage of the core reset synchronizer drove about 6,000 flops through up to 16
+       buffers (about 1,050 ps), and 172 endpoints in every unit missed setup by up to 279 ps.
+     - high
+     - The synchronizer has a third stage with one copy for each unit, all following the single
+       second stage. The first stage still feeds exactly one flop. Each reset releases one
+       ``clk`` edge later than with two stages.
+     - ``test=rst_min``, ``test=rst_core``, placed timing in ``runs/placement.rst``
 
 2 Runs
 ======

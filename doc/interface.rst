@@ -413,16 +413,16 @@ Any access during ``axi_rst_n``                    no handshake, all ready and v
 Access in flight when ``axi_rst_n`` falls          abandoned without response, the master is reset too
 Table write in the core when ``axi_rst_n`` falls   the entry is written whole or not at all
 First access after ``rst_n``                       register accesses served as usual. A table access
-                                                   whose address handshake completes 4 or more ``clk``
+                                                   whose address handshake completes 5 or more ``clk``
                                                    cycles after ``rst_n`` rises is served, earlier
                                                    ones may get SLVERR
 First access after ``axi_rst_n``                   waits for ready, which is low at every ``clk`` edge
-                                                   up to the second after ``axi_rst_n`` rises and high
+                                                   up to the third after ``axi_rst_n`` rises and high
                                                    by the second ``axi_clk`` edge after that, then
                                                    served normally
 First RE after ``rst_n``                           waits for ``fft_ready``, which is low up to the
-                                                   second ``clk`` edge after ``rst_n`` rises and may be
-                                                   high from the fourth, then starts a symbol if it
+                                                   third ``clk`` edge after ``rst_n`` rises and may be
+                                                   high from the fifth, then starts a symbol if it
                                                    carries ``fft_first``
 First strobe after ``rst_n``                       dropped unless two symbols have been ingested and
                                                    ``CTRL.tables_ready`` written

@@ -32,8 +32,9 @@ Each macro wrapper contains a collar that selects the macro's chip enable, write
 and write data from the BIST controller when the select register ``u_mbist/select_q`` is set. The
 controller's single data bit is copied to all bits of the word. The read data go straight from the
 macro output to the functional capture register. Beside that path the wrapper forms
-``bist_all0`` (no bit set) and ``bist_all1`` (all bits set), and the controller compares them with
-the expected background in the cycle after each read. BIST therefore adds no logic between a
+``bist_all0`` (no bit set) and ``bist_all1`` (all bits set). The controller registers the compare
+of each macro with the expected background in the cycle after each read and collects the results
+one cycle later. BIST therefore adds no logic between a
 macro's read data and its capture register.
 
 The controller uses a binary address counter and a fixed compare rather than an LFSR and a

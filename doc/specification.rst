@@ -615,13 +615,19 @@ repair needs it.
 9.1 Structure
 -------------
 
-Each domain has an active-low reset pin, asserted asynchronously and released through two plain
-flops on ``clk``. ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI slave and the
-configuration registers. Every other flop resets synchronously from the synchronized reset. In
-scan mode ``test_mode`` bypasses both synchronizers. The ready and valid outputs of a domain are
-forced low by its synchronized reset. They fall as soon as the pin falls, and no port accepts a
-transfer while the logic behind it is in reset. During a reset ``clk`` must run and
-``clk_div_phase`` must alternate.
+Each domain has an active-low reset pin, asserted asynchronously and released through a
+synchronizer of three stages on ``clk``. The first two are plain flops, and the first feeds only
+the second. The third stage is a set of copies of the second, one for each unit, so that no reset
+net spans the die. ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI slave and the
+configuration registers. Every other flop resets synchronously from its unit's copy. In scan mode
+``test_mode`` bypasses both synchronizers.
+
+The ready and valid outputs of a domain are forced low by a port-gate flop of that domain, which
+is a further copy of the third stage. The core's gate is clocked by ``clk`` and the AXI slave's
+by ``axi_clk``, so each output leaves a flop of its own clock. The gates clear asynchronously from
+the pin, so the outputs fall as soon as the pin falls, and no port accepts a transfer while the
+logic behind it is in reset. During a reset ``clk`` must run and ``clk_div_phase`` must
+alternate.
 
 9.2 Minimum lengths
 -------------------
@@ -644,7 +650,7 @@ Reset           Minimum     Derivation
 ==============  ==========  ================================================================
 
 A synchronous flop of the core needs one edge with the reset asserted, which the 4 cycles
-contain. The synchronizer holds each domain in reset for two more ``clk`` edges after the pin
+contain. The synchronizer holds each domain in reset for three more ``clk`` edges after the pin
 rises. That margin absorbs the asynchronous release and is not counted.
 
 9.3 Core reset alone
@@ -684,11 +690,11 @@ register, and nothing in the core.
 ------------------------------
 
 An access offered in the first cycle after a reset waits for its ready and is then served
-normally. ``fft_ready`` is low at each ``clk`` edge up to and including the second edge after
-``rst_n`` rises, and can be high from the fourth. The slave's ready outputs are low at every
-``clk`` edge up to and including the second after ``axi_rst_n`` rises, and high by the second
+normally. ``fft_ready`` is low at each ``clk`` edge up to and including the third edge after
+``rst_n`` rises, and can be high from the fifth. The slave's ready outputs are low at every
+``clk`` edge up to and including the third after ``axi_rst_n`` rises, and high by the second
 ``axi_clk`` edge after that. A table access that reaches the core before the core leaves reset
-gets SLVERR, and one whose address handshake completes four or more ``clk`` cycles after ``rst_n``
+gets SLVERR, and one whose address handshake completes five or more ``clk`` cycles after ``rst_n``
 rises is served.
 
 10 Modes

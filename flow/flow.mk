@@ -12,6 +12,7 @@ TOP               := ancud_ce
 LANES             ?= 2
 THREADS           ?= 8
 CLOCK_PS          := 941
+ABC_DELAY_PS      ?= 300
 PLACE_DENSITY     ?= 0.60
 GPL_TIMING_DRIVEN ?= 1
 SIGNAL_LAYERS     := M2-M7
@@ -57,11 +58,11 @@ FORCE:
 # ============================================================================
 # Synthesis
 # ============================================================================
-$(FLOW_DIR)/synth.sig: $(RTL_FILES) flow/synth.tcl FORCE
-	$(call sign,LANES=$(LANES) $(SYNTH_LIBS) $(MACRO_LIBS))
+$(FLOW_DIR)/synth.sig: $(RTL_FILES) flow/synth.tcl flow/lcu_map.v FORCE
+	$(call sign,LANES=$(LANES) ABC_DELAY_PS=$(ABC_DELAY_PS) $(SYNTH_LIBS) $(MACRO_LIBS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sig
-	$(call run,env LANES=$(LANES) CLOCK_PERIOD_PS=$(CLOCK_PS) BUILD_DIR=$(FLOW_DIR) \
+	$(call run,env LANES=$(LANES) ABC_DELAY_PS=$(ABC_DELAY_PS) BUILD_DIR=$(FLOW_DIR) \
 	    RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	    FLOP_LIB=$(FLOP_LIB) $(YOSYS) -q -l $(LOG_DIR)/1_synth.yosys.log -c flow/synth.tcl,1_synth)
 
@@ -169,3 +170,21 @@ picture:      $(FLOW_DIR)/place.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ============================================================================
+# Unit timing
+# ============================================================================
+# make unit-timing UNIT=sinr synthesizes one unit alone and times it placed
+# on a core of its own. The figure guides pipelining before a full run.
+UNIT     ?= sinr
+UNIT_DIR := build/unit/$(UNIT)
+
+.PHONY: unit-timing
+unit-timing:
+	@mkdir -p $(UNIT_DIR)
+	env TOP=$(UNIT) LANES= ABC_DELAY_PS=$(ABC_DELAY_PS) BUILD_DIR=$(UNIT_DIR) \
+	    RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    FLOP_LIB=$(FLOP_LIB) $(YOSYS) -q -l $(UNIT_DIR)/synth.log -c flow/synth.tcl
+	env UNIT=$(UNIT) NETLIST=$(UNIT_DIR)/1_synth.v THREADS=$(THREADS) \
+	    $(OPENROAD) -no_splash -exit flow/unit_timing.tcl > $(UNIT_DIR)/timing.log 2>&1 || { tail -20 $(UNIT_DIR)/timing.log; exit 1; }
+	@grep -h "^unit_timing" $(UNIT_DIR)/timing.log

@@ -6,6 +6,10 @@ source [file dirname [info script]]/setup.tcl
 read_sdc $::env(SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Synthesis buffers go, so that repair builds each tree from the placed
+# loads. ABC's fanout ladders (20 BUFx2 in series on one enable) cost 2 ns.
+remove_buffers
+
 # The cells fill about a third of the area left by the macros. A moderate
 # density keeps each unit together without packing the channels.
 set options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]

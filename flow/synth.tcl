@@ -15,7 +15,11 @@ foreach lib [concat $libs $macro_libs] {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang --top $::env(TOP) -G LANES=$::env(LANES) --ignore-assertions {*}$::env(RTL_FILES)
+set parameters {}
+if {$::env(LANES) ne ""} {
+    lappend parameters -G LANES=$::env(LANES)
+}
+read_slang --top $::env(TOP) {*}$parameters --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(TOP)
 
@@ -25,12 +29,17 @@ hierarchy -check -top $::env(TOP)
 yosys proc
 setattr -set register_output 1 {t:$dff t:$adff %u %co1:+[Q] w:* %i}
 
+# Registers named *_copy* are deliberate duplicates that drive one group of
+# loads each. Keep them, or the merge pass folds them back into one flop.
+setattr -set keep 1 {*}{w:*_copy* %ci1:+[Q] t:$dff t:$adff t:$aldff %u %u %i}
+
 # ============================================================================
 # Generic synthesis
 # ============================================================================
 # Booth multipliers and Kogge-Stone carry chains in place of the stock adder
 # map, and no ABC pass inside synth: the one mapping run below sees the clock.
 synth -flatten -top $::env(TOP) -noabc -booth \
+    -extra-map [file dirname [info script]]/lcu_map.v \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Registers take their wire's name now, before a purge drops the marked alias.
@@ -66,8 +75,20 @@ puts $handle "set_load 3.898"
 close $handle
 
 setundef -zero
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-    -constr $constraints_file -D $::env(CLOCK_PERIOD_PS)
+# The platform's speed script, with a delay target on every mapping pass.
+# &nf recovers area on each path up to the target or, where the netlist's
+# slowest cone is slower, up to that cone. On the flat netlist it is the
+# cone that binds, which is why the carry units are mapped by lcu_map.v
+# before ABC runs.
+set map_pass "&st;&syn2;&if,-g,-K,6;&synch2;&nf,{D}"
+set abc_script "+&get,-n;&st;&dch;&nf,{D}"
+for {set pass 0} {$pass < 5} {incr pass} {
+    append abc_script ";$map_pass"
+}
+append abc_script ";&put;buffer,-c;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraints_file -D $::env(ABC_DELAY_PS)
 
 # Logic is mapped over LVT and RVT together, because ABC segfaults on the
 # merged library of a single ASAP7 Vt. Every RVT cell then takes its LVT twin

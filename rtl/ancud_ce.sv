@@ -61,11 +61,34 @@ module ancud_ce
 );
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  // The core reset reaches each unit from a synchronizer copy of its own.
+  localparam int RESET_INGEST      = 0;
+  localparam int RESET_SCRAMBLER   = 1;
+  localparam int RESET_ICI         = 2;
+  localparam int RESET_CORRELATOR  = 3;
+  localparam int RESET_ESTIMATOR   = RESET_CORRELATOR + ANTENNAS;
+  localparam int RESET_LOOP        = RESET_ESTIMATOR + 1;
+  localparam int RESET_HISTORY     = RESET_LOOP + 1;
+  localparam int RESET_PASS        = RESET_HISTORY + 1;
+  localparam int RESET_COEF        = RESET_PASS + 1;
+  localparam int RESET_SINR        = RESET_COEF + 1;
+  localparam int RESET_RLM         = RESET_SINR + 1;
+  localparam int RESET_BIST        = RESET_RLM + 1;
+  localparam int RESET_REGS        = RESET_BIST + 1;
+  localparam int RESET_TIME        = RESET_REGS + 1;
+  localparam int RESET_FREQ        = RESET_TIME + LANES;
+  localparam int CORE_RESET_COPIES = RESET_FREQ + LANES;
+
+  // ==========================================================================
   // Nets
   // ==========================================================================
   logic                                  axi_clk;
-  logic                                  core_rst_n;
+  logic [CORE_RESET_COPIES-1:0]          core_rst_n;
+  logic                                  core_port_rst_n;
   logic                                  axi_rst_sync_n;
+  logic                                  axi_port_rst_n;
 
   // Configuration
   logic                                  cfg_run;
@@ -166,10 +189,10 @@ module ancud_ce
   logic [3:0]                            coef_symbol;
   logic                                  coef_load;
   logic [COEF_BITS-1:0]                  coef_word;
-  logic                                  interp_phase;
-  logic [1:0]                            interp_fraction;
-  logic                                  interp_edge;
-  logic                                  interp_advance;
+  logic [LANES-1:0]                      interp_phase;
+  logic [LANES-1:0][1:0]                 interp_fraction;
+  logic [LANES-1:0]                      interp_edge;
+  logic [LANES-1:0]                      interp_advance;
 
   // Lanes
   logic [LANES-1:0]                      h_valid;
@@ -204,6 +227,7 @@ module ancud_ce
   logic [MACROS-1:0]                     bist_all0;
   logic [MACROS-1:0]                     bist_all1;
   logic                                  bist_busy;
+  logic                                  bist_busy_ingest;
   logic                                  bist_accepted;
   logic                                  bist_refused;
   logic [MACROS-1:0]                     bist_fail_flag;
@@ -212,15 +236,19 @@ module ancud_ce
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  clock_reset u_clock_reset (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .axi_rst_n      (axi_rst_n),
-    .clk_div_phase  (clk_div_phase),
-    .test_mode      (test_mode),
-    .axi_clk        (axi_clk),
-    .core_rst_n     (core_rst_n),
-    .axi_rst_sync_n (axi_rst_sync_n)
+  clock_reset #(
+    .CORE_COPIES (CORE_RESET_COPIES)
+  ) u_clock_reset (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .clk_div_phase   (clk_div_phase),
+    .test_mode       (test_mode),
+    .axi_clk         (axi_clk),
+    .core_rst_n      (core_rst_n),
+    .core_port_rst_n (core_port_rst_n),
+    .axi_rst_sync_n  (axi_rst_sync_n),
+    .axi_port_rst_n  (axi_port_rst_n)
   );
 
   // ==========================================================================
@@ -228,7 +256,7 @@ module ancud_ce
   // ==========================================================================
   fft_ingest u_fft_ingest (
     .clk             (clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_rst_n[RESET_INGEST]),
     .fft_valid       (fft_valid),
     .fft_ready       (fft_ready),
     .fft_data        (fft_data),
@@ -237,7 +265,7 @@ module ancud_ce
     .fft_slot        (fft_slot),
     .fft_strobe      (fft_strobe),
     .pass_active     (pass_busy),
-    .bist_busy       (bist_busy),
+    .bist_busy       (bist_busy_ingest),
     .hist_valid      (hist_valid),
     .hist_ptr        (hist_ptr),
     .loop_done       (loop_done),
@@ -265,7 +293,7 @@ module ancud_ce
 
   descrambler u_descrambler (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (core_rst_n[RESET_SCRAMBLER]),
     .symbol_start (symbol_start),
     .shadow_n_id  (shadow_n_id),
     .tag_slot     (tag_slot),
@@ -276,7 +304,7 @@ module ancud_ce
 
   ici_ls u_ici_ls (
     .clk             (clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_rst_n[RESET_ICI]),
     .symbol_start    (symbol_start),
     .write_slot      (write_slot),
     .shadow_ici_coef (shadow_ici_coef),
@@ -306,7 +334,7 @@ module ancud_ce
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
     doppler_corr u_doppler_corr (
       .clk             (clk),
-      .core_rst_n      (core_rst_n),
+      .core_rst_n      (core_rst_n[RESET_CORRELATOR + a]),
       .symbol_start    (symbol_start),
       .lag1_valid      (lag1_valid),
       .lag2_valid      (lag2_valid),
@@ -329,7 +357,7 @@ module ancud_ce
   // same cycle
   doppler_est u_doppler_est (
     .clk        (clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_n[RESET_ESTIMATOR]),
     .sums_valid (sums_valid[0]),
     .lag1_valid (lag1_valid),
     .lag2_valid (lag2_valid),
@@ -348,7 +376,7 @@ module ancud_ce
 
   doppler_loop u_doppler_loop (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_n[RESET_LOOP]),
     .est_done      (est_done),
     .phi_valid     (phi_valid),
     .phi           (phi),
@@ -374,7 +402,7 @@ module ancud_ce
     .LANES (LANES)
   ) u_pilot_history (
     .clk            (clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_n[RESET_HISTORY]),
     .hist_wr_en     (hist_wr_en),
     .hist_wr_slot   (hist_wr_slot),
     .hist_wr_addr   (hist_wr_addr),
@@ -415,7 +443,7 @@ module ancud_ce
     .LANES (LANES)
   ) u_pass_ctrl (
     .clk              (clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_n[RESET_PASS]),
     .fft_strobe       (fft_strobe),
     .ctrl_run         (cfg_run),
     .tables_lost      (tables_lost),
@@ -464,7 +492,7 @@ module ancud_ce
 
   coef_table u_coef_table (
     .clk         (clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_rst_n[RESET_COEF]),
     .pass_bin    (pass_bin),
     .coef_fetch  (coef_fetch),
     .coef_symbol (coef_symbol),
@@ -488,7 +516,7 @@ module ancud_ce
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     time_interp u_time_interp (
       .clk        (clk),
-      .core_rst_n (core_rst_n),
+      .core_rst_n (core_rst_n[RESET_TIME + j]),
       .h_valid    (h_valid[j]),
       .h_old      (h_old[j]),
       .h_new      (h_new[j]),
@@ -502,14 +530,14 @@ module ancud_ce
       .LANES (LANES)
     ) u_freq_interp (
       .clk             (clk),
-      .core_rst_n      (core_rst_n),
+      .core_rst_n      (core_rst_n[RESET_FREQ + j]),
       .t_valid         (t_valid[j]),
       .t_re            (t_re[j]),
       .t_im            (t_im[j]),
-      .interp_phase    (interp_phase),
-      .interp_fraction (interp_fraction),
-      .interp_edge     (interp_edge),
-      .interp_advance  (interp_advance),
+      .interp_phase    (interp_phase[j]),
+      .interp_fraction (interp_fraction[j]),
+      .interp_edge     (interp_edge[j]),
+      .interp_advance  (interp_advance[j]),
       .g_valid         (g_valid[j]),
       .g_phase         (g_phase[j]),
       .g_re            (g_re[j]),
@@ -522,7 +550,7 @@ module ancud_ce
     .LANES (LANES)
   ) u_sinr (
     .clk            (clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_n[RESET_SINR]),
     .bist_busy      (bist_busy),
     .pass_start     (pass_start),
     .pass_noise     (pass_noise),
@@ -539,7 +567,7 @@ module ancud_ce
 
   eesm_rlm u_eesm_rlm (
     .clk              (clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_n[RESET_RLM]),
     .bist_busy        (bist_busy),
     .pass_start       (pass_start),
     .pass_class       (pass_class),
@@ -578,7 +606,7 @@ module ancud_ce
   // The sampled start pin resets to 1, like the edge detector behind it, to
   // keep a pin held high through rst_n from starting a run.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n[RESET_BIST]) begin
       mbist_start_q <= 1'b1;
     end
     else begin
@@ -588,7 +616,7 @@ module ancud_ce
 
   mbist u_mbist (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RESET_BIST]),
     .start_level  (mbist_start_q),
     .start_write  (bist_start),
     .pass_busy    (pass_busy),
@@ -601,6 +629,7 @@ module ancud_ce
     .bist_all0    (bist_all0),
     .bist_all1    (bist_all1),
     .busy         (bist_busy),
+    .busy_ingest  (bist_busy_ingest),
     .done         (mbist_done),
     .fail         (mbist_fail),
     .accepted     (bist_accepted),
@@ -614,9 +643,10 @@ module ancud_ce
   // ==========================================================================
   axi_regs u_axi_regs (
     .clk               (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (core_rst_n[RESET_REGS]),
     .axi_clk           (axi_clk),
     .axi_rst_sync_n    (axi_rst_sync_n),
+    .axi_port_rst_n    (axi_port_rst_n),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),
     .axi_awaddr        (axi_awaddr),
@@ -688,10 +718,13 @@ module ancud_ce
   // scan_en and scan_in.
   assign scan_out = '0;
 
+  // ==========================================================================
   // Output valids
-  // The valid flops clear on the first clock edge of a reset; the gate also
-  // holds them low between the asynchronous assertion and that edge.
-  assign sinr_valid = sinr_valid_q && core_rst_n;
-  assign rlm_valid  = rlm_valid_q && core_rst_n;
+  // ==========================================================================
+  // The valid flops clear on the first clock edge of a reset. The port gate
+  // of the core synchronizer also holds them low between the asynchronous
+  // assertion and that edge.
+  assign sinr_valid = sinr_valid_q && core_port_rst_n;
+  assign rlm_valid  = rlm_valid_q && core_port_rst_n;
 
 endmodule

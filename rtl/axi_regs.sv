@@ -9,6 +9,7 @@ module axi_regs
   input  logic                   core_rst_n,
   input  logic                   axi_clk,
   input  logic                   axi_rst_sync_n,
+  input  logic                   axi_port_rst_n,
 
   // AXI4-Lite slave
   input  logic                   axi_awvalid,
@@ -266,14 +267,15 @@ module axi_regs
   // --------------------------------------------------------------------------
   // Channel handshakes
   // --------------------------------------------------------------------------
-  // Every ready and valid is masked by the synchronized reset itself, because
-  // the flops behind them clear only at the next axi_clk edge.
-  assign axi_awready = axi_rst_sync_n && !aw_full_q;
-  assign axi_wready  = axi_rst_sync_n && !w_full_q;
-  assign axi_arready = axi_rst_sync_n && !ar_full_q;
-  assign axi_bvalid  = axi_rst_sync_n && b_valid_q;
+  // Every ready and valid is masked by the synchronizer's port gate, because
+  // the flops behind them clear only at the next axi_clk edge. The gate is an
+  // axi_clk flop and agrees with axi_rst_sync_n at every axi_clk edge.
+  assign axi_awready = axi_port_rst_n && !aw_full_q;
+  assign axi_wready  = axi_port_rst_n && !w_full_q;
+  assign axi_arready = axi_port_rst_n && !ar_full_q;
+  assign axi_bvalid  = axi_port_rst_n && b_valid_q;
   assign axi_bresp   = b_resp_q;
-  assign axi_rvalid  = axi_rst_sync_n && r_valid_q;
+  assign axi_rvalid  = axi_port_rst_n && r_valid_q;
   assign axi_rdata   = r_data_q;
   assign axi_rresp   = r_resp_q;
 

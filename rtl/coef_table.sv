@@ -134,24 +134,49 @@ module coef_table
   // Bank read select
   // ==========================================================================
   // Fetches and table reads never meet, so one 4:1 bank select serves both.
-  logic                 fetch_q;
-  logic                 table_read_q;
-  logic [1:0]           read_bank_q;
-  logic [COEF_BITS-1:0] read_word;
+  // The select is one-hot with a copy for each half word.
+  localparam int HALF_BITS = COEF_BITS / 2;
+
+  logic                  fetch_q;
+  logic                  table_read_q;
+  logic [1:0]            read_bank;
+  logic [COEF_BITS-1:0]  read_word;
+
+  assign read_bank = table_hit ? tbl_addr[9:8] : fetch_bank;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fetch_q      <= 1'b0;
       table_read_q <= 1'b0;
-      read_bank_q  <= '0;
     end else begin
       fetch_q      <= coef_fetch;
       table_read_q <= table_hit && !tbl_we;
-      read_bank_q  <= table_hit ? tbl_addr[9:8] : fetch_bank;
     end
   end
 
-  assign read_word = bank_rdata[read_bank_q];
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [BANKS-1:0]     bank_pick_copy;
+    logic [HALF_BITS-1:0] half_word;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        bank_pick_copy <= '0;
+      end else begin
+        for (int b = 0; b < BANKS; b++) begin
+          bank_pick_copy[b] <= (read_bank == 2'(b));
+        end
+      end
+    end
+
+    always_comb begin
+      half_word = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        half_word |= {HALF_BITS{bank_pick_copy[b]}} & bank_rdata[b][HALF_BITS * half +: HALF_BITS];
+      end
+    end
+
+    assign read_word[HALF_BITS * half +: HALF_BITS] = half_word;
+  end
 
   // Read data is zero unless the previous request read this table, so the
   // table units' read data can be ORed at the top.
@@ -162,7 +187,7 @@ module coef_table
   // ==========================================================================
   // The fetched word waits in next_word beside the banks. coef_load moves it
   // into coef_word at the symbol boundary, so the long wire to the lanes
-  // starts at a register.
+  // starts at a register. Each lane registers its own copy of coef_word.
   logic [COEF_BITS-1:0] next_word;
 
   always_ff @(posedge clk) begin

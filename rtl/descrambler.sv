@@ -66,31 +66,73 @@ module descrambler
   // c_init
   // ==========================================================================
   // The product stays below 2^20, so n_id is appended below it instead of
-  // added.
+  // added. The product is formed in carry-save form in one stage and summed
+  // in the next.
+  localparam int ROWS = 16;
+
+  function automatic logic [39:0] carry_save_product(input logic [10:0] identity,
+                                                     input logic [8:0]  symbol);
+    logic [ROWS-1:0][19:0] rows;
+    logic [19:0]           sum_first;
+    logic [19:0]           carry_first;
+    logic [19:0]           sum_second;
+    logic [19:0]           carry_second;
+
+    rows = '0;
+    for (int index = 0; index < 9; index++) begin
+      rows[index] = symbol[index] ? 20'(identity) << index : 20'd0;
+    end
+
+    // 16 to 8 to 4 to 2 rows
+    for (int count = ROWS; count > 2; count = count / 2) begin
+      for (int group = 0; group < count / 4; group++) begin
+        sum_first       = rows[4*group] ^ rows[4*group+1] ^ rows[4*group+2];
+        carry_first     = ((rows[4*group] & rows[4*group+1]) | (rows[4*group] & rows[4*group+2])
+                        | (rows[4*group+1] & rows[4*group+2])) << 1;
+        sum_second      = sum_first ^ carry_first ^ rows[4*group+3];
+        carry_second    = ((sum_first & carry_first) | (sum_first & rows[4*group+3])
+                        | (carry_first & rows[4*group+3])) << 1;
+        rows[2*group]   = sum_second;
+        rows[2*group+1] = carry_second;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
   logic        multiply_q;
+  logic        sum_q;
   logic        load_q;
   logic [8:0]  symbol_number_q;
   logic [10:0] identity_factor_q;
+  logic [19:0] product_sum_q;
+  logic [19:0] product_carry_q;
   lfsr_t       c_init_q;
   logic [19:0] product;
 
-  assign product = 20'(symbol_number_q * identity_factor_q);
+  assign product = product_sum_q + product_carry_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       multiply_q        <= 1'b0;
+      sum_q             <= 1'b0;
       load_q            <= 1'b0;
       symbol_number_q   <= '0;
       identity_factor_q <= '0;
+      product_sum_q     <= '0;
+      product_carry_q   <= '0;
       c_init_q          <= '0;
     end else begin
       multiply_q <= symbol_start;
-      load_q     <= multiply_q;
+      sum_q      <= multiply_q;
+      load_q     <= sum_q;
       if (symbol_start) begin
         symbol_number_q   <= 9'(tag_slot) * 9'd14 + 9'(tag_symbol) + 9'd1;
         identity_factor_q <= {shadow_n_id, 1'b1};
       end
       if (multiply_q) begin
+        {product_carry_q, product_sum_q} <= carry_save_product(identity_factor_q, symbol_number_q);
+      end
+      if (sum_q) begin
         c_init_q <= {1'b0, product, identity_factor_q[10:1]};
       end
     end
@@ -132,7 +174,7 @@ module descrambler
   // load, so an advance must never meet the c_init pipeline.
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (!(sign_advance && (multiply_q || load_q)));
+      assert (!(sign_advance && (multiply_q || sum_q || load_q)));
     end
   end
 

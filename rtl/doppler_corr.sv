@@ -32,200 +32,310 @@ module doppler_corr
 );
 
   // ==========================================================================
-  // Phase schedule
+  // Local copies
   // ==========================================================================
-  // Pilots arrive at least four cycles apart, so three multipliers cover the
-  // twelve products of a pilot in four phases:
-  //   phase 0  hr*g1r  hi*g1i  hr*hr    -> R1 real
-  //   phase 1  hi*g1r  hr*g1i  hi*hi    -> R1 imaginary
-  //   phase 2  hr*g2r  hi*g2i  g1r*g1r  -> R2 real
-  //   phase 3  hi*g2r  hr*g2i  g1i*g1i  -> R2 imaginary, P1
-  logic       active_q;
-  logic [1:0] phase_q;
-  logic       last_q;
-  logic       phase_valid;
-  logic [1:0] phase;
-
-  assign phase_valid = (estimate_stored || active_q) && !symbol_start;
-  assign phase       = estimate_stored ? 2'd0 : phase_q;
+  // The start pulse, the field of the stored pilot and the lag flags are
+  // registered here, so each source drives one flop per correlator and the
+  // whole correlator runs one cycle behind ici_ls. The accumulators clear one
+  // cycle after symbol_start, and nothing of the new symbol arrives earlier.
+  logic                       start_copy_q;
+  logic                       take_copy_q;
+  logic                       last_copy_q;
+  logic [FIELDS_PER_WORD-1:0] field_copy_q;
+  logic                       lag1_copy_q;
+  logic                       lag2_copy_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      active_q <= 1'b0;
-      phase_q  <= '0;
-      last_q   <= 1'b0;
-    end else if (symbol_start) begin
-      active_q <= 1'b0;
-      phase_q  <= '0;
-    end else if (phase_valid) begin
-      active_q <= phase != 2'd3;
-      phase_q  <= phase + 2'd1;
-      if (estimate_stored) begin
-        last_q <= estimate_last;
+      start_copy_q <= 1'b0;
+      take_copy_q  <= 1'b0;
+      last_copy_q  <= 1'b0;
+      field_copy_q <= '0;
+      lag1_copy_q  <= 1'b0;
+      lag2_copy_q  <= 1'b0;
+    end else begin
+      start_copy_q <= symbol_start;
+      take_copy_q  <= estimate_stored && !symbol_start;
+      last_copy_q  <= estimate_last;
+      lag1_copy_q  <= lag1_valid;
+      lag2_copy_q  <= lag2_valid;
+      for (int field = 0; field < FIELDS_PER_WORD; field++) begin
+        field_copy_q[field] <= estimate_field == 3'(field);
       end
     end
   end
 
   // ==========================================================================
-  // Operand select
+  // Pilot fields
   // ==========================================================================
+  // Pilots are stored at least four cycles apart. The fields are registered
+  // before the next lag read, so an invalid partner enters as zero and
+  // unwritten macro words never reach the sums.
+  function automatic logic [23:0] pick_field(input logic [119:0]                word,
+                                             input logic [FIELDS_PER_WORD-1:0] field);
+    logic [23:0] result;
+    result = '0;
+    for (int index = 0; index < FIELDS_PER_WORD; index++) begin
+      result = result | ({24{field[index]}} & word[24*index +: 24]);
+    end
+    return result;
+  endfunction
+
+  logic        pilot_valid_q;
+  logic        pilot_last_q;
+  logic [23:0] estimate_q;
+  logic [12:0] negated_real_q;
+  logic [23:0] partner1_q;
+  logic [23:0] partner2_q;
   logic [23:0] estimate;
-  logic [23:0] partner1;
-  logic [23:0] partner2;
 
-  always_comb begin
-    case (estimate_field)
-      3'd0:    estimate = estimate_word[23:0];
-      3'd1:    estimate = estimate_word[47:24];
-      3'd2:    estimate = estimate_word[71:48];
-      3'd3:    estimate = estimate_word[95:72];
-      default: estimate = estimate_word[119:96];
-    endcase
-  end
+  assign estimate = pick_field(estimate_word, field_copy_q);
 
-  // Invalid partners enter as zero, so unwritten macro words never reach the
-  // sums.
-  always_comb begin
-    case (estimate_field)
-      3'd0:    partner1 = lag1_word[23:0];
-      3'd1:    partner1 = lag1_word[47:24];
-      3'd2:    partner1 = lag1_word[71:48];
-      3'd3:    partner1 = lag1_word[95:72];
-      default: partner1 = lag1_word[119:96];
-    endcase
-    case (estimate_field)
-      3'd0:    partner2 = lag2_word[23:0];
-      3'd1:    partner2 = lag2_word[47:24];
-      3'd2:    partner2 = lag2_word[71:48];
-      3'd3:    partner2 = lag2_word[95:72];
-      default: partner2 = lag2_word[119:96];
-    endcase
-    if (!lag1_valid) begin
-      partner1 = '0;
-    end
-    if (!lag2_valid) begin
-      partner2 = '0;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pilot_valid_q  <= 1'b0;
+      pilot_last_q   <= 1'b0;
+      estimate_q     <= '0;
+      negated_real_q <= '0;
+      partner1_q     <= '0;
+      partner2_q     <= '0;
+    end else begin
+      pilot_valid_q <= take_copy_q && !start_copy_q;
+      if (take_copy_q) begin
+        pilot_last_q   <= last_copy_q;
+        estimate_q     <= estimate;
+        negated_real_q <= -13'(signed'(estimate[23:12]));
+        partner1_q     <= lag1_copy_q ? pick_field(lag1_word, field_copy_q) : 24'd0;
+        partner2_q     <= lag2_copy_q ? pick_field(lag2_word, field_copy_q) : 24'd0;
+      end
     end
   end
 
-  logic [11:0] cross_left;
-  logic [11:0] cross_right;
-  logic [11:0] cross_other_left;
-  logic [11:0] cross_other_right;
+  // ==========================================================================
+  // Phase schedule
+  // ==========================================================================
+  // Three multipliers cover the twelve products of a pilot in four phases:
+  //   phase 0  hr*g1r   hi*g1i  hr*hr    -> R1 real
+  //   phase 1  hi*g1r  -hr*g1i  hi*hi    -> R1 imaginary
+  //   phase 2  hr*g2r   hi*g2i  g1r*g1r  -> R2 real
+  //   phase 3  hi*g2r  -hr*g2i  g1i*g1i  -> R2 imaginary, P1
+  // The negated hr takes 13 bits, because hr can be -2048. The operand muxes
+  // take two registered selects, odd (phases 1 and 3) and late (phases 2 and
+  // 3), with one copy for the products and one for the square.
+  logic [3:1] phase_q;
+  logic       odd_factor_copy_q;
+  logic       odd_square_copy_q;
+  logic       late_factor_copy_q;
+  logic       late_square_copy_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      phase_q            <= '0;
+      odd_factor_copy_q  <= 1'b0;
+      odd_square_copy_q  <= 1'b0;
+      late_factor_copy_q <= 1'b0;
+      late_square_copy_q <= 1'b0;
+    end else if (start_copy_q) begin
+      phase_q            <= '0;
+      odd_factor_copy_q  <= 1'b0;
+      odd_square_copy_q  <= 1'b0;
+      late_factor_copy_q <= 1'b0;
+      late_square_copy_q <= 1'b0;
+    end else begin
+      phase_q            <= {phase_q[2:1], pilot_valid_q};
+      odd_factor_copy_q  <= pilot_valid_q || phase_q[2];
+      odd_square_copy_q  <= pilot_valid_q || phase_q[2];
+      late_factor_copy_q <= phase_q[1] || phase_q[2];
+      late_square_copy_q <= phase_q[1] || phase_q[2];
+    end
+  end
+
+  logic [3:0]  phase;
+  logic [11:0] factor_a;
+  logic [11:0] factor_b;
+  logic [12:0] factor_c;
+  logic [11:0] factor_d;
   logic [11:0] square;
 
+  assign phase    = {phase_q, pilot_valid_q};
+  assign factor_a = odd_factor_copy_q  ? estimate_q[11:0]  : estimate_q[23:12];
+  assign factor_b = late_factor_copy_q ? partner2_q[23:12] : partner1_q[23:12];
+  assign factor_c = odd_factor_copy_q  ? negated_real_q    : 13'(signed'(estimate_q[11:0]));
+  assign factor_d = late_factor_copy_q ? partner2_q[11:0]  : partner1_q[11:0];
+
   always_comb begin
-    case (phase)
-      2'd0: begin
-        cross_left        = estimate[23:12];
-        cross_right       = partner1[23:12];
-        cross_other_left  = estimate[11:0];
-        cross_other_right = partner1[11:0];
-        square            = estimate[23:12];
-      end
-      2'd1: begin
-        cross_left        = estimate[11:0];
-        cross_right       = partner1[23:12];
-        cross_other_left  = estimate[23:12];
-        cross_other_right = partner1[11:0];
-        square            = estimate[11:0];
-      end
-      2'd2: begin
-        cross_left        = estimate[23:12];
-        cross_right       = partner2[23:12];
-        cross_other_left  = estimate[11:0];
-        cross_other_right = partner2[11:0];
-        square            = partner1[23:12];
-      end
-      default: begin
-        cross_left        = estimate[11:0];
-        cross_right       = partner2[23:12];
-        cross_other_left  = estimate[23:12];
-        cross_other_right = partner2[11:0];
-        square            = partner1[11:0];
-      end
+    case ({late_square_copy_q, odd_square_copy_q})
+      2'b00:   square = estimate_q[23:12];
+      2'b01:   square = estimate_q[11:0];
+      2'b10:   square = partner1_q[23:12];
+      default: square = partner1_q[11:0];
     endcase
   end
 
   // ==========================================================================
-  // Operand, product and term registers
+  // Operands
   // ==========================================================================
   logic signed [11:0] operand_a_q;
   logic signed [11:0] operand_b_q;
-  logic signed [11:0] operand_c_q;
+  logic signed [12:0] operand_c_q;
   logic signed [11:0] operand_d_q;
   logic signed [11:0] operand_s_q;
-  logic               operand_valid_q;
-  logic        [1:0]  operand_phase_q;
+  logic signed [11:0] operand_s_copy_q;
+  logic        [3:0]  operand_phase_q;
   logic               operand_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      operand_a_q      <= '0;
+      operand_b_q      <= '0;
+      operand_c_q      <= '0;
+      operand_d_q      <= '0;
+      operand_s_q      <= '0;
+      operand_s_copy_q <= '0;
+      operand_phase_q  <= '0;
+      operand_last_q   <= 1'b0;
+    end else begin
+      operand_a_q      <= factor_a;
+      operand_b_q      <= factor_b;
+      operand_c_q      <= factor_c;
+      operand_d_q      <= factor_d;
+      operand_s_q      <= square;
+      operand_s_copy_q <= square;
+      operand_phase_q  <= start_copy_q ? 4'd0 : phase;
+      operand_last_q   <= pilot_last_q;
+    end
+  end
+
+  // ==========================================================================
+  // Products in carry-save form
+  // ==========================================================================
+  // The rows of each signed 13 x 12 product are reduced to a sum and a carry
+  // vector by 4:2 compressors, and one adder joins them in the next stage.
+  // The sums are exact modulo 2^24, which holds every product. The square
+  // takes its second factor from a copy of the operand to split its load.
+  localparam int ROWS = 16;
+
+  function automatic logic [47:0] carry_save_product(input logic signed [12:0] multiplicand,
+                                                     input logic signed [11:0] multiplier);
+    logic [ROWS-1:0][23:0] rows;
+    logic [23:0]           extended;
+    logic [23:0]           sum_first;
+    logic [23:0]           carry_first;
+    logic [23:0]           sum_second;
+    logic [23:0]           carry_second;
+
+    // Rows, with the sign row negated
+    extended = 24'(multiplicand);
+    rows     = '0;
+    for (int index = 0; index < 11; index++) begin
+      rows[index] = multiplier[index] ? extended << index : 24'd0;
+    end
+    rows[11] = multiplier[11] ? ~extended << 11 : 24'd0;
+    rows[12] = multiplier[11] ? 24'd1 << 11 : 24'd0;
+
+    // 16 to 8 to 4 to 2 rows
+    for (int count = ROWS; count > 2; count = count / 2) begin
+      for (int group = 0; group < count / 4; group++) begin
+        sum_first       = rows[4*group] ^ rows[4*group+1] ^ rows[4*group+2];
+        carry_first     = ((rows[4*group] & rows[4*group+1]) | (rows[4*group] & rows[4*group+2])
+                        | (rows[4*group+1] & rows[4*group+2])) << 1;
+        sum_second      = sum_first ^ carry_first ^ rows[4*group+3];
+        carry_second    = ((sum_first & carry_first) | (sum_first & rows[4*group+3])
+                        | (carry_first & rows[4*group+3])) << 1;
+        rows[2*group]   = sum_second;
+        rows[2*group+1] = carry_second;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  logic [23:0] ab_sum_q;
+  logic [23:0] ab_carry_q;
+  logic [23:0] cd_sum_q;
+  logic [23:0] cd_carry_q;
+  logic [23:0] s_sum_q;
+  logic [23:0] s_carry_q;
+  logic [3:0]  partial_phase_q;
+  logic        partial_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ab_sum_q        <= '0;
+      ab_carry_q      <= '0;
+      cd_sum_q        <= '0;
+      cd_carry_q      <= '0;
+      s_sum_q         <= '0;
+      s_carry_q       <= '0;
+      partial_phase_q <= '0;
+      partial_last_q  <= 1'b0;
+    end else begin
+      {ab_carry_q, ab_sum_q} <= carry_save_product(13'(operand_a_q), operand_b_q);
+      {cd_carry_q, cd_sum_q} <= carry_save_product(operand_c_q, operand_d_q);
+      {s_carry_q, s_sum_q}   <= carry_save_product(13'(operand_s_q), operand_s_copy_q);
+      partial_phase_q        <= start_copy_q ? 4'd0 : operand_phase_q;
+      partial_last_q         <= operand_last_q;
+    end
+  end
+
+  logic [23:0] product_ab;
+  logic [23:0] product_cd;
+  logic [22:0] product_s;
+
+  assign product_ab = ab_sum_q + ab_carry_q;
+  assign product_cd = cd_sum_q + cd_carry_q;
+  assign product_s  = 23'(s_sum_q + s_carry_q);
 
   logic signed [23:0] product_ab_q;
   logic signed [23:0] product_cd_q;
   logic        [22:0] product_s_q;
-  logic               product_valid_q;
-  logic        [1:0]  product_phase_q;
+  logic        [3:0]  product_phase_q;
   logic               product_last_q;
 
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      product_ab_q    <= '0;
+      product_cd_q    <= '0;
+      product_s_q     <= '0;
+      product_phase_q <= '0;
+      product_last_q  <= 1'b0;
+    end else begin
+      product_ab_q    <= product_ab;
+      product_cd_q    <= product_cd;
+      product_s_q     <= product_s;
+      product_phase_q <= start_copy_q ? 4'd0 : partial_phase_q;
+      product_last_q  <= partial_last_q;
+    end
+  end
+
+  // ==========================================================================
+  // Terms
+  // ==========================================================================
   logic signed [24:0] term_sum;
   logic signed [16:0] term_q;
   logic        [24:0] square_sum_q;
   logic        [16:0] power_term_q;
-  logic               term_valid_q;
-  logic        [1:0]  term_phase_q;
+  logic        [3:0]  term_phase_q;
   logic               term_last_q;
 
-  assign term_sum = product_phase_q[0] ? 25'(product_ab_q) - 25'(product_cd_q)
-                                       : 25'(product_ab_q) + 25'(product_cd_q);
+  assign term_sum = 25'(product_ab_q) + 25'(product_cd_q);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      operand_a_q     <= '0;
-      operand_b_q     <= '0;
-      operand_c_q     <= '0;
-      operand_d_q     <= '0;
-      operand_s_q     <= '0;
-      operand_valid_q <= '0;
-      operand_phase_q <= '0;
-      operand_last_q  <= 1'b0;
-      product_ab_q    <= '0;
-      product_cd_q    <= '0;
-      product_s_q     <= '0;
-      product_valid_q <= 1'b0;
-      product_phase_q <= '0;
-      product_last_q  <= 1'b0;
-      term_q          <= '0;
-      square_sum_q    <= '0;
-      power_term_q    <= '0;
-      term_valid_q    <= 1'b0;
-      term_phase_q    <= '0;
-      term_last_q     <= 1'b0;
+      term_q       <= '0;
+      square_sum_q <= '0;
+      power_term_q <= '0;
+      term_phase_q <= '0;
+      term_last_q  <= 1'b0;
     end else begin
-      operand_a_q     <= cross_left;
-      operand_b_q     <= cross_right;
-      operand_c_q     <= cross_other_left;
-      operand_d_q     <= cross_other_right;
-      operand_s_q     <= square;
-      operand_valid_q <= phase_valid;
-      operand_phase_q <= phase;
-      operand_last_q  <= estimate_stored ? estimate_last : last_q;
-
-      product_ab_q    <= operand_a_q * operand_b_q;
-      product_cd_q    <= operand_c_q * operand_d_q;
-      product_s_q     <= 23'(operand_s_q * operand_s_q);
-      product_valid_q <= operand_valid_q && !symbol_start;
-      product_phase_q <= operand_phase_q;
-      product_last_q  <= operand_last_q;
-
-      term_q          <= 17'(term_sum >>> 8);
-      term_valid_q    <= product_valid_q && !symbol_start;
-      term_phase_q    <= product_phase_q;
-      term_last_q     <= product_last_q;
-      if (product_phase_q == 2'd0) begin
+      term_q       <= 17'(term_sum >>> 8);
+      term_phase_q <= start_copy_q ? 4'd0 : product_phase_q;
+      term_last_q  <= product_last_q;
+      if (product_phase_q[0]) begin
         square_sum_q <= {2'd0, product_s_q};
       end else begin
         square_sum_q <= square_sum_q + {2'd0, product_s_q};
       end
-      if (product_phase_q == 2'd3) begin
+      if (product_phase_q[3]) begin
         power_term_q <= 17'((square_sum_q + {2'd0, product_s_q}) >> 8);
       end
     end
@@ -234,26 +344,13 @@ module doppler_corr
   // ==========================================================================
   // Accumulators
   // ==========================================================================
+  // Each sum has its own adder, enabled by the one-hot phase of its term.
   logic signed [25:0] r1_real_q;
   logic signed [25:0] r1_imag_q;
   logic signed [25:0] r2_real_q;
   logic signed [25:0] r2_imag_q;
   logic        [25:0] p1_q;
   logic               sums_valid_q;
-  logic signed [25:0] accumulator;
-  logic signed [25:0] accumulator_next;
-
-  // One adder serves the four correlation sums, one per phase
-  always_comb begin
-    case (term_phase_q)
-      2'd0:    accumulator = r1_real_q;
-      2'd1:    accumulator = r1_imag_q;
-      2'd2:    accumulator = r2_real_q;
-      default: accumulator = r2_imag_q;
-    endcase
-  end
-
-  assign accumulator_next = accumulator + 26'(term_q);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -263,7 +360,7 @@ module doppler_corr
       r2_imag_q    <= '0;
       p1_q         <= '0;
       sums_valid_q <= 1'b0;
-    end else if (symbol_start) begin
+    end else if (start_copy_q) begin
       r1_real_q    <= '0;
       r1_imag_q    <= '0;
       r2_real_q    <= '0;
@@ -271,17 +368,19 @@ module doppler_corr
       p1_q         <= '0;
       sums_valid_q <= 1'b0;
     end else begin
-      sums_valid_q <= term_valid_q && term_phase_q == 2'd3 && term_last_q;
-      if (term_valid_q) begin
-        case (term_phase_q)
-          2'd0: r1_real_q <= accumulator_next;
-          2'd1: r1_imag_q <= accumulator_next;
-          2'd2: r2_real_q <= accumulator_next;
-          default: begin
-            r2_imag_q <= accumulator_next;
-            p1_q      <= p1_q + {9'd0, power_term_q};
-          end
-        endcase
+      sums_valid_q <= term_phase_q[3] && term_last_q;
+      if (term_phase_q[0]) begin
+        r1_real_q <= r1_real_q + 26'(term_q);
+      end
+      if (term_phase_q[1]) begin
+        r1_imag_q <= r1_imag_q + 26'(term_q);
+      end
+      if (term_phase_q[2]) begin
+        r2_real_q <= r2_real_q + 26'(term_q);
+      end
+      if (term_phase_q[3]) begin
+        r2_imag_q <= r2_imag_q + 26'(term_q);
+        p1_q      <= p1_q + {9'd0, power_term_q};
       end
     end
   end

@@ -55,46 +55,58 @@ module doppler_est
   // Sequencer
   // ==========================================================================
   // Lag 2 runs first for the angle, then lag 1 for the magnitude, then the
-  // power sum. A step is skipped when its lag partner was not valid.
+  // power sum. A step is skipped when its lag partner was not valid. Every
+  // sum and every CORDIC iteration takes two cycles: an operand cycle that
+  // registers the shifted addends and an add cycle that accumulates them.
   typedef enum logic [3:0] {
     IDLE,
     SUM_LAG2,
     ROTATE_LAG2,
     VECTOR_LAG2,
-    CLEAR_LAG1,
+    STORE_LAG2,
     SUM_LAG1,
     ROTATE_LAG1,
     VECTOR_LAG1,
+    STORE_LAG1,
     SUM_POWER,
+    STORE_POWER,
     DONE
   } step_t;
 
   step_t       step_q;
+  step_t       step_after_run;
+  logic        add_q;
+  logic [3:0]  index_q;
+  logic        last_index;
+  logic        vectoring;
   logic        lag1_q;
   logic        lag2_q;
-  logic [3:0]  count_q;
-  logic [1:0]  antenna;
 
-  logic signed [33:0] x_q;
-  logic signed [33:0] y_q;
-  logic        [15:0] z_q;
-  logic        [15:0] phi_q;
-  logic        [33:0] mag_q;
-  logic        [31:0] power_q;
+  assign vectoring  = step_q == VECTOR_LAG2 || step_q == VECTOR_LAG1;
+  assign last_index = vectoring ? index_q == 4'(ITERATIONS - 1) : index_q == 4'(ANTENNAS - 1);
 
-  assign antenna = count_q[1:0];
+  always_comb begin
+    case (step_q)
+      SUM_LAG2:    step_after_run = ROTATE_LAG2;
+      VECTOR_LAG2: step_after_run = STORE_LAG2;
+      SUM_LAG1:    step_after_run = ROTATE_LAG1;
+      VECTOR_LAG1: step_after_run = STORE_LAG1;
+      default:     step_after_run = STORE_POWER;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       step_q  <= IDLE;
+      add_q   <= 1'b0;
+      index_q <= '0;
       lag1_q  <= 1'b0;
       lag2_q  <= 1'b0;
-      count_q <= '0;
     end else begin
-      count_q <= count_q + 4'd1;
       case (step_q)
         IDLE: begin
-          count_q <= '0;
+          add_q   <= 1'b0;
+          index_q <= '0;
           if (sums_valid) begin
             lag1_q <= lag1_valid;
             lag2_q <= lag2_valid;
@@ -107,89 +119,99 @@ module doppler_est
             end
           end
         end
-        SUM_LAG2: begin
-          if (count_q == 4'd3) begin
-            step_q <= ROTATE_LAG2;
-          end
-        end
-        ROTATE_LAG2: begin
-          count_q <= '0;
-          step_q  <= VECTOR_LAG2;
-        end
-        VECTOR_LAG2: begin
-          if (count_q == 4'(ITERATIONS - 1)) begin
-            if (lag1_q) begin
-              step_q <= CLEAR_LAG1;
+        SUM_LAG2, VECTOR_LAG2, SUM_LAG1, VECTOR_LAG1, SUM_POWER: begin
+          add_q <= !add_q;
+          if (add_q) begin
+            if (last_index) begin
+              index_q <= '0;
+              step_q  <= step_after_run;
             end else begin
-              step_q <= DONE;
+              index_q <= index_q + 4'd1;
             end
           end
         end
-        CLEAR_LAG1: begin
-          count_q <= '0;
-          step_q  <= SUM_LAG1;
-        end
-        SUM_LAG1: begin
-          if (count_q == 4'd3) begin
-            step_q <= ROTATE_LAG1;
-          end
-        end
-        ROTATE_LAG1: begin
-          count_q <= '0;
-          step_q  <= VECTOR_LAG1;
-        end
-        VECTOR_LAG1: begin
-          if (count_q == 4'(ITERATIONS - 1)) begin
-            count_q <= '0;
-            step_q  <= SUM_POWER;
-          end
-        end
-        SUM_POWER: begin
-          if (count_q == 4'd3) begin
+        ROTATE_LAG2: step_q <= VECTOR_LAG2;
+        ROTATE_LAG1: step_q <= VECTOR_LAG1;
+        STORE_LAG2: begin
+          if (lag1_q) begin
+            step_q <= SUM_LAG1;
+          end else begin
             step_q <= DONE;
           end
         end
-        default: step_q <= IDLE;
+        STORE_LAG1:  step_q <= SUM_POWER;
+        STORE_POWER: step_q <= DONE;
+        default:     step_q <= IDLE;
       endcase
     end
   end
 
   // ==========================================================================
-  // Shared adders
+  // Operand cycle
   // ==========================================================================
-  logic signed [33:0] x_addend;
-  logic signed [33:0] y_addend;
+  // A subtraction is registered as the inverted operand and a carry, so the
+  // add cycle holds a single adder with carry-in.
+  logic signed [33:0] x_q;
+  logic signed [33:0] y_q;
+  logic        [15:0] z_q;
   logic signed [33:0] x_shifted;
   logic signed [33:0] y_shifted;
   logic               y_negative;
+  logic        [1:0]  antenna;
 
-  assign x_shifted  = x_q >>> count_q;
-  assign y_shifted  = y_q >>> count_q;
+  logic        [33:0] x_addend_q;
+  logic        [33:0] y_addend_q;
+  logic        [15:0] z_addend_q;
+  logic               x_carry_q;
+  logic               y_carry_q;
+
+  assign x_shifted  = x_q >>> index_q;
+  assign y_shifted  = y_q >>> index_q;
   assign y_negative = y_q[33];
+  assign antenna    = index_q[1:0];
 
-  always_comb begin
-    case (step_q)
-      SUM_LAG2: begin
-        x_addend = 34'(signed'(r2_real[antenna]));
-        y_addend = 34'(signed'(r2_imag[antenna]));
-      end
-      SUM_LAG1: begin
-        x_addend = 34'(signed'(r1_real[antenna]));
-        y_addend = 34'(signed'(r1_imag[antenna]));
-      end
-      SUM_POWER: begin
-        x_addend = {8'd0, p1_power[antenna]};
-        y_addend = '0;
-      end
-      default: begin
-        x_addend = y_negative ? -y_shifted : y_shifted;
-        y_addend = y_negative ? x_shifted  : -x_shifted;
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      x_addend_q <= '0;
+      y_addend_q <= '0;
+      z_addend_q <= '0;
+      x_carry_q  <= 1'b0;
+      y_carry_q  <= 1'b0;
+    end else if (!add_q) begin
+      x_carry_q <= 1'b0;
+      y_carry_q <= 1'b0;
+      case (step_q)
+        SUM_LAG2: begin
+          x_addend_q <= 34'(signed'(r2_real[antenna]));
+          y_addend_q <= 34'(signed'(r2_imag[antenna]));
+        end
+        SUM_LAG1: begin
+          x_addend_q <= 34'(signed'(r1_real[antenna]));
+          y_addend_q <= 34'(signed'(r1_imag[antenna]));
+        end
+        SUM_POWER: begin
+          x_addend_q <= {8'd0, p1_power[antenna]};
+          y_addend_q <= '0;
+        end
+        default: begin
+          if (y_negative) begin
+            x_addend_q <= ~y_shifted;
+            x_carry_q  <= 1'b1;
+            y_addend_q <= x_shifted;
+            z_addend_q <= 16'd0 - arctangent(index_q);
+          end else begin
+            x_addend_q <= y_shifted;
+            y_addend_q <= ~x_shifted;
+            y_carry_q  <= 1'b1;
+            z_addend_q <= arctangent(index_q);
+          end
+        end
+      endcase
+    end
   end
 
   // ==========================================================================
-  // CORDIC vectoring
+  // Add cycle and CORDIC registers
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -198,7 +220,7 @@ module doppler_est
       z_q <= '0;
     end else begin
       case (step_q)
-        IDLE, CLEAR_LAG1: begin
+        IDLE, STORE_LAG2, STORE_LAG1: begin
           x_q <= '0;
           y_q <= '0;
         end
@@ -211,31 +233,27 @@ module doppler_est
             z_q <= 16'h0000;
           end
         end
-        VECTOR_LAG2, VECTOR_LAG1: begin
-          x_q <= x_q + x_addend;
-          y_q <= y_q + y_addend;
-          z_q <= y_negative ? z_q - arctangent(count_q) : z_q + arctangent(count_q);
-        end
-        SUM_LAG2, SUM_LAG1, SUM_POWER: begin
-          x_q <= x_q + x_addend;
-          y_q <= y_q + y_addend;
+        SUM_LAG2, SUM_LAG1, SUM_POWER, VECTOR_LAG2, VECTOR_LAG1: begin
+          if (add_q) begin
+            x_q <= x_q + x_addend_q + 34'(x_carry_q);
+            y_q <= y_q + y_addend_q + 34'(y_carry_q);
+            if (vectoring) begin
+              z_q <= z_q + z_addend_q;
+            end
+          end
         end
         default: begin
         end
       endcase
-      if (step_q == VECTOR_LAG1 && count_q == 4'(ITERATIONS - 1)) begin
-        x_q <= '0;
-        y_q <= '0;
-      end
     end
   end
 
   // ==========================================================================
   // Held results
   // ==========================================================================
-  logic signed [33:0] x_last;
-
-  assign x_last = x_q + x_addend;
+  logic [15:0] phi_q;
+  logic [33:0] mag_q;
+  logic [31:0] power_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -243,14 +261,14 @@ module doppler_est
       mag_q   <= '0;
       power_q <= '0;
     end else begin
-      if (step_q == VECTOR_LAG2 && count_q == 4'(ITERATIONS - 1)) begin
-        phi_q <= y_negative ? z_q - arctangent(count_q) : z_q + arctangent(count_q);
+      if (step_q == STORE_LAG2) begin
+        phi_q <= z_q;
       end
-      if (step_q == VECTOR_LAG1 && count_q == 4'(ITERATIONS - 1)) begin
-        mag_q <= x_last;
+      if (step_q == STORE_LAG1) begin
+        mag_q <= x_q;
       end
-      if (step_q == SUM_POWER && count_q == 4'd3) begin
-        power_q <= x_last[31:0];
+      if (step_q == STORE_POWER) begin
+        power_q <= x_q[31:0];
       end
     end
   end

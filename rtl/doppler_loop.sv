@@ -73,9 +73,11 @@ module doppler_loop
   logic [15:0] integral_q;
 
   logic [1:0]  threshold_q;
-  logic [2:0]  bit_q;
-  logic [38:0] product_q;
+  logic [3:0]  cycle_q;
+  logic [7:0]  multiplier_q;
+  logic [39:0] product_q;
   logic [1:0]  count_q;
+  logic        compare;
 
   always_comb begin
     if (update_class_q) begin
@@ -135,7 +137,7 @@ module doppler_loop
         OMEGA:   step_q <= THETA;
         THETA:   step_q <= step_after_phase;
         CLASS: begin
-          if (threshold_q == 2'd2 && bit_q == 3'd0) begin
+          if (threshold_q == 2'd2 && compare) begin
             step_q <= FINISH;
           end
         end
@@ -233,49 +235,49 @@ module doppler_loop
   // ==========================================================================
   // Spread class
   // ==========================================================================
-  // The three threshold products are formed by shift and add, MSB first, one
-  // multiplier bit per cycle. The update runs once per TRS symbol, so 26
-  // cycles are affordable and no 32x8 array is needed.
-  logic [7:0]  threshold;
+  // Each threshold product is formed by shift and add, MSB first, one
+  // multiplier bit per cycle, and compared in a ninth cycle of its own. The
+  // update runs once per TRS symbol, so 27 cycles are affordable and no 32x8
+  // array is needed.
   logic [39:0] product_next;
   logic [41:0] mag_scaled;
   logic        below_threshold;
+  logic [7:0]  next_threshold;
 
-  always_comb begin
-    case (threshold_q)
-      2'd0:    threshold = class_thresh_q[7:0];
-      2'd1:    threshold = class_thresh_q[15:8];
-      default: threshold = class_thresh_q[23:16];
-    endcase
-  end
-
-  assign product_next    = {product_q, 1'b0} + (threshold[bit_q] ? {8'd0, power_q} : 40'd0);
+  assign compare         = cycle_q == 4'd8;
+  assign product_next    = {product_q[38:0], 1'b0} + (multiplier_q[7] ? {8'd0, power_q} : 40'd0);
   assign mag_scaled      = {mag_q, 8'd0};
-  assign below_threshold = mag_scaled < {2'd0, product_next};
+  assign below_threshold = mag_scaled < {2'd0, product_q};
+  assign next_threshold  = threshold_q == 2'd0 ? class_thresh_q[15:8] : class_thresh_q[23:16];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      threshold_q <= '0;
-      bit_q       <= 3'd7;
-      product_q   <= '0;
-      count_q     <= '0;
-      class_q     <= '0;
+      threshold_q  <= '0;
+      cycle_q      <= '0;
+      multiplier_q <= '0;
+      product_q    <= '0;
+      count_q      <= '0;
+      class_q      <= '0;
     end else begin
       if (step_q == CLASS) begin
-        bit_q <= bit_q - 3'd1;
-        if (bit_q == 3'd0) begin
-          product_q   <= '0;
-          threshold_q <= threshold_q + 2'd1;
+        if (compare) begin
+          threshold_q  <= threshold_q + 2'd1;
+          cycle_q      <= '0;
+          multiplier_q <= next_threshold;
+          product_q    <= '0;
           if (below_threshold) begin
             count_q <= count_q + 2'd1;
           end
         end else begin
-          product_q <= product_next[38:0];
+          cycle_q      <= cycle_q + 4'd1;
+          multiplier_q <= {multiplier_q[6:0], 1'b0};
+          product_q    <= product_next;
         end
       end else begin
-        threshold_q <= '0;
-        bit_q       <= 3'd7;
-        product_q   <= '0;
+        threshold_q  <= '0;
+        cycle_q      <= '0;
+        multiplier_q <= class_thresh_q[7:0];
+        product_q    <= '0;
       end
       if (step_q == ERROR) begin
         count_q <= '0;

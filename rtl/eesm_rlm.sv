@@ -48,8 +48,42 @@ module eesm_rlm
   output logic [1:0]            bist_all1
 );
 
-  localparam int          MAP_ENTRIES = 64;
-  localparam logic [15:0] SLOT_RES    = 16'(RES_PER_SLOT);
+  localparam int          MAP_ENTRIES  = 64;
+  localparam int          TREE_ROWS    = 8;
+  localparam logic [15:0] SLOT_RES     = 16'(RES_PER_SLOT);
+  localparam int          PRODUCT_ROWS = set_bits(SLOT_RES);
+
+  typedef logic [63:0]      rows_t [TREE_ROWS];
+  typedef logic [1:0][63:0] pair_t;
+
+  // ==========================================================================
+  // Pass constants
+  // ==========================================================================
+  // Local copies of the pass shadows. They follow pass_ctrl one cycle late,
+  // which is safe because the first RE of a pass reaches this unit 17 cycles
+  // after pass_start, and the last use of the class comes before rlm_finish
+  // lets the next pass start.
+  logic [1:0]  class_copy;
+  logic [11:0] offset_copy;
+  logic [15:0] qin_copy;
+  logic [15:0] qout_copy;
+  logic        pass_start_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      class_copy   <= '0;
+      offset_copy  <= RESET_EESM_OFFSET;
+      qin_copy     <= RESET_QIN;
+      qout_copy    <= RESET_QOUT;
+      pass_start_q <= 1'b0;
+    end else begin
+      class_copy   <= pass_class;
+      offset_copy  <= pass_eesm_offset;
+      qin_copy     <= pass_qin;
+      qout_copy    <= pass_qout;
+      pass_start_q <= pass_start;
+    end
+  end
 
   // ==========================================================================
   // EESM index per RE
@@ -61,7 +95,7 @@ module eesm_rlm
   logic               index_last;
   logic [5:0]         index;
 
-  assign offset_sinr = 13'($signed(sinr_db)) - 13'($signed(pass_eesm_offset));
+  assign offset_sinr = 13'($signed(sinr_db)) - 13'($signed(offset_copy));
   assign step        = 10'(offset_sinr >>> 3);
 
   always_ff @(posedge clk) begin
@@ -101,9 +135,9 @@ module eesm_rlm
     if (eesm_table_hit) begin
       eesm_addr = tbl_addr;
     end else if (scan_read) begin
-      eesm_addr = {pass_class, scan_index};
+      eesm_addr = {class_copy, scan_index};
     end else begin
-      eesm_addr = {pass_class, index};
+      eesm_addr = {class_copy, index};
     end
   end
 
@@ -163,26 +197,57 @@ module eesm_rlm
     end
   end
 
+  // The sum is split at bit 24. The carry out of the lower half joins the
+  // upper half one cycle later, so the full sum is ready one cycle after the
+  // last RE, long before the scan compares it.
+  logic [23:0] accumulator_low;
+  logic        low_carry;
+  logic [7:0]  upper_value;
+  logic [23:0] accumulator_high;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      accumulator <= '0;
-    end else if (pass_start) begin
-      accumulator <= '0;
-    end else if (value_re) begin
-      accumulator <= accumulator + 48'(value);
+      accumulator_low  <= '0;
+      low_carry        <= 1'b0;
+      upper_value      <= '0;
+      accumulator_high <= '0;
+    end else if (pass_start_q) begin
+      accumulator_low  <= '0;
+      low_carry        <= 1'b0;
+      upper_value      <= '0;
+      accumulator_high <= '0;
+    end else begin
+      if (value_re) begin
+        {low_carry, accumulator_low} <= 25'(accumulator_low) + 25'(value[23:0]);
+      end else begin
+        low_carry <= 1'b0;
+      end
+      upper_value      <= value_re ? value[31:24] : '0;
+      accumulator_high <= accumulator_high + 24'(upper_value) + 24'(low_carry);
     end
   end
+
+  assign accumulator = {accumulator_high, accumulator_low};
 
   // ==========================================================================
   // Effective index scan
   // ==========================================================================
   // eff counts the entries j with EESM[j] * 45864 > acc, which compares the
-  // mean map value without a divider.
-  logic        product_valid;
-  logic        product_last;
-  logic [47:0] product;
-  logic [6:0]  count;
-  logic        count_done;
+  // mean map value without a divider. The product is formed as carry-save
+  // rows, summed, compared and counted in four stages.
+  rows_t            product_partial;
+  pair_t            product_pair;
+  logic             rows_valid;
+  logic             rows_last;
+  logic [1:0][47:0] product_rows;
+  logic             product_valid;
+  logic             product_last;
+  logic [47:0]      product;
+  logic             greater_valid;
+  logic             greater_last;
+  logic             greater;
+  logic [6:0]       count;
+  logic             count_done;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -197,16 +262,44 @@ module eesm_rlm
     end
   end
 
+  always_comb begin
+    product_partial = '{default: '0};
+    for (int k = 0, r = 0; k < 16; k++) begin
+      if (SLOT_RES[k]) begin
+        product_partial[r] = 64'(value) << k;
+        r++;
+      end
+    end
+  end
+
+  assign product_pair = reduce_rows(product_partial, PRODUCT_ROWS);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      rows_valid    <= 1'b0;
+      rows_last     <= 1'b0;
+      product_rows  <= '0;
       product_valid <= 1'b0;
       product_last  <= 1'b0;
       product       <= '0;
+      greater_valid <= 1'b0;
+      greater_last  <= 1'b0;
+      greater       <= 1'b0;
     end else begin
-      product_valid <= value_scan;
-      product_last  <= value_scan_last;
+      rows_valid    <= value_scan;
+      rows_last     <= value_scan_last;
+      product_valid <= rows_valid;
+      product_last  <= rows_last;
+      greater_valid <= product_valid;
+      greater_last  <= product_last;
       if (value_scan) begin
-        product <= value * SLOT_RES;
+        product_rows <= {product_pair[1][47:0], product_pair[0][47:0]};
+      end
+      if (rows_valid) begin
+        product <= product_rows[0] + product_rows[1];
+      end
+      if (product_valid) begin
+        greater <= (product > accumulator);
       end
     end
   end
@@ -216,10 +309,10 @@ module eesm_rlm
       count      <= '0;
       count_done <= 1'b0;
     end else begin
-      count_done <= product_valid && product_last;
-      if (pass_start) begin
+      count_done <= greater_valid && greater_last;
+      if (pass_start_q) begin
         count <= '0;
-      end else if (product_valid && (product > accumulator)) begin
+      end else if (greater_valid && greater) begin
         count <= count + 7'd1;
       end
     end
@@ -238,8 +331,7 @@ module eesm_rlm
   assign effective      = count[6] ? 6'd63 : count[5:0];
   assign bler_table_hit = tbl_req && (tbl_sel == TABLE_BLER);
   assign bler_ce        = count_done || bler_table_hit;
-  assign bler_addr      = bler_table_hit ? tbl_addr : {pass_class, effective};
-  assign bler           = bler_rdata[15:0];
+  assign bler_addr      = bler_table_hit ? tbl_addr : {class_copy, effective};
 
   sram_256x32 u_bler_map (
     .clk        (clk),
@@ -257,13 +349,23 @@ module eesm_rlm
     .bist_all1  (bist_all1[1])
   );
 
-  // rlm_finish marks the cycle of the BLER read data. The pass controller
-  // drops pass_busy on it, so pass_busy falls as rlm_valid rises.
+  // The BLER entry is registered before the threshold compares, so the
+  // macro's read delay and the compares do not share a cycle. rlm_finish
+  // marks the cycle of that register. The pass controller drops pass_busy on
+  // it, so pass_busy falls as rlm_valid rises.
+  logic bler_fetched;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      rlm_finish <= 1'b0;
+      bler_fetched <= 1'b0;
+      rlm_finish   <= 1'b0;
+      bler         <= '0;
     end else begin
-      rlm_finish <= count_done;
+      bler_fetched <= count_done;
+      rlm_finish   <= bler_fetched;
+      if (bler_fetched) begin
+        bler <= bler_rdata[15:0];
+      end
     end
   end
 
@@ -278,10 +380,10 @@ module eesm_rlm
     end else begin
       rlm_valid <= rlm_finish && !bist_busy;
       if (rlm_finish) begin
-        rlm_in_sync     <= (bler <= pass_qin);
-        rlm_out_of_sync <= (bler >= pass_qout);
+        rlm_in_sync     <= (bler <= qin_copy);
+        rlm_out_of_sync <= (bler >= qout_copy);
         rlm_bler        <= bler;
-        rlm_class       <= pass_class;
+        rlm_class       <= class_copy;
         rlm_eff_index   <= effective;
       end
     end
@@ -326,5 +428,44 @@ module eesm_rlm
       bist_only_when_idle:   assert (!(bist_sel && (eesm_ce || bler_ce)));
     end
   end
+
+  // ==========================================================================
+  // Functions
+  // ==========================================================================
+  function automatic int set_bits(input logic [15:0] word);
+    int total;
+
+    total = 0;
+    for (int i = 0; i < 16; i++) begin
+      total = total + int'(word[i]);
+    end
+    return total;
+  endfunction
+
+  // Layers of 3:2 counters over the first used rows until two remain
+  function automatic pair_t reduce_rows(input rows_t rows, input int used);
+    rows_t level;
+    rows_t next;
+    int    remaining;
+    int    groups;
+
+    level     = rows;
+    remaining = used;
+    while (remaining > 2) begin
+      groups = remaining / 3;
+      next   = '{default: '0};
+      for (int g = 0; g < groups; g++) begin
+        next[2 * g]     = level[3 * g] ^ level[3 * g + 1] ^ level[3 * g + 2];
+        next[2 * g + 1] = ((level[3 * g] & level[3 * g + 1]) | (level[3 * g] & level[3 * g + 2])
+                          | (level[3 * g + 1] & level[3 * g + 2])) << 1;
+      end
+      for (int r = 3 * groups; r < remaining; r++) begin
+        next[r - groups] = level[r];
+      end
+      level     = next;
+      remaining = remaining - groups;
+    end
+    return {level[1], level[0]};
+  endfunction
 
 endmodule

@@ -72,21 +72,14 @@ module fft_ingest
 
   logic [11:0] re_count_q;
   logic [12:0] offset_q;
-  logic [9:0]  pilot_count_q;
-  logic [1:0]  k0_q;
-  logic        last_pending_q;
-
-  logic [11:0] re_index;
-  logic [12:0] offset;
 
   assign fft_ready     = ready_q && !bist_busy && core_rst_n;
   assign accept        = fft_valid && fft_ready;
   assign accept_first  = accept && fft_first;
   assign accept_symbol = accept && (fft_first || receiving_q);
 
-  assign re_index = accept_first ? 12'd0 : re_count_q;
-  assign offset   = accept_first ? 13'd0 - 13'(k0) : offset_q;
-  assign last_re  = accept_symbol && re_index == 12'(SUBCARRIERS - 1);
+  // The first RE has index 0, so it is never the last one.
+  assign last_re = accept && receiving_q && !fft_first && re_count_q == 12'(SUBCARRIERS - 1);
 
   assign receiving_next = accept_first || (receiving_q && !last_re);
   assign draining_next  = last_re || (draining_q && !loop_done);
@@ -103,8 +96,8 @@ module fft_ingest
       receiving_q <= receiving_next;
       draining_q  <= draining_next;
       if (accept_symbol) begin
-        re_count_q <= re_index + 12'd1;
-        offset_q   <= offset + 13'd1;
+        re_count_q <= fft_first ? 12'd1 : re_count_q + 12'd1;
+        offset_q   <= fft_first ? 13'd1 - 13'(k0) : offset_q + 13'd1;
       end
     end
   end
@@ -117,6 +110,8 @@ module fft_ingest
   // ==========================================================================
   logic       symbol_start_q;
   logic [1:0] write_slot_q;
+  logic [1:0] lag1_slot_q;
+  logic [1:0] lag2_slot_q;
   logic       lag1_valid_q;
   logic       lag2_valid_q;
   logic [3:0] tag_symbol_q;
@@ -128,23 +123,25 @@ module fft_ingest
     if (!core_rst_n) begin
       symbol_start_q <= 1'b0;
       write_slot_q   <= 2'd0;
+      lag1_slot_q    <= 2'd3;
+      lag2_slot_q    <= 2'd2;
       lag1_valid_q   <= 1'b0;
       lag2_valid_q   <= 1'b0;
       tag_symbol_q   <= '0;
       tag_slot_q     <= '0;
       n_id_q         <= '0;
-      k0_q           <= RESET_K0;
       ici_coef_q     <= '0;
     end else begin
       symbol_start_q <= accept_first;
       if (accept_first) begin
         write_slot_q <= hist_ptr + 2'd1;
+        lag1_slot_q  <= hist_ptr;
+        lag2_slot_q  <= hist_ptr - 2'd1;
         lag1_valid_q <= hist_valid[hist_ptr];
         lag2_valid_q <= hist_valid[hist_ptr - 2'd1];
         tag_symbol_q <= fft_symbol;
         tag_slot_q   <= fft_slot;
         n_id_q       <= n_id;
-        k0_q         <= k0;
         ici_coef_q   <= ici_coef[8*doppler_class +: 8];
       end
     end
@@ -152,8 +149,8 @@ module fft_ingest
 
   assign symbol_start    = symbol_start_q;
   assign write_slot      = write_slot_q;
-  assign lag1_slot       = write_slot_q - 2'd1;
-  assign lag2_slot       = write_slot_q - 2'd2;
+  assign lag1_slot       = lag1_slot_q;
+  assign lag2_slot       = lag2_slot_q;
   assign lag1_valid      = lag1_valid_q;
   assign lag2_valid      = lag2_valid_q;
   assign tag_symbol      = tag_symbol_q;
@@ -162,67 +159,145 @@ module fft_ingest
   assign shadow_ici_coef = ici_coef_q;
 
   // ==========================================================================
-  // Pilot and neighbour capture
+  // RE classification
   // ==========================================================================
   // The offset counts REs from the pilot comb, so phase 3 is a lower
   // neighbour, phase 0 a pilot and phase 1 the upper neighbour that completes
   // it. With k0 = 3 the last pilot sits on the last subcarrier and is sent
   // one cycle after it with a zero upper neighbour.
-  logic [95:0]  lower_q;
-  logic [95:0]  centre_q;
-  logic         capture_lower;
-  logic         capture_centre;
-  logic         complete_pilot;
-  logic         send_pilot;
-  logic         lower_missing;
-  logic [95:0]  upper;
-  logic [95:0]  lower;
-  logic [103:0] difference;
+  logic [1:0] phase;
+  logic       in_span;
+  logic       capture_lower;
+  logic       capture_centre;
+  logic       complete_pilot;
+  logic       last_centre;
 
-  assign capture_lower  = accept_symbol && offset[1:0] == 2'd3;
-  assign capture_centre = accept_symbol && offset[1:0] == 2'd0 && !offset[12];
-  assign complete_pilot = accept_symbol && offset[1:0] == 2'd1 && !offset[12];
-  assign send_pilot     = complete_pilot || last_pending_q;
-  assign lower_missing  = k0_q == 2'd0 && pilot_count_q == 10'd0;
-  assign upper          = last_pending_q ? 96'd0 : fft_data;
-  assign lower          = lower_missing ? 96'd0 : lower_q;
+  assign phase          = fft_first ? 2'(3'd4 - 3'(k0)) : offset_q[1:0];
+  assign in_span        = fft_first ? k0 == 2'd0 : !offset_q[12];
+  assign capture_lower  = accept_symbol && phase == 2'd3;
+  assign capture_centre = accept_symbol && phase == 2'd0 && in_span;
+  assign complete_pilot = accept_symbol && phase == 2'd1 && in_span;
+  assign last_centre    = last_re && phase == 2'd0;
 
-  always_comb begin
-    for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
-      difference[26*antenna+13 +: 13] = 13'(signed'(upper[24*antenna+12 +: 12])) - 13'(signed'(lower[24*antenna+12 +: 12]));
-      difference[26*antenna    +: 13] = 13'(signed'(upper[24*antenna    +: 12])) - 13'(signed'(lower[24*antenna    +: 12]));
-    end
-  end
-
-  logic         pilot_valid_q;
-  logic [9:0]   pilot_index_q;
-  logic [95:0]  pilot_data_q;
-  logic [103:0] neighbour_diff_q;
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+  // The RE is registered at the port, and every wide capture works from this
+  // register. Each antenna and the pilot counter register their own copy of
+  // the RE class, so no flag drives more than one group of loads.
+  logic [95:0] data_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      lower_q          <= '0;
-      centre_q         <= '0;
-      pilot_count_q    <= '0;
-      last_pending_q   <= 1'b0;
-      pilot_valid_q    <= 1'b0;
-      pilot_index_q    <= '0;
-      pilot_data_q     <= '0;
-      neighbour_diff_q <= '0;
+      data_q <= '0;
     end else begin
-      if (capture_lower) begin
-        lower_q <= fft_data;
+      data_q <= fft_data;
+    end
+  end
+
+  // ==========================================================================
+  // Pilot and neighbour capture
+  // ==========================================================================
+  // Pilot 0 has no lower neighbour when k0 = 0. The flag is set with the first
+  // RE and cleared by the first pilot sent.
+  logic [ANTENNAS-1:0][23:0] pilot_data_q;
+  logic [ANTENNAS-1:0][25:0] neighbour_diff_q;
+
+  for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_antenna
+    logic        lower_copy_q;
+    logic        centre_copy_q;
+    logic        complete_copy_q;
+    logic        last_copy_q;
+    logic        pending_copy_q;
+    logic        missing_copy_q;
+    logic [23:0] lower_q;
+    logic [23:0] centre_q;
+    logic        send;
+    logic [23:0] sample;
+    logic [23:0] upper;
+    logic [23:0] lower;
+    logic [12:0] difference_real;
+    logic [12:0] difference_imag;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        lower_copy_q    <= 1'b0;
+        centre_copy_q   <= 1'b0;
+        complete_copy_q <= 1'b0;
+        last_copy_q     <= 1'b0;
+        pending_copy_q  <= 1'b0;
+        missing_copy_q  <= RESET_K0 == 2'd0;
+      end else begin
+        lower_copy_q    <= capture_lower;
+        centre_copy_q   <= capture_centre;
+        complete_copy_q <= complete_pilot;
+        last_copy_q     <= last_centre;
+        pending_copy_q  <= last_copy_q;
+        if (accept_first) begin
+          missing_copy_q <= k0 == 2'd0;
+        end else if (send) begin
+          missing_copy_q <= 1'b0;
+        end
       end
-      if (capture_centre) begin
-        centre_q <= fft_data;
+    end
+
+    assign send            = complete_copy_q || pending_copy_q;
+    assign sample          = data_q[24*antenna +: 24];
+    assign upper           = pending_copy_q ? 24'd0 : sample;
+    assign lower           = missing_copy_q ? 24'd0 : lower_q;
+    assign difference_real = 13'(signed'(upper[23:12])) - 13'(signed'(lower[23:12]));
+    assign difference_imag = 13'(signed'(upper[11:0]))  - 13'(signed'(lower[11:0]));
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        lower_q                   <= '0;
+        centre_q                  <= '0;
+        pilot_data_q[antenna]     <= '0;
+        neighbour_diff_q[antenna] <= '0;
+      end else begin
+        if (lower_copy_q) begin
+          lower_q <= sample;
+        end
+        if (centre_copy_q) begin
+          centre_q <= sample;
+        end
+        if (send) begin
+          pilot_data_q[antenna]     <= centre_q;
+          neighbour_diff_q[antenna] <= {difference_real, difference_imag};
+        end
       end
-      last_pending_q <= last_re && offset[1:0] == 2'd0;
-      pilot_valid_q  <= send_pilot;
-      if (send_pilot) begin
-        pilot_index_q    <= pilot_count_q;
-        pilot_data_q     <= centre_q;
-        neighbour_diff_q <= difference;
-        pilot_count_q    <= pilot_count_q + 10'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Pilot counter
+  // ==========================================================================
+  logic       counter_complete_copy_q;
+  logic       counter_last_copy_q;
+  logic       counter_pending_copy_q;
+  logic       counter_send;
+  logic       pilot_valid_q;
+  logic [9:0] pilot_index_q;
+  logic [9:0] pilot_count_q;
+
+  assign counter_send = counter_complete_copy_q || counter_pending_copy_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      counter_complete_copy_q <= 1'b0;
+      counter_last_copy_q     <= 1'b0;
+      counter_pending_copy_q  <= 1'b0;
+      pilot_count_q           <= '0;
+      pilot_valid_q           <= 1'b0;
+      pilot_index_q           <= '0;
+    end else begin
+      counter_complete_copy_q <= complete_pilot;
+      counter_last_copy_q     <= last_centre;
+      counter_pending_copy_q  <= counter_last_copy_q;
+      pilot_valid_q           <= counter_send;
+      if (counter_send) begin
+        pilot_index_q <= pilot_count_q;
+        pilot_count_q <= pilot_count_q + 10'd1;
       end
       if (accept_first) begin
         pilot_count_q <= '0;

@@ -46,44 +46,151 @@ module ici_ls
   localparam int FIELD_BITS = ESTIMATE_BITS;
 
   // ==========================================================================
-  // Antenna sequencing
+  // Antenna select
   // ==========================================================================
   // A pilot holds in the ingest registers for four cycles, one per antenna.
-  logic       running_q;
-  logic [1:0] antenna_q;
-  logic       select_valid;
-  logic [1:0] select_antenna;
+  // pilot_valid selects antenna 0, and a shift register selects the others.
+  logic [ANTENNAS-1:1] follow_q;
+  logic [ANTENNAS-1:0] select;
+  logic                select_valid;
+  logic [1:0]          select_antenna;
+  logic [23:0]         select_sample;
+  logic [25:0]         select_diff;
 
-  assign select_valid   = (pilot_valid || running_q) && !symbol_start;
-  assign select_antenna = pilot_valid ? 2'd0 : antenna_q;
+  assign select         = {follow_q, pilot_valid};
+  assign select_valid   = (|select) && !symbol_start;
+  assign select_antenna = {select[3] || select[2], select[3] || select[1]};
+
+  always_comb begin
+    select_sample = '0;
+    select_diff   = '0;
+    for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+      select_sample = select_sample | ({24{select[antenna]}} & pilot_data[24*antenna +: 24]);
+      select_diff   = select_diff   | ({26{select[antenna]}} & neighbour_diff[26*antenna +: 26]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      running_q <= 1'b0;
-      antenna_q <= '0;
+      follow_q <= '0;
     end else if (symbol_start) begin
-      running_q <= 1'b0;
-      antenna_q <= '0;
-    end else if (select_valid) begin
-      running_q <= select_antenna != 2'd3;
-      antenna_q <= select_antenna + 2'd1;
+      follow_q <= '0;
+    end else begin
+      follow_q <= {follow_q[ANTENNAS-2:1], pilot_valid};
+    end
+  end
+
+  logic        pick_valid_q;
+  logic [1:0]  pick_antenna_q;
+  logic [9:0]  pick_index_q;
+  logic [23:0] pick_sample_q;
+  logic [25:0] pick_diff_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pick_valid_q   <= 1'b0;
+      pick_antenna_q <= '0;
+      pick_index_q   <= '0;
+      pick_sample_q  <= '0;
+      pick_diff_q    <= '0;
+    end else begin
+      pick_valid_q   <= select_valid;
+      pick_antenna_q <= select_antenna;
+      pick_index_q   <= pilot_index;
+      pick_sample_q  <= select_sample;
+      pick_diff_q    <= select_diff;
     end
   end
 
   // ==========================================================================
   // ICI term
   // ==========================================================================
-  logic signed [7:0]  coefficient;
-  logic signed [12:0] diff_real;
-  logic signed [12:0] diff_imag;
+  // The coefficient is constant through a symbol, so a local copy for each
+  // component is taken a cycle after ingest latches it. The products leave
+  // this stage in carry-save form.
+  localparam int ROWS = 16;
+
+  function automatic logic [41:0] carry_save_leak(input logic signed [12:0] difference,
+                                                  input logic signed [7:0]  coefficient);
+    logic [ROWS-1:0][20:0] rows;
+    logic [20:0]           extended;
+    logic [20:0]           sum_first;
+    logic [20:0]           carry_first;
+    logic [20:0]           sum_second;
+    logic [20:0]           carry_second;
+
+    // Rows, with the sign row negated
+    extended = 21'(difference);
+    rows     = '0;
+    for (int index = 0; index < 7; index++) begin
+      rows[index] = coefficient[index] ? extended << index : 21'd0;
+    end
+    rows[7] = coefficient[7] ? ~extended << 7 : 21'd0;
+    rows[8] = coefficient[7] ? 21'd1 << 7 : 21'd0;
+
+    // 16 to 8 to 4 to 2 rows
+    for (int count = ROWS; count > 2; count = count / 2) begin
+      for (int group = 0; group < count / 4; group++) begin
+        sum_first       = rows[4*group] ^ rows[4*group+1] ^ rows[4*group+2];
+        carry_first     = ((rows[4*group] & rows[4*group+1]) | (rows[4*group] & rows[4*group+2])
+                        | (rows[4*group+1] & rows[4*group+2])) << 1;
+        sum_second      = sum_first ^ carry_first ^ rows[4*group+3];
+        carry_second    = ((sum_first & carry_first) | (sum_first & rows[4*group+3])
+                        | (carry_first & rows[4*group+3])) << 1;
+        rows[2*group]   = sum_second;
+        rows[2*group+1] = carry_second;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  logic [7:0] coefficient_real_copy_q;
+  logic [7:0] coefficient_imag_copy_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      coefficient_real_copy_q <= '0;
+      coefficient_imag_copy_q <= '0;
+    end else begin
+      coefficient_real_copy_q <= shadow_ici_coef;
+      coefficient_imag_copy_q <= shadow_ici_coef;
+    end
+  end
+
+  logic        leak_valid_q;
+  logic [1:0]  leak_antenna_q;
+  logic [9:0]  leak_index_q;
+  logic [23:0] leak_sample_q;
+  logic [20:0] leak_real_sum_q;
+  logic [20:0] leak_real_carry_q;
+  logic [20:0] leak_imag_sum_q;
+  logic [20:0] leak_imag_carry_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      leak_valid_q      <= 1'b0;
+      leak_antenna_q    <= '0;
+      leak_index_q      <= '0;
+      leak_sample_q     <= '0;
+      leak_real_sum_q   <= '0;
+      leak_real_carry_q <= '0;
+      leak_imag_sum_q   <= '0;
+      leak_imag_carry_q <= '0;
+    end else begin
+      leak_valid_q   <= pick_valid_q && !symbol_start;
+      leak_antenna_q <= pick_antenna_q;
+      leak_index_q   <= pick_index_q;
+      leak_sample_q  <= pick_sample_q;
+      {leak_real_carry_q, leak_real_sum_q} <= carry_save_leak(pick_diff_q[25:13], coefficient_real_copy_q);
+      {leak_imag_carry_q, leak_imag_sum_q} <= carry_save_leak(pick_diff_q[12:0], coefficient_imag_copy_q);
+    end
+  end
+
   logic signed [20:0] leak_real;
   logic signed [20:0] leak_imag;
 
-  assign coefficient = shadow_ici_coef;
-  assign diff_real   = neighbour_diff[26*select_antenna+13 +: 13];
-  assign diff_imag   = neighbour_diff[26*select_antenna    +: 13];
-  assign leak_real   = coefficient * diff_real;
-  assign leak_imag   = coefficient * diff_imag;
+  assign leak_real = leak_real_sum_q + leak_real_carry_q;
+  assign leak_imag = leak_imag_sum_q + leak_imag_carry_q;
 
   logic               ici_valid_q;
   logic [1:0]         ici_antenna_q;
@@ -103,11 +210,11 @@ module ici_ls
       ici_q_real_q  <= '0;
       ici_q_imag_q  <= '0;
     end else begin
-      ici_valid_q   <= select_valid;
-      ici_antenna_q <= select_antenna;
-      ici_index_q   <= pilot_index;
-      ici_y_real_q  <= pilot_data[24*select_antenna+12 +: 12];
-      ici_y_imag_q  <= pilot_data[24*select_antenna    +: 12];
+      ici_valid_q   <= leak_valid_q && !symbol_start;
+      ici_antenna_q <= leak_antenna_q;
+      ici_index_q   <= leak_index_q;
+      ici_y_real_q  <= leak_sample_q[23:12];
+      ici_y_imag_q  <= leak_sample_q[11:0];
       ici_q_real_q  <= 14'(leak_real >>> 7);
       ici_q_imag_q  <= 14'(leak_imag >>> 7);
     end
@@ -139,10 +246,43 @@ module ici_ls
   end
 
   // ==========================================================================
-  // LS with QPSK removal
+  // QPSK removal
   // ==========================================================================
-  logic signed [16:0] real_term;
-  logic signed [16:0] imag_term;
+  // The sign of the pilot is read while its four antennas pass this stage,
+  // and the descrambler steps on the last antenna.
+  assign sign_advance = cancel_valid_q && cancel_antenna_q == 2'd3;
+
+  logic               term_valid_q;
+  logic [1:0]         term_antenna_q;
+  logic [9:0]         term_index_q;
+  logic signed [15:0] term_real_real_q;
+  logic signed [15:0] term_real_imag_q;
+  logic signed [15:0] term_imag_imag_q;
+  logic signed [15:0] term_imag_real_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      term_valid_q     <= 1'b0;
+      term_antenna_q   <= '0;
+      term_index_q     <= '0;
+      term_real_real_q <= '0;
+      term_real_imag_q <= '0;
+      term_imag_imag_q <= '0;
+      term_imag_real_q <= '0;
+    end else begin
+      term_valid_q     <= cancel_valid_q && !symbol_start;
+      term_antenna_q   <= cancel_antenna_q;
+      term_index_q     <= cancel_index_q;
+      term_real_real_q <= pilot_sign[0] ? -16'(cancel_real_q) : 16'(cancel_real_q);
+      term_real_imag_q <= pilot_sign[1] ? -16'(cancel_imag_q) : 16'(cancel_imag_q);
+      term_imag_imag_q <= pilot_sign[0] ? -16'(cancel_imag_q) : 16'(cancel_imag_q);
+      term_imag_real_q <= pilot_sign[1] ? 16'(cancel_real_q) : -16'(cancel_real_q);
+    end
+  end
+
+  // ==========================================================================
+  // LS estimate
+  // ==========================================================================
   logic signed [16:0] real_sum;
   logic signed [16:0] imag_sum;
   logic signed [15:0] real_half;
@@ -150,11 +290,8 @@ module ici_ls
   logic        [11:0] estimate_real;
   logic        [11:0] estimate_imag;
 
-  assign real_term = pilot_sign[0] ? -17'(cancel_real_q) : 17'(cancel_real_q);
-  assign imag_term = pilot_sign[1] ? -17'(cancel_imag_q) : 17'(cancel_imag_q);
-  assign real_sum  = real_term + imag_term;
-  assign imag_sum  = (pilot_sign[0] ? -17'(cancel_imag_q) : 17'(cancel_imag_q))
-                   - (pilot_sign[1] ? -17'(cancel_real_q) : 17'(cancel_real_q));
+  assign real_sum  = 17'(term_real_real_q) + 17'(term_real_imag_q);
+  assign imag_sum  = 17'(term_imag_imag_q) + 17'(term_imag_real_q);
   assign real_half = 16'(real_sum >>> 1);
   assign imag_half = 16'(imag_sum >>> 1);
 
@@ -175,8 +312,6 @@ module ici_ls
     end
   end
 
-  assign sign_advance = cancel_valid_q && cancel_antenna_q == 2'd3;
-
   logic                  ls_valid_q;
   logic [1:0]            ls_antenna_q;
   logic [9:0]            ls_index_q;
@@ -189,9 +324,9 @@ module ici_ls
       ls_index_q    <= '0;
       ls_estimate_q <= '0;
     end else begin
-      ls_valid_q    <= cancel_valid_q && !symbol_start;
-      ls_antenna_q  <= cancel_antenna_q;
-      ls_index_q    <= cancel_index_q;
+      ls_valid_q    <= term_valid_q && !symbol_start;
+      ls_antenna_q  <= term_antenna_q;
+      ls_index_q    <= term_index_q;
       ls_estimate_q <= {estimate_real, estimate_imag};
     end
   end
@@ -199,32 +334,69 @@ module ici_ls
   // ==========================================================================
   // Word assembly
   // ==========================================================================
-  logic [ANTENNAS-1:0][FIELDS_PER_WORD-1:0][FIELD_BITS-1:0] words_q;
-  logic [2:0] field_q;
-  logic [7:0] word_q;
-  logic       pilot_done;
-  logic       last_pilot;
+  // The words sit beside the history macros of their antenna, so each antenna
+  // registers its own copy of the estimate and of the write controls. A field
+  // written in the cycle of symbol_start is rewritten before its word is
+  // stored, so the writes need no kill.
+  logic pilot_done;
+  logic last_pilot;
 
   assign pilot_done = ls_valid_q && ls_antenna_q == 2'd3;
   assign last_pilot = ls_index_q == 10'(LAST_PILOT);
 
-  // Word 163 has four pilots, and its fifth field repeats pilot 818.
+  logic [ANTENNAS-1:0][FIELDS_PER_WORD-1:0][FIELD_BITS-1:0] words_q;
+
   for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_antenna
+    logic [FIELD_BITS-1:0]      estimate_copy_q;
+    logic                       write_copy_q;
+    logic                       last_copy_q;
+    logic [FIELDS_PER_WORD-1:0] field_copy_q;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        estimate_copy_q <= '0;
+        write_copy_q    <= 1'b0;
+        last_copy_q     <= 1'b0;
+      end else begin
+        estimate_copy_q <= {estimate_real, estimate_imag};
+        write_copy_q    <= term_valid_q && !symbol_start && term_antenna_q == 2'(antenna);
+        last_copy_q     <= term_index_q == 10'(LAST_PILOT);
+      end
+    end
+
+    // One-hot field, stepped like field_q
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        field_copy_q <= FIELDS_PER_WORD'(1);
+      end else if (symbol_start) begin
+        field_copy_q <= FIELDS_PER_WORD'(1);
+      end else if (pilot_done) begin
+        field_copy_q <= {field_copy_q[FIELDS_PER_WORD-2:0], field_copy_q[FIELDS_PER_WORD-1]};
+      end
+    end
+
+    // Word 163 has four pilots, and its fifth field repeats pilot 818.
     for (genvar field = 0; field < FIELDS_PER_WORD; field++) begin : g_field
       logic write_field;
 
-      assign write_field = ls_valid_q && ls_antenna_q == 2'(antenna)
-                        && (field_q == 3'(field) || (last_pilot && field == FIELDS_PER_WORD - 1));
+      if (field == FIELDS_PER_WORD - 1) begin : g_copy_field
+        assign write_field = write_copy_q && (field_copy_q[field] || last_copy_q);
+      end else begin : g_pilot_field
+        assign write_field = write_copy_q && field_copy_q[field];
+      end
 
       always_ff @(posedge clk) begin
         if (!core_rst_n) begin
           words_q[antenna][field] <= '0;
-        end else if (write_field && !symbol_start) begin
-          words_q[antenna][field] <= ls_estimate_q;
+        end else if (write_field) begin
+          words_q[antenna][field] <= estimate_copy_q;
         end
       end
     end
   end
+
+  logic [2:0] field_q;
+  logic [7:0] word_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -254,12 +426,17 @@ module ici_ls
   // ==========================================================================
   // History write and lag read
   // ==========================================================================
+  // Every control toward the history macros leaves a register, because it
+  // reaches the address and enable muxes of all sixteen macros.
   logic       stored_q;
   logic [2:0] stored_field_q;
   logic [7:0] stored_word_q;
   logic       stored_last_q;
+  logic       write_q;
   logic       sym_done_q;
-  logic [2:0] read_delay_q;
+  logic [1:0] read_delay_q;
+  logic       read_q;
+  logic [7:0] read_word_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -267,16 +444,19 @@ module ici_ls
       stored_field_q <= '0;
       stored_word_q  <= '0;
       stored_last_q  <= 1'b0;
+      write_q        <= 1'b0;
       sym_done_q     <= 1'b0;
       read_delay_q   <= '0;
     end else if (symbol_start) begin
       stored_q     <= 1'b0;
+      write_q      <= 1'b0;
       sym_done_q   <= 1'b0;
       read_delay_q <= '0;
     end else begin
       stored_q     <= pilot_done;
-      sym_done_q   <= hist_wr_en && stored_last_q;
-      read_delay_q <= {read_delay_q[1:0], stored_q && stored_field_q == 3'(FIELDS_PER_WORD - 1) && !stored_last_q};
+      write_q      <= pilot_done && (field_q == 3'(FIELDS_PER_WORD - 1) || last_pilot);
+      sym_done_q   <= write_q && stored_last_q;
+      read_delay_q <= {read_delay_q[0], stored_q && stored_field_q == 3'(FIELDS_PER_WORD - 1) && !stored_last_q};
       if (pilot_done) begin
         stored_field_q <= field_q;
         stored_word_q  <= word_q;
@@ -285,17 +465,28 @@ module ici_ls
     end
   end
 
-  assign hist_wr_en      = stored_q && (stored_field_q == 3'(FIELDS_PER_WORD - 1) || stored_last_q);
+  // The partners of word 0 are read in the cycle after symbol_start, and
+  // those of word w + 1 three cycles after the last pilot of word w is
+  // stored. The correlators have registered that pilot's fields by then, and
+  // the held macro output serves the five pilots of the next word.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_q      <= 1'b0;
+      read_word_q <= '0;
+    end else begin
+      read_q      <= symbol_start || read_delay_q[1];
+      read_word_q <= symbol_start ? 8'd0 : stored_word_q + 8'd1;
+    end
+  end
+
+  assign hist_wr_en      = write_q;
   assign hist_wr_slot    = write_slot;
   assign hist_wr_addr    = stored_word_q;
   assign hist_sym_start  = symbol_start;
   assign hist_sym_done   = sym_done_q;
 
-  // The partners of word w are read at the start of the symbol (w = 0) or in
-  // the last phase of the correlator's use of word w - 1, so the held macro
-  // output serves the five pilots of each word.
-  assign lag_rd_en       = symbol_start || read_delay_q[2];
-  assign lag_rd_addr     = symbol_start ? 8'd0 : stored_word_q + 8'd1;
+  assign lag_rd_en       = read_q;
+  assign lag_rd_addr     = read_word_q;
 
   assign estimate_stored = stored_q;
   assign estimate_field  = stored_field_q;
@@ -317,47 +508,137 @@ module ici_ls
   logic               delta_last_q;
   logic signed [12:0] delta_real_q;
   logic signed [12:0] delta_imag_q;
-  logic               square_valid_q;
-  logic               square_last_q;
-  logic        [23:0] square_real_q;
-  logic        [23:0] square_imag_q;
-  logic               total_last_q;
-  logic        [37:0] total_q;
-  logic        [31:0] noise_q;
+  logic signed [12:0] delta_real_copy_q;
+  logic signed [12:0] delta_imag_copy_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      previous_q     <= '0;
-      delta_valid_q  <= 1'b0;
-      delta_last_q   <= 1'b0;
-      delta_real_q   <= '0;
-      delta_imag_q   <= '0;
-      square_valid_q <= 1'b0;
-      square_last_q  <= 1'b0;
-      square_real_q  <= '0;
-      square_imag_q  <= '0;
-      total_last_q   <= 1'b0;
-      total_q        <= '0;
-      noise_q        <= '0;
+      previous_q    <= '0;
+      delta_valid_q <= 1'b0;
+      delta_last_q  <= 1'b0;
+      delta_real_q      <= '0;
+      delta_imag_q      <= '0;
+      delta_real_copy_q <= '0;
+      delta_imag_copy_q <= '0;
     end else begin
       if (ls_valid_q) begin
         previous_q <= {ls_estimate_q, previous_q[ANTENNAS-1:1]};
       end
-      delta_valid_q  <= ls_valid_q && ls_index_q != 10'd0 && !symbol_start;
-      delta_last_q   <= pilot_done && last_pilot && !symbol_start;
-      delta_real_q   <= delta_real;
-      delta_imag_q   <= delta_imag;
+      delta_valid_q <= ls_valid_q && ls_index_q != 10'd0 && !symbol_start;
+      delta_last_q  <= pilot_done && last_pilot && !symbol_start;
+      delta_real_q      <= delta_real;
+      delta_imag_q      <= delta_imag;
+      delta_real_copy_q <= delta_real;
+      delta_imag_copy_q <= delta_imag;
+    end
+  end
 
-      square_valid_q <= delta_valid_q && !symbol_start;
-      square_last_q  <= delta_last_q && !symbol_start;
-      square_real_q  <= 24'(delta_real_q * delta_real_q);
-      square_imag_q  <= 24'(delta_imag_q * delta_imag_q);
+  // Squares in carry-save form
+  // Every square is below 2^24, so the rows are kept modulo 2^24. The
+  // difference enters twice, once from a copy that selects the rows, to split
+  // its load.
+  function automatic logic [47:0] carry_save_square(input logic signed [12:0] difference,
+                                                    input logic signed [12:0] selector);
+    logic [ROWS-1:0][23:0] rows;
+    logic [23:0]           extended;
+    logic [23:0]           sum_first;
+    logic [23:0]           carry_first;
+    logic [23:0]           sum_second;
+    logic [23:0]           carry_second;
 
-      total_last_q   <= square_last_q && !symbol_start;
+    // Rows, with the sign row negated
+    extended = 24'(difference);
+    rows     = '0;
+    for (int index = 0; index < 12; index++) begin
+      rows[index] = selector[index] ? extended << index : 24'd0;
+    end
+    rows[12] = selector[12] ? ~extended << 12 : 24'd0;
+    rows[13] = selector[12] ? 24'd1 << 12 : 24'd0;
+
+    // 16 to 8 to 4 to 2 rows
+    for (int count = ROWS; count > 2; count = count / 2) begin
+      for (int group = 0; group < count / 4; group++) begin
+        sum_first       = rows[4*group] ^ rows[4*group+1] ^ rows[4*group+2];
+        carry_first     = ((rows[4*group] & rows[4*group+1]) | (rows[4*group] & rows[4*group+2])
+                        | (rows[4*group+1] & rows[4*group+2])) << 1;
+        sum_second      = sum_first ^ carry_first ^ rows[4*group+3];
+        carry_second    = ((sum_first & carry_first) | (sum_first & rows[4*group+3])
+                        | (carry_first & rows[4*group+3])) << 1;
+        rows[2*group]   = sum_second;
+        rows[2*group+1] = carry_second;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  logic        partial_valid_q;
+  logic        partial_last_q;
+  logic [23:0] partial_real_sum_q;
+  logic [23:0] partial_real_carry_q;
+  logic [23:0] partial_imag_sum_q;
+  logic [23:0] partial_imag_carry_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      partial_valid_q      <= 1'b0;
+      partial_last_q       <= 1'b0;
+      partial_real_sum_q   <= '0;
+      partial_real_carry_q <= '0;
+      partial_imag_sum_q   <= '0;
+      partial_imag_carry_q <= '0;
+    end else begin
+      partial_valid_q <= delta_valid_q && !symbol_start;
+      partial_last_q  <= delta_last_q && !symbol_start;
+      {partial_real_carry_q, partial_real_sum_q} <= carry_save_square(delta_real_q, delta_real_copy_q);
+      {partial_imag_carry_q, partial_imag_sum_q} <= carry_save_square(delta_imag_q, delta_imag_copy_q);
+    end
+  end
+
+  logic        square_valid_q;
+  logic        square_last_q;
+  logic [23:0] square_real_q;
+  logic [23:0] square_imag_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      square_valid_q <= 1'b0;
+      square_last_q  <= 1'b0;
+      square_real_q  <= '0;
+      square_imag_q  <= '0;
+    end else begin
+      square_valid_q <= partial_valid_q && !symbol_start;
+      square_last_q  <= partial_last_q && !symbol_start;
+      square_real_q  <= partial_real_sum_q + partial_real_carry_q;
+      square_imag_q  <= partial_imag_sum_q + partial_imag_carry_q;
+    end
+  end
+
+  // Symbol sum
+  logic        pair_valid_q;
+  logic        pair_last_q;
+  logic [24:0] pair_q;
+  logic        total_last_q;
+  logic [37:0] total_q;
+  logic [31:0] noise_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pair_valid_q <= 1'b0;
+      pair_last_q  <= 1'b0;
+      pair_q       <= '0;
+      total_last_q <= 1'b0;
+      total_q      <= '0;
+      noise_q      <= '0;
+    end else begin
+      pair_valid_q <= square_valid_q && !symbol_start;
+      pair_last_q  <= square_last_q && !symbol_start;
+      pair_q       <= 25'(square_real_q) + 25'(square_imag_q);
+
+      total_last_q <= pair_last_q && !symbol_start;
       if (symbol_start) begin
         total_q <= '0;
-      end else if (square_valid_q) begin
-        total_q <= total_q + 38'(square_real_q) + 38'(square_imag_q);
+      end else if (pair_valid_q) begin
+        total_q <= total_q + 38'(pair_q);
       end
 
       if (total_last_q) begin

@@ -22,6 +22,7 @@ module mbist
   input  logic [MACROS-1:0] bist_all1,
 
   output logic              busy,
+  output logic              busy_ingest,
   output logic              done,
   output logic              fail,
   output logic              accepted,
@@ -29,6 +30,12 @@ module mbist
   output logic [MACROS-1:0] fail_flag,
   output logic [7:0]        fail_address [MACROS]
 );
+
+  // Compare groups: one per antenna's history macros, the coefficient banks
+  // and the map tables
+  localparam int GROUP_COEF = ANTENNAS;
+  localparam int GROUP_MAP  = ANTENNAS + 1;
+  localparam int GROUPS     = ANTENNAS + 2;
 
   typedef enum logic [1:0] {
     IDLE  = 2'd0,
@@ -40,6 +47,7 @@ module mbist
   state_t            state_q;
   logic              select_q;
   logic              busy_q;
+  logic              busy_copy_q;
   logic              done_q;
   logic              fail_q;
   logic              accepted_q;
@@ -51,7 +59,7 @@ module mbist
   logic [2:0]        element_q;
   logic [7:0]        address_q;
   logic              second_q;
-  logic [1:0]        drain_q;
+  logic [2:0]        drain_q;
   logic              single_op;
   logic              down;
   logic              last_address;
@@ -70,12 +78,13 @@ module mbist
   logic              check1_valid_q;
   logic              check1_expect_q;
   logic [7:0]        check1_addr_q;
-  logic              check2_valid_q;
-  logic              check2_expect_q;
+  logic [GROUPS-1:0] check2_valid;
+  logic [GROUPS-1:0] check2_expect;
   logic [7:0]        check2_addr_q;
+  logic [7:0]        check3_addr_q;
   logic [MACROS-1:0] all0_q;
   logic [MACROS-1:0] all1_q;
-  logic [MACROS-1:0] mismatch;
+  logic [MACROS-1:0] mismatch_q;
   logic [MACROS-1:0] fail_flag_q;
   logic [7:0]        fail_address_q [MACROS];
 
@@ -162,31 +171,68 @@ module mbist
   // Compare pipeline
   // ==========================================================================
   // Read data arrives one cycle after the operation and is registered as the
-  // wrappers' all-zero and all-one flags. The compare runs a cycle later.
+  // wrappers' all-zero and all-one flags. The compare runs a cycle later and
+  // is registered per macro before it reaches the results. The expected
+  // value and the valid bit have one copy per macro group, because the
+  // groups lie far apart.
+  function automatic int macro_group(input int macro);
+    if (macro < COEF_MACRO_BASE) begin
+      return macro / HISTORY_SLOTS;
+    end
+    else if (macro < EESM_MACRO) begin
+      return GROUP_COEF;
+    end
+    return GROUP_MAP;
+  endfunction
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic valid_copy_q;
+    logic expect_copy_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_copy_q  <= 1'b0;
+        expect_copy_q <= 1'b0;
+      end
+      else begin
+        valid_copy_q  <= check1_valid_q;
+        expect_copy_q <= check1_expect_q;
+      end
+    end
+
+    assign check2_valid[g]  = valid_copy_q;
+    assign check2_expect[g] = expect_copy_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check1_valid_q  <= 1'b0;
       check1_expect_q <= 1'b0;
       check1_addr_q   <= 8'd0;
-      check2_valid_q  <= 1'b0;
-      check2_expect_q <= 1'b0;
       check2_addr_q   <= 8'd0;
+      check3_addr_q   <= 8'd0;
       all0_q          <= '0;
       all1_q          <= '0;
+      mismatch_q      <= '0;
     end
     else begin
       check1_valid_q  <= op_ce_q & ~op_we_q;
       check1_expect_q <= op_expect_q;
       check1_addr_q   <= op_addr_q;
-      check2_valid_q  <= check1_valid_q;
-      check2_expect_q <= check1_expect_q;
       check2_addr_q   <= check1_addr_q;
+      check3_addr_q   <= check2_addr_q;
       all0_q          <= bist_all0;
       all1_q          <= bist_all1;
+      for (int i = 0; i < MACROS; i++) begin
+        if (check2_expect[macro_group(i)]) begin
+          mismatch_q[i] <= check2_valid[macro_group(i)] & ~all1_q[i];
+        end
+        else begin
+          mismatch_q[i] <= check2_valid[macro_group(i)] & ~all0_q[i];
+        end
+      end
     end
   end
-
-  assign mismatch = check2_expect_q ? ~all1_q : ~all0_q;
 
   // ==========================================================================
   // Results per macro
@@ -198,11 +244,11 @@ module mbist
         fail_address_q[i] <= 8'd0;
       end
     end
-    else if (check2_valid_q) begin
+    else begin
       for (int i = 0; i < MACROS; i++) begin
-        if (mismatch[i] && !fail_flag_q[i]) begin
+        if (mismatch_q[i] && !fail_flag_q[i]) begin
           fail_flag_q[i]    <= 1'b1;
-          fail_address_q[i] <= check2_addr_q;
+          fail_address_q[i] <= check3_addr_q;
         end
       end
     end
@@ -217,16 +263,19 @@ module mbist
   // A start is taken in IDLE and checked again in CLAIM, with busy already
   // high. busy stops ingest and pass starts from the CLAIM cycle on, and the
   // second check catches a symbol or pass that began in the start cycle.
+  // busy has a copy of its own for fft_ready, which leaves on the far west
+  // edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q    <= IDLE;
-      select_q   <= 1'b0;
-      busy_q     <= 1'b0;
-      done_q     <= 1'b0;
-      fail_q     <= 1'b0;
-      accepted_q <= 1'b0;
-      refused_q  <= 1'b0;
-      drain_q    <= 2'd0;
+      state_q     <= IDLE;
+      select_q    <= 1'b0;
+      busy_q      <= 1'b0;
+      busy_copy_q <= 1'b0;
+      done_q      <= 1'b0;
+      fail_q      <= 1'b0;
+      accepted_q  <= 1'b0;
+      refused_q   <= 1'b0;
+      drain_q     <= 3'd0;
     end
     else begin
       accepted_q <= 1'b0;
@@ -235,8 +284,9 @@ module mbist
       case (state_q)
         IDLE: begin
           if (start_request && datapath_idle) begin
-            state_q <= CLAIM;
-            busy_q  <= 1'b1;
+            state_q     <= CLAIM;
+            busy_q      <= 1'b1;
+            busy_copy_q <= 1'b1;
           end
           else if (start_request) begin
             refused_q <= 1'b1;
@@ -255,9 +305,10 @@ module mbist
             accepted_q <= 1'b1;
           end
           else begin
-            state_q   <= IDLE;
-            busy_q    <= 1'b0;
-            refused_q <= 1'b1;
+            state_q     <= IDLE;
+            busy_q      <= 1'b0;
+            busy_copy_q <= 1'b0;
+            refused_q   <= 1'b1;
           end
         end
 
@@ -267,7 +318,7 @@ module mbist
           end
           if (last_op && last_address && element_q == 3'd5) begin
             state_q <= DRAIN;
-            drain_q <= 2'd0;
+            drain_q <= 3'd0;
           end
         end
 
@@ -275,23 +326,25 @@ module mbist
           if (start_request) begin
             refused_q <= 1'b1;
           end
-          drain_q <= drain_q + 2'd1;
-          if (drain_q == 2'd3) begin
-            state_q  <= IDLE;
-            select_q <= 1'b0;
-            busy_q   <= 1'b0;
-            done_q   <= 1'b1;
-            fail_q   <= |fail_flag_q;
+          drain_q <= drain_q + 3'd1;
+          if (drain_q == 3'd4) begin
+            state_q     <= IDLE;
+            select_q    <= 1'b0;
+            busy_q      <= 1'b0;
+            busy_copy_q <= 1'b0;
+            done_q      <= 1'b1;
+            fail_q      <= |fail_flag_q;
           end
         end
       endcase
     end
   end
 
-  assign busy     = busy_q;
-  assign done     = done_q;
-  assign fail     = fail_q;
-  assign accepted = accepted_q;
-  assign refused  = refused_q;
+  assign busy        = busy_q;
+  assign busy_ingest = busy_copy_q;
+  assign done        = done_q;
+  assign fail        = fail_q;
+  assign accepted    = accepted_q;
+  assign refused     = refused_q;
 
 endmodule

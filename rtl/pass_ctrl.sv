@@ -60,11 +60,11 @@ module pass_ctrl
   output logic [3:0]                coef_symbol,
   output logic                      coef_load,
 
-  // Frequency interpolation controls
-  output logic                      interp_phase,
-  output logic [1:0]                interp_fraction,
-  output logic                      interp_edge,
-  output logic                      interp_advance,
+  // Frequency interpolation controls, one copy per lane
+  output logic [LANES-1:0]          interp_phase,
+  output logic [LANES-1:0][1:0]     interp_fraction,
+  output logic [LANES-1:0]          interp_edge,
+  output logic [LANES-1:0]          interp_advance,
 
   // Port observation for the latency check
   input  logic                      sinr_valid,
@@ -77,7 +77,7 @@ module pass_ctrl
   localparam int TAIL_RE    = 4 * LAST_PILOT;
   localparam int LAST_WORD  = LAST_PILOT / FIELDS_PER_WORD;
   localparam int LAST_FIELD = LAST_PILOT % FIELDS_PER_WORD;
-  localparam int INTERP_LAG = 4;
+  localparam int INTERP_LAG = 3;
   localparam int PORT_LIMIT = 16;
 
   // ==========================================================================
@@ -109,12 +109,19 @@ module pass_ctrl
     end
   end
 
+  // pass_start_copy leaves for the SINR and RLM units, and start_copy
+  // restarts the sequencer beside it.
+  logic pass_start_copy;
+  logic start_copy;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      running_q  <= 1'b0;
-      pass_start <= 1'b0;
+      running_q       <= 1'b0;
+      pass_start_copy <= 1'b0;
+      start_copy      <= 1'b0;
     end else begin
-      pass_start <= start;
+      pass_start_copy <= start;
+      start_copy      <= start;
       if (start) begin
         running_q <= 1'b1;
       end else if (rlm_finish) begin
@@ -123,6 +130,7 @@ module pass_ctrl
     end
   end
 
+  assign pass_start  = pass_start_copy;
   assign pass_busy   = running_q || pending_q;
   assign pass_active = running_q;
 
@@ -210,7 +218,7 @@ module pass_ctrl
       field_q    <= '0;
       fraction_q <= '0;
       advance_q  <= 1'b0;
-    end else if (pass_start) begin
+    end else if (start_copy) begin
       issue_q    <= 1'b1;
       symbol_q   <= '0;
       re_q       <= '0;
@@ -247,53 +255,84 @@ module pass_ctrl
   // ==========================================================================
   // Tap selection
   // ==========================================================================
+  // The taps change only between symbols, so they are worked out when the
+  // sequencer enters a symbol and wait in registers for its reads.
   logic [1:0] age0;
   logic [1:0] age1;
   logic [1:0] age2;
+  logic [3:0] entered_symbol;
+  logic       entering;
   logic       use_older;
+  logic [1:0] tap_old_q;
+  logic [1:0] tap_new_q;
+  logic       first_issue_q;
 
-  assign age0      = newest_q;
-  assign age1      = newest_q - 2'd1;
-  assign age2      = newest_q - 2'd2;
-  assign use_older = (symbol_q < tap_split_q) && valid_q[age2];
+  assign age0           = newest_q;
+  assign age1           = newest_q - 2'd1;
+  assign age2           = newest_q - 2'd2;
+  assign entering       = start_copy || (issue_q && symbol_done && !pass_done);
+  assign entered_symbol = start_copy ? 4'd0 : symbol_q + 4'd1;
+  assign use_older      = (entered_symbol < tap_split_q) && valid_q[age2];
+
+  // first_issue_q is high while the sequencer issues a symbol's first read
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tap_old_q     <= '0;
+      tap_new_q     <= '0;
+      first_issue_q <= 1'b0;
+    end else begin
+      first_issue_q <= entering;
+      if (entering) begin
+        tap_old_q <= use_older ? age2 : age1;
+        tap_new_q <= use_older ? age1 : age0;
+      end
+    end
+  end
 
   // ==========================================================================
   // History read registers
   // ==========================================================================
   // One copy per lane, so each antenna channel pair gets its own driver.
-  logic       read_first;
   logic [1:0] read_fraction;
   logic       read_edge;
   logic       read_advance;
 
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
+  for (genvar j = 0; j < LANES; j++) begin : g_read
+    logic       en_copy;
+    logic       ant_copy;
+    logic [7:0] addr_copy;
+    logic [2:0] field_copy;
+
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        pass_rd_en[j]    <= 1'b0;
-        pass_rd_ant[j]   <= 1'b0;
-        pass_rd_addr[j]  <= '0;
-        pass_rd_field[j] <= '0;
+        en_copy    <= 1'b0;
+        ant_copy   <= 1'b0;
+        addr_copy  <= '0;
+        field_copy <= '0;
       end else begin
-        pass_rd_en[j]    <= issue_q;
-        pass_rd_ant[j]   <= phase_q;
-        pass_rd_addr[j]  <= word_q;
-        pass_rd_field[j] <= field_q;
+        en_copy    <= issue_q;
+        ant_copy   <= phase_q;
+        addr_copy  <= word_q;
+        field_copy <= field_q;
       end
     end
+
+    assign pass_rd_en[j]    = en_copy;
+    assign pass_rd_ant[j]   = ant_copy;
+    assign pass_rd_addr[j]  = addr_copy;
+    assign pass_rd_field[j] = field_copy;
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pass_old_slot <= '0;
       pass_new_slot <= '0;
-      read_first    <= 1'b0;
       read_fraction <= '0;
       read_edge     <= 1'b0;
       read_advance  <= 1'b0;
     end else begin
-      pass_old_slot <= use_older ? age2 : age1;
-      pass_new_slot <= use_older ? age1 : age0;
-      read_first    <= issue_q && (re_q == '0) && !phase_q;
+      pass_old_slot <= tap_old_q;
+      pass_new_slot <= tap_new_q;
       read_fraction <= fraction_q;
       read_edge     <= head || tail;
       read_advance  <= advance_q;
@@ -305,13 +344,15 @@ module pass_ctrl
   // ==========================================================================
   // Symbol 0 is fetched right after the start. Every later symbol is fetched
   // in the cycle after the previous word moves into the weight register.
+  // The word moves one cycle before the symbol's first estimate leaves the
+  // history, because each lane registers its own copy of it.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       coef_fetch  <= 1'b0;
       coef_symbol <= '0;
       coef_load   <= 1'b0;
     end else begin
-      coef_load <= read_first;
+      coef_load <= first_issue_q;
       if (start) begin
         coef_fetch  <= 1'b1;
         coef_symbol <= '0;
@@ -328,11 +369,13 @@ module pass_ctrl
   // Interpolation controls
   // ==========================================================================
   // The controls wait out the history read and the two time interpolation
-  // stages, so they meet each estimate at the frequency interpolator.
-  logic [INTERP_LAG-1:0]       phase_delay;
-  logic [INTERP_LAG-1:0][1:0]  fraction_delay;
-  logic [INTERP_LAG-1:0]       edge_delay;
-  logic [INTERP_LAG-1:0]       advance_delay;
+  // stages less one cycle. They reach the frequency interpolator one cycle
+  // ahead of each estimate and are registered there. The last stage here has
+  // one copy per lane.
+  logic [INTERP_LAG-2:0]       phase_delay;
+  logic [INTERP_LAG-2:0][1:0]  fraction_delay;
+  logic [INTERP_LAG-2:0]       edge_delay;
+  logic [INTERP_LAG-2:0]       advance_delay;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -341,17 +384,44 @@ module pass_ctrl
       edge_delay     <= '0;
       advance_delay  <= '0;
     end else begin
-      phase_delay    <= {phase_delay[INTERP_LAG-2:0], pass_rd_ant[0]};
-      fraction_delay <= {fraction_delay[INTERP_LAG-2:0], read_fraction};
-      edge_delay     <= {edge_delay[INTERP_LAG-2:0], read_edge};
-      advance_delay  <= {advance_delay[INTERP_LAG-2:0], read_advance};
+      phase_delay[0]    <= pass_rd_ant[0];
+      fraction_delay[0] <= read_fraction;
+      edge_delay[0]     <= read_edge;
+      advance_delay[0]  <= read_advance;
+      for (int stage = 1; stage < INTERP_LAG - 1; stage++) begin
+        phase_delay[stage]    <= phase_delay[stage - 1];
+        fraction_delay[stage] <= fraction_delay[stage - 1];
+        edge_delay[stage]     <= edge_delay[stage - 1];
+        advance_delay[stage]  <= advance_delay[stage - 1];
+      end
     end
   end
 
-  assign interp_phase    = phase_delay[INTERP_LAG-1];
-  assign interp_fraction = fraction_delay[INTERP_LAG-1];
-  assign interp_edge     = edge_delay[INTERP_LAG-1];
-  assign interp_advance  = advance_delay[INTERP_LAG-1];
+  for (genvar j = 0; j < LANES; j++) begin : g_interp
+    logic       phase_copy;
+    logic [1:0] fraction_copy;
+    logic       edge_copy;
+    logic       advance_copy;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        phase_copy    <= 1'b0;
+        fraction_copy <= '0;
+        edge_copy     <= 1'b0;
+        advance_copy  <= 1'b0;
+      end else begin
+        phase_copy    <= phase_delay[INTERP_LAG-2];
+        fraction_copy <= fraction_delay[INTERP_LAG-2];
+        edge_copy     <= edge_delay[INTERP_LAG-2];
+        advance_copy  <= advance_delay[INTERP_LAG-2];
+      end
+    end
+
+    assign interp_phase[j]    = phase_copy;
+    assign interp_fraction[j] = fraction_copy;
+    assign interp_edge[j]     = edge_copy;
+    assign interp_advance[j]  = advance_copy;
+  end
 
   // ==========================================================================
   // Read to port latency check

@@ -80,22 +80,21 @@ module pilot_history
   // ==========================================================================
   // Macro port arbitration
   // ==========================================================================
-  // The write, lag and pass users never meet on one macro, so the address
-  // mux order carries no priority. The access rules below check it.
+  // The write, lag and pass users never meet on one macro (see the access
+  // rules at the end), so each macro input is a plain AND-OR of the three.
   logic [HISTORY_MACROS-1:0]                    macro_ce;
   logic [HISTORY_MACROS-1:0]                    macro_we;
   logic [HISTORY_MACROS-1:0][7:0]               macro_addr;
   logic [HISTORY_MACROS-1:0][HISTORY_BITS-1:0]  macro_rdata;
+  logic [ANTENNAS-1:0]                          pass_pick;
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
     localparam int LANE = a / APL;
 
-    logic pass_pick;
-
     if (APL == 1) begin : g_single
-      assign pass_pick = pass_rd_en[LANE];
+      assign pass_pick[a] = pass_rd_en[LANE];
     end else begin : g_shared
-      assign pass_pick = pass_rd_en[LANE] && (pass_rd_ant[LANE] == 1'(a % APL));
+      assign pass_pick[a] = pass_rd_en[LANE] && (pass_rd_ant[LANE] == 1'(a % APL));
     end
 
     for (genvar s = 0; s < HISTORY_SLOTS; s++) begin : g_slot
@@ -107,20 +106,13 @@ module pilot_history
 
       assign write_hit = hist_wr_en && (hist_wr_slot == 2'(s));
       assign lag_hit   = lag_rd_en && ((lag1_slot == 2'(s)) || (lag2_slot == 2'(s)));
-      assign pass_hit  = pass_pick && ((pass_old_slot == 2'(s)) || (pass_new_slot == 2'(s)));
+      assign pass_hit  = pass_pick[a] && ((pass_old_slot == 2'(s)) || (pass_new_slot == 2'(s)));
 
-      assign macro_ce[INDEX] = write_hit || lag_hit || pass_hit;
-      assign macro_we[INDEX] = write_hit;
-
-      always_comb begin
-        if (write_hit) begin
-          macro_addr[INDEX] = hist_wr_addr;
-        end else if (lag_hit) begin
-          macro_addr[INDEX] = lag_rd_addr;
-        end else begin
-          macro_addr[INDEX] = pass_rd_addr[LANE];
-        end
-      end
+      assign macro_ce[INDEX]   = write_hit || lag_hit || pass_hit;
+      assign macro_we[INDEX]   = write_hit;
+      assign macro_addr[INDEX] = ({8{write_hit}} & hist_wr_addr)
+                               | ({8{lag_hit}} & lag_rd_addr)
+                               | ({8{pass_hit}} & pass_rd_addr[LANE]);
     end
   end
 
@@ -387,117 +379,132 @@ module pilot_history
   // ==========================================================================
   // Lag read data
   // ==========================================================================
-  logic [1:0] lag1_slot_q;
-  logic [1:0] lag2_slot_q;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      lag1_slot_q <= '0;
-      lag2_slot_q <= '0;
-    end else if (lag_rd_en) begin
-      lag1_slot_q <= lag1_slot;
-      lag2_slot_q <= lag2_slot;
-    end
-  end
-
+  // Every antenna channel keeps its own one-hot slot picks, which hold the
+  // read word until the next lag read.
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_lag
-    assign lag1_data[a] = pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], lag1_slot_q);
-    assign lag2_data[a] = pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], lag2_slot_q);
+    logic [HISTORY_SLOTS-1:0] lag1_pick_copy;
+    logic [HISTORY_SLOTS-1:0] lag2_pick_copy;
+    logic [HISTORY_BITS-1:0]  lag1_word;
+    logic [HISTORY_BITS-1:0]  lag2_word;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        lag1_pick_copy <= '0;
+        lag2_pick_copy <= '0;
+      end else if (lag_rd_en) begin
+        for (int s = 0; s < HISTORY_SLOTS; s++) begin
+          lag1_pick_copy[s] <= (lag1_slot == 2'(s));
+          lag2_pick_copy[s] <= (lag2_slot == 2'(s));
+        end
+      end
+    end
+
+    always_comb begin
+      lag1_word = '0;
+      lag2_word = '0;
+      for (int s = 0; s < HISTORY_SLOTS; s++) begin
+        lag1_word |= {HISTORY_BITS{lag1_pick_copy[s]}} & macro_rdata[HISTORY_SLOTS * a + s];
+        lag2_word |= {HISTORY_BITS{lag2_pick_copy[s]}} & macro_rdata[HISTORY_SLOTS * a + s];
+      end
+    end
+
+    assign lag1_data[a] = lag1_word;
+    assign lag2_data[a] = lag2_word;
   end
 
   // ==========================================================================
   // Pass read select
   // ==========================================================================
-  // Each antenna channel keeps its own copy of the select state, so only the
-  // two chosen 24-bit estimates leave the channel.
-  logic [ANTENNAS-1:0][1:0]                old_slot_q;
-  logic [ANTENNAS-1:0][1:0]                new_slot_q;
-  logic [ANTENNAS-1:0][2:0]                field_q;
+  // The 4:1 symbol select and the 5:1 word select are one 20-way AND-OR in
+  // each antenna channel. Its picks are one-hot by slot and field and stay
+  // zero unless the lane reads this antenna, so the lane register only ORs
+  // its antennas, and it loads in every cycle with h_valid marking a read.
+  // Each pick drives the 24 gates of one estimate.
+  localparam int PICKS = HISTORY_SLOTS * FIELDS_PER_WORD;
+
   logic [ANTENNAS-1:0][ESTIMATE_BITS-1:0]  old_estimate;
   logic [ANTENNAS-1:0][ESTIMATE_BITS-1:0]  new_estimate;
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_channel
     localparam int LANE = a / APL;
 
-    logic [119:0] old_word;
-    logic [119:0] new_word;
+    logic [FIELDS_PER_WORD-1:0] field_hit;
+    logic [PICKS-1:0]           old_pick_copy;
+    logic [PICKS-1:0]           new_pick_copy;
+    logic [ESTIMATE_BITS-1:0]   old_channel;
+    logic [ESTIMATE_BITS-1:0]   new_channel;
 
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        old_slot_q[a] <= '0;
-        new_slot_q[a] <= '0;
-        field_q[a]    <= '0;
-      end else if (pass_rd_en[LANE]) begin
-        old_slot_q[a] <= pass_old_slot;
-        new_slot_q[a] <= pass_new_slot;
-        field_q[a]    <= pass_rd_field[LANE];
+    // Field codes 5 to 7 never occur and select field 4
+    for (genvar f = 0; f < FIELDS_PER_WORD; f++) begin : g_field
+      if (f == FIELDS_PER_WORD - 1) begin : g_top
+        assign field_hit[f] = (pass_rd_field[LANE] >= 3'(f));
+      end else begin : g_low
+        assign field_hit[f] = (pass_rd_field[LANE] == 3'(f));
       end
     end
 
-    // Symbol select
-    assign old_word = 120'(pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], old_slot_q[a]));
-    assign new_word = 120'(pick_word(macro_rdata[HISTORY_SLOTS * a +: HISTORY_SLOTS], new_slot_q[a]));
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        old_pick_copy <= '0;
+        new_pick_copy <= '0;
+      end else begin
+        for (int s = 0; s < HISTORY_SLOTS; s++) begin
+          for (int f = 0; f < FIELDS_PER_WORD; f++) begin
+            old_pick_copy[FIELDS_PER_WORD * s + f] <= pass_pick[a] && field_hit[f] && (pass_old_slot == 2'(s));
+            new_pick_copy[FIELDS_PER_WORD * s + f] <= pass_pick[a] && field_hit[f] && (pass_new_slot == 2'(s));
+          end
+        end
+      end
+    end
 
-    // Word select
-    assign old_estimate[a] = pick_field(old_word, field_q[a]);
-    assign new_estimate[a] = pick_field(new_word, field_q[a]);
+    always_comb begin
+      old_channel = '0;
+      new_channel = '0;
+      for (int s = 0; s < HISTORY_SLOTS; s++) begin
+        for (int f = 0; f < FIELDS_PER_WORD; f++) begin
+          old_channel |= {ESTIMATE_BITS{old_pick_copy[FIELDS_PER_WORD * s + f]}}
+                         & macro_rdata[HISTORY_SLOTS * a + s][ESTIMATE_BITS * f +: ESTIMATE_BITS];
+          new_channel |= {ESTIMATE_BITS{new_pick_copy[FIELDS_PER_WORD * s + f]}}
+                         & macro_rdata[HISTORY_SLOTS * a + s][ESTIMATE_BITS * f +: ESTIMATE_BITS];
+        end
+      end
+    end
+
+    assign old_estimate[a] = old_channel;
+    assign new_estimate[a] = new_channel;
   end
 
   // ==========================================================================
   // Interpolation registers
   // ==========================================================================
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic read_q;
-    logic antenna_q;
+    logic                      read_q;
+    logic [ESTIMATE_BITS-1:0]  old_lane;
+    logic [ESTIMATE_BITS-1:0]  new_lane;
 
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        read_q    <= 1'b0;
-        antenna_q <= 1'b0;
-      end else begin
-        read_q    <= pass_rd_en[j];
-        antenna_q <= pass_rd_ant[j];
+    always_comb begin
+      old_lane = '0;
+      new_lane = '0;
+      for (int a = APL * j; a < APL * (j + 1); a++) begin
+        old_lane |= old_estimate[a];
+        new_lane |= new_estimate[a];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
+        read_q     <= 1'b0;
         h_valid[j] <= 1'b0;
         h_old[j]   <= '0;
         h_new[j]   <= '0;
       end else begin
+        read_q     <= pass_rd_en[j];
         h_valid[j] <= read_q;
-        if (read_q) begin
-          h_old[j] <= (antenna_q && (APL > 1)) ? old_estimate[APL * j + APL - 1] : old_estimate[APL * j];
-          h_new[j] <= (antenna_q && (APL > 1)) ? new_estimate[APL * j + APL - 1] : new_estimate[APL * j];
-        end
+        h_old[j]   <= old_lane;
+        h_new[j]   <= new_lane;
       end
     end
   end
-
-  // ==========================================================================
-  // Select functions
-  // ==========================================================================
-  function automatic logic [HISTORY_BITS-1:0] pick_word(input logic [HISTORY_SLOTS-1:0][HISTORY_BITS-1:0] words,
-                                                        input logic [1:0]                                  slot);
-    case (slot)
-      2'd0:    return words[0];
-      2'd1:    return words[1];
-      2'd2:    return words[2];
-      default: return words[3];
-    endcase
-  endfunction
-
-  function automatic logic [ESTIMATE_BITS-1:0] pick_field(input logic [119:0] word,
-                                                          input logic [2:0]   field);
-    case (field)
-      3'd0:    return word[23:0];
-      3'd1:    return word[47:24];
-      3'd2:    return word[71:48];
-      3'd3:    return word[95:72];
-      default: return word[119:96];
-    endcase
-  endfunction
 
   // ==========================================================================
   // Access rules

@@ -29,18 +29,95 @@ module sinr
   output logic [11:0]             sinr_re
 );
 
-  localparam int APL = ANTENNAS / LANES;
+  localparam int APL       = ANTENNAS / LANES;
+  localparam int TREE_ROWS = 18;
+  localparam int TREE_BITS = 64;
+
+  localparam logic [5:0][33:0] EXPONENT_BITS = exponent_masks();
+  localparam logic [63:0]       ICI_MASK      = (64'(1) << 50) - 64'(1);
+
+  typedef logic [TREE_BITS-1:0] rows_t [TREE_ROWS];
+
+  // ==========================================================================
+  // Pass constants
+  // ==========================================================================
+  // Local copies of the pass shadows. They follow pass_ctrl one cycle late,
+  // which is safe because the first RE of a pass reaches the ICI stage 12
+  // cycles after pass_start.
+  //
+  // The ratio is kept as its radix-4 digits d[k] = -2 r[2k+1] + r[2k] +
+  // r[2k-1] (r[-1] = 0), decoded once per pass rather than in the product's
+  // cycle. Each digit select has one copy for the lower and one for the
+  // upper half of a product row.
+  logic [1:0][8:0] digit_one_copy;
+  logic [1:0][8:0] digit_two_copy;
+  logic [1:0][8:0] digit_negative_copy;
+  logic [31:0]     noise_copy;
+  logic            pass_start_q;
+  logic [16:0]     ratio_bits;
+
+  assign ratio_bits = {pass_ici_ratio, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      digit_one_copy      <= '0;
+      digit_two_copy      <= '0;
+      digit_negative_copy <= '0;
+      noise_copy          <= '0;
+      pass_start_q        <= 1'b0;
+    end else begin
+      for (int k = 0; k < 9; k++) begin
+        for (int half = 0; half < 2; half++) begin
+          digit_one_copy[half][k]      <= digit_bits(ratio_bits, k) inside {3'b001, 3'b010, 3'b101, 3'b110};
+          digit_two_copy[half][k]      <= digit_bits(ratio_bits, k) inside {3'b011, 3'b100};
+          digit_negative_copy[half][k] <= digit_bits(ratio_bits, k) inside {3'b100, 3'b101, 3'b110};
+        end
+      end
+      noise_copy   <= pass_noise;
+      pass_start_q <= pass_start;
+    end
+  end
+
+  // ==========================================================================
+  // Lane estimates
+  // ==========================================================================
+  // The estimates come across the die from the lanes, so they are taken into
+  // a register beside the squarers. Each component is stored as its sign and
+  // its one's complement x ^ sign, which the squarer works on.
+  logic                   estimate_valid;
+  logic                   estimate_phase;
+  logic [LANES-1:0][15:0] estimate_re;
+  logic [LANES-1:0][15:0] estimate_im;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      estimate_valid <= 1'b0;
+      estimate_phase <= 1'b0;
+      estimate_re    <= '0;
+      estimate_im    <= '0;
+    end else begin
+      estimate_valid <= g_valid;
+      estimate_phase <= g_phase;
+      if (g_valid) begin
+        for (int j = 0; j < LANES; j++) begin
+          estimate_re[j] <= fold(g_re[j]);
+          estimate_im[j] <= fold(g_im[j]);
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Channel power per antenna
   // ==========================================================================
-  logic                         square_valid;
-  logic                         square_phase;
-  logic [LANES-1:0][30:0]       square_re;
-  logic [LANES-1:0][30:0]       square_im;
-  logic                         power_valid;
-  logic                         power_phase;
-  logic [LANES-1:0][31:0]       power;
+  // The first stage reduces the rows of both squares of an antenna to three
+  // carry-save rows. The second stage adds them.
+  logic                        square_valid;
+  logic                        square_phase;
+  logic [LANES-1:0][2:0][31:0] square_rows;
+  logic                        power_valid;
+  logic                        power_phase;
+  logic [LANES-1:0][31:0]      power;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -49,32 +126,55 @@ module sinr
       power_valid  <= 1'b0;
       power_phase  <= 1'b0;
     end else begin
-      square_valid <= g_valid;
-      square_phase <= g_phase;
+      square_valid <= estimate_valid;
+      square_phase <= estimate_phase;
       power_valid  <= square_valid;
       power_phase  <= square_phase;
     end
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic signed [15:0] lane_re;
-    logic signed [15:0] lane_im;
+    rows_t square_partial;
+    rows_t square_reduced;
+    rows_t power_partial;
+    rows_t power_reduced;
 
-    assign lane_re = g_re[j];
-    assign lane_im = g_im[j];
+    always_comb begin
+      rows_t re_rows;
+      rows_t im_rows;
+
+      re_rows        = partial_squares(estimate_re[j]);
+      im_rows        = partial_squares(estimate_im[j]);
+      square_partial = '{default: '0};
+      for (int r = 0; r < 9; r++) begin
+        square_partial[r]     = re_rows[r];
+        square_partial[9 + r] = im_rows[r];
+      end
+    end
+
+    assign square_reduced = reduce_rows(square_partial, 18, 3);
+
+    always_comb begin
+      power_partial = '{default: '0};
+      for (int r = 0; r < 3; r++) begin
+        power_partial[r] = TREE_BITS'(square_rows[j][r]);
+      end
+    end
+
+    assign power_reduced = reduce_rows(power_partial, 3, 2);
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        square_re[j] <= '0;
-        square_im[j] <= '0;
-        power[j]     <= '0;
+        square_rows[j] <= '0;
+        power[j]       <= '0;
       end else begin
-        if (g_valid) begin
-          square_re[j] <= square(lane_re);
-          square_im[j] <= square(lane_im);
+        if (estimate_valid) begin
+          for (int r = 0; r < 3; r++) begin
+            square_rows[j][r] <= square_reduced[r][31:0];
+          end
         end
         if (square_valid) begin
-          power[j] <= 32'(square_re[j]) + 32'(square_im[j]);
+          power[j] <= power_reduced[0][31:0] + power_reduced[1][31:0];
         end
       end
     end
@@ -83,33 +183,37 @@ module sinr
   // ==========================================================================
   // Antenna combine
   // ==========================================================================
-  // With two antennas per lane the first antenna's power waits one cycle in
-  // held_power and joins the second antenna's.
-  logic [LANES-1:0][31:0] held_power;
-  logic                   combine;
-  logic [33:0]            combined;
-  logic                   signal_valid;
-  logic [33:0]            signal;
+  // With two antennas per lane the lane powers of the first antenna are
+  // summed while they wait a cycle in held_power, and join the second
+  // antenna's powers as one row.
+  logic [33:0] held_power;
+  logic        combine;
+  rows_t       combine_partial;
+  rows_t       combine_reduced;
+  logic        signal_valid;
+  logic [33:0] signal;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       held_power <= '0;
     end else if (power_valid && !power_phase) begin
-      held_power <= power;
+      held_power <= lane_sum(power);
     end
   end
 
   assign combine = power_valid && ((APL == 1) || power_phase);
 
   always_comb begin
-    combined = '0;
+    combine_partial = '{default: '0};
     for (int j = 0; j < LANES; j++) begin
-      combined = combined + 34'(power[j]);
-      if (APL > 1) begin
-        combined = combined + 34'(held_power[j]);
-      end
+      combine_partial[j] = TREE_BITS'(power[j]);
+    end
+    if (APL > 1) begin
+      combine_partial[LANES] = TREE_BITS'(held_power);
     end
   end
+
+  assign combine_reduced = reduce_rows(combine_partial, (APL > 1) ? LANES + 1 : LANES, 2);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -118,7 +222,7 @@ module sinr
     end else begin
       signal_valid <= combine;
       if (combine) begin
-        signal <= combined;
+        signal <= combine_reduced[0][33:0] + combine_reduced[1][33:0];
       end
     end
   end
@@ -126,100 +230,119 @@ module sinr
   // ==========================================================================
   // ICI term and disturbance
   // ==========================================================================
-  // S * ratio is taken as two 34x8 halves. D = NP + ((S * ratio) >> 16) is
-  // then one sum, because NP << 16 leaves the low 16 bits untouched.
-  logic        ici_valid;
-  logic [41:0] ici_high;
-  logic [41:0] ici_low;
-  logic [33:0] ici_signal;
-  logic        disturbance_valid;
-  logic [33:0] disturbance;
-  logic [33:0] level_signal;
-  logic [49:0] disturbance_sum;
+  // S * ratio leaves the first stage as a carry-save pair of nine radix-4
+  // rows, taken modulo 2^50. A negative row is the complement of its
+  // multiple, and the +1 that completes it sits in the free low bits of the
+  // next row. The second stage adds NP << 16 in one sum, so D = NP + ((S *
+  // ratio) >> 16) is its upper part.
+  //
+  // S is normalized for its logarithm across the same two stages: the
+  // one-hot of its top bit first, exponent and mantissa second.
+  rows_t            ici_partial;
+  rows_t            ici_reduced;
+  logic             ici_valid;
+  logic [1:0][49:0] ici_rows;
+  logic [33:0]      ici_signal;
+  logic [33:0]      signal_top;
+
+  always_comb begin
+    logic [17:0] lower;
+    logic [16:0] upper;
+    logic [63:0] multiple;
+
+    ici_partial = '{default: '0};
+    for (int k = 0; k < 9; k++) begin
+      lower = ((signal[17:0] & {18{digit_one_copy[0][k]}}) | ({signal[16:0], 1'b0} & {18{digit_two_copy[0][k]}}))
+            ^ {18{digit_negative_copy[0][k]}};
+      upper = (({1'b0, signal[33:18]} & {17{digit_one_copy[1][k]}}) | (signal[33:17] & {17{digit_two_copy[1][k]}}))
+            ^ {17{digit_negative_copy[1][k]}};
+      multiple       = {{29{digit_negative_copy[1][k]}}, upper, lower};
+      ici_partial[k] = (multiple << (2 * k)) & ICI_MASK;
+    end
+    for (int k = 0; k < 8; k++) begin
+      ici_partial[k + 1] = ici_partial[k + 1] | (TREE_BITS'(digit_negative_copy[0][k]) << (2 * k));
+    end
+  end
+
+  assign ici_reduced = reduce_rows(ici_partial, 9, 2);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       ici_valid  <= 1'b0;
-      ici_high   <= '0;
-      ici_low    <= '0;
+      ici_rows   <= '0;
       ici_signal <= '0;
+      signal_top <= '0;
     end else begin
       ici_valid <= signal_valid;
       if (signal_valid) begin
-        ici_high   <= signal * pass_ici_ratio[15:8];
-        ici_low    <= signal * pass_ici_ratio[7:0];
+        ici_rows   <= {ici_reduced[1][49:0], ici_reduced[0][49:0]};
         ici_signal <= signal;
+        signal_top <= top_one(signal);
       end
     end
   end
 
-  assign disturbance_sum = {2'b0, pass_noise, 16'b0} + {ici_high, 8'b0} + 50'(ici_low);
+  rows_t       disturbance_rows;
+  rows_t       disturbance_reduced;
+  logic [33:0] disturbance_sum;
+  logic        disturbance_valid;
+  logic [33:0] disturbance;
+  logic [11:0] signal_level;
+
+  always_comb begin
+    disturbance_rows    = '{default: '0};
+    disturbance_rows[0] = TREE_BITS'(ici_rows[0]);
+    disturbance_rows[1] = TREE_BITS'(ici_rows[1]);
+    disturbance_rows[2] = TREE_BITS'({noise_copy, 16'b0});
+  end
+
+  assign disturbance_reduced = reduce_rows(disturbance_rows, 3, 2);
+  assign disturbance_sum     = 34'((disturbance_reduced[0] + disturbance_reduced[1]) >> 16);
 
   // D = 0 needs no special case, because L(0) and L(1) are both 0.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       disturbance_valid <= 1'b0;
       disturbance       <= '0;
-      level_signal      <= '0;
+      signal_level      <= '0;
     end else begin
       disturbance_valid <= ici_valid;
       if (ici_valid) begin
-        disturbance  <= 34'(disturbance_sum >> 16);
-        level_signal <= ici_signal;
+        disturbance  <= disturbance_sum;
+        signal_level <= encode(ici_signal, signal_top);
       end
     end
   end
 
   // ==========================================================================
-  // Logarithm
+  // Logarithm and decibels
   // ==========================================================================
   // L(x) = 64 * e + LOG2T[mant], e the top set bit and mant the six bits
-  // below it. LOG2T never exceeds 63, so L(x) is the concatenation {e, LOG2T}.
+  // below it. D is normalized in the first stage, and S arrives normalized.
+  // LOG2T never exceeds 63, so L(x) is the concatenation {e, LOG2T}, and the
+  // second stage scales it to dB16 = (L * 193) >> 8.
   logic        exponent_valid;
   logic [5:0]  signal_exponent;
+  logic [5:0]  signal_mantissa;
   logic [5:0]  noise_exponent;
-  logic [33:0] signal_value;
-  logic [33:0] noise_value;
+  logic [5:0]  noise_mantissa;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       exponent_valid  <= 1'b0;
       signal_exponent <= '0;
+      signal_mantissa <= '0;
       noise_exponent  <= '0;
-      signal_value    <= '0;
-      noise_value     <= '0;
+      noise_mantissa  <= '0;
     end else begin
       exponent_valid <= disturbance_valid;
       if (disturbance_valid) begin
-        signal_exponent <= top_bit(level_signal);
-        noise_exponent  <= top_bit(disturbance);
-        signal_value    <= level_signal;
-        noise_value     <= disturbance;
+        {signal_exponent, signal_mantissa} <= signal_level;
+        {noise_exponent, noise_mantissa}   <= encode(disturbance, top_one(disturbance));
       end
     end
   end
 
-  logic        log_valid;
-  logic [11:0] signal_log;
-  logic [11:0] noise_log;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      log_valid  <= 1'b0;
-      signal_log <= '0;
-      noise_log  <= '0;
-    end else begin
-      log_valid <= exponent_valid;
-      if (exponent_valid) begin
-        signal_log <= {signal_exponent, log2_table(mantissa(signal_value, signal_exponent))};
-        noise_log  <= {noise_exponent, log2_table(mantissa(noise_value, noise_exponent))};
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Decibels and difference
-  // ==========================================================================
   logic        db_valid;
   logic [10:0] signal_db;
   logic [10:0] noise_db;
@@ -230,24 +353,26 @@ module sinr
       signal_db <= '0;
       noise_db  <= '0;
     end else begin
-      db_valid <= log_valid;
-      if (log_valid) begin
-        signal_db <= decibel(signal_log);
-        noise_db  <= decibel(noise_log);
+      db_valid <= exponent_valid;
+      if (exponent_valid) begin
+        signal_db <= decibel({signal_exponent, log2_table(signal_mantissa)});
+        noise_db  <= decibel({noise_exponent, log2_table(noise_mantissa)});
       end
     end
   end
 
+  // ==========================================================================
+  // Difference and output register
+  // ==========================================================================
+  // The RE index is counted here. The pipeline keeps RE order and has no gap,
+  // so the count matches the read order of the pass. last_re flags RE 3,275
+  // one output ahead, to keep the compare off the counter's path.
   logic signed [12:0] difference;
   logic               first_output;
+  logic               last_re;
 
   assign difference = 13'(signal_db) - 13'(noise_db);
 
-  // ==========================================================================
-  // Output register
-  // ==========================================================================
-  // The RE index is counted here. The pipeline keeps RE order and has no gap,
-  // so the count matches the read order of the pass.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sinr_valid   <= 1'b0;
@@ -255,23 +380,23 @@ module sinr
       sinr_symbol  <= '0;
       sinr_re      <= '0;
       first_output <= 1'b0;
+      last_re      <= 1'b0;
     end else begin
       sinr_valid <= db_valid && !bist_busy;
-      if (pass_start) begin
+      if (pass_start_q) begin
         first_output <= 1'b1;
       end else if (db_valid) begin
         first_output <= 1'b0;
       end
       if (db_valid) begin
         sinr_db <= clamp(difference);
-        if (first_output) begin
-          sinr_symbol <= '0;
+        if (first_output || last_re) begin
+          sinr_symbol <= first_output ? 4'd0 : sinr_symbol + 4'd1;
           sinr_re     <= '0;
-        end else if (sinr_re == 12'(SUBCARRIERS - 1)) begin
-          sinr_symbol <= sinr_symbol + 4'd1;
-          sinr_re     <= '0;
+          last_re     <= 1'b0;
         end else begin
           sinr_re <= sinr_re + 12'd1;
+          last_re <= (sinr_re == 12'(SUBCARRIERS - 2));
         end
       end
     end
@@ -283,35 +408,114 @@ module sinr
   // Squares use the one's complement c = x ^ sign, so x * x = c * c + sign *
   // (2c + 1). Each cross product c[i] * c[j] is taken once at weight
   // 2^(i+j+1), which halves the partial products of a general multiplier.
-  function automatic logic [30:0] square(input logic signed [15:0] value);
-    logic [14:0] folded;
-    logic [30:0] total;
+  //
+  // Row i spans bits 2i to i+15, so rows 0 to 6 share a row with rows 9 to
+  // 14, and the sign row with row 8. That leaves nine rows per square.
+  function automatic logic [15:0] fold(input logic [15:0] value);
+    return {value[15], value[14:0] ^ {15{value[15]}}};
+  endfunction
 
-    folded = value[14:0] ^ {15{value[15]}};
-    total  = value[15] ? {15'b0, folded, 1'b1} : '0;
+  function automatic rows_t partial_squares(input logic [15:0] sign_folded);
+    logic [14:0] folded;
+    rows_t       triangle;
+    rows_t       rows;
+
+    folded   = sign_folded[14:0];
+    triangle = '{default: '0};
     for (int i = 0; i < 15; i++) begin
-      if (folded[i]) begin
-        total = total + ((31'(folded) >> (i + 1)) << (2 * i + 2)) + (31'(1) << (2 * i));
+      triangle[i] = ((TREE_BITS'(folded & {15{folded[i]}}) >> (i + 1)) << (2 * i + 2))
+                  | (TREE_BITS'(folded[i]) << (2 * i));
+    end
+
+    rows    = '{default: '0};
+    rows[0] = TREE_BITS'({folded, 1'b1} & {16{sign_folded[15]}}) | triangle[8];
+    for (int i = 0; i < 6; i++) begin
+      rows[i + 1] = triangle[i] | triangle[i + 9];
+    end
+    rows[7] = triangle[6];
+    rows[8] = triangle[7];
+    return rows;
+  endfunction
+
+  // Layers of 3:2 counters over the first used rows until at most target
+  // rows remain, which are returned first
+  function automatic rows_t reduce_rows(input rows_t rows, input int used, input int target);
+    rows_t level;
+    rows_t next;
+    int    remaining;
+    int    groups;
+
+    level     = rows;
+    remaining = used;
+    while (remaining > target) begin
+      groups = remaining / 3;
+      next   = '{default: '0};
+      for (int g = 0; g < groups; g++) begin
+        next[2 * g]     = level[3 * g] ^ level[3 * g + 1] ^ level[3 * g + 2];
+        next[2 * g + 1] = ((level[3 * g] & level[3 * g + 1]) | (level[3 * g] & level[3 * g + 2])
+                          | (level[3 * g + 1] & level[3 * g + 2])) << 1;
       end
+      for (int r = 3 * groups; r < remaining; r++) begin
+        next[r - groups] = level[r];
+      end
+      level     = next;
+      remaining = remaining - groups;
+    end
+    return level;
+  endfunction
+
+  function automatic logic [33:0] lane_sum(input logic [LANES-1:0][31:0] powers);
+    logic [33:0] total;
+
+    total = '0;
+    for (int j = 0; j < LANES; j++) begin
+      total = total + 34'(powers[j]);
     end
     return total;
   endfunction
 
-  function automatic logic [5:0] top_bit(input logic [33:0] value);
-    logic [5:0] index;
-
-    index = '0;
-    for (int i = 1; i < 34; i++) begin
-      if (value[i]) begin
-        index = 6'(i);
-      end
-    end
-    return index;
+  // Bits r[2k+1], r[2k], r[2k-1] of the ratio, with r[-1] at bit 0
+  function automatic logic [2:0] digit_bits(input logic [16:0] bits, input int k);
+    return 3'(({2'b0, bits} >> (2 * k)) & 19'd7);
   endfunction
 
-  // Bits e-1 .. e-6 of the value, zero-filled below bit 0
-  function automatic logic [5:0] mantissa(input logic [33:0] value, input logic [5:0] exponent);
-    return 6'({value, 6'b0} >> exponent);
+  // One-hot of the top set bit, from a prefix OR
+  function automatic logic [33:0] top_one(input logic [33:0] value);
+    logic [33:0] smear;
+
+    smear = value;
+    for (int step = 1; step < 34; step = step * 2) begin
+      smear = smear | (smear >> step);
+    end
+    return value & ~(smear >> 1);
+  endfunction
+
+  // Mask b marks the positions whose index has bit b set
+  function automatic logic [5:0][33:0] exponent_masks();
+    logic [5:0][33:0] masks;
+
+    for (int b = 0; b < 6; b++) begin
+      for (int i = 0; i < 34; i++) begin
+        masks[b][i] = ((i >> b) & 1) == 1;
+      end
+    end
+    return masks;
+  endfunction
+
+  // Exponent and mantissa {e, bits e-1 .. e-6} with zeros below bit 0, from
+  // the one-hot of the top bit, so the mantissa needs no shifter behind the
+  // exponent. Values 0 and 1 give 0.
+  function automatic logic [11:0] encode(input logic [33:0] value, input logic [33:0] top);
+    logic [39:0] padded;
+    logic [5:0]  exponent;
+    logic [5:0]  fraction;
+
+    padded = {value, 6'b0};
+    for (int b = 0; b < 6; b++) begin
+      exponent[b] = |(top & EXPONENT_BITS[b]);
+      fraction[b] = |(top & 34'(padded >> b));
+    end
+    return {exponent, fraction};
   endfunction
 
   // dB16 = (L * 193) >> 8 with 193 = 128 + 64 + 1
