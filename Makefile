@@ -12,7 +12,27 @@ help:
 	@echo "clean-flow                                           remove build/flow"
 	@echo "cases cases-check model-test                         model, generated cases and their staleness check"
 	@echo "bench mutants bist-faults early                      sign-off function checks, BIST fault runs, early sign-off"
+	@echo "cts grt drt final gds final-report layout            flow stages after placement, into the final database and GDS"
+	@echo "own-checks own-faults                                project's own checks of targets signoff does not measure"
+	@echo "signoff                                              every result from a clean checkout, signoff in all modes, own checks"
+	@echo "unit-timing UNIT=name                                one unit synthesized and placed alone, worst slack"
 	@echo "ci                                                   the continuous-integration test command"
 
 include flow/flow.mk
 include tests/tests.mk
+include tests/checks/checks.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every result is built from the RTL to GDS, then the sign-off command runs in
+# all three modes, then the project's own checks. All three steps run even
+# when one fails, and the target fails if any of them did.
+.PHONY: signoff
+signoff:
+	$(MAKE) layout
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONF) --out $(CHECK_DIR)/signoff || status=1; \
+	$(MAKE) own-checks FINAL_ODB=$(FLOW_DIR)/final.odb SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v || status=1; \
+	$(MAKE) bist-faults || status=1; \
+	exit $$status

@@ -251,19 +251,20 @@ to the ``sinr_`` port are listed below.
 Stage                                                       Cycles
 ==========================================================  ======
 History read into the interpolation register                1
-Time interpolation (two complex products and sum)           2
+Time interpolation (weighted rows, then the sum)            2
 Frequency interpolation                                     1
-Channel power per antenna                                   2
-Antenna combine, noise and ICI term                         2
-SINR in dB (two logarithms and difference)                  5
-Output register                                             1
-Total                                                       14
+SINR input register beside the SINR logic                   1
+Channel power per antenna (square rows, then the sum)       2
+Antenna combine, ICI rows, noise and disturbance            3
+Normalization, then both logarithms in 1/16 dB              2
+Difference and output register                              1
+Total                                                       13
 ==========================================================  ======
 
 The latency is counted from the clock edge at which the macros sample the read address of an RE
-to the edge that sets ``sinr_valid`` for it. It is 14 cycles for the last antenna that a lane
+to the edge that sets ``sinr_valid`` for it. It is 13 cycles for the last antenna that a lane
 reads for the RE. At ``LANES = 2`` the lane reads its first antenna one cycle earlier, which gives
-15 cycles. The limit is 16 cycles for each read of the RE, and an assertion in the RTL checks it.
+14 cycles. The limit is 16 cycles for each read of the RE, and an assertion in the RTL checks it.
 
 The Doppler bin reaches the coefficient address through a register, and the word for symbol
 l + 1 is prefetched during symbol l. The bin update, the coefficient read and the interpolation

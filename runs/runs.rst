@@ -59,3 +59,35 @@ that OpenROAD reports (standard cells, taps and macros) or the synthesized area.
      - n/a
      - n/a
      - 99,801 cells after synthesis, 53.1%
+   * - Run A, synthesis buffers removed (``runs/timing_closure.rst``)
+     - detailed placement and bounded repair
+     - -1,106.8
+     - -988.8
+     - 11.8 / 1.7
+     - n/a
+     - n/a
+     - 39,130 (52%), 99,801 cells after synthesis
+   * - Run B, re-pipelined pass and ingest units (``runs/timing_closure.rst``)
+     - detailed placement and bounded repair
+     - -318.0
+     - -64.3
+     - 11.5 / 1.6
+     - n/a
+     - n/a
+     - 37,763 (52%), 79,369 cells
+   * - Run C, B with prefix carry units (``runs/timing_closure.rst``)
+     - detailed placement and bounded repair
+     - -301.5
+     - -174.0
+     - 17.8 / 3.7
+     - n/a
+     - n/a
+     - 38,916 (52%), 91,598 cells
+   * - Run D, RTL and flow of commit ``f3ed13b`` (``runs/timing_closure.rst``)
+     - detailed placement and bounded repair
+     - +5.1
+     - 0.0
+     - 14.8 / 2.7
+     - n/a
+     - n/a
+     - 38,934 (52%), 91,950 cells

@@ -28,7 +28,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONF) --only lock,design,bench --out $(CHECK_DIR)/bench
 
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONF) --only lock,design,bench,mutants --out $(CHECK_DIR)/mutants
+	$(SIGNOFF) run $(SIGNOFF_CONF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/mutants
 
 bist-faults:
 	BIST_BUILD_DIR=$(CURDIR)/build/bist tests/bist/run_bist_faults.sh
