@@ -222,7 +222,7 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
      - medium
      - Each is gated by a copy of the core synchronizer's last stage on ``clk``, placed beside
        the outputs, so the gate is a flop of the output's own clock.
-     - ``test=rst_min`` (found there), placed port timing in ``runs/placement.rst``
+     - ``test=rst_min`` (found there), placed port timing in ``runs/timing_closure.rst``
    * - DR-23
      - A table access granted at the last ``axi_clk`` edge of a core reset was never answered,
        because the core side arms only after it has seen the request line low.
@@ -242,7 +242,7 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
        The gate changes only at ``axi_clk`` edges and agrees with the slave's synchronized reset at
        each of them, so no transfer is taken in reset. The readies rise at most one ``axi_clk``
        period later than before.
-     - ``test=rst_min``, ``test=rst_axi``, placed port timing in ``runs/placement.rst``
+     - ``test=rst_min``, ``test=rst_axi``, placed port timing in ``runs/timing_closure.rst``
    * - DR-25
      - The second stage of the core reset synchronizer drove about 6,000 flops through up to 16
        buffers (about 1,050 ps), and 172 endpoints in every unit missed setup by up to 279 ps.
@@ -250,7 +250,14 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
      - The synchronizer has a third stage with one copy for each unit, all following the single
        second stage. The first stage still feeds exactly one flop. Each reset releases one
        ``clk`` edge later than with two stages.
-     - ``test=rst_min``, ``test=rst_core``, placed timing in ``runs/placement.rst``
+     - ``test=rst_min``, ``test=rst_core``, placed timing in ``runs/timing_closure.rst``
+   * - DR-26
+     - A table request in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when
+       ``rst_n`` pulses is never aborted, and the core side waits for the request to drop, so the
+       AXI port can hang. Found by reading the slave, not simulated.
+     - low
+     - Open. A fix must abort the request from the core side without an ``axi_clk`` edge.
+     - none yet
 
 2 Runs
 ======

@@ -92,3 +92,55 @@ Every run reports the corrupted macro with its address over AXI and flags no oth
 takes 2,568 cycles from the start write to ``mbist_done``. A copy of the script that expected the
 address plus one exited with "22 of 23 runs failed", and the script exits 1 when ``FLOW_HOME``
 is unset.
+
+5 Re-pipelined RTL
+=================
+
+The RTL of commit ``f3ed13b`` (``runs/timing_closure.rst``) was checked again on the working
+copy of the bench. The bench passes all twelve runs with the figures below.
+
+::
+
+    PASS  bench        15 of 15 items passed
+    figures: bench_slot_cycles=91727 bench_bist_cycles=2567 bench_doppler_settle_updates=11
+
+``signoff run --only coverage`` gave 99.37% of lines and 98.60% of branches, and CI now runs
+coverage with the mutants. The first mutant run on this RTL (``--only lock,design,bench,mutants``)
+passed its bars with three survivors, which were answered as follows. After the new check the
+mutant run passed with 100% of the general draw and 90% of the control draw, and the bench took
+28.8 s in all.
+
+.. list-table:: Mutant survivors of the re-pipelined RTL
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No.
+     - Mutant
+     - Answer
+   * - 98
+     - ``axi_regs.sv:726`` ``armed_q`` stuck at 1 as the condition of ``access_q``'s next state
+     - Caught. The mutant changes only ``access_q``, which is why the hand-made copy of the
+       earlier run (which changed every user of the condition) failed and this one did not. A
+       table request still raised when the core reset ends then runs the core side through a
+       stray access, and a read queued behind an aborted write is answered OKAY with data 0. The
+       ``rst_min +first=core +access_in_reset`` run now starts an EESM write and a read of another
+       entry together during a minimum core reset, at 12 offsets on both clock phases, and
+       requires OKAY with the entry or SLVERR with 0. The mutant fails it ("table read of a pair
+       started 2 cycles into the core reset: 00000000, response 0").
+   * - 101
+     - ``time_interp.sv:153`` lane 1 ``stage1_valid`` stuck at 1
+     - Survives, as before. Within a pass lane 1's input valid is high in every cycle. Between
+       passes the mutant only reloads values that are never used, because ``g_valid`` of lane 1
+       has no reader and the first RE of each antenna after a gap has weight 0 (assertion
+       ``weight_after_gap``).
+   * - 102
+     - ``doppler_est.sv:271`` ``step_q == STORE_POWER`` stuck at 1 (``power_q`` loaded in every
+       step)
+     - Survives. ``p1_sum`` reaches only the Doppler loop, which samples it while ``est_done`` is
+       high. With lag 1 valid that cycle follows the power step with ``x_q`` held, so the value is
+       the same. With lag 1 invalid the class step is skipped and the loop's copy is overwritten
+       by the next result before any use. No register or output reads it otherwise.
+
+The reading of the AXI slave for the mutant found a further case, not simulated: a table request
+in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when ``rst_n`` pulses is never
+aborted, and the port would wait for it. It stands as DR-26 in the design review.

@@ -1513,6 +1513,54 @@ module ancud_ce_tb;
     end
   endtask
 
+  // A table write and a table read started together during a core reset.
+  // The write can be refused at the release, and the read then follows it at
+  // once. The read entry is never zero, because the map read data is zero in
+  // a cycle without a macro read, and an OKAY read must carry its entry.
+  task automatic pair_in_core_reset(input int offset, input int entry);
+    logic [31:0] held;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    bit          write_done;
+    bit          read_done;
+    int          other;
+
+    other    = (entry + 1) % MAP_ENTRIES;
+    held     = $urandom;
+    expected = $urandom | 32'h1;
+    write_expect(eesm_addr(other), expected, 4'hF, OKAY);
+    write_expect(eesm_addr(entry), held, 4'hF, OKAY);
+
+    wait_axi_drive();
+    repeat (offset % 2) @(drive_point);
+    fork
+      hold_reset(RESET_CORE, CORE_RESET_MIN, AXI_RESET_MIN);
+      begin
+        repeat (offset) @(drive_point);
+        fork
+          axi_write(eesm_addr(entry), held, 4'hF, write_resp, write_done, 1'b1);
+          axi_read(eesm_addr(other), data, read_resp, read_done, 1'b1);
+        join
+      end
+    join
+
+    if (!write_done || !read_done) begin
+      report_error($sformatf("table pair started %0d cycles into the core reset got no response", offset));
+    end
+    else if (write_resp !== OKAY && write_resp !== SLVERR) begin
+      report_error($sformatf("table write of a pair started %0d cycles into the core reset: response %0d", offset,
+                             write_resp));
+    end
+    else if (!(read_resp === OKAY && data === expected) && !(read_resp === SLVERR && data === 32'h0)) begin
+      report_error($sformatf("table read of a pair started %0d cycles into the core reset: %08h, response %0d",
+                             offset, data, read_resp));
+    end
+    read_expect(eesm_addr(other), expected, 32'hFFFF_FFFF, OKAY);
+    read_expect(eesm_addr(entry), held, 32'hFFFF_FFFF, OKAY);
+  endtask
+
   task automatic run_reset_minimum();
     string       first;
     logic [31:0] data;
@@ -1660,6 +1708,9 @@ module ancud_ce_tb;
         for (int offset = 0; offset < 12; offset++) begin
           access_in_core_reset(access, offset, (entry + 16 * access + offset) % MAP_ENTRIES);
         end
+      end
+      for (int offset = 0; offset < 12; offset++) begin
+        pair_in_core_reset(offset, (entry + 2 * offset) % MAP_ENTRIES);
       end
       check_tables_work();
     end
