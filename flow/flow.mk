@@ -113,6 +113,107 @@ $(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/place.sig
 	    $(OPENROAD) -no_splash -exit flow/place.tcl,7_place)
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+# Setup repair after the tree is bounded by passes, hold repair keeps a
+# margin at both corners. The trunk of the tree routes on M6 and M7.
+SETUP_PASSES      ?= 10
+HOLD_MARGIN       ?= 10
+TRUNK_LAYERS      := M6-M7
+REPORT_DIR        := $(FLOW_DIR)/reports
+PYTHON            ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(FLOW_DIR)/cts.sig: flow/cts.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(HOLD_MARGIN))
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/cts.sig
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    $(OPENROAD) -no_splash -exit flow/cts.tcl,8_cts)
+
+# Test modes, whose switching nets and paths mission mode leaves out
+$(FLOW_DIR)/mode_repair.sig: flow/mode_repair.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(HOLD_MARGIN))
+
+$(FLOW_DIR)/8_1_mbist.odb: $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/mode_repair.sig
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/mbist.sdc \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    $(OPENROAD) -no_splash -exit flow/mode_repair.tcl,8_1_mbist)
+
+$(FLOW_DIR)/8_2_scan.odb: $(FLOW_DIR)/8_1_mbist.odb $(FLOW_DIR)/mode_repair.sig
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/scan.sdc \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    $(OPENROAD) -no_splash -exit flow/mode_repair.tcl,8_2_scan)
+
+# ============================================================================
+# Routing
+# ============================================================================
+$(FLOW_DIR)/grt.sig: flow/global_route.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,$(SIGNAL_LAYERS) $(TRUNK_LAYERS) HOLD_MARGIN=$(HOLD_MARGIN))
+
+$(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/8_2_scan.odb $(FLOW_DIR)/grt.sig
+	@mkdir -p $(REPORT_DIR)
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) TRUNK_LAYERS=$(TRUNK_LAYERS) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/global_route.tcl,9_grt)
+
+$(FLOW_DIR)/drt.sig: flow/detail_route.tcl FORCE
+	$(call sign)
+
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/drt.sig
+	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR) \
+	    $(OPENROAD) -no_splash -exit flow/detail_route.tcl,10_route)
+
+# ============================================================================
+# Final database, GDS and reports
+# ============================================================================
+$(FLOW_DIR)/finish.sig: flow/finish.tcl FORCE
+	$(call sign)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/finish.sig
+	$(call run,env INPUT=$< OUTPUT=$@ DEF=$(FLOW_DIR)/final.def NETLIST=$(FLOW_DIR)/final.v \
+	    $(OPENROAD) -no_splash -exit flow/finish.tcl,11_final)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(call run,env DEF=$< OUTPUT=$@ $(PYTHON) flow/gds.py,12_gds)
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
+	$(call run,env INPUT=$< OUTPUT=$@ $(OPENROAD) -no_splash -exit flow/extract.tcl,13_extract)
+
+$(FLOW_DIR)/final_%.rpt: $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.odb flow/final_report.tcl flow/setup.tcl $(SDC_FILES)
+	$(call run,env INPUT=$(FLOW_DIR)/final.odb SPEF=$< MODE=$* SDC=constraints/$*.sdc REPORT=$@ \
+	    $(OPENROAD) -no_splash -exit flow/final_report.tcl,final_report_$*)
+	@cat $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/route_picture.tcl
+	$(call run,env INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/route_picture.tcl,final_picture)
+
+FINAL_REPORTS     := $(foreach mode,func mbist scan,$(FLOW_DIR)/final_$(mode).rpt)
+
+# Bump feed points for the drop analysis, from the grid's M9 straps
+signoff/ancud_ce.bumps.toml: $(FLOW_DIR)/3_pdn.odb flow/bumps.py
+	$(call run,env INPUT=$< OUTPUT=$@ $(OPENROAD) -python -exit flow/bumps.py,bumps)
+	@grep "^bumps" $(LOG_DIR)/bumps.log
+
+.PHONY: cts grt drt route final gds final-report layout bumps
+cts:          $(FLOW_DIR)/8_2_scan.odb
+grt:          $(FLOW_DIR)/9_grt.odb
+drt:          $(FLOW_DIR)/10_route.odb
+route:        grt drt
+final:        $(FLOW_DIR)/final.odb
+gds:          $(FLOW_DIR)/final.gds
+final-report: $(FINAL_REPORTS) $(FLOW_DIR)/final.png
+layout:       gds final-report
+bumps:        signoff/ancud_ce.bumps.toml
+
+# ============================================================================
 # Reports
 # ============================================================================
 $(FLOW_DIR)/timing.rpt: $(FLOW_DIR)/7_place.odb flow/report.tcl flow/setup.tcl $(SDC_FILES)

@@ -2,14 +2,24 @@
 # ancud_ce.toml : sign-off configuration of the ancud_ce level
 # ============================================================================
 
-include = "signoff/ancud_ce.limits.toml"
+include = ["signoff/ancud_ce.limits.toml", "signoff/ancud_ce.bumps.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ============================================================================
+# Power
+# ============================================================================
+# The bumps feed the M9 straps under their pads (signoff/ancud_ce.bumps.toml).
+# The macros' Liberty already charges each SRAM its clock and leakage power,
+# 2.99 mW at 1.0625 GHz. Only the 256x128 gets the 0.02 mW that brings it to
+# the specified 3.0 mW. The others stay above their 1.8 and 1.2 mW.
+[power]
+macro_mw.fakeram_256x128 = 0.02
 
 # ============================================================================
 # Modes

@@ -1,0 +1,203 @@
+# ============================================================================
+# cts.tcl : clock tree, macro clock pins and post-tree repair
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+read_sdc $::env(SDC)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+set block [ord::get_db_block]
+
+# Buffer that takes over every load of a net
+proc insert_buffer_on {net master name x y} {
+    set block [ord::get_db_block]
+    set output [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $output
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# ============================================================================
+# Root
+# ============================================================================
+# The tree builder gives the SRAMs a macro tree of their own, clocked ahead
+# of the registers that capture their read data. Each SRAM clock pin is
+# therefore stood in for by a flop at the pin during the build, and takes
+# that flop's place on its leaf net afterwards.
+set proxies {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        set pin_box [$pin getBBox]
+        set proxy [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] [$inst getName]_clock_proxy]
+        $proxy setLocation [$pin_box xCenter] [$pin_box yCenter]
+        $proxy setPlacementStatus PLACED
+        $pin disconnect
+        [$proxy findITerm CLK] connect $net
+        lappend proxies $proxy $pin
+    }
+}
+
+# The divider gate leaves the net too, or it is moved out to its sinks.
+set gate [$block findInst u_clock_reset.u_div_gate.u_icg]
+set gate_clock [$gate findITerm CLK]
+$gate_clock disconnect
+
+# A strong buffer at the clock pin takes the trunk off the port, which the
+# modem drives with a BUFx2. It is fixed, as is the gate beside it, or the
+# tree builder moves both up to the centre of their sinks.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {[$pin_box xMin] - 540}]
+set root_y [[$block getCoreArea] yMin]
+set root_buffer [insert_buffer_on [$block findNet clk] BUFx16f_ASAP7_75t_L clk_root $root_x $root_y]
+global_connect
+detailed_placement
+$root_buffer setPlacementStatus FIRM
+$gate setPlacementStatus FIRM
+set root_net [[$root_buffer findITerm Y] getNet]
+
+# ============================================================================
+# Tree
+# ============================================================================
+# LVT buffers throughout (the far west registers miss the insertion cap with
+# RVT). Obstruction awareness is off: it pushed branch points out of the
+# history band and left leaf nets of 120 um, 60 ps late.
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis \
+    -clk_nets [list [$root_net getName] axi_clk] \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list [lrange $tree_buffers 0 2] \
+    -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 40 \
+    -no_obstruction_aware \
+    -repair_clock_nets \
+    -apply_ndr none
+
+# ============================================================================
+# Tree nets
+# ============================================================================
+# Walked down from the root through the tree buffers. Dummy loads (clkload)
+# end no branch. Trunk nets drive only buffers, leaf nets reach registers.
+set trunk_nets {}
+set leaf_nets {}
+set pending [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [string match clkload* [$inst getName]]} {
+            continue
+        }
+        if {[[$inst getMaster] getName] in $tree_buffers} {
+            lappend pending [[$inst findITerm Y] getNet]
+        } else {
+            set is_leaf 1
+        }
+    }
+    if {$is_leaf} {
+        lappend leaf_nets $net
+    } else {
+        lappend trunk_nets $net
+    }
+}
+
+# ============================================================================
+# Macro clock pins and divider gate
+# ============================================================================
+# Each stand-in becomes a buffer in its place that drives the SRAM, so the
+# 25 fF pin loads no register leaf.
+foreach {proxy pin} $proxies {
+    set leaf_net [[$proxy findITerm CLK] getNet]
+    lassign [$proxy getLocation] x y
+    set name [string map {. _} [[$pin getInst] getName]]_clk
+    odb::dbInst_destroy $proxy
+    set macro_net [odb::dbNet_create $block $name]
+    $pin connect $macro_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_buffer]
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $macro_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# The gate sits at the root of the trunk
+$gate_clock connect $root_net
+global_connect
+detailed_placement
+
+# ============================================================================
+# Divided clock
+# ============================================================================
+# The constraints are read again with the tree built, so that the clocks
+# propagate and the port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# The AXI registers sit close to the gate and would be clocked some 100 ps
+# ahead of the core, on paths that are timed synchronously. Buffers after the
+# gate delay the whole branch until the two means lie within 10 ps.
+set gate_output [$gate findITerm GCLK]
+set gate_box [$gate getBBox]
+set step 0
+while {[mean_clock_arrival axi_clk slow] < [mean_clock_arrival clk slow] - 10 && $step < 8} {
+    incr step
+    set delay_buffer [insert_buffer_on [$gate_output getNet] BUFx4_ASAP7_75t_L axi_clk_delay_$step \
+        [$gate_box xMax] [$gate_box yMin]]
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts [format "cts: axi_clk delayed by %d buffers, mean arrival %.1f ps against %.1f ps" \
+    $step [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
+
+report_clock_latency -clocks {clk axi_clk}
+report_clock_skew
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# Setup repair is bounded by passes, since the netlist misses the period by
+# about 1 ns and an open repair runs for hours. Hold is repaired at both
+# corners even where setup fails, because a hold miss is a functional fault
+# at any clock rate.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_PASSES)
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Trunk rule
+# ============================================================================
+# Double width and spacing on M6 and M7, where global routing keeps every
+# clock net that drives only buffers.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ============================================================================
+# Summary
+# ============================================================================
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,79 @@
+# ============================================================================
+# global_route.tcl : global routing and congestion map
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# ============================================================================
+# Layers
+# ============================================================================
+# Signals and clock leaves on M2 to M7. The router keeps clock nets that
+# drive no register (the trunk and its branches) on the clock range, M6 and
+# M7. M8 and M9 carry the supply mesh only.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
+
+# The lower layers lose most to pin access and the rails, so they are held
+# back more than the upper ones.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# ============================================================================
+# Routing
+# ============================================================================
+global_route \
+    -congestion_iterations 100 \
+    -congestion_report_file $::env(REPORT_DIR)/congestion.rpt \
+    -verbose
+
+# Congestion map over the cells, with wires and vias hidden
+set options [list -display_option {{Heat Maps/Routing Congestion} true}]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0 || [$layer getType] eq "CUT"} {
+        lappend options -display_option [list "Layers/[$layer getName]" false]
+    }
+}
+save_image -resolution 0.25 {*}$options $::env(REPORT_DIR)/congestion.png
+
+# Antenna rules are checked on the global routes, though the ASAP7
+# technology LEF carries none.
+check_antennas -report_file $::env(REPORT_DIR)/antenna_grt.rpt
+
+# ============================================================================
+# Divided clock
+# ============================================================================
+# The delay buffers after the divider gate were counted on the placement
+# estimate, which takes every clock wire at the M5 resistance. On M6 and M7
+# the core trunk is faster, so buffers next to the gate come out again while
+# the AXI registers' mean arrival stays more than 15 ps behind the core's.
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+set step [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] axi_clk_delay_*_buffer]]
+while {$step > 0 && [mean_clock_arrival axi_clk slow] > [mean_clock_arrival clk slow] + 15} {
+    global_route -start_incremental
+    remove_buffers axi_clk_delay_${step}_buffer
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    incr step -1
+}
+puts [format "global_route: %d delay buffers after the gate, axi_clk mean %.1f ps against %.1f ps" \
+    $step [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
+
+# ============================================================================
+# Hold on the global routes
+# ============================================================================
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_guides $::env(REPORT_DIR)/route.guide
+write_db $::env(OUTPUT)
