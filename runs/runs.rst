@@ -3,9 +3,10 @@ Table of runs
 ==============
 
 Each row is one run that reached the stage named. Slack is at the SS corner in ``func`` with
-placement parasitics, 5% derates and 28 ps of setup uncertainty, and hold is at SS and FF.
-Overflow and DRC counts belong to routing, which no run has reached yet. Area is the design area
-that OpenROAD reports (standard cells, taps and macros) or the synthesized area.
+5% derates and 28 ps of setup uncertainty, from placement parasitics unless the row says
+otherwise, and hold is at SS and FF. Overflow is global routing's, and DRC is the count that
+detailed routing leaves. Area is the design area that OpenROAD reports (standard cells, taps and
+macros) or the synthesized area.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -91,3 +92,19 @@ that OpenROAD reports (standard cells, taps and macros) or the synthesized area.
      - n/a
      - n/a
      - 38,934 (52%), 91,950 cells
+   * - First pass, previous RTL (placed database of ``4e832a1``, ``runs/first_pass.rst``)
+     - GDS and per-mode reports (extracted)
+     - -1,073.9
+     - -573.8
+     - 10.7 / -14.9
+     - 0
+     - 11
+     - 40,296 (54%), 112,245 cells
+   * - Run D through the tree and global route (``runs/first_pass.rst``)
+     - global route, detailed route stopped unconverged
+     - +92.0 (saved routes), -886.3 (stage report)
+     - not settled
+     - 8.6 (stage report) / not judged
+     - 0
+     - 29,984 after the first iteration
+     - not judged

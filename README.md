@@ -10,78 +10,81 @@ macros, a 941 ps core clock, a March C- memory BIST and 12 scan chains.
 
 ![Placed layout](runs/place.png)
 
-The figures below come from commit `5b8393e` (the bench, mutant and CI runs on a clean checkout,
-and the placement run) unless a row names another record. The design is **not signed off**: the
-flow stops at placement, and placed timing misses its target by 1.46 ns.
+The design is **not signed off**. The RTL of commit `f3ed13b` meets the placed timing target
+(+5.1 ps at SS in `func`, `runs/timing_closure.rst`), and the bench, coverage and mutant figures
+below come from that RTL and the bench of commit `0b99d24`. The flow now reaches GDS, but the
+routed results so far belong to the previous RTL (commit `4e832a1`), whose timing was 1.1 ns short.
+`make signoff` has not yet run end to end from a clean checkout, and no sign-off verdict exists for
+any mode.
 
 ## Targets and results
 
-The table compares each target of the specification with the run that measured it. Rows marked
-"not run" belong to the first full pass (routing, clock tree, GDS and sign-off in all modes).
+The table compares each target of the specification with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | `make bench` (test=workload) |
-| History read to `sinr_` port | at most 16 cycles | 15 (RTL assertion holds in every run) | `make bench` |
-| March C- on 22 macros | at most 3,000 cycles | 2,568 (AXI start), 2,566 (pin start) | `make bench` (test=bist) |
-| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | `make bist-faults` |
-| Mutants caught | 85% of 30, 70% of 20 control | bars passed; survivors 26, 100, 103 (`runs/verification.rst`) | `make mutants` |
-| Line and branch coverage | 90% each | 99.1% lines, 98.3% branches (before the DR-23 fix) | `signoff run --only coverage` (`runs/verification.rst`) |
-| Cells at `LANES` = 2 | plan 50,000; size check at most 1.5 x 100,000 | 104,889 | `runs/lanes.rst` |
-| Outline | 1.5:1 at 53% | 341.8 x 227.9 um, 1.500:1, 51.1% at global placement, 53% after repair | `make ci-flow` |
-| Scan chains | 12, lengths within 5% | 12 chains of 537 to 538 flops | `make ci-flow` |
-| Placed setup slack, SS, `func` | no worse than -47 ps | -1,505.7 ps (TNS -1,350 ns), hold +13.0 ps SS, +2.1 ps FF; -1,103.8 ps with LVT-only mapping (flow of `5e775f5`) | `make place report` (`runs/placement.rst`) |
-| Setup and hold in all modes, SS and FF | 0 ps after routing | not run | first full pass |
-| Clock insertion, skew | 350 ps (420 ps `axi_clk`), 80 ps | not run | first full pass |
-| SLVT share | at most 25% of cells | not run | first full pass |
-| Static IR drop | 2.5% per rail | not run | first full pass |
+| History read to `sinr_` port | at most 16 cycles | 14 (probe), RTL assertion holds in every run | `make own-latency` |
+| March C- on 22 macros | at most 3,000 cycles | 2,567 | `make bench` (test=bist) |
+| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag (RTL of `4e832a1`) | `make bist-faults` |
+| Mutants caught | 26 of 30, 14 of 20 control | 100% and 90%; survivors 101 and 102 change no output | `make mutants` (`runs/verification.rst`) |
+| Line and branch coverage | 90% each | 99.4% lines, 98.6% branches | `signoff run --only coverage` |
+| Synthesized cells | at most 1.5 x 100,000 | 91,950 | run D, `runs/timing_closure.rst` |
+| Outline | 1.5:1 at 53% | 340.2 x 226.8 um, 1.500:1, 52% after placement | run D |
+| Scan chains | 12, lengths within 5% | 12 chains of 537 to 538 flops (RTL of `4e832a1`) | `make own-scan-chains` |
+| Placed setup slack, SS, `func` | no worse than -47 ps | +5.1 ps, hold +14.8 ps SS and +2.7 ps FF | run D, `runs/timing_closure.rst` |
+| Routed setup and hold, all modes | 0 ps | RTL of `4e832a1` only: setup -1,073.9 ps SS, hold -14.9 ps FF in `func` | `runs/first_pass.rst` |
+| SLVT share | at most 25% of cells | 8.6% (routed, RTL of `4e832a1`) | `runs/first_pass.rst` |
+| Clock insertion, skew | 350 ps (420 ps `axi_clk`), 80 ps | not measured on a routed tree of the current RTL | `make own-clock-tree` |
+| Static IR drop, DRC, LVS, antennas | per the limits | not run | `make signoff` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and its generated cases,
-the full-size RTL, the self-checking bench with twelve runs, the BIST fault simulation, the three
-per-mode SDCs, and the flow through placement with the CI checks.
+Closed: the specification and interface (`doc/`), the bit-exact model and its generated cases, the
+full-size RTL re-pipelined for 941 ps, the self-checking bench with twelve runs, the BIST fault
+simulation, the three per-mode SDCs, the flow from RTL to GDS, and the project's own checks of the
+targets that the sign-off command does not measure (`tests/checks/`).
 
-Open (the timing miss stands in `signoff/pending` with its figure, the rest in the records named):
+Open:
 
-* Placed timing at SS misses the -47 ps target (-1,505.7 ps). Multipliers and squarers sit in
-  single pipeline stages, synthesis leaves carry chains and buffer ladders, and the AXI outputs
-  are gated by a `clk`-domain reset flop (DR-24). `runs/placement.rst` gives the paths and the
-  order of the fixes.
-* Three review findings stay open in `doc/design_review.rst`: TRS bursts separated by a gap
-  (DR-14), the Doppler range of one slot's lag (DR-15) and the pilot sequence origin (DR-16).
-* Three mutants survive: an out-of-range part-select offset in the ICI canceller that Verilator
-  masks to the vector's width, a valid flag of lane 1's time interpolator that reaches no output,
-  and the table handshake's `armed_q` stuck at 1, which a hand-made copy of the mutant fails but
-  the sign-off command's build of it passes, for a reason not yet found. See
-  `runs/verification.rst`.
-* Coverage (99.1% of lines, 98.3% of branches) was measured once and is not yet part of CI.
-* The cell count is about twice the plan's 50,000. The time interpolators recompute each pilot's
-  estimate on every RE, which is the first saving to take.
+* The first full pass on the current RTL. Its clock tree and global route are built (no
+  overflow), and detailed routing, extraction, GDS and the sign-off run follow. `make signoff`
+  on a clean checkout takes several hours and has not run end to end.
+* RTL freeze is not declared. It waits for the routed reports of the current RTL, and the die size
+  that its measured cell area gives at 53% becomes a locked goal then.
+* Review findings DR-14 (TRS bursts separated by a gap), DR-15 (Doppler range of one slot's lag),
+  DR-16 (pilot sequence origin) and DR-26 (a table request while `axi_clk` is stopped and
+  `rst_n` pulses) stay open in `doc/design_review.rst`.
+* The cell count (91,950) is nearly twice the plan's 50,000. The prefix carry units added about
+  12,000 cells, and the time interpolators still recompute each pilot's estimate on every RE.
 
 ## Use
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off
 command, which is the project's sign-off and is never modified by it), Yosys with `read_slang`,
-OpenROAD, Verilator, Python 3 with NumPy, and ImageMagick's `convert` for the committed picture. The ASAP7 platform is read
-from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
+OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy,
+and ImageMagick's `convert` for the committed picture. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 
 The test command is
 
     make ci
 
 It checks that the generated cases match the model, runs the model's unit checks, runs
-`signoff run --only lock,design,bench,mutants`, the BIST fault simulation, the flow through global
-placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early`
-on the placed database.
+`signoff run --only lock,design,bench,coverage,mutants`, the BIST fault simulation, the flow
+through global placement with its constraint, macro, supply, floorplan and scan checks, and
+`signoff run --early` on the placed database.
 
 | Target | Result |
 |---|---|
+| `make signoff` | every result to GDS, `signoff run` in all three modes, the own checks and the BIST fault runs |
 | `make cases`, `make cases-check` | regenerate `tests/cases/` from the model, or check that it is current |
 | `make bench`, `make mutants` | sign-off function checks on the RTL |
 | `make bist-faults` | March C- with one corrupted macro model per run, 22 runs |
 | `make synth floorplan pdn scan global-place stitch place` | flow stages into `build/flow/`, each from the last |
-| `make report picture` | placed timing report and layout picture |
+| `make cts grt drt final gds final-report` | clock tree, routing, final database, GDS and per-mode reports |
+| `make own-checks`, `make own-faults` | the project's own checks, and their runs on broken netlists |
+| `make unit-timing UNIT=name` | one unit synthesized and placed alone, with its worst slack |
 | `make ci-flow`, `make early` | CI flow into `build/flow-ci/` and early sign-off on it |
 
 ## Repository
@@ -91,9 +94,9 @@ on the placed database.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level bench and the behavioural macro models |
 | `model/` | bit-exact Python model, case generator and unit checks |
-| `tests/` | generated cases, BIST fault simulation, check targets |
+| `tests/` | generated cases, BIST fault simulation, own checks, check targets |
 | `constraints/` | SDC for the `func`, `mbist` and `scan` modes |
-| `flow/` | synthesis, floorplan, power grid, scan, placement and check scripts |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS scripts |
+| `signoff/` | sign-off configuration, locked limits, bump feed points and the pending list |
 | `doc/` | specification, interface, integration notes, memory-test note, design review |
 | `runs/` | table of runs, run records and the layout picture |
