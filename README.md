@@ -12,7 +12,8 @@ macros, a 941 ps core clock, a March C- memory BIST and 12 scan chains.
 
 The design is **not signed off**. The RTL of commit `f3ed13b` meets the placed timing target
 (+5.1 ps at SS in `func`, `runs/timing_closure.rst`), and the bench, coverage and mutant figures
-below come from that RTL and the bench of commit `0b99d24`. The flow now reaches GDS, but the
+below come from that RTL and the bench of commit `0b99d24` (`make ci` on a clean checkout of
+commit `1cd997f`, 18.5 minutes). The flow now reaches GDS, but the
 routed results so far belong to the previous RTL (commit `4e832a1`), whose timing was 1.1 ns short.
 `make signoff` has not yet run end to end from a clean checkout, and no sign-off verdict exists for
 any mode.
@@ -26,12 +27,12 @@ The table compares each target of the specification with the run that measured i
 | Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | `make bench` (test=workload) |
 | History read to `sinr_` port | at most 16 cycles | 14 (probe), RTL assertion holds in every run | `make own-latency` |
 | March C- on 22 macros | at most 3,000 cycles | 2,567 | `make bench` (test=bist) |
-| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag (RTL of `4e832a1`) | `make bist-faults` |
+| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag, 2,569 cycles from the AXI start | `make bist-faults` |
 | Mutants caught | 26 of 30, 14 of 20 control | 100% and 90%; survivors 101 and 102 change no output | `make mutants` (`runs/verification.rst`) |
 | Line and branch coverage | 90% each | 99.4% lines, 98.6% branches | `signoff run --only coverage` |
 | Synthesized cells | at most 1.5 x 100,000 | 91,950 | run D, `runs/timing_closure.rst` |
 | Outline | 1.5:1 at 53% | 340.2 x 226.8 um, 1.500:1, 52% after placement | run D |
-| Scan chains | 12, lengths within 5% | 12 chains of 537 to 538 flops (RTL of `4e832a1`) | `make own-scan-chains` |
+| Scan chains | 12, lengths within 5% | 12 chains of 704 to 705 flops, 8,454 scan flops | `make ci-flow` (CI rehearsal of `1cd997f`) |
 | Placed setup slack, SS, `func` | no worse than -47 ps | +5.1 ps, hold +14.8 ps SS and +2.7 ps FF | run D, `runs/timing_closure.rst` |
 | Routed setup and hold, all modes | 0 ps | RTL of `4e832a1` only: setup -1,073.9 ps SS, hold -14.9 ps FF in `func` | `runs/first_pass.rst` |
 | SLVT share | at most 25% of cells | 8.6% (routed, RTL of `4e832a1`) | `runs/first_pass.rst` |
