@@ -30,6 +30,12 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
 # Ports
+# fft_ready returns to the FFT's registers, with the FFT port's share of the cycle
+[[timing.port]]
+name = "fft_ready"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.376]
+
 [[timing.port]]
 name = "fft_*"
 modes = ["func", "mbist"]
@@ -63,3 +69,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 91728
+
+# March C- on all 22 macros in parallel
+[[goal]]
+figure = "bench_bist_cycles"
+max = 3000
+
+# Outline at RTL freeze: 1.5:1 at 53% utilization gives a die of 344.25 x 229.50 um
+[[goal]]
+figure = "die_area_um2"
+max = 79010
