@@ -85,34 +85,73 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # ============================================================================
-# Tree nets
+# Tree nets and stray sinks
 # ============================================================================
-# Walked down from the root through the tree buffers. Dummy loads (clkload)
-# end no branch. Trunk nets drive only buffers, leaf nets reach registers.
-set trunk_nets {}
-set leaf_nets {}
-set pending [list $root_net]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set is_leaf 0
-    foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {![$load isInputSignal] || [string match clkload* [$inst getName]]} {
-            continue
+# Walked down from a root through the buffers. Dummy loads (clkload) end no
+# branch. Branch nets drive buffers, leaf nets only registers.
+#
+# The builder can leave a sink it did not cluster on a branch net, and
+# -repair_clock_nets then splits that net with a buffer of its own. In run E
+# one AXI register hung on 145 um of branch wire in the gated tree, with a
+# clock slew of 69.7 ps at TT. Every sink found on a net that also drives
+# tree buffers moves to the nearest leaf net of the same root.
+proc tree_nets {root} {
+    set branches {}
+    set leaves {}
+    set strays {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set sinks {}
+        set buffers 0
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || [string match clkload* [$inst getName]]} {
+                continue
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+                incr buffers
+            } else {
+                lappend sinks $load
+            }
         }
-        if {[[$inst getMaster] getName] in $tree_buffers} {
-            lappend pending [[$inst findITerm Y] getNet]
-        } else {
-            set is_leaf 1
+        if {$buffers} {
+            lappend branches $net
+            lappend strays {*}$sinks
+        } elseif {[llength $sinks]} {
+            lappend leaves $net
         }
     }
-    if {$is_leaf} {
-        lappend leaf_nets $net
-    } else {
-        lappend trunk_nets $net
+    return [list $branches $leaves $strays]
+}
+
+foreach root [list $root_net [$block findNet axi_clk]] {
+    lassign [tree_nets $root] branches leaves strays
+    foreach sink $strays {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        set nearest ""
+        set best 0
+        foreach leaf $leaves {
+            foreach pin [$leaf getITerms] {
+                if {[$pin isOutputSignal]} {
+                    lassign [[$pin getInst] getLocation] x y
+                    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+                    if {$nearest eq "" || $distance < $best} {
+                        set nearest $leaf
+                        set best $distance
+                    }
+                }
+            }
+        }
+        puts [format "cts: %s moved from branch %s to leaf %s, %.1f um from its buffer" \
+            [[$sink getInst] getName] [[$sink getNet] getName] [$nearest getName] [expr {$best / 1000.0}]]
+        $sink disconnect
+        $sink connect $nearest
     }
 }
+lassign [tree_nets $root_net] trunk_nets
 
 # ============================================================================
 # Macro clock pins and divider gate
@@ -169,10 +208,9 @@ report_clock_skew
 # ============================================================================
 # Timing repair
 # ============================================================================
-# Setup repair is bounded by passes, since the netlist misses the period by
-# about 1 ns and an open repair runs for hours. Hold is repaired at both
-# corners even where setup fails, because a hold miss is a functional fault
-# at any clock rate.
+# Setup repair is bounded by passes, so that a netlist far off the period
+# cannot run for hours. Hold is repaired at both corners even where setup
+# fails, because a hold miss is a functional fault at any clock rate.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_PASSES)
 detailed_placement
 estimate_parasitics -placement
