@@ -132,3 +132,11 @@ macros) or the synthesized area.
      - n/a
      - n/a
      - 38,993 (51%), 727 TIELO and 31 TIEHI cells
+   * - Tree check, ``flow/cts.tcl`` of ``e5a30b1`` on run E's placement (``runs/hold_and_clock.rst``)
+     - clock tree and its repairs
+     - +0.26
+     - 0.0
+     - 9.95 (worst of SS and FF)
+     - n/a
+     - n/a
+     - 39,342 (53%)
