@@ -103,14 +103,14 @@ buffer::
 
 The new net (``net16951``, driven by ``max_length16963``, a BUFx16f in SLVT) runs 145 um from
 the branch point to the leaf buffers 18 and 16, and the register sits on it about 20 um from
-the driver. The branch was unchanged from the tree stage to the final database, so fanout and
-buffer size were not the cause. Run F keeps run E's tree, and its sign-off run read the same pin::
+the driver. The branch was unchanged from the tree stage to the final database. Run F keeps run
+E's tree, and its sign-off run read the same pin::
 
     fail slew/func/TT: 61.683 ps (at most 60), u_axi_regs.staging_q[12]$_SDFFE_PN0P_/CLK;
          1 of 8481 pins over
 
-The tree walk in ``flow/cts.tcl`` also stopped at that SLVT
-buffer, because it followed only the listed LVT buffers.
+The earlier walk in ``flow/cts.tcl`` covered only the ``clk_root`` tree and followed only the
+listed LVT buffers, so it could not see such a sink.
 
 2.2 Fix
 -------
