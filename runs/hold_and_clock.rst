@@ -42,7 +42,9 @@ under 30 ps starts at an SRAM output.
 1.2 Cause
 ---------
 
-The chains are not the cause. On 4,735 of the 6,709 shift paths, the capture clock is within
+The chains are not the cause. Of the 8,454 hops in ``8_2_scan.odb``, 5,024 stay on one clock
+leaf and 3,418 change leaf (12 start at a port), but the leaves they join arrive close together.
+On 4,735 of the 6,709 shift paths, the capture clock is within
 5 ps of the launch clock once the common path is credited, so the two flops already share a
 leaf or hang on neighbouring ones. Only 900 paths have 10 ps or more. At FF, a hop from QN
 to the next SI takes about 36 ps (median), against a hold time of 6 ps and an uncertainty of
