@@ -44,13 +44,13 @@ under 30 ps starts at an SRAM output.
 
 The chains are not the cause. Of the 8,454 hops in ``8_2_scan.odb``, 5,024 stay on one clock
 leaf and 3,418 change leaf (12 start at a port), but the leaves they join arrive close together.
-On 4,735 of the 6,709 shift paths, the capture clock is within
-5 ps of the launch clock once the common path is credited, so the two flops already share a
-leaf or hang on neighbouring ones. Only 900 paths have 10 ps or more. At FF, a hop from QN
-to the next SI takes about 36 ps (median), against a hold time of 6 ps and an uncertainty of
-8 ps, so the hop has about 20 ps of slack even with no skew at all. A margin of 30 ps therefore puts a buffer
-on nearly every hop, wherever the chain runs. With the residual skew set to zero, as a stitch
-inside clock leaves would at best achieve, only 1,040 of the 6,709 would clear 30 ps.
+On 4,735 of the 6,709 shift paths, the capture clock is within 5 ps of the launch clock once the
+common path is credited, so the two flops already share a leaf or hang on neighbouring ones.
+Only 900 paths have 10 ps or more. At FF, a hop from QN to the next SI takes about 36 ps
+(median), against a hold time of 6 ps and an uncertainty of 8 ps, so the hop has about 20 ps of
+slack even with no skew at all. A margin of 30 ps therefore puts a buffer on nearly every hop,
+wherever the chain runs. With the residual skew set to zero, as a stitch inside clock leaves
+would at best achieve, only 1,040 of the 6,709 would clear 30 ps.
 
 ``flow/stitch.py`` is therefore left as it is. The count follows the margin, as the next table
 shows (endpoints under each margin, same database and estimate as above).
