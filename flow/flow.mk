@@ -58,7 +58,7 @@ FORCE:
 # ============================================================================
 # Synthesis
 # ============================================================================
-$(FLOW_DIR)/synth.sig: $(RTL_FILES) flow/synth.tcl flow/lcu_map.v FORCE
+$(FLOW_DIR)/synth.sig: $(RTL_FILES) flow/synth.tcl flow/lcu_map.v flow/const_fold_map.v FORCE
 	$(call sign,LANES=$(LANES) ABC_DELAY_PS=$(ABC_DELAY_PS) $(SYNTH_LIBS) $(MACRO_LIBS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sig

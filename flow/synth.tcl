@@ -47,6 +47,35 @@ yosys rename -wire
 opt -purge
 
 # ============================================================================
+# Constants in the carry units
+# ============================================================================
+# An adder with a constant operand (an increment, a negation, a comparison
+# with a constant, zero-extended bits) leaves constant inputs on the library
+# cells of lcu_map.v, which opt and ABC cannot see through. The fold map
+# removes them one level at a time, so it runs until the cell counts settle.
+set fold_map   [file dirname [info script]]/const_fold_map.v
+set fold_cells {t:AO21x1_ASAP7_75t_L t:AND2x2_ASAP7_75t_L t:OR2x2_ASAP7_75t_L}
+set counts     {}
+for {set pass 0} {$pass < 20} {incr pass} {
+    set previous $counts
+    set counts {}
+    foreach type $fold_cells {
+        lappend counts [lindex [tee -q -s result.string select -count $type] 0]
+    }
+    if {$counts eq $previous} {
+        break
+    }
+    techmap -map $fold_map
+    opt_expr
+    opt_clean -purge
+}
+if {$counts ne $previous} {
+    error "constant folding of the carry units did not settle in $pass passes"
+}
+log "constant folding settled after $pass passes: $counts"
+opt
+
+# ============================================================================
 # Clock gates and flops
 # ============================================================================
 # Enable registers get a gate each. A register whose synchronous reset
