@@ -53,27 +53,35 @@ opt -purge
 # with a constant, zero-extended bits) leaves constant inputs on the library
 # cells of lcu_map.v, which opt and ABC cannot see through. The fold map
 # removes them one level at a time, so it runs until the cell counts settle.
-set fold_map   [file dirname [info script]]/const_fold_map.v
-set fold_cells {t:AO21x1_ASAP7_75t_L t:AND2x2_ASAP7_75t_L t:OR2x2_ASAP7_75t_L}
-set counts     {}
-for {set pass 0} {$pass < 20} {incr pass} {
-    set previous $counts
-    set counts {}
-    foreach type $fold_cells {
-        lappend counts [lindex [tee -q -s result.string select -count $type] 0]
+# The opt ahead of the first count puts every new constant on a cell pin.
+proc fold_constants {} {
+    set fold_map   [file dirname [info script]]/const_fold_map.v
+    set fold_cells {t:AO21x1_ASAP7_75t_L t:AND2x2_ASAP7_75t_L t:OR2x2_ASAP7_75t_L}
+    set counts     {}
+    opt
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set previous $counts
+        set counts {}
+        foreach type $fold_cells {
+            lappend counts [lindex [tee -q -s result.string select -count $type] 0]
+        }
+        if {$counts eq $previous} {
+            log "constant folding settled after $pass passes: $counts"
+            return
+        }
+        techmap -map $fold_map
+        opt
     }
-    if {$counts eq $previous} {
-        break
-    }
-    techmap -map $fold_map
-    opt_expr
-    opt_clean -purge
-}
-if {$counts ne $previous} {
     error "constant folding of the carry units did not settle in $pass passes"
 }
-log "constant folding settled after $pass passes: $counts"
-opt
+fold_constants
+
+# Bit 1 of the carry-save squares in the Doppler correlators and the ICI
+# canceller is always zero. Only a SAT check sees it, and without one ABC
+# leaves those registers with a tied D input. The register copies are left
+# out so that none is merged. The registers behind them then fold as well.
+opt_dff -sat {t:$_*DFF*} a:keep %d
+fold_constants
 
 # ============================================================================
 # Clock gates and flops
