@@ -11,9 +11,9 @@ estimate_parasitics -placement
 # Electrical repair
 # ============================================================================
 # Port buffers keep the port wires short and give the budgets fixed drivers.
-# Synthesis leaves one tie cell for each constant, and the low one had 726
-# loads across the die (11 ns of slew in the routed pass of 1cae0a2), so each
-# load gets a tie cell of its own next to it.
+# Synthesis leaves one tie cell for each constant, shared by every pin that
+# must stay constant (flop set pins, the synchronizers' first D, two ports),
+# so each load gets a tie cell of its own next to it.
 buffer_ports
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
