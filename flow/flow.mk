@@ -119,9 +119,18 @@ $(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/place.sig
 # margin at both corners, a wider one on the global routes. The trunk of the
 # tree routes on M6 and M7.
 SETUP_PASSES      ?= 10
-HOLD_MARGIN       ?= 10
-GRT_HOLD_MARGIN   ?= 30
 MAX_WIRE_UM       ?= 100
+
+# Margins for the estimate error alone, from run F's estimates against its
+# extraction (runs/estimates.rst). The hold uncertainty is in the SDC.
+# Placement estimate: 99th percentile of the hold error, 12.0 ps
+HOLD_MARGIN       ?= 12
+# Global routes: 99.9th percentile of the hold error, 26.8 ps
+GRT_HOLD_MARGIN   ?= 27
+# Global routes: 99th percentile of load slew, 1.265 times the estimate
+GRT_SLEW_MARGIN   ?= 21
+# Global routes: 99th percentile of wire cap, 1.361 times the estimate
+GRT_CAP_MARGIN    ?= 27
 TRUNK_LAYERS      := M6-M7
 REPORT_DIR        := $(FLOW_DIR)/reports
 PYTHON            ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -155,13 +164,15 @@ $(FLOW_DIR)/8_2_scan.odb: $(FLOW_DIR)/8_1_mbist.odb $(FLOW_DIR)/mode_repair.sig
 # Routing
 # ============================================================================
 $(FLOW_DIR)/grt.sig: flow/global_route.tcl flow/setup.tcl $(SDC_FILES) FORCE
-	$(call sign,$(SIGNAL_LAYERS) $(TRUNK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(GRT_HOLD_MARGIN) MAX_WIRE_UM=$(MAX_WIRE_UM))
+	$(call sign,$(SIGNAL_LAYERS) $(TRUNK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(GRT_HOLD_MARGIN) MAX_WIRE_UM=$(MAX_WIRE_UM) \
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN))
 
 $(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/8_2_scan.odb $(FLOW_DIR)/grt.sig
 	@mkdir -p $(REPORT_DIR)
 	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) TRUNK_LAYERS=$(TRUNK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) \
 	    HOLD_MARGIN=$(GRT_HOLD_MARGIN) MAX_WIRE_UM=$(MAX_WIRE_UM) \
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN) \
 	    QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/global_route.tcl,9_grt)
 
@@ -293,3 +304,23 @@ unit-timing:
 	env UNIT=$(UNIT) NETLIST=$(UNIT_DIR)/1_synth.v THREADS=$(THREADS) \
 	    $(OPENROAD) -no_splash -exit flow/unit_timing.tcl > $(UNIT_DIR)/timing.log 2>&1 || { tail -20 $(UNIT_DIR)/timing.log; exit 1; }
 	@grep -h "^unit_timing" $(UNIT_DIR)/timing.log
+
+# ============================================================================
+# Estimates against extraction
+# ============================================================================
+# make rc-compare RC_GRT_DB=<9_grt.odb> RC_SPEF=<final.spef> routes the
+# global-route database again, dumps each estimate and the extraction net by
+# net, and prints the comparison that sets the margins above.
+RC_DIR            ?= build/rc_compare
+
+.PHONY: rc-compare
+rc-compare:
+	@mkdir -p $(RC_DIR)
+	env INPUT=$(RC_GRT_DB) SPEF=$(RC_SPEF) OUT_DIR=$(RC_DIR) \
+	    $(OPENROAD) -no_splash -exit flow/rc_compare.tcl > $(RC_DIR)/rc_compare.log 2>&1 || { tail -20 $(RC_DIR)/rc_compare.log; exit 1; }
+	cd $(RC_DIR) && for tag in grt0 cal1 cal2 cal3 ext; do \
+	    $(PYTHON) $(CURDIR)/flow/rc_compare/spef.py $$([ $$tag = ext ] && echo $(abspath $(RC_SPEF)) || echo $${tag}_slow.spef) $${tag}_spef.pkl; done
+	RC_DIR=$(RC_DIR) $(PYTHON) flow/rc_compare/netcheck.py
+	RC_DIR=$(RC_DIR) $(PYTHON) flow/rc_compare/analyse.py grt0 place0 cal1 cal2 cal3
+	RC_DIR=$(RC_DIR) $(PYTHON) flow/rc_compare/fit.py grt0
+	RC_DIR=$(RC_DIR) $(PYTHON) flow/rc_compare/margins.py grt0 cal1 cal3 place0

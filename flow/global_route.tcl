@@ -69,14 +69,15 @@ puts [format "global_route: %d delay buffers after the gate, axi_clk mean %.1f p
 # ============================================================================
 # Repair on the global routes
 # ============================================================================
-# Extracted parasitics gave slews up to 160 ps over the limit and hold up
-# to 25 ps worse than these estimates, so both repairs keep a margin. A few
+# Extracted parasitics gave slews, caps and hold worse than these estimates,
+# so every repair keeps the margin measured in flow.mk. A few
 # SRAM read nets reach loads up to 160 um apart through the congested
 # channel and route as long M2 and M3 staircases, 0.7 ns slower than the
 # placement estimate. Setup repair alone left them, as they need repeaters
 # that the wire-length bound inserts.
 global_route -start_incremental
-repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin 20 -cap_margin 10
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
 report_worst_slack -max
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_PASSES)
 report_worst_slack -min

@@ -35,6 +35,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # ============================================================================
 # Parasitics
 # ============================================================================
+# The platform's layer values are kept. Against run F's extraction they
+# overestimate short nets and clock leaves but not the long and SRAM read
+# nets, and every lower set tried made setup at global route optimistic.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
