@@ -132,3 +132,11 @@ macros) or the synthesized area.
      - n/a
      - n/a
      - 38,993 (51%), 727 TIELO and 31 TIEHI cells
+   * - Run F's global-route database routed again, estimates against its SPEF (``runs/estimates.rst``)
+     - global route (no repair)
+     - -2.9 (estimate; +11.2 extracted)
+     - not judged
+     - 55.3 / 23.6 (estimate; 43.9 / 9.0 extracted)
+     - 0
+     - n/a
+     - not judged
