@@ -91,9 +91,6 @@ puts "rc_compare: sample [llength $sample] nets, [llength $endpoints] endpoints"
 report_wire_length -net [get_nets $sample] -global_route -verbose -file $out/grt_layers.csv
 
 proc dump {tag} {
-    if {[catch {dump_body $tag} message]} { puts "rc_compare: dump $tag failed: $message" }
-}
-proc dump_body {tag} {
     global out sample endpoints
     set slow [sta::find_scene slow]
     set fast [sta::find_scene fast]
