@@ -140,3 +140,11 @@ macros) or the synthesized area.
      - n/a
      - n/a
      - 39,342 (53%)
+   * - Run F's global-route database routed again, estimates against its SPEF (``runs/estimates.rst``)
+     - global route (no repair)
+     - -2.9 (estimate; +11.2 extracted)
+     - not judged
+     - 55.3 / 23.6 (estimate; 43.9 / 9.0 extracted)
+     - 0
+     - n/a
+     - not judged
