@@ -105,7 +105,23 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     lappend options -timing_driven -keep_resize_below_overflow 0 \
         -timing_driven_net_reweight_overflow 30
 }
+
+# The placer counts every blockage of the core against each fence's own area,
+# which drove the fences' target density below zero and stopped the run
+# (GPL-0305). The slot blockages are therefore lifted for this one command.
+# The slots keep no cells meanwhile, since their rows are cut.
+set slots {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend slots [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+
 global_placement {*}$options
+
+foreach slot $slots {
+    odb::dbBlockage_create $block {*}$slot
+}
 
 # The fences have done their work once the loads are placed. Kept, they would
 # make the legalizer push every later buffer and clock cell out of the channel.

@@ -9,7 +9,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set handle [open $::env(REPORT) w]
-set details [open $::env(REPORT).paths w]
+set details $::env(REPORT).paths
+set spreads [open $::env(REPORT).spread w]
+file delete $details
 
 # Loads are followed through repair buffers, so that the spread is that of
 # the logic the macro feeds.
@@ -36,8 +38,8 @@ proc first_loads {net} {
 # ============================================================================
 # Timing through the read pins
 # ============================================================================
-puts $handle [format "%-16s %9s %9s %9s %9s %7s %7s %7s" \
-    macro setup_ss setup_ff hold_ss hold_ff loads box_um worst_net]
+puts $handle [format "%-12s %9s %9s %9s %9s %6s %8s  %-12s %s" \
+    macro setup_ss setup_ff hold_ss hold_ff loads mean_um worst_net box_um]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -54,15 +56,17 @@ foreach name $macros {
     foreach {delay corner} {max slow max fast min slow min fast} {
         set paths [find_timing_paths -through $pins -path_delay $delay -corner $corner]
         lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
-        puts $details "# $name $delay $corner"
-        puts $details [report_checks -through $pins -path_delay $delay -corner $corner \
-            -fields {slew cap fanout} -digits 1 -format full]
+        report_checks -through $pins -path_delay $delay -corner $corner \
+            -fields {slew cap fanout} -digits 1 >> $details
     }
 
     # Spread of each read net's loads, as the box around pin and loads
     set count 0
+    set nets 0
+    set total 0.0
     set worst 0.0
     set worst_net ""
+    set worst_box ""
     foreach iterm [$inst getITerms] {
         if {![string match "rd_out*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
@@ -80,17 +84,20 @@ foreach name $macros {
         set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
         set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
         set span [expr {$width + $height}]
-        puts $details [format "spread %s %s loads %d box %.1f x %.1f um" \
+        puts $spreads [format "spread %s %s loads %d box %.1f x %.1f um" \
             $name [[$iterm getMTerm] getName] [llength $loads] $width $height]
+        incr nets
+        set total [expr {$total + $span}]
         if {$span > $worst} {
             set worst $span
             set worst_net [[$iterm getMTerm] getName]
+            set worst_box [format "%.1f x %.1f" $width $height]
         }
     }
     regsub {^.*\.(u_hist_[^.]*)\..*$} $name {\1} short
-    puts $handle [format "%-16s %9.1f %9.1f %9.1f %9.1f %7d %7.1f %s" \
-        $short {*}$slacks $count $worst $worst_net]
+    puts $handle [format "%-12s %9.1f %9.1f %9.1f %9.1f %6d %8.1f  %-12s %s" \
+        $short {*}$slacks $count [expr {$total / max(1, $nets)}] $worst_net $worst_box]
 }
 
-close $details
+close $spreads
 close $handle
