@@ -8,6 +8,7 @@ all: place
 help:
 	@echo "synth floorplan pdn scan global-place stitch place   flow stages, each from the last"
 	@echo "report picture check-place                           placed timing, layout picture, floorplan rules"
+	@echo "read-report                                          history read paths at SS and FF, spread of each read net's loads"
 	@echo "ci-flow                                              CI flow through global placement with its checks"
 	@echo "clean-flow                                           remove build/flow"
 	@echo "cases cases-check model-test                         model, generated cases and their staleness check"

@@ -229,6 +229,12 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/7_place.odb flow/picture.tcl
 	$(call run,env INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl,picture)
 
+# History read paths at SS and FF, and the spread of each read net's loads
+$(FLOW_DIR)/read.rpt: $(FLOW_DIR)/7_place.odb flow/read_report.tcl flow/setup.tcl $(SDC_FILES)
+	$(call run,env INPUT=$< REPORT=$@ SDC=constraints/func.sdc \
+	    $(OPENROAD) -no_splash -exit flow/read_report.tcl,read_report)
+	@cat $@
+
 # Floorplan and scan rules on the placed design
 .PHONY: check-place
 check-place: $(FLOW_DIR)/7_place.odb
@@ -262,7 +268,7 @@ ci-checks: $(FLOW_DIR)/6_stitch.odb
 # ============================================================================
 # Aliases
 # ============================================================================
-.PHONY: synth floorplan pdn scan global-place stitch place report picture clean-flow
+.PHONY: synth floorplan pdn scan global-place stitch place report read-report picture clean-flow
 synth:        $(FLOW_DIR)/1_synth.v
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
 pdn:          $(FLOW_DIR)/3_pdn.odb
@@ -271,6 +277,7 @@ global-place: $(FLOW_DIR)/5_global_place.odb
 stitch:       $(FLOW_DIR)/6_stitch.odb
 place:        $(FLOW_DIR)/7_place.odb
 report:       $(FLOW_DIR)/timing.rpt
+read-report:  $(FLOW_DIR)/read.rpt
 picture:      $(FLOW_DIR)/place.png
 
 clean-flow:
