@@ -152,6 +152,9 @@ later stages, the lane registers ``h_old`` and ``h_new``, the write logic of the
 (``wd_in`` starts 39 um up the macro) and the time interpolators had been. The picture
 ``runs/read_fence.png`` (``make picture``) shows the fenced parts of the channels nearly empty at
 the 10 to 16% the loads need, and the evicted logic packed above them and in the south band.
+
+.. image:: read_fence.png
+
 The first stage then drives long wires instead of the read pin. The path through
 ``u_hist_a3_s0`` went from 239.8 ps at ``rd_out[93]`` through three repeaters to
 ``h_old[45]`` (872.0 ps arrival), where run G's worst path reached its register straight from
