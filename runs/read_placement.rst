@@ -151,7 +151,7 @@ The fences keep every other cell out of 130 um of each channel's 169 um. That sp
 the write pins of the lower macros (``wd_in`` starts 39 um up the macro) and, in run G, the
 select's later stages and part of the lane logic. Before repair the worst endpoint moved to
 ``g_lane[1].u_time_interp.saved_rows[16]``, and after repair it is ``u_hist_a3_s0`` ``ce_in``
-(-25.4 ps), both outside the read paths. The picture
+(-25.4 ps in repair's last line), both outside the read paths. The picture
 ``runs/read_fence.png`` (``make picture``) shows the fenced parts of the channels nearly empty at
 the 10 to 16% the loads need, and the evicted logic packed above them and in the south band.
 
