@@ -61,7 +61,7 @@ own-reset-x:
 # Database checks
 # ============================================================================
 own-clock-tree:
-	$(call own_check,clock_tree,env INPUT=$(CTS_ODB) SDC=$(CHECK_SDC) THREADS=$(OWN_THREADS) \
+	$(call own_check,clock_tree,env INPUT=$(CTS_ODB) SDC=$(CHECK_SDC) THREADS=$(OWN_THREADS) SPEF_OUT=$(OWN_DIR)/clock_tree.spef \
 	    timeout 1800 openroad -no_splash -exit tests/checks/clock_tree.tcl)
 
 own-outline:

@@ -96,8 +96,23 @@ if {$buffers <= 1 || $widest > $tree_fanout} {
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+# Extracted parasitics reach the timer only through a SPEF, so the
+# extraction is written out and read back, and every clock net must be
+# annotated by it.
 if {$routed == [dict size $seen] && $routed > 0} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $::env(SPEF_OUT)
+    write_spef $spef
+    read_spef $spef
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    foreach net [dict keys $seen] {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet $net] -filter "direction == output"] 0]
+        if {$driver ne "" && [string first [get_full_name $driver] $annotation] >= 0} {
+            verdict 0 "clock net $net has no extracted parasitics"
+        }
+    }
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
