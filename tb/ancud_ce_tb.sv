@@ -31,6 +31,9 @@ module ancud_ce_tb;
   // cycles before the next symbol can end.
   localparam int UPDATE_WAIT    = 1000;
 
+  // rst_core cuts the marked symbol after this many REs
+  localparam int PARTIAL_RES    = 2001;
+
   localparam logic [1:0]  OKAY          = 2'b00;
   localparam logic [1:0]  SLVERR        = 2'b10;
   localparam logic [47:0] INIT_END      = 48'hFFFF_0000_0000;
@@ -199,11 +202,13 @@ module ancud_ce_tb;
   int            symbols_done;
   int            strobe_passes;
   bit            strobe_waiting;
+  int            strobes_sent;
 
   // Output monitor
   bit            pass_open;
   int            pass_index;
   int            passes_allowed;
+  int            pass_data      [MAX_PASSES];
   int            passes_done;
   int            passes_aborted;
   int            re_index;
@@ -217,6 +222,15 @@ module ancud_ce_tb;
   logic [31:0]   rlm_held;
   bit            register_checks;
   logic [31:0]   doppler_seen   [MAX_SYMBOLS];
+
+  // axi_clk phase and the divider phase during resets
+  logic [40:0]   axi_outputs_seen;
+  logic          axi_rst_n_seen;
+  int            axi_output_changes;
+  logic          phase_at_edge;
+  int            reset_axi_edges;
+  bit            reset_open;
+  int            resets_checked;
 
   // AXI master
   bit            axi_write_lock;
@@ -247,6 +261,11 @@ module ancud_ce_tb;
 
   task automatic finish_run();
     repeat (8) @(drive_point);
+    $display("axi_clk phase: %0d AXI output changes, all at axi_clk edges; clk_div_phase alternating in %0d resets",
+             axi_output_changes, resets_checked);
+    if (axi_output_changes == 0) begin
+      report_error("no AXI output changed; the axi_clk phase check proves nothing");
+    end
     $display("cycles %0d, errors %0d, sinr mismatches %0d", cycle, errors, sinr_mismatches);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -279,6 +298,10 @@ module ancud_ce_tb;
     axi_release_edges  = 0;
     core_low_edges     = 0;
     axi_low_edges      = 0;
+    phase_at_edge      = 1'b1;
+    reset_axi_edges    = 0;
+    reset_open         = 1'b0;
+    resets_checked     = 0;
 
     forever begin
       #(period_ns / 4.0);
@@ -286,6 +309,27 @@ module ancud_ce_tb;
       #(period_ns / 4.0);
       clk = 1'b1;
       cycle++;
+
+      // Divider phase during resets
+      // The phase must alternate at every edge of a reset, so that axi_clk
+      // runs and the AXI side sees the core in reset. A table request left
+      // over a stopped axi_clk would otherwise never be answered.
+      if (!rst_n || !axi_rst_n) begin
+        if (clk_div_phase === phase_at_edge) begin
+          report_error("clk_div_phase did not alternate during a reset");
+        end
+        reset_axi_edges += int'(axi_edge_next);
+        reset_open       = 1'b1;
+      end
+      else if (reset_open) begin
+        if (reset_axi_edges == 0) begin
+          report_error("axi_clk had no edge during a reset");
+        end
+        resets_checked++;
+        reset_axi_edges = 0;
+        reset_open      = 1'b0;
+      end
+      phase_at_edge = clk_div_phase;
       #(period_ns / 2.0);
       clk = 1'b0;
 
@@ -706,6 +750,9 @@ module ancud_ce_tb;
     pass_open      = 1'b0;
     pass_index     = 0;
     passes_allowed = case_passes;
+    for (int i = 0; i < MAX_PASSES; i++) begin
+      pass_data[i] = i;
+    end
     passes_done    = 0;
     passes_aborted = 0;
     re_index       = 0;
@@ -889,7 +936,7 @@ module ancud_ce_tb;
     end
     symbol     = re_index / SUBCARRIERS;
     subcarrier = re_index % SUBCARRIERS;
-    expected   = sinr_memory[pass_index * RES_PER_SLOT + re_index];
+    expected   = sinr_memory[pass_data[pass_index] * RES_PER_SLOT + re_index];
     if (sinr_db !== expected || sinr_symbol != 4'(symbol) || sinr_re != 12'(subcarrier)) begin
       sinr_mismatches++;
       errors++;
@@ -909,7 +956,7 @@ module ancud_ce_tb;
       report_error($sformatf("rlm_valid after %0d outputs of pass %0d", re_index, pass_index));
     end
     if (pass_index < passes_allowed) begin
-      check_value($sformatf("pass %0d rlm outputs", pass_index), got, rlm_memory[pass_index]);
+      check_value($sformatf("pass %0d rlm outputs", pass_index), got, rlm_memory[pass_data[pass_index]]);
     end
     $display("pass %0d: %0d outputs in %0d cycles, %0d SINR mismatches so far, rlm %08h", pass_index, re_index,
              pass_last_cycle - pass_first_cycle + 1, sinr_mismatches, got);
@@ -978,6 +1025,29 @@ module ancud_ce_tb;
     end
   end
 
+  // axi_clk phase
+  // The AXI outputs leave axi_clk flops, so they change only at a clk edge
+  // that the divider mirror marks as an axi_clk edge. The port gate also
+  // drops the readies and valids as soon as axi_rst_n falls. The mirror
+  // agrees with the block from the second edge, whatever the start state.
+  always @(sample_point) begin : phase_monitor
+    logic [40:0] outputs;
+    logic [4:0]  raised;
+    outputs = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata};
+    raised  = outputs[40:36] & ~axi_outputs_seen[40:36];
+    if (cycle >= 2 && outputs !== axi_outputs_seen) begin
+      if (axi_edge_passed) begin
+        axi_output_changes++;
+      end
+      else if (!(axi_rst_n_seen && !axi_rst_n && raised == 0 && outputs[35:0] === axi_outputs_seen[35:0])) begin
+        report_error($sformatf("AXI outputs changed from %011h to %011h at a clk edge that is no axi_clk edge",
+                               axi_outputs_seen, outputs));
+      end
+    end
+    axi_outputs_seen = outputs;
+    axi_rst_n_seen   = axi_rst_n;
+  end
+
   // ==========================================================================
   // Register checks after symbols and passes
   // ==========================================================================
@@ -1006,7 +1076,7 @@ module ancud_ce_tb;
       pass = ended_pass;
       if (register_checks) begin
         read_reg(ADDR_RLM, value);
-        check_value($sformatf("RLM after pass %0d", pass), value, rlm_reg_memory[pass]);
+        check_value($sformatf("RLM after pass %0d", pass), value, rlm_reg_memory[pass_data[pass]]);
       end
     end
   end
@@ -1235,6 +1305,86 @@ module ancud_ce_tb;
     end
   endtask
 
+  // rst_n falls once RE cut - 1 of the symbol has been taken, and the FFT goes
+  // on with the rest of the symbol without fft_first. The block must drop the
+  // partial symbol and take the rest as REs outside any symbol, so that no
+  // flag, register or pass sees it. A core reset before the cut restarts the
+  // symbol, as in send_symbol.
+  task automatic cut_symbol(input int symbol, input int cut);
+    int re;
+    int rest;
+    int resets_seen;
+    int edges;
+
+    re             = 0;
+    resets_seen    = core_resets;
+    current_symbol = symbol;
+    while (re < cut) begin
+      @(drive_point);
+      fft_strobe = 1'b0;
+      if (core_resets != resets_seen) begin
+        re          = 0;
+        resets_seen = core_resets;
+      end
+      fft_valid  = 1'b1;
+      fft_first  = re == 0;
+      fft_data   = fft_memory[symbol * SUBCARRIERS + re];
+      fft_slot   = re == 0 ? tag_memory[symbol][12:8] : 5'($urandom);
+      fft_symbol = re == 0 ? tag_memory[symbol][3:0]  : 4'($urandom);
+      @(sample_point);
+      if (fft_valid && fft_ready) begin
+        re++;
+      end
+    end
+
+    // Core reset with the rest of the symbol offered
+    @(drive_point);
+    $display("cycle %0d: rst_core: core reset after RE %0d of symbol %0d, rest of the symbol without fft_first", cycle,
+             cut - 1, symbol);
+    assert_reset(RESET_CORE);
+    rest  = 0;
+    edges = 0;
+    while (re < SUBCARRIERS) begin
+      fft_valid  = 1'b1;
+      fft_first  = 1'b0;
+      fft_data   = fft_memory[symbol * SUBCARRIERS + re];
+      fft_slot   = 5'($urandom);
+      fft_symbol = 4'($urandom);
+      @(sample_point);
+      if (fft_valid && fft_ready) begin
+        re++;
+        rest++;
+      end
+      @(drive_point);
+      edges++;
+      if (edges >= CORE_RESET_MIN) begin
+        rst_n = 1'b1;
+      end
+    end
+    fft_valid = 1'b0;
+    if (rest != SUBCARRIERS - cut) begin
+      report_error($sformatf("%0d REs of the rest of symbol %0d taken, not %0d", rest, symbol, SUBCARRIERS - cut));
+    end
+
+    // Nothing of the partial symbol left
+    write_reg(ADDR_CTRL, CTRL_RUN | CTRL_READY);
+    check_reg(ADDR_STATUS,  32'h0000_3000);
+    check_reg(ADDR_DOPPLER, DOPPLER_RESET);
+    check_reg(ADDR_NOISE,   32'h0);
+
+    // A strobe finds no valid symbol
+    @(drive_point);
+    fft_strobe = 1'b1;
+    @(drive_point);
+    fft_strobe = 1'b0;
+    wait_cycles(100);
+    check_reg(ADDR_STATUS, 32'h0000_3000);
+    if (pass_open) begin
+      report_error($sformatf("a pass started on the partial symbol %0d", symbol));
+    end
+    $display("cycle %0d: rst_core: partial symbol %0d dropped, sending it again", cycle, symbol);
+  endtask
+
   task automatic run_reset_case(input string name, input bit core);
     int symbol;
     int pass;
@@ -1252,7 +1402,16 @@ module ancud_ce_tb;
       pass += int'(sched_memory[i][0]);
     end
     fork
-      play_symbols(0, case_symbols - 1);
+      begin
+        if (core) begin
+          play_symbols(0, symbol - 1);
+          cut_symbol(symbol, PARTIAL_RES);
+          play_symbols(symbol, case_symbols - 1);
+        end
+        else begin
+          play_symbols(0, case_symbols - 1);
+        end
+      end
       begin
         wait_mid_pass(pass);
         $display("cycle %0d: %s reset at output %0d of pass %0d, before symbol %0d", cycle, name, re_index, pass,
@@ -1719,6 +1878,60 @@ module ancud_ce_tb;
   // ==========================================================================
   // tables
   // ==========================================================================
+  // One symbol with a strobe after each of two counts of taken REs, so both
+  // strobes arrive while the symbol is in ingest
+  task automatic send_symbol_strobed(input int symbol, input int first_strobe, input int second_strobe);
+    int re;
+    re             = 0;
+    strobes_sent   = 0;
+    current_symbol = symbol;
+    while (re < SUBCARRIERS) begin
+      @(drive_point);
+      fft_strobe = (strobes_sent == 0 && re == first_strobe) || (strobes_sent == 1 && re == second_strobe);
+      fft_valid  = 1'b1;
+      fft_first  = re == 0;
+      fft_data   = fft_memory[symbol * SUBCARRIERS + re];
+      fft_slot   = re == 0 ? tag_memory[symbol][12:8] : 5'($urandom);
+      fft_symbol = re == 0 ? tag_memory[symbol][3:0]  : 4'($urandom);
+      @(sample_point);
+      if (fft_strobe) begin
+        $display("cycle %0d: tables: strobe after RE %0d of symbol %0d", cycle + 1, re - 1, symbol);
+        strobes_sent++;
+      end
+      if (fft_valid && fft_ready) begin
+        re++;
+      end
+    end
+    ended_symbol = symbol;
+    symbols_done++;
+    -> symbol_end;
+    fft_idle();
+  endtask
+
+  // A strobe in the cycle in which rlm_valid is high. The previous pass has
+  // then ended, so the strobe makes a new pass pending without an overrun.
+  task automatic strobe_with_result(input int limit);
+    int waited;
+    waited = 0;
+    @(drive_point);
+    while (!rlm_valid && waited < limit) begin
+      @(drive_point);
+      waited++;
+    end
+    if (!rlm_valid) begin
+      report_error($sformatf("no rlm_valid within %0d cycles", limit));
+      return;
+    end
+    fft_strobe = 1'b1;
+    @(sample_point);
+    $display("cycle %0d: tables: strobe in the cycle of rlm_valid", cycle + 1);
+    if (!rlm_valid) begin
+      report_error("rlm_valid fell before the strobe was sampled");
+    end
+    @(drive_point);
+    fft_strobe = 1'b0;
+  endtask
+
   task automatic run_tables();
     logic [31:0] doppler;
     int          base;
@@ -1752,6 +1965,14 @@ module ancud_ce_tb;
     read_expect(eesm_addr(3),        32'h0, 32'hFFFF_FFFF, SLVERR);
     read_expect(bler_addr(200),      32'h0, 32'hFFFF_FFFF, SLVERR);
 
+    // Strobe during the pass
+    note_step("tables: strobe during pass 0");
+    pulse_strobe();
+    fft_idle();
+    read_expect(ADDR_STATUS, 32'h1 | (32'h1 << PASS_OVERRUN), 32'h1 | (32'h1 << PASS_OVERRUN), OKAY);
+    write_reg(ADDR_STATUS, 32'h1 << PASS_OVERRUN);
+    read_expect(ADDR_STATUS, 32'h1, 32'h1 | (32'h1 << PASS_OVERRUN), OKAY);
+
     // Run cleared, pass still busy
     write_reg(ADDR_CTRL, 32'h0);
     read_expect(ADDR_STATUS, 32'h1, 32'h1 << PASS_BUSY, OKAY);
@@ -1767,6 +1988,11 @@ module ancud_ce_tb;
     if (pass_index != 0 || !pass_open) begin
       report_error("pass 0 ended before the window writes were done; the check proves nothing");
     end
+
+    // Strobe with the result of pass 0, dropped at the check as run is clear
+    strobe_with_result(120000);
+    wait_cycles(4);
+    read_expect(ADDR_STATUS, 32'h0, (32'h1 << PASS_BUSY) | (32'h1 << PASS_OVERRUN), OKAY);
 
     // Tables unchanged after the pass
     wait_passes(1, 120000);
@@ -1792,10 +2018,43 @@ module ancud_ce_tb;
     end
 
     // Pass 1 with a staged lower half pending
+    // Its strobe comes during the ingest of symbol 3 and makes the pass
+    // pending until the symbol ends. A second strobe finds it pending.
+    // STATUS.pass_busy is not judged while the pass is pending, because the
+    // block raises it at once and the specification from the start (DR-32).
     write_expect(eesm_addr(0), eesm_image[0], 4'h3, SLVERR);
     write_reg(ADDR_CTRL, CTRL_RUN);
-    play_symbols(2, 3);
-    wait_passes(2, 120000);
+    play_symbols(2, 2);
+    note_step("tables: two strobes during the ingest of symbol 3");
+    fork
+      send_symbol_strobed(3, 1000, 2000);
+      begin
+        wait (strobes_sent == 1);
+        read_expect(ADDR_STATUS, 32'h1 << INGEST_BUSY, 32'h3E, OKAY);
+        wait (strobes_sent == 2);
+        read_expect(ADDR_STATUS, (32'h1 << INGEST_BUSY) | (32'h1 << PASS_OVERRUN), 32'h3E, OKAY);
+        if (pass_open || pass_index != 1) begin
+          report_error("pass 1 started before symbol 3 ended");
+        end
+      end
+    join
+    wait_outputs(16);
+    write_reg(ADDR_STATUS, 32'h1 << PASS_OVERRUN);
+    read_expect(ADDR_STATUS, 32'h1, (32'h1 << PASS_BUSY) | (32'h1 << PASS_OVERRUN), OKAY);
+
+    // Strobe with the result of pass 1, with run set
+    // The pass that follows runs on the same history, so it must repeat
+    // pass 1. It is cut by a core reset after its first symbol.
+    note_step("tables: strobe in the cycle of rlm_valid of pass 1, with run set");
+    pass_data[2]   = 1;
+    passes_allowed = 3;
+    strobe_with_result(120000);
+    wait_outputs(SUBCARRIERS);
+    read_expect(ADDR_STATUS, 32'h1, (32'h1 << PASS_BUSY) | (32'h1 << PASS_OVERRUN), OKAY);
+    if (pass_index != 2) begin
+      report_error("no pass followed the strobe in the cycle of rlm_valid");
+    end
+    pulse_reset(RESET_CORE);
 
     // Upper half completes the word
     write_reg(ADDR_CTRL, 32'h0);
@@ -1861,11 +2120,30 @@ module ancud_ce_tb;
     read_expect(ADDR_STATUS, 32'h1 << TABLES_LOST, 32'h0F07 | (32'h1 << TABLES_LOST), OKAY);
   endtask
 
-  task automatic run_bist();
-    longint start;
-    int     waited;
+  // A rising edge on mbist_start, held for two cycles or until mbist_done
+  // from an earlier run has fallen
+  task automatic start_from_pin(output longint start);
+    int waited;
+    @(drive_point);
+    mbist_start = 1'b1;
+    start = cycle + 1;
+    waited = 0;
+    while ((mbist_done || waited < 2) && waited < 8) begin
+      @(sample_point);
+      waited++;
+    end
+    if (mbist_done) begin
+      report_error("mbist_done stays high after an accepted start");
+    end
+    mbist_start = 1'b0;
+  endtask
 
-    watchdog_limit = 300000;
+  task automatic run_bist();
+    longint      start;
+    int          waited;
+    logic [31:0] ici;
+
+    watchdog_limit = 400000;
     fft_gaps = 1'b0;
     load_case("workload");
     reset_block();
@@ -1894,19 +2172,30 @@ module ancud_ce_tb;
     join
     check_bist_results();
 
-    // BIST from the pin
-    @(drive_point);
-    mbist_start = 1'b1;
-    start = cycle + 1;
-    waited = 0;
-    while (mbist_done && waited < 8) begin
+    // Core reset in the middle of a run
+    note_step("bist: core reset in the middle of a run");
+    start_from_pin(start);
+    wait_cycles(1200);
+    read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_BUSY, 32'h7, OKAY);
+    pulse_reset(RESET_CORE);
+    check_core_pins();
+    check_core_reset();
+
+    // Core reset in the cycle after mbist_done rises
+    note_step("bist: core reset right after a run");
+    start_from_pin(start);
+    while (!mbist_done && cycle - start < longint'(BIST_LIMIT) + 500) begin
       @(sample_point);
-      waited++;
     end
-    if (mbist_done) begin
-      report_error("mbist_done stays high after an accepted start");
+    if (!mbist_done) begin
+      report_error("BIST before the core reset did not finish");
     end
-    mbist_start = 1'b0;
+    pulse_reset(RESET_CORE);
+    check_core_pins();
+    check_core_reset();
+
+    // BIST from the pin
+    start_from_pin(start);
     watch_bist(start, "mbist_start");
     check_bist_results();
 
@@ -1977,6 +2266,59 @@ module ancud_ce_tb;
     // No pass from the dropped strobe
     wait_passes(1, 120000);
     wait_cycles(3000);
+
+    // BIST between two passes with CTRL.run set
+    // No sinr_valid or rlm_valid may follow until CTRL.tables_ready is
+    // written, and a write of it during the run is ignored.
+    note_step("bist: BIST between two passes with CTRL.run set");
+    check_reg(ADDR_CTRL, CTRL_RUN);
+    passes_allowed = pass_index;
+    start_from_pin(start);
+    fork
+      watch_bist(start, "mbist_start with CTRL.run set");
+      begin
+        wait_cycles(100);
+        write_reg(ADDR_CTRL, CTRL_RUN | CTRL_READY);
+      end
+    join
+    check_bist_results();
+    check_reg(ADDR_CTRL,   CTRL_RUN);
+    check_reg(ADDR_STATUS, STATUS_RESET);
+
+    // Two symbols and a strobe with the tables lost
+    // BIST keeps the loop state, so class 1 from pass 0 picks the ICI
+    // coefficient at each first RE. Class 1 is given class 0's coefficient,
+    // which the symbols had when they were first sent, and the model's pass 0
+    // then holds again.
+    note_step("bist: two symbols and a strobe with STATUS.tables_lost set");
+    ici = init_value(ADDR_ICI_COEF, 32'h0);
+    write_reg(ADDR_ICI_COEF, {ici[31:16], ici[7:0], ici[7:0]});
+    register_checks = 1'b0;
+    play_symbols(0, 0);
+    wait_cycles(UPDATE_WAIT);
+    check_reg(ADDR_DOPPLER, doppler_memory[1]);
+    check_reg(ADDR_NOISE,   noise_memory[0]);
+    play_symbols(1, 1);
+    strobe_waiting = 1'b0;
+    wait_cycles(UPDATE_WAIT);
+    check_reg(ADDR_DOPPLER, doppler_memory[1]);
+    check_reg(ADDR_NOISE,   noise_memory[1]);
+    check_reg(ADDR_STATUS,  32'h0000_1308);
+    if (pass_open || pass_index != passes_allowed) begin
+      report_error("a pass started while STATUS.tables_lost was set after BIST");
+    end
+
+    // Tables rewritten, then pass 0 again
+    note_step("bist: tables rewritten, pass 0 again against the model");
+    write_reg(ADDR_CTRL, 32'h0);
+    replay_init(1'b0, 1'b0);
+    register_checks       = 1'b1;
+    pass_data[pass_index] = 0;
+    passes_allowed        = pass_index + 1;
+    pulse_strobe();
+    fft_idle();
+    wait_passes(passes_allowed, 120000);
+    wait_cycles(UPDATE_WAIT + 200);
   endtask
 
   // ==========================================================================
@@ -2072,6 +2414,39 @@ module ancud_ce_tb;
   // ==========================================================================
   // divphase
   // ==========================================================================
+  // A table read is started, axi_clk is stopped offset cycles later, and the
+  // phase comes back for a core reset of minimum length. The read must still
+  // be answered, with its entry or with SLVERR, because axi_clk runs during
+  // the reset and the AXI side sees the core in reset.
+  task automatic read_over_stop(input int offset, input int entry, output bit refused);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+
+    wait_axi_drive();
+    axi_stall_allowed = 1'b1;
+    fork
+      axi_read(eesm_addr(entry), data, resp, done, 1'b1);
+      begin
+        repeat (offset) @(drive_point);
+        phase_mode = PHASE_LOW;
+        wait_cycles(24);
+        phase_mode = PHASE_TOGGLE;
+        @(drive_point);
+        hold_reset(RESET_CORE, CORE_RESET_MIN, AXI_RESET_MIN);
+      end
+    join
+    axi_stall_allowed = 1'b0;
+
+    $display("cycle %0d: table read with axi_clk stopped %0d cycles after its start: response %0d, data %08h", cycle,
+             offset, resp, data);
+    refused = done && resp === SLVERR;
+    if (!done || !((resp === OKAY && data === eesm_image[entry]) || (resp === SLVERR && data === 32'h0))) begin
+      report_error($sformatf("table read over a stopped axi_clk and a core reset at %0d: %08h, response %0d", offset,
+                             data, resp));
+    end
+  endtask
+
   task automatic run_divider_phase();
     logic [31:0] data;
     logic [31:0] scramble;
@@ -2081,6 +2456,8 @@ module ancud_ce_tb;
     bit          write_done;
     logic [40:0] frozen;
     int          outputs;
+    int          refusals;
+    bit          refused;
 
     watchdog_limit = 300000;
     fft_gaps = 1'b0;
@@ -2149,6 +2526,20 @@ module ancud_ce_tb;
 
     wait_passes(1, 120000);
     wait_cycles(500);
+
+    // Table reads over a stopped axi_clk and a core reset (DR-26)
+    note_step("divphase: table reads over a stopped axi_clk, then a core reset");
+    write_reg(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1 << PASS_BUSY, OKAY);
+    refusals = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      read_over_stop(offset, 5 * offset, refused);
+      refusals += int'(refused);
+    end
+    if (refusals == 0) begin
+      report_error("no table read met the core reset; the stopped axi_clk check proves nothing");
+    end
+    read_expect(eesm_addr(60), eesm_image[60], 32'hFFFF_FFFF, OKAY);
   endtask
 
   // ==========================================================================
@@ -2200,25 +2591,26 @@ module ancud_ce_tb;
   // ==========================================================================
   initial begin : main
     string test;
-    errors            = 0;
-    reports           = 0;
-    report_limit      = REPORT_LIMIT;
+    errors             = 0;
+    reports            = 0;
+    report_limit       = REPORT_LIMIT;
     void'($value$plusargs("report_limit=%d", report_limit));
-    sinr_mismatches   = 0;
-    watchdog_limit    = 2000000;
-    core_resets       = 0;
-    axi_resets        = 0;
-    core_known        = 1'b0;
-    axi_known         = 1'b0;
-    axi_stall_allowed = 1'b0;
-    register_checks   = 1'b0;
-    axi_write_lock    = 1'b0;
-    axi_read_lock     = 1'b0;
-    axi_skew          = 1'b0;
-    fft_gaps          = 1'b0;
-    figure_pass       = -1;
-    passes_allowed    = 0;
-    current_symbol    = -1;
+    sinr_mismatches    = 0;
+    watchdog_limit     = 2000000;
+    core_resets        = 0;
+    axi_resets         = 0;
+    core_known         = 1'b0;
+    axi_known          = 1'b0;
+    axi_stall_allowed  = 1'b0;
+    axi_output_changes = 0;
+    register_checks    = 1'b0;
+    axi_write_lock     = 1'b0;
+    axi_read_lock      = 1'b0;
+    axi_skew           = 1'b0;
+    fft_gaps           = 1'b0;
+    figure_pass        = -1;
+    passes_allowed     = 0;
+    current_symbol     = -1;
     drive_idle();
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
