@@ -803,7 +803,7 @@ module axi_regs
       if (bist_accepted) begin
         tables_lost_q <= 1'b1;
       end
-      else if (tables_ready_pulse) begin
+      else if (tables_ready_pulse && !bist_busy) begin
         tables_lost_q <= 1'b0;
       end
 
