@@ -8,13 +8,16 @@ Ancud-CE Design Review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each of them worked concrete cases through one kind of fault across the whole design (ordinary
 operation, limits and mode changes, budgets), and the plan was corrected for findings DR-1 to
-DR-10. Findings DR-11 onward were found while the specification was written. Each finding gives
+DR-10. Findings DR-11 to DR-26 were found while the specification and the RTL were written, and
+DR-27 to DR-31 are cases of a second review of the plan. DR-32 and DR-33 were found while the
+checks for that review were written. Each finding gives
 the case that fails, its severity, the fix or the reason for none, and the run that covers it.
 Section and figure numbers refer to *Ancud-CE Specification*.
 
 Runs marked "first full pass" are the first end-to-end sign-off of the frozen RTL (run E of the run
-records, which failed in setup, slew, clock slew and routing). DR-14 and DR-15 are open, and their
-proposed fixes change the architecture and need the same review before they are built. DR-24 and
+records, which failed in setup, slew, clock slew and routing). DR-14, DR-15, DR-32 and DR-33 are
+open. The proposed fixes of DR-14 and DR-15 change the architecture and need the same review
+before they are built. DR-24 and
 DR-25 change the plan's two-flop reset synchronizers, and the specification describes the result.
 
 .. list-table:: Findings of the plan review and of the specification
@@ -143,8 +146,8 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
      - The window checks are repeated in the core. A pending pass waits for a table access in
        progress, a BIST start is refused during one, and ``fft_ready`` is low while a BIST start
        is decided.
-     - ``test=tables`` (table reads racing ``CTRL.run`` writes), ``test=bist`` (start during a
-       table access and with REs offered)
+     - ``test=tables`` (table reads racing ``CTRL.run`` writes), ``test=bist`` (start with REs
+       offered). A start during a table access is not tested (DR-33).
    * - DR-14
      - NR sends the TRS in bursts of two slots every 10 to 80 ms. The first two symbols of a burst
        correlate with symbols of the previous burst. At 843 Hz over 10 ms the phase turns 8.4
@@ -256,9 +259,79 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
    * - DR-26
      - A table request in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when
        ``rst_n`` pulses is never aborted, and the core side waits for the request to drop, so the
-       AXI port can hang. Found by reading the slave, not simulated.
+       AXI port can hang. Found by reading the slave. In simulation, with the phase held through
+       the reset, reads whose ``axi_clk`` stopped 2 to 11 cycles after their start got no
+       response.
      - low
-     - Open. A fix must abort the request from the core side without an ``axi_clk`` edge.
+     - Ruled out. ``clk_div_phase`` must alternate at every edge of a reset (section 9.1), so
+       ``axi_clk`` has an edge while the core is in reset and the AXI side aborts the request
+       with SLVERR. The RTL is unchanged.
+     - every run (phase alternating and an ``axi_clk`` edge in each reset), ``test=divphase``
+       (table reads with ``axi_clk`` stopped 0 to 11 cycles after their start, then the phase
+       back and a minimum core reset; each read answered)
+   * - DR-27
+     - ``rst_n`` is asserted after RE 2,000 of a TRS symbol and the FFT goes on sending the rest
+       of that symbol without ``fft_first``. If the rest completed the symbol, its valid flag,
+       noise power and Doppler update would come from a partial symbol.
+     - medium
+     - None needed. The reset ends the partial symbol, and REs before the next ``fft_first``
+       are ignored (section 3.1).
+     - ``test=rst_core`` (STATUS, DOPPLER and NOISE at their reset values after the rest, a
+       strobe dropped without overrun, then the symbol again and every later symbol and pass
+       against the model)
+   * - DR-28
+     - BIST runs between two passes with ``CTRL.run`` set, and software writes
+       ``CTRL.tables_ready`` during the run. The write cleared ``STATUS.tables_lost``, so the next
+       strobe started a pass on the tables that March C- had left at zero, with ``sinr_valid`` and
+       ``rlm_valid``. ``rst_n`` during a run and right after it must leave no result behind.
+     - medium
+     - ``CTRL.tables_ready`` is ignored while BIST runs, as the interface specifies. The RTL was
+       changed after ``test=bist`` failed on it. ``rst_n`` clears the results as specified.
+     - ``test=bist`` (no output with the tables lost, then the tables rewritten and the pass
+       against the model; ``rst_n`` 1,200 cycles into a run and in the cycle after
+       ``mbist_done``), ``test=rst_min``
+   * - DR-29
+     - The testbench places its AXI transfers on the ``clk`` edges that its own copy of the
+       divider marks as ``axi_clk`` edges. A block whose divider took another phase, or ignored
+       its own value, could pass checks made on the wrong edges.
+     - low
+     - None needed. Section 8 gives the edge rule (sampled phase AND NOT the divider flop), and
+       the testbench now checks it at the ports.
+     - every run (AXI outputs change only at the ``axi_clk`` edges of the rule, or fall when
+       ``axi_rst_n`` is asserted), ``test=divphase`` (phase stuck high and low)
+   * - DR-30
+     - A slot strobe arrives during the ingest of a symbol, a second one while that pass is
+       pending, one during a pass and one in the cycle of ``rlm_valid``. A pass started at the
+       strobe would read a symbol still being written.
+     - medium
+     - None needed. The overrun check is made at the strobe and the start conditions at the end
+       of the symbol (section 3.2, *Ancud-CE Interface* section 3.3).
+     - ``test=tables`` (strobes after REs 999 and 1,999 of a symbol, one overrun, the pass at the
+       symbol end against the model; strobes with ``rlm_valid``, dropped with ``CTRL.run`` clear
+       and starting a repeat of the pass with it set), ``test=bist`` (strobe during a pass)
+   * - DR-31
+     - ``fft_ready`` returns to the FFT's registers, and without an output budget its path from
+       the ingest's ready flop would be timed only against the full cycle.
+     - medium
+     - The limits hold ``fft_ready`` to 376 ps in ``func`` and ``mbist``. The port constraints,
+       read by the SDC of both modes, set its output delay to 376 ps.
+     - sign-off timing in ``func`` and ``mbist`` (not run for this change)
+   * - DR-32
+     - A strobe during the ingest of a symbol makes a pass pending, and ``STATUS.pass_busy`` reads
+       1 at once. The specification defines ``pass_busy`` from the cycle after the start
+       decision, while DR-21 uses it for a pass running or pending. Table accesses are refused
+       while a pass is pending, where section 3.4 lets a pending pass wait for them.
+     - low
+     - Open. Either the specification defines ``pass_busy`` as running or pending, or the RTL
+       reports a pending pass apart and makes it wait for a table access.
+     - ``test=tables`` shows it; the bit is not judged while a pass is pending
+   * - DR-33
+     - A BIST start must be refused while a table access is in progress in the core (section
+       3.5). The BIST controller sees only the pass and ingest state, so a start in the cycles of
+       a table read is accepted and the collars can switch under it. Found by reading the RTL,
+       not simulated.
+     - medium
+     - Open. The table access state must join the idle condition of the BIST start.
      - none yet
 
 2 Runs
@@ -274,23 +347,31 @@ The runs named above are listed below with what they check.
      - Check
    * - ``test=workload``
      - five slots back to back against the model, ``FIGURE slot_cycles`` at most 91,728
+   * - every run
+     - AXI outputs change only at ``axi_clk`` edges, ``clk_div_phase`` alternates and
+       ``axi_clk`` has an edge in every reset
    * - ``test=rst_core``
-     - ``rst_n`` in mid-traffic, then the passes that follow against the model
+     - ``rst_n`` in mid-traffic and after RE 2,000 of a symbol whose rest follows without
+       ``fft_first``, then the passes that follow against the model
    * - ``test=rst_axi``
      - ``axi_rst_n`` during a pass, which finishes, and the configuration replayed
    * - ``test=rst_min``
      - each reset at its minimum length, alone and together, from random start states and in each
        cycle of a table handshake, with an access in the first cycle after the release
    * - ``test=tables``
-     - each window refused while a pass can use it, and written and read back when idle
+     - each window refused while a pass can use it, and written and read back when idle;
+       strobes during ingest, during a pass and with ``rlm_valid``
    * - ``test=bist``
-     - starts refused while busy, a run with its results, the loss status afterwards
+     - starts refused while busy, a run with its results, the loss status afterwards; ``rst_n``
+       during and right after a run; a run between passes with ``CTRL.run`` set and no output
+       until the tables are back
    * - ``test=bist_fault``
      - a stuck bit in one history macro, reported over AXI with its macro index and address
    * - ``test=edges``
      - k0 = 0 and k0 = 3 against the model
    * - ``test=divphase``
-     - ``clk_div_phase`` alternating, stuck high and stuck low
+     - ``clk_div_phase`` alternating, stuck high and stuck low; table reads over a stopped
+       ``axi_clk`` and a core reset
    * - ``test=doppler``
      - a Doppler step between bursts, DOPPLER register after each symbol
    * - BIST fault simulation (``tests/bist``)

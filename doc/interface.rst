@@ -31,7 +31,8 @@ Port               Dir  Width  Meaning
 
 ``axi_clk`` rises at the ``clk`` edge after each edge that samples ``clk_div_phase`` high while the
 divider flop is low. A phase stuck low stops ``axi_clk``, and a phase stuck high leaves it running
-at half rate with an undefined phase.
+at half rate with an undefined phase. ``clk_div_phase`` must alternate at every rising ``clk`` edge
+at which ``rst_n`` or ``axi_rst_n`` is low.
 
 1.2 FFT port
 ------------

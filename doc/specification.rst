@@ -627,8 +627,12 @@ The ready and valid outputs of a domain are forced low by a port-gate flop of th
 is a further copy of the third stage. The core's gate is clocked by ``clk`` and the AXI slave's
 by ``axi_clk``, so each output leaves a flop of its own clock. The gates clear asynchronously from
 the pin, so the outputs fall as soon as the pin falls, and no port accepts a transfer while the
-logic behind it is in reset. During a reset ``clk`` must run and ``clk_div_phase`` must
-alternate.
+logic behind it is in reset.
+
+``clk`` must run while either reset pin is low, and ``clk_div_phase`` must alternate at every
+rising ``clk`` edge at which either pin is low. ``axi_clk`` then has an edge while the core is in
+reset, and the AXI side aborts a table request in flight with SLVERR. A phase held through a core
+reset can leave that request unanswered (DR-26 in *Ancud-CE Design Review*).
 
 9.2 Minimum lengths
 -------------------

@@ -94,7 +94,7 @@ address plus one exited with "22 of 23 runs failed", and the script exits 1 when
 is unset.
 
 5 Re-pipelined RTL
-=================
+==================
 
 The RTL of commit ``f3ed13b`` (``runs/timing_closure.rst``) was checked again on the working
 copy of the bench. The bench passes all twelve runs with the figures below.
@@ -144,3 +144,73 @@ mutant run passed with 100% of the general draw and 90% of the control draw, and
 The reading of the AXI slave for the mutant found a further case, not simulated: a table request
 in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when ``rst_n`` pulses is never
 aborted, and the port would wait for it. It stands as DR-26 in the design review.
+
+6 Checks of the second plan review
+==================================
+
+The bench gained the checks of DR-26 to DR-31 (``doc/design_review.rst``) inside its twelve runs.
+``rst_core`` now cuts the marked symbol with a minimum ``rst_n`` after RE 2,000 and sends the
+rest without ``fft_first``. ``bist`` adds ``rst_n`` in the middle of a run and in the cycle after
+``mbist_done``, and a run between two passes with ``CTRL.run`` set. ``tables`` sends strobes
+during the ingest of a symbol, during a pass and in the cycle of ``rlm_valid``. ``divphase``
+stops ``axi_clk`` under a table read and then applies a core reset. Every run checks that the
+AXI outputs change only at the ``axi_clk`` edges of the divider rule and that ``clk_div_phase``
+alternates in every reset.
+
+The first run of ``bist`` (commit ``428fb27``, built with the bench check's Verilator command)
+failed on a fault of the RTL. ``CTRL.tables_ready`` written during the BIST run cleared
+``STATUS.tables_lost``, and the strobe after the next two symbols started a pass on the zeroed
+tables::
+
+    ERROR cycle 144831: read of 0008: expected 00000008 (mask 00000f0f), got 00003000
+    ERROR cycle 152543: sinr_valid outside any expected pass (1 passes so far)
+
+The interface specification ignores that write while BIST runs. The clear of ``tables_lost`` in
+``axi_regs.sv`` now also needs ``bist_busy`` low (commit ``c2be6c5``), and the run passes. The
+repeated pass after the tables are rewritten matches the model's pass 0.
+
+Each new check was also run once against a wrong input, on a copy of the sources.
+
+========================================================  ==============================================
+Wrong input                                               Result
+========================================================  ==============================================
+Divider flop taking the inverted phase                    "AXI outputs changed ... at a clk edge that
+                                                          is no axi_clk edge" at cycle 12
+Divider flop taking the phase without feedback            same report when the phase is stuck high
+Phase held through the core reset of ``divphase``         "clk_div_phase did not alternate during a
+                                                          reset", and reads stopped 2 to 11 cycles
+                                                          after their start got no response (DR-26)
+Ingest ``receiving_q`` kept through ``rst_n``             STATUS 00003002 after the rest of the cut
+                                                          symbol, then a watchdog
+Pass start not waiting for the symbol end                 RTL assertion ``pass_apart_from_ingest``
+========================================================  ==============================================
+
+The tables run also showed that ``STATUS.pass_busy`` reads 1 while a pass is only pending, where
+the specification starts it at the start decision. The bench does not judge that bit while a pass
+is pending, and the case stands open as DR-32. A BIST start during a table access (DR-33) is not
+tested.
+
+The figures before and after are listed below. Both bench checks ran with the machine's load
+average at about 12 on 15 cores, so the times vary by about 10%.
+
+===================================================  ==============  ==============
+Figure                                               Before          After
+===================================================  ==============  ==============
+Simulated time of the twelve runs                    2,698 us        2,837 us
+Bench time in all (``rtl_simulation_s``)             34.8 s          37.6 s, 36.1 s
+``bist``, ``tables``, ``rst_core``, ``divphase``     130, 231, 449,  259, 237, 452,
+simulated time                                       120 us          121 us
+Lines and branches covered                           99.37%, 98.60%  99.37%, 98.60%
+Mutants caught, general and control draw             100%, 90%       100%, 90%
+===================================================  ==============  ==============
+
+``signoff run signoff/ancud_ce.toml --only bench,coverage,mutants`` on commit ``c2be6c5``::
+
+    PASS  bench        15 of 15 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 173 s
+    PASS  mutants      2 of 2 items passed, 637 s
+            note: survivor 101 (control): rtl/time_interp.sv:153: g_lane[1].u_time_interp.stage1_valid stuck at 1
+            note: survivor 102 (control): rtl/doppler_est.sv:271: 'step_q == STORE_POWER' stuck at 1 ...
+
+The survivors are the two of section 5, with the same answers. Gate simulation, the four-state
+reset simulation and the timing of ``fft_ready`` (DR-31) were not run for this change.
