@@ -2020,8 +2020,8 @@ module ancud_ce_tb;
     // Pass 1 with a staged lower half pending
     // Its strobe comes during the ingest of symbol 3 and makes the pass
     // pending until the symbol ends. A second strobe finds it pending.
-    // STATUS.pass_busy is not judged while the pass is pending, because the
-    // block raises it at once and the specification from the start (DR-32).
+    // STATUS.pass_busy is left out while the pass is pending. The block
+    // raises it at once, while its definition starts it at the start decision.
     write_expect(eesm_addr(0), eesm_image[0], 4'h3, SLVERR);
     write_reg(ADDR_CTRL, CTRL_RUN);
     play_symbols(2, 2);
@@ -2527,7 +2527,7 @@ module ancud_ce_tb;
     wait_passes(1, 120000);
     wait_cycles(500);
 
-    // Table reads over a stopped axi_clk and a core reset (DR-26)
+    // Table reads over a stopped axi_clk and a core reset
     note_step("divphase: table reads over a stopped axi_clk, then a core reset");
     write_reg(ADDR_CTRL, 32'h0);
     read_expect(ADDR_STATUS, 32'h0, 32'h1 << PASS_BUSY, OKAY);
