@@ -5,116 +5,207 @@ Ancud-CE Integration Notes
 1 Placement
 ===========
 
-Ancud-CE is delivered as one flat hard block of about 312 x 208 um (*Ancud-CE Specification*,
-section 11.1) for each component carrier. The FFT sits to the west of it and link adaptation to
-the east. The pins are placed as follows, and the north edge carries none.
+The modem contains two instances of ``ancud_ce``, one for each component carrier. Each is a flat
+hard block with its own pins, supply grid and bump field. The die is 344.25 x 229.50 um, fixed at
+RTL freeze (*Ancud-CE Specification*, section 11.1). Runs E and F, whose figures appear below,
+still have the earlier die of 340.20 x 226.80 um.
 
-=======  ===========================================================  ====
-Edge     Pins                                                         Count
-=======  ===========================================================  ====
-west     ``fft_``                                                     109
-east     ``sinr_``, ``rlm_``                                          50
-south    ``axi_``, ``mbist_``, ``scan_``, ``clk`` at mid-edge,        147
+Each instance is placed with its FFT to the west and its link adaptation to the east. The pins
+lie on three edges as follows, and the north edge carries none.
+
+=======  ==========================================================  =====
+Edge     Pins                                                        Count
+=======  ==========================================================  =====
+west     ``fft_``                                                    109
+east     ``sinr_``, ``rlm_``                                         50
+south    ``axi_``, ``mbist_``, ``scan_``, ``clk`` at mid-edge,       147
          ``rst_n``, ``axi_rst_n``, ``clk_div_phase``, ``test_mode``
-=======  ===========================================================  ====
+=======  ==========================================================  =====
 
-Signals use M1 to M7 inside the block. M8 and M9 carry power only, and the chip must not route
-signals over the block on those layers.
+Signals use M1 to M7 inside the block, and M8 and M9 carry its supply only. The chip must not
+route signals over the block.
+
+1.1 Pin order
+-------------
+
+The pins follow the port order of the RTL (*Ancud-CE Interface*, section 1), and the bits of a bus
+follow in ascending index. The west pins are on M4 and run from the north down, starting below
+the coefficient banks. The east pins are on M4 and run from the north down below the EESM and BLER
+tables, ``sinr_`` first. The south pins are on M5 at a pitch of 0.48 um. From west to east they
+carry the AXI ports, ``axi_rst_n``, ``rst_n`` and ``clk_div_phase``, then ``clk`` at mid-edge,
+then ``test_mode`` and the ``mbist_`` and ``scan_`` pins. The position and layer of every pin are
+given by the LEF of the hand-off views (section 8).
 
 2 Clock
 =======
 
-The block's ``clk`` pin hangs off the same modem tree as the FFT and the demodulator. Inside the
-block the tree reaches each flop and macro clock pin in at most 350 ps (420 ps for ``axi_clk``)
-with at most 80 ps of skew, and it aims at 300 ps. The port budgets count from the mean clock
-arrival at the block's own registers. The chip tree must therefore deliver ``clk`` to the pin
-earlier than to the neighbours' registers by the block's insertion, as reported in the block's
-timing model, so that the registers on both sides of each port see the same mean arrival.
+The ``clk`` pin of each instance hangs on the modem tree that also feeds the FFT and the
+demodulator. Inside the block one tree reaches every register and every macro clock pin, and
+``axi_clk`` is gated from it at the root of the trunk, so both clocks count from the ``clk``
+pin. The chip must add no divider or gate for the block's AXI clock.
 
-The chip must not add a divider or gate for the AXI clock of the block. The block makes
-``axi_clk`` itself from ``clk`` and ``clk_div_phase``.
+2.1 Insertion
+-------------
+
+The insertion below was measured on run F's final database (run E's clock tree with a new
+global-route stage, routed) with its extracted parasitics, in the ``func`` constraints with
+propagated clocks and one corner per session. Min is the earliest arrival with the early derate of
+0.95, max the latest with the late derate of 1.05, and mean the average over the sinks of the
+midpoint of both. The figures count from the ``clk`` pin with the driver that the constraints put
+on it (``BUFx2_ASAP7_75t_L``), whose delay is included (3.3 ps at FF early to 8.0 ps at SS late).
+The macros have a typical view only, which is used at every corner. These figures will be replaced
+by those of the closing run. The insertion at each corner is listed below.
+
+=======  =====================  =====  =====  =====  =====
+Corner   Sinks                  Count  Min    Mean   Max
+=======  =====================  =====  =====  =====  =====
+SS       ``clk`` registers      7,995  250.9  289.9  336.2
+SS       ``clk`` macro pins     22     289.0  329.6  385.8
+SS       ``axi_clk`` registers  486    262.8  301.9  404.3
+TT       ``clk`` registers      7,995  194.2  225.8  263.5
+TT       ``clk`` macro pins     22     224.2  256.8  305.2
+TT       ``axi_clk`` registers  486    194.2  225.5  314.5
+FF       ``clk`` registers      7,995  162.0  189.6  222.2
+FF       ``clk`` macro pins     22     187.3  215.5  259.3
+FF       ``axi_clk`` registers  486    155.8  182.8  263.9
+=======  =====================  =====  =====  =====  =====
+
+All figures are in ps. At SS the clock pin of ``u_pilot_history.u_hist_a1_s0`` reads 385.8 ps,
+above the specification's cap of 350 ps. The latest ``axi_clk`` register,
+``u_axi_regs.staging_q[10]``, sits on a leaf whose buffer is driven at the end of a 145 um branch.
+
+2.2 Balancing
+-------------
+
+The modem tree is balanced when the registers of the FFT, the demodulator and this block see
+``clk`` at the same time. The block's pin must therefore receive ``clk`` earlier than the
+neighbours' registers by the block's mean insertion (289.9 ps at SS and 189.6 ps at FF in run F).
+The port budgets of section 4 count from that mean arrival, so the registers of the FFT and of
+link adaptation that face the ports are then timed against the same edge. The AXI interconnect's
+registers are balanced in the same way against the ``axi_clk`` mean (301.9 ps and 182.8 ps).
+Because the block's insertion does not scale between SS and FF exactly as the chip's own tree
+does, the balance holds at one corner only, and the remainder is skew that the chip's timing with
+the block's Liberty model must cover.
 
 3 Divider phase
 ===============
 
-``clk_div_phase`` must alternate 0 and 1 in successive ``clk`` cycles and must be the same signal,
-with the same phase, that the AXI interconnect uses for its own half-rate clock. ``axi_clk`` rises
-at the ``clk`` edge after each edge that samples the phase high. The interconnect must launch and
-capture the block's ``axi_`` signals on those edges.
+``clk_div_phase`` must alternate 0 and 1 in successive ``clk`` cycles. Both instances and the AXI
+interconnect take the same signal, with the same phase, and the interconnect's own half-rate clock
+must follow the rule of the block's divider. The divider flop has no reset, and at each ``clk`` edge
+it takes ``clk_div_phase`` AND NOT its own value. ``axi_clk`` rises at the ``clk`` edge after each
+edge that samples the phase high while the flop is low, and the interconnect must launch and
+capture the block's ``axi_`` signals on those edges. From any start state the divider aligns
+within two ``clk`` cycles.
 
-A phase stuck low stops ``axi_clk``, and then ``axi_rst_n`` takes no effect. A phase stuck high
-lets ``axi_clk`` run at half rate with an undefined phase, which can be opposite to the
-interconnect's.
+A phase stuck low stops ``axi_clk``, and then ``axi_rst_n`` has no effect. A phase stuck high lets
+``axi_clk`` run at half rate with an undefined phase, which can be opposite to the interconnect's.
+``clk_div_phase`` is timed as an input with the FFT budget of section 4.
 
 4 Port budgets
 ==============
 
-The chip must meet the external delays below. The internal share is the period less the external
-delay and the 28 ps setup uncertainty. It is left to the block for the path from the pin to its
-first register, or from its last register to the pin.
+The chip must meet the external delays below, counted from the mean arrival of the port's clock
+(section 2.2). The internal share is the period less the external delay and the 28 ps setup
+uncertainty, and it is left to the block for the path between the pin and its first or last
+register. The minimum external delay is 0 on every port, so an input must not change before the
+mean clock edge, and an output changes only after it.
 
-=================  ===========  ============  ==============  ==============
-Interface          Clock        Period (ps)   External (ps)   Internal (ps)
-=================  ===========  ============  ==============  ==============
-``fft_`` inputs    ``clk``      941           376             537
-``sinr_`` outputs  ``clk``      941           423             490
-``rlm_`` outputs   ``clk``      941           423             490
-``axi_`` in, out   ``axi_clk``  1,882         1,035           819
-=================  ===========  ============  ==============  ==============
+=============================================  ===========  ======  ========  ========
+Ports                                          Clock        Period  External  Internal
+=============================================  ===========  ======  ========  ========
+``fft_`` inputs, ``fft_ready``                 ``clk``      941     376       537
+``sinr_``, ``rlm_`` outputs                    ``clk``      941     423       490
+``axi_`` inputs and outputs                    ``axi_clk``  1,882   1,035     819
+``mbist_start``, ``clk_div_phase``,            ``clk``      941     376       537
+``scan_en``, ``scan_in``
+``mbist_done``, ``mbist_fail``, ``scan_out``   ``clk``      941     423       490
+=============================================  ===========  ======  ========  ========
 
-Each of these ports is characterised with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load, as the
-neighbours are on-chip blocks close to the edge. The ``fft_ready`` output belongs to the FFT port.
-The ``mbist_``, ``scan_``, reset, phase and mode pins are constrained by the project's SDC and are
-driven by the chip's test and reset controllers.
+All figures are in ps. Every input is characterised with a ``BUFx2_ASAP7_75t_L`` driver and every
+output with a 5 fF load, because the neighbours are on-chip blocks close to the edge. A weaker
+driver or a larger load slows the block's own share and is not covered by its timing. In scan mode
+``clk`` has a 10 ns period and the same external delays apply. ``test_mode`` is held by case
+analysis in every mode and has no budget.
 
-5 Reset sequencing
-==================
+5 Resets
+========
 
-Both resets are asserted asynchronously and released synchronously inside the block. ``rst_n``
-must be held low for at least 4 ``clk`` cycles and ``axi_rst_n`` for at least 6, with ``clk``
-running and ``clk_div_phase`` alternating. They may be released in any order. The AXI
+Both resets are asserted asynchronously and released through synchronizers inside the block, so
+the chip's reset controller may release them at any time. In ``func`` and ``mbist`` a reset pin is
+timed only to its synchronizers, within one ``clk`` period from the pin. In scan mode the
+synchronizers are bypassed, and the resets are timed as inputs with the FFT budget.
+
+The minimum lengths are counted in rising ``clk`` edges, with ``clk`` running and
+``clk_div_phase`` alternating, and are listed below.
+
+===============  ========  ==============================================================
+Reset            Minimum   Resets
+===============  ========  ==============================================================
+``rst_n``        4 cycles  core, BIST and the core registers
+``axi_rst_n``    6 cycles  AXI slave and configuration registers
+===============  ========  ==============================================================
+
+The resets may be asserted at any time, alone or together, and released in any order. The AXI
 interconnect must be reset together with ``axi_rst_n``, because a transfer in flight is abandoned
-without a response.
+without a response. The power-up sequence is as follows.
 
-The power-up sequence is as follows.
-
-1. Start ``clk`` and ``clk_div_phase`` with both resets low, and hold them for at least 6 cycles.
+1. Start ``clk`` and ``clk_div_phase`` with both resets low, and hold them low for at least 6
+   cycles.
 2. Release both resets.
 3. Write the configuration registers with ``CTRL.run`` clear.
 4. Write the coefficient, EESM and BLER tables, then write ``CTRL.tables_ready``.
 5. Set ``CTRL.run`` and let the FFT deliver TRS symbols.
 
 The FFT must not deliver TRS symbols before step 3 is complete, because a symbol takes the
-configuration present at its first RE. Symbols ingested earlier are cleared only by ``rst_n``.
-After a later ``rst_n`` alone, the tables are kept, and software writes ``CTRL.tables_ready`` once
-it knows them to be good. After ``axi_rst_n`` alone, software writes the configuration again
-before the next TRS symbol. To change a table, software clears ``CTRL.run``, waits for
-``STATUS.pass_busy`` to read 0, writes the table and sets ``CTRL.run`` again.
+configuration present at its first RE. After ``rst_n`` alone the tables are kept, and software
+writes ``CTRL.tables_ready`` once it knows them to be good. After ``axi_rst_n`` alone, software
+writes the configuration again before the next TRS symbol. The behaviour of each reset is given in
+*Ancud-CE Specification*, section 9.
 
-6 Power grid
-============
+6 Power grid and bumps
+======================
 
 The block's grid has M1 and M2 followpins, M5 and M6 straps, and an M8 and M9 mesh joined through
-M7 by via stacks. It is fed from the chip's bump grid on the M9 straps, and the chip must provide
-the following.
+M7 by via stacks. The M9 straps repeat every 25 um for each rail, with VDD and VSS in pairs 2 um
+apart. The chip feeds them from bumps over the block, as follows.
 
-* A bump grid of 50 um pitch for each of VDD and VSS over the whole block, at least 24 bumps per
+* Each rail has one bump every 50 um in both directions, with a 16 um pad.
+* The bump rows are centred on the die height. Along each row VDD and VSS alternate, about a
+  quarter pitch either side of the vertical centre line, and each pad lies over one M9 strap of its
   rail.
-* Pads of 16 um, each landing on at least two M9 straps of its rail.
+* On the frozen die, from its lower left corner, the VDD bumps are centred at x = 9.632 + 50i um
+  and the VSS bumps at x = 32.632 + 50i um (i = 0 to 6), both at y = 14.75 + 50j um (j = 0 to 4),
+  which gives 35 bumps for each rail.
+* The sign-off models each bump as feed points every 2 um along the 16 um of its strap under the
+  pad (``signoff/ancud_ce.bumps.toml``, written by ``flow/bumps.py``).
 
-The static IR drop of 2.5% of the supply (17.5 mV at 0.70 V) is taken whole inside the block, from
-the pads to the cells. The drop in the bumps, the package and the chip's grid above the block
-belongs to the chip's own budget. The history band draws about 1.6 W/mm2 (estimate), and the
-macros are taken at 3.0, 1.8 and 1.2 mW each (*Ancud-CE Specification*, section 11.7). The macro
-clocks are not gated, and the macro power does not drop between passes.
+The limit on static IR drop is 2.5% of each rail (17.5 mV at 0.70 V), and the flat block takes the
+whole of it, from the pads to the cells. The drops of the levels of a hierarchy add, so the limit
+is shared out between them. The drop in the bumps, the package and the chip's own grid must
+therefore be counted above the 2.5% and cannot be taken from it. Run E read the figures below at
+96.0 mW, with 66.2 mW in the macros (3.0, 1.8 and 1.2 mW each, estimate, typical-only SRAM
+model).
+
+====  ================  ========
+Rail  Worst IR drop     Limit
+====  ================  ========
+VDD   14.0 mV (2.00%)   17.5 mV
+VSS   16.3 mV (2.32%)   17.5 mV
+====  ================  ========
+
+Run E had the same columns, with its rows at y = 13.4 + 50j um on its smaller die. These figures
+hold only for bumps at the positions above with 16 um pads. A wider pitch, a smaller
+pad or a pad that misses its rail's strap needs a new analysis. The macro clocks are not gated,
+so the macro power does not drop between passes.
 
 7 Scan and test mode
 ====================
 
-Scan insertion replaces all flops except the reset synchronizers' by an ASAP7 scan flop and
-stitches 12 chains by placement, with lengths within 5% of each other. The first full pass had
-12 chains of 704 to 705 flops. The chip's test controller drives ``scan_in[11:0]``, ``scan_en``
-and ``test_mode`` and observes ``scan_out[11:0]``, shifting at 100 MHz on ``clk``.
+Scan insertion replaces all flops except those of the reset synchronizers by scan flops and
+stitches 12 chains by placement, with lengths within 5% of each other. Run E had 12 chains of
+704 to 705 flops. The chip's test controller drives ``scan_in[11:0]``, ``scan_en`` and
+``test_mode`` and observes ``scan_out[11:0]``, shifting on ``clk`` at 100 MHz.
 
 ``test_mode`` must be 1 for scan shift and capture only, and 0 in function and memory BIST. It opens
 the ``axi_clk`` gate, which puts the AXI logic on ``clk``, and bypasses both reset synchronizers,
