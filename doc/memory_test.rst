@@ -30,11 +30,11 @@ signature cannot give the first failing address.
 2 Collars and compare
 =====================
 
-Each macro wrapper holds a collar of four multiplexers on the macro inputs (chip enable, write
+Each macro wrapper holds a collar of multiplexers on the macro inputs (chip enable, write
 enable, address and write data), switched to the controller by the select register
 ``u_mbist/select_q``. The controller's one data bit is copied to every bit of the word. The macro
-output goes straight to the functional capture register, so BIST adds no logic between read data
-and that register. Beside the read path the wrapper forms ``bist_all0`` (no bit set) and
+output feeds the functional read path with no BIST gate on it, so BIST adds no logic between read
+data and the capture register. Beside the read path the wrapper forms ``bist_all0`` (no bit set) and
 ``bist_all1`` (all bits set). The controller registers both flags in the cycle after the read,
 compares them with the expected background one cycle later, and latches the fail flag and address
 in the cycle after that.
