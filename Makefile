@@ -19,6 +19,7 @@ help:
 	@echo "ci                                                   the continuous-integration test command"
 
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 include tests/checks/checks.mk
 
