@@ -70,3 +70,31 @@ handoff: handoff-views
 
 pin-order: $(HANDOFF_DIR)/pin_order.rst
 	cp $< doc/pin_order.rst
+
+# ============================================================================
+# Model against flat timing
+# ============================================================================
+# Setup slack at SS and hold slack at FF of a few ports, on the routed block
+# and on its model under the same budgets.
+HANDOFF_COMPARE := $(HANDOFF_DIR)/compare
+
+$(HANDOFF_COMPARE)/flat_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/handoff_compare.tcl
+	@mkdir -p $(@D)
+	$(call handoff_run,env ROLE=flat CORNER=$* INPUT=$< SPEF=$(FLOW_DIR)/final.spef OUTPUT=$@ \
+	    $(OPENROAD) -no_splash -exit flow/handoff_compare.tcl,compare_flat_$*)
+
+$(HANDOFF_COMPARE)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v flow/handoff_compare.tcl
+	@mkdir -p $(@D)
+	$(call handoff_run,env ROLE=model CORNER=$* LIBERTY=$< NETLIST=$(HANDOFF_DIR)/$(TOP).v OUTPUT=$@ \
+	    sta -no_splash -exit flow/handoff_compare.tcl,compare_model_$*)
+
+$(HANDOFF_DIR)/arc_compare.txt: $(foreach corner,ss ff,$(HANDOFF_COMPARE)/flat_$(corner).txt $(HANDOFF_COMPARE)/model_$(corner).txt)
+	@{ printf "%-12s %-6s %-6s %10s %10s %10s\n" port corner check flat_ps model_ps model-flat; \
+	   for corner in ss ff; do \
+	       paste $(HANDOFF_COMPARE)/flat_$$corner.txt $(HANDOFF_COMPARE)/model_$$corner.txt | \
+	       awk -v corner=$$corner '{ printf "%-12s %-6s %-6s %10s %10s %10.1f\n", $$1, corner, ($$3 == "max" ? "setup" : "hold"), $$4, $$8, $$8 - $$4 }'; \
+	   done; } > $@
+	@cat $@
+
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_DIR)/arc_compare.txt

@@ -140,3 +140,27 @@ own-faults:
 	    && { echo "own-faults: reset_x passed a lost reset"; status=1; }; \
 	grep "^check" $(FAULT_DIR)/reset_x.log; \
 	exit $$status
+
+# ============================================================================
+# Hand-off read-back faults
+# ============================================================================
+# Each read-back of make handoff runs once on a copy of the views with one
+# view broken, and must fail.
+HANDOFF_FAULTS := gds:$(TOP).gds lef:$(TOP).lef liberty:$(TOP)_ff.lib netlist:$(TOP).v \
+                  power_netlist:$(TOP).pg.v spef_ss:$(TOP)_ss.spef sdc:$(TOP)_scan.sdc
+
+.PHONY: handoff-faults
+handoff-faults:
+	@status=0; \
+	for fault in $(HANDOFF_FAULTS); do \
+	    check=$${fault%%:*}; view=$${fault#*:}; dir=$(FAULT_DIR)/handoff-$$check; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    for file in $(abspath $(HANDOFF_DIR))/*; do [ ! -f $$file ] || ln -s $$file $$dir/; done; \
+	    rm -f $$dir/$$view; \
+	    $(PYTHON) tests/checks/break_views.py $${check%_ss} $(HANDOFF_DIR)/$$view $$dir/$$view \
+	        || { echo "handoff-faults: $$check not broken"; status=1; continue; }; \
+	    if tests/checks/handoff_views.sh $$dir $$check; then \
+	        echo "handoff-faults: handoff_$$check passed a broken $$view"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

@@ -71,14 +71,13 @@ if {$kind eq "spef"} {
     foreach line [split $report "\n"] {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} continue
-        set object [get_pins -quiet $name]
-        if {![llength $object]} {
-            set object [get_ports -quiet $name]
-        }
-        if {![llength $object]} {
+        if {[llength [get_pins -quiet $name]]} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
             verdict 0 "unannotated driver $name not found in the netlist"
         }
-        set net [get_nets -quiet -of_objects $object]
         if {![llength $net]} continue
         set loads 0
         foreach pin [get_pins -quiet -of_objects $net] {
