@@ -14,6 +14,7 @@ help:
 	@echo "bench mutants bist-faults early                      sign-off function checks, BIST fault runs, early sign-off"
 	@echo "cts grt drt final gds final-report layout            flow stages after placement, into the final database and GDS"
 	@echo "own-checks own-faults                                project's own checks of targets signoff does not measure"
+	@echo "handoff handoff-faults handoff-compare pin-order     hand-off views with their read-back, its faults, model against flat"
 	@echo "signoff                                              every result from a clean checkout, signoff in all modes, own checks"
 	@echo "unit-timing UNIT=name                                one unit synthesized and placed alone, worst slack"
 	@echo "ci                                                   the continuous-integration test command"
@@ -27,9 +28,10 @@ include tests/checks/checks.mk
 # Sign-off
 # ============================================================================
 # Every result is built from the RTL to GDS, then the sign-off command runs in
-# all three modes, then the project's own checks. All three steps run even
-# when one fails, and the target fails if any of them did. The command's
-# figures are recorded in runs/signoff.csv, to be committed with the run.
+# all three modes, then the project's own checks and the hand-off views with
+# their read-back. All steps run even when one fails, and the target fails if
+# any of them did. The command's figures are recorded in runs/signoff.csv, to
+# be committed with the run.
 SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
@@ -38,4 +40,5 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONF) $(SIGNOFF_RECORD) --out $(CHECK_DIR)/signoff || status=1; \
 	$(MAKE) own-checks FINAL_ODB=$(FLOW_DIR)/final.odb SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v || status=1; \
 	$(MAKE) bist-faults || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -65,8 +65,8 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/h
 handoff-views: $(HANDOFF_VIEWS)
 
 handoff: handoff-views
-	@tests/checks/handoff_views.sh $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/checks.txt; \
-	exit $${PIPESTATUS[0]}
+	@tests/checks/handoff_views.sh $(HANDOFF_DIR) > $(HANDOFF_DIR)/checks.txt; \
+	status=$$?; cat $(HANDOFF_DIR)/checks.txt; exit $$status
 
 pin-order: $(HANDOFF_DIR)/pin_order.rst
 	cp $< doc/pin_order.rst

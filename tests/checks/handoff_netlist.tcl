@@ -78,7 +78,7 @@ if {$kind eq "spef"} {
         } else {
             verdict 0 "unannotated driver $name not found in the netlist"
         }
-        if {![llength $net]} continue
+        if {![llength $net] || $net eq "NULL"} continue
         set loads 0
         foreach pin [get_pins -quiet -of_objects $net] {
             if {[get_property $pin direction] eq "input"} { incr loads }

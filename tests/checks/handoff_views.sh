@@ -21,7 +21,7 @@ judge() {
     name=$1 status=$2 log=$3
     line=$(grep -E "^check +handoff_$name +(PASS|FAIL) " "$log" | tail -1)
     [ -n "$line" ] || line=$(printf "check %-14s FAIL  no verdict (exit %s), see %s" "handoff_$name" "$status" "$log")
-    noise=$(awk '/^handoff-check: kit read/ { kit = 1; next } (kit || !seen) && /WARNING|ERROR|Warning:|Error:/ { print; n++ } END { exit n == 0 }' seen=$(grep -c "^handoff-check: kit read" "$log") "$log" | head -3)
+    noise=$(awk '/^handoff-check: kit read/ { kit = 1; next } (kit || !seen) && /WARNING|ERROR|Warning|Error/ { print; n++ } END { exit n == 0 }' seen=$(grep -c "^handoff-check: kit read" "$log") "$log" | head -3)
     case "$line" in
         *" PASS "*)
             if [ "$status" -ne 0 ]; then
@@ -55,7 +55,7 @@ for check in $checks; do
                 timeout 900 openroad -no_splash -exit tests/checks/handoff_power_netlist.tcl > "$log" 2>&1;;
         spef_ss|spef_ff)
             corner=${check#spef_}
-            env CHECK=spef CORNER=$corner NETLIST="$dir/$top.v" SPEF="$dir/${top}_$corner.spef" \
+            env CHECK=$check CORNER=$corner NETLIST="$dir/$top.v" SPEF="$dir/${top}_$corner.spef" \
                 timeout 1800 sta -no_splash -exit tests/checks/handoff_netlist.tcl > "$log" 2>&1;;
         sdc)
             env CHECK=sdc CORNER=ss NETLIST="$dir/$top.v" \
