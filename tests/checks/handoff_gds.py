@@ -49,6 +49,7 @@ if layout.cell(top) is None:
     verdict(False, "; ".join(problems))
 box = layout.cell(top).dbbox()
 verdict(not problems,
-        f"{layout.cells()} cells, top {top} {box.width():.2f} x {box.height():.2f} um, every placed cell defined but "
-        f"{', '.join(name for name in ALLOWED_EMPTY if layout.cell(name) is not None)}, which have no layout in the kit"
+        f"{layout.cells()} cells, top {top} {box.width():.2f} x {box.height():.2f} um, "
+        f"{', '.join(name for name in ALLOWED_EMPTY if layout.cell(name) is not None)} referenced without layout "
+        f"as in the kit"
         + (f"; {'; '.join(problems)}" if problems else ""))

@@ -92,6 +92,6 @@ if open_layers:
     problems.append(f"layers not obstructed over the outline: {', '.join(open_layers)}")
 
 verdict(not problems,
-        f"{top} {width / dbu:.2f} x {height / dbu:.2f} um, {len(pins)} signal pins on the edge as in the netlist, "
+        f"{top} {width / dbu:.2f} x {height / dbu:.2f} um, {len(pins)} signal pins against {len(ports)} netlist ports, "
         f"{', '.join(f'{name} {len(boxes)} straps' for name, (_, boxes) in sorted(supplies.items()))}, "
-        f"{OBSTRUCTED[0]}-{OBSTRUCTED[-1]} obstructed" + (f"; {'; '.join(problems)}" if problems else ""))
+        f"{len(OBSTRUCTED) - len(open_layers)} of {OBSTRUCTED[0]}-{OBSTRUCTED[-1]} obstructed" + (f"; {'; '.join(problems)}" if problems else ""))

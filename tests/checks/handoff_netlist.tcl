@@ -89,9 +89,9 @@ if {$kind eq "spef"} {
         if {$loads} { lappend loaded $name }
     }
     verdict [expr {![llength $loaded] && $partial == 0}] \
-        "[file tail $::env(SPEF)] on [file tail $::env(NETLIST)]: $nets nets, every loaded net annotated,\
-        $unannotated drivers without a load left out, $partial partly annotated\
-        [expr {[llength $loaded] ? "; [llength $loaded] loaded nets unannotated ([lrange $loaded 0 4])" : ""}]"
+        "[file tail $::env(SPEF)] on [file tail $::env(NETLIST)]: $nets nets, [llength $loaded] nets with loads\
+        unannotated, [expr {$unannotated - [llength $loaded]}] unannotated drivers without a load, $partial partly annotated\
+        [expr {[llength $loaded] ? "([lrange $loaded 0 4])" : ""}]"
 }
 
 # ============================================================================
