@@ -33,7 +33,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/handoff_views.tcl
 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v: $(HANDOFF_DIR)/$(TOP).lef
 
 $(HANDOFF_DIR)/pin_order.rst: $(FLOW_DIR)/final.odb flow/pin_order.py
-	$(call handoff_run,env INPUT=$< OUTPUT=$@ $(OPENROAD) -python -exit flow/pin_order.py,pin_order)
+	$(call handoff_run,env INPUT=$< OUTPUT=$@ RUN="$(RUN)" $(OPENROAD) -python -exit flow/pin_order.py,pin_order)
 	@test -s $@ || { tail -20 $(HANDOFF_LOG_DIR)/pin_order.log; exit 1; }
 
 # ============================================================================
@@ -61,6 +61,9 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/h
 # ============================================================================
 # Every view is read back by the tool that uses it, and any failure fails
 # the target.
+# RUN names the run of the database in the pin order's header.
+RUN ?=
+
 .PHONY: handoff handoff-views pin-order
 handoff-views: $(HANDOFF_VIEWS)
 

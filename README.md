@@ -97,7 +97,7 @@ through global placement with its constraint, macro, supply, floorplan and scan 
 
 | Target | Result |
 |---|---|
-| `make signoff` | every result to GDS, `signoff run` in all three modes, the own checks and the BIST fault runs |
+| `make signoff` | every result to GDS, `signoff run` in all three modes, the own checks, the BIST fault runs and the hand-off views |
 | `make cases`, `make cases-check` | regenerate `tests/cases/` from the model, or check that it is current |
 | `make bench`, `make mutants` | sign-off function checks on the RTL |
 | `make bist-faults` | March C- with one corrupted macro model per run, 22 runs |
@@ -105,6 +105,8 @@ through global placement with its constraint, macro, supply, floorplan and scan 
 | `make cts grt drt final gds final-report` | clock tree, routing, final database, GDS and per-mode reports |
 | `make signoff THREADS=12` | the command of run E; `--record` rewrites `runs/signoff.csv` |
 | `make own-checks`, `make own-faults` | the project's own checks, and their runs on broken netlists |
+| `make handoff`, `make handoff-faults` | hand-off views in `build/handoff/`, each read back by its tool, and the read-back on broken views |
+| `make handoff-compare`, `make pin-order` | timing model against flat timing at a few ports, and `doc/pin_order.rst` from the final database |
 | `make unit-timing UNIT=name` | one unit synthesized and placed alone, with its worst slack |
 | `make ci-flow`, `make early` | CI flow into `build/flow-ci/` and early sign-off on it |
 
