@@ -9,23 +9,38 @@ Run record: hand-off views
 ``final.v`` and ``final.spef``), with ``FLOW_DIR`` in a build folder of its own. Run F has no GDS,
 so the flow's own ``gds`` rule streamed it from run F's DEF first (18 s). Every view was then
 written from that database and read back, and ``make handoff-faults`` and ``make handoff-compare``
-followed on the same views. Writing the views took 10 minutes at 3 threads, most of it in the three
-constraint sessions and the three models, and the read-back about 9 minutes.
+followed on the same views. The whole target took 11 minutes at 3 threads, nearly all of it in
+the three constraint sessions and the three models. A second run from an empty folder wrote the
+same LEF, netlist, models and constraints byte for byte.
 
 2 Read-back
 ===========
 
-Every check passed on run F's views. The verdict lines were as follows.
+Every check passed on run F's views. The verdict lines of the last read-back, after the wording
+of three verdicts was changed, were as follows.
 
 .. code-block:: text
 
-   RESULTS
+   check handoff_gds    PASS  176 cells, top ancud_ce 340.20 x 226.80 um, fakeram_256x128, fakeram_256x64, fakeram7_256x32 referenced without layout as in the kit
+   check handoff_lef    PASS  ancud_ce 340.20 x 226.80 um, 306 signal pins against 306 netlist ports, VDD 14 straps, VSS 14 straps, 9 of M1-M9 obstructed
+   check handoff_liberty PASS  ancud_ce_ff.lib 193 inputs and 104 outputs timed, ancud_ce_ss.lib 193 inputs and 104 outputs timed, ancud_ce_tt.lib 193 inputs and 104 outputs timed, pins compared with the LEF
+   check handoff_netlist PASS  ancud_ce.v: 107002 instances, 109327 nets, 0 without a kit cell
+   check handoff_power_netlist PASS  ancud_ce.pg.v: 777750 instances linked to the kit's LEF, 0 supply pins off VDD and VSS
+   check handoff_spef_ss PASS  ancud_ce_ss.spef on ancud_ce.v: 109327 nets, 0 nets with loads unannotated, 227 unannotated drivers without a load, 0 partly annotated
+   check handoff_spef_ff PASS  ancud_ce_ff.spef on ancud_ce.v: 109327 nets, 0 nets with loads unannotated, 227 unannotated drivers without a load, 0 partly annotated
+   check handoff_sdc    PASS  3 modes read on ancud_ce.v, every interface port with a budget
 
 Each check then failed on a copy of the views with one fault, as ``make handoff-faults`` expects.
 
 .. code-block:: text
 
-   FAULTS
+   check handoff_gds    FAIL  176 cells, top ancud_ce 340.20 x 226.80 um, fakeram_256x128, fakeram_256x64, fakeram7_256x32 referenced without layout as in the kit; 1 cells placed but not defined (TAPCELL_ASAP7_75t_R)
+   check handoff_lef    FAIL  ancud_ce 340.20 x 226.80 um, 305 signal pins against 306 netlist ports, VDD 14 straps, VSS 14 straps, 9 of M1-M9 obstructed; 1 netlist ports without a pin (fft_valid)
+   check handoff_liberty FAIL  ancud_ce_ss.lib 193 inputs and 104 outputs timed, ancud_ce_tt.lib 193 inputs and 104 outputs timed, pins compared with the LEF; ancud_ce_ff.lib unreadable: STA-0164
+   check handoff_netlist FAIL  ancud_ce.v: 107002 instances, 109327 nets, 1 without a kit cell (_173633_)
+   check handoff_power_netlist FAIL  ancud_ce.pg.v: 777750 instances linked to the kit's LEF, 1 supply pins off VDD and VSS (_173633_/VDD)
+   check handoff_spef_ss FAIL  ancud_ce_ss.spef on ancud_ce.v: 109327 nets, 1 nets with loads unannotated, 227 unannotated drivers without a load, 0 partly annotated (_096357_/Y)
+   check handoff_sdc    FAIL  tool messages: Warning 366: ancud_ce_scan.sdc line 947, port 'fft_missing' not found.
 
 3 Findings
 ==========
@@ -39,16 +54,18 @@ those three cells while the kit has no layout for them. Any other undefined cell
 0.97 um short of the north edge, and also over the threshold implant layers. The abstract is
 therefore written with the tool's pins and an obstruction over the whole outline on M1 to M9.
 
-The first models had no arcs on the 114 AXI data and handshake pins, because the AXI registers run on ``axi_clk``,
-which is made inside the block and which a model cannot hold. The models are now written with
-``constraints/model.sdc``, which leaves ``axi_clk`` out so that those registers run on ``clk``
-through the divider gate. Every AXI pin then has its arcs except the four unread address bits and
-the two constant response bits. The arcs of the ``fft_`` pins came out the same in both (``fft_valid``
-setup 157.9 ps, hold 156.8 ps at SS), so leaving ``axi_clk`` out changed the AXI arcs alone.
+The first models had no arcs on the 114 AXI data and handshake pins, because the AXI registers
+run on ``axi_clk``, which is made inside the block and which a model cannot hold. The models are
+now written with ``constraints/model.sdc``, which leaves ``axi_clk`` out so that those registers
+run on ``clk`` through the divider gate. Every AXI pin then has its arcs except the four unread
+address bits and the two constant response bits. The arcs of the ``fft_`` pins came out the same
+in both (``fft_valid`` setup 157.9 ps, hold 156.8 ps at SS), so leaving ``axi_clk`` out changed
+the AXI arcs alone.
 
 The model compared with flat timing is optimistic by 14 to 31 ps at SS setup and by up to 118 ps
-at FF hold on the outputs (*Ancud-CE Integration Notes*, section 8.3). A flat run without derates
-gave slacks 5 to 9 ps above the model's. The setup slacks at SS were as follows.
+at FF hold on the outputs (*Ancud-CE Integration Notes*, section 8.3). A flat run without derates,
+made by hand with the derate lines taken out of a copy of ``flow/handoff_compare.tcl``, gave
+slacks 5 to 9 ps above the model's. The setup slacks at SS were as follows.
 
 ===============  ==================  ====================  ==========
 Port             Flat, derated (ps)  Flat, no derate (ps)  Model (ps)

@@ -113,4 +113,4 @@ foreach library $libraries {
     lappend summary "$name $constrained inputs and $launched outputs timed"
 }
 verdict [expr {![llength $problems]}] \
-    "[join $summary {, }], pins as in the LEF[expr {[llength $problems] ? "; [join [lrange $problems 0 5] {; }]" : ""}]"
+    "[join $summary {, }], pins compared with the LEF[expr {[llength $problems] ? "; [join [lrange $problems 0 5] {; }]" : ""}]"

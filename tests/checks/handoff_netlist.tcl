@@ -49,8 +49,8 @@ if {$kind eq "netlist"} {
         }
     }
     verdict [expr {$instances > 0 && ![llength $unbound]}] \
-        "[file tail $::env(NETLIST)]: $instances instances, $nets nets, linked to the kit's cells\
-        [expr {[llength $unbound] ? "; [llength $unbound] without a cell ([lrange $unbound 0 4])" : ""}]"
+        "[file tail $::env(NETLIST)]: $instances instances, $nets nets, [llength $unbound] without a kit cell\
+        [expr {[llength $unbound] ? "([lrange $unbound 0 4])" : ""}]"
 }
 
 # ============================================================================

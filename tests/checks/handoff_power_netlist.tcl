@@ -46,5 +46,5 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$instances > 0 && ![llength $floating]}] \
-    "[file tail $::env(NETLIST)]: $instances instances linked to the kit's LEF, every supply pin on VDD or VSS\
-    [expr {[llength $floating] ? "; [llength $floating] supply pins elsewhere ([lrange $floating 0 4])" : ""}]"
+    "[file tail $::env(NETLIST)]: $instances instances linked to the kit's LEF, [llength $floating] supply pins\
+    off VDD and VSS[expr {[llength $floating] ? " ([lrange $floating 0 4])" : ""}]"
