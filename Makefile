@@ -15,7 +15,7 @@ help:
 	@echo "cts grt drt final gds final-report layout            flow stages after placement, into the final database and GDS"
 	@echo "own-checks own-faults                                project's own checks of targets signoff does not measure"
 	@echo "handoff handoff-faults handoff-compare pin-order     hand-off views with their read-back, its faults, model against flat"
-	@echo "signoff                                              every result from a clean checkout, signoff in all modes, own checks"
+	@echo "signoff                                              every result from a clean checkout, signoff in all modes, own checks, hand-off"
 	@echo "unit-timing UNIT=name                                one unit synthesized and placed alone, worst slack"
 	@echo "ci                                                   the continuous-integration test command"
 

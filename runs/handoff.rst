@@ -16,8 +16,8 @@ same LEF, netlist, models and constraints byte for byte.
 2 Read-back
 ===========
 
-Every check passed on run F's views. The verdict lines of the last read-back, after the wording
-of three verdicts was changed, were as follows.
+Every check passed on run F's views. The verdict lines of the last ``make handoff``, after the
+wording of three verdicts was changed, were as follows (2 minutes with every view up to date).
 
 .. code-block:: text
 
