@@ -12,7 +12,7 @@ help:
 	@echo "clean-flow                                           remove build/flow"
 	@echo "cases cases-check model-test                         model, generated cases and their staleness check"
 	@echo "bench mutants bist-faults early                      sign-off function checks, BIST fault runs, early sign-off"
-	@echo "cts grt drt final gds final-report layout            flow stages after placement, into the final database and GDS"
+	@echo "cts grt drt eco final gds final-report layout        flow stages after placement, into the final database and GDS"
 	@echo "own-checks own-faults                                project's own checks of targets signoff does not measure"
 	@echo "signoff                                              every result from a clean checkout, signoff in all modes, own checks"
 	@echo "unit-timing UNIT=name                                one unit synthesized and placed alone, worst slack"

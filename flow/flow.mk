@@ -173,12 +173,28 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/drt.sig
 	    $(OPENROAD) -no_splash -exit flow/detail_route.tcl,10_route)
 
 # ============================================================================
+# Engineering change on the routed database
+# ============================================================================
+# Threshold swaps first, then buffers and tie cells with only their own nets
+# rerouted. The thread count is pinned because detailed routing depends on it.
+ECO_THREADS       := 4
+
+$(FLOW_DIR)/eco.sig: flow/eco.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,THREADS=$(ECO_THREADS))
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/eco.sig
+	@mkdir -p $(REPORT_DIR)
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
+	    THREADS=$(ECO_THREADS) $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
+	@grep "^eco:" $(LOG_DIR)/10_eco.log
+
+# ============================================================================
 # Final database, GDS and reports
 # ============================================================================
 $(FLOW_DIR)/finish.sig: flow/finish.tcl FORCE
 	$(call sign)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/finish.sig
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/finish.sig
 	$(call run,env INPUT=$< OUTPUT=$@ DEF=$(FLOW_DIR)/final.def NETLIST=$(FLOW_DIR)/final.v \
 	    $(OPENROAD) -no_splash -exit flow/finish.tcl,11_final)
 
@@ -206,10 +222,11 @@ signoff/ancud_ce.bumps.toml: $(FLOW_DIR)/3_pdn.odb flow/bumps.py
 	$(call run,env INPUT=$< OUTPUT=$@ $(OPENROAD) -python -exit flow/bumps.py,bumps)
 	@grep "^bumps" $(LOG_DIR)/bumps.log
 
-.PHONY: cts grt drt route final gds final-report layout bumps
+.PHONY: cts grt drt eco route final gds final-report layout bumps
 cts:          $(FLOW_DIR)/8_2_scan.odb
 grt:          $(FLOW_DIR)/9_grt.odb
 drt:          $(FLOW_DIR)/10_route.odb
+eco:          $(FLOW_DIR)/10_eco.odb
 route:        grt drt
 final:        $(FLOW_DIR)/final.odb
 gds:          $(FLOW_DIR)/final.gds

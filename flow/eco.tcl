@@ -1,0 +1,343 @@
+# ============================================================================
+# eco.tcl : threshold swaps and buffers on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set block      [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set rules      $platform/rcx_patterns.rules
+set log        [open $report_dir/eco.rpt w]
+
+# ============================================================================
+# Procedures
+# ============================================================================
+# Parasitics as at sign-off, read back at both corners
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc figures {tag} {
+    set values [dict create \
+        setup_ss [sta::worst_slack -corner slow -max] \
+        tns_ss   [sta::total_negative_slack -corner slow -max] \
+        hold_ss  [sta::worst_slack -corner slow -min] \
+        hold_ff  [sta::worst_slack -corner fast -min] \
+        slew     [sta::max_slew_violation_count] \
+        cap      [sta::max_capacitance_violation_count]]
+    set line [format "eco: %-9s setup_ss %7.1f  tns_ss %9.1f  hold_ss %7.1f  hold_ff %7.1f  slew %5d  cap %5d" \
+        $tag {*}[dict values $values]]
+    puts $line
+    puts $::log $line
+    return $values
+}
+
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+}
+
+proc hold_tns {} {
+    return [expr {[sta::total_negative_slack -corner slow -min] + [sta::total_negative_slack -corner fast -min]}]
+}
+
+# Outline with the pin and obstruction shapes on the metal and via layers,
+# which the routed wires see. The threshold implants differ by design.
+proc footprint {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] in {ROUTING CUT}} {
+            lappend shapes OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    return $shapes
+}
+
+# The next threshold of the same cell, step 1 faster and -1 slower, only
+# where outline and pins are identical
+proc variant {master step} {
+    if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> stem flavour]} {
+        return ""
+    }
+    set order {R L SL}
+    set index [expr {[lsearch $order $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set other [[ord::get_db] findMaster ${stem}_ASAP7_75t_[lindex $order $index]]
+    if {$other eq "NULL" || [footprint $master] ne [footprint $other]} {
+        return ""
+    }
+    return $other
+}
+
+# Cells of the failing paths are swapped one at a time. A swap stays when
+# the total negative slack of its own check improves and the other check
+# is no worse than its floor. The cells are listed before any swap because
+# a timing update frees the paths.
+proc path_cells {check corners} {
+    set cells {}
+    foreach corner $corners {
+        foreach end [find_timing_paths -path_delay $check -corner $corner -slack_max 0 \
+                         -group_path_count 200 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                if {![$pin is_driver]} {
+                    continue
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    continue
+                }
+                dict set cells [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    return [dict values $cells]
+}
+
+proc swap_paths {check step floor} {
+    set count 0
+    set tried {}
+    set corners [expr {$check eq "max" ? {slow} : {slow fast}}]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set before $count
+        foreach inst [path_cells $check $corners] {
+            if {[dict exists $tried [$inst getName]]} {
+                continue
+            }
+            dict set tried [$inst getName] 1
+            set master [$inst getMaster]
+            set other  [variant $master $step]
+            if {$other eq ""} {
+                continue
+            }
+            if {$check eq "max"} {
+                set cost [sta::total_negative_slack -corner slow -max]
+                $inst swapMaster $other
+                set keep [expr {[sta::total_negative_slack -corner slow -max] > $cost + 0.01
+                                && [worst_hold] >= $floor}]
+            } else {
+                set cost [hold_tns]
+                $inst swapMaster $other
+                set keep [expr {[hold_tns] > $cost + 0.01
+                                && [sta::worst_slack -corner slow -max] >= $floor}]
+            }
+            if {$keep} {
+                incr count
+                puts $::log "swap [$inst getName] [$master getName] [$other getName]"
+            } else {
+                $inst swapMaster $master
+            }
+        }
+        if {$count == $before} {
+            break
+        }
+    }
+    return $count
+}
+
+# Fingerprint of every routed net, from its wire encoding
+proc wire_prints {} {
+    set prints {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || $wire eq ""} {
+            dict set prints [$net getName] none
+            continue
+        }
+        set data {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            lappend data [$wire getOpcode $index] [$wire getData $index]
+        }
+        dict set prints [$net getName] [zlib crc32 $data]
+    }
+    return $prints
+}
+
+# ============================================================================
+# Routed database as read
+# ============================================================================
+extract $report_dir/eco_routed.spef
+set start [figures routed]
+set setup_floor [expr {min(0.0, [dict get $start setup_ss])}]
+set hold_floor  [expr {min(0.0, min([dict get $start hold_ss], [dict get $start hold_ff]))}]
+
+# ============================================================================
+# Threshold swaps
+# ============================================================================
+# Every threshold of a cell has one outline and one set of pin shapes, so a
+# swap keeps every routed wire and the extracted parasitics stay valid.
+set setup_swaps [swap_paths max 1 $hold_floor]
+figures setup
+set hold_swaps [swap_paths min -1 $setup_floor]
+puts $log "eco: threshold swaps $setup_swaps setup $hold_swaps hold"
+set swapped [figures swapped]
+
+# ============================================================================
+# Buffers and tie cells
+# ============================================================================
+# Only violations left after the swaps reach this step. Every instance
+# already placed is fixed while the new cells are legalized, so no routed
+# net changes its pins other than the ones edited here.
+set failing [expr {[dict get $swapped setup_ss] < 0.0}]
+set ties {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        set net [[lindex [$inst getITerms] 0] getNet]
+        if {$net ne "NULL" && [$net getITermCount] > 2} {
+            lappend ties $inst
+        }
+    }
+}
+
+if {$failing || [llength $ties] > 0} {
+    set prints [wire_prints]
+    set status {}
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    set_global_routing_layer_adjustment M2 0.40
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-M7 0.20
+    global_route -start_incremental
+
+    # Tie cells, one for each load as in placement
+    if {[llength $ties] > 0} {
+        repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+        repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+    }
+
+    # Off-path loads of the widest net on each failing path behind a buffer
+    set buffered {}
+    if {$failing} {
+        foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                         -group_path_count 20 -endpoint_path_count 1] {
+            set pins [[$end path] pins]
+            set widest ""
+            set width 3
+            for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+                set pin [lindex $pins $index]
+                if {![$pin is_driver]} {
+                    continue
+                }
+                set net [sta::sta_to_db_net [$pin net]]
+                if {[dict exists $buffered [$net getName]] || [$net getSigType] eq "CLOCK"} {
+                    continue
+                }
+                set next [sta::sta_to_db_pin [lindex $pins [expr {$index + 1}]]]
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && $iterm ne [lindex $next 0]} {
+                        lappend loads $iterm
+                    }
+                }
+                if {[llength $loads] > $width} {
+                    set width [llength $loads]
+                    set widest [list $net $loads]
+                }
+            }
+            if {$widest eq ""} {
+                continue
+            }
+            lassign $widest net loads
+            set x 0
+            set y 0
+            set names {}
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] ok load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+                lappend names [$iterm getName]
+            }
+            set micron [$block getDbUnitsPerMicron]
+            set location [list [expr {$x / [llength $loads] / double($micron)}] \
+                              [expr {$y / [llength $loads] / double($micron)}]]
+            insert_buffer -net [$net getName] -load_pins [get_pins $names] \
+                -buffer_cell BUFx4_ASAP7_75t_L -location $location
+            dict set buffered [$net getName] [llength $loads]
+            puts $log "buffer [$net getName] [llength $loads] loads"
+        }
+    }
+
+    detailed_placement
+    global_route -end_incremental -verbose
+
+    # Placement of every earlier instance restored and checked
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $status $name]} {
+            continue
+        }
+        lassign [dict get $status $name] placement location
+        if {$location ne [$inst getLocation]} {
+            incr moved
+        }
+        $inst setPlacementStatus $placement
+    }
+    if {$moved > 0} {
+        error "eco: $moved placed instances moved"
+    }
+    check_placement -verbose
+
+    # Nets left without a wire are the ones to route
+    set touched {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend touched [$net getName]
+        }
+    }
+    puts $log "eco: [llength $touched] nets to route: $touched"
+
+    # Pin access may use M1, as in detailed routing
+    set_routing_layers -signal M1-M7
+    detailed_route \
+        -output_drc $report_dir/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    check_antennas -report_file $report_dir/antenna_eco.rpt
+    if {![design_is_routed]} {
+        error "eco: some nets are not routed"
+    }
+
+    # Every other net keeps its wire exactly
+    set changed {}
+    dict for {name print} [wire_prints] {
+        if {[dict exists $prints $name] && [dict get $prints $name] ne $print
+            && [lsearch -exact $touched $name] < 0} {
+            lappend changed $name
+        }
+    }
+    puts $log "eco: [llength $changed] other nets rerouted: $changed"
+
+    extract $report_dir/eco_final.spef
+    set final [figures routed_eco]
+    if {[dict get $final setup_ss] < $setup_floor || [worst_hold] < $hold_floor} {
+        error "eco: the buffered database times worse than the routed one"
+    }
+}
+
+close $log
+write_db $::env(OUTPUT)
