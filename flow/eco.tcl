@@ -193,9 +193,11 @@ set swapped [figures swapped]
 # ============================================================================
 # Buffers and tie cells
 # ============================================================================
-# Only violations left after the swaps reach this step. Every instance
-# already placed is fixed while the new cells are legalized, so no routed
-# net changes its pins other than the ones edited here.
+# Only violations left after the swaps reach this step, and only when
+# ECO_ROUTE is 1. Every instance already placed is held while the new cells
+# are legalized, so no routed net changes its pins other than the ones
+# edited here. The step is off by default because its detailed routing
+# has not yet converged on this block.
 set failing [expr {[dict get $swapped setup_ss] < 0.0}]
 set ties {}
 foreach inst [$block getInsts] {
@@ -207,7 +209,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {$failing || [llength $ties] > 0} {
+puts $log [format "eco: left     setup %s  tie cells with several loads %d" \
+    [expr {$failing ? "failing" : "met"}] [llength $ties]]
+puts [format "eco: left     setup %s  tie cells with several loads %d" \
+    [expr {$failing ? "failing" : "met"}] [llength $ties]]
+
+if {$::env(ECO_ROUTE) && ($failing || [llength $ties] > 0)} {
     set prints [wire_prints]
     set status {}
     foreach inst [$block getInsts] {
@@ -320,6 +327,19 @@ if {$failing || [llength $ties] > 0} {
     check_antennas -report_file $report_dir/antenna_eco.rpt
     if {![design_is_routed]} {
         error "eco: some nets are not routed"
+    }
+
+    # No more violations than detailed routing left
+    set before 0
+    if {[file exists $report_dir/route_drc.rpt]} {
+        set handle [open $report_dir/route_drc.rpt]
+        set before [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+    }
+    set after [drt::detailed_route_num_drvs]
+    puts $log "eco: routing violations $before before, $after after"
+    if {$after > $before} {
+        error "eco: detailed routing left $after violations against $before"
     }
 
     # Every other net keeps its wire exactly

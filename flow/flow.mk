@@ -175,17 +175,19 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/drt.sig
 # ============================================================================
 # Engineering change on the routed database
 # ============================================================================
-# Threshold swaps first, then buffers and tie cells with only their own nets
-# rerouted. The thread count is pinned because detailed routing depends on it.
+# Threshold swaps first, then, with ECO_ROUTE=1, buffers and tie cells with
+# only their own nets rerouted. The thread count is pinned because detailed
+# routing depends on it.
 ECO_THREADS       := 4
+ECO_ROUTE         ?= 0
 
 $(FLOW_DIR)/eco.sig: flow/eco.tcl flow/setup.tcl $(SDC_FILES) FORCE
-	$(call sign,THREADS=$(ECO_THREADS))
+	$(call sign,THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE))
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/eco.sig
 	@mkdir -p $(REPORT_DIR)
 	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
 	@grep "^eco:" $(LOG_DIR)/10_eco.log
 
 # ============================================================================
