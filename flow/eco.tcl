@@ -360,4 +360,9 @@ if {$::env(ECO_ROUTE) && ($failing || [llength $ties] > 0)} {
 }
 
 close $log
+
+# Extracted parasitics stay out of the database, as after detailed routing
+foreach net [$block getNets] {
+    $net destroyParasitics
+}
 write_db $::env(OUTPUT)

@@ -132,3 +132,19 @@ macros) or the synthesized area.
      - n/a
      - n/a
      - 38,993 (51%), 727 TIELO and 31 TIEHI cells
+   * - Run ECO-D, ``make eco`` on run F's routed database, stage of this branch (``runs/eco.rst``)
+     - ECO stage, nothing to swap, rerouting off
+     - +11.2 (extracted)
+     - 0.0
+     - 43.9 / 9.0 (extracted)
+     - n/a
+     - 11 (unchanged)
+     - not judged
+   * - Run ECO-B, run F with 30 ps more setup uncertainty, threshold swaps (``runs/eco.rst``)
+     - ECO swaps, extracted again
+     - -18.8 before, +0.6 after (extracted)
+     - 0.0
+     - 43.9 / 9.0 (extracted)
+     - n/a
+     - 11 (wires unchanged)
+     - not judged
