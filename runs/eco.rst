@@ -70,8 +70,9 @@ without a wire. That was not enough: the 2.2 million violations came back in run
 
 All runs start from a copy of run F's ``10_route.odb``. Run F meets setup (+11.2 ps at SS) and
 hold, and has 784 pins over the slew limit, all on the one TIELO cell that drives 726 loads.
-The stage was exercised on a tighter target in a scratch SDC, the committed ``func.sdc`` with
-30 ps more setup uncertainty (58 ps). The runs are listed in the next table.
+The stage was exercised on tighter targets in scratch SDCs: ``tight`` is the committed
+``func.sdc`` with 30 ps more setup uncertainty (58 ps), and ``hold`` the same with 10 ps more
+hold uncertainty (18 ps). The runs are listed in the next table.
 
 ======  ===========================================================  ===========
 Run     What                                                         Constraints
@@ -80,6 +81,7 @@ ECO-A   scratch script, one buffer, no cells held, detailed routing  tight
 ECO-B   ``flow/eco.tcl`` of ``ffc4cda`` up to the swaps, extraction  tight
 ECO-C   ``make eco`` with the stage of ``ffc4cda`` (rerouting on)    func.sdc
 ECO-D   ``make eco`` with the stage of ``f1ad06a`` (rerouting off)   func.sdc
+ECO-F   stage of ``c620eb7`` up to the swaps, hold margin +10 ps      hold
 ======  ===========================================================  ===========
 
 Every ``make eco`` run used ``-o build/flow/10_route.odb`` so that the copied database was not
@@ -101,6 +103,10 @@ Re-extracted    +0.6      0.0        43.9     9.0      784
 ==============  ========  =========  =======  =======  =====
 
 The second extraction reads the same figures, so the swaps left every wire as it was.
+
+Run ECO-F raised the hold uncertainty by 10 ps (18 ps) in a scratch SDC, which left -1.0 ps at
+FF. It made no swap. The worst hold path (``addr_copy[5]`` to ``staging_q[28]/SI``) runs through
+a flop and three hold buffers that are all RVT already, so no slower threshold exists for them.
 
 3.2 Rerouting
 -------------
@@ -156,7 +162,7 @@ is written, and the remaining difference was not examined.
   after rerouting.
 * The 758 tie nets were not routed, so run F's 784 pins over the slew limit remain. The ties
   of the current flow are repaired in placement.
-* Hold swaps ran with nothing to fix (no hold miss in run F), so that branch was not exercised.
+* The hold branch made no swap in run ECO-F, so it has not been seen to fix a miss.
 * Incremental detailed routing swept the whole die in its first iteration (17.5 minutes at
   three threads, 19 to 21.5 GB), and by the router's code the next two iterations do the same.
   The 11 M4 markers of the stacked SRAMs kept run F's own routing iterating to the limit of 64.
