@@ -81,6 +81,7 @@ ECO-A   scratch script, one buffer, no cells held, detailed routing  tight
 ECO-B   ``flow/eco.tcl`` of ``ffc4cda`` up to the swaps, extraction  tight
 ECO-C   ``make eco`` with the stage of ``ffc4cda`` (rerouting on)    func.sdc
 ECO-D   ``make eco`` with the stage of ``f1ad06a`` (rerouting off)   func.sdc
+ECO-E   as ECO-C on the stage of ``c620eb7``, no cells held          func.sdc
 ECO-F   stage of ``c620eb7`` up to the swaps, hold margin +10 ps      hold
 ======  ===========================================================  ===========
 
@@ -132,10 +133,12 @@ The markers were small M2 shapes of nets already routed, such as the scan-enable
 minutes and at 21.5 GB. This is the same order as the 2.2 million violations of the earlier
 attempt. ECO-A, which held no cell and added one buffer, stayed at 18 violations in the same
 iteration, so the cause lies in what ECO-C did besides: the 758 tie cells or the change of
-107,000 instances to ``FIRM`` and back. Setting and restoring the status in a separate session
-left every preferred access point (367,101 pins) and every pin-access index as they were, which
-rules out the plain odb side of the second. The cause was not found in the time of this run,
-and the rerouting step is therefore off by default (commit ``f1ad06a``).
+107,000 instances to ``FIRM`` and back. Run ECO-E repeated ECO-C without holding any cell
+(``detailed_placement`` then moved 20 instances and 769 nets were rerouted) and read 1,389,359
+violations at 30% of the same iteration, so holding the cells is not the cause. What is left is
+the tie repair itself (758 tie cells placed among routed cells, against one buffer in ECO-A).
+The cause was not found in the time of these runs, and the rerouting step is therefore off by
+default (commit ``f1ad06a``).
 
 3.3 Stage as committed
 ----------------------
