@@ -2138,10 +2138,98 @@ module ancud_ce_tb;
     mbist_start = 1'b0;
   endtask
 
+  // A BIST start by pin or by MBIST_CTRL.start at an offset from a common
+  // axi_clk edge, with a table read started 4 cycles after that edge. Until
+  // the read is answered exactly one of the two wins. A start decided before
+  // the read reaches the core runs and the read gets SLVERR, and a start that
+  // meets the read in progress is refused with no run. Counts are kept of
+  // both outcomes among the starts made before the answer.
+  task automatic start_during_read(input bit by_register, input int offset, input int entry,
+                                   inout int won, inout int refused);
+    logic [31:0] pattern;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    longint      start;
+    longint      answer;
+    bit          accepted;
+    bit          before_answer;
+    string       how;
+    string       outcome;
+
+    how     = by_register ? "MBIST_CTRL.start" : "mbist_start";
+    pattern = 32'hC0DE_0000 | 32'(offset);
+    write_expect(eesm_addr(entry), pattern, 4'hF, OKAY);
+    wait_axi_drive();
+    start  = -1;
+    answer = -1;
+    fork
+      begin
+        wait_cycles(4);
+        axi_read(eesm_addr(entry), data, resp, done, 1'b0);
+      end
+      begin
+        wait_cycles(offset);
+        if (by_register) begin
+          write_accept_cycle = -1;
+          write_reg(ADDR_MBIST_CTRL, 32'h1);
+          start = write_accept_cycle;
+        end
+        else begin
+          mbist_start = 1'b1;
+          start = cycle + 1;
+          wait_cycles(2);
+          mbist_start = 1'b0;
+        end
+      end
+      begin
+        wait (axi_arvalid);
+        while (!axi_rvalid) begin
+          @(sample_point);
+        end
+        answer = cycle;
+      end
+    join
+    wait_cycles(START_DECISION);
+    accepted      = !mbist_done;
+    before_answer = start < answer;
+    outcome       = accepted ? "run" : "refused";
+    $display("bist: start by %s at offset %0d, %0d cycles before the read's answer: %s, read response %0d",
+             how, offset, answer - start, outcome, resp);
+
+    if (accepted) begin
+      while (!mbist_done && cycle - start < longint'(BIST_LIMIT) + 500) begin
+        @(sample_point);
+      end
+      read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_DONE, 32'hF, OKAY);
+    end
+    else begin
+      read_expect(ADDR_MBIST_STATUS, (32'h1 << MBIST_DONE) | (32'h1 << MBIST_REFUSED), 32'hF, OKAY);
+      write_reg(ADDR_MBIST_STATUS, 32'h1 << MBIST_REFUSED);
+    end
+
+    if (accepted && before_answer) begin
+      won++;
+      if (resp !== SLVERR || data !== 32'h0) begin
+        report_error($sformatf("BIST start by %s at offset %0d ran while the table read was served (%08h, response %0d)",
+                               how, offset, data, resp));
+      end
+    end
+    else begin
+      refused += int'(before_answer);
+      if (resp !== OKAY || data !== pattern) begin
+        report_error($sformatf("table read beside a BIST start by %s at offset %0d: %08h, response %0d, expected %08h",
+                               how, offset, data, resp, pattern));
+      end
+    end
+  endtask
+
   task automatic run_bist();
     longint      start;
     int          waited;
     logic [31:0] ici;
+    int          won [2];
+    int          refused [2];
 
     watchdog_limit = 400000;
     fft_gaps = 1'b0;
@@ -2198,6 +2286,25 @@ module ancud_ce_tb;
     start_from_pin(start);
     watch_bist(start, "mbist_start");
     check_bist_results();
+
+    // Starts in each cycle of a table read
+    // The pin offsets run from two starts that win to one after the answer,
+    // and the register offsets step by one axi_clk period over the same span.
+    note_step("bist: starts by pin and register during a table read");
+    won     = '{0, 0};
+    refused = '{0, 0};
+    for (int offset = 7; offset <= 13; offset++) begin
+      start_during_read(1'b0, offset, offset, won[0], refused[0]);
+    end
+    for (int offset = 2; offset <= 10; offset += 2) begin
+      start_during_read(1'b1, offset, 16 + offset, won[1], refused[1]);
+    end
+    for (int path = 0; path < 2; path++) begin
+      if (won[path] == 0 || refused[path] < 2) begin
+        report_error($sformatf("start path %0d: %0d starts won and %0d were refused before the answer, where the sweep needs both",
+                               path, won[path], refused[path]));
+      end
+    end
 
     // Tables back, tables_ready held back
     replay_init(1'b0, 1'b1);
