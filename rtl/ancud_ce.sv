@@ -215,6 +215,7 @@ module ancud_ce
   logic [COEF_BITS-1:0]                  tbl_wdata;
   logic [COEF_BITS-1:0]                  tbl_coef_rdata;
   logic [MAP_BITS-1:0]                   tbl_map_rdata;
+  logic                                  table_busy;
 
   // BIST
   logic                                  mbist_start_q;
@@ -621,6 +622,7 @@ module ancud_ce
     .start_write  (bist_start),
     .pass_busy    (pass_busy),
     .ingest_busy  (ingest_busy),
+    .table_busy   (table_busy),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
     .bist_we      (bist_we),
@@ -708,7 +710,8 @@ module ancud_ce
     .tbl_addr          (tbl_addr),
     .tbl_wdata         (tbl_wdata),
     .tbl_coef_rdata    (tbl_coef_rdata),
-    .tbl_map_rdata     (tbl_map_rdata)
+    .tbl_map_rdata     (tbl_map_rdata),
+    .table_busy        (table_busy)
   );
 
   // ==========================================================================

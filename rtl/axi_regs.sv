@@ -81,7 +81,8 @@ module axi_regs
   output logic [9:0]             tbl_addr,
   output logic [COEF_BITS-1:0]   tbl_wdata,
   input  logic [COEF_BITS-1:0]   tbl_coef_rdata,
-  input  logic [MAP_BITS-1:0]    tbl_map_rdata
+  input  logic [MAP_BITS-1:0]    tbl_map_rdata,
+  output logic                   table_busy
 );
 
   localparam logic [1:0]  RESP_OKAY         = 2'b00;
@@ -765,6 +766,10 @@ module axi_regs
       endcase
     end
   end
+
+  // An accepted access is in progress until its request drops. A refused one
+  // reaches no macro and holds off nothing.
+  assign table_busy = access_q != ACCESS_IDLE && !access_error_q;
 
   // --------------------------------------------------------------------------
   // Core status bits (clk)

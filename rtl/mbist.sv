@@ -12,6 +12,7 @@ module mbist
   input  logic              start_write,
   input  logic              pass_busy,
   input  logic              ingest_busy,
+  input  logic              table_busy,
 
   output logic              bist_sel,
   output logic              bist_ce,
@@ -103,7 +104,7 @@ module mbist
   end
 
   assign start_request = (start_level & ~start_previous_q) | start_write;
-  assign datapath_idle = ~pass_busy & ~ingest_busy;
+  assign datapath_idle = ~pass_busy & ~ingest_busy & ~table_busy;
 
   // ==========================================================================
   // March C- sequence
@@ -261,8 +262,9 @@ module mbist
   // Control
   // ==========================================================================
   // A start is taken in IDLE and checked again in CLAIM, with busy already
-  // high. busy stops ingest and pass starts from the CLAIM cycle on, and the
-  // second check catches a symbol or pass that began in the start cycle.
+  // high. busy stops ingest, pass starts and table accesses from the CLAIM
+  // cycle on, and the second check catches a symbol, pass or table access
+  // that began in the start cycle.
   // busy has a copy of its own for fft_ready, which leaves on the far west
   // edge.
   always_ff @(posedge clk) begin
