@@ -15,9 +15,8 @@ the case that fails, its severity, the fix or the reason for none, and the run t
 Section and figure numbers refer to *Ancud-CE Specification*.
 
 Runs marked "first full pass" are the first end-to-end sign-off of the frozen RTL (run E of the run
-records, which failed in setup, slew, clock slew and routing). DR-14, DR-15, DR-32 and DR-33 are
-open. The proposed fixes of DR-14 and DR-15 change the architecture and need the same review
-before they are built. DR-24 and
+records, which failed in setup, slew, clock slew and routing). DR-14 and DR-15 are open. Their
+proposed fixes change the architecture and need the same review before they are built. DR-24 and
 DR-25 change the plan's two-flop reset synchronizers, and the specification describes the result.
 
 .. list-table:: Findings of the plan review and of the specification
@@ -143,11 +142,12 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
        accepted. Each case puts two masters on a single-port macro or ingests a symbol during
        BIST.
      - medium
-     - The window checks are repeated in the core. A pending pass waits for a table access in
-       progress, a BIST start is refused during one, and ``fft_ready`` is low while a BIST start
-       is decided.
-     - ``test=tables`` (table reads racing ``CTRL.run`` writes), ``test=bist`` (start with REs
-       offered). A start during a table access is not tested (DR-33).
+     - The window checks are repeated in the core. An access accepted there has used its macro
+       before a later ``CTRL.run`` write can start a pass (section 3.4), a BIST start is refused
+       while one is in progress (DR-33), and ``fft_ready`` is low while a BIST start is decided.
+     - ``test=bist`` (starts by pin and by ``MBIST_CTRL.start`` in each cycle of a table read,
+       start with REs offered). Table reads racing ``CTRL.run`` writes are not simulated, and the
+       order of the macro access and a pass start rests on the argument of section 3.4.
    * - DR-14
      - NR sends the TRS in bursts of two slots every 10 to 80 ms. The first two symbols of a burst
        correlate with symbols of the previous burst. At 843 Hz over 10 ms the phase turns 8.4
@@ -322,17 +322,28 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
        decision, while DR-21 uses it for a pass running or pending. Table accesses are refused
        while a pass is pending, where section 3.4 lets a pending pass wait for them.
      - low
-     - Open. Either the specification defines ``pass_busy`` as running or pending, or the RTL
-       reports a pending pass apart and makes it wait for a table access.
-     - ``test=tables`` shows it; the bit is not judged while a pass is pending
+     - The specification follows the RTL. ``pass_busy`` means a pass pending or running, which is
+       how the ingest (DR-21) and the table windows use it, and nothing reads the other meaning.
+       A table access is refused while a pass is pending. A pending pass needs no wait for an
+       access in progress, because an access accepted with ``CTRL.run`` clear has used its macro
+       a cycle before a later run write can reach the start decision (sections 3.2 and 3.4).
+       The RTL is unchanged.
+     - ``test=tables`` (STATUS judged in full while a pass is pending with ``CTRL.run`` set and
+       clear, an EESM read and write refused while it is pending and served after the start
+       decision drops it). A copy with ``pass_busy`` from the running pass alone fails it.
    * - DR-33
      - A BIST start must be refused while a table access is in progress in the core (section
-       3.5). The BIST controller sees only the pass and ingest state, so a start in the cycles of
-       a table read is accepted and the collars can switch under it. Found by reading the RTL,
-       not simulated.
+       3.5). The BIST controller saw only the pass and ingest state, so a start in the cycles of
+       a table read was accepted and the collars could switch under it. Found by reading the RTL.
+       The new check of ``test=bist`` then failed. Pin starts 1 to 4 cycles and register starts
+       2 to 6 cycles before the answer of an EESM read ran while the read was served.
      - medium
-     - Open. The table access state must join the idle condition of the BIST start.
-     - none yet
+     - The window access reports an accepted access from its check in the core until its request
+       drops, and the BIST controller adds it to the idle condition of a start. A start decided
+       in the cycle of the access check is refused by the controller's second check.
+     - ``test=bist`` (starts by pin in each cycle and by ``MBIST_CTRL.start`` in each ``axi_clk``
+       period of an EESM read, from starts that win and refuse the read to one after its
+       answer)
 
 2 Runs
 ======
@@ -360,11 +371,12 @@ The runs named above are listed below with what they check.
        cycle of a table handshake, with an access in the first cycle after the release
    * - ``test=tables``
      - each window refused while a pass can use it, and written and read back when idle;
-       strobes during ingest, during a pass and with ``rlm_valid``
+       strobes during ingest, during a pass and with ``rlm_valid``; a pending pass in STATUS
+       and in the windows with ``CTRL.run`` clear
    * - ``test=bist``
      - starts refused while busy, a run with its results, the loss status afterwards; ``rst_n``
-       during and right after a run; a run between passes with ``CTRL.run`` set and no output
-       until the tables are back
+       during and right after a run; starts by pin and register across a table read; a run
+       between passes with ``CTRL.run`` set and no output until the tables are back
    * - ``test=bist_fault``
      - a stuck bit in one history macro, reported over AXI with its macro index and address
    * - ``test=edges``

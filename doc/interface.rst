@@ -240,8 +240,8 @@ Register           Bits      Field              Access  Reset   Meaning
 ``CTRL``           0         ``run``            RW      0       passes may start while set
 ``CTRL``           1         ``tables_ready``   W1      \-      clears ``STATUS.tables_lost``, ignored while BIST
                                                                 runs or the core is in reset
-``STATUS``         0         ``pass_busy``      RO      0       from the cycle after a pass start to the cycle
-                                                                before ``rlm_valid``
+``STATUS``         0         ``pass_busy``      RO      0       a pass is pending or running, from the cycle
+                                                                after its strobe to the cycle before ``rlm_valid``
 ``STATUS``         1         ``ingest_busy``    RO      0       from the first RE of a symbol to its end
 ``STATUS``         2         ``bist_busy``      RO      0       BIST run in progress
 ``STATUS``         3         ``tables_lost``    RO      1       set by ``rst_n`` and by an accepted BIST start
@@ -345,9 +345,11 @@ History write and lag read                         cannot meet. The lag reads ad
                                                    ``s - 1`` and ``s - 2``, never the slot s being written
 Lag read of lag 1 and lag 2                        different macros, read in the same cycle
 Pass read and lag read                             cannot meet, as lag reads occur only during ingest
-Table access and running pass                      access refused with SLVERR, pass unchanged
+Table access and running or pending pass           access refused with SLVERR, pass unchanged
 Table access after ``CTRL.run`` clears             refused until ``pass_busy`` falls, then served
-Table access and pass start in one cycle           pass waits until the access ends, at most 8 cycles
+Table access and pass start                        cannot meet. An access accepted with ``CTRL.run``
+                                                   clear has used its macro before a later run write
+                                                   can start a pass
 Table read and ``CTRL.run`` write together         free. The read is served if it reaches the core
                                                    before run is set, else refused
 Table read and table write together                served one after the other, order free. A read of
@@ -386,7 +388,7 @@ A strobe meets ingest and passes as follows.
 =================================================  =====================================================
 Strobe arrives                                     Outcome
 =================================================  =====================================================
-with no symbol, pass or table access in progress   start conditions checked at once
+with no symbol or pass in progress                 start conditions checked at once
 during ingest of a symbol                          pass pending, conditions checked at the symbol end
 while a pass is pending                            ``pass_overrun`` set, strobe dropped
 during a pass, including its start cycle           ``pass_overrun`` set, strobe dropped

@@ -146,8 +146,8 @@ the next ``fft_first`` are accepted and ignored. A partial symbol ends only by c
 cycle in which a pass starts counts as one during the pass. A strobe in the cycle of ``rlm_valid``
 finds no pass and becomes pending.
 
-A pending pass waits for the end of a symbol in progress and for a table access in progress to
-finish. The start conditions are then checked once.
+A pending pass waits for the end of a symbol in progress, and it cannot meet a table access
+(section 3.4). The start conditions are then checked once.
 
 * ``CTRL.run`` is set.
 * ``STATUS.tables_lost`` is clear.
@@ -162,8 +162,9 @@ and age 2 is ``hist_ptr - 2`` (mod 4). The pass outputs the REs in order l = 0 t
 k = 0 to 3,275, one every ``APL`` cycles. After the last RE it scans the EESM table for the
 effective index (64 reads), reads the BLER entry and compares it with the thresholds. In the cycle
 in which ``rlm_valid`` is high, the held ``rlm_`` outputs and the RLM register carry the new result
-and ``STATUS.pass_busy`` is low. ``pass_busy`` is high from the cycle after the start decision to
-the cycle before ``rlm_valid``.
+and ``STATUS.pass_busy`` is low. ``pass_busy`` is high while a pass is pending or running, from
+the cycle after the strobe that makes it pending to the cycle before ``rlm_valid``. A pending pass
+that is dropped clears it in the cycle after the start decision.
 
 The pass timing that verification checks is given below.
 
@@ -206,7 +207,7 @@ through AXI windows. A table access (read or write) is refused with SLVERR, with
 while any of these holds.
 
 * ``CTRL.run`` is set.
-* A pass is running (``STATUS.pass_busy``).
+* A pass is running or pending (``STATUS.pass_busy``).
 * BIST is running or its start is being decided.
 * The core is in reset.
 
@@ -216,9 +217,13 @@ holds when ``axi_rst_n`` clears ``CTRL.run`` in the middle of a pass, because ``
 high until that pass ends.
 
 The checks are made again in the core when the access arrives there, because the AXI read channel
-runs beside the write channel that may set ``CTRL.run``. While an accepted table access is in
-progress in the core, a pending pass waits (at most 8 cycles) and a BIST start is refused. A
-refused access changes nothing, including the coefficient staging register.
+runs beside the write channel that may set ``CTRL.run``. An access accepted there is in progress
+until its request is withdrawn, and a BIST start is refused meanwhile. A strobe during the access
+can still start a pass if ``CTRL.run`` is set after the check. The access reads or writes its
+macro at the ``clk`` edge after the check, and ``CTRL.run`` changes only at ``axi_clk`` edges, which
+are at least two ``clk`` cycles apart. The earliest start decision that can see a new value of the
+run bit therefore comes one cycle after that macro access. A refused access changes nothing,
+including the coefficient staging register.
 
 A coefficient word is 64 bits. A write to its lower half is held in a staging register and
 answered OKAY. A write to its upper half writes the upper half together with the staged lower half

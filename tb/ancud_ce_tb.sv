@@ -2020,8 +2020,6 @@ module ancud_ce_tb;
     // Pass 1 with a staged lower half pending
     // Its strobe comes during the ingest of symbol 3 and makes the pass
     // pending until the symbol ends. A second strobe finds it pending.
-    // STATUS.pass_busy is left out while the pass is pending. The block
-    // raises it at once, while its definition starts it at the start decision.
     write_expect(eesm_addr(0), eesm_image[0], 4'h3, SLVERR);
     write_reg(ADDR_CTRL, CTRL_RUN);
     play_symbols(2, 2);
@@ -2030,9 +2028,9 @@ module ancud_ce_tb;
       send_symbol_strobed(3, 1000, 2000);
       begin
         wait (strobes_sent == 1);
-        read_expect(ADDR_STATUS, 32'h1 << INGEST_BUSY, 32'h3E, OKAY);
+        read_expect(ADDR_STATUS, (32'h1 << INGEST_BUSY) | (32'h1 << PASS_BUSY), 32'h3F, OKAY);
         wait (strobes_sent == 2);
-        read_expect(ADDR_STATUS, (32'h1 << INGEST_BUSY) | (32'h1 << PASS_OVERRUN), 32'h3E, OKAY);
+        read_expect(ADDR_STATUS, (32'h1 << INGEST_BUSY) | (32'h1 << PASS_BUSY) | (32'h1 << PASS_OVERRUN), 32'h3F, OKAY);
         if (pass_open || pass_index != 1) begin
           report_error("pass 1 started before symbol 3 ended");
         end
@@ -2065,6 +2063,24 @@ module ancud_ce_tb;
     check_coef_word(base + 1, coef_image[base + 1]);
     write_expect(coef_addr(base + 1) + 4, 32'h7654_3210, 4'hF, OKAY);
     check_coef_word(base + 1, 64'h7654_3210_89AB_CDEF);
+
+    // Pending pass with run clear
+    // A strobe during ingest sets pass_busy, and the windows refuse accesses
+    // until the symbol ends and the start decision drops the pass.
+    note_step("tables: strobe during ingest with CTRL.run clear");
+    register_checks = 1'b0;
+    fork
+      send_symbol_strobed(0, 1500, -1);
+      begin
+        wait (strobes_sent == 1);
+        read_expect(ADDR_STATUS, (32'h1 << INGEST_BUSY) | (32'h1 << PASS_BUSY) | (32'h1 << TABLES_LOST), 32'h3F, OKAY);
+        read_expect(eesm_addr(5), 32'h0, 32'hFFFF_FFFF, SLVERR);
+        write_expect(eesm_addr(5), ~eesm_image[5], 4'hF, SLVERR);
+      end
+    join
+    wait_cycles(100);
+    read_expect(ADDR_STATUS, 32'h1 << TABLES_LOST, 32'h3F, OKAY);
+    read_expect(eesm_addr(5), eesm_image[5], 32'hFFFF_FFFF, OKAY);
     wait_cycles(UPDATE_WAIT + 200);
   endtask
 
