@@ -214,3 +214,61 @@ Mutants caught, general and control draw             100%, 90%       100%, 90%
 
 The survivors are the two of section 5, with the same answers. Gate simulation, the four-state
 reset simulation and the timing of ``fft_ready`` (DR-31) were not run for this change.
+
+7 Table access and BIST start, pending pass
+===========================================
+
+The ``bist`` run now sweeps a BIST start across an EESM read, by pin at offsets of one cycle and
+by ``MBIST_CTRL.start`` at offsets of one ``axi_clk`` period, from starts that win to one after
+the read's answer. A start made before the answer must either run with the read refused (SLVERR,
+data 0), or be refused with no run (``MBIST_STATUS`` reads done and refused) and the read served.
+The sweep also fails unless both outcomes occur on each path. On commit ``7490e8c`` the run failed
+on DR-33::
+
+    ERROR cycle 17591: BIST start by mbist_start at offset 9 ran while the table read was served (c0de0009, response 0)
+    ERROR cycle 33189: BIST start by MBIST_CTRL.start at offset 4 ran while the table read was served (c0de0004, response 0)
+
+The window access in ``axi_regs.sv`` now gives ``table_busy`` from the check of an accepted access
+until its request drops, and ``mbist.sv`` adds it to the idle condition of a start (commit
+``854414c``). A pin start decided in the cycle of the access check is refused by the second check
+in CLAIM. The outcomes of the sweep after the fix are listed below.
+
+==========================================  ====================  ====================
+Start before the read's answer              Before the fix        After the fix
+==========================================  ====================  ====================
+Pin, offsets 7 and 8                        run, read SLVERR      run, read SLVERR
+Pin, offsets 9 to 12                        run, read served      refused, read served
+Register, offset 2                          run, read SLVERR      run, read SLVERR
+Register, offsets 4 to 8                    run, read served      refused, read served
+==========================================  ====================  ====================
+
+For DR-32 the specification now defines ``STATUS.pass_busy`` as a pass pending or running, as
+the RTL does, and the RTL is unchanged. The ``tables`` run judges the bit in full while pass 1
+is pending, and adds a strobe during ingest with ``CTRL.run`` clear, where STATUS reads 0x0B, an
+EESM read and write get SLVERR, and 100 cycles after the symbol the pass has been dropped and the
+read is served. A copy of the RTL with ``pass_busy`` from the running pass alone failed the run
+with 6 errors ("read of 0008: expected 0000000b (mask 0000003f), got 0000300a"). The claim that
+an access accepted with ``CTRL.run`` clear uses its macro before a later run write can start a
+pass (specification section 3.4) is argued and not simulated, and table reads racing ``CTRL.run``
+writes are still not tested.
+
+``signoff run signoff/ancud_ce.toml --only bench`` on commit ``194162b``::
+
+    PASS  bench        15 of 15 items passed, 79 s
+            note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+    figures: bench_slot_cycles=91727 bench_bist_cycles=2567 bench_doppler_settle_updates=11
+
+The checks add 14,206 simulated cycles (0.47%) to the twelve runs. The 40 s budget was already
+missed on the unchanged RTL in the same session (41.5 s with the load average at about 6), so
+the time over it comes from the machine's load and not from the new checks.
+
+==========================================  ==============  ==============
+Figure                                      Before          After
+==========================================  ==============  ==============
+Simulated cycles of the twelve runs         3,015,484       3,029,690
+``bist``, ``tables`` cycles                 275,288,        286,098,
+                                            251,747         255,143
+Bench time in all (``rtl_simulation_s``)    41.5 s          47 s
+==========================================  ==============  ==============
+
+Gate simulation and timing were not run for this change.
