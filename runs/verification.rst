@@ -272,3 +272,15 @@ Bench time in all (``rtl_simulation_s``)    41.5 s          47 s
 ==========================================  ==============  ==============
 
 Gate simulation and timing were not run for this change.
+
+``signoff run signoff/ancud_ce.toml --only bench,coverage,mutants`` on commit ``855d53c``::
+
+    PASS  coverage     3 of 3 items passed, 111 s
+    PASS  bench        15 of 15 items passed, 111 s
+            note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 531 s
+            note: survivor 101 (control): rtl/time_interp.sv:153: g_lane[1].u_time_interp.stage1_valid stuck at 1
+            note: survivor 102 (control): rtl/doppler_est.sv:271: 'step_q == STORE_POWER' stuck at 1 ...
+
+Coverage stays at 99.37% of lines and 98.60% of branches, and the draw caught 100% of the general
+and 90% of the control mutants. The two survivors are those of section 5, with the same answers.
