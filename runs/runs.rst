@@ -116,14 +116,14 @@ macros) or the synthesized area.
      - 0
      - 11
      - 40,271 (53.9%), 105,873 cells
-   * - Run F, run E's tree with the global-route stage of ``6c2bbe2`` (``runs/first_pass.rst``)
-     - detailed route at 11 violations, not finished
-     - +2.8 (stage report)
+   * - Run F, run E's tree with the global-route stage of ``6c2bbe2`` (``runs/closure.rst``)
+     - final database, sign-off of slack, clocks, electrical, routing, placement
+     - +11.2 (extracted; sign-off slack passes)
      - 0.0
-     - 5.1 (stage report) / not judged
+     - 43.9 / 9.0 (extracted)
      - 0
-     - not judged
-     - not judged
+     - 11
+     - 40,601 (54%), 106,980 cells
    * - Run G, flow of ``a62ec99`` (frozen die, stacked-SRAM gap, tie repair) from run E's netlist
      - detailed placement and bounded repair
      - +9.5
@@ -132,6 +132,14 @@ macros) or the synthesized area.
      - n/a
      - n/a
      - 38,993 (51%), 727 TIELO and 31 TIEHI cells
+   * - Run G continued from placement with the flow of ``7c76bbb`` (``runs/closure.rst``)
+     - stopped in global-route hold repair after 86 minutes, superseded by run H
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - n/a
+     - not judged
    * - Tree check, ``flow/cts.tcl`` of ``e5a30b1`` on run E's placement (``runs/hold_and_clock.rst``)
      - clock tree and its repairs
      - +0.26
