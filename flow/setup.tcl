@@ -39,7 +39,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # overestimate short nets and clock leaves but not the long and SRAM read
 # nets, and every lower set tried made setup at global route optimistic.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+
+# Clock wires are taken at the values that bring the placement estimate of
+# run F's routed tree to its extraction at the register clock pins (mean
+# error 0.0 ps, 5th to 95th percentile -4.2 to +3.7 ps). The M5 values read
+# those pins 45 ps late, which skewed the hold repair and the balance of the
+# divided clock after the tree.
+set_wire_rc -clock -resistance 0.0160 -capacitance 0.125
 
 # M8 and M9 carry no resistance in the platform, which stops drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
