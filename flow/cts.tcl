@@ -156,20 +156,46 @@ lassign [tree_nets $root_net] trunk_nets
 # ============================================================================
 # Macro clock pins and divider gate
 # ============================================================================
-# Each stand-in becomes a buffer in its place that drives the SRAM, so the
-# 25 fF pin loads no register leaf.
+# Each stand-in becomes a buffer in its place that drives the SRAM. The
+# buffer is fed from the net above the stand-in's leaf, so that the SRAM
+# clock pin sits at the depth of the registers and its 25 fF pin loads no
+# leaf. Fed from the leaf, as in run F, it added a stage of about 50 ps.
+set stand_in_leaves {}
 foreach {proxy pin} $proxies {
     set leaf_net [[$proxy findITerm CLK] getNet]
+    lappend stand_in_leaves $leaf_net
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    set branch_net [[$leaf_buffer findITerm A] getNet]
     lassign [$proxy getLocation] x y
     set name [string map {. _} [[$pin getInst] getName]]_clk
     odb::dbInst_destroy $proxy
     set macro_net [odb::dbNet_create $block $name]
     $pin connect $macro_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_buffer]
-    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $macro_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+}
+
+# Leaf buffers left with dummy loads alone go
+foreach leaf_net [lsort -unique $stand_in_leaves] {
+    set loads {}
+    foreach load [$leaf_net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+        }
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap inst $loads {$inst getName}] clkload*]]} {
+        continue
+    }
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    puts [format "cts: leaf buffer %s removed with %d dummy loads" [$leaf_buffer getName] [llength $loads]]
+    foreach inst $loads {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
 }
 
 # The gate sits at the root of the trunk
