@@ -66,6 +66,17 @@ $root_buffer setPlacementStatus FIRM
 $gate setPlacementStatus FIRM
 set root_net [[$root_buffer findITerm Y] getNet]
 
+# The divided clock gets a root buffer of its own beside the gate. Without
+# it the ICGx1 drove some 100 um of wire to the centre of the AXI registers
+# at a slew of 255 ps and 124 ps of delay.
+set gate_box [$gate getBBox]
+set axi_root_buffer [insert_buffer_on [$block findNet axi_clk] BUFx16f_ASAP7_75t_L axi_clk_root \
+    [$gate_box xMax] [$gate_box yMin]]
+global_connect
+detailed_placement
+$axi_root_buffer setPlacementStatus FIRM
+set axi_root_net [[$axi_root_buffer findITerm Y] getNet]
+
 # ============================================================================
 # Tree
 # ============================================================================
@@ -74,7 +85,7 @@ set root_net [[$root_buffer findITerm Y] getNet]
 # history band and left leaf nets of 120 um, 60 ps late.
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis \
-    -clk_nets [list [$root_net getName] axi_clk] \
+    -clk_nets [list [$root_net getName] [$axi_root_net getName]] \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list [lrange $tree_buffers 0 2] \
     -sink_clustering_enable \
@@ -216,7 +227,6 @@ estimate_parasitics -placement
 # ahead of the core, on paths that are timed synchronously. Buffers after the
 # gate delay the whole branch until the two means lie within 10 ps.
 set gate_output [$gate findITerm GCLK]
-set gate_box [$gate getBBox]
 set step 0
 while {[mean_clock_arrival axi_clk slow] < [mean_clock_arrival clk slow] - 10 && $step < 8} {
     incr step
