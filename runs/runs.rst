@@ -148,3 +148,19 @@ macros) or the synthesized area.
      - 0
      - n/a
      - not judged
+   * - Tree stage of ``f7159ec`` on a copy of run H's placement (``runs/clock_tree.rst``)
+     - clock tree and its repairs
+     - -11.84
+     - -0.02
+     - 11.93 (worst of SS and FF)
+     - n/a
+     - n/a
+     - 39,260 (51%)
+   * - Tree stage of ``9391a5d`` on a copy of run H's placement (``runs/clock_tree.rst``)
+     - clock tree and its repairs
+     - +0.02
+     - 0.0
+     - 11.76 (worst of SS and FF)
+     - n/a
+     - n/a
+     - 39,159 (51%)
