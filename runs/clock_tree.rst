@@ -117,6 +117,8 @@ run G   new     P      293.7 / 314.0 / 335.1  302.3 / 329.8 / 350.1  301.4 / 319
 run H   main    P      292.7 / 313.6 / 338.5  336.5 / 356.7 / 386.4  359.6 / 367.4 / 386.4  93.8      26.9
 run H   new     P      292.7 / 314.3 / 348.6  305.3 / 330.2 / 355.3  311.3 / 319.2 / 338.2  62.6      26.9
 run G   main    G      280.3 / 300.7 / 314.1  320.7 / 338.4 / 354.5  319.4 / 342.0 / 372.4  74.2      52.9
+run H   main    G      282.3 / 301.9 / 317.0  325.1 / 339.1 / 357.3  342.5 / 351.4 / 368.5  74.9      26.0
+run H   new     G      282.5 / 302.9 / 321.6  294.7 / 309.5 / 325.4  323.4 / 332.2 / 349.3  42.9      25.9
 ======  ======  =====  =====================  =====================  =====================  ========  ============
 
 "Run G, new" is the tree of ``11035bc``, without the ``axi_clk`` root buffer. Setup and hold
@@ -138,16 +140,23 @@ registers its M5 estimate had delayed by five buffers to 54 ps behind the ``clk`
 5 Open
 ======
 
-On basis P the latest SRAM pin (``u_hist_a1_s0``, 355.3 ps) is still over the 350 ps cap. Its
-buffer now hangs on a last-level net with ten loads, 33 ps of wire and a 104 ps slew at its
-input, and the same nets carry the latest register (``saved_rows[258]``, 348.6 ps, 10 ps later
-than with the main tree). A buffer at the branch end of that wire, or SRAM pins on leaves of
-their own in the tree builder, was not tried. The register spread of the last two levels was not
-addressed. The trees were neither detailed-routed nor extracted, and the check was not run on
-them, since it reads a placement estimate with the M5 values on an unrouted database. Basis P
-was fitted on run F's tree alone and reads ``axi_clk`` about 21 ps early there. Clock slew was
-not checked, the mode-repair stages were not run, and the hold margins of ``flow/flow.mk``,
-measured with the M5 values, were not measured again.
+On run H's placement the new tree meets the insertion caps and the skew limit on basis G
+(325.4 ps, 349.3 ps, 42.9 ps), but not the insertion cap on basis P, where the latest SRAM pin
+(``u_hist_a1_s0``) reads 355.3 ps. Its buffer hangs on a last-level net with ten loads, 33 ps of
+wire and a 104 ps slew at its input, which the placement estimate takes at the fitted values
+while the global route puts that net on M6 and M7. The same nets carry the latest register
+(``saved_rows[258]``, 348.6 ps on basis P, 10 ps later than with the main tree). A buffer at the
+branch end of such a wire was not tried, and the spread of the last two tree levels was not
+addressed. Neither basis meets the aim of 300 ps. The ``axi_clk`` mean is balanced on the
+placement estimate and reads 29 ps behind the ``clk`` registers on basis G, which the delay
+buffer removal of ``flow/global_route.tcl`` is meant to take up, but the mode-repair and
+global-route stages were not run.
+
+The trees were neither detailed-routed nor extracted. The project's clock-tree check was not
+run on them, because on an unrouted database it still reads the M5 values. Basis P was fitted on
+run F's tree alone and reads ``axi_clk`` about 21 ps early there, and basis G carries the class
+ratios of one run. Clock slew was not checked, and the hold margins of ``flow/flow.mk``, measured
+with the M5 values, were not measured again.
 
 The figures were made with the scripts in ``flow/clock_compare``::
 
@@ -155,3 +164,7 @@ The figures were made with the scripts in ``flow/clock_compare``::
         CLOCK_RC="0.0160 0.125" OUT=<tsv> PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
         openroad -no_splash -exit flow/clock_compare/clock_arrivals.tcl
     python3 flow/clock_compare/summary.py <tsv>
+
+Basis G used ``PARASITICS=global_route GRT_SPEF=<spef>``, then ``tree_geometry.py`` and
+``scale_spef.py`` on that SPEF, which was read back with ``PARASITICS=<scaled spef>``. Slack on
+the common basis came from ``flow/clock_compare/slack.tcl``.
