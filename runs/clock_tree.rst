@@ -21,9 +21,9 @@ Sinks                  Count  Min    Mean   Max
 ``axi_clk`` registers    486  304.8  324.3  404.3
 =====================  =====  =====  =====  =====
 
-The register minimum and mean differ from the 250.9 ps and 289.9 ps in the integration notes,
-which were not read with the check's late arrival, so the register spread is 44.8 ps here and
-not 85 ps. The skew of ``clk`` is set by the SRAM pins.
+The integration notes give 250.9 ps and 289.9 ps for the register minimum and mean, which this
+reading does not reproduce. With the check's late arrivals the register spread is 44.8 ps, not
+85 ps, and the skew of ``clk`` is set by the SRAM pins.
 
 2 Causes
 ========
@@ -31,9 +31,10 @@ not 85 ps. The skew of ``clk`` is set by the SRAM pins.
 2.1 SRAM clock pins
 -------------------
 
-Every register path has nine buffers: the root buffer at the pin, the BUFx24 at the centre, six
-BUFx16f levels of the H-tree (one a repeater with a fanout of one) and the leaf buffer. The SRAM
-pins had a tenth. The stand-in flop of each SRAM was clustered into a leaf, and the SRAM buffer
+A register path has eight or nine buffers: the root buffer at the pin, the BUFx24 at the centre,
+four BUFx16f levels of the H-tree with a repeater of fanout one on most top-level branches, a
+BUFx24 at the last level and the leaf buffer. The SRAM pins had one more. The stand-in flop of
+each SRAM was clustered into a leaf, and the SRAM buffer
 that replaced it hung on that leaf. For ``u_hist_a1_s0`` the path read::
 
     clkbuf_5_15__f_clk_root/Y  BUFx24   7 loads 36.3 fF  34.9   274.4  (159 um, M6 and M7)
