@@ -34,8 +34,7 @@ reading does not reproduce. With the check's late arrivals the register spread i
 A register path has eight or nine buffers: the root buffer at the pin, the BUFx24 at the centre,
 four BUFx16f levels of the H-tree with a repeater of fanout one on most top-level branches, a
 BUFx24 at the last level and the leaf buffer. The SRAM pins had one more. The stand-in flop of
-each SRAM was clustered into a leaf, and the SRAM buffer
-that replaced it hung on that leaf. For ``u_hist_a1_s0`` the path read::
+each SRAM was clustered into a leaf, and the SRAM buffer that replaced it hung on that leaf. For ``u_hist_a1_s0`` the path read::
 
     clkbuf_5_15__f_clk_root/Y  BUFx24   7 loads 36.3 fF  34.9   274.4  (159 um, M6 and M7)
     clkbuf_leaf_88_clk_root/A                            20.9   295.3
@@ -96,7 +95,10 @@ buffers left with only dummy loads (three in each run). The divided clock gets i
 root beside the gate, fixed like the ``clk`` root, so that neither the ICGx1 nor a BUFx4 delay
 buffer drives the wire to the AXI registers. Larger clusters (40 sinks, 50 um) were tried on
 run G's placement and dropped, since they cut one level but raised the latest register to
-360.5 ps and the skew to 85.4 ps.
+360.5 ps and the skew to 85.4 ps. SRAM buffers placed at the driver of the branch net instead of
+at the SRAM pin were tried on run H's placement (tree only, basis P below) and dropped too. The
+latest register came back to 337.6 ps, but the SRAM pins rose to 426.7 ps at the end of their
+long wires.
 
 4 Results
 =========
@@ -146,8 +148,8 @@ On run H's placement the new tree meets the insertion caps and the skew limit on
 (``u_hist_a1_s0``) reads 355.3 ps. Its buffer hangs on a last-level net with ten loads, 33 ps of
 wire and a 104 ps slew at its input, which the placement estimate takes at the fitted values
 while the global route puts that net on M6 and M7. The same nets carry the latest register
-(``saved_rows[258]``, 348.6 ps on basis P, 10 ps later than with the main tree). A buffer at the
-branch end of such a wire was not tried, and the spread of the last two tree levels was not
+(``saved_rows[258]``, 348.6 ps on basis P, 10 ps later than with the main tree). A buffer part-way
+along such a wire was not tried, and the spread of the last two tree levels was not
 addressed. Neither basis meets the aim of 300 ps. The ``axi_clk`` mean is balanced on the
 placement estimate and reads 29 ps behind the ``clk`` registers on basis G, which the delay
 buffer removal of ``flow/global_route.tcl`` is meant to take up, but the mode-repair and
