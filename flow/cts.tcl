@@ -66,6 +66,17 @@ $root_buffer setPlacementStatus FIRM
 $gate setPlacementStatus FIRM
 set root_net [[$root_buffer findITerm Y] getNet]
 
+# The divided clock gets a root buffer of its own beside the gate. Without
+# it the ICGx1 drove some 100 um of wire to the centre of the AXI registers
+# at a slew of 255 ps and 124 ps of delay.
+set gate_box [$gate getBBox]
+set axi_root_buffer [insert_buffer_on [$block findNet axi_clk] BUFx16f_ASAP7_75t_L axi_clk_root \
+    [$gate_box xMax] [$gate_box yMin]]
+global_connect
+detailed_placement
+$axi_root_buffer setPlacementStatus FIRM
+set axi_root_net [[$axi_root_buffer findITerm Y] getNet]
+
 # ============================================================================
 # Tree
 # ============================================================================
@@ -74,7 +85,7 @@ set root_net [[$root_buffer findITerm Y] getNet]
 # history band and left leaf nets of 120 um, 60 ps late.
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis \
-    -clk_nets [list [$root_net getName] axi_clk] \
+    -clk_nets [list [$root_net getName] [$axi_root_net getName]] \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list [lrange $tree_buffers 0 2] \
     -sink_clustering_enable \
@@ -156,20 +167,46 @@ lassign [tree_nets $root_net] trunk_nets
 # ============================================================================
 # Macro clock pins and divider gate
 # ============================================================================
-# Each stand-in becomes a buffer in its place that drives the SRAM, so the
-# 25 fF pin loads no register leaf.
+# Each stand-in becomes a buffer in its place that drives the SRAM. The
+# buffer is fed from the net above the stand-in's leaf, so that the SRAM
+# clock pin sits at the depth of the registers and its 25 fF pin loads no
+# leaf. Fed from the leaf, as in run F, it added a stage of about 50 ps.
+set stand_in_leaves {}
 foreach {proxy pin} $proxies {
     set leaf_net [[$proxy findITerm CLK] getNet]
+    lappend stand_in_leaves $leaf_net
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    set branch_net [[$leaf_buffer findITerm A] getNet]
     lassign [$proxy getLocation] x y
     set name [string map {. _} [[$pin getInst] getName]]_clk
     odb::dbInst_destroy $proxy
     set macro_net [odb::dbNet_create $block $name]
     $pin connect $macro_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_buffer]
-    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $macro_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+}
+
+# Leaf buffers left with dummy loads alone go
+foreach leaf_net [lsort -unique $stand_in_leaves] {
+    set loads {}
+    foreach load [$leaf_net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+        }
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap inst $loads {$inst getName}] clkload*]]} {
+        continue
+    }
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    puts [format "cts: leaf buffer %s removed with %d dummy loads" [$leaf_buffer getName] [llength $loads]]
+    foreach inst $loads {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
 }
 
 # The gate sits at the root of the trunk
@@ -190,7 +227,6 @@ estimate_parasitics -placement
 # ahead of the core, on paths that are timed synchronously. Buffers after the
 # gate delay the whole branch until the two means lie within 10 ps.
 set gate_output [$gate findITerm GCLK]
-set gate_box [$gate getBBox]
 set step 0
 while {[mean_clock_arrival axi_clk slow] < [mean_clock_arrival clk slow] - 10 && $step < 8} {
     incr step
