@@ -199,7 +199,7 @@ Address          Name               Domain  Reset        Content
 0x0008           ``STATUS``         core    0x00003008   pass, ingest, BIST and history state
 0x000C           ``SCRAMBLE``       config  0x00000000   NR scrambling identity
 0x0010           ``LAYOUT``         config  0x00000050   pilot comb offset, tap split
-0x0014           ``LOOP_GAIN``      config  0x00006421   loop gains as right shifts
+0x0014           ``LOOP_GAIN``      config  0x00005231   loop gains as right shifts
 0x0018           ``LOCK``           config  0x10000400   lock and unlock thresholds
 0x001C           ``LOCK_COUNT``     config  0x00000004   updates below the lock threshold
 0x0020           ``CLASS_THRESH``   config  0x008CB4C8   Doppler class thresholds
@@ -253,11 +253,11 @@ Register           Bits      Field              Access  Reset   Meaning
 ``LAYOUT``         1:0       ``k0``             RW      0       subcarrier of pilot 0
 ``LAYOUT``         7:4       ``tap_split``      RW      5       first symbol that takes the newer tap pair
 ``LOOP_GAIN``      3:0       ``kp_acq``         RW      1       proportional shift in ACQUIRE
-``LOOP_GAIN``      7:4       ``ki_acq``         RW      2       integral shift in ACQUIRE
-``LOOP_GAIN``      11:8      ``kp_trk``         RW      4       proportional shift in LOCKED
-``LOOP_GAIN``      15:12     ``ki_trk``         RW      6       integral shift in LOCKED
-``LOCK``           15:0      ``lock_thresh``    RW      0x0400  unsigned, angle units
-``LOCK``           31:16     ``unlock_thresh``  RW      0x1000  unsigned, angle units
+``LOOP_GAIN``      7:4       ``ki_acq``         RW      3       integral shift in ACQUIRE
+``LOOP_GAIN``      11:8      ``kp_trk``         RW      2       proportional shift in LOCKED
+``LOOP_GAIN``      15:12     ``ki_trk``         RW      5       integral shift in LOCKED
+``LOCK``           15:0      ``lock_thresh``    RW      0x0400  unsigned, units of ``theta`` (125 Hz)
+``LOCK``           31:16     ``unlock_thresh``  RW      0x1000  unsigned, units of ``theta`` (500 Hz)
 ``LOCK_COUNT``     3:0       ``lock_count``     RW      4       updates needed to enter LOCKED
 ``CLASS_THRESH``   7:0       ``t1``             RW      0xC8    class 1 threshold, unsigned
 ``CLASS_THRESH``   15:8      ``t2``             RW      0xB4    class 2 threshold, unsigned
@@ -272,10 +272,11 @@ Register           Bits      Field              Access  Reset   Meaning
 ``QIN01/23``       31:16     class 1 or 3       RW      0x199A  in-sync when BLER <= threshold
 ``QOUT01/23``      15:0      class 0 or 2       RW      0x6666  out-of-sync when BLER >= threshold
 ``QOUT01/23``      31:16     class 1 or 3       RW      0x6666  out-of-sync when BLER >= threshold
-``DOPPLER``        5:0       ``bin``            RO      32      Doppler bin
+``DOPPLER``        5:0       ``bin``            RO      32      Doppler bin, 62.5 Hz wide, bin 32 from 0 Hz
 ``DOPPLER``        9:8       ``class``          RO      0       Doppler class
 ``DOPPLER``        13:12     ``lock_state``     RO      0       0 ACQUIRE, 1 LOCKED
-``DOPPLER``        31:16     ``theta``          RO      0       loop phase, one turn = 65,536
+``DOPPLER``        31:16     ``theta``          RO      0       signed phase advance per slot, one turn =
+                                                                16,384 (0.122 Hz)
 ``NOISE``          31:0      ``noise``          RO      0       NP of the last complete symbol
 ``RLM``            15:0      ``bler``           RO      0       unsigned Q0.16
 ``RLM``            21:16     ``eff_index``      RO      0       effective EESM index
@@ -292,8 +293,9 @@ Register           Bits      Field              Access  Reset   Meaning
 ``MBIST_ADDR_i``   8         ``fail``           RO      0       macro i failed
 =================  ========  =================  ======  ======  ====================================================
 
-``DOPPLER`` and ``NOISE`` change at the end of each symbol, when its last history word has been
-written and the loop has updated, and not during a pass. ``RLM`` changes in the cycle of
+``DOPPLER`` and ``NOISE`` change only at the end of a symbol, when its last history word has been
+written and the loop has updated, and not during a pass. ``DOPPLER`` changes only after a
+symbol with an in-slot lag, the second TRS symbol of a slot. ``RLM`` changes in the cycle of
 ``rlm_valid``.
 
 The BIST macro index i is assigned as follows.
@@ -343,6 +345,8 @@ History write and pass read                        cannot meet. Ingest and pass 
 History write and lag read                         cannot meet. The lag reads address the slots
                                                    ``s - 1`` and ``s - 2``, never the slot s being written
 Lag read of lag 1 and lag 2                        different macros, read in the same cycle
+New symbol and a stored tag                        the tags of slot s change at the first RE, the
+                                                   lag checks read the tags of ``s - 1`` and ``s - 2``
 Pass read and lag read                             cannot meet, as lag reads occur only during ingest
 Table access and running pass                      access refused with SLVERR, pass unchanged
 Table access after ``CTRL.run`` clears             refused until ``pass_busy`` falls, then served
@@ -392,7 +396,7 @@ during a pass, including its start cycle           ``pass_overrun`` set, strobe 
 in the cycle of ``rlm_valid``                      pass pending, as the previous pass has ended
 with ``CTRL.run`` clear at the check               dropped, no overrun
 with ``tables_lost`` set at the check              dropped, no overrun
-with fewer than two valid symbols at the check     dropped, no overrun
+with no TRS pair as the two newest symbols         dropped, no overrun
 while ``rst_n`` is asserted                        ignored
 together with a ``CTRL.run`` write                 free, the check sees the old or new value
 =================================================  =====================================================
@@ -424,8 +428,8 @@ First RE after ``rst_n``                           waits for ``fft_ready``, whic
                                                    third ``clk`` edge after ``rst_n`` rises and may be
                                                    high from the fifth, then starts a symbol if it
                                                    carries ``fft_first``
-First strobe after ``rst_n``                       dropped unless two symbols have been ingested and
-                                                   ``CTRL.tables_ready`` written
+First strobe after ``rst_n``                       dropped unless the two TRS symbols of one slot have
+                                                   been ingested and ``CTRL.tables_ready`` written
 =================================================  =====================================================
 
 3.5 Registers

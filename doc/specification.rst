@@ -25,9 +25,10 @@ The block alternates between two activities, which do not overlap.
 
 1. Ingest. The FFT delivers a TRS symbol as 3,276 REs, one RE of all four antennas per cycle. The
    block descrambles each pilot, subtracts the leakage of its two neighbours, forms the LS estimate
-   and writes five estimates per word into the pilot history. While the symbol streams in, the
-   Doppler correlators read the two previous symbols from the history. At the end of the symbol
-   the Doppler estimator and loop update the Doppler bin and class.
+   and writes five estimates per word into the pilot history. While the second TRS symbol of a
+   slot streams in, the Doppler correlators read the first TRS symbol of the slot and the second
+   TRS symbol of the previous slot from the history. At the end of that symbol the Doppler
+   estimator and loop update the Doppler bin and class.
 2. Pass. A slot strobe starts a pass over the slot. The pass interpolates the stored estimates in
    time and frequency, forms the SINR of all 45,864 REs in order, averages them through the EESM
    table and looks up the BLER, then raises the radio link monitor (RLM) indications.
@@ -65,11 +66,13 @@ The block assumes the following carrier and TRS layout.
   k = k0 + 4m (m = 0 to 818, k0 = 0 to 3).
 * The pilot sequence counts from pilot 0 of the carrier, which matches NR when the carrier starts
   at common resource block 0 (DR-16 in *Ancud-CE Design Review*).
-* Each slot with TRS carries two TRS symbols, and consecutive history symbols are the TRS symbols
-  of consecutive slots. Lag 2 then spans one slot (14 symbols, 500 us). After a gap in the TRS, the
-  first two lag correlations and the older tap of the first pass span the gap (DR-14).
-* The Doppler shift lies within +-1 kHz, half a turn of phase per slot. At 350 km/h this holds for
-  carriers up to 3.08 GHz (DR-15).
+* Each slot with TRS carries two TRS symbols, on symbols l and l + 4. The TRS comes in bursts of
+  one or more consecutive slots, and each burst of a periodic TRS starts at the same slot of its
+  period of 10, 20, 40 or 80 ms. The slot and symbol tags of each stored symbol keep every lag
+  correlation, loop update and interpolation tap inside a burst (section 6.4, DR-14).
+* The Doppler shift lies within +-2 kHz, which holds 350 km/h on every band that carries a
+  100 MHz carrier at 30 kHz (n41, n77, n78 and n79, up to 5.0 GHz and 1,621 Hz). The estimator
+  resolves +-3.5 kHz, and shifts beyond +-2 kHz take the outer bins (section 6.6, DR-15).
 
 2 Units
 =======
@@ -87,7 +90,7 @@ ICI canceller and LS        first-order leakage from two neighbours, LS estimate
                             assembly, noise power
 Pilot history               16 macros, collars, write port, 4:1 symbol and 5:1 word select    7,000
 Doppler correlators         lagged pilot correlations in the history channels                 5,000
-Doppler estimator           CORDIC angle and magnitude of the summed correlations             2,000
+Doppler estimator           CORDIC angles and magnitude, coarse and one-slot phase            2,000
 Doppler loop                second-order loop, 64-bin select, lock state, Doppler class       3,000
 Pass control                pass sequencing, history valid flags, latched pass parameters     1,000
 Coefficient table           4 macros, weight prefetch for the next symbol                       500
@@ -127,11 +130,13 @@ progress or no pass is running or pending. The first RE of a new symbol therefor
 pass runs, and the REs of a symbol in progress are not held.
 
 The history has four slots per antenna. ``hist_ptr`` points to the newest complete symbol and
-resets to 3. At the first RE of a symbol, the target slot ``s = (hist_ptr + 1) mod 4`` is chosen and
-its valid flag cleared. The ingest parameters (``n_id``, ``k0``, ``ICI_COEF``) are copied, and the
-class that selects the ICI coefficient is taken from the loop. When the last word of the symbol has
-been written, ``valid[s]`` is set, ``hist_ptr`` becomes ``s``, and the noise power and correlation
-sums are final. That cycle is the end of the symbol, and the loop updates then.
+resets to 3. At the first RE of a symbol, the target slot ``s = (hist_ptr + 1) mod 4`` is chosen,
+its valid flag is cleared, its tags take ``fft_slot`` and ``fft_symbol``, and the lags of the
+symbol are checked (section 6.4). The ingest parameters (``n_id``, ``k0``, ``ICI_COEF``) are
+copied, and the class that selects the ICI coefficient is taken from the loop. When the last word
+of the symbol has been written, ``valid[s]`` is set, ``hist_ptr`` becomes ``s``, and the noise
+power and correlation sums are final. That cycle is the end of the symbol, and the loop updates
+then if the symbol has an in-slot lag.
 
 An RE with ``fft_first`` inside a symbol restarts the symbol into the same slot, and the partial
 symbol is discarded with its valid flag clear. REs that arrive after a complete symbol and before
@@ -152,12 +157,14 @@ finish. The start conditions are then checked once.
 * ``CTRL.run`` is set.
 * ``STATUS.tables_lost`` is clear.
 * BIST is idle.
-* The two newest history slots (ages 0 and 1) are valid.
+* The two newest history slots (ages 0 and 1) hold the TRS pair of one slot, that is, age 0 passes
+  the in-slot check of section 6.4 against age 1.
 
 If they hold, the pass starts. Otherwise the pending pass is dropped without an overrun.
 
-At its start the pass latches ``hist_ptr``, the four valid flags, the Doppler bin and class, the
-noise power and the pass parameters. History age 0 is slot ``hist_ptr``, age 1 is ``hist_ptr - 1``
+At its start the pass latches ``hist_ptr``, the four valid flags, whether age 2 is usable as the
+older tap (section 6.7), the symbol tags of ages 0 and 1, the Doppler bin and class, the noise
+power and the pass parameters. History age 0 is slot ``hist_ptr``, age 1 is ``hist_ptr - 1``
 and age 2 is ``hist_ptr - 2`` (mod 4). The pass outputs the REs in order l = 0 to 13 and
 k = 0 to 3,275, one every ``APL`` cycles. After the last RE it scans the EESM table for the
 effective index (64 reads), reads the BLER entry and compares it with the thresholds. In the cycle
@@ -294,9 +301,14 @@ Channel power S                    34      unsigned       sum over antennas of g
 Noise power NP                     32      unsigned       section 6.3
 Correlation sum R1, R2             2 x 32  signed         2^-8 estimate units squared
 Correlation power P1               32      unsigned       2^-8 estimate units squared
-CORDIC angle, ``theta``            16      unsigned       one turn = 65,536
+CORDIC angle                       16      unsigned       one turn = 65,536
 CORDIC magnitude                   34      signed         gain 1.6468
-``omega``                          16      signed         angle units per loop update
+``alpha``                          16      signed         in-slot phase, one turn per 4 symbols = 65,536
+``phi``                            17      signed         phase per slot, one turn = 16,384 (0.122 Hz)
+Loop error e                       18      signed         units of ``phi``
+``theta``                          16      signed         units of ``phi``, +-4 kHz
+``omega``                          16      signed         units of ``phi`` per loop update
+History tags                       9       2 fields       slot tag (5 bits) and symbol tag (4 bits)
 ``ICI_COEF`` field                 8       Q0.7           leakage coefficient, -1 to +127/128
 ``ICI_RATIO`` field                16      UQ0.16         ICI power relative to signal power
 EESM entry                         32      unsigned       map value, decreasing with the index
@@ -373,23 +385,46 @@ offset (-0.98 dB) enters the SINR as a constant, which ``EESM_OFFSET`` and the t
 6.4 Doppler correlators
 -----------------------
 
-The lag partners of a symbol written to slot s are slot ``s - 1`` (lag 1) and slot ``s - 2``
-(lag 2), mod 4. A lag is used only if its valid flag was set at the first RE of the symbol. Word w
-of both partners, for all antennas, is read while word w of the new symbol is assembled, which is
-one read in 20 REs per lag and never from slot s. For pilot m (0 to 818) of antenna a, with new
-estimate h and partner g::
+The TRS of a slot occupies symbols l and l + 4, and NR sends it in bursts of one or two slots
+separated by gaps of 10 to 80 ms. Each history slot therefore keeps, beside its valid flag, the
+tags of its symbol: the slot number ``fft_slot`` (5 bits) and the symbol ``fft_symbol`` (4 bits),
+stored at the first RE. The tags have a meaning only while the valid flag is set. A symbol with
+slot tag n and symbol tag l, written to slot s, has the two lags below. Each lag is checked once,
+at the first RE of the symbol, against the valid flag and tags of its partner.
+
+=================  =========  =================================================================
+Lag                Partner    Used when the partner is valid and
+=================  =========  =================================================================
+In-slot (lag 1)    ``s - 1``  its slot tag is n and its symbol tag plus 4 is l
+One-slot (lag 2)   ``s - 2``  the in-slot lag is used, its slot tag is n - 1 (19 when n = 0)
+                              and its symbol tag is l
+=================  =========  =================================================================
+
+Only the second TRS symbol of a slot has an in-slot partner, the first TRS symbol of the same slot
+four symbols earlier. Its one-slot partner is the second TRS symbol of the previous slot, 14
+symbols earlier. The first TRS symbol of a slot uses neither lag, and no lag reaches across a gap.
+The slot tag counts slots within the frame, so a partner 20 slots older carries the same number.
+NR repeats a burst from the same slot of every period, and every period is a multiple of 20
+slots. Across a gap the partner one history slot back then has either the right slot tag with
+the wrong symbol tag (bursts of one slot) or a slot tag one too high (bursts of two slots), and the
+partner two back never carries n - 1. A false match would need a gap that this periodic
+pattern never produces.
+
+Word w of both partners, for all antennas, is read while word w of the new symbol is assembled,
+which is one read in 20 REs per lag and never from slot s. A partner whose lag is not used enters
+the products as zero. For pilot m (0 to 818) of antenna a, with new estimate h and partner g::
 
     re  = (hr gr + hi gi) >>> 8,   im = (hi gr - hr gi) >>> 8        h x conj(g)
-    R1 += (re, im),  P1 += (hr^2 + hi^2 + gr^2 + gi^2) >>> 8          lag 1
-    R2 += (re, im)                                                   lag 2
+    R1 += (re, im),  P1 += (hr^2 + hi^2 + gr^2 + gi^2) >>> 8          in-slot lag
+    R2 += (re, im)                                                   one-slot lag
 
 The sums run over all antennas and pilots. Only the sums leave the antenna channels.
 
 6.5 Doppler estimator
 ---------------------
 
-At the end of the symbol, each valid lag sum is converted by a CORDIC in vectoring mode with
-34-bit working registers. ::
+At the end of a symbol whose in-slot lag is used, R1 and, if its lag is used, R2 are converted by
+a CORDIC in vectoring mode with 34-bit working registers. ::
 
     z = 0;  if x < 0: x = -x, y = -y, z = 0x8000
     for i = 0..14:
@@ -398,75 +433,145 @@ At the end of the symbol, each valid lag sum is converted by a CORDIC in vectori
     A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1
     angle = z mod 65536,  magnitude = x
 
-``A[i]`` is ``atan(2^-i)`` in units of 1/65,536 turn, rounded. Lag 2 gives ``phi = angle(R2)``,
-the phase advance over one lag-2 interval. Lag 1 gives ``mag1 = magnitude(R1)``.
+``A[i]`` is ``atan(2^-i)`` in units of 1/65,536 turn, rounded. The in-slot angle measures the phase
+advance over four symbols (142.9 us). It is unambiguous up to +-3.5 kHz, but it carries 3.5 times
+its own error into the phase per slot. The one-slot angle measures the phase advance over a slot
+(500 us) with a quarter of that error, and it aliases every 2 kHz. The estimate takes the coarse
+phase per slot from the in-slot angle and replaces it by the one-slot phase nearest to it. ::
+
+    alpha  = signed16(angle(R1))                  one turn per 4 symbols = 65,536
+    coarse = (7 x alpha) >>> 3                    one turn per slot = 16,384
+    phi    = coarse                               without the one-slot lag
+    beta   = angle(R2) >> 2                       with it, one turn per slot = 16,384
+    phi    = coarse + signed14(beta - coarse)
+    mag1   = magnitude(R1)
+
+The factor 7/8 is 3.5 x 16,384 / 65,536. ``phi`` is the phase advance per slot in units of
+1/16,384 turn, one unit being 2,000 / 16,384 = 0.122 Hz. ``coarse`` lies within +-28,672
+(+-3.5 kHz), and ``phi`` within half a turn (1 kHz) of it, so ``phi`` takes 17 bits.
+
+The one-slot phase is resolved correctly while the coarse phase lies within half a turn per slot,
+1 kHz, of the true phase advance. The coarse error has two parts. Thermal noise on N = 3,276
+products (four antennas of 819 pilots) at a pilot SNR rho gives alpha a standard deviation of
+``sqrt((1 + 2 rho) / (2 N rho^2))`` radians, 1.2 degrees at 0 dB and 7.8 degrees at -10 dB. One
+degree of alpha is 19.4 Hz of coarse phase, so this is 24 Hz and 151 Hz. The diffuse part of the
+channel adds an error that does not fall with the SNR, because scattered rays at smaller Doppler
+shifts pull the angle toward zero. The table gives the errors of the model's estimator on the
+train channel of the test cases (Rician K factor 12 dB, four paths), as printed by
+``model/doppler_budget.py`` with its defaults (four channels of 11 updates per row).
+
+======  =========  ===========  ==========  ==========  ============  ============
+SNR     Shift      Coarse mean  Coarse std  Coarse max  Resolved std  Margin (std)
+======  =========  ===========  ==========  ==========  ============  ============
+12 dB   1,600 Hz   -93 Hz       142 Hz      335 Hz      43 Hz         6.4
+0 dB    1,600 Hz   -93 Hz       142 Hz      347 Hz      44 Hz         6.4
+0 dB    700 Hz     -79 Hz       82 Hz       210 Hz      59 Hz         11.3
+-10 dB  1,600 Hz   -102 Hz      217 Hz      678 Hz      67 Hz         4.1
+-10 dB  -1,600 Hz  95 Hz        225 Hz      654 Hz      72 Hz         4.0
+======  =========  ===========  ==========  ==========  ============  ============
+
+The margin is 1 kHz less the magnitude of the mean, divided by the standard deviation. At -10 dB it
+is 4.0 standard deviations, and no update of these runs was resolved wrongly. A wrong choice gives
+one value of ``phi`` off by 2 kHz, which the loop sees as a step beyond its unlock threshold and
+corrects within a few updates. The refinement never moves ``phi`` more than 1 kHz from the coarse
+phase, so a step of the shift within the one-slot interval also gives one value of bounded error.
+The ratio 3.5 assumes symbols of equal length. The longer cyclic prefix of symbol 0 makes it 3.504,
+which changes the coarse phase by 0.1% of the shift.
 
 6.6 Doppler loop
 ----------------
 
-The loop state is ``theta``, ``omega``, ``lock_state`` (0 ACQUIRE, 1 LOCKED), ``lock_cnt`` (4 bits)
-and ``cls``. All reset to 0 with ``rst_n``, and BIST leaves them unchanged. At the end of each
-symbol with a valid lag-2 partner the loop updates. ::
+The loop state is ``theta``, ``omega`` (16 bits, signed), ``lock_state`` (0 ACQUIRE, 1 LOCKED),
+``lock_cnt`` (4 bits) and ``cls``. All reset to 0 with ``rst_n``, and BIST leaves them unchanged.
+The loop updates at the end of each symbol whose in-slot lag is used, which is once per slot
+while the TRS is sent in consecutive slots. ::
 
-    e      = signed16(phi - theta)
+    e      = phi - theta                                  18 bits, no wrap
     kp, ki = kp_acq, ki_acq in ACQUIRE;  kp_trk, ki_trk in LOCKED
     omega  = sat16(omega + (e >>> ki))
-    theta  = (theta + omega + (e >>> kp)) mod 65536        with the new omega
+    theta  = sat16(theta + omega + (e >>> kp))            with the new omega
 
-The lock state then changes on ``|e|`` (17 bits). In ACQUIRE, ``lock_cnt`` counts updates with
+``theta`` is the tracked phase advance per slot in the units of ``phi``, and ``omega`` its change
+per update. ``theta`` saturates at +-32,767 (+-4 kHz) rather than wrapping, because ``phi`` is not
+ambiguous. The lock state then changes on ``|e|``. In ACQUIRE, ``lock_cnt`` counts updates with
 ``|e| < lock_thresh`` (saturating at 15) and clears on any other, and the loop enters LOCKED when
 ``lock_cnt >= lock_count``. In LOCKED, ``|e| > unlock_thresh`` returns it to ACQUIRE with
-``lock_cnt = 0``. The reset thresholds are 1,024 (1/64 turn) and 4,096 (1/16 turn).
+``lock_cnt = 0``. The reset thresholds are 1,024 (125 Hz) and 4,096 (500 Hz).
 
-The Doppler bin is ``bin = ((theta + 0x8000) mod 65536) >> 10``. Bin 32 covers a phase advance of
-0 to 1/64 turn per lag-2 interval, and each bin spans 1/64 turn. With lag 2 spanning one slot,
-that is 31.25 Hz per bin over +-1 kHz. The bin and class are registered, and a pass reads them at
-its start.
+The Doppler bin is ``bin = clamp((theta >>> 9) + 32, 0, 63)``. Each bin spans 512 units, 1/32
+turn per slot or 62.5 Hz, and bin 32 covers 0 to 62.5 Hz. The 64 bins cover -2,000 to +2,000 Hz,
+and bins 0 and 63 also take the shifts beyond, up to the +-3.5 kHz that the coarse phase resolves.
+At 350 km/h the shift is 1,621 Hz at 5.0 GHz, the top of n79, which leaves 379 Hz to the edge of
+the range. A tap rotated over six symbols at half a bin from the bin centre is off by
+2 pi x 31.25 Hz x 6 x 35.7 us = 0.042 rad, an error 27.5 dB below the channel. The bin and class
+are registered, and a pass reads them at its start.
 
-At the end of each symbol with a valid lag-1 partner the class updates. ::
+At each loop update the class updates. ::
 
     cls = number of i in {1, 2, 3} with mag1 x 256 < t_i x P1
 
-With the CORDIC gain, ``mag1 / P1`` is 0.823 times the normalised lag-1 correlation rho of the
+With the CORDIC gain, ``mag1 / P1`` is 0.823 times the normalised in-slot correlation rho of the
 channel including noise. Class i is reached when ``rho < t_i / 210.8``, and the reset thresholds
-(200, 180, 140) separate rho at 0.95, 0.85 and 0.66. Class 0 is the slowest channel. With the TRS
-on symbols l and l + 4, the class that a pass reads comes from the lag within the slot (4 symbols).
+(200, 180, 140) separate rho at 0.95, 0.85 and 0.66. Class 0 is the slowest channel. The class
+always comes from the lag of four symbols.
 
 The loop poles follow from ``z^2 - (2 - Kp - Ki) z + (1 - Kp)`` with ``Kp = 2^-kp`` and
-``Ki = 2^-ki``. The reset gains place them at a radius of 0.707 in ACQUIRE (time constant
-2.9 updates) and 0.968 in LOCKED (31 updates). Iterating the update above with the reset register
-values, for a noise-free lag-2 phase at a bin centre, all start bins and all steps, gives the
-settling times below. The loop updates twice per slot.
+``Ki = 2^-ki``. The reset gains (``kp_acq`` 1, ``ki_acq`` 3, ``kp_trk`` 2, ``ki_trk`` 5) place
+them at a radius of 0.707 in ACQUIRE (time constant 2.9 updates) and 0.866 in LOCKED (7.0
+updates). For white measurement noise the standard deviation of ``theta`` is 0.75 (ACQUIRE) and
+0.48 (LOCKED) times that of ``phi``, the root of the summed squared impulse response. Iterating the
+update with the reset register values, for a noise-free ``phi`` at a bin centre, from every bin
+locked to every other bin, gives the worst settling times below (``model/doppler_budget.py``).
+With consecutive TRS slots an update is a slot.
 
-===============================================  ==========  ==========
-Settling after a step of the Doppler shift       Updates     Slots
-===============================================  ==========  ==========
-LOCKED, and staying locked                       16          8
-Bin within one of the final bin                  27          14
-Bin equal to the final bin                       55          28
-===============================================  ==========  ==========
+===============================================  ==========
+Settling after a step of the Doppler shift       Updates
+===============================================  ==========
+LOCKED, and staying locked                       16
+Bin within one of the final bin                  16
+Bin equal to the final bin                       23
+===============================================  ==========
 
-While a lag partner is invalid, its update is skipped and the state is held.
+With TRS bursts the loop updates once per burst of one slot and twice per burst of two slots. The
+first update after a gap uses the coarse phase alone, since the one-slot partner lies before the
+gap, so the loop follows a shift that changed by any amount during the gap. A change beyond the
+unlock threshold returns it to ACQUIRE. A symbol without an in-slot lag leaves ``theta``,
+``omega``, ``lock_state``, ``lock_cnt`` and ``cls`` unchanged, so nothing of the loop spans a gap.
+``omega`` is a change per update and not per time. A train accelerating at 1 m/s2 changes the
+shift by less than 20 Hz/s at 5 GHz, under 2 Hz over a gap of 80 ms, so the held ``omega`` needs
+no correction after a gap.
 
 6.7 Time interpolation
 ----------------------
 
-For symbol l the pass takes two history symbols as taps. It uses (age 2, age 1) when
-``l < tap_split`` and age 2 is valid, and (age 1, age 0) otherwise. With the TRS on symbols 4 and 8
-and the reset ``tap_split`` of 5, symbols 0 to 4 lie between symbol 8 of the previous slot and
-symbol 4, and symbols 5 to 13 lie between symbols 4 and 8 (beyond symbol 8 by extrapolation).
+For symbol l the pass takes two history symbols as taps. Ages 1 and 0 hold the TRS pair of the
+pass's slot (section 3.2), at symbol tags p1 and p0. Age 2 is usable if it is valid and holds the
+second TRS symbol of the previous slot, which is the one-slot check of section 6.4 applied to
+age 0 at the pass start. The taps and coefficient words are chosen as follows.
 
-The weights come from coefficient word ``bin x 16 + l`` (bank ``addr[9:8]``, row ``addr[7:0]``).
-Words 14 and 15 of each bin are not read. For each antenna and pilot m::
+===================  ==============  ======================  ===================================
+Symbol               Age 2 usable    Taps (older, newer)     Coefficient word
+===================  ==============  ======================  ===================================
+l < ``tap_split``    yes             age 2, age 1            ``bin x 16 + l``
+l < ``tap_split``    no              age 0, age 1            ``bin x 16 + m``, imaginary fields
+                                                             negated, m = (p1 + p0 - l) mod 16
+l >= ``tap_split``   either          age 1, age 0            ``bin x 16 + l``
+===================  ==============  ======================  ===================================
+
+With the TRS on symbols 4 and 8 and the reset ``tap_split`` of 5, symbols 0 to 4 lie between
+symbol 8 of the previous slot and symbol 4, and symbols 5 to 13 lie between symbols 4 and 8
+(beyond symbol 8 by extrapolation). A word sits in bank ``addr[9:8]`` at row ``addr[7:0]``, and words
+of a bin that no rule picks are not read. For each antenna and pilot m, with the word's fields
+after any negation::
 
     sr = wor hor - woi hoi + wnr hnr - wni hni
     si = wor hoi + woi hor + wnr hni + wni hnr
     tr = sat16((sr + 8192) >>> 14),  ti = sat16((si + 8192) >>> 14)
 
 Here ``ho`` and ``hn`` are the older and newer tap. The pair ``w_old``, ``w_new`` predicts the
-channel at symbol l from the taps at symbol positions ``p_old`` and ``p_new``. For a bin whose phase
-advance is phi per symbol, the reference table rotates each tap to symbol l and weighs them
-linearly in time::
+channel at symbol l from the taps at symbol positions ``p_old`` and ``p_new``. For a bin whose
+phase advance is phi per symbol, with the bin centre at ``(bin - 32 + 1/2) / 32`` turn per slot,
+the reference table rotates each tap to symbol l and weighs them linearly in time::
 
     a     = (l - p_old) / (p_new - p_old),  limited to [-1/2, 3/2]
     w_old = (1 - a) exp(j phi (l - p_old))
@@ -474,9 +579,19 @@ linearly in time::
 
 The limit on a keeps the weights inside Q1.14 and the noise gain of an extrapolated estimate at
 most 2.5. The table and ``tap_split`` must be written together, because a word is valid only for
-the tap pair that the rule picks for its symbol. In the first pass after the history is cleared,
-age 2 is invalid and symbols below ``tap_split`` use the newer pair with weights computed for the
-older pair (DR-17).
+the tap pair that the rule picks for its symbol.
+
+Without a usable age 2 (the first pass after ``rst_n`` or BIST, and the first pass of every TRS
+burst) the symbols below ``tap_split`` are extrapolated backward from the pair of the slot itself
+(DR-17). The reference weights of that pair are symmetric about its midpoint. Mirroring symbol l
+to m = p1 + p0 - l swaps the roles of the taps, turns a into 1 - a, which keeps the limit, and
+reverses every rotation, so that ``w_old(l) = conj(w_new(m))`` and ``w_new(l) = conj(w_old(m))``.
+Word m applied with negated imaginary fields to the taps in swapped order (age 0 as the older
+input) therefore gives the weights of the pair for symbol l, from words that the table already
+holds for symbols after the pair. This needs m to be a word of the newer pair for every
+l < ``tap_split`` and at most 15, that is ``2 x tap_split <= p1 + p0 + 1`` and
+``p1 + p0 <= 15`` (``tap_split`` at most 6 with the TRS on symbols 4 and 8). A negated field is
+taken modulo 2^16, so -32,768 stays -32,768, which no reference weight reaches.
 
 6.8 Frequency interpolation
 ---------------------------
@@ -671,7 +786,7 @@ rises. That margin absorbs the asynchronous release and is not counted.
   ends with SLVERR.
 
 After the release, software writes ``CTRL.tables_ready`` once the tables are known to be good. The
-first pass needs two newly ingested symbols.
+first pass needs both TRS symbols of a newly ingested slot.
 
 9.4 AXI reset alone
 -------------------
@@ -817,7 +932,8 @@ apart). No pin is placed on the north edge.
 
 The bit-exact model generates the stimulus and expected outputs of the self-checking testbench.
 The testbench runs are ``test=workload``, ``test=rst_core``, ``test=rst_axi``, ``test=rst_min``,
-``test=tables``, ``test=bist``, ``test=edges``, ``test=divphase`` and ``test=doppler``. Separate
+``test=tables``, ``test=bist``, ``test=edges``, ``test=divphase`` and ``test=doppler``. The ``edges`` run also carries two TRS bursts
+10 ms apart, and the ``doppler`` run steps the shift to +1.6 kHz and to -1.6 kHz. Separate
 scripts run the BIST fault simulation (``tests/bist``), the scan shift simulation through all 12
 chains and a four-state reset simulation in Icarus. The runs that cover each finding are listed in
 *Ancud-CE Design Review*.
