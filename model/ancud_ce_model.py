@@ -21,6 +21,8 @@ HISTORY_WORDS   = 164
 FIELDS_PER_WORD = 5
 SYMBOLS         = 14
 RES_PER_SLOT    = 45864
+SLOTS_PER_FRAME = 20
+TRS_SPACING     = 4
 
 # =============================================================================
 # Register map
@@ -66,7 +68,7 @@ CONFIG_REGISTERS = {
     ADDR_CTRL:         (0x00000000, 0x00000001),
     ADDR_SCRAMBLE:     (0x00000000, 0x000003FF),
     ADDR_LAYOUT:       (0x00000050, 0x000000F3),
-    ADDR_LOOP_GAIN:    (0x00006421, 0x0000FFFF),
+    ADDR_LOOP_GAIN:    (0x00005231, 0x0000FFFF),
     ADDR_LOCK:         (0x10000400, 0xFFFFFFFF),
     ADDR_LOCK_COUNT:   (0x00000004, 0x0000000F),
     ADDR_CLASS_THRESH: (0x008CB4C8, 0x00FFFFFF),
@@ -193,6 +195,9 @@ class SymbolResult:
     r1:           tuple = (0, 0)
     p1:           int   = 0
     r2:           tuple = (0, 0)
+    alpha:        int   = 0
+    beta:         int   = 0
+    coarse:       int   = 0
     phi:          int   = 0
     magnitude:    int   = 0
     error:        int   = 0
@@ -208,7 +213,9 @@ class PassResult:
     noise:        int
     hist_ptr:     int
     valid:        tuple
+    older:        bool = False
     taps:         list = field(default_factory=list)
+    words:        list = field(default_factory=list)
     accumulator:  int  = 0
     eff_index:    int  = 0
     bler:         int  = 0
@@ -237,6 +244,7 @@ class AncudCe:
         self.eesm_table = np.zeros(256, dtype=np.int64)
         self.bler_table = np.zeros(256, dtype=np.int64)
         self.history = np.zeros((HISTORY_SLOTS, ANTENNAS, PILOTS, 2), dtype=np.int64)
+        self.tags = [(0, 0)] * HISTORY_SLOTS
         self.axi_reset()
         self.core_reset()
 
@@ -255,6 +263,7 @@ class AncudCe:
         self.pass_shadow = {address: reset_values[address] for address in PASS_REGISTERS}
 
         self.valid = [False] * HISTORY_SLOTS
+        self.tags = [(0, 0)] * HISTORY_SLOTS
         self.hist_ptr = 3
         self.theta = 0
         self.omega = 0
@@ -271,6 +280,7 @@ class AncudCe:
     def bist(self):
         """An accepted March C- run ends with every macro word at zero."""
         self.valid = [False] * HISTORY_SLOTS
+        self.tags = [(0, 0)] * HISTORY_SLOTS
         self.hist_ptr = 3
         self.tables_lost = 1
         self.history[:] = 0
@@ -340,10 +350,11 @@ class AncudCe:
         return SLVERR
 
     def doppler_bin(self):
-        return ((self.theta + 0x8000) & 0xFFFF) >> 10
+        return max(0, min(63, (self.theta >> 9) + 32))
 
     def doppler_register(self):
-        return (self.theta << 16) | (self.lock_state << 12) | (self.doppler_class << 8) | self.doppler_bin()
+        return ((self.theta & 0xFFFF) << 16) | (self.lock_state << 12) | (self.doppler_class << 8) \
+            | self.doppler_bin()
 
     def status_register(self):
         valid_bits = sum(1 << slot for slot in range(HISTORY_SLOTS) if self.valid[slot])
@@ -424,6 +435,20 @@ class AncudCe:
         assert power < (1 << 32)
         return (real, imag), power
 
+    # -------------------------------------------------------------------------
+    # Lag partners
+    # -------------------------------------------------------------------------
+
+    def in_slot_partner(self, partner, slot, symbol):
+        """The partner is the first TRS symbol of the same slot."""
+        partner_slot, partner_symbol = self.tags[partner]
+        return self.valid[partner] and partner_slot == slot and partner_symbol + TRS_SPACING == symbol
+
+    def one_slot_partner(self, partner, slot, symbol):
+        """The partner is the same TRS symbol of the previous slot."""
+        previous = slot - 1 if slot else SLOTS_PER_FRAME - 1
+        return self.valid[partner] and self.tags[partner] == (previous, symbol)
+
     def ingest_symbol(self, slot, symbol, samples):
         """Ingest 3,276 REs (subcarrier, antenna, I/Q) of one TRS symbol and run the loop."""
         samples = np.asarray(samples, dtype=np.int64)
@@ -435,10 +460,11 @@ class AncudCe:
         coefficient = signed(class_field([self.ingest_shadow[ADDR_ICI_COEF]], self.doppler_class, 8), 8)
         target = (self.hist_ptr + 1) % HISTORY_SLOTS
         self.valid[target] = False
+        self.tags[target] = (slot, symbol)
         lag1_slot = (target - 1) % HISTORY_SLOTS
         lag2_slot = (target - 2) % HISTORY_SLOTS
-        lag1_valid = self.valid[lag1_slot]
-        lag2_valid = self.valid[lag2_slot]
+        lag1_valid = self.in_slot_partner(lag1_slot, slot, symbol)
+        lag2_valid = lag1_valid and self.one_slot_partner(lag2_slot, slot, symbol)
 
         # LS words and noise
         estimates = self.least_squares(samples, slot, symbol, n_id, k0, coefficient)
@@ -457,17 +483,27 @@ class AncudCe:
         self.hist_ptr = target
         self.noise = result.noise
 
-        # loop and class
+        # estimator, loop and class
         self.loop_shadow = {address: self.registers[address] for address in LOOP_REGISTERS}
-        if lag2_valid:
-            result.phi, _ = cordic_vectoring(*result.r2)
-            result.error = self.loop_update(result.phi)
         if lag1_valid:
-            _, result.magnitude = cordic_vectoring(*result.r1)
+            self.estimate(result)
+            result.error = self.loop_update(result.phi)
             self.class_update(result.magnitude, result.p1)
 
         result.doppler = self.doppler_register()
         return result
+
+    @staticmethod
+    def estimate(result):
+        """Phase advance per slot from the in-slot lag, refined by the one-slot lag."""
+        angle, result.magnitude = cordic_vectoring(*result.r1)
+        result.alpha = signed(angle, 16)
+        result.coarse = (7 * result.alpha) >> 3
+        result.phi = result.coarse
+        if result.lag2_valid:
+            angle, _ = cordic_vectoring(*result.r2)
+            result.beta = angle >> 2
+            result.phi = result.coarse + signed(result.beta - result.coarse, 14)
 
     def loop_update(self, phi):
         gains = self.loop_shadow[ADDR_LOOP_GAIN]
@@ -476,14 +512,14 @@ class AncudCe:
         unlock_thresh = lock >> 16
         lock_count = self.loop_shadow[ADDR_LOCK_COUNT] & 0xF
 
-        error = signed(phi - self.theta, 16)
+        error = phi - self.theta
         if self.lock_state == ACQUIRE:
             kp, ki = gains & 0xF, (gains >> 4) & 0xF
         else:
             kp, ki = (gains >> 8) & 0xF, (gains >> 12) & 0xF
 
         self.omega = saturate(self.omega + (error >> ki), 16)
-        self.theta = (self.theta + self.omega + (error >> kp)) % 65536
+        self.theta = saturate(self.theta + self.omega + (error >> kp), 16)
 
         magnitude = abs(error)
         if self.lock_state == ACQUIRE:
@@ -509,8 +545,9 @@ class AncudCe:
 
     def pass_ready(self):
         newest = self.hist_ptr
-        return (self.registers[ADDR_CTRL] & 1) == 1 and self.tables_lost == 0 \
-            and self.valid[newest] and self.valid[(newest - 1) % HISTORY_SLOTS]
+        slot, symbol = self.tags[newest]
+        return (self.registers[ADDR_CTRL] & 1) == 1 and self.tables_lost == 0 and self.valid[newest] \
+            and self.in_slot_partner((newest - 1) % HISTORY_SLOTS, slot, symbol)
 
     def strobe(self):
         """Slot strobe after a symbol's end. Returns the pass result, or None if dropped."""
@@ -518,11 +555,14 @@ class AncudCe:
             return None
         return self.run_pass()
 
-    def time_interpolate(self, old_slot, new_slot, word):
+    def time_interpolate(self, old_slot, new_slot, word, mirror=False):
         w_old_re = signed(word >> 48, 16)
         w_old_im = signed(word >> 32, 16)
         w_new_re = signed(word >> 16, 16)
         w_new_im = signed(word, 16)
+        if mirror:
+            w_old_im = signed(-w_old_im, 16)
+            w_new_im = signed(-w_new_im, 16)
         old = self.history[old_slot]
         new = self.history[new_slot]
 
@@ -560,18 +600,25 @@ class AncudCe:
         noise = self.noise
         ratio = class_field(ratios, cls, 16)
         ages = [newest, (newest - 1) % HISTORY_SLOTS, (newest - 2) % HISTORY_SLOTS]
-        result = PassResult(np.zeros(RES_PER_SLOT, dtype=np.int64), doppler_bin, cls, noise, newest, valid)
+        slot, newest_symbol = self.tags[newest]
+        mirror_base = newest_symbol + self.tags[ages[1]][1]
+        older = self.one_slot_partner(ages[2], slot, newest_symbol)
+        result = PassResult(np.zeros(RES_PER_SLOT, dtype=np.int64), doppler_bin, cls, noise, newest, valid, older)
 
         for symbol in range(SYMBOLS):
-            if symbol < tap_split and valid[ages[2]]:
-                old_slot, new_slot = ages[2], ages[1]
+            mirror = symbol < tap_split and not older
+            if symbol < tap_split and older:
+                old_slot, new_slot, entry = ages[2], ages[1], symbol
+            elif mirror:
+                old_slot, new_slot, entry = ages[0], ages[1], (mirror_base - symbol) % 16
             else:
-                old_slot, new_slot = ages[1], ages[0]
+                old_slot, new_slot, entry = ages[1], ages[0], symbol
             result.taps.append((old_slot, new_slot))
+            result.words.append(entry)
 
             # time and frequency interpolation
-            word = int(self.coef_table[doppler_bin * 16 + symbol])
-            t_re, t_im = self.time_interpolate(old_slot, new_slot, word)
+            word = int(self.coef_table[doppler_bin * 16 + entry])
+            t_re, t_im = self.time_interpolate(old_slot, new_slot, word, mirror)
             g_re = self.frequency_interpolate(t_re, k0)
             g_im = self.frequency_interpolate(t_im, k0)
 

@@ -12,6 +12,7 @@ CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
 LOG2_TABLE    = [round(64 * math.log2(1 + i / 64)) for i in range(64)]
 
 BINS              = 64
+BINS_PER_TURN     = 32
 SYMBOL_ENTRIES    = 16
 SYMBOLS_PER_SLOT  = 14
 TRS_SYMBOLS       = (4, 8)
@@ -23,8 +24,8 @@ BLER_SLOPE_PER_DB = 1.1
 
 
 def bin_phase_per_slot(doppler_bin):
-    """Centre of a Doppler bin as a fraction of a turn per slot (14 symbols)."""
-    return (doppler_bin - 32 + 0.5) / BINS
+    """Centre of a Doppler bin as a fraction of a turn per slot (14 symbols), 62.5 Hz per bin."""
+    return (doppler_bin - 32 + 0.5) / BINS_PER_TURN
 
 
 def q14(value):

@@ -13,6 +13,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ancud_ce_model as model
+import tables
 
 
 def naive_gold(c_init, length):
@@ -68,26 +69,195 @@ class Logarithm(unittest.TestCase):
         self.assertLess(np.abs(error).max(), 4.0)
 
 
+def loop_block():
+    block = model.AncudCe()
+    block.loop_shadow = {address: block.registers[address] for address in model.LOOP_REGISTERS}
+    return block
+
+
 class DopplerLoop(unittest.TestCase):
 
     def test_constant_phase(self):
-        block = model.AncudCe()
-        block.loop_shadow = {address: block.registers[address] for address in model.LOOP_REGISTERS}
-        phase = 22938
+        block = loop_block()
+        phase = 12000
         for _ in range(200):
             block.loop_update(phase)
-        self.assertLess(abs(model.signed(phase - block.theta, 16)), 64)
+        self.assertLess(abs(phase - block.theta), 32)
         self.assertEqual(block.lock_state, model.LOCKED)
-        self.assertEqual(block.doppler_bin(), ((phase + 0x8000) & 0xFFFF) >> 10)
+        self.assertEqual(block.doppler_bin(), (phase >> 9) + 32)
 
     def test_unlock_on_step(self):
-        block = model.AncudCe()
-        block.loop_shadow = {address: block.registers[address] for address in model.LOOP_REGISTERS}
+        block = loop_block()
         for _ in range(40):
             block.loop_update(10000)
         block.loop_update(10000 + 0x1400)
         self.assertEqual(block.lock_state, model.ACQUIRE)
         self.assertEqual(block.lock_count, 0)
+
+    def test_saturation(self):
+        block = loop_block()
+        for _ in range(100):
+            block.loop_update(36000)
+        self.assertEqual(block.theta, 32767)
+        self.assertEqual(block.doppler_bin(), 63)
+        self.assertEqual(block.doppler_register() >> 16, 0x7FFF)
+
+    def test_bins(self):
+        block = model.AncudCe()
+        for theta, expected in ((0, 32), (511, 32), (512, 33), (-1, 31), (-512, 31), (-513, 30),
+                                (16383, 63), (16384, 63), (-16384, 0), (-16385, 0), (-32768, 0)):
+            block.theta = theta
+            self.assertEqual(block.doppler_bin(), expected, theta)
+
+    def test_step_within_settling(self):
+        # noise-free steps between bin centres settle within the specified 23 updates
+        for start, end in ((57, 6), (6, 57), (32, 63), (0, 63), (40, 39)):
+            block = loop_block()
+            for _ in range(200):
+                block.loop_update((start - 32) * 512 + 256)
+            bins = []
+            for _ in range(23):
+                block.loop_update((end - 32) * 512 + 256)
+                bins.append(block.doppler_bin())
+            self.assertEqual(bins[-1], end, (start, end, bins))
+
+
+class DopplerEstimator(unittest.TestCase):
+
+    @staticmethod
+    def lag_sums(shift, amplitude=1 << 24):
+        four_symbols = 2 * math.pi * shift * 4 * 0.5e-3 / 14
+        one_slot = 2 * math.pi * shift * 0.5e-3
+        r1 = (round(amplitude * math.cos(four_symbols)), round(amplitude * math.sin(four_symbols)))
+        r2 = (round(amplitude * math.cos(one_slot)), round(amplitude * math.sin(one_slot)))
+        return r1, r2
+
+    def test_range(self):
+        for shift in np.arange(-3450.0, 3450.0, 37.0):
+            r1, r2 = self.lag_sums(shift)
+            result = model.SymbolResult(0, 8, 1, 0, True, True, r1=r1, r2=r2)
+            model.AncudCe.estimate(result)
+            self.assertLess(abs(result.phi * 2000 / 16384 - shift), 0.5, shift)
+            self.assertLess(abs(result.coarse * 2000 / 16384 - shift), 2.0, shift)
+            self.assertLessEqual(abs(result.phi - result.coarse), 8192)
+
+    def test_coarse_only(self):
+        r1, _ = self.lag_sums(-1600.0)
+        result = model.SymbolResult(0, 8, 1, 0, True, False, r1=r1)
+        model.AncudCe.estimate(result)
+        self.assertEqual(result.phi, result.coarse)
+        self.assertEqual(result.beta, 0)
+
+    def test_coarse_error_margin(self):
+        # the one-slot phase is kept while the coarse phase is off by less than half a turn
+        r1, r2 = self.lag_sums(1620.0)
+        for coarse_error in (-8000, -4000, 4000, 8000):
+            result = model.SymbolResult(0, 8, 1, 0, True, True, r1=r1, r2=r2)
+            model.AncudCe.estimate(result)
+            exact = result.phi
+            beta = result.beta
+            coarse = result.coarse + coarse_error
+            self.assertEqual(coarse + model.signed(beta - coarse, 14), exact)
+
+
+class LagTags(unittest.TestCase):
+
+    def block_with(self, tags):
+        block = model.AncudCe()
+        for slot, tag in enumerate(tags):
+            block.valid[slot] = tag is not None
+            block.tags[slot] = tag or (0, 0)
+        return block
+
+    def test_in_slot(self):
+        block = self.block_with([(7, 4), (7, 8), (6, 8), None])
+        self.assertTrue(block.in_slot_partner(0, 7, 8))
+        self.assertFalse(block.in_slot_partner(1, 8, 4))
+        self.assertFalse(block.in_slot_partner(2, 7, 8))
+        self.assertFalse(block.in_slot_partner(3, 7, 8))
+
+    def test_one_slot_wraps_at_frame_end(self):
+        block = self.block_with([(19, 8), (0, 4), None, None])
+        self.assertTrue(block.one_slot_partner(0, 0, 8))
+        self.assertFalse(block.one_slot_partner(0, 1, 8))
+        self.assertFalse(block.one_slot_partner(1, 1, 8))
+
+    def test_gap_of_one_frame(self):
+        # bursts of two slots 20 slots apart repeat the slot numbers
+        block = self.block_with([(18, 4), (18, 8), (19, 4), (19, 8)])
+        block.hist_ptr = 3
+        self.assertFalse(block.in_slot_partner(3, 18, 4))
+        self.assertFalse(block.one_slot_partner(2, 18, 4))
+        block.valid[0], block.tags[0] = True, (18, 4)
+        self.assertTrue(block.in_slot_partner(0, 18, 8))
+        self.assertFalse(block.one_slot_partner(3, 18, 8))
+
+    def test_gap_of_one_slot_bursts(self):
+        block = self.block_with([(5, 4), (5, 8), (5, 4), None])
+        self.assertFalse(block.in_slot_partner(1, 5, 4))
+        self.assertFalse(block.one_slot_partner(0, 5, 4))
+        self.assertTrue(block.in_slot_partner(2, 5, 8))
+        self.assertFalse(block.one_slot_partner(1, 5, 8))
+
+
+class Bursts(unittest.TestCase):
+
+    def test_no_update_across_a_gap(self):
+        from channel import Scenario, TrainChannel
+        channel = TrainChannel(Scenario(seed=9, snr_db=20.0, doppler_steps=((0.0, 900.0),)))
+        block = model.AncudCe()
+        block.write(model.ADDR_SCRAMBLE, 77)
+        block.write(model.ADDR_LAYOUT, 0x51)
+        block.write(model.ADDR_CTRL, 0x3)
+        block.write(model.ADDR_ICI_COEF, 0)
+        flags, doppler, passes = [], [], []
+        for absolute in (3, 4, 23, 24):
+            for symbol in (4, 8):
+                samples = channel.receive(14 * absolute + symbol, absolute % 20, symbol, 77, 1)
+                result = block.ingest_symbol(absolute % 20, symbol, samples)
+                flags.append((result.lag1_valid, result.lag2_valid))
+                doppler.append(block.read(model.ADDR_DOPPLER)[0])
+                if symbol == 8 and absolute in (4, 23):
+                    passes.append(block.strobe())
+        self.assertEqual(flags, [(False, False), (True, False), (False, False), (True, True),
+                                 (False, False), (True, False), (False, False), (True, True)])
+        self.assertEqual(doppler[4], doppler[3])
+        self.assertEqual(passes[0].older, True)
+        self.assertEqual(passes[1].older, False)
+        self.assertEqual(passes[1].words[:5], [12, 11, 10, 9, 8])
+        self.assertEqual(passes[1].taps[0], (passes[1].hist_ptr, (passes[1].hist_ptr - 1) % 4))
+
+    def test_pass_needs_the_pair_of_one_slot(self):
+        block = model.AncudCe()
+        block.write(model.ADDR_CTRL, 0x3)
+        block.valid = [True, True, False, False]
+        block.tags = [(6, 8), (7, 8), (0, 0), (0, 0)]
+        block.hist_ptr = 1
+        self.assertIsNone(block.strobe())
+        block.tags = [(7, 4), (7, 8), (0, 0), (0, 0)]
+        self.assertTrue(block.pass_ready())
+
+
+class MirroredWords(unittest.TestCase):
+
+    def test_mirror_gives_the_newer_pair(self):
+        # word m = 12 - l with negated imaginary fields, applied to the taps in swapped order,
+        # gives the weights of the pair (4, 8) for symbol l
+        for tap_split in (5, 6):
+            for doppler_bin in (0, 6, 31, 32, 57, 63):
+                for symbol in range(tap_split):
+                    word = tables.coefficient_word(doppler_bin, 12 - symbol, tap_split)
+                    fields = [model.signed(word >> shift, 16) for shift in (48, 32, 16, 0)]
+                    mirrored = (fields[0], -fields[1], fields[2], -fields[3])
+
+                    fraction = max(-0.5, min(1.5, (symbol - 4) / 4))
+                    phase = 2 * math.pi * tables.bin_phase_per_slot(doppler_bin) / 14
+                    direct_old = (1 - fraction) * complex(math.cos(phase * (symbol - 4)), math.sin(phase * (symbol - 4)))
+                    direct_new = fraction * complex(math.cos(phase * (symbol - 8)), math.sin(phase * (symbol - 8)))
+                    # in swapped order the older input is age 0 (symbol 8)
+                    expected = (tables.q14(direct_new.real), tables.q14(direct_new.imag),
+                                tables.q14(direct_old.real), tables.q14(direct_old.imag))
+                    self.assertEqual(mirrored, expected, (tap_split, doppler_bin, symbol))
 
 
 class BandEdges(unittest.TestCase):
@@ -143,6 +313,22 @@ class BandEdges(unittest.TestCase):
         fields = [(word >> (24 * position)) & 0xFFFFFF for position in range(5)]
         self.assertEqual(fields[4], fields[3])
         self.assertEqual(word >> 120, 0)
+
+    def test_negated_fields(self):
+        block = model.AncudCe()
+        generator = np.random.default_rng(5)
+        block.history[:] = generator.integers(-2048, 2048, block.history.shape)
+        for fields in ((9000, -3000, -4000, 12000), (16384, -32768, 0, 32767)):
+            word = 0
+            for value in fields:
+                word = (word << 16) | (value & 0xFFFF)
+            negated = 0
+            for value in (fields[0], -fields[1], fields[2], -fields[3]):
+                negated = (negated << 16) | (value & 0xFFFF)
+            mirrored = block.time_interpolate(2, 1, word, mirror=True)
+            direct = block.time_interpolate(2, 1, negated)
+            self.assertTrue(np.array_equal(mirrored[0], direct[0]) and np.array_equal(mirrored[1], direct[1]))
+        self.assertFalse(np.array_equal(block.time_interpolate(2, 1, word)[1], mirrored[1]))
 
 
 if __name__ == "__main__":

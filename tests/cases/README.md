@@ -16,17 +16,31 @@ skips as a comment. The files must never be edited by hand.
 The channel of every case has four paths per antenna (0, 114, 301 and 659 ns, at 0, -12, -17 and
 -23 dB). The first path is Rician with a K factor of 12 dB, and each scattered ray is shifted by the
 Doppler shift times the cosine of its angle. Every TRS symbol is symbol l = 4 or l = 8 of its slot,
-in that order, so TRS symbol i of a case belongs to the (i / 2)-th slot of the case. Slot numbers
-start at the first slot of the table and wrap at 20. The cases are listed in the following table.
+in that order, so TRS symbol i of a case belongs to the (i / 2)-th TRS slot of the case. The TRS
+slots follow each other except in edge_k0_3, which sends two bursts of two slots 10 ms apart.
+Slot numbers start at the first slot of the table and wrap at 20. The cases are listed in the
+following table.
 
 | Case | TRS symbols | Passes | First slot | k0 | n_id | SNR | Doppler shift | Strobes after symbols |
 |---|---|---|---|---|---|---|---|---|
 | workload | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
 | edge_k0_0 | 4 | 2 | 7 | 0 | 17 | 14 dB | -400 Hz | 1, 3 |
-| edge_k0_3 | 4 | 2 | 18 | 3 | 1007 | 14 dB | 250 Hz | 1, 3 |
-| doppler_step | 24 | 2 | 4 | 2 | 611 | 0 dB | 450 Hz, -650 Hz from symbol 12 | 21, 23 |
+| edge_k0_3 | 8 | 2 | 18 | 3 | 1007 | 14 dB | 250 Hz, -1,300 Hz from symbol 4 | 3, 5 |
+| doppler_step | 76 | 1 | 4 | 2 | 611 | 0 dB | 300 Hz, +1,600 Hz from symbol 4, -1,600 Hz from symbol 40 | 75 |
 | rst_core | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
 | rst_axi | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
+
+The TRS slots of edge_k0_3 are slots 18 and 19, then slots 38 and 39, whose numbers in the frame
+are again 18 and 19. The second burst must find no lag partner in the first: symbol 4 makes no loop
+update and symbol 5 updates from its in-slot lag alone, so `doppler.hex` holds the same value after
+symbols 3 and 4. The pass after symbol 5 is the first pass of the second burst. It has no usable
+older tap and extrapolates symbols 0 to 4 from the burst's own pair (taps in swapped order, words
+12 down to 8 with negated imaginary fields), which the model's `trace.txt` lists per symbol.
+
+The shifts of doppler_step, +-1,600 Hz, are those of a train at 350 km/h on a 4.93 GHz carrier
+(n79). `steps.hex` holds the first symbol after each step (4 and 40). In the model the bin reaches
+57 at symbol 27 and 6 at symbol 67 and keeps it to the next step or the end of the case, and the
+loop is LOCKED at both. A model or block whose shift aliases beyond +-1 kHz settles on other bins.
 
 The rst_core and rst_axi cases carry the workload stimulus. rst_core adds a core reset (`rst_n`)
 before symbol 4, and rst_axi an AXI reset (`axi_rst_n`) before symbol 4. The counts of every case
@@ -50,6 +64,7 @@ described in the following table.
 | doppler.hex | 8 | DOPPLER register (0x0044) after the end of the symbol | one per TRS symbol |
 | noise.hex | 8 | NOISE register (0x0048) after the end of the symbol | one per TRS symbol |
 | counts.hex | 8 | number of TRS symbols, then number of passes | 2 |
+| steps.hex | 8 | index of the first TRS symbol after each Doppler step (doppler_step only) | one per step |
 | history.hex | 32 | one word of a history macro (edge cases only) | 656 per TRS symbol |
 | trace.txt | | readable register settings and per-symbol and per-pass model state | |
 
@@ -77,8 +92,8 @@ Each line of `sched.hex` belongs to one TRS symbol. Its bits are defined in the 
 
 The model treats every strobe as pending until the end of the symbol in progress, which is the
 cycle in which its last history word is written and the loop updates. The pass conditions
-(CTRL.run set, STATUS.tables_lost clear, history ages 0 and 1 valid) are checked then, and a
-strobe that fails them is dropped. A pass therefore starts after every strobe of the workload,
+(CTRL.run set, STATUS.tables_lost clear, history ages 0 and 1 the valid TRS pair of one slot) are
+checked then, and a strobe that fails them is dropped. A pass therefore starts after every strobe of the workload,
 including the first one, because the strobe waits for symbol 1 to become valid. Each symbol is
 offered right after its predecessor, and the block holds `fft_ready` low while a pass runs, which
 serialises symbols and passes as the model does.
@@ -87,7 +102,7 @@ A core reset (bit 1) must be asserted after `rlm_valid` of the last pass before 
 symbol. It may fall inside the transfer of the marked symbol, which is then offered again from its
 first RE. CTRL.tables_ready must be written before the next strobe, because the core reset sets
 STATUS.tables_lost. The core reset also clears the history, so the first pass after it has no
-age 2 symbol and the Doppler loop restarts at bin 32.
+usable age 2 symbol, like the first pass of every case, and the Doppler loop restarts at bin 32.
 
 An AXI reset (bit 2) must be asserted after the first `sinr_valid` of the pass started by the
 preceding strobe, so that the strobe never meets CTRL.run = 0. The replay consists of every line of
