@@ -13,8 +13,9 @@ the case that fails, its severity, the fix or the reason for none, and the run t
 Section and figure numbers refer to *Ancud-CE Specification*.
 
 Runs marked "first full pass" are the first end-to-end sign-off of the frozen RTL (run E of the run
-records, which failed in setup, slew, clock slew and routing). DR-14 and DR-15 are open, and their
-proposed fixes change the architecture and need the same review before they are built. DR-24 and
+records, which failed in setup, slew, clock slew and routing). The fixes of DR-14, DR-15 and
+DR-17 change the architecture. They are specified and modelled, and the RTL that builds them is
+pending, so their runs are named as coming runs on the model's regenerated cases. DR-24 and
 DR-25 change the plan's two-flop reset synchronizers, and the specification describes the result.
 
 .. list-table:: Findings of the plan review and of the specification
@@ -151,21 +152,28 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
        times, so the loop sees an error of up to half a turn and leaves LOCKED, the class jumps
        to 3 as the lag-1 correlation vanishes, and the first pass uses a stale older tap.
      - high
-     - Open. The specification limits operation to TRS in consecutive slots (section 1.3).
-       Proposed: a symbol whose slot tag is neither the newest symbol's slot nor the next one
-       clears the other valid flags at its first RE, so the lags across the gap are skipped.
-       This changes the model and the RTL.
-     - none yet
+     - Fix specified, RTL pending. Each history slot keeps the slot and symbol tags of its
+       symbol. The in-slot lag needs a partner of the same slot four symbols earlier, and the
+       one-slot lag the same symbol of the previous slot, so no lag correlation, loop update or
+       older tap spans a gap. A symbol without an in-slot lag leaves the loop unchanged, and the
+       first update after a gap uses the unambiguous coarse phase alone (sections 6.4, 6.6 and
+       6.7). The model and its cases follow.
+     - coming: ``test=edges`` (edge_k0_3 carries two bursts 10 ms apart with repeated slot
+       numbers, DOPPLER after every symbol and the first pass of the second burst against the
+       model), model unit checks (``make model-test``)
    * - DR-15
      - Lag 2 spans one slot, and the loop resolves half a turn per slot, +-1 kHz. A 100 MHz carrier
        at 30 kHz usually sits in n77 or n78 (3.3 to 4.2 GHz), where 350 km/h gives 1.07 to
        1.36 kHz. At 3.5 GHz the phase advance of 0.567 turn per slot aliases to -0.433 turn, and
        the time weights rotate the taps the wrong way.
      - medium
-     - Open. The specification states the +-1 kHz range, which covers 350 km/h up to 3.08 GHz.
-       Proposed: take the phase from the lag within a slot (4 symbols, +-3.5 kHz) and use lag 2
-       to refine it.
-     - none yet
+     - Fix specified, RTL pending. The coarse phase per slot comes from the two TRS symbols of a
+       slot (+-3.5 kHz unambiguous), and the one-slot phase nearest to it refines it. The 64 bins
+       are 62.5 Hz wide over +-2 kHz, and the reset gains settle the bin within 23 updates of a
+       noise-free step (sections 6.5 and 6.6). The coarse error at -10 dB leaves 4.0 standard
+       deviations to the 1 kHz that would resolve the wrong turn.
+     - coming: ``test=doppler`` (steps to +1.6 kHz and -1.6 kHz, bin settling against the
+       model), model unit checks (``make model-test``)
    * - DR-16
      - The pilot sequence is counted from pilot 0 of the carrier, while NR counts it from common
        resource block 0. A carrier that does not start at common resource block 0 descrambles
@@ -179,10 +187,13 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
        symbols below ``tap_split`` use the newer tap pair with weights computed for the older
        pair. Symbol 0 then interpolates where it should extrapolate.
      - low
-     - None. It affects one pass after a reset or BIST, whose RLM result software discards. With
-       the fix proposed for DR-14 it would affect the first pass of every burst and must be
-       reviewed with it.
-     - ``test=rst_core`` (the pass against the model)
+     - Fix specified, RTL pending. Without a usable age 2 the symbols below ``tap_split``
+       extrapolate backward from the slot's own pair. The pass reads word
+       ``p1 + p0 - l``, negates its imaginary fields and applies it to the taps in swapped order,
+       which gives the pair's weights from words the table already holds (section 6.7). It
+       covers the first pass after a reset or BIST and the first pass of every burst.
+     - coming: ``test=workload`` and ``test=rst_core`` (first pass after a reset),
+       ``test=edges`` (first pass of the second burst), model unit checks
    * - DR-18
      - ``mbist_start`` held high through ``rst_n`` meets sampling flops that reset to 0. At the
        release they see a rising edge and start a run that clears all tables right after the
@@ -288,11 +299,11 @@ The runs named above are listed below with what they check.
    * - ``test=bist_fault``
      - a stuck bit in one history macro, reported over AXI with its macro index and address
    * - ``test=edges``
-     - k0 = 0 and k0 = 3 against the model
+     - k0 = 0 and k0 = 3 against the model, the k0 = 3 case as two TRS bursts 10 ms apart
    * - ``test=divphase``
      - ``clk_div_phase`` alternating, stuck high and stuck low
    * - ``test=doppler``
-     - a Doppler step between bursts, DOPPLER register after each symbol
+     - Doppler steps to +1.6 kHz and -1.6 kHz, DOPPLER register after each symbol
    * - BIST fault simulation (``tests/bist``)
      - March C- on all 22 macros, a stuck bit reported with its macro and address
    * - scan shift simulation
