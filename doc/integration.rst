@@ -91,6 +91,12 @@ it knows them to be good. After ``axi_rst_n`` alone, software writes the configu
 before the next TRS symbol. To change a table, software clears ``CTRL.run``, waits for
 ``STATUS.pass_busy`` to read 0, writes the table and sets ``CTRL.run`` again.
 
+At a change of the serving cell or of its TRS layout, the modem must pulse ``rst_n`` before the
+new cell's first TRS symbol. Only the reset clears the history tags and the Doppler loop, and a
+stored symbol of the old cell can otherwise pass the lag checks of the new cell's first slot.
+The tables are kept, and software writes ``CTRL.tables_ready`` again. The TRS must lie on symbols
+l and l + 4 with l at most 5, since a pair on 6 and 10 starts no pass.
+
 6 Power grid
 ============
 

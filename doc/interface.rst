@@ -54,9 +54,11 @@ Port              Dir  Width  In reset  Meaning
 A transfer takes place at a rising ``clk`` edge at which ``fft_valid`` and ``fft_ready`` are both
 high. ``fft_data``, ``fft_first``, ``fft_symbol`` and ``fft_slot`` are sampled only at a transfer.
 ``fft_ready`` does not depend combinationally on any ``fft_`` input. It is high when the core is out
-of reset, BIST is not running and no BIST start is being decided, and either a symbol is in
-progress or no pass is running or pending. Within a symbol it stays high, and the FFT can send the
-3,276 REs of a symbol in 3,276 cycles.
+of reset, BIST is not running, no BIST start is being decided and no symbol end is in progress,
+and either a symbol is in progress or no pass is running or pending. Within a symbol it stays
+high, and the FFT can send the 3,276 REs of a symbol in 3,276 cycles. After the last RE it is low
+while the estimator and loop run, and the first RE of the next symbol can be accepted at most 160
+cycles after the last RE of the previous one.
 
 ``fft_strobe`` is sampled at every ``clk`` edge, independent of the handshake. Each edge at which it
 is high counts as one strobe, and a pulse of two cycles is two strobes. The strobe of a slot is sent
@@ -202,7 +204,7 @@ Address          Name               Domain  Reset        Content
 0x0014           ``LOOP_GAIN``      config  0x00005231   loop gains as right shifts
 0x0018           ``LOCK``           config  0x10000400   lock and unlock thresholds
 0x001C           ``LOCK_COUNT``     config  0x00000004   updates below the lock threshold
-0x0020           ``CLASS_THRESH``   config  0x008CB4C8   Doppler class thresholds
+0x0020           ``CLASS_THRESH``   config  0x088CB4C8   Doppler class thresholds, loop gate
 0x0024           ``ICI_COEF``       config  0x00000000   ICI canceller coefficient per class
 0x0028           ``ICI_RATIO01``    config  0x00000000   SINR ICI term, classes 0 and 1
 0x002C           ``ICI_RATIO23``    config  0x00000000   SINR ICI term, classes 2 and 3
@@ -241,7 +243,8 @@ Register           Bits      Field              Access  Reset   Meaning
                                                                 runs or the core is in reset
 ``STATUS``         0         ``pass_busy``      RO      0       from the cycle after a pass start to the cycle
                                                                 before ``rlm_valid``
-``STATUS``         1         ``ingest_busy``    RO      0       from the first RE of a symbol to its end
+``STATUS``         1         ``ingest_busy``    RO      0       from the first RE of a symbol to its end,
+                                                                after the loop update
 ``STATUS``         2         ``bist_busy``      RO      0       BIST run in progress
 ``STATUS``         3         ``tables_lost``    RO      1       set by ``rst_n`` and by an accepted BIST start
 ``STATUS``         4         ``pass_overrun``   W1C     0       a strobe found a pass running or pending
@@ -262,6 +265,8 @@ Register           Bits      Field              Access  Reset   Meaning
 ``CLASS_THRESH``   7:0       ``t1``             RW      0xC8    class 1 threshold, unsigned
 ``CLASS_THRESH``   15:8      ``t2``             RW      0xB4    class 2 threshold, unsigned
 ``CLASS_THRESH``   23:16     ``t3``             RW      0x8C    class 3 threshold, unsigned
+``CLASS_THRESH``   31:24     ``t_gate``         RW      0x08    loop update skipped when
+                                                                mag1 x 256 <= t_gate x P1
 ``ICI_COEF``       8c+7:8c   coefficient c      RW      0       signed Q0.7 coefficient of class c
 ``ICI_RATIO01``    15:0      ratio 0            RW      0       unsigned Q0.16, class 0
 ``ICI_RATIO01``    31:16     ratio 1            RW      0       unsigned Q0.16, class 1
@@ -294,8 +299,9 @@ Register           Bits      Field              Access  Reset   Meaning
 =================  ========  =================  ======  ======  ====================================================
 
 ``DOPPLER`` and ``NOISE`` change only at the end of a symbol, when its last history word has been
-written and the loop has updated, and not during a pass. ``DOPPLER`` changes only after a
-symbol with an in-slot lag, the second TRS symbol of a slot. ``RLM`` changes in the cycle of
+written and the loop has updated, and not during a pass. ``NOISE`` changes at the last write and
+``DOPPLER`` at most 160 cycles after the symbol's last RE. ``DOPPLER`` changes only after a
+symbol with an in-slot lag, the second TRS symbol of a slot, whose correlation passes the gate. ``RLM`` changes in the cycle of
 ``rlm_valid``.
 
 The BIST macro index i is assigned as follows.
@@ -397,6 +403,7 @@ in the cycle of ``rlm_valid``                      pass pending, as the previous
 with ``CTRL.run`` clear at the check               dropped, no overrun
 with ``tables_lost`` set at the check              dropped, no overrun
 with no TRS pair as the two newest symbols         dropped, no overrun
+with the TRS pair on symbols 6 and 10 or later     dropped, no overrun
 while ``rst_n`` is asserted                        ignored
 together with a ``CTRL.run`` write                 free, the check sees the old or new value
 =================================================  =====================================================

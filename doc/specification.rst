@@ -13,9 +13,10 @@ interpolates the channel to every resource element (RE) of a slot, and sends a p
 adaptation. Once per slot it also reports a hypothetical BLER with in-sync and out-of-sync
 indications. The modem contains two instances, one per component carrier.
 
-The block is one flat ASAP7 level named ``ancud_ce`` with 22 SRAM macros and about 105,000
-standard cells after synthesis at two lanes (the plan estimated 50,000), clocked at 941 ps (1.0625 GHz). It contains a March C- memory BIST and 12 scan chains and
-is configured through 32-bit AXI4-Lite registers. The ports and registers are specified in
+The block is one flat ASAP7 level named ``ancud_ce`` with 22 SRAM macros and about 92,000
+standard cells after synthesis at two lanes (91,928 at RTL freeze in run E, against the
+requirement's figure of about 50,000), clocked at 941 ps (1.0625 GHz). It contains a March C-
+memory BIST and 12 scan chains and is configured through 32-bit AXI4-Lite registers. The ports and registers are specified in
 *Ancud-CE Interface*.
 
 1.1 Operation
@@ -66,8 +67,10 @@ The block assumes the following carrier and TRS layout.
   k = k0 + 4m (m = 0 to 818, k0 = 0 to 3).
 * The pilot sequence counts from pilot 0 of the carrier, which matches NR when the carrier starts
   at common resource block 0 (DR-16 in *Ancud-CE Design Review*).
-* Each slot with TRS carries two TRS symbols, on symbols l and l + 4. The TRS comes in bursts of
-  one or more consecutive slots, and each burst of a periodic TRS starts at the same slot of its
+* Each slot with TRS carries two TRS symbols, on symbols l and l + 4 with l from 0 to 5 (NR's
+  pairs 4 and 8 and 5 and 9 among them). A pair on 6 and 10 starts no pass (section 3.2), because
+  its backward extrapolation would need coefficient words beyond 15 (section 6.7). The TRS comes
+  in bursts of one or more consecutive slots, and each burst of a periodic TRS starts at the same slot of its
   period of 10, 20, 40 or 80 ms. The slot and symbol tags of each stored symbol keep every lag
   correlation, loop update and interpolation tap inside a burst (section 6.4, DR-14).
 * The Doppler shift lies within +-2 kHz, which holds 350 km/h on every band that carries a
@@ -103,6 +106,13 @@ AXI4-Lite                   slave, registers, shadows, table windows            
 Clocks and resets           divider clock gate, reset synchronizers                             100
 ==========================  ==============================================================  =======
 
+The planned sizes add up to about 51,000 cells. The first synthesis gave 104,889 cells and the
+RTL freeze 91,928 (run E), mainly because each lane's time interpolator forms a pilot's weighted
+estimate again for every RE it serves. The Doppler correlators have formed both lag products and
+both sums in every antenna channel since the first RTL, and the estimator has run two CORDIC
+conversions, so the range change of DR-15 adds only the history tags, the coarse and refined
+phase, the gate and the mirror of the coefficient words.
+
 The 22 macros are the kit's ASAP7 fake SRAMs. Each is single-port with a read latency of one
 cycle, has all pins on one vertical edge and comes with a typical timing view only.
 
@@ -125,9 +135,10 @@ Each macro sits behind a wrapper with its BIST collar. The macro clocks are neve
 
 A symbol is the 3,276 accepted REs that start with an RE carrying ``fft_first``. The tags
 ``fft_symbol`` and ``fft_slot`` are taken with that first RE. ``fft_ready`` is high when the core is
-out of reset, BIST is not running, no BIST start is being decided, and either a symbol is in
-progress or no pass is running or pending. The first RE of a new symbol therefore waits while a
-pass runs, and the REs of a symbol in progress are not held.
+out of reset, BIST is not running, no BIST start is being decided, no symbol end is in progress,
+and either a symbol is in progress or no pass is running or pending. The first RE of a new symbol
+therefore waits while a pass runs and while the previous symbol ends, and the REs of a symbol in
+progress are not held.
 
 The history has four slots per antenna. ``hist_ptr`` points to the newest complete symbol and
 resets to 3. At the first RE of a symbol, the target slot ``s = (hist_ptr + 1) mod 4`` is chosen,
@@ -135,8 +146,11 @@ its valid flag is cleared, its tags take ``fft_slot`` and ``fft_symbol``, and th
 symbol are checked (section 6.4). The ingest parameters (``n_id``, ``k0``, ``ICI_COEF``) are
 copied, and the class that selects the ICI coefficient is taken from the loop. When the last word
 of the symbol has been written, ``valid[s]`` is set, ``hist_ptr`` becomes ``s``, and the noise
-power and correlation sums are final. That cycle is the end of the symbol, and the loop updates
-then if the symbol has an in-slot lag.
+power and correlation sums are final. The estimator and loop then run (sections 6.5 and 6.6),
+and the symbol ends in the cycle in which the loop has finished, with ``DOPPLER`` holding its
+result. The first RE of the next symbol can be accepted at most 160 cycles after the last RE of
+the symbol. The estimator and loop are sequential, and this bound holds for a symbol with both
+lags, which takes longest. ``STATUS.ingest_busy`` stays high until the end of the symbol.
 
 An RE with ``fft_first`` inside a symbol restarts the symbol into the same slot, and the partial
 symbol is discarded with its valid flag clear. REs that arrive after a complete symbol and before
@@ -159,8 +173,11 @@ finish. The start conditions are then checked once.
 * BIST is idle.
 * The two newest history slots (ages 0 and 1) hold the TRS pair of one slot, that is, age 0 passes
   the in-slot check of section 6.4 against age 1.
+* The symbol tag of age 1 is at most 5.
 
-If they hold, the pass starts. Otherwise the pending pass is dropped without an overrun.
+If they hold, the pass starts. Otherwise the pending pass is dropped without an overrun. A strobe
+after the second TRS symbol of a slot therefore starts its pass after that symbol's loop update,
+and the pass latches the bin and class of that update.
 
 At its start the pass latches ``hist_ptr``, the four valid flags, whether age 2 is usable as the
 older tap (section 6.7), the symbol tags of ages 0 and 1, the Doppler bin and class, the noise
@@ -414,11 +431,13 @@ Word w of both partners, for all antennas, is read while word w of the new symbo
 which is one read in 20 REs per lag and never from slot s. A partner whose lag is not used enters
 the products as zero. For pilot m (0 to 818) of antenna a, with new estimate h and partner g::
 
-    re  = (hr gr + hi gi) >>> 8,   im = (hi gr - hr gi) >>> 8        h x conj(g)
-    R1 += (re, im),  P1 += (hr^2 + hi^2 + gr^2 + gi^2) >>> 8          in-slot lag
-    R2 += (re, im)                                                   one-slot lag
+    re  = (hr gr + hi gi + 128) >>> 8,   im = (hi gr - hr gi + 128) >>> 8      h x conj(g)
+    R1 += (re, im),  P1 += (hr^2 + hi^2 + gr^2 + gi^2 + 128) >>> 8              in-slot lag
+    R2 += (re, im)                                                             one-slot lag
 
-The sums run over all antennas and pilots. Only the sums leave the antenna channels.
+The sums run over all antennas and pilots. Only the sums leave the antenna channels. Each term is
+rounded to nearest, because a floor would add -0.5 to every component and turn the angle of R1
+by up to 4 degrees at estimates of 45 LSB.
 
 6.5 Doppler estimator
 ---------------------
@@ -433,18 +452,23 @@ a CORDIC in vectoring mode with 34-bit working registers. ::
     A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1
     angle = z mod 65536,  magnitude = x
 
-``A[i]`` is ``atan(2^-i)`` in units of 1/65,536 turn, rounded. The in-slot angle measures the phase
-advance over four symbols (142.9 us). It is unambiguous up to +-3.5 kHz, but it carries 3.5 times
-its own error into the phase per slot. The one-slot angle measures the phase advance over a slot
-(500 us) with a quarter of that error, and it aliases every 2 kHz. The estimate takes the coarse
-phase per slot from the in-slot angle and replaces it by the one-slot phase nearest to it. ::
+``A[i]`` is ``atan(2^-i)`` in units of 1/65,536 turn, rounded. For the input (0, 0) these steps
+give angle 18,182 and magnitude 0, and any other input gives a magnitude of at least 1. The
+in-slot angle measures the phase advance over four symbols (142.9 us). It is unambiguous up to
++-3.5 kHz, but it carries 3.5 times its own error into the phase per slot. The one-slot angle
+measures the phase advance over a slot (500 us) with about 1/3.5 of that error at equal SNR, and
+it aliases every 2 kHz. The estimate takes the coarse phase per slot from the in-slot angle and
+replaces it by the one-slot phase nearest to it. ::
 
     alpha  = signed16(angle(R1))                  one turn per 4 symbols = 65,536
     coarse = (7 x alpha) >>> 3                    one turn per slot = 16,384
-    phi    = coarse                               without the one-slot lag
-    beta   = angle(R2) >> 2                       with it, one turn per slot = 16,384
+    phi    = coarse                               without the one-slot lag, or R2 = (0, 0)
+    beta   = angle(R2) >> 2                       otherwise, one turn per slot = 16,384
     phi    = coarse + signed14(beta - coarse)
     mag1   = magnitude(R1)
+
+An update whose ``phi`` is the coarse phase alone is a coarse-only update. An empty R2 (a blanked
+one-slot partner) makes one, so that the angle of (0, 0) never reaches ``phi``.
 
 The factor 7/8 is 3.5 x 16,384 / 65,536. ``phi`` is the phase advance per slot in units of
 1/16,384 turn, one unit being 2,000 / 16,384 = 0.122 Hz. ``coarse`` lies within +-28,672
@@ -458,20 +482,28 @@ degree of alpha is 19.4 Hz of coarse phase, so this is 24 Hz and 151 Hz. The dif
 channel adds an error that does not fall with the SNR, because scattered rays at smaller Doppler
 shifts pull the angle toward zero. The table gives the errors of the model's estimator on the
 train channel of the test cases (Rician K factor 12 dB, four paths), as printed by
-``model/doppler_budget.py`` with its defaults (four channels of 11 updates per row).
+``model/doppler_budget.py`` with its defaults (four channels of 11 updates per row). The last
+column counts the updates that the quality gate of section 6.6 skips, with its reset threshold.
 
-======  =========  ===========  ==========  ==========  ============  ============
-SNR     Shift      Coarse mean  Coarse std  Coarse max  Resolved std  Margin (std)
-======  =========  ===========  ==========  ==========  ============  ============
-12 dB   1,600 Hz   -93 Hz       142 Hz      335 Hz      43 Hz         6.4
-0 dB    1,600 Hz   -93 Hz       142 Hz      347 Hz      44 Hz         6.4
-0 dB    700 Hz     -79 Hz       82 Hz       210 Hz      59 Hz         11.3
--10 dB  1,600 Hz   -102 Hz      217 Hz      678 Hz      67 Hz         4.1
--10 dB  -1,600 Hz  95 Hz        225 Hz      654 Hz      72 Hz         4.0
-======  =========  ===========  ==========  ==========  ============  ============
+======  =========  ===========  ==========  ==========  =============  ============  ==========
+SNR     Shift      Coarse mean  Coarse std  Coarse max  Resolved mean  Resolved std  Skipped
+                                                        (margin, std)
+======  =========  ===========  ==========  ==========  =============  ============  ==========
+12 dB   1,600 Hz   -93 Hz       142 Hz      335 Hz      -8 Hz (6.4)    43 Hz         0 of 44
+0 dB    1,600 Hz   -95 Hz       142 Hz      348 Hz      -8 Hz (6.4)    44 Hz         0 of 44
+0 dB    700 Hz     -78 Hz       81 Hz       210 Hz      1 Hz (11.3)    59 Hz         0 of 44
+-10 dB  1,600 Hz   -110 Hz      214 Hz      679 Hz      0 Hz (4.2)     68 Hz         0 of 44
+-10 dB  -1,600 Hz  109 Hz       226 Hz      674 Hz      -7 Hz (3.9)    71 Hz         0 of 44
+-13 dB  1,600 Hz   -132 Hz      374 Hz      1,293 Hz    -81 Hz (2.3)   413 Hz        17 of 44
+-15 dB  1,600 Hz   -161 Hz      575 Hz      1,928 Hz    -67 Hz (1.5)   676 Hz        37 of 44
+none    1,600 Hz   -1,695 Hz    1,968 Hz    4,954 Hz    n/a            n/a           44 of 44
+======  =========  ===========  ==========  ==========  =============  ============  ==========
 
-The margin is 1 kHz less the magnitude of the mean, divided by the standard deviation. At -10 dB it
-is 4.0 standard deviations, and no update of these runs was resolved wrongly. A wrong choice gives
+The margin is 1 kHz less the magnitude of the coarse mean, divided by the coarse standard
+deviation. Down to -10 dB it is at least 3.9 standard deviations, and no update of these runs was
+resolved wrongly. Below -10 dB the gate skips most updates, and of the 34 updates that passed it
+at -13 and -15 dB one was resolved wrongly. Without a signal every update is skipped. The resolved
+statistics at -13 dB and below include the skipped updates. A wrong choice gives
 one value of ``phi`` off by 2 kHz, which the loop sees as a step beyond its unlock threshold and
 corrects within a few updates. The refinement never moves ``phi`` more than 1 kHz from the coarse
 phase, so a step of the shift within the one-slot interval also gives one value of bounded error.
@@ -498,6 +530,23 @@ ambiguous. The lock state then changes on ``|e|``. In ACQUIRE, ``lock_cnt`` coun
 ``lock_cnt >= lock_count``. In LOCKED, ``|e| > unlock_thresh`` returns it to ACQUIRE with
 ``lock_cnt = 0``. The reset thresholds are 1,024 (125 Hz) and 4,096 (500 Hz).
 
+Three cases differ from this rule.
+
+* Quality gate. An update is skipped, and ``theta``, ``omega``, ``lock_state``, ``lock_cnt`` and
+  ``cls`` are held, when ``mag1 x 256 <= t_gate x P1``. With the CORDIC gain this is a normalised
+  in-slot correlation below ``t_gate / 210.8``, and the reset value 8 sets it at 0.038, below
+  the 0.05 of a pilot SNR of -13 dB. The rule also skips ``P1 = 0`` (an all-zero pair) and
+  ``R1 = (0, 0)``, whose angle is not a phase, for every value of ``t_gate``.
+* First update. The first update after ``rst_n`` that passes the gate loads ``theta = sat16(phi)``
+  and ``omega = 0`` and leaves ``lock_state`` and ``lock_cnt`` unchanged, so the loop starts at
+  the measured shift instead of stepping from 0 Hz with a 24% overshoot. BIST and burst gaps keep
+  the loop state, which still holds the last shift.
+* Coarse-only update. It changes ``theta`` and ``omega`` with the gains of the lock state but
+  leaves ``lock_cnt`` unchanged, and it returns LOCKED to ACQUIRE only when
+  ``|e| > 2 x unlock_thresh`` (1 kHz at reset). Its error is three times that of a refined
+  phase and carries the bias of the diffuse channel, so it neither counts toward lock nor breaks
+  a lock on a spread that a refined update would not see.
+
 The Doppler bin is ``bin = clamp((theta >>> 9) + 32, 0, 63)``. Each bin spans 512 units, 1/32
 turn per slot or 62.5 Hz, and bin 32 covers 0 to 62.5 Hz. The 64 bins cover -2,000 to +2,000 Hz,
 and bins 0 and 63 also take the shifts beyond, up to the +-3.5 kHz that the coarse phase resolves.
@@ -506,7 +555,13 @@ the range. A tap rotated over six symbols at half a bin from the bin centre is o
 2 pi x 31.25 Hz x 6 x 35.7 us = 0.042 rad, an error 27.5 dB below the channel. The bin and class
 are registered, and a pass reads them at its start.
 
-At each loop update the class updates. ::
+The estimator and loop run one after the other from the end of the symbol's last write. The
+estimator takes 40 cycles per lag (sum over the antennas, sign step, 15 CORDIC iterations of two
+cycles, store), 9 for the power sum and 3 for the phases, and the loop 36 for the class and gate
+products and 6 for the phase and bin. With the correlator pipeline and the last write this gives
+the bound of section 3.1, which ``test=doppler`` measures (157 cycles).
+
+At each loop update that passes the gate the class updates. ::
 
     cls = number of i in {1, 2, 3} with mag1 x 256 < t_i x P1
 
@@ -534,9 +589,29 @@ Bin equal to the final bin                       23
 
 With TRS bursts the loop updates once per burst of one slot and twice per burst of two slots. The
 first update after a gap uses the coarse phase alone, since the one-slot partner lies before the
-gap, so the loop follows a shift that changed by any amount during the gap. A change beyond the
-unlock threshold returns it to ACQUIRE. A symbol without an in-slot lag leaves ``theta``,
+gap, so the loop follows a shift that changed by any amount during the gap. A change beyond twice
+the unlock threshold returns it to ACQUIRE. A symbol without an in-slot lag leaves ``theta``,
 ``omega``, ``lock_state``, ``lock_cnt`` and ``cls`` unchanged, so nothing of the loop spans a gap.
+
+With bursts of one slot every update is coarse-only. The loop then stays in ACQUIRE, and
+``theta`` carries the coarse bias and 0.75 of the coarse noise. The table gives the result of
+``model/doppler_budget.py`` (bursts 10 ms apart, four channels of 20 passes after four settling
+bursts). The tap error is the error power of a tap rotated over six symbols at the error of
+``theta``, relative to the channel, against 27.5 dB at half a bin. The bias is a property of the
+channel, as the scattered rays pull the in-slot angle toward zero, and no fixed scale removes it
+(-5.8% of the shift at 1,600 Hz, -11% at 700 Hz). It is taken as a loss of these bursts.
+
+======  =========  ==========  ==========  ==========  ==============  ============
+SNR     Shift      theta mean  theta std   theta rms   Bins off >= 2   Tap error
+======  =========  ==========  ==========  ==========  ==============  ============
+12 dB   1,600 Hz   -93 Hz      109 Hz      143 Hz      64%             -14.4 dB
+12 dB   -1,600 Hz  61 Hz       107 Hz      123 Hz      55%             -15.6 dB
+-10 dB  1,600 Hz   -128 Hz     173 Hz      215 Hz      65%             -10.8 dB
+-10 dB  -1,600 Hz  82 Hz       166 Hz      186 Hz      57%             -12.1 dB
+======  =========  ==========  ==========  ==========  ==============  ============
+
+With bursts of two slots the second update of each burst is refined, and only the first carries
+the coarse error.
 ``omega`` is a change per update and not per time. A train accelerating at 1 m/s2 changes the
 shift by less than 20 Hz/s at 5 GHz, under 2 Hz over a gap of 80 ms, so the held ``omega`` needs
 no correction after a gap.
@@ -590,8 +665,14 @@ Word m applied with negated imaginary fields to the taps in swapped order (age 0
 input) therefore gives the weights of the pair for symbol l, from words that the table already
 holds for symbols after the pair. This needs m to be a word of the newer pair for every
 l < ``tap_split`` and at most 15, that is ``2 x tap_split <= p1 + p0 + 1`` and
-``p1 + p0 <= 15`` (``tap_split`` at most 6 with the TRS on symbols 4 and 8). A negated field is
-taken modulo 2^16, so -32,768 stays -32,768, which no reference weight reaches.
+``p1 + p0 <= 15`` (``tap_split`` at most 6 with the TRS on symbols 4 and 8, at most 7 with the TRS
+on 5 and 9). A negated field is taken modulo 2^16, so -32,768 stays -32,768, which no reference
+weight reaches.
+
+Words 14 and 15 of every bin hold the reference weights of the newer pair at l = 14 and 15, the
+same rule continued beyond the slot. No direct rule reads them. With the TRS on 5 and 9 a mirrored
+symbol 0 reads word 14, and a pair on 6 and 10 would need word 16, so the pass start refuses it
+(section 3.2).
 
 6.8 Frequency interpolation
 ---------------------------
@@ -786,7 +867,13 @@ rises. That margin absorbs the asynchronous release and is not counted.
   ends with SLVERR.
 
 After the release, software writes ``CTRL.tables_ready`` once the tables are known to be good. The
-first pass needs both TRS symbols of a newly ingested slot.
+first pass needs both TRS symbols of a newly ingested slot. The first loop update loads ``theta``
+from its phase (section 6.6).
+
+The history and the loop are cleared only by ``rst_n``, and BIST clears the history. At a cell
+change or a change of the TRS layout, the tags of the old cell's symbols can match the new cell's
+first slot, so the integration notes require ``rst_n`` then. The macros keep the tables, and
+software only writes ``CTRL.tables_ready`` again.
 
 9.4 AXI reset alone
 -------------------
@@ -932,8 +1019,10 @@ apart). No pin is placed on the north edge.
 
 The bit-exact model generates the stimulus and expected outputs of the self-checking testbench.
 The testbench runs are ``test=workload``, ``test=rst_core``, ``test=rst_axi``, ``test=rst_min``,
-``test=tables``, ``test=bist``, ``test=edges``, ``test=divphase`` and ``test=doppler``. The ``edges`` run also carries two TRS bursts
-10 ms apart, and the ``doppler`` run steps the shift to +1.6 kHz and to -1.6 kHz. Separate
+``test=tables``, ``test=bist``, ``test=edges``, ``test=divphase`` and ``test=doppler``. The
+``edges`` run carries a TRS on symbols 5 and 9 (k0 = 0) and two TRS bursts 10 ms apart (k0 = 3).
+The ``doppler`` run steps the shift to +1.6 kHz and to -1.6 kHz, bounds the loop update time, and
+ends with directed symbols that the gate must skip and a pair on symbols 6 and 10. Separate
 scripts run the BIST fault simulation (``tests/bist``), the scan shift simulation through all 12
 chains and a four-state reset simulation in Icarus. The runs that cover each finding are listed in
 *Ancud-CE Design Review*.

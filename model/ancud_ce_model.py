@@ -23,6 +23,7 @@ SYMBOLS         = 14
 RES_PER_SLOT    = 45864
 SLOTS_PER_FRAME = 20
 TRS_SPACING     = 4
+LAST_PAIR_START = 5
 
 # =============================================================================
 # Register map
@@ -71,7 +72,7 @@ CONFIG_REGISTERS = {
     ADDR_LOOP_GAIN:    (0x00005231, 0x0000FFFF),
     ADDR_LOCK:         (0x10000400, 0xFFFFFFFF),
     ADDR_LOCK_COUNT:   (0x00000004, 0x0000000F),
-    ADDR_CLASS_THRESH: (0x008CB4C8, 0x00FFFFFF),
+    ADDR_CLASS_THRESH: (0x088CB4C8, 0xFFFFFFFF),
     ADDR_ICI_COEF:     (0x00000000, 0xFFFFFFFF),
     ADDR_ICI_RATIO01:  (0x00000000, 0xFFFFFFFF),
     ADDR_ICI_RATIO23:  (0x00000000, 0xFFFFFFFF),
@@ -197,6 +198,9 @@ class SymbolResult:
     r2:           tuple = (0, 0)
     alpha:        int   = 0
     beta:         int   = 0
+    refined:      bool  = False
+    gated:        bool  = False
+    update:       str   = "-"
     coarse:       int   = 0
     phi:          int   = 0
     magnitude:    int   = 0
@@ -269,6 +273,7 @@ class AncudCe:
         self.omega = 0
         self.lock_state = ACQUIRE
         self.lock_count = 0
+        self.loop_loaded = False
         self.doppler_class = 0
         self.noise = 0
         self.tables_lost = 1
@@ -428,9 +433,9 @@ class AncudCe:
     def correlate(new, partner):
         h_re, h_im = new[..., 0], new[..., 1]
         g_re, g_im = partner[..., 0], partner[..., 1]
-        real = int(((h_re * g_re + h_im * g_im) >> 8).sum())
-        imag = int(((h_im * g_re - h_re * g_im) >> 8).sum())
-        power = int(((h_re * h_re + h_im * h_im + g_re * g_re + g_im * g_im) >> 8).sum())
+        real = int(((h_re * g_re + h_im * g_im + 128) >> 8).sum())
+        imag = int(((h_im * g_re - h_re * g_im + 128) >> 8).sum())
+        power = int(((h_re * h_re + h_im * h_im + g_re * g_re + g_im * g_im + 128) >> 8).sum())
         assert -(1 << 31) <= real < (1 << 31) and -(1 << 31) <= imag < (1 << 31)
         assert power < (1 << 32)
         return (real, imag), power
@@ -487,7 +492,12 @@ class AncudCe:
         self.loop_shadow = {address: self.registers[address] for address in LOOP_REGISTERS}
         if lag1_valid:
             self.estimate(result)
-            result.error = self.loop_update(result.phi)
+            result.gated = self.gate(result.magnitude, result.p1)
+        if lag1_valid and result.gated:
+            result.update = "g"
+        elif lag1_valid:
+            result.update = ("r" if result.refined else "c") if self.loop_loaded else "f"
+            result.error = self.loop_update(result.phi, result.refined)
             self.class_update(result.magnitude, result.p1)
 
         result.doppler = self.doppler_register()
@@ -500,12 +510,18 @@ class AncudCe:
         result.alpha = signed(angle, 16)
         result.coarse = (7 * result.alpha) >> 3
         result.phi = result.coarse
-        if result.lag2_valid:
+        result.refined = result.lag2_valid and result.r2 != (0, 0)
+        if result.refined:
             angle, _ = cordic_vectoring(*result.r2)
             result.beta = angle >> 2
             result.phi = result.coarse + signed(result.beta - result.coarse, 14)
 
-    def loop_update(self, phi):
+    def gate(self, magnitude, power):
+        """A weak or empty in-slot correlation leaves the loop and the class unchanged."""
+        t_gate = (self.loop_shadow[ADDR_CLASS_THRESH] >> 24) & 0xFF
+        return magnitude * 256 <= t_gate * power
+
+    def loop_update(self, phi, refined=True):
         gains = self.loop_shadow[ADDR_LOOP_GAIN]
         lock = self.loop_shadow[ADDR_LOCK]
         lock_thresh = lock & 0xFFFF
@@ -513,6 +529,12 @@ class AncudCe:
         lock_count = self.loop_shadow[ADDR_LOCK_COUNT] & 0xF
 
         error = phi - self.theta
+        if not self.loop_loaded:
+            self.loop_loaded = True
+            self.theta = saturate(phi, 16)
+            self.omega = 0
+            return error
+
         if self.lock_state == ACQUIRE:
             kp, ki = gains & 0xF, (gains >> 4) & 0xF
         else:
@@ -521,8 +543,13 @@ class AncudCe:
         self.omega = saturate(self.omega + (error >> ki), 16)
         self.theta = saturate(self.theta + self.omega + (error >> kp), 16)
 
+        # a coarse-only update neither counts toward lock nor clears the count
         magnitude = abs(error)
-        if self.lock_state == ACQUIRE:
+        if not refined:
+            if self.lock_state == LOCKED and magnitude > 2 * unlock_thresh:
+                self.lock_state = ACQUIRE
+                self.lock_count = 0
+        elif self.lock_state == ACQUIRE:
             if magnitude < lock_thresh:
                 self.lock_count = min(self.lock_count + 1, 15)
             else:
@@ -546,8 +573,9 @@ class AncudCe:
     def pass_ready(self):
         newest = self.hist_ptr
         slot, symbol = self.tags[newest]
+        partner = (newest - 1) % HISTORY_SLOTS
         return (self.registers[ADDR_CTRL] & 1) == 1 and self.tables_lost == 0 and self.valid[newest] \
-            and self.in_slot_partner((newest - 1) % HISTORY_SLOTS, slot, symbol)
+            and self.in_slot_partner(partner, slot, symbol) and self.tags[partner][1] <= LAST_PAIR_START
 
     def strobe(self):
         """Slot strobe after a symbol's end. Returns the pass result, or None if dropped."""

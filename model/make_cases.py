@@ -54,6 +54,7 @@ class Case:
     history:     bool = False
     slots:       tuple = ()
     steps:       tuple = ()
+    trs:         tuple = tables.TRS_SYMBOLS
 
 
 def odd_symbols(count):
@@ -80,10 +81,11 @@ STEP_SCENARIO     = Scenario(seed=4409, snr_db=0.0,  doppler_steps=((0.0, 300.0)
 #        name            symbols  slot  n_id  k0  split  offset  scenario           strobes
 CASES = (
     Case("workload",     10,      0,    423,  1,  5,     -160,   WORKLOAD_SCENARIO, odd_symbols(10)),
-    Case("edge_k0_0",    4,       7,    17,   0,  5,     0,      EDGE_0_SCENARIO,   (1, 3), history=True),
+    Case("edge_k0_0",    4,       7,    17,   0,  6,     0,      EDGE_0_SCENARIO,   (1, 3), history=True,
+         trs=(5, 9)),
     Case("edge_k0_3",    8,       18,   1007, 3,  5,     32,     EDGE_3_SCENARIO,   (3, 5), history=True,
          slots=BURST_SLOTS),
-    Case("doppler_step", 76,      4,    611,  2,  6,     -160,   STEP_SCENARIO,     (75,), steps=STEP_SYMBOLS),
+    Case("doppler_step", 72,      4,    611,  2,  6,     -160,   STEP_SCENARIO,     (71,), steps=STEP_SYMBOLS),
     Case("rst_core",     10,      0,    423,  1,  5,     -160,   WORKLOAD_SCENARIO, odd_symbols(10),
          core_resets=(4,)),
     Case("rst_axi",      10,      0,    423,  1,  5,     -160,   WORKLOAD_SCENARIO, odd_symbols(10),
@@ -99,7 +101,7 @@ def configuration(case):
         (ADDR_LOOP_GAIN,    0x00005231),
         (ADDR_LOCK,         case.lock),
         (ADDR_LOCK_COUNT,   case.lock_count),
-        (ADDR_CLASS_THRESH, 0x008CB4C8),
+        (ADDR_CLASS_THRESH, 0x088CB4C8),
         (ADDR_ICI_COEF,     0x03FE0201),
         (ADDR_ICI_RATIO01,  0x00C00040),
         (ADDR_ICI_RATIO23,  0x06000200),
@@ -113,7 +115,7 @@ def configuration(case):
 
 def table_writes(case):
     writes = []
-    for word, value in enumerate(tables.coefficient_table(case.tap_split)):
+    for word, value in enumerate(tables.coefficient_table(case.tap_split, case.trs)):
         writes.append((ADDR_COEF_WINDOW + 8 * word, value & 0xFFFFFFFF))
         writes.append((ADDR_COEF_WINDOW + 8 * word + 4, value >> 32))
     for entry, value in enumerate(tables.eesm_map(case.eesm_offset)):
@@ -135,7 +137,7 @@ def symbol_position(case, index):
     """Absolute slot, slot number in the frame and symbol l of TRS symbol index."""
     offset = case.slots[index // 2] if case.slots else index // 2
     slot = case.first_slot + offset
-    return slot, slot % 20, tables.TRS_SYMBOLS[index % 2]
+    return slot, slot % 20, case.trs[index % 2]
 
 
 def schedule(case):
@@ -210,13 +212,13 @@ def trace_lines(case, record):
         lines.append(f"  0x{address:04X} = 0x{data:08X}\n")
 
     lines.append("\nsymbols\n")
-    lines.append("  idx slot  l hs lag  noise       R1_re      R1_im          P1       R2_re      R2_im"
+    lines.append("  idx slot  l hs lag upd  noise       R1_re      R1_im          P1       R2_re      R2_im"
                  "  alpha coarse  beta    phi  error  magnitude  bin cls lock  theta  ici\n")
     for index, result in enumerate(record["symbols"]):
         doppler = record["doppler"][index]
         lags = f"{int(result.lag1_valid)}{int(result.lag2_valid)}"
         theta = signed(doppler >> 16, 16)
-        lines.append(f"  {index:3d} {result.slot:4d} {result.symbol:2d} {result.history_slot:2d} {lags:>3}"
+        lines.append(f"  {index:3d} {result.slot:4d} {result.symbol:2d} {result.history_slot:2d} {lags:>3} {result.update:>3}"
                      f" {result.noise:6d} {result.r1[0]:11d} {result.r1[1]:10d} {result.p1:11d}"
                      f" {result.r2[0]:11d} {result.r2[1]:10d} {result.alpha:6d} {result.coarse:6d}"
                      f" {result.beta:5d} {result.phi:6d} {result.error:6d}"

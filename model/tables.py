@@ -36,15 +36,15 @@ def q14(value):
 # Coefficient table
 # =============================================================================
 
-def tap_positions(symbol, tap_split):
+def tap_positions(symbol, tap_split, trs_symbols=TRS_SYMBOLS):
     """Symbol positions (older, newer) of the two taps used for a symbol of the slot."""
-    early, late = TRS_SYMBOLS
+    early, late = trs_symbols
     if symbol < tap_split:
         return late - SYMBOLS_PER_SLOT, early
     return early, late
 
 
-def coefficient_word(doppler_bin, symbol, tap_split):
+def coefficient_word(doppler_bin, symbol, tap_split, trs_symbols=TRS_SYMBOLS):
     """64-bit word {w_old_re, w_old_im, w_new_re, w_new_im}, each signed Q1.14.
 
     The two weights estimate the channel of symbol l of the slot from the two
@@ -62,9 +62,10 @@ def coefficient_word(doppler_bin, symbol, tap_split):
     newer tap is an extrapolation (a > 1). The fraction is limited to
     [-1/2, 3/2], which keeps every weight inside the Q1.14 range and the noise
     gain of an extrapolated estimate at most 2.5. Entries 14 and 15 follow
-    the same rule and are never read for a 14-symbol slot.
+    the same rule for the newer pair. A pass without the older tap reads
+    entry 14 mirrored when the TRS is on symbols 5 and 9.
     """
-    old_position, new_position = tap_positions(symbol, tap_split)
+    old_position, new_position = tap_positions(symbol, tap_split, trs_symbols)
     fraction = (symbol - old_position) / (new_position - old_position)
     fraction = max(-0.5, min(1.5, fraction))
     phase = 2 * math.pi * bin_phase_per_slot(doppler_bin) / SYMBOLS_PER_SLOT
@@ -81,8 +82,8 @@ def coefficient_word(doppler_bin, symbol, tap_split):
     return word
 
 
-def coefficient_table(tap_split):
-    return [coefficient_word(address // SYMBOL_ENTRIES, address % SYMBOL_ENTRIES, tap_split)
+def coefficient_table(tap_split, trs_symbols=TRS_SYMBOLS):
+    return [coefficient_word(address // SYMBOL_ENTRIES, address % SYMBOL_ENTRIES, tap_split, trs_symbols)
             for address in range(BINS * SYMBOL_ENTRIES)]
 
 

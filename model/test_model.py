@@ -122,6 +122,65 @@ class DopplerLoop(unittest.TestCase):
             self.assertEqual(bins[-1], end, (start, end, bins))
 
 
+    def test_first_update_loads_phase(self):
+        block = loop_block()
+        block.loop_update(13279)
+        self.assertEqual((block.theta, block.omega, block.lock_state, block.lock_count), (13279, 0, model.ACQUIRE, 0))
+        self.assertEqual(block.doppler_bin(), 57)
+        block.loop_update(13279)
+        self.assertEqual((block.theta, block.omega, block.lock_count), (13279, 0, 1))
+
+    def test_coarse_only_leaves_lock_count(self):
+        block = loop_block()
+        for _ in range(3):
+            block.loop_update(2000)
+        count = block.lock_count
+        block.loop_update(2000, refined=False)
+        self.assertEqual(block.lock_count, count)
+        block.loop_update(2000 + 0x1800, refined=False)
+        self.assertEqual(block.lock_count, count)
+        for _ in range(40):
+            block.loop_update(2000)
+        self.assertEqual(block.lock_state, model.LOCKED)
+        block.loop_update(block.theta + 0x1FFF, refined=False)
+        self.assertEqual(block.lock_state, model.LOCKED)
+        block.loop_update(block.theta + 0x2800, refined=False)
+        self.assertEqual(block.lock_state, model.ACQUIRE)
+
+
+class QualityGate(unittest.TestCase):
+
+    def test_threshold(self):
+        block = loop_block()
+        self.assertTrue(block.gate(0, 0))
+        self.assertTrue(block.gate(0, 1000))
+        self.assertTrue(block.gate(8 * 1000 // 256, 1000))
+        self.assertFalse(block.gate(8 * 1000 // 256 + 1, 1000))
+        block.loop_shadow[model.ADDR_CLASS_THRESH] = 0x008CB4C8
+        self.assertTrue(block.gate(0, 1000))
+        self.assertFalse(block.gate(1, 1000))
+
+    def test_zero_pair_holds_the_loop(self):
+        from channel import Scenario, TrainChannel
+        channel = TrainChannel(Scenario(seed=5, snr_db=10.0, doppler_steps=((0.0, 1200.0),)))
+        block = model.AncudCe()
+        block.write(model.ADDR_SCRAMBLE, 9)
+        block.write(model.ADDR_LAYOUT, 0x51)
+        for slot in range(3):
+            for symbol in (4, 8):
+                block.ingest_symbol(slot, symbol, channel.receive(14 * slot + symbol, slot, symbol, 9, 1))
+        before = block.read(model.ADDR_DOPPLER)[0]
+        zero = np.zeros((model.SUBCARRIERS, model.ANTENNAS, 2), dtype=np.int64)
+        block.ingest_symbol(3, 4, channel.receive(14 * 3 + 4, 3, 4, 9, 1))
+        result = block.ingest_symbol(3, 8, zero)
+        self.assertTrue(result.lag1_valid and result.gated and result.p1 > 0)
+        self.assertEqual(block.read(model.ADDR_DOPPLER)[0], before)
+        block.ingest_symbol(4, 4, zero)
+        result = block.ingest_symbol(4, 8, zero)
+        self.assertTrue(result.lag1_valid and result.gated and result.p1 == 0)
+        self.assertEqual(block.read(model.ADDR_DOPPLER)[0], before)
+
+
 class DopplerEstimator(unittest.TestCase):
 
     @staticmethod
@@ -147,6 +206,19 @@ class DopplerEstimator(unittest.TestCase):
         model.AncudCe.estimate(result)
         self.assertEqual(result.phi, result.coarse)
         self.assertEqual(result.beta, 0)
+
+    def test_empty_one_slot_lag(self):
+        r1, _ = self.lag_sums(1600.0)
+        result = model.SymbolResult(0, 8, 1, 0, True, True, r1=r1, r2=(0, 0))
+        model.AncudCe.estimate(result)
+        self.assertFalse(result.refined)
+        self.assertEqual(result.phi, result.coarse)
+
+    def test_rounded_products(self):
+        new = np.full((model.ANTENNAS, model.PILOTS, 2), 45, dtype=np.int64)
+        (real, imag), power = model.AncudCe.correlate(new, new)
+        self.assertEqual((real, imag), (model.ANTENNAS * model.PILOTS * 16, 0))
+        self.assertEqual(power, model.ANTENNAS * model.PILOTS * 32)
 
     def test_coarse_error_margin(self):
         # the one-slot phase is kept while the coarse phase is off by less than half a turn
@@ -236,6 +308,10 @@ class Bursts(unittest.TestCase):
         self.assertIsNone(block.strobe())
         block.tags = [(7, 4), (7, 8), (0, 0), (0, 0)]
         self.assertTrue(block.pass_ready())
+        block.tags = [(7, 5), (7, 9), (0, 0), (0, 0)]
+        self.assertTrue(block.pass_ready())
+        block.tags = [(7, 6), (7, 10), (0, 0), (0, 0)]
+        self.assertFalse(block.pass_ready())
 
 
 class MirroredWords(unittest.TestCase):
@@ -258,6 +334,18 @@ class MirroredWords(unittest.TestCase):
                     expected = (tables.q14(direct_new.real), tables.q14(direct_new.imag),
                                 tables.q14(direct_old.real), tables.q14(direct_old.imag))
                     self.assertEqual(mirrored, expected, (tap_split, doppler_bin, symbol))
+
+
+    def test_word_14_for_symbols_5_and_9(self):
+        # with the TRS on 5 and 9 symbol 0 mirrors to word 14, the newer pair beyond its end
+        for doppler_bin in (6, 32, 57):
+            word = tables.coefficient_word(doppler_bin, 14, 7, (5, 9))
+            fields = [model.signed(word >> shift, 16) for shift in (48, 32, 16, 0)]
+            phase = 2 * math.pi * tables.bin_phase_per_slot(doppler_bin) / 14
+            old = -0.5 * complex(math.cos(phase * 9), math.sin(phase * 9))
+            new = 1.5 * complex(math.cos(phase * 5), math.sin(phase * 5))
+            self.assertEqual(fields, [tables.q14(old.real), tables.q14(old.imag), tables.q14(new.real),
+                                      tables.q14(new.imag)])
 
 
 class BandEdges(unittest.TestCase):

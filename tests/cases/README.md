@@ -15,8 +15,8 @@ skips as a comment. The files must never be edited by hand.
 
 The channel of every case has four paths per antenna (0, 114, 301 and 659 ns, at 0, -12, -17 and
 -23 dB). The first path is Rician with a K factor of 12 dB, and each scattered ray is shifted by the
-Doppler shift times the cosine of its angle. Every TRS symbol is symbol l = 4 or l = 8 of its slot,
-in that order, so TRS symbol i of a case belongs to the (i / 2)-th TRS slot of the case. The TRS
+Doppler shift times the cosine of its angle. Every TRS symbol is symbol l = 4 or l = 8 of its slot
+(l = 5 or l = 9 in edge_k0_0), in that order, so TRS symbol i of a case belongs to the (i / 2)-th TRS slot of the case. The TRS
 slots follow each other except in edge_k0_3, which sends two bursts of two slots 10 ms apart.
 Slot numbers start at the first slot of the table and wrap at 20. The cases are listed in the
 following table.
@@ -24,9 +24,9 @@ following table.
 | Case | TRS symbols | Passes | First slot | k0 | n_id | SNR | Doppler shift | Strobes after symbols |
 |---|---|---|---|---|---|---|---|---|
 | workload | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
-| edge_k0_0 | 4 | 2 | 7 | 0 | 17 | 14 dB | -400 Hz | 1, 3 |
+| edge_k0_0 | 4 | 2 | 7 | 0 | 17 | 14 dB | -400 Hz, TRS on symbols 5 and 9 | 1, 3 |
 | edge_k0_3 | 8 | 2 | 18 | 3 | 1007 | 14 dB | 250 Hz, -1,300 Hz from symbol 4 | 3, 5 |
-| doppler_step | 76 | 1 | 4 | 2 | 611 | 0 dB | 300 Hz, +1,600 Hz from symbol 4, -1,600 Hz from symbol 40 | 75 |
+| doppler_step | 72 | 1 | 4 | 2 | 611 | 0 dB | 300 Hz, +1,600 Hz from symbol 4, -1,600 Hz from symbol 40 | 71 |
 | rst_core | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
 | rst_axi | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
 
@@ -35,12 +35,17 @@ are again 18 and 19. The second burst must find no lag partner in the first: sym
 update and symbol 5 updates from its in-slot lag alone, so `doppler.hex` holds the same value after
 symbols 3 and 4. The pass after symbol 5 is the first pass of the second burst. It has no usable
 older tap and extrapolates symbols 0 to 4 from the burst's own pair (taps in swapped order, words
-12 down to 8 with negated imaginary fields), which the model's `trace.txt` lists per symbol.
+12 down to 8 with negated imaginary fields), which the model's `trace.txt` lists per symbol. The
+first update of the second burst (symbol 5) is coarse-only, marked `c` in the `upd` column of
+`trace.txt` (`f` first update after reset, `r` refined, `g` skipped by the gate).
+
+edge_k0_0 has its TRS on symbols 5 and 9 with a tap split of 6. Its first pass has no older tap
+and mirrors symbols 0 to 5 to words 14 down to 9, so it reads word 14 of its bin.
 
 The shifts of doppler_step, +-1,600 Hz, are those of a train at 350 km/h on a 4.93 GHz carrier
 (n79). `steps.hex` holds the first symbol after each step (4 and 40). In the model the bin reaches
-57 at symbol 27 and 6 at symbol 67 and keeps it to the next step or the end of the case, and the
-loop is LOCKED at both. A model or block whose shift aliases beyond +-1 kHz settles on other bins.
+57 at symbol 27 and 6 at symbol 67 and keeps it to the next step or the end of the case. The loop
+is LOCKED before the second step and still in ACQUIRE at the end of the case. A model or block whose shift aliases beyond +-1 kHz settles on other bins.
 
 The rst_core and rst_axi cases carry the workload stimulus. rst_core adds a core reset (`rst_n`)
 before symbol 4, and rst_axi an AXI reset (`axi_rst_n`) before symbol 4. The counts of every case
