@@ -99,7 +99,7 @@ module ancud_ce
   logic [15:0]                           cfg_lock_thresh;
   logic [15:0]                           cfg_unlock_thresh;
   logic [3:0]                            cfg_lock_count;
-  logic [23:0]                           cfg_class_thresh;
+  logic [31:0]                           cfg_class_thresh;
   logic [31:0]                           cfg_ici_coef;
   logic [1:0][31:0]                      cfg_ici_ratio;
   logic [11:0]                           cfg_eesm_offset;
@@ -141,6 +141,8 @@ module ancud_ce
   logic [ANTENNAS-1:0][HISTORY_BITS-1:0] lag2_data;
   logic [HISTORY_SLOTS-1:0]              hist_valid;
   logic [1:0]                            hist_ptr;
+  logic [HISTORY_SLOTS-1:0][4:0]         hist_slot_tag;
+  logic [HISTORY_SLOTS-1:0][3:0]         hist_symbol_tag;
 
   // Doppler
   logic                                  estimate_stored;
@@ -154,8 +156,8 @@ module ancud_ce
   logic [ANTENNAS-1:0][25:0]             p1_power;
   logic                                  est_done;
   logic                                  phi_valid;
-  logic [15:0]                           phi;
-  logic                                  mag_valid;
+  logic                                  phi_refined;
+  logic [16:0]                           phi;
   logic [33:0]                           mag1;
   logic [31:0]                           p1_sum;
   logic [5:0]                            doppler_bin;
@@ -186,7 +188,8 @@ module ancud_ce
   logic [1:0]                            pass_old_slot;
   logic [1:0]                            pass_new_slot;
   logic                                  coef_fetch;
-  logic [3:0]                            coef_symbol;
+  logic [3:0]                            coef_entry;
+  logic                                  coef_mirror;
   logic                                  coef_load;
   logic [COEF_BITS-1:0]                  coef_word;
   logic [LANES-1:0]                      interp_phase;
@@ -268,6 +271,8 @@ module ancud_ce
     .bist_busy       (bist_busy_ingest),
     .hist_valid      (hist_valid),
     .hist_ptr        (hist_ptr),
+    .hist_slot_tag   (hist_slot_tag),
+    .hist_symbol_tag (hist_symbol_tag),
     .loop_done       (loop_done),
     .doppler_class   (doppler_class),
     .n_id            (cfg_n_id),
@@ -356,22 +361,22 @@ module ancud_ce
   // Antenna 0 stands for all four, because every correlator finishes in the
   // same cycle
   doppler_est u_doppler_est (
-    .clk        (clk),
-    .core_rst_n (core_rst_n[RESET_ESTIMATOR]),
-    .sums_valid (sums_valid[0]),
-    .lag1_valid (lag1_valid),
-    .lag2_valid (lag2_valid),
-    .r1_real    (r1_real),
-    .r1_imag    (r1_imag),
-    .r2_real    (r2_real),
-    .r2_imag    (r2_imag),
-    .p1_power   (p1_power),
-    .est_done   (est_done),
-    .phi_valid  (phi_valid),
-    .phi        (phi),
-    .mag_valid  (mag_valid),
-    .mag1       (mag1),
-    .p1_sum     (p1_sum)
+    .clk         (clk),
+    .core_rst_n  (core_rst_n[RESET_ESTIMATOR]),
+    .sums_valid  (sums_valid[0]),
+    .lag1_valid  (lag1_valid),
+    .lag2_valid  (lag2_valid),
+    .r1_real     (r1_real),
+    .r1_imag     (r1_imag),
+    .r2_real     (r2_real),
+    .r2_imag     (r2_imag),
+    .p1_power    (p1_power),
+    .est_done    (est_done),
+    .phi_valid   (phi_valid),
+    .phi_refined (phi_refined),
+    .phi         (phi),
+    .mag1        (mag1),
+    .p1_sum      (p1_sum)
   );
 
   doppler_loop u_doppler_loop (
@@ -379,8 +384,8 @@ module ancud_ce
     .core_rst_n    (core_rst_n[RESET_LOOP]),
     .est_done      (est_done),
     .phi_valid     (phi_valid),
+    .phi_refined   (phi_refined),
     .phi           (phi),
-    .mag_valid     (mag_valid),
     .mag1          (mag1),
     .p1_sum        (p1_sum),
     .loop_gain     (cfg_loop_gain),
@@ -401,39 +406,43 @@ module ancud_ce
   pilot_history #(
     .LANES (LANES)
   ) u_pilot_history (
-    .clk            (clk),
-    .core_rst_n     (core_rst_n[RESET_HISTORY]),
-    .hist_wr_en     (hist_wr_en),
-    .hist_wr_slot   (hist_wr_slot),
-    .hist_wr_addr   (hist_wr_addr),
-    .hist_wr_data   (hist_wr_data),
-    .hist_sym_start (hist_sym_start),
-    .hist_sym_done  (hist_sym_done),
-    .lag_rd_en      (lag_rd_en),
-    .lag_rd_addr    (lag_rd_addr),
-    .lag1_slot      (lag1_slot),
-    .lag2_slot      (lag2_slot),
-    .lag1_data      (lag1_data),
-    .lag2_data      (lag2_data),
-    .bist_start     (bist_accepted),
-    .hist_valid     (hist_valid),
-    .hist_ptr       (hist_ptr),
-    .pass_rd_en     (pass_rd_en),
-    .pass_rd_ant    (pass_rd_ant),
-    .pass_rd_addr   (pass_rd_addr),
-    .pass_rd_field  (pass_rd_field),
-    .pass_old_slot  (pass_old_slot),
-    .pass_new_slot  (pass_new_slot),
-    .h_valid        (h_valid),
-    .h_old          (h_old),
-    .h_new          (h_new),
-    .bist_sel       (bist_sel),
-    .bist_ce        (bist_ce),
-    .bist_we        (bist_we),
-    .bist_addr      (bist_addr),
-    .bist_wdata     (bist_wdata),
-    .bist_all0      (bist_all0[HISTORY_MACROS-1:0]),
-    .bist_all1      (bist_all1[HISTORY_MACROS-1:0])
+    .clk             (clk),
+    .core_rst_n      (core_rst_n[RESET_HISTORY]),
+    .hist_wr_en      (hist_wr_en),
+    .hist_wr_slot    (hist_wr_slot),
+    .hist_wr_addr    (hist_wr_addr),
+    .hist_wr_data    (hist_wr_data),
+    .hist_sym_start  (hist_sym_start),
+    .hist_sym_done   (hist_sym_done),
+    .tag_slot        (tag_slot),
+    .tag_symbol      (tag_symbol),
+    .lag_rd_en       (lag_rd_en),
+    .lag_rd_addr     (lag_rd_addr),
+    .lag1_slot       (lag1_slot),
+    .lag2_slot       (lag2_slot),
+    .lag1_data       (lag1_data),
+    .lag2_data       (lag2_data),
+    .bist_start      (bist_accepted),
+    .hist_valid      (hist_valid),
+    .hist_ptr        (hist_ptr),
+    .hist_slot_tag   (hist_slot_tag),
+    .hist_symbol_tag (hist_symbol_tag),
+    .pass_rd_en      (pass_rd_en),
+    .pass_rd_ant     (pass_rd_ant),
+    .pass_rd_addr    (pass_rd_addr),
+    .pass_rd_field   (pass_rd_field),
+    .pass_old_slot   (pass_old_slot),
+    .pass_new_slot   (pass_new_slot),
+    .h_valid         (h_valid),
+    .h_old           (h_old),
+    .h_new           (h_new),
+    .bist_sel        (bist_sel),
+    .bist_ce         (bist_ce),
+    .bist_we         (bist_we),
+    .bist_addr       (bist_addr),
+    .bist_wdata      (bist_wdata),
+    .bist_all0       (bist_all0[HISTORY_MACROS-1:0]),
+    .bist_all1       (bist_all1[HISTORY_MACROS-1:0])
   );
 
   // ==========================================================================
@@ -451,6 +460,8 @@ module ancud_ce
     .ingest_busy      (ingest_busy),
     .hist_valid       (hist_valid),
     .hist_ptr         (hist_ptr),
+    .hist_slot_tag    (hist_slot_tag),
+    .hist_symbol_tag  (hist_symbol_tag),
     .doppler_bin      (doppler_bin),
     .doppler_class    (doppler_class),
     .noise_power      (noise_power),
@@ -479,7 +490,8 @@ module ancud_ce
     .pass_old_slot    (pass_old_slot),
     .pass_new_slot    (pass_new_slot),
     .coef_fetch       (coef_fetch),
-    .coef_symbol      (coef_symbol),
+    .coef_entry       (coef_entry),
+    .coef_mirror      (coef_mirror),
     .coef_load        (coef_load),
     .interp_phase     (interp_phase),
     .interp_fraction  (interp_fraction),
@@ -495,7 +507,8 @@ module ancud_ce
     .core_rst_n  (core_rst_n[RESET_COEF]),
     .pass_bin    (pass_bin),
     .coef_fetch  (coef_fetch),
-    .coef_symbol (coef_symbol),
+    .coef_entry  (coef_entry),
+    .coef_mirror (coef_mirror),
     .coef_load   (coef_load),
     .coef_word   (coef_word),
     .tbl_req     (tbl_req),

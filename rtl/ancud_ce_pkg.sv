@@ -16,6 +16,9 @@ package ancud_ce_pkg;
   localparam int HISTORY_SLOTS   = 4;
   localparam int FIELDS_PER_WORD = 5;
   localparam int RES_PER_SLOT    = 45864;
+  localparam int SLOTS_PER_FRAME = 20;
+  localparam int TRS_SPACING     = 4;
+  localparam int LAST_PAIR_START = 5;
 
   // ==========================================================================
   // Word formats
@@ -65,11 +68,11 @@ package ancud_ce_pkg;
   // ==========================================================================
   localparam logic [1:0]  RESET_K0          = 2'd0;
   localparam logic [3:0]  RESET_TAP_SPLIT   = 4'd5;
-  localparam logic [15:0] RESET_LOOP_GAIN   = 16'h6421;
+  localparam logic [15:0] RESET_LOOP_GAIN   = 16'h5231;
   localparam logic [15:0] RESET_LOCK_THRESH = 16'h0400;
   localparam logic [15:0] RESET_UNLOCK      = 16'h1000;
   localparam logic [3:0]  RESET_LOCK_COUNT  = 4'd4;
-  localparam logic [23:0] RESET_CLASS       = 24'h8C_B4_C8;
+  localparam logic [31:0] RESET_CLASS       = 32'h08_8C_B4_C8;
   localparam logic [11:0] RESET_EESM_OFFSET = 12'hF60;
   localparam logic [15:0] RESET_QIN         = 16'h199A;
   localparam logic [15:0] RESET_QOUT        = 16'h6666;

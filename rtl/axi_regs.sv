@@ -39,7 +39,7 @@ module axi_regs
   output logic [15:0]            cfg_lock_thresh,
   output logic [15:0]            cfg_unlock_thresh,
   output logic [3:0]             cfg_lock_count,
-  output logic [23:0]            cfg_class_thresh,
+  output logic [31:0]            cfg_class_thresh,
   output logic [31:0]            cfg_ici_coef,
   output logic [1:0][31:0]       cfg_ici_ratio,
   output logic [11:0]            cfg_eesm_offset,
@@ -149,7 +149,7 @@ module axi_regs
   logic [15:0] lock_thresh_q;
   logic [15:0] unlock_thresh_q;
   logic [3:0]  lock_count_q;
-  logic [23:0] class_thresh_q;
+  logic [31:0] class_thresh_q;
   logic [31:0] ici_coef_q;
   logic [31:0] ici_ratio01_q;
   logic [31:0] ici_ratio23_q;
@@ -446,11 +446,7 @@ module axi_regs
           end
 
           ADDR_CLASS_THRESH[15:2]: begin
-            for (int b = 0; b < 3; b++) begin
-              if (w_strb_q[b]) begin
-                class_thresh_q[8*b +: 8] <= w_data_q[8*b +: 8];
-              end
-            end
+            class_thresh_q <= merge(class_thresh_q, w_data_q, w_strb_q);
           end
 
           ADDR_ICI_COEF[15:2]: begin
@@ -567,7 +563,7 @@ module axi_regs
       end
 
       ADDR_CLASS_THRESH[15:2]: begin
-        read_value = {8'd0, class_thresh_q};
+        read_value = class_thresh_q;
       end
 
       ADDR_ICI_COEF[15:2]: begin

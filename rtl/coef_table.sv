@@ -11,7 +11,8 @@ module coef_table
   // Pass fetch
   input  logic [5:0]            pass_bin,
   input  logic                  coef_fetch,
-  input  logic [3:0]            coef_symbol,
+  input  logic [3:0]            coef_entry,
+  input  logic                  coef_mirror,
   input  logic                  coef_load,
   output logic [COEF_BITS-1:0]  coef_word,
 
@@ -46,10 +47,11 @@ module coef_table
   logic [BANKS-1:0][7:0]            bank_addr;
   logic [BANKS-1:0][COEF_BITS-1:0]  bank_rdata;
 
-  // Word address bin * 16 + l splits into bank bin[5:4] and row {bin[3:0], l}
+  // Word address bin * 16 + entry splits into bank bin[5:4] and row
+  // {bin[3:0], entry}
   assign table_hit  = tbl_req && (tbl_sel == TABLE_COEF);
   assign fetch_bank = pass_bin[5:4];
-  assign fetch_row  = {pass_bin[3:0], coef_symbol};
+  assign fetch_row  = {pass_bin[3:0], coef_entry};
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic table_pick;
@@ -138,6 +140,7 @@ module coef_table
   localparam int HALF_BITS = COEF_BITS / 2;
 
   logic                  fetch_q;
+  logic                  fetch_mirror_q;
   logic                  table_read_q;
   logic [1:0]            read_bank;
   logic [COEF_BITS-1:0]  read_word;
@@ -146,11 +149,13 @@ module coef_table
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      fetch_q      <= 1'b0;
-      table_read_q <= 1'b0;
+      fetch_q        <= 1'b0;
+      fetch_mirror_q <= 1'b0;
+      table_read_q   <= 1'b0;
     end else begin
-      fetch_q      <= coef_fetch;
-      table_read_q <= table_hit && !tbl_we;
+      fetch_q        <= coef_fetch;
+      fetch_mirror_q <= coef_mirror;
+      table_read_q   <= table_hit && !tbl_we;
     end
   end
 
@@ -188,19 +193,29 @@ module coef_table
   // The fetched word waits in next_word beside the banks. coef_load moves it
   // into coef_word at the symbol boundary, so the long wire to the lanes
   // starts at a register. Each lane registers its own copy of coef_word.
+  // A mirrored word has its imaginary fields negated (modulo 2^16) on the
+  // way from next_word, away from the macro read path.
   logic [COEF_BITS-1:0] next_word;
+  logic                 next_mirror;
+  logic [COEF_BITS-1:0] mirrored_word;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      next_word <= '0;
+      next_word   <= '0;
+      next_mirror <= 1'b0;
     end else if (fetch_q) begin
-      next_word <= read_word;
+      next_word   <= read_word;
+      next_mirror <= fetch_mirror_q;
     end
   end
+
+  assign mirrored_word = {next_word[63:48], 16'd0 - next_word[47:32], next_word[31:16], 16'd0 - next_word[15:0]};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       coef_word <= '0;
+    end else if (coef_load && next_mirror) begin
+      coef_word <= mirrored_word;
     end else if (coef_load) begin
       coef_word <= next_word;
     end

@@ -213,10 +213,14 @@ module doppler_corr
   // vector by 4:2 compressors, and one adder joins them in the next stage.
   // The sums are exact modulo 2^24, which holds every product. The square
   // takes its second factor from a copy of the operand to split its load.
-  localparam int ROWS = 16;
+  // The rounding constant of each term rides in a spare row: 128 in the cd
+  // product of every phase, and 128 in the phase-0 square for P1.
+  localparam int          ROWS     = 16;
+  localparam logic [23:0] ROUNDING = 24'd128;
 
   function automatic logic [47:0] carry_save_product(input logic signed [12:0] multiplicand,
-                                                     input logic signed [11:0] multiplier);
+                                                     input logic signed [11:0] multiplier,
+                                                     input logic [23:0]        bias);
     logic [ROWS-1:0][23:0] rows;
     logic [23:0]           extended;
     logic [23:0]           sum_first;
@@ -232,6 +236,7 @@ module doppler_corr
     end
     rows[11] = multiplier[11] ? ~extended << 11 : 24'd0;
     rows[12] = multiplier[11] ? 24'd1 << 11 : 24'd0;
+    rows[13] = bias;
 
     // 16 to 8 to 4 to 2 rows
     for (int count = ROWS; count > 2; count = count / 2) begin
@@ -257,6 +262,9 @@ module doppler_corr
   logic [23:0] s_carry_q;
   logic [3:0]  partial_phase_q;
   logic        partial_last_q;
+  logic [23:0] square_bias;
+
+  assign square_bias = operand_phase_q[0] ? ROUNDING : 24'd0;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -269,9 +277,9 @@ module doppler_corr
       partial_phase_q <= '0;
       partial_last_q  <= 1'b0;
     end else begin
-      {ab_carry_q, ab_sum_q} <= carry_save_product(13'(operand_a_q), operand_b_q);
-      {cd_carry_q, cd_sum_q} <= carry_save_product(operand_c_q, operand_d_q);
-      {s_carry_q, s_sum_q}   <= carry_save_product(13'(operand_s_q), operand_s_copy_q);
+      {ab_carry_q, ab_sum_q} <= carry_save_product(13'(operand_a_q), operand_b_q, 24'd0);
+      {cd_carry_q, cd_sum_q} <= carry_save_product(operand_c_q, operand_d_q, ROUNDING);
+      {s_carry_q, s_sum_q}   <= carry_save_product(13'(operand_s_q), operand_s_copy_q, square_bias);
       partial_phase_q        <= start_copy_q ? 4'd0 : operand_phase_q;
       partial_last_q         <= operand_last_q;
     end

@@ -1,5 +1,5 @@
 // ============================================================================
-// doppler_est.sv : CORDIC angle and magnitude of lag sums
+// doppler_est.sv : CORDIC angles and per-slot phase of lag sums
 // ============================================================================
 
 module doppler_est
@@ -21,8 +21,8 @@ module doppler_est
   // Results for the loop, held until the next est_done
   output logic                      est_done,
   output logic                      phi_valid,
-  output logic [15:0]               phi,
-  output logic                      mag_valid,
+  output logic                      phi_refined,
+  output logic [16:0]               phi,
   output logic [33:0]               mag1,
   output logic [31:0]               p1_sum
 );
@@ -54,22 +54,25 @@ module doppler_est
   // ==========================================================================
   // Sequencer
   // ==========================================================================
-  // Lag 2 runs first for the angle, then lag 1 for the magnitude, then the
-  // power sum. A step is skipped when its lag partner was not valid. Every
-  // sum and every CORDIC iteration takes two cycles: an operand cycle that
-  // registers the shifted addends and an add cycle that accumulates them.
+  // The in-slot lag runs first for its angle and magnitude, then the
+  // one-slot lag for its angle if it is used, then the power sum, then the
+  // coarse phase and its refinement. Every sum and every CORDIC iteration
+  // takes two cycles: an operand cycle that registers the shifted addends and
+  // an add cycle that accumulates them.
   typedef enum logic [3:0] {
     IDLE,
-    SUM_LAG2,
-    ROTATE_LAG2,
-    VECTOR_LAG2,
-    STORE_LAG2,
     SUM_LAG1,
     ROTATE_LAG1,
     VECTOR_LAG1,
     STORE_LAG1,
+    SUM_LAG2,
+    ROTATE_LAG2,
+    VECTOR_LAG2,
+    STORE_LAG2,
     SUM_POWER,
     STORE_POWER,
+    COARSE,
+    REFINE,
     DONE
   } step_t;
 
@@ -82,15 +85,15 @@ module doppler_est
   logic        lag1_q;
   logic        lag2_q;
 
-  assign vectoring  = step_q == VECTOR_LAG2 || step_q == VECTOR_LAG1;
+  assign vectoring  = step_q == VECTOR_LAG1 || step_q == VECTOR_LAG2;
   assign last_index = vectoring ? index_q == 4'(ITERATIONS - 1) : index_q == 4'(ANTENNAS - 1);
 
   always_comb begin
     case (step_q)
-      SUM_LAG2:    step_after_run = ROTATE_LAG2;
-      VECTOR_LAG2: step_after_run = STORE_LAG2;
       SUM_LAG1:    step_after_run = ROTATE_LAG1;
       VECTOR_LAG1: step_after_run = STORE_LAG1;
+      SUM_LAG2:    step_after_run = ROTATE_LAG2;
+      VECTOR_LAG2: step_after_run = STORE_LAG2;
       default:     step_after_run = STORE_POWER;
     endcase
   end
@@ -110,16 +113,14 @@ module doppler_est
           if (sums_valid) begin
             lag1_q <= lag1_valid;
             lag2_q <= lag2_valid;
-            if (lag2_valid) begin
-              step_q <= SUM_LAG2;
-            end else if (lag1_valid) begin
+            if (lag1_valid) begin
               step_q <= SUM_LAG1;
             end else begin
               step_q <= DONE;
             end
           end
         end
-        SUM_LAG2, VECTOR_LAG2, SUM_LAG1, VECTOR_LAG1, SUM_POWER: begin
+        SUM_LAG1, VECTOR_LAG1, SUM_LAG2, VECTOR_LAG2, SUM_POWER: begin
           add_q <= !add_q;
           if (add_q) begin
             if (last_index) begin
@@ -130,17 +131,19 @@ module doppler_est
             end
           end
         end
-        ROTATE_LAG2: step_q <= VECTOR_LAG2;
         ROTATE_LAG1: step_q <= VECTOR_LAG1;
-        STORE_LAG2: begin
-          if (lag1_q) begin
-            step_q <= SUM_LAG1;
+        ROTATE_LAG2: step_q <= VECTOR_LAG2;
+        STORE_LAG1: begin
+          if (lag2_q) begin
+            step_q <= SUM_LAG2;
           end else begin
-            step_q <= DONE;
+            step_q <= SUM_POWER;
           end
         end
-        STORE_LAG1:  step_q <= SUM_POWER;
-        STORE_POWER: step_q <= DONE;
+        STORE_LAG2:  step_q <= SUM_POWER;
+        STORE_POWER: step_q <= COARSE;
+        COARSE:      step_q <= REFINE;
+        REFINE:      step_q <= DONE;
         default:     step_q <= IDLE;
       endcase
     end
@@ -220,11 +223,11 @@ module doppler_est
       z_q <= '0;
     end else begin
       case (step_q)
-        IDLE, STORE_LAG2, STORE_LAG1: begin
+        IDLE, STORE_LAG1, STORE_LAG2: begin
           x_q <= '0;
           y_q <= '0;
         end
-        ROTATE_LAG2, ROTATE_LAG1: begin
+        ROTATE_LAG1, ROTATE_LAG2: begin
           if (x_q[33]) begin
             x_q <= -x_q;
             y_q <= -y_q;
@@ -233,7 +236,7 @@ module doppler_est
             z_q <= 16'h0000;
           end
         end
-        SUM_LAG2, SUM_LAG1, SUM_POWER, VECTOR_LAG2, VECTOR_LAG1: begin
+        SUM_LAG1, SUM_LAG2, SUM_POWER, VECTOR_LAG1, VECTOR_LAG2: begin
           if (add_q) begin
             x_q <= x_q + x_addend_q + 34'(x_carry_q);
             y_q <= y_q + y_addend_q + 34'(y_carry_q);
@@ -251,21 +254,32 @@ module doppler_est
   // ==========================================================================
   // Held results
   // ==========================================================================
-  logic [15:0] phi_q;
+  // A vectored magnitude is zero only for the input (0, 0), so an empty
+  // one-slot sum leaves the coarse phase unrefined.
+  logic [15:0] alpha_q;
   logic [33:0] mag_q;
+  logic [13:0] beta_q;
+  logic        refined_q;
   logic [31:0] power_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      phi_q   <= '0;
-      mag_q   <= '0;
-      power_q <= '0;
+      alpha_q   <= '0;
+      mag_q     <= '0;
+      beta_q    <= '0;
+      refined_q <= 1'b0;
+      power_q   <= '0;
     end else begin
-      if (step_q == STORE_LAG2) begin
-        phi_q <= z_q;
+      if (step_q == IDLE && sums_valid) begin
+        refined_q <= 1'b0;
       end
       if (step_q == STORE_LAG1) begin
-        mag_q <= x_q;
+        alpha_q <= z_q;
+        mag_q   <= x_q;
+      end
+      if (step_q == STORE_LAG2) begin
+        beta_q    <= z_q[15:2];
+        refined_q <= x_q != 34'd0;
       end
       if (step_q == STORE_POWER) begin
         power_q <= x_q[31:0];
@@ -273,11 +287,38 @@ module doppler_est
     end
   end
 
-  assign est_done  = step_q == DONE;
-  assign phi_valid = lag2_q;
-  assign mag_valid = lag1_q;
-  assign phi       = phi_q;
-  assign mag1      = mag_q;
-  assign p1_sum    = power_q;
+  // ==========================================================================
+  // Phase per slot
+  // ==========================================================================
+  // coarse = (7 alpha) >>> 3 as (8 alpha - alpha) >>> 3, then the one-slot
+  // angle nearest to it, in two cycles of one adder each.
+  logic signed [18:0] seven_alpha;
+  logic        [13:0] offset;
+  logic signed [15:0] coarse_q;
+  logic signed [16:0] phi_q;
+
+  assign seven_alpha = {alpha_q, 3'd0} - 19'(signed'(alpha_q));
+  assign offset      = beta_q - coarse_q[13:0];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      coarse_q <= '0;
+      phi_q    <= '0;
+    end else begin
+      if (step_q == COARSE) begin
+        coarse_q <= seven_alpha[18:3];
+      end
+      if (step_q == REFINE) begin
+        phi_q <= refined_q ? 17'(coarse_q) + 17'(signed'(offset)) : 17'(coarse_q);
+      end
+    end
+  end
+
+  assign est_done    = step_q == DONE;
+  assign phi_valid   = lag1_q;
+  assign phi_refined = refined_q;
+  assign phi         = phi_q;
+  assign mag1        = mag_q;
+  assign p1_sum      = power_q;
 
 endmodule

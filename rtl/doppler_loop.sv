@@ -11,8 +11,8 @@ module doppler_loop
   // Estimator results
   input  logic        est_done,
   input  logic        phi_valid,
-  input  logic [15:0] phi,
-  input  logic        mag_valid,
+  input  logic        phi_refined,
+  input  logic [16:0] phi,
   input  logic [33:0] mag1,
   input  logic [31:0] p1_sum,
 
@@ -21,7 +21,7 @@ module doppler_loop
   input  logic [15:0] lock_thresh,
   input  logic [15:0] unlock_thresh,
   input  logic [3:0]  lock_count,
-  input  logic [23:0] class_thresh,
+  input  logic [31:0] class_thresh,
 
   // Loop state
   output logic [5:0]  doppler_bin,
@@ -34,23 +34,24 @@ module doppler_loop
   // ==========================================================================
   // Sequencer
   // ==========================================================================
+  // The class and gate products come first, because a gated update changes
+  // nothing. The phase steps follow only for an update that passed the gate.
   typedef enum logic [2:0] {
     IDLE,
+    CLASS,
     ERROR,
     SHIFT,
     OMEGA,
     THETA,
-    CLASS,
     FINISH,
     DONE
   } step_t;
 
   step_t       step_q;
-  step_t       step_after_phase;
 
-  logic        update_phase_q;
-  logic        update_class_q;
-  logic [15:0] phi_q;
+  logic        update_q;
+  logic        refined_q;
+  logic [16:0] phi_q;
   logic [33:0] mag_q;
   logic [31:0] power_q;
 
@@ -58,42 +59,36 @@ module doppler_loop
   logic [15:0] lock_thresh_q;
   logic [15:0] unlock_thresh_q;
   logic [3:0]  lock_count_q;
-  logic [23:0] class_thresh_q;
+  logic [31:0] class_thresh_q;
 
   logic [15:0] theta_q;
   logic [15:0] omega_q;
   logic        locked_q;
+  logic        loaded_q;
   logic [3:0]  lock_cnt_q;
   logic [1:0]  class_q;
   logic [5:0]  bin_q;
 
-  logic [15:0] error_q;
+  logic [17:0] error_q;
   logic [16:0] magnitude_q;
-  logic [15:0] proportional_q;
-  logic [15:0] integral_q;
+  logic [17:0] proportional_q;
+  logic [17:0] integral_q;
 
   logic [1:0]  threshold_q;
   logic [3:0]  cycle_q;
   logic [7:0]  multiplier_q;
   logic [39:0] product_q;
   logic [1:0]  count_q;
+  logic        gated_q;
   logic        compare;
-
-  always_comb begin
-    if (update_class_q) begin
-      step_after_phase = CLASS;
-    end else begin
-      step_after_phase = FINISH;
-    end
-  end
 
   // ==========================================================================
   // Input and parameter copies
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      update_phase_q  <= 1'b0;
-      update_class_q  <= 1'b0;
+      update_q        <= 1'b0;
+      refined_q       <= 1'b0;
       phi_q           <= '0;
       mag_q           <= '0;
       power_q         <= '0;
@@ -103,8 +98,8 @@ module doppler_loop
       lock_count_q    <= RESET_LOCK_COUNT;
       class_thresh_q  <= RESET_CLASS;
     end else if (est_done && step_q == IDLE) begin
-      update_phase_q  <= phi_valid;
-      update_class_q  <= mag_valid;
+      update_q        <= phi_valid;
+      refined_q       <= phi_refined;
       phi_q           <= phi;
       mag_q           <= mag1;
       power_q         <= p1_sum;
@@ -122,25 +117,27 @@ module doppler_loop
     end else begin
       case (step_q)
         IDLE: begin
-          if (est_done) begin
+          if (est_done && phi_valid) begin
+            step_q <= CLASS;
+          end else if (est_done) begin
+            step_q <= FINISH;
+          end
+        end
+        CLASS: begin
+          if (threshold_q == 2'd3 && compare) begin
             step_q <= ERROR;
           end
         end
         ERROR: begin
-          if (update_phase_q) begin
-            step_q <= SHIFT;
+          if (gated_q) begin
+            step_q <= FINISH;
           end else begin
-            step_q <= step_after_phase;
+            step_q <= SHIFT;
           end
         end
         SHIFT:   step_q <= OMEGA;
         OMEGA:   step_q <= THETA;
-        THETA:   step_q <= step_after_phase;
-        CLASS: begin
-          if (threshold_q == 2'd2 && compare) begin
-            step_q <= FINISH;
-          end
-        end
+        THETA:   step_q <= FINISH;
         FINISH:  step_q <= DONE;
         default: step_q <= IDLE;
       endcase
@@ -152,11 +149,13 @@ module doppler_loop
   // ==========================================================================
   logic [3:0]  kp;
   logic [3:0]  ki;
-  logic [16:0] error_wide;
+  logic [17:0] theta_wide;
+  logic [17:0] phi_wide;
 
   assign kp         = locked_q ? gain_q[11:8]  : gain_q[3:0];
   assign ki         = locked_q ? gain_q[15:12] : gain_q[7:4];
-  assign error_wide = {error_q[15], error_q};
+  assign theta_wide = 18'(signed'(theta_q));
+  assign phi_wide   = 18'(signed'(phi_q));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -166,10 +165,10 @@ module doppler_loop
       integral_q     <= '0;
     end else begin
       if (step_q == ERROR) begin
-        error_q <= phi_q - theta_q;
+        error_q <= phi_wide - theta_wide;
       end
       if (step_q == SHIFT) begin
-        magnitude_q    <= error_q[15] ? 17'd0 - error_wide : error_wide;
+        magnitude_q    <= 17'(error_q[17] ? 18'd0 - error_q : error_q);
         proportional_q <= $signed(error_q) >>> kp;
         integral_q     <= $signed(error_q) >>> ki;
       end
@@ -179,23 +178,30 @@ module doppler_loop
   // ==========================================================================
   // Frequency, phase and lock state
   // ==========================================================================
-  logic [16:0] omega_sum;
-  logic [15:0] omega_next;
+  // The first update after rst_n loads theta with phi and clears omega, so
+  // the loop does not start from 0 Hz with an overshoot. A coarse-only
+  // update leaves lock_cnt alone and unlocks only beyond twice the threshold.
+  function automatic logic [15:0] saturate16(input logic [18:0] value);
+    if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111) begin
+      return value[15:0];
+    end
+    return value[18] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  logic [18:0] omega_sum;
+  logic [18:0] theta_sum;
+  logic [18:0] phi_sum;
   logic        below_lock;
   logic        above_unlock;
+  logic        far_above_unlock;
   logic [3:0]  lock_cnt_next;
 
-  assign omega_sum    = {omega_q[15], omega_q} + {integral_q[15], integral_q};
-  assign below_lock   = magnitude_q < {1'b0, lock_thresh_q};
-  assign above_unlock = magnitude_q > {1'b0, unlock_thresh_q};
-
-  always_comb begin
-    if (omega_sum[16] != omega_sum[15]) begin
-      omega_next = omega_sum[16] ? 16'h8000 : 16'h7FFF;
-    end else begin
-      omega_next = omega_sum[15:0];
-    end
-  end
+  assign omega_sum        = 19'(signed'(omega_q)) + 19'(signed'(integral_q));
+  assign theta_sum        = 19'(signed'(theta_q)) + 19'(signed'(omega_q)) + 19'(signed'(proportional_q));
+  assign phi_sum          = 19'(signed'(phi_q));
+  assign below_lock       = magnitude_q < {1'b0, lock_thresh_q};
+  assign above_unlock     = magnitude_q > {1'b0, unlock_thresh_q};
+  assign far_above_unlock = magnitude_q > {unlock_thresh_q, 1'b0};
 
   always_comb begin
     if (!below_lock) begin
@@ -212,11 +218,19 @@ module doppler_loop
       omega_q    <= '0;
       theta_q    <= '0;
       locked_q   <= 1'b0;
+      loaded_q   <= 1'b0;
       lock_cnt_q <= '0;
     end else begin
-      if (step_q == OMEGA) begin
-        omega_q <= omega_next;
-        if (!locked_q) begin
+      if (step_q == OMEGA && !loaded_q) begin
+        omega_q <= '0;
+      end else if (step_q == OMEGA) begin
+        omega_q <= saturate16(omega_sum);
+        if (!refined_q) begin
+          if (locked_q && far_above_unlock) begin
+            locked_q   <= 1'b0;
+            lock_cnt_q <= 4'd0;
+          end
+        end else if (!locked_q) begin
           lock_cnt_q <= lock_cnt_next;
           if (lock_cnt_next >= lock_count_q) begin
             locked_q <= 1'b1;
@@ -227,28 +241,41 @@ module doppler_loop
         end
       end
       if (step_q == THETA) begin
-        theta_q <= theta_q + omega_q + proportional_q;
+        loaded_q <= 1'b1;
+        theta_q  <= saturate16(loaded_q ? theta_sum : phi_sum);
       end
     end
   end
 
   // ==========================================================================
-  // Spread class
+  // Spread class and quality gate
   // ==========================================================================
   // Each threshold product is formed by shift and add, MSB first, one
   // multiplier bit per cycle, and compared in a ninth cycle of its own. The
-  // update runs once per TRS symbol, so 27 cycles are affordable and no 32x8
-  // array is needed.
+  // update runs once per TRS slot, so 36 cycles are affordable and no 32x8
+  // array is needed. Thresholds 0 to 2 count the class, and threshold 3 is
+  // the gate, which also holds for mag1 x 256 equal to its product. The
+  // first multiplier comes from the raw register in the cycle that takes the
+  // copies, which is the last cycle before CLASS.
   logic [39:0] product_next;
   logic [41:0] mag_scaled;
   logic        below_threshold;
+  logic        at_or_below;
   logic [7:0]  next_threshold;
 
   assign compare         = cycle_q == 4'd8;
   assign product_next    = {product_q[38:0], 1'b0} + (multiplier_q[7] ? {8'd0, power_q} : 40'd0);
   assign mag_scaled      = {mag_q, 8'd0};
   assign below_threshold = mag_scaled < {2'd0, product_q};
-  assign next_threshold  = threshold_q == 2'd0 ? class_thresh_q[15:8] : class_thresh_q[23:16];
+  assign at_or_below     = below_threshold || (mag_scaled == {2'd0, product_q});
+
+  always_comb begin
+    case (threshold_q)
+      2'd0:    next_threshold = class_thresh_q[15:8];
+      2'd1:    next_threshold = class_thresh_q[23:16];
+      default: next_threshold = class_thresh_q[31:24];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -257,6 +284,7 @@ module doppler_loop
       multiplier_q <= '0;
       product_q    <= '0;
       count_q      <= '0;
+      gated_q      <= 1'b0;
       class_q      <= '0;
     end else begin
       if (step_q == CLASS) begin
@@ -265,7 +293,9 @@ module doppler_loop
           cycle_q      <= '0;
           multiplier_q <= next_threshold;
           product_q    <= '0;
-          if (below_threshold) begin
+          if (threshold_q == 2'd3) begin
+            gated_q <= at_or_below;
+          end else if (below_threshold) begin
             count_q <= count_q + 2'd1;
           end
         end else begin
@@ -276,13 +306,14 @@ module doppler_loop
       end else begin
         threshold_q  <= '0;
         cycle_q      <= '0;
-        multiplier_q <= class_thresh_q[7:0];
+        multiplier_q <= class_thresh[7:0];
         product_q    <= '0;
       end
-      if (step_q == ERROR) begin
+      if (step_q == IDLE) begin
         count_q <= '0;
+        gated_q <= 1'b0;
       end
-      if (step_q == FINISH && update_class_q) begin
+      if (step_q == FINISH && update_q && !gated_q) begin
         class_q <= count_q;
       end
     end
@@ -291,11 +322,16 @@ module doppler_loop
   // ==========================================================================
   // Registered outputs
   // ==========================================================================
+  // bin = clamp((theta >>> 9) + 32, 0, 63)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       bin_q <= 6'd32;
     end else if (step_q == FINISH) begin
-      bin_q <= {~theta_q[15], theta_q[14:10]};
+      if (theta_q[15] != theta_q[14]) begin
+        bin_q <= theta_q[15] ? 6'd0 : 6'd63;
+      end else begin
+        bin_q <= {~theta_q[14], theta_q[13:9]};
+      end
     end
   end
 

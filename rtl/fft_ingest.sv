@@ -22,6 +22,8 @@ module fft_ingest
   input  logic         bist_busy,
   input  logic [3:0]   hist_valid,
   input  logic [1:0]   hist_ptr,
+  input  logic [19:0]  hist_slot_tag,
+  input  logic [15:0]  hist_symbol_tag,
   input  logic         loop_done,
   input  logic [1:0]   doppler_class,
 
@@ -108,6 +110,9 @@ module fft_ingest
   // ==========================================================================
   // Symbol context
   // ==========================================================================
+  // The partners' flags and tags are taken with the first RE, and the lag
+  // checks are made from those registers in the next cycle, off the fft_
+  // port paths. No pilot reaches the correlators that early.
   logic       symbol_start_q;
   logic [1:0] write_slot_q;
   logic [1:0] lag1_slot_q;
@@ -119,31 +124,70 @@ module fft_ingest
   logic [9:0] n_id_q;
   logic [7:0] ici_coef_q;
 
+  logic       partner1_valid_q;
+  logic [4:0] partner1_slot_q;
+  logic [3:0] partner1_symbol_q;
+  logic       partner2_valid_q;
+  logic [4:0] partner2_slot_q;
+  logic [3:0] partner2_symbol_q;
+  logic [1:0] second_partner;
+
+  assign second_partner = hist_ptr - 2'd1;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      symbol_start_q <= 1'b0;
-      write_slot_q   <= 2'd0;
-      lag1_slot_q    <= 2'd3;
-      lag2_slot_q    <= 2'd2;
-      lag1_valid_q   <= 1'b0;
-      lag2_valid_q   <= 1'b0;
-      tag_symbol_q   <= '0;
-      tag_slot_q     <= '0;
-      n_id_q         <= '0;
-      ici_coef_q     <= '0;
+      symbol_start_q    <= 1'b0;
+      write_slot_q      <= 2'd0;
+      lag1_slot_q       <= 2'd3;
+      lag2_slot_q       <= 2'd2;
+      tag_symbol_q      <= '0;
+      tag_slot_q        <= '0;
+      n_id_q            <= '0;
+      ici_coef_q        <= '0;
+      partner1_valid_q  <= 1'b0;
+      partner1_slot_q   <= '0;
+      partner1_symbol_q <= '0;
+      partner2_valid_q  <= 1'b0;
+      partner2_slot_q   <= '0;
+      partner2_symbol_q <= '0;
     end else begin
       symbol_start_q <= accept_first;
       if (accept_first) begin
-        write_slot_q <= hist_ptr + 2'd1;
-        lag1_slot_q  <= hist_ptr;
-        lag2_slot_q  <= hist_ptr - 2'd1;
-        lag1_valid_q <= hist_valid[hist_ptr];
-        lag2_valid_q <= hist_valid[hist_ptr - 2'd1];
-        tag_symbol_q <= fft_symbol;
-        tag_slot_q   <= fft_slot;
-        n_id_q       <= n_id;
-        ici_coef_q   <= ici_coef[8*doppler_class +: 8];
+        write_slot_q      <= hist_ptr + 2'd1;
+        lag1_slot_q       <= hist_ptr;
+        lag2_slot_q       <= hist_ptr - 2'd1;
+        tag_symbol_q      <= fft_symbol;
+        tag_slot_q        <= fft_slot;
+        n_id_q            <= n_id;
+        ici_coef_q        <= ici_coef[8*doppler_class +: 8];
+        partner1_valid_q  <= hist_valid[hist_ptr];
+        partner1_slot_q   <= hist_slot_tag[5*hist_ptr +: 5];
+        partner1_symbol_q <= hist_symbol_tag[4*hist_ptr +: 4];
+        partner2_valid_q  <= hist_valid[hist_ptr - 2'd1];
+        partner2_slot_q   <= hist_slot_tag[5*second_partner +: 5];
+        partner2_symbol_q <= hist_symbol_tag[4*second_partner +: 4];
       end
+    end
+  end
+
+  // Lag checks
+  logic [4:0] previous_slot;
+  logic       in_slot;
+  logic       one_slot;
+
+  assign previous_slot = (tag_slot_q == 5'd0) ? 5'(SLOTS_PER_FRAME - 1) : tag_slot_q - 5'd1;
+  assign in_slot       = partner1_valid_q && (partner1_slot_q == tag_slot_q)
+                      && (5'(partner1_symbol_q) + 5'(TRS_SPACING) == 5'(tag_symbol_q));
+  assign one_slot      = in_slot && partner2_valid_q && (partner2_slot_q == previous_slot)
+                      && (partner2_symbol_q == tag_symbol_q);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lag1_valid_q <= 1'b0;
+      lag2_valid_q <= 1'b0;
+    end else if (symbol_start_q) begin
+      lag1_valid_q <= in_slot;
+      lag2_valid_q <= one_slot;
     end
   end
 

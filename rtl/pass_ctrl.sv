@@ -19,6 +19,8 @@ module pass_ctrl
   input  logic                      ingest_busy,
   input  logic [HISTORY_SLOTS-1:0]  hist_valid,
   input  logic [1:0]                hist_ptr,
+  input  logic [19:0]               hist_slot_tag,
+  input  logic [15:0]               hist_symbol_tag,
 
   // Values taken at pass start
   input  logic [5:0]                doppler_bin,
@@ -57,7 +59,8 @@ module pass_ctrl
 
   // Weight fetch
   output logic                      coef_fetch,
-  output logic [3:0]                coef_symbol,
+  output logic [3:0]                coef_entry,
+  output logic                      coef_mirror,
   output logic                      coef_load,
 
   // Frequency interpolation controls, one copy per lane
@@ -85,13 +88,47 @@ module pass_ctrl
   // ==========================================================================
   logic pending_q;
   logic running_q;
-  logic two_valid;
   logic evaluate;
   logic start;
 
-  assign two_valid = hist_valid[hist_ptr] && hist_valid[hist_ptr - 2'd1];
+  // The history checks are registered from the history state, which is
+  // still for many cycles before any start decision: it changes at a
+  // symbol's last write, and the decision waits for the loop after it.
+  logic [HISTORY_SLOTS-1:0][4:0] slot_tag;
+  logic [HISTORY_SLOTS-1:0][3:0] symbol_tag;
+  logic [1:0]                    newest;
+  logic [1:0]                    partner;
+  logic [1:0]                    previous;
+  logic [4:0]                    previous_slot;
+  logic                          pair_ok_q;
+  logic                          older_ok_q;
+  logic [3:0]                    mirror_base_q;
+
+  assign slot_tag      = hist_slot_tag;
+  assign symbol_tag    = hist_symbol_tag;
+  assign newest        = hist_ptr;
+  assign partner       = hist_ptr - 2'd1;
+  assign previous      = hist_ptr - 2'd2;
+  assign previous_slot = (slot_tag[newest] == 5'd0) ? 5'(SLOTS_PER_FRAME - 1) : slot_tag[newest] - 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pair_ok_q     <= 1'b0;
+      older_ok_q    <= 1'b0;
+      mirror_base_q <= '0;
+    end else begin
+      pair_ok_q     <= hist_valid[newest] && hist_valid[partner]
+                    && (slot_tag[partner] == slot_tag[newest])
+                    && (5'(symbol_tag[partner]) + 5'(TRS_SPACING) == 5'(symbol_tag[newest]))
+                    && (symbol_tag[partner] <= 4'(LAST_PAIR_START));
+      older_ok_q    <= hist_valid[previous] && (slot_tag[previous] == previous_slot)
+                    && (symbol_tag[previous] == symbol_tag[newest]);
+      mirror_base_q <= symbol_tag[newest] + symbol_tag[partner];
+    end
+  end
+
   assign evaluate  = pending_q && !ingest_busy && !bist_busy;
-  assign start     = evaluate && ctrl_run && !tables_lost && two_valid;
+  assign start     = evaluate && ctrl_run && !tables_lost && pair_ok_q;
 
   // A strobe that meets a running or pending pass is dropped with an overrun.
   // A pending strobe that finds the pass conditions false is dropped quietly.
@@ -140,14 +177,16 @@ module pass_ctrl
   logic [1:0]               k0_q;
   logic [3:0]               tap_split_q;
   logic [1:0]               newest_q;
-  logic [HISTORY_SLOTS-1:0] valid_q;
+  logic                     older_q;
+  logic [3:0]               base_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       k0_q             <= RESET_K0;
       tap_split_q      <= RESET_TAP_SPLIT;
       newest_q         <= 2'd3;
-      valid_q          <= '0;
+      older_q          <= 1'b0;
+      base_q           <= '0;
       pass_bin         <= 6'd32;
       pass_class       <= '0;
       pass_noise       <= '0;
@@ -159,7 +198,8 @@ module pass_ctrl
       k0_q             <= cfg_k0;
       tap_split_q      <= cfg_tap_split;
       newest_q         <= hist_ptr;
-      valid_q          <= hist_valid;
+      older_q          <= older_ok_q;
+      base_q           <= mirror_base_q;
       pass_bin         <= doppler_bin;
       pass_class       <= doppler_class;
       pass_noise       <= noise_power;
@@ -256,13 +296,15 @@ module pass_ctrl
   // Tap selection
   // ==========================================================================
   // The taps change only between symbols, so they are worked out when the
-  // sequencer enters a symbol and wait in registers for its reads.
+  // sequencer enters a symbol and wait in registers for its reads. Without
+  // a usable age 2 the early symbols take the slot's own pair in swapped
+  // order, age 0 as the older input.
   logic [1:0] age0;
   logic [1:0] age1;
   logic [1:0] age2;
   logic [3:0] entered_symbol;
   logic       entering;
-  logic       use_older;
+  logic       early;
   logic [1:0] tap_old_q;
   logic [1:0] tap_new_q;
   logic       first_issue_q;
@@ -272,7 +314,7 @@ module pass_ctrl
   assign age2           = newest_q - 2'd2;
   assign entering       = start_copy || (issue_q && symbol_done && !pass_done);
   assign entered_symbol = start_copy ? 4'd0 : symbol_q + 4'd1;
-  assign use_older      = (entered_symbol < tap_split_q) && valid_q[age2];
+  assign early          = entered_symbol < tap_split_q;
 
   // first_issue_q is high while the sequencer issues a symbol's first read
   always_ff @(posedge clk) begin
@@ -282,9 +324,15 @@ module pass_ctrl
       first_issue_q <= 1'b0;
     end else begin
       first_issue_q <= entering;
-      if (entering) begin
-        tap_old_q <= use_older ? age2 : age1;
-        tap_new_q <= use_older ? age1 : age0;
+      if (entering && early && older_q) begin
+        tap_old_q <= age2;
+        tap_new_q <= age1;
+      end else if (entering && early) begin
+        tap_old_q <= age0;
+        tap_new_q <= age1;
+      end else if (entering) begin
+        tap_old_q <= age1;
+        tap_new_q <= age0;
       end
     end
   end
@@ -345,20 +393,37 @@ module pass_ctrl
   // Symbol 0 is fetched right after the start. Every later symbol is fetched
   // in the cycle after the previous word moves into the weight register.
   // The word moves one cycle before the symbol's first estimate leaves the
-  // history, because each lane registers its own copy of it.
+  // history, because each lane registers its own copy of it. A mirrored
+  // symbol l fetches word p1 + p0 - l, and its flag travels with the word.
+  // Symbol 0 takes the start's own values, which the shadows latch then.
+  logic [3:0] coef_symbol;
+  logic [3:0] next_symbol;
+  logic       first_mirror;
+  logic       next_mirror;
+
+  assign next_symbol  = coef_symbol + 4'd1;
+  assign first_mirror = (cfg_tap_split != 4'd0) && !older_ok_q;
+  assign next_mirror  = (next_symbol < tap_split_q) && !older_q;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       coef_fetch  <= 1'b0;
       coef_symbol <= '0;
+      coef_entry  <= '0;
+      coef_mirror <= 1'b0;
       coef_load   <= 1'b0;
     end else begin
       coef_load <= first_issue_q;
       if (start) begin
         coef_fetch  <= 1'b1;
         coef_symbol <= '0;
+        coef_entry  <= first_mirror ? mirror_base_q : 4'd0;
+        coef_mirror <= first_mirror;
       end else if (coef_load && (coef_symbol != 4'(SYMBOLS - 1))) begin
         coef_fetch  <= 1'b1;
-        coef_symbol <= coef_symbol + 4'd1;
+        coef_symbol <= next_symbol;
+        coef_entry  <= next_mirror ? base_q - next_symbol : next_symbol;
+        coef_mirror <= next_mirror;
       end else begin
         coef_fetch  <= 1'b0;
       end

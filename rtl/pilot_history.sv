@@ -18,6 +18,8 @@ module pilot_history
   input  logic [ANTENNAS-1:0][HISTORY_BITS-1:0]  hist_wr_data,
   input  logic                                   hist_sym_start,
   input  logic                                   hist_sym_done,
+  input  logic [4:0]                             tag_slot,
+  input  logic [3:0]                             tag_symbol,
 
   // Lag read port
   input  logic                                   lag_rd_en,
@@ -31,6 +33,8 @@ module pilot_history
   input  logic                                   bist_start,
   output logic [HISTORY_SLOTS-1:0]               hist_valid,
   output logic [1:0]                             hist_ptr,
+  output logic [HISTORY_SLOTS-1:0][4:0]          hist_slot_tag,
+  output logic [HISTORY_SLOTS-1:0][3:0]          hist_symbol_tag,
 
   // Pass read port
   input  logic [LANES-1:0]                       pass_rd_en,
@@ -74,6 +78,17 @@ module pilot_history
       hist_valid[fill_slot] <= 1'b1;
     end else if (hist_sym_start) begin
       hist_valid[fill_slot] <= 1'b0;
+    end
+  end
+
+  // Tags mean something only while the slot's valid flag is set
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hist_slot_tag   <= '0;
+      hist_symbol_tag <= '0;
+    end else if (hist_sym_start) begin
+      hist_slot_tag[fill_slot]   <= tag_slot;
+      hist_symbol_tag[fill_slot] <= tag_symbol;
     end
   end
 
