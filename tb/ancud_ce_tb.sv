@@ -9,7 +9,7 @@ module ancud_ce_tb;
   // ==========================================================================
   // Bench limits
   // ==========================================================================
-  localparam int MAX_SYMBOLS    = 32;
+  localparam int MAX_SYMBOLS    = 80;
   localparam int MAX_PASSES     = 8;
   localparam int MAX_INIT       = 4096;
   localparam int MAX_RES        = MAX_SYMBOLS * SUBCARRIERS;
@@ -72,15 +72,15 @@ module ancud_ce_tb;
   };
 
   localparam logic [31:0] CONFIG_RESET [CONFIG_REGS] = '{
-    32'h0000_0000,     32'h0000_0050,     32'h0000_6421,     32'h1000_0400,
-    32'h0000_0004,     32'h008C_B4C8,     32'h0000_0000,     32'h0000_0000,
+    32'h0000_0000,     32'h0000_0050,     32'h0000_5231,     32'h1000_0400,
+    32'h0000_0004,     32'h088C_B4C8,     32'h0000_0000,     32'h0000_0000,
     32'h0000_0000,     32'h0000_0F60,     32'h199A_199A,     32'h199A_199A,
     32'h6666_6666,     32'h6666_6666
   };
 
   localparam logic [31:0] CONFIG_MASK [CONFIG_REGS] = '{
     32'h0000_03FF,     32'h0000_00F3,     32'h0000_FFFF,     32'hFFFF_FFFF,
-    32'h0000_000F,     32'h00FF_FFFF,     32'hFFFF_FFFF,     32'hFFFF_FFFF,
+    32'h0000_000F,     32'hFFFF_FFFF,     32'hFFFF_FFFF,     32'hFFFF_FFFF,
     32'hFFFF_FFFF,     32'h0000_0FFF,     32'hFFFF_FFFF,     32'hFFFF_FFFF,
     32'hFFFF_FFFF,     32'hFFFF_FFFF
   };
@@ -194,6 +194,12 @@ module ancud_ce_tb;
 
   // FFT driver
   bit            fft_gaps;
+  bit            zero_data;
+  bit            tag_override;
+  logic [4:0]    override_slot;
+  logic [3:0]    override_symbol;
+  longint        last_re_cycle;
+  int            symbol_gap_max;
   int            current_symbol;
   int            ended_symbol;
   int            symbols_done;
@@ -713,6 +719,7 @@ module ancud_ce_tb;
     symbols_done   = 0;
     current_symbol = -1;
     strobe_waiting = 1'b0;
+    symbol_gap_max = 0;
   endtask
 
   function automatic logic [31:0] init_value(input logic [15:0] addr, input logic [31:0] otherwise);
@@ -787,11 +794,15 @@ module ancud_ce_tb;
       else begin
         fft_valid = 1'b1;
         fft_first = re == 0;
-        fft_data  = fft_memory[symbol * SUBCARRIERS + re];
+        fft_data  = zero_data ? 96'd0 : fft_memory[symbol * SUBCARRIERS + re];
       end
 
       // Tags only count with fft_first
-      if (fft_valid && fft_first) begin
+      if (fft_valid && fft_first && tag_override) begin
+        fft_slot   = override_slot;
+        fft_symbol = override_symbol;
+      end
+      else if (fft_valid && fft_first) begin
         fft_slot   = tag_memory[symbol][12:8];
         fft_symbol = tag_memory[symbol][3:0];
       end
@@ -802,6 +813,12 @@ module ancud_ce_tb;
 
       @(sample_point);
       if (fft_valid && fft_ready) begin
+        if (re == 0 && symbols_done > 0 && !strobe_waiting) begin
+          symbol_gap_max = int'(cycle - last_re_cycle) > symbol_gap_max ? int'(cycle - last_re_cycle) : symbol_gap_max;
+        end
+        if (re == SUBCARRIERS - 1) begin
+          last_re_cycle = cycle;
+        end
         if (re == 0) begin
           $display("cycle %0d: symbol %0d starts", cycle + 1, symbol);
           if (strobe_waiting && passes_done + passes_aborted == strobe_passes) begin
@@ -1666,7 +1683,7 @@ module ancud_ce_tb;
       wait_axi_drive();
       hold_reset(kind, CORE_RESET_MIN, AXI_RESET_MIN);
       axi_read(ADDR_LOOP_GAIN, data, resp, done, 1'b1);
-      if (!done || resp !== OKAY || data !== 32'h6421) begin
+      if (!done || resp !== OKAY || data !== 32'h5231) begin
         report_error($sformatf("register read in the first cycle after reset %0d: %08h, response %0d", kind, data,
                                resp));
       end
@@ -2067,6 +2084,13 @@ module ancud_ce_tb;
       play_symbols(0, case_symbols - 1);
       finish_case();
     end
+
+    // edge_k0_3 repeats slot numbers 18 and 19 after a gap of 10 ms. Symbol 4
+    // opens the second burst and must find no lag partner in the first.
+    if (doppler_seen[4] !== doppler_seen[3] || doppler_seen[4] !== doppler_memory[4]) begin
+      report_error($sformatf("DOPPLER moved across the burst gap: %08h after symbol 3, %08h after symbol 4",
+                             doppler_seen[3], doppler_seen[4]));
+    end
   endtask
 
   // ==========================================================================
@@ -2154,45 +2178,129 @@ module ancud_ce_tb;
   // ==========================================================================
   // doppler
   // ==========================================================================
-  localparam int STEP_SYMBOL = 12;
+  // The loop update after a symbol's last RE holds the next first RE off,
+  // and the specification bounds that wait.
+  localparam int UPDATE_CYCLES = 160;
 
-  function automatic int settle_symbol(input logic [31:0] values [MAX_SYMBOLS], input int last);
+  logic [31:0] step_memory [2];
+
+  function automatic int settle_symbol(input logic [31:0] values [MAX_SYMBOLS], input int first, input int last);
     int settle;
     settle = last + 1;
-    for (int i = last; i >= STEP_SYMBOL && values[i][5:0] == values[last][5:0]; i--) begin
+    for (int i = last; i >= first && values[i][5:0] == values[last][5:0]; i--) begin
       settle = i;
     end
     return settle;
   endfunction
 
-  task automatic run_doppler_step();
-    int last;
-    int model_settle;
-    int block_settle;
+  // Sends case symbol index with other tags or zero data, and checks that
+  // DOPPLER then reads as expected
+  task automatic send_directed(input int index, input int slot, input int symbol, input bit zero,
+                               input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    tag_override    = 1'b1;
+    override_slot   = 5'(slot);
+    override_symbol = 4'(symbol);
+    zero_data       = zero;
+    send_symbol(index);
+    fft_idle();
+    tag_override    = 1'b0;
+    zero_data       = 1'b0;
+    wait_cycles(UPDATE_CYCLES);
+    read_reg(ADDR_DOPPLER, value);
+    check_value(what, value, expected);
+  endtask
 
-    watchdog_limit = 600000;
-    fft_gaps = 1'b1;
+  task automatic run_doppler_step();
+    int          first;
+    int          last;
+    int          model_settle;
+    int          block_settle;
+    logic [31:0] held;
+    logic [31:0] status;
+
+    watchdog_limit = 700000;
+    fft_gaps = 1'b0;
     for (int i = 0; i < MAX_SYMBOLS; i++) begin
       doppler_seen[i] = 32'hFFFF_FFFF;
     end
     start_case("doppler_step", 1'b0);
+    $readmemh("tests/cases/doppler_step/steps.hex", step_memory);
     figure_pass = -1;
     play_symbols(0, case_symbols - 1);
     finish_case();
 
-    // Bin settling after the step
-    last         = case_symbols - 1;
-    model_settle = settle_symbol(doppler_memory, last);
-    block_settle = settle_symbol(doppler_seen, last);
-    $display("bin %0d before the step, %0d after; model settles at symbol %0d, block at symbol %0d",
-             doppler_memory[STEP_SYMBOL - 1][5:0], doppler_memory[last][5:0], model_settle, block_settle);
-    if (doppler_memory[STEP_SYMBOL - 1][5:0] == doppler_memory[last][5:0]) begin
-      report_error("the case has no bin step; the settling check proves nothing");
+    // Bin settling after each step, against the model
+    for (int k = 0; k < 2; k++) begin
+      first        = int'(step_memory[k]);
+      last         = k == 0 ? int'(step_memory[1]) - 1 : case_symbols - 1;
+      model_settle = settle_symbol(doppler_memory, first, last);
+      block_settle = settle_symbol(doppler_seen, first, last);
+      $display("step %0d at symbol %0d: bin %0d before, %0d after; model settles at symbol %0d, block at %0d", k,
+               first, doppler_memory[first - 1][5:0], doppler_memory[last][5:0], model_settle, block_settle);
+      if (doppler_memory[first - 1][5:0] == doppler_memory[last][5:0] || model_settle > last) begin
+        report_error($sformatf("step %0d of the case does not settle; the check proves nothing", k));
+      end
+      if (doppler_seen[last][5:0] != doppler_memory[last][5:0] || block_settle != model_settle) begin
+        report_error($sformatf("step %0d: bin settles at symbol %0d, model at %0d", k, block_settle, model_settle));
+      end
+      $display("FIGURE doppler_settle_symbols_%0d %0d", k, block_settle - first);
     end
-    if (doppler_seen[last][5:0] != doppler_memory[last][5:0] || block_settle > model_settle) begin
-      report_error($sformatf("bin settles at symbol %0d, model at %0d", block_settle, model_settle));
+
+    // Loop update time
+    $display("FIGURE update_cycles %0d", symbol_gap_max);
+    if (symbol_gap_max == 0 || symbol_gap_max > UPDATE_CYCLES) begin
+      report_error($sformatf("first RE waited %0d cycles after the last RE, limit %0d", symbol_gap_max,
+                             UPDATE_CYCLES));
     end
-    $display("FIGURE doppler_settle_updates %0d", block_settle - STEP_SYMBOL + 1);
+
+    // Directed symbols after the case, with their own expectations
+    register_checks = 1'b0;
+    last = case_symbols - 1;
+    read_reg(ADDR_DOPPLER, held);
+    check_value("DOPPLER at the end of the case", held, doppler_memory[last]);
+
+    // A blank TRS pair (P1 = 0), then a pair whose second symbol is blank
+    // (R1 = 0), hold the loop
+    send_directed(last - 1, 2, 4, 1'b1, held, "DOPPLER after a blank first symbol");
+    send_directed(last,     2, 8, 1'b1, held, "DOPPLER after a blank TRS pair");
+    send_directed(last - 1, 3, 4, 1'b0, held, "DOPPLER after a first symbol");
+    send_directed(last,     3, 8, 1'b1, held, "DOPPLER after a blank second symbol");
+
+    // The gate at its largest value holds the loop on a good pair, and the
+    // same pair moves it once the gate is back at its reset value
+    write_reg(ADDR_CLASS_THRESH, 32'hFF8C_B4C8);
+    send_directed(last - 1, tag_memory[last - 1][12:8], 4, 1'b0, held, "DOPPLER after a pair under the gate");
+    send_directed(last,     tag_memory[last][12:8],     8, 1'b0, held, "DOPPLER after a pair under the gate");
+    write_reg(ADDR_CLASS_THRESH, init_value(ADDR_CLASS_THRESH, 32'h0));
+    send_directed(last - 1, tag_memory[last - 1][12:8], 4, 1'b0, held, "DOPPLER after a first symbol");
+    tag_override    = 1'b1;
+    override_slot   = tag_memory[last][12:8];
+    override_symbol = 4'd8;
+    send_symbol(last);
+    fft_idle();
+    tag_override = 1'b0;
+    wait_cycles(UPDATE_CYCLES);
+    read_reg(ADDR_DOPPLER, status);
+    if (status == held) begin
+      report_error("DOPPLER did not move on a good pair above the gate");
+    end
+
+    // A TRS pair on symbols 6 and 10 has no mirror word and starts no pass
+    send_directed(last - 1, 4, 6, 1'b0, status, "DOPPLER after symbol 6");
+    tag_override    = 1'b1;
+    override_slot   = 5'd4;
+    override_symbol = 4'd10;
+    send_symbol(last);
+    pulse_strobe();
+    fft_idle();
+    tag_override = 1'b0;
+    wait_cycles(UPDATE_CYCLES + 100);
+    read_reg(ADDR_STATUS, status);
+    if (status[PASS_BUSY] || status[PASS_OVERRUN] || pass_index != case_passes) begin
+      report_error($sformatf("a pair on symbols 6 and 10 was not dropped quietly: STATUS %08h, %0d passes", status,
+                             pass_index));
+    end
   endtask
 
   // ==========================================================================
@@ -2216,6 +2324,8 @@ module ancud_ce_tb;
     axi_read_lock     = 1'b0;
     axi_skew          = 1'b0;
     fft_gaps          = 1'b0;
+    zero_data         = 1'b0;
+    tag_override      = 1'b0;
     figure_pass       = -1;
     passes_allowed    = 0;
     current_symbol    = -1;
