@@ -195,6 +195,7 @@ module ancud_ce_tb;
   // FFT driver
   bit            fft_gaps;
   bit            zero_data;
+  int            lone_subcarrier;
   bit            tag_override;
   logic [4:0]    override_slot;
   logic [3:0]    override_symbol;
@@ -795,6 +796,9 @@ module ancud_ce_tb;
         fft_valid = 1'b1;
         fft_first = re == 0;
         fft_data  = zero_data ? 96'd0 : fft_memory[symbol * SUBCARRIERS + re];
+        if (re == lone_subcarrier) begin
+          fft_data = {4{24'h400_000}};
+        end
       end
 
       // Tags only count with fft_first
@@ -2301,6 +2305,29 @@ module ancud_ce_tb;
       report_error($sformatf("a pair on symbols 6 and 10 was not dropped quietly: STATUS %08h, %0d passes", status,
                              pass_index));
     end
+    strobe_waiting = 1'b0;
+
+    // A pair whose only nonzero pilot is the last one (I = 1024 on every
+    // antenna) has R1 = 8,192, P1 = 16,384 and mag1 x 256 = 1.054 x t1 x P1,
+    // so the class falls from 3 to 0. A stale power term left in a
+    // correlator from the previous symbol would push it to 1.
+    lone_subcarrier = 4 * LAST_PILOT + int'(init_value(ADDR_LAYOUT, 32'h0) & 32'h3);
+    read_reg(ADDR_DOPPLER, status);
+    send_directed(last - 1, 5, 4, 1'b1, status, "DOPPLER after a lone first pilot");
+    tag_override    = 1'b1;
+    override_slot   = 5'd5;
+    override_symbol = 4'd8;
+    zero_data       = 1'b1;
+    send_symbol(last);
+    fft_idle();
+    tag_override    = 1'b0;
+    zero_data       = 1'b0;
+    lone_subcarrier = -1;
+    wait_cycles(UPDATE_CYCLES);
+    read_reg(ADDR_DOPPLER, status);
+    if (status[9:8] != 2'd0) begin
+      report_error($sformatf("class %0d after a pair with one pilot, expected 0", status[9:8]));
+    end
   endtask
 
   // ==========================================================================
@@ -2325,6 +2352,7 @@ module ancud_ce_tb;
     axi_skew          = 1'b0;
     fft_gaps          = 1'b0;
     zero_data         = 1'b0;
+    lone_subcarrier   = -1;
     tag_override      = 1'b0;
     figure_pass       = -1;
     passes_allowed    = 0;
