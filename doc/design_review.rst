@@ -14,9 +14,15 @@ Section and figure numbers refer to *Ancud-CE Specification*.
 
 Runs marked "first full pass" are the first end-to-end sign-off of the frozen RTL (run E of the run
 records, which failed in setup, slew, clock slew and routing). The fixes of DR-14, DR-15 and
-DR-17 change the architecture. They are specified and modelled, and the RTL that builds them is
-pending, so their runs are named as coming runs on the model's regenerated cases. DR-24 and
-DR-25 change the plan's two-flop reset synchronizers, and the specification describes the result.
+DR-17 change the architecture and came after that pass, so their runs are RTL bench runs on the
+model's regenerated cases and have not yet been through the flow. DR-24 and DR-25 change the
+plan's two-flop reset synchronizers, and the specification describes the result.
+
+The architecture change for DR-14, DR-15 and DR-17 had the same review as the plan. It was
+reviewed by a reviewer who had only the requirements, the plan and the changed sections of the
+specification, and who worked cases through the changed loop, estimator, tag checks and
+coefficient rules. Its findings are DR-27 to DR-34, and the specification, the model and the RTL
+were corrected for all of them except DR-33, which rests on a rule for the modem.
 
 .. list-table:: Findings of the plan review and of the specification
    :header-rows: 1
@@ -152,28 +158,28 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
        times, so the loop sees an error of up to half a turn and leaves LOCKED, the class jumps
        to 3 as the lag-1 correlation vanishes, and the first pass uses a stale older tap.
      - high
-     - Fix specified, RTL pending. Each history slot keeps the slot and symbol tags of its
-       symbol. The in-slot lag needs a partner of the same slot four symbols earlier, and the
-       one-slot lag the same symbol of the previous slot, so no lag correlation, loop update or
-       older tap spans a gap. A symbol without an in-slot lag leaves the loop unchanged, and the
-       first update after a gap uses the unambiguous coarse phase alone (sections 6.4, 6.6 and
-       6.7). The model and its cases follow.
-     - coming: ``test=edges`` (edge_k0_3 carries two bursts 10 ms apart with repeated slot
-       numbers, DOPPLER after every symbol and the first pass of the second burst against the
-       model), model unit checks (``make model-test``)
+     - Each history slot keeps the slot and symbol tags of its symbol. The in-slot lag needs a
+       partner of the same slot four symbols earlier, and the one-slot lag the same symbol of the
+       previous slot, so no lag correlation, loop update or older tap spans a gap. A symbol
+       without an in-slot lag leaves the loop unchanged, and the first update after a gap uses
+       the unambiguous coarse phase alone (sections 6.4, 6.6 and 6.7).
+     - ``test=edges`` (edge_k0_3 carries two bursts 10 ms apart with repeated slot numbers,
+       DOPPLER after every symbol against the model and unchanged across the gap, the first pass
+       of the second burst against the model), model unit checks (``make model-test``)
    * - DR-15
      - Lag 2 spans one slot, and the loop resolves half a turn per slot, +-1 kHz. A 100 MHz carrier
        at 30 kHz usually sits in n77 or n78 (3.3 to 4.2 GHz), where 350 km/h gives 1.07 to
        1.36 kHz. At 3.5 GHz the phase advance of 0.567 turn per slot aliases to -0.433 turn, and
        the time weights rotate the taps the wrong way.
      - medium
-     - Fix specified, RTL pending. The coarse phase per slot comes from the two TRS symbols of a
-       slot (+-3.5 kHz unambiguous), and the one-slot phase nearest to it refines it. The 64 bins
-       are 62.5 Hz wide over +-2 kHz, and the reset gains settle the bin within 23 updates of a
-       noise-free step (sections 6.5 and 6.6). The coarse error at -10 dB leaves 4.0 standard
-       deviations to the 1 kHz that would resolve the wrong turn.
-     - coming: ``test=doppler`` (steps to +1.6 kHz and -1.6 kHz, bin settling against the
-       model), model unit checks (``make model-test``)
+     - The coarse phase per slot comes from the two TRS symbols of a slot (+-3.5 kHz
+       unambiguous), and the one-slot phase nearest to it refines it. The 64 bins are 62.5 Hz
+       wide over +-2 kHz, and the reset gains settle the bin within 23 updates of a noise-free
+       step (sections 6.5 and 6.6). The coarse error at -10 dB leaves 3.9 standard deviations to
+       the 1 kHz that would resolve the wrong turn.
+     - ``test=doppler`` (steps to +1.6 kHz and -1.6 kHz at 0 dB, DOPPLER after every symbol
+       against the model, bin settled at the model's symbol, 23 and 27 symbols after the
+       steps), model unit checks (``make model-test``)
    * - DR-16
      - The pilot sequence is counted from pilot 0 of the carrier, while NR counts it from common
        resource block 0. A carrier that does not start at common resource block 0 descrambles
@@ -187,13 +193,13 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
        symbols below ``tap_split`` use the newer tap pair with weights computed for the older
        pair. Symbol 0 then interpolates where it should extrapolate.
      - low
-     - Fix specified, RTL pending. Without a usable age 2 the symbols below ``tap_split``
-       extrapolate backward from the slot's own pair. The pass reads word
-       ``p1 + p0 - l``, negates its imaginary fields and applies it to the taps in swapped order,
-       which gives the pair's weights from words the table already holds (section 6.7). It
-       covers the first pass after a reset or BIST and the first pass of every burst.
-     - coming: ``test=workload`` and ``test=rst_core`` (first pass after a reset),
-       ``test=edges`` (first pass of the second burst), model unit checks
+     - Without a usable age 2 the symbols below ``tap_split`` extrapolate backward from the
+       slot's own pair. The pass reads word ``p1 + p0 - l``, negates its imaginary fields and
+       applies it to the taps in swapped order, which gives the pair's weights from words the
+       table already holds (section 6.7). It covers the first pass after a reset or BIST and the
+       first pass of every burst.
+     - ``test=workload`` and ``test=rst_core`` (first pass after a reset), ``test=edges`` (first
+       pass of the second burst, and of edge_k0_0 with the TRS on 5 and 9), model unit checks
    * - DR-18
      - ``mbist_start`` held high through ``rst_n`` meets sampling flops that reset to 0. At the
        release they see a rising edge and start a run that clears all tables right after the
@@ -271,6 +277,89 @@ DR-25 change the plan's two-flop reset synchronizers, and the specification desc
      - low
      - Open. A fix must abort the request from the core side without an ``axi_clk`` edge.
      - none yet
+   * - DR-27
+     - With TRS bursts of one slot every loop update takes the coarse phase alone. At 1.6 kHz and
+       12 dB its error has a mean of -93 Hz and a standard deviation of 142 Hz, and nothing in the
+       specification budgeted it. Counted as ordinary updates, they rarely satisfy the lock rule
+       at -10 dB and drive the lock state at random, and the bias leaves ``theta`` about 1.5 bins
+       low.
+     - high
+     - A coarse-only update leaves ``lock_cnt`` unchanged and unlocks only beyond twice the
+       unlock threshold. Its accuracy with bursts of one slot is stated (``theta`` rms 123 to
+       215 Hz, taps 10.8 to 15.6 dB below the channel, section 6.6). The bias comes from the
+       diffuse channel and is taken as a loss of these bursts, because no fixed scale of the
+       estimator removes it across shifts.
+     - model budget (``model/doppler_budget.py``, bursts of one slot at +-1.6 kHz, 12 and
+       -10 dB), ``test=edges`` (coarse-only update of the second burst against the model), model
+       unit checks
+   * - DR-28
+     - The loop updated on any in-slot lag. A blank TRS pair (R1 = (0, 0), P1 = 0) gave the
+       CORDIC angle 18,182, a coarse phase of +1,942 Hz, and moved a locked loop from bin 32 to
+       bin 41 and on to bin 63. Without a signal ``phi`` spreads over +-3.5 kHz.
+     - medium
+     - An update is skipped, with the whole loop state and class held, when
+       ``mag1 x 256 <= t_gate x P1`` (``CLASS_THRESH.t_gate``, reset 8, rho 0.038). The rule
+       covers P1 = 0 and R1 = (0, 0), the CORDIC result for (0, 0) is stated, and an empty R2
+       leaves the phase coarse. The estimator table runs to -15 dB and no signal (sections 6.5
+       and 6.6).
+     - ``test=doppler`` (blank pair, blank second symbol and a good pair under ``t_gate`` = 255
+       leave DOPPLER unchanged, the good pair moves it at the reset gate; an RTL copy without the
+       gate fails), model unit checks
+   * - DR-29
+     - The mirror word ``p1 + p0 - l`` is not defined for every TRS layout. With the TRS on 5
+       and 9 symbol 0 reads word 14, which no rule defined. With 6 and 10 the words 16 and
+       beyond do not exist, word 0 of the older pair is read instead, and at 1.6 kHz the first
+       pass's error power is 2.2 times the channel.
+     - medium
+     - Words 14 and 15 hold the newer pair's weights beyond the slot. The TRS must lie on l and
+       l + 4 with l at most 5, and a pass whose pair starts later is dropped at its start
+       decision without an overrun (sections 1.3, 3.2 and 6.7).
+     - ``test=edges`` (edge_k0_0 on symbols 5 and 9, first pass reads word 14, against the
+       model), ``test=doppler`` (pair on 6 and 10 starts no pass; an RTL copy without the check
+       fails), model unit checks
+   * - DR-30
+     - After ``rst_n`` at +1,621 Hz the loop started from 0 Hz. The first pass used a bin 608 Hz
+       off, the next updates overshot by 24%, and those passes raised ``rlm_valid`` with a
+       channel error 2 to 6 dB below the channel.
+     - medium
+     - The first update after ``rst_n`` that passes the gate loads ``theta = phi`` and
+       ``omega = 0`` (section 6.6). BIST and burst gaps keep the loop state.
+     - ``test=workload``, ``test=rst_core`` (DOPPLER after the first update against the model),
+       model unit checks
+   * - DR-31
+     - The specification had the loop update in the cycle of the symbol's last write, which two
+       sequential CORDIC runs cannot meet, and did not say which bin a pass pending at that
+       symbol end latches. A bench written from it could not know the expected bin.
+     - medium
+     - The symbol ends when its loop update is done. The next first RE waits for it, at most
+       160 cycles after the last RE, and a pending pass starts after it and latches its bin
+       (sections 3.1, 3.2 and 6.6).
+     - ``test=doppler`` (157 cycles measured against 160), ``test=workload`` (every pass after
+       its strobe against the model)
+   * - DR-32
+     - The correlation terms were floored, which adds -0.5 to each component of every term. At
+       estimates of 45 LSB this turns R1 by 3.9 degrees, a coarse error of -75 Hz.
+     - low
+     - Every term and the power sum are rounded to nearest (section 6.4).
+     - all runs against the model (DOPPLER after every symbol), model unit checks
+   * - DR-33
+     - Only ``rst_n`` and BIST clear the history. After a handover, a stored symbol of the old
+       cell can carry the previous slot number and the same symbol tag as the new cell's first
+       slot, and the one-slot lag and the older tap then mix two cells.
+     - low
+     - No RTL change. The integration notes require ``rst_n`` at a cell change or a change of
+       the TRS layout. The reset keeps the tables and clears the history and the loop, and the
+       first update after it loads the new cell's shift (DR-30).
+     - none in the bench, a rule for the modem
+   * - DR-34
+     - The specification gave an outdated cell count and left the planned unit sizes unexplained
+       against the measured count.
+     - low
+     - The cell count is that of RTL freeze (91,928, run E), and the specification explains the
+       gap to the planned sizes. The range change adds no correlator product or CORDIC
+       conversion, which the RTL had before. The gap from a pass end to the next TRS symbol is
+       235 us in every document.
+     - document review
 
 2 Runs
 ======
@@ -299,11 +388,16 @@ The runs named above are listed below with what they check.
    * - ``test=bist_fault``
      - a stuck bit in one history macro, reported over AXI with its macro index and address
    * - ``test=edges``
-     - k0 = 0 and k0 = 3 against the model, the k0 = 3 case as two TRS bursts 10 ms apart
+     - k0 = 0 with the TRS on symbols 5 and 9, and k0 = 3 as two TRS bursts 10 ms apart, against
+       the model
    * - ``test=divphase``
      - ``clk_div_phase`` alternating, stuck high and stuck low
    * - ``test=doppler``
-     - Doppler steps to +1.6 kHz and -1.6 kHz, DOPPLER register after each symbol
+     - Doppler steps to +1.6 kHz and -1.6 kHz, DOPPLER register after each symbol, bin settling,
+       loop update time, directed symbols at the quality gate and a TRS pair on 6 and 10
+   * - model budget
+     - ``model/doppler_budget.py``: estimator errors down to no signal, loop settling, bursts of
+       one slot
    * - BIST fault simulation (``tests/bist``)
      - March C- on all 22 macros, a stuck bit reported with its macro and address
    * - scan shift simulation

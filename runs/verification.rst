@@ -144,3 +144,58 @@ mutant run passed with 100% of the general draw and 90% of the control draw, and
 The reading of the AXI slave for the mutant found a further case, not simulated: a table request
 in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when ``rst_n`` pulses is never
 aborted, and the port would wait for it. It stands as DR-26 in the design review.
+
+6 Doppler range change
+======================
+
+The RTL of DR-14, DR-15 and DR-17 and of the review findings DR-27 to DR-34 was checked by
+``signoff run signoff/ancud_ce.toml --only design,bench,coverage,mutants`` on the regenerated
+cases. All twelve runs pass. The ``doppler`` run prints its own figures.
+
+::
+
+    PASS  bench        15 of 15 items passed
+    figures: bench_slot_cycles=91727 bench_bist_cycles=2567 bench_doppler_settle_symbols_0=23
+             bench_doppler_settle_symbols_1=27 bench_update_cycles=157
+
+The bin settles 23 and 27 symbols after the two steps, at the model's symbols, and the longest
+wait from a last RE to the next first RE is 157 cycles against the specification's 160. The runs
+simulate 2,805 us in all, 97 us more than before the change, mostly the longer ``doppler`` case.
+Their wall time depends on the machine's load: 41 s and 46 s in the two sign-off runs of this
+change, on a machine shared with other jobs, against 37.4 s for 2,837 us measured earlier on a
+lighter load. At that speed the runs of this change take about 37 s. The 40 s limit is therefore
+close, and it was not met in either loaded run.
+
+Coverage reached 99.35% of lines and 98.05% of branches. The points not reached in the new loop
+are the saturations of ``omega`` and ``theta``, a lock counter at 15, the clamp of the bin at 63
+and a coarse-only update that unlocks a locked loop.
+
+The first mutant run of the change passed its bars (29 of 30, 18 of 20 control) with three
+survivors, and after the new check the second passed with 30 of 30 and 18 of 20. The survivors
+were answered as follows.
+
+.. list-table:: Mutant survivors of the Doppler range change
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No.
+     - Mutant
+     - Answer
+   * - 7
+     - ``doppler_corr.sv:339`` bit 3 of the constant in ``start_copy_q ? 4'd0 :
+       product_phase_q`` inverted (antenna 0)
+     - Caught. The mutant adds the previous symbol's last power term to P1 of the new symbol,
+       one term among 3,276, and starts a spurious estimate at the symbol start that the gate
+       skips (R1 = 0). The ``doppler`` run now ends with a pair whose only nonzero pilot is the
+       last, where that term moves the class from 0 to 1. A copy of the RTL with the mutant in
+       every antenna fails it ("class 2 after a pair with one pilot, expected 0"), and the second
+       mutant run catches it.
+   * - 102
+     - ``time_interp.sv:153`` lane 1 ``stage1_valid`` stuck at 1
+     - Survives, the same mutant as survivor 101 of section 5, with the same reason.
+   * - 103
+     - ``doppler_est.sv:285`` ``step_q == STORE_POWER`` stuck at 1
+     - Survives, the same mutant as survivor 102 of section 5. The loop samples ``p1_sum`` only
+       while ``est_done`` is high. With the in-slot lag used, the coarse and refine steps lie
+       between the power step and that cycle and hold ``x_q``, so the value is the same. Without
+       it the loop skips the class and gate products, and the copy is never used.

@@ -72,9 +72,12 @@ Open:
   the frozen die. Results of run E come from the flow of `1cae0a2`, without them. Run G took
   them through placement (+9.5 ps at SS, 727 tie cells, floorplan checks pass).
 * The `axi_clk` clock pin with 69.7 ps of slew at TT (limit 60 ps) is not yet analysed.
-* Review findings DR-14 (TRS bursts separated by a gap), DR-15 (Doppler range of one slot's lag),
-  DR-16 (pilot sequence origin) and DR-26 (a table request while `axi_clk` is stopped and
-  `rst_n` pulses) stay open in `doc/design_review.rst`.
+* The fixes of DR-14 (TRS bursts separated by a gap), DR-15 (Doppler range of +-2 kHz) and
+  DR-17 (backward extrapolation), and of their review findings DR-27 to DR-34, are in the RTL
+  after the freeze and pass the bench, coverage and mutants (`runs/verification.rst`, section
+  6). They have not been through the flow. DR-16 (pilot sequence origin), DR-26 (a table
+  request while `axi_clk` is stopped and `rst_n` pulses) and DR-33 (history kept across a cell
+  change, a rule for the modem) stay open in `doc/design_review.rst`.
 * The cell count (91,928) is nearly twice the plan's 50,000. The prefix carry units added about
   12,000 cells, and the time interpolators still recompute each pilot's estimate on every RE.
 
