@@ -205,18 +205,18 @@ RTL freeze (run E, same synthesis script), with no problem in the check pass. Ea
 was also synthesized alone by the synthesis step of ``make unit-timing``, before and after the
 change, and the new units were placed and timed alone at 941 ps. The table lists the results.
 
-=================  ===========  ==========  ======  =====================
-Unit               Cells before Cells after Change  Placed slack alone
-=================  ===========  ==========  ======  =====================
-``fft_ingest``     4,070        4,113       +43     +189.8 ps
-``pilot_history``  8,463        8,651       +188    not run
-``doppler_corr``   6,727        6,761       +34     not run
-``doppler_est``    4,441        5,182       +741    +259.3 ps (+234.6 before)
-``doppler_loop``   3,036        3,351       +315    +260.8 ps (+263.9 before)
-``pass_ctrl``      1,517        1,785       +268    +247.9 ps (+234.5 before)
-``coef_table``     1,207        1,433       +226    +335.5 ps
-``axi_regs``       4,106        4,156       +50     not run
-=================  ===========  ==========  ======  =====================
+=================  ============  ===========  ======  =========================
+Unit               Cells before  Cells after  Change  Placed slack alone
+=================  ============  ===========  ======  =========================
+``fft_ingest``     4,070         4,113        +43     +189.8 ps
+``pilot_history``  8,463         8,651        +188    not run
+``doppler_corr``   6,727         6,761        +34     not run
+``doppler_est``    4,441         5,182        +741    +259.3 ps (+234.6 before)
+``doppler_loop``   3,036         3,351        +315    +260.8 ps (+263.9 before)
+``pass_ctrl``      1,517         1,785        +268    +247.9 ps (+234.5 before)
+``coef_table``     1,207         1,433        +226    +335.5 ps
+``axi_regs``       4,106         4,156        +50     not run
+=================  ============  ===========  ======  =========================
 
 The estimator grows most, by the coarse and refined phase registers and adders and the zero test
 of R2. The flow beyond synthesis was not run on this RTL.
