@@ -163,9 +163,15 @@ writes ``CTRL.tables_ready`` once it knows them to be good. After ``axi_rst_n`` 
 writes the configuration again before the next TRS symbol. The behaviour of each reset is given in
 *Ancud-CE Specification*, section 9.
 
-6 Power grid and bumps
-======================
+=======
+At a change of the serving cell or of its TRS layout, the modem must pulse ``rst_n`` before the
+new cell's first TRS symbol. Only the reset clears the history tags and the Doppler loop, and a
+stored symbol of the old cell can otherwise pass the lag checks of the new cell's first slot.
+The tables are kept, and software writes ``CTRL.tables_ready`` again. The TRS must lie on symbols
+l and l + 4 with l at most 5, since a pair on 6 and 10 starts no pass.
 
+6 Power grid and bumps
+===============
 The block's grid has M1 and M2 followpins, M5 and M6 straps, and an M8 and M9 mesh joined through
 M7 by via stacks. The M9 straps repeat every 25 um for each rail, with VDD and VSS in pairs 2 um
 apart. The chip feeds them from bumps over the block, as follows.

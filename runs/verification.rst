@@ -146,9 +146,9 @@ in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when ``rst_n`` p
 aborted, and the port would wait for it. It stands as DR-26 in the design review.
 
 6 Checks of the second plan review
-==================================
+===========================
 
-The bench gained the checks of DR-26 to DR-31 (``doc/design_review.rst``) inside its twelve runs.
+The bench gained the checks of DR-26 to DR-38 (``doc/design_review.rst``) inside its twelve runs.
 ``rst_core`` now cuts the marked symbol with a minimum ``rst_n`` after RE 2,000 and sends the
 rest without ``fft_first``. ``bist`` adds ``rst_n`` in the middle of a run and in the cycle after
 ``mbist_done``, and a run between two passes with ``CTRL.run`` set. ``tables`` sends strobes
@@ -187,7 +187,7 @@ Pass start not waiting for the symbol end                 RTL assertion ``pass_a
 
 The tables run also showed that ``STATUS.pass_busy`` reads 1 while a pass is only pending, where
 the specification starts it at the start decision. The bench does not judge that bit while a pass
-is pending, and the case stands open as DR-32. A BIST start during a table access (DR-33) is not
+is pending, and the case stands open as DR-39. A BIST start during a table access (DR-40) is not
 tested.
 
 The figures before and after are listed below. Both bench checks ran with the machine's load
@@ -213,7 +213,7 @@ Mutants caught, general and control draw             100%, 90%       100%, 90%
             note: survivor 102 (control): rtl/doppler_est.sv:271: 'step_q == STORE_POWER' stuck at 1 ...
 
 The survivors are the two of section 5, with the same answers. Gate simulation, the four-state
-reset simulation and the timing of ``fft_ready`` (DR-31) were not run for this change.
+reset simulation and the timing of ``fft_ready`` (DR-38) were not run for this change.
 
 7 Table access and BIST start, pending pass
 ===========================================
@@ -223,7 +223,7 @@ by ``MBIST_CTRL.start`` at offsets of one ``axi_clk`` period, from starts that w
 the read's answer. A start made before the answer must either run with the read refused (SLVERR,
 data 0), or be refused with no run (``MBIST_STATUS`` reads done and refused) and the read served.
 The sweep also fails unless both outcomes occur on each path. On commit ``7490e8c`` the run failed
-on DR-33::
+on DR-40::
 
     ERROR cycle 17591: BIST start by mbist_start at offset 9 ran while the table read was served (c0de0009, response 0)
     ERROR cycle 33189: BIST start by MBIST_CTRL.start at offset 4 ran while the table read was served (c0de0004, response 0)
@@ -242,7 +242,7 @@ Register, offset 2                          run, read SLVERR      run, read SLVE
 Register, offsets 4 to 8                    run, read served      refused, read served
 ==========================================  ====================  ====================
 
-For DR-32 the specification now defines ``STATUS.pass_busy`` as a pass pending or running, as
+For DR-39 the specification now defines ``STATUS.pass_busy`` as a pass pending or running, as
 the RTL does, and the RTL is unchanged. The ``tables`` run judges the bit in full while pass 1
 is pending, and adds a strobe during ingest with ``CTRL.run`` clear, where STATUS reads 0x0B, an
 EESM read and write get SLVERR, and 100 cycles after the symbol the pass has been dropped and the
@@ -284,3 +284,79 @@ Gate simulation and timing were not run for this change.
 
 Coverage stays at 99.37% of lines and 98.60% of branches, and the draw caught 100% of the general
 and 90% of the control mutants. The two survivors are those of section 5, with the same answers.
+=======
+8 Doppler range change
+======================
+
+The RTL of DR-14, DR-15 and DR-17 and of the review findings DR-34 to DR-41 was checked by
+``signoff run signoff/ancud_ce.toml --only design,bench,coverage,mutants`` on the regenerated
+cases. All twelve runs pass. The ``doppler`` run prints its own figures.
+
+::
+
+    PASS  bench        15 of 15 items passed
+    figures: bench_slot_cycles=91727 bench_bist_cycles=2567 bench_doppler_settle_symbols_0=23
+             bench_doppler_settle_symbols_1=27 bench_update_cycles=157
+
+The bin settles 23 and 27 symbols after the two steps, at the model's symbols, and the longest
+wait from a last RE to the next first RE is 157 cycles against the specification's 160. The runs
+simulate 2,805 us in all, 97 us more than before the change, mostly the longer ``doppler`` case.
+Their wall time depends on the machine's load: 41 s and 46 s in the two sign-off runs of this
+change, on a machine shared with other jobs, against 37.4 s for 2,837 us measured earlier on a
+lighter load. At that speed the runs of this change take about 37 s. The 40 s limit is therefore
+close, and it was not met in either loaded run.
+
+Coverage reached 99.35% of lines and 98.05% of branches. The points not reached in the new loop
+are the saturations of ``omega`` and ``theta``, a lock counter at 15, the clamp of the bin at 63
+and a coarse-only update that unlocks a locked loop.
+
+The first mutant run of the change passed its bars (29 of 30, 18 of 20 control) with three
+survivors, and after the new check the second passed with 30 of 30 and 18 of 20. The survivors
+were answered as follows.
+
+.. list-table:: Mutant survivors of the Doppler range change
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No.
+     - Mutant
+     - Answer
+   * - 7
+     - ``doppler_corr.sv:339`` bit 3 of the constant in ``start_copy_q ? 4'd0 :
+       product_phase_q`` inverted (antenna 0)
+     - Caught. The mutant adds the previous symbol's last power term to P1 of the new symbol,
+       one term among 3,276, and starts a spurious estimate at the symbol start that the gate
+       skips (R1 = 0). The ``doppler`` run now ends with a pair whose only nonzero pilot is the
+       last, where that term moves the class from 0 to 1. A copy of the RTL with the mutant in
+       every antenna fails it ("class 2 after a pair with one pilot, expected 0"), and the second
+       mutant run catches it.
+   * - 102
+     - ``time_interp.sv:153`` lane 1 ``stage1_valid`` stuck at 1
+     - Survives, the same mutant as survivor 101 of section 5, with the same reason.
+   * - 103
+     - ``doppler_est.sv:285`` ``step_q == STORE_POWER`` stuck at 1
+     - Survives, the same mutant as survivor 102 of section 5. The loop samples ``p1_sum`` only
+       while ``est_done`` is high. With the in-slot lag used, the coarse and refine steps lie
+       between the power step and that cycle and hold ``x_q``, so the value is the same. Without
+       it the loop skips the class and gate products, and the copy is never used.
+
+``make synth THREADS=4`` gave 93,566 cells for the changed RTL, 1,638 more than the 91,928 of the
+RTL freeze (run E, same synthesis script), with no problem in the check pass. Each changed unit
+was also synthesized alone by the synthesis step of ``make unit-timing``, before and after the
+change, and the new units were placed and timed alone at 941 ps. The table lists the results.
+
+=================  ============  ===========  ======  =========================
+Unit               Cells before  Cells after  Change  Placed slack alone
+=================  ============  ===========  ======  =========================
+``fft_ingest``     4,070         4,113        +43     +189.8 ps
+``pilot_history``  8,463         8,651        +188    not run
+``doppler_corr``   6,727         6,761        +34     not run
+``doppler_est``    4,441         5,182        +741    +259.3 ps (+234.6 before)
+``doppler_loop``   3,036         3,351        +315    +260.8 ps (+263.9 before)
+``pass_ctrl``      1,517         1,785        +268    +247.9 ps (+234.5 before)
+``coef_table``     1,207         1,433        +226    +335.5 ps
+``axi_regs``       4,106         4,156        +50     not run
+=================  ============  ===========  ======  =========================
+
+The estimator grows most, by the coarse and refined phase registers and adders and the zero test
+of R2. The flow beyond synthesis was not run on this RTL.
