@@ -332,6 +332,17 @@ unit-timing:
 	@grep -h "^unit_timing" $(UNIT_DIR)/timing.log
 
 # ============================================================================
+# Cells per unit
+# ============================================================================
+# make unit-cells counts the flat netlist of make synth by unit. It prints
+# the table of the specification's section on sizes.
+.PHONY: unit-cells
+unit-cells: $(FLOW_DIR)/1_synth.v
+	@env NETLIST=$< STAT=$(FLOW_DIR)/synth_stat.rpt LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	    $(PYTHON) flow/unit_cells.py > $(FLOW_DIR)/unit_cells.rst; \
+	status=$$?; cat $(FLOW_DIR)/unit_cells.rst; exit $$status
+
+# ============================================================================
 # Estimates against extraction
 # ============================================================================
 # make rc-compare RC_GRT_DB=<9_grt.odb> RC_SPEF=<final.spef> routes the
