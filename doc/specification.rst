@@ -13,8 +13,8 @@ interpolates the channel to every resource element (RE) of a slot, and sends a p
 adaptation. Once per slot it also reports a hypothetical BLER with in-sync and out-of-sync
 indications. The modem contains two instances, one per component carrier.
 
-The block is one flat ASAP7 level named ``ancud_ce`` with 22 SRAM macros and about 92,000
-standard cells after synthesis at two lanes (91,928 at RTL freeze in run E, against the
+The block is one flat ASAP7 level named ``ancud_ce`` with 22 SRAM macros and about 93,000
+standard cells after synthesis at two lanes (92,789 at RTL freeze, section 11.9, against the
 requirement's figure of about 50,000), clocked at 941 ps (1.0625 GHz). It contains a March C-
 memory BIST and 12 scan chains and is configured through 32-bit AXI4-Lite registers. The ports and registers are specified in
 *Ancud-CE Interface*.
@@ -80,38 +80,31 @@ The block assumes the following carrier and TRS layout.
 2 Units
 =======
 
-The block contains the units below, listed in data-flow order with their planned size at two
-lanes.
+The block contains the units below, listed in data-flow order. Their planned and synthesized sizes
+are given in section 11.9.
 
-==========================  ==============================================================  =======
-Unit                        Function                                                        Cells
-==========================  ==============================================================  =======
-FFT ingest                  ``fft_`` port, symbol and slot tags, pilot and neighbour          1,500
+==========================  ==============================================================
+Unit                        Function
+==========================  ==============================================================
+FFT ingest                  ``fft_`` port, symbol and slot tags, pilot and neighbour
                             capture
-Descrambler                 NR Gold sequence per TRS symbol, QPSK pilot removal               1,500
-ICI canceller and LS        first-order leakage from two neighbours, LS estimate, word        3,000
+Descrambler                 NR Gold sequence per TRS symbol, QPSK pilot removal
+ICI canceller and LS        first-order leakage from two neighbours, LS estimate, word
                             assembly, noise power
-Pilot history               16 macros, collars, write port, 4:1 symbol and 5:1 word select    7,000
-Doppler correlators         lagged pilot correlations in the history channels                 5,000
-Doppler estimator           CORDIC angles and magnitude, coarse and one-slot phase            2,000
-Doppler loop                second-order loop, 64-bin select, lock state, Doppler class       3,000
-Pass control                pass sequencing, history valid flags, latched pass parameters     1,000
-Coefficient table           4 macros, weight prefetch for the next symbol                       500
-Time interpolator           two-tap complex weights, one per lane                             8,000
-Frequency interpolator      linear weights 0, 1/4, 1/2, 3/4 between pilots, one per lane      1,200
-SINR                        channel power, antenna combine, ICI term, SINR in dB              6,000
-EESM and RLM                EESM table, slot average, BLER table, thresholds, indications     4,000
-Memory BIST                 March C- controller, per-macro compare, results                   4,500
-AXI4-Lite                   slave, registers, shadows, table windows                          3,000
-Clocks and resets           divider clock gate, reset synchronizers                             100
-==========================  ==============================================================  =======
-
-The planned sizes add up to about 51,000 cells. The first synthesis gave 104,889 cells and the
-RTL freeze 91,928 (run E), mainly because each lane's time interpolator forms a pilot's weighted
-estimate again for every RE it serves. The Doppler correlators have formed both lag products and
-both sums in every antenna channel since the first RTL, and the estimator has run two CORDIC
-conversions, so the range change of DR-15 adds only the history tags, the coarse and refined
-phase, the gate and the mirror of the coefficient words.
+Pilot history               16 macros, collars, write port, 4:1 symbol and 5:1 word select
+Doppler correlators         lagged pilot correlations in the history channels
+Doppler estimator           CORDIC angles and magnitude, coarse and one-slot phase
+Doppler loop                second-order loop, 64-bin select, lock state, Doppler class
+Pass control                pass sequencing, history valid flags, latched pass parameters
+Coefficient table           4 macros, weight prefetch for the next symbol
+Time interpolator           two-tap complex weights, one per lane
+Frequency interpolator      linear weights 0, 1/4, 1/2, 3/4 between pilots, one per lane
+SINR                        channel power, antenna combine, ICI term, SINR in dB
+EESM and RLM                EESM table, slot average, BLER table, thresholds, indications
+Memory BIST                 March C- controller, per-macro compare, results
+AXI4-Lite                   slave, registers, shadows, table windows
+Clocks and resets           divider clock gate, reset synchronizers
+==========================  ==============================================================
 
 The 22 macros are the kit's ASAP7 fake SRAMs. Each is single-port with a read latency of one
 cycle, has all pins on one vertical edge and comes with a typical timing view only.
@@ -1022,6 +1015,42 @@ The 306 signal and clock pins are placed on three edges. The west edge carries 1
 over 208 um (1.9 um apart). The east edge carries 29 ``sinr_`` and 21 ``rlm_`` pins. The south edge
 carries 114 ``axi_``, 3 ``mbist_``, 25 scan and 5 clock, reset and mode pins over 312 um (2.1 um
 apart). No pin is placed on the north edge.
+
+11.9 Cells per unit
+-------------------
+
+The table lists the planned cells of each unit at two lanes and the cells that ``make unit-cells``
+counts in the flat netlist of ``make synth`` at RTL freeze (commit 9889b56), where the macros are
+included and a logic cell counts in the unit whose registers drive it.
+
+.. Generated by flow/unit_cells.py (make unit-cells) from the netlist of make synth
+
+======================  =======  ===========
+Unit                    Planned  Synthesized
+======================  =======  ===========
+FFT ingest                1,500        3,945
+Descrambler               1,500        1,372
+ICI canceller and LS      3,000        9,497
+Pilot history             7,000        8,148
+Doppler correlators       5,000       25,748
+Doppler estimator         2,000        4,691
+Doppler loop              3,000        3,356
+Pass control              1,000        1,427
+Coefficient table           500        1,279
+Time interpolator         8,000       12,004
+Frequency interpolator    1,200        2,562
+SINR                      6,000        9,793
+EESM and RLM              4,000        3,446
+Memory BIST               4,500        1,609
+AXI4-Lite                 3,000        3,813
+Clocks and resets           100           36
+Outside any unit                           1
+Shared between units                      62
+Total                    51,300       92,789
+======================  =======  ===========
+
+The correlators, the ICI canceller and the time interpolators account for most of the growth, and
+the BIST's per-macro compare sits in the collars of the pilot history and coefficient table.
 
 12 Verification
 ===============
