@@ -951,8 +951,9 @@ width for the west and east strips and 40 um of height for the lanes and the sou
 ---------------------
 
 A channel holds its antenna's share of the history, correlator and time interpolator logic, about
-1,750 + 1,250 + 2,000 = 5,000 cells or 800 um2 (estimate). A 20 um channel is 3,360 um2, and the
-cell density in it is about 24%. The long vertical wires cross the channel's middle height:
+2,040 + 6,440 + 3,000 = 11,480 of the synthesized cells (section 11.9). At the netlist's
+0.124 um2 per standard cell they take about 1,420 um2 (estimate). A 20 um channel is 3,360 um2, and
+the cell density in it is about 42%. The long vertical wires cross the channel's middle height:
 128 write data bits, 256 read data bits from the upper pair of macros, and about 40 address and
 control bits, about 420 in all. The 20 um carry 555 M3, 416 M5 and 312 M7 tracks at the kit's
 pitches (36, 48 and 64 nm), 1,283 in all. The buses take about a third of the vertical tracks
