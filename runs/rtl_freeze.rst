@@ -23,7 +23,7 @@ Coverage exclusions             none                       each with a reason
 Mutants caught                  100%, control 90%          as locked
 Bench runs                      12 of 12 pass              all
 Bench run time                  47 s (machine loaded)      40 s
-Synthesized cells               93,566                     150,000
+Synthesized cells               92,789                     150,000
 ==============================  =========================  ==================
 
 The bench's twelve runs took 47 s in all, over the 40 s of the specification, on a machine

@@ -341,7 +341,8 @@ were answered as follows.
        it the loop skips the class and gate products, and the copy is never used.
 
 ``make synth THREADS=4`` gave 93,566 cells for the changed RTL, 1,638 more than the 91,928 of the
-RTL freeze (run E, same synthesis script), with no problem in the check pass. Each changed unit
+first freeze (run E), with the synthesis script of run E and without the constant folding of the
+current script. With the current script the frozen RTL of ``9889b56`` gives 92,789 cells. Each changed unit
 was also synthesized alone by the synthesis step of ``make unit-timing``, before and after the
 change, and the new units were placed and timed alone at 941 ps. The table lists the results.
 
