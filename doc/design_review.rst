@@ -439,8 +439,8 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - The specification gave an outdated cell count and left the planned unit sizes unexplained
        against the measured count.
      - low
-     - The cell count is that of RTL freeze (91,928, run E), and the specification explains the
-       gap to the planned sizes. The range change adds no correlator product or CORDIC
+     - The cell count is that of the RTL freeze at ``9889b56`` (92,789), and the specification
+       gives the planned and synthesized cells of each unit (section 11.9). The range change adds no correlator product or CORDIC
        conversion, which the RTL had before. The gap from a pass end to the next TRS symbol is
        235 us in every document.
      - document review
