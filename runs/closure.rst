@@ -107,3 +107,33 @@ The following table lists each fix with the database it was judged on and its re
    * - ECO stage
      - threshold swaps on extracted timing; rerouting half off
      - run F's routed database, ``runs/eco.rst``
+
+4 Run H
+=======
+
+Run H is ``make`` in a checkout of ``1321234`` from synthesis, with the ECO and hand-off stages and
+the corrected clock-tree check of ``4f9bf70`` added before detailed routing (commit ``1f00ddf``
+of the run's branch). Its RTL is that of the first freeze. The clock tree is the one before
+``runs/clock_tree.rst``, with the stray-sink fix.
+
+Synthesis left 31 constant inputs, and placement gave each its own tie cell::
+
+    [INFO RSZ-0042] Inserted 2 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO RSZ-0042] Inserted 29 tie TIEHIx1_ASAP7_75t_L instances.
+    worst slack max 6.93
+    worst slack min 0.12
+    Design area 38866 um^2 51% utilization.
+
+The tree stage inserted 3,292 hold buffers for 2,577 endpoints at a 12 ps margin. On the global
+routes, setup repair went from -34.1 ps to +0.24 ps with 62 threshold swaps and one buffer, and
+hold repair at the 27 ps margin found 6,704 endpoints (7,918 in run E at 30 ps).
+
+================================  ============  ============
+Figure                            Run E         Run H
+================================  ============  ============
+Constant inputs after synthesis   758           31
+Placed setup, SS (ps)             +0.26         +6.93
+Placed area (um2)                 not judged    38,866 (51%)
+Hold endpoints at global route    7,918         6,704
+Setup after global-route repair   -743.7        +0.24
+================================  ============  ============

@@ -140,6 +140,14 @@ macros) or the synthesized area.
      - 0
      - n/a
      - not judged
+   * - Run H, ``make`` of ``1321234`` from synthesis (``runs/closure.rst``)
+     - global route and repair
+     - +0.24 (global-route estimate)
+     - 0.0
+     - 0.12 (placed) / not judged
+     - 0
+     - not judged
+     - 38,866 (51%) placed, 31 tie cells
    * - Tree check, ``flow/cts.tcl`` of ``e5a30b1`` on run E's placement (``runs/hold_and_clock.rst``)
      - clock tree and its repairs
      - +0.26
