@@ -126,7 +126,16 @@ Synthesis left 31 constant inputs, and placement gave each its own tie cell::
 
 The tree stage inserted 3,292 hold buffers for 2,577 endpoints at a 12 ps margin. On the global
 routes, setup repair went from -34.1 ps to +0.24 ps with 62 threshold swaps and one buffer, and
-hold repair at the 27 ps margin found 6,704 endpoints (7,918 in run E at 30 ps).
+hold repair at the 27 ps margin found 6,704 endpoints (7,918 in run E at 30 ps). The stage took
+110 minutes, most of it in hold repair, and ended with::
+
+    [INFO RSZ-0032] Inserted 6417 hold buffers.
+    worst slack max -10.10
+    worst slack min 15.84
+
+The hold buffers cost 10.3 ps of setup on the global-route estimate, which reads short nets
+pessimistically for setup (``runs/estimates.rst``). The ECO stage's threshold swaps are the
+planned repair for what remains after extraction.
 
 ================================  ============  ============
 Figure                            Run E         Run H
@@ -136,4 +145,6 @@ Placed setup, SS (ps)             +0.26         +6.93
 Placed area (um2)                 not judged    38,866 (51%)
 Hold endpoints at global route    7,918         6,704
 Setup after global-route repair   -743.7        +0.24
+Hold buffers at global route      8,184         6,417
+Setup after hold repair (ps)      not judged    -10.10 (estimate)
 ================================  ============  ============

@@ -141,10 +141,10 @@ macros) or the synthesized area.
      - n/a
      - not judged
    * - Run H, ``make`` of ``1321234`` from synthesis (``runs/closure.rst``)
-     - global route and repair
-     - +0.24 (global-route estimate)
-     - 0.0
-     - 0.12 (placed) / not judged
+     - global route and repair, detailed routing started
+     - -10.10 (global-route estimate, after 6,417 hold buffers)
+     - not judged
+     - 15.84 (global-route estimate) / not judged
      - 0
      - not judged
      - 38,866 (51%) placed, 31 tie cells
