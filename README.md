@@ -15,7 +15,9 @@ of `1cae0a2` (`runs/first_pass.rst`), which gave SIGNOFF FAIL in setup, slew, cl
 routing. Run F routed run E's tree with a new global-route stage and closed setup (+11.2 ps at
 SS, the command's `slack` check passes in all modes). The project's clock-tree check, corrected to
 read extracted parasitics, fails on run F with 385.8 ps of insertion and 94.3 ps of skew. Run H,
-the flow of the current scripts from synthesis, was in global routing when this was written
+the flow of the current scripts from synthesis on the first-freeze RTL, placed the frozen die
+and finished global routing at -10.1 ps on the estimate after 6,417 hold buffers. Its detailed
+routing was still running at the end of this session, so it has no sign-off
 (`runs/closure.rst`). Each miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
