@@ -148,3 +148,23 @@ Setup after global-route repair   -743.7        +0.24
 Hold buffers at global route      8,184         6,417
 Setup after hold repair (ps)      not judged    -10.10 (estimate)
 ================================  ============  ============
+
+4.1 Routed
+----------
+
+Detailed routing reached 0 violations in its seventh iteration (37 minutes at 12 threads, 16.3 GB),
+so the stacked-SRAM gap removed the 11 M4 markers at the router. The ECO stage read and repaired
+in ``func``::
+
+    eco: routed    setup_ss    -4.9  tns_ss     -17.7  hold_ss    26.1  hold_ff    -0.2  slew    49
+    eco: swapped   setup_ss     6.6  tns_ss       0.0  hold_ss    26.1  hold_ff     0.8  slew    49
+
+Own checks on the final database: ``outline`` PASS (52.75%, frozen die), ``clock_tree`` FAIL
+(``clk`` 369.4 ps at ``u_hist_a1_s2``'s clock pin, skew 79.1 ps; ``axi_clk`` 336.4 ps, skew 24.1 ps).
+``signoff run --only slack,electrical,clocks`` failed in ``mbist`` and ``scan``, which the ECO stage
+does not time: setup -72.8 ps at SS in ``mbist`` (collar select to history write data, 118
+endpoints), hold -14.0 ps at FF in ``mbist`` (BIST address to a late SRAM clock pin), hold -71.9 ps
+in ``scan`` on ``scan_en`` and removal -18.1 ps on ``axi_rst_n``. Slew failed on 49 pins (worst
+438 ps at SS) and one port check (``scan_en`` without a port buffer). The tie net is gone. The
+``clocks`` result was not read before this record. Sign-off in full, DRC, LVS and IR drop were
+not run on run H.

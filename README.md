@@ -16,8 +16,9 @@ routing. Run F routed run E's tree with a new global-route stage and closed setu
 SS, the command's `slack` check passes in all modes). The project's clock-tree check, corrected to
 read extracted parasitics, fails on run F with 385.8 ps of insertion and 94.3 ps of skew. Run H,
 the flow of the current scripts from synthesis on the first-freeze RTL, placed the frozen die
-and finished global routing at -10.1 ps on the estimate after 6,417 hold buffers. Its detailed
-routing was still running at the end of this session, so it has no sign-off
+and finished global routing at -10.1 ps on the estimate after 6,417 hold buffers. It routed with 0
+violations and passes the outline check (52.75%), and its ECO stage met setup and hold in `func`.
+A partial sign-off of run H fails in `mbist` and `scan` timing and on 49 slew pins
 (`runs/closure.rst`). Each miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
