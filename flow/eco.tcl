@@ -9,7 +9,8 @@ read_sdc $::env(SDC)
 set block      [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set rules      $platform/rcx_patterns.rules
-set log        [open $report_dir/eco.rpt w]
+set mode       $::env(MODE)
+set log        [open $report_dir/eco_$mode.rpt w]
 
 # ============================================================================
 # Procedures
@@ -31,8 +32,8 @@ proc figures {tag} {
         hold_ff  [sta::worst_slack -corner fast -min] \
         slew     [sta::max_slew_violation_count] \
         cap      [sta::max_capacitance_violation_count]]
-    set line [format "eco: %-9s setup_ss %7.1f  tns_ss %9.1f  hold_ss %7.1f  hold_ff %7.1f  slew %5d  cap %5d" \
-        $tag {*}[dict values $values]]
+    set line [format "eco: %-5s %-9s setup_ss %7.1f  tns_ss %9.1f  hold_ss %7.1f  hold_ff %7.1f  slew %5d  cap %5d" \
+        $::mode $tag {*}[dict values $values]]
     puts $line
     puts $::log $line
     return $values
@@ -174,7 +175,7 @@ proc wire_prints {} {
 # ============================================================================
 # Routed database as read
 # ============================================================================
-extract $report_dir/eco_routed.spef
+extract $report_dir/eco_routed_$mode.spef
 set start [figures routed]
 set setup_floor [expr {min(0.0, [dict get $start setup_ss])}]
 set hold_floor  [expr {min(0.0, min([dict get $start hold_ss], [dict get $start hold_ff]))}]

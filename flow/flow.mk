@@ -176,10 +176,29 @@ $(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/8_2_scan.odb $(FLOW_DIR)/grt.sig
 	    QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/global_route.tcl,9_grt)
 
+# Test modes on the global routes, each in a session of its own
+$(FLOW_DIR)/grt_mode.sig: flow/grt_mode.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,$(SIGNAL_LAYERS) $(TRUNK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(GRT_HOLD_MARGIN) MAX_WIRE_UM=$(MAX_WIRE_UM) \
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN))
+
+$(FLOW_DIR)/9_1_grt_mbist.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/grt_mode.sig
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=mbist SDC=constraints/mbist.sdc REPORT_DIR=$(REPORT_DIR) \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) TRUNK_LAYERS=$(TRUNK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) \
+	    HOLD_MARGIN=$(GRT_HOLD_MARGIN) MAX_WIRE_UM=$(MAX_WIRE_UM) \
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN) \
+	    $(OPENROAD) -no_splash -exit flow/grt_mode.tcl,9_1_grt_mbist)
+
+$(FLOW_DIR)/9_2_grt_scan.odb: $(FLOW_DIR)/9_1_grt_mbist.odb $(FLOW_DIR)/grt_mode.sig
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=scan SDC=constraints/scan.sdc REPORT_DIR=$(REPORT_DIR) \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) TRUNK_LAYERS=$(TRUNK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) \
+	    HOLD_MARGIN=$(GRT_HOLD_MARGIN) MAX_WIRE_UM=$(MAX_WIRE_UM) \
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN) \
+	    $(OPENROAD) -no_splash -exit flow/grt_mode.tcl,9_2_grt_scan)
+
 $(FLOW_DIR)/drt.sig: flow/detail_route.tcl FORCE
 	$(call sign)
 
-$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/drt.sig
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_2_grt_scan.odb $(FLOW_DIR)/drt.sig
 	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR) \
 	    $(OPENROAD) -no_splash -exit flow/detail_route.tcl,10_route)
 
@@ -195,9 +214,21 @@ ECO_ROUTE         ?= 0
 $(FLOW_DIR)/eco.sig: flow/eco.tcl flow/setup.tcl $(SDC_FILES) FORCE
 	$(call sign,THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE))
 
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/eco.sig
+# One session a mode, the test modes first: each keeps its own mode's floors,
+# and mission mode, swapped last, is the one with the least setup to spare.
+$(FLOW_DIR)/10_0_eco_mbist.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/eco.sig
 	@mkdir -p $(REPORT_DIR)
-	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=mbist SDC=constraints/mbist.sdc REPORT_DIR=$(REPORT_DIR) \
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 $(OPENROAD) -no_splash -exit flow/eco.tcl,10_0_eco_mbist)
+	@grep "^eco:" $(LOG_DIR)/10_0_eco_mbist.log
+
+$(FLOW_DIR)/10_1_eco_scan.odb: $(FLOW_DIR)/10_0_eco_mbist.odb $(FLOW_DIR)/eco.sig
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=scan SDC=constraints/scan.sdc REPORT_DIR=$(REPORT_DIR) \
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 $(OPENROAD) -no_splash -exit flow/eco.tcl,10_1_eco_scan)
+	@grep "^eco:" $(LOG_DIR)/10_1_eco_scan.log
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_1_eco_scan.odb $(FLOW_DIR)/eco.sig
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=func SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
 	    THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
 	@grep "^eco:" $(LOG_DIR)/10_eco.log
 

@@ -82,6 +82,11 @@ report_worst_slack -max
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_PASSES)
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+# Hold repair adds thousands of delay cells after the electrical repair, and
+# run H's routed design had 49 pins over the slew limit, so slew and load are
+# repaired again behind them.
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

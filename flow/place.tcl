@@ -15,6 +15,32 @@ estimate_parasitics -placement
 # must stay constant (flop set pins, the synchronizers' first D, two ports),
 # so each load gets a tie cell of its own next to it.
 buffer_ports
+
+# buffer_ports leaves out inputs that mission mode holds by case analysis
+# (scan_en, test_mode), so any input whose net still reaches more than one
+# buffer gets its port buffer here, beside the pin.
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}
+        || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
+    if {[llength $iterms] == 1
+        && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name [$bterm getName]_port_buffer
+    puts "place: port buffer on [$bterm getName] for [llength $iterms] loads"
+}
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_design
