@@ -32,7 +32,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     if {[llength $iterms] == 1
-        && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         continue
     }
     lassign [$bterm getFirstPinLocation] found x y
