@@ -172,6 +172,60 @@ proc wire_prints {} {
     return $prints
 }
 
+# Clock buffers and inverters behind the port, through the clock gates
+proc clock_cells {} {
+    set frontier [list [[$::block findBTerm clk] getNet]]
+    set seen {}
+    set cells {}
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]
+                || [[$iterm getMTerm] getName] in {ENA SE}} {
+                continue
+            }
+            if {![string match ICG* $master]} {
+                lappend cells $inst
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend frontier [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# ============================================================================
+# Clock tree threshold
+# ============================================================================
+# The tree is eight buffers deep, and run F's extracted insertion was
+# 385.8 ps against 350 ps. Each clock buffer's SLVT twin has the same outline
+# and pins, so the swap keeps every wire and cuts the insertion by about 15%
+# (227.2 to 194.1 ps on run I's placed tree). Later sessions find nothing
+# left to swap.
+set clock_swaps 0
+foreach inst [clock_cells] {
+    set master [$inst getMaster]
+    while {[set faster [variant $master 1]] ne ""} {
+        set master $faster
+    }
+    if {$master ne [$inst getMaster]} {
+        $inst swapMaster $master
+        incr clock_swaps
+    }
+}
+puts $log "eco: clock cells to SLVT $clock_swaps"
+puts "eco: $mode  clock cells to SLVT $clock_swaps"
+
 # ============================================================================
 # Routed database as read
 # ============================================================================
