@@ -58,8 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rst_core",
-      "+test=rst_axi",
+      "+test=resets",
       "+test=rst_min +first=core +access_in_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=rst_min +first=axi +verilator+rand+reset+2 +verilator+seed+12",
       "+test=rst_min +first=both +verilator+rand+reset+2 +verilator+seed+13",
@@ -67,7 +66,6 @@
       "+test=bist",
       "+test=bist_fault +mem_fault=u_hist_a3_s1:182:90:1 +expect_macro=13 +expect_addr=182",
       "+test=edges",
-      "+test=divphase",
       "+test=doppler"
     ]
   },

@@ -79,7 +79,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - Each history slot has a valid flag, cleared by ``rst_n`` and BIST and set when the last
        word of a symbol is written. Lags to invalid slots are skipped, and a pass needs two
        valid symbols.
-     - ``test=rst_core``, ``test=rst_min``, four-state reset simulation
+     - ``test=resets``, ``test=rst_min``, four-state reset simulation
    * - DR-6
      - A reset on the divider's enable flop either stops ``axi_clk`` while the reset is asserted,
        so the AXI slave sees no edge and stays unknown, or with a reset value of 1 runs the
@@ -88,8 +88,8 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - The enable flop has no reset and takes the sampled phase AND NOT its own value. The
        minimum ``axi_rst_n`` covers the divider's alignment and two ``axi_clk`` periods
        (section 9.2).
-     - four-state reset simulation with each reset alone and both together, ``test=divphase``,
-       ``test=rst_axi``, ``test=rst_min``
+     - four-state reset simulation with each reset alone and both together, ``test=resets``,
+       ``test=rst_min``
    * - DR-7
      - A BIST start in the middle of a pass switches the collars while ``sinr_valid`` stays high
        with March data, and the run leaves all tables at zero. With the collar select held by
@@ -201,7 +201,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
        applies it to the taps in swapped order, which gives the pair's weights from words the
        table already holds (section 6.7). It covers the first pass after a reset or BIST and the
        first pass of every burst.
-     - ``test=workload`` and ``test=rst_core`` (first pass after a reset), ``test=edges`` (first
+     - ``test=workload`` and ``test=resets`` (first pass after a reset), ``test=edges`` (first
        pass of the second burst, and of edge_k0_0 with the TRS on 5 and 9), model unit checks
    * - DR-18
      - ``mbist_start`` held high through ``rst_n`` meets sampling flops that reset to 0. At the
@@ -219,7 +219,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - low
      - The specification states the behaviour, and the integration notes require the modem's
        phase. The RTL is unchanged.
-     - ``test=divphase`` (phase stuck high and stuck low), four-state reset simulation
+     - ``test=resets`` (phase stuck high and stuck low), four-state reset simulation
    * - DR-20
      - The strobe of a slot follows the last RE of its second TRS symbol while that symbol's last
        word is still in the pipeline. Checking the pass conditions when the strobe arrives finds
@@ -227,7 +227,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - medium
      - Only the overrun check is made when the strobe arrives. The pass conditions are checked
        at the start decision, after the symbol in progress has ended (section 3.2).
-     - ``test=workload`` (first pass of the case), ``test=rst_core``
+     - ``test=workload`` (first pass of the case), ``test=resets``
 
    * - DR-21
      - After a slot strobe, the first RE of the next TRS symbol was accepted in the cycles before
@@ -236,7 +236,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - high
      - The ingest holds a new symbol's first RE while a pass is running or pending
        (``pass_busy``).
-     - ``test=workload`` (found there), ``test=rst_core``, ``test=edges``, ``test=doppler``
+     - ``test=workload`` (found there), ``test=resets``, ``test=edges``, ``test=doppler``
    * - DR-22
      - ``fft_ready``, ``sinr_valid`` and ``rlm_valid`` stayed high in the cycle between the
        asynchronous assertion of ``rst_n`` and the first clock edge of the reset, so a transfer
@@ -264,7 +264,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
        The gate changes only at ``axi_clk`` edges and agrees with the slave's synchronized reset at
        each of them, so no transfer is taken in reset. The readies rise at most one ``axi_clk``
        period later than before.
-     - ``test=rst_min``, ``test=rst_axi``, placed port timing in ``runs/timing_closure.rst``
+     - ``test=rst_min``, ``test=resets``, placed port timing in ``runs/timing_closure.rst``
    * - DR-25
      - The second stage of the core reset synchronizer drove about 6,000 flops through up to 16
        buffers (about 1,050 ps), and 172 endpoints in every unit missed setup by up to 279 ps.
@@ -272,7 +272,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - The synchronizer has a third stage with one copy for each unit, all following the single
        second stage. The first stage still feeds exactly one flop. Each reset releases one
        ``clk`` edge later than with two stages.
-     - ``test=rst_min``, ``test=rst_core``, placed timing in ``runs/timing_closure.rst``
+     - ``test=rst_min``, ``test=resets``, placed timing in ``runs/timing_closure.rst``
    * - DR-26
      - A table request in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when
        ``rst_n`` pulses is never aborted, and the core side waits for the request to drop, so the
@@ -283,7 +283,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - Ruled out. ``clk_div_phase`` must alternate at every edge of a reset (section 9.1), so
        ``axi_clk`` has an edge while the core is in reset and the AXI side aborts the request
        with SLVERR. The RTL is unchanged.
-     - every run (phase alternating and an ``axi_clk`` edge in each reset), ``test=divphase``
+     - every run (phase alternating and an ``axi_clk`` edge in each reset), ``test=resets``
        (table reads with ``axi_clk`` stopped 0 to 11 cycles after their start, then the phase
        back and a minimum core reset; each read answered)
    * - DR-27
@@ -293,7 +293,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - medium
      - None needed. The reset ends the partial symbol, and REs before the next ``fft_first``
        are ignored (section 3.1).
-     - ``test=rst_core`` (STATUS, DOPPLER and NOISE at their reset values after the rest, a
+     - ``test=resets`` (STATUS, DOPPLER and NOISE at their reset values after the rest, a
        strobe dropped without overrun, then the symbol again and every later symbol and pass
        against the model)
    * - DR-28
@@ -315,7 +315,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - None needed. Section 8 gives the edge rule (sampled phase AND NOT the divider flop), and
        the testbench now checks it at the ports.
      - every run (AXI outputs change only at the ``axi_clk`` edges of the rule, or fall when
-       ``axi_rst_n`` is asserted), ``test=divphase`` (phase stuck high and low)
+       ``axi_rst_n`` is asserted), ``test=resets`` (phase stuck high and low)
    * - DR-30
      - A slot strobe arrives during the ingest of a symbol, a second one while that pass is
        pending, one during a pass and one in the cycle of ``rlm_valid``. A pass started at the
@@ -408,7 +408,7 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
      - medium
      - The first update after ``rst_n`` that passes the gate loads ``theta = phi`` and
        ``omega = 0`` (section 6.6). BIST and burst gaps keep the loop state.
-     - ``test=workload``, ``test=rst_core`` (DOPPLER after the first update against the model),
+     - ``test=workload``, ``test=resets`` (DOPPLER after the first update against the model),
        model unit checks
    * - DR-38
      - The specification had the loop update in the cycle of the symbol's last write, which two
@@ -461,11 +461,11 @@ The runs named above are listed below with what they check.
    * - every run
      - AXI outputs change only at ``axi_clk`` edges, ``clk_div_phase`` alternates and
        ``axi_clk`` has an edge in every reset
-   * - ``test=rst_core``
+   * - ``test=resets``
      - ``rst_n`` in mid-traffic and after RE 2,000 of a symbol whose rest follows without
-       ``fft_first``, then the passes that follow against the model
-   * - ``test=rst_axi``
-     - ``axi_rst_n`` during a pass, which finishes, and the configuration replayed
+       ``fft_first``, then the passes that follow against the model; ``axi_rst_n`` during a later
+       pass, which finishes, and the configuration replayed; ``clk_div_phase`` stuck high and
+       stuck low during the last pass; table reads over a stopped ``axi_clk`` and a core reset
    * - ``test=rst_min``
      - each reset at its minimum length, alone and together, from random start states and in each
        cycle of a table handshake, with an access in the first cycle after the release
@@ -482,9 +482,6 @@ The runs named above are listed below with what they check.
    * - ``test=edges``
      - k0 = 0 with the TRS on symbols 5 and 9, and k0 = 3 as two TRS bursts 10 ms apart, against
        the model
-   * - ``test=divphase``
-     - ``clk_div_phase`` alternating, stuck high and stuck low; table reads over a stopped
-       ``axi_clk`` and a core reset
    * - ``test=doppler``
      - Doppler steps to +1.6 kHz and -1.6 kHz, DOPPLER register after each symbol, bin settling,
        loop update time, directed symbols at the quality gate and a TRS pair on 6 and 10

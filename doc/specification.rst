@@ -1057,9 +1057,11 @@ the BIST's per-macro compare sits in the collars of the pilot history and coeffi
 ===============
 
 The bit-exact model generates the stimulus and expected outputs of the self-checking testbench.
-The testbench runs are ``test=workload``, ``test=rst_core``, ``test=rst_axi``, ``test=rst_min``,
-``test=tables``, ``test=bist``, ``test=edges``, ``test=divphase`` and ``test=doppler``. The
-``edges`` run carries a TRS on symbols 5 and 9 (k0 = 0) and two TRS bursts 10 ms apart (k0 = 3).
+The testbench runs are ``test=workload``, ``test=resets``, ``test=rst_min``, ``test=tables``,
+``test=bist``, ``test=edges`` and ``test=doppler``. The ``resets`` run applies ``rst_n`` in one
+pass and ``axi_rst_n`` in a later one, then holds ``clk_div_phase`` high and low during its last
+pass. The ``edges`` run carries a TRS on symbols 5 and 9 (k0 = 0) and two TRS bursts 10 ms apart
+(k0 = 3).
 The ``doppler`` run steps the shift to +1.6 kHz and to -1.6 kHz, bounds the loop update time, and
 ends with directed symbols that the gate must skip and a pair on symbols 6 and 10. Separate
 scripts run the BIST fault simulation (``tests/bist``), the scan shift simulation through all 12

@@ -86,10 +86,8 @@ CASES = (
     Case("edge_k0_3",    8,       18,   1007, 3,  5,     32,     EDGE_3_SCENARIO,   (3, 5), history=True,
          slots=BURST_SLOTS),
     Case("doppler_step", 72,      4,    611,  2,  6,     -160,   STEP_SCENARIO,     (71,), steps=STEP_SYMBOLS),
-    Case("rst_core",     10,      0,    423,  1,  5,     -160,   WORKLOAD_SCENARIO, odd_symbols(10),
-         core_resets=(4,)),
-    Case("rst_axi",      10,      0,    423,  1,  5,     -160,   WORKLOAD_SCENARIO, odd_symbols(10),
-         axi_resets=(4,)),
+    Case("resets",       10,      0,    423,  1,  5,     -160,   WORKLOAD_SCENARIO, (3, 5, 7, 9),
+         core_resets=(4,), axi_resets=(8,)),
 )
 
 

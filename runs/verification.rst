@@ -284,7 +284,7 @@ Gate simulation and timing were not run for this change.
 
 Coverage stays at 99.37% of lines and 98.60% of branches, and the draw caught 100% of the general
 and 90% of the control mutants. The two survivors are those of section 5, with the same answers.
-=======
+
 8 Doppler range change
 ======================
 
@@ -361,3 +361,93 @@ Unit               Cells before  Cells after  Change  Placed slack alone
 
 The estimator grows most, by the coarse and refined phase registers and adders and the zero test
 of R2. The flow beyond synthesis was not run on this RTL.
+
+9 Bench run time
+================
+
+The bench check of commit ``62b2bcf`` reported::
+
+    note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+
+A profile of the workload run (gprof on a Verilator build with ``--prof-cfuncs``, otherwise
+built as the bench check builds it) puts 76% of the time in the RTL's blocks and 22% in
+Verilator's scheduling of them. The testbench's own blocks take 0.5%, and the carry-save products
+of the four correlators alone take 15%. A build whose clock process had no separate sample point
+ran no faster. The RTL simulates at 60,000 to 90,000 cycles a second, so the time follows the
+simulated cycles, and about 24 passes of 91,727 cycles made up 70% of them. The table loads at
+the start of each case, 2,576 AXI writes, made up another 8%.
+
+Three changes shorten the runs without removing a check.
+
+* ``rst_core`` and ``rst_axi`` played the workload stimulus, and until their resets they repeated
+  the workload run cycle for cycle. Both resets are now applied in one run, ``test=resets``, on a
+  case with a core reset before symbol 4 and an AXI reset before symbol 8. The AXI reset leaves
+  the expected results unchanged. The case has no strobe after symbol 1, so the core reset still
+  cuts a pass that reads four valid history symbols. The model gives the passes of the new case the
+  results of passes 1 to 4 of the old ``rst_core`` case, and the same DOPPLER and NOISE after every
+  symbol. The pass left out is pass 0 of the old ``rst_core``, which equalled pass 0 of the
+  workload. The old ``rst_axi`` checked three passes after its reset and the new run checks one,
+  the pass that runs on the replayed configuration. The two others had the expected results of
+  passes 3 and 4 of the workload.
+* The checks of ``divphase`` run in the last pass of ``test=resets`` (the divider phase held high
+  and then low) and after its last pass (table reads over a stopped ``axi_clk``, then a core
+  reset). ``divphase`` loaded its own case and ran a pass only for them.
+* The AXI master starts a transfer in the time step in which the previous one ended, because a
+  transfer always ends at the drive point of an ``axi_clk`` edge. It used to wait one more
+  ``axi_clk`` period, so a case now starts its first symbol at cycle 23,665 instead of 28,815
+  (reset and table load). The cut sweep of ``rst_min`` measured its span from one such write. The
+  write now reads 10 cycles instead of 12, and the sweep runs to 6 cycles after the write's end
+  instead of 4, so it still covers the same 16 offsets.
+
+The figures are unchanged. The messages of every other run are the same as before apart from cycle
+numbers, including the outcomes of the BIST start sweep and of the twelve reads over a stopped
+``axi_clk``. Two copies of the RTL showed that the moved checks still fail a wrong design. With
+the divider flop taking the phase without its own feedback, ``test=resets`` failed with 15 errors
+once the phase was held high ("AXI outputs changed from 1c000001f87 to 18000001f87 at a clk edge
+that is no axi_clk edge"). With ``rst_n`` AND ``axi_rst_n`` feeding the core reset synchronizer it
+failed at the AXI reset ("the pass stopped during the AXI reset").
+
+The simulated cycles of each run are listed below.
+
+==============================  ============  ============
+Run                             Before        After
+==============================  ============  ============
+``workload``                    522,742       517,592
+``rst_core``                    480,262
+``rst_axi``                     522,742
+``divphase``                    128,304
+``resets``                                    383,738
+``rst_min`` (core, axi, both)   22,427,       19,291,
+                                20,065,       17,157,
+                                19,851        16,999
+``tables``                      255,049       246,559
+``bist``                        286,098       275,476
+``bist_fault``                  5,545         5,453
+``edges``                       473,406       463,106
+``doppler``                     405,653       400,497
+All runs                        3,142,144     2,345,868
+==============================  ============  ============
+
+The wall times varied by about 20% from run to run on the shared machine. Three rounds of every
+run, one process at a time and each run of the old bench next to its new counterpart, took 47.8 s
+for the old twelve runs and 36.0 s for the new ten on average (42.9 s and 32.3 s in the fastest
+round). A bench check made before the change to the cut sweep gave 32.7 s with the load average
+at about 6.
+
+``signoff run signoff/ancud_ce.toml --only lock,design,bench,coverage,mutants``::
+
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        13 of 13 items passed, 74 s
+    PASS  coverage     3 of 3 items passed, 79 s
+    PASS  mutants      2 of 2 items passed, 372 s
+            note: survivor 102 (control): rtl/time_interp.sv:153: g_lane[1].u_time_interp.stage1_valid stuck at 1
+            note: survivor 103 (control): rtl/doppler_est.sv:285: 'step_q == STORE_POWER' stuck at 1 ...
+    figures: bench_slot_cycles=91727 bench_bist_cycles=2567 bench_doppler_settle_symbols_0=23
+             bench_doppler_settle_symbols_1=27 bench_update_cycles=157
+
+The runs took 36.7 s in all (``rtl_simulation_s``), under the 40 s of the bench check, so it
+printed no note. The machine was shared with a flow run. Coverage stays at 99.35% of lines (2,302 of 2,317) and 98.05% of
+branches (803 of 819), and the draw caught 100% of the general and 90% of the control mutants. The
+survivors are those of section 8, with the same answers.
+
+Gate simulation was not run, because no netlist of the current RTL was built for it.

@@ -31,7 +31,7 @@ module ancud_ce_tb;
   // cycles before the next symbol can end.
   localparam int UPDATE_WAIT    = 1000;
 
-  // rst_core cuts the marked symbol after this many REs
+  // The core reset cuts its marked symbol after this many REs
   localparam int PARTIAL_RES    = 2001;
 
   localparam logic [1:0]  OKAY          = 2'b00;
@@ -244,6 +244,7 @@ module ancud_ce_tb;
   bit            axi_read_lock;
   bit            axi_skew;
   longint        write_accept_cycle;
+  realtime       axi_free_time;
 
   // ==========================================================================
   // Error report and verdict
@@ -485,7 +486,9 @@ module ancud_ce_tb;
   // Valids are driven at the falling clk edge after an axi_clk edge and held
   // for the whole axi_clk period. A transfer is dropped when axi_rst_n falls,
   // as the master shares that reset. With now set the caller is already at
-  // the drive point of an axi_clk edge.
+  // the drive point of an axi_clk edge. A transfer called in the time step in
+  // which the last one ended starts at once, because every transfer ends at
+  // such a drive point.
   function automatic int response_limit(input logic [15:0] addr);
     return table_of(addr) < 0 ? 2 : 8;
   endfunction
@@ -513,7 +516,7 @@ module ancud_ce_tb;
     w_done   = 1'b0;
     waited   = 0;
     response_wait = 0;
-    if (!now) begin
+    if (!now && $realtime != axi_free_time) begin
       wait_axi_drive();
     end
 
@@ -566,6 +569,7 @@ module ancud_ce_tb;
     axi_wvalid     = 1'b0;
     axi_bready     = 1'b0;
     axi_write_lock = 1'b0;
+    axi_free_time  = $realtime;
   endtask
 
   task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
@@ -586,7 +590,7 @@ module ancud_ce_tb;
     ar_done = 1'b0;
     waited  = 0;
     response_wait = 0;
-    if (!now) begin
+    if (!now && $realtime != axi_free_time) begin
       wait_axi_drive();
     end
 
@@ -627,6 +631,7 @@ module ancud_ce_tb;
     axi_arvalid   = 1'b0;
     axi_rready    = 1'b0;
     axi_read_lock = 1'b0;
+    axi_free_time = $realtime;
   endtask
 
   task automatic write_expect(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
@@ -1238,19 +1243,19 @@ module ancud_ce_tb;
   endtask
 
   // ==========================================================================
-  // rst_core and rst_axi
+  // Resets and divider phase
   // ==========================================================================
-  // The reset falls in the middle of the pass started by the last strobe
-  // before the marked symbol, while that symbol waits at the FFT port.
-  task automatic wait_mid_pass(input int pass);
+  // Each reset falls in the middle of the pass started by the last strobe
+  // before its marked symbol, while that symbol waits at the FFT port.
+  task automatic wait_pass_output(input int pass, input int count);
     int waited;
     waited = 0;
-    while (!(pass_index == pass && pass_open && re_index >= RES_PER_SLOT / 2) && waited < 600000) begin
+    while (!(pass_index == pass && pass_open && re_index >= count) && waited < 600000) begin
       @(drive_point);
       waited++;
     end
     if (waited >= 600000) begin
-      report_error($sformatf("pass %0d never reached its middle", pass));
+      report_error($sformatf("pass %0d never reached output %0d", pass, count));
     end
   endtask
 
@@ -1360,7 +1365,7 @@ module ancud_ce_tb;
 
     // Core reset with the rest of the symbol offered
     @(drive_point);
-    $display("cycle %0d: rst_core: core reset after RE %0d of symbol %0d, rest of the symbol without fft_first", cycle,
+    $display("cycle %0d: resets: core reset after RE %0d of symbol %0d, rest of the symbol without fft_first", cycle,
              cut - 1, symbol);
     assert_reset(RESET_CORE);
     rest  = 0;
@@ -1403,49 +1408,185 @@ module ancud_ce_tb;
     if (pass_open) begin
       report_error($sformatf("a pass started on the partial symbol %0d", symbol));
     end
-    $display("cycle %0d: rst_core: partial symbol %0d dropped, sending it again", cycle, symbol);
+    $display("cycle %0d: resets: partial symbol %0d dropped, sending it again", cycle, symbol);
   endtask
 
-  task automatic run_reset_case(input string name, input bit core);
-    int symbol;
-    int pass;
-    watchdog_limit = 800000;
-    fft_gaps = 1'b0;
-    start_case(name, 1'b0);
-    figure_pass = -1;
-    symbol = marked_symbol(core ? 1 : 2);
-    if (symbol < 0) begin
-      report_error($sformatf("case %s marks no reset", name));
-      finish_run();
+  // A table read is started, axi_clk is stopped offset cycles later, and the
+  // phase comes back for a core reset of minimum length. The read must still
+  // be answered, with its entry or with SLVERR, because axi_clk runs during
+  // the reset and the AXI side sees the core in reset.
+  task automatic read_over_stop(input int offset, input int entry, output bit refused);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+
+    wait_axi_drive();
+    axi_stall_allowed = 1'b1;
+    fork
+      axi_read(eesm_addr(entry), data, resp, done, 1'b1);
+      begin
+        repeat (offset) @(drive_point);
+        phase_mode = PHASE_LOW;
+        wait_cycles(24);
+        phase_mode = PHASE_TOGGLE;
+        @(drive_point);
+        hold_reset(RESET_CORE, CORE_RESET_MIN, AXI_RESET_MIN);
+      end
+    join
+    axi_stall_allowed = 1'b0;
+
+    $display("cycle %0d: table read with axi_clk stopped %0d cycles after its start: response %0d, data %08h", cycle,
+             offset, resp, data);
+    refused = done && resp === SLVERR;
+    if (!done || !((resp === OKAY && data === eesm_image[entry]) || (resp === SLVERR && data === 32'h0))) begin
+      report_error($sformatf("table read over a stopped axi_clk and a core reset at %0d: %08h, response %0d", offset,
+                             data, resp));
     end
+  endtask
+
+  // Runs in the pass given, after its first 2,000 outputs
+  task automatic divider_phase_in_pass(input int pass);
+    logic [31:0] data;
+    logic [31:0] scramble;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          read_done;
+    bit          write_done;
+    logic [40:0] frozen;
+    int          outputs;
+
+    wait_pass_output(pass, 2000);
+    note_step($sformatf("divider phase stuck high, then low, in pass %0d", pass));
+    scramble = init_value(ADDR_SCRAMBLE, 32'h0);
+
+    // Phase stuck high keeps axi_clk at half rate
+    phase_mode = PHASE_HIGH;
+    wait_cycles(8);
+    check_reg(ADDR_ID, BLOCK_ID);
+    write_reg(ADDR_ICI_RATIO23, 32'h1234_5678);
+    check_reg(ADDR_ICI_RATIO23, 32'h1234_5678);
+    write_reg(ADDR_ICI_RATIO23, init_value(ADDR_ICI_RATIO23, 32'h0));
+    check_reg(ADDR_SCRAMBLE, scramble);
+
+    // Phase stuck low stops axi_clk, not the core
+    wait_axi_drive();
+    phase_mode = PHASE_LOW;
+    wait_cycles(4);
+    if (axi_edge_next) begin
+      report_error("bench divider mirror still expects axi_clk edges");
+    end
+    axi_stall_allowed = 1'b1;
+    outputs = re_index;
+    frozen  = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata};
+    fork
+      axi_read(ADDR_ID, data, read_resp, read_done, 1'b1);
+      axi_write(ADDR_SCRAMBLE, scramble ^ 32'h155, 4'hF, write_resp, write_done, 1'b1);
+      begin
+        repeat (300) begin
+          @(sample_point);
+          if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata}
+              !== frozen) begin
+            report_error("AXI outputs changed while axi_clk was stopped");
+            frozen = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata};
+          end
+          if (read_done || write_done) begin
+            report_error("AXI answered while axi_clk was stopped");
+          end
+        end
+        if (re_index < outputs + 100) begin
+          report_error($sformatf("%0d outputs in 300 cycles with axi_clk stopped", re_index - outputs));
+        end
+
+        // Phase back to normal
+        @(drive_point);
+        phase_mode = PHASE_TOGGLE;
+      end
+    join
+    axi_stall_allowed = 1'b0;
+    if (!read_done || read_resp !== OKAY || data !== BLOCK_ID) begin
+      report_error($sformatf("read held over the stopped axi_clk: %08h, response %0d", data, read_resp));
+    end
+    if (!write_done || write_resp !== OKAY) begin
+      report_error($sformatf("write held over the stopped axi_clk: response %0d", write_resp));
+    end
+    check_reg(ADDR_SCRAMBLE, scramble ^ 32'h155);
+    write_reg(ADDR_SCRAMBLE, scramble);
+    if (pass_index != pass || !pass_open) begin
+      report_error($sformatf("pass %0d ended before the divider checks were done", pass));
+    end
+  endtask
+
+  // Needs an idle core
+  task automatic reads_over_stopped_clock();
+    int refusals;
+    bit refused;
+
+    note_step("table reads over a stopped axi_clk, then a core reset");
+    write_reg(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1 << PASS_BUSY, OKAY);
+    refusals = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      read_over_stop(offset, 5 * offset, refused);
+      refusals += int'(refused);
+    end
+    if (refusals == 0) begin
+      report_error("no table read met the core reset; the stopped axi_clk check proves nothing");
+    end
+    read_expect(eesm_addr(60), eesm_image[60], 32'hFFFF_FFFF, OKAY);
+  endtask
+
+  function automatic int pass_before(input int symbol);
+    int pass;
     pass = -1;
     for (int i = 0; i < symbol; i++) begin
       pass += int'(sched_memory[i][0]);
     end
+    return pass;
+  endfunction
+
+  // The workload stimulus with a core reset in its first pass and an AXI
+  // reset two passes later. The AXI reset leaves the expected results
+  // unchanged, so both fit in one case. The last pass runs with the divider
+  // phase stuck high and then low, and the idle block ends with table reads
+  // over a stopped axi_clk.
+  task automatic run_resets();
+    int core_symbol;
+    int axi_symbol;
+    int core_pass;
+    int axi_pass;
+    watchdog_limit = 800000;
+    fft_gaps = 1'b0;
+    start_case("resets", 1'b0);
+    figure_pass = -1;
+    core_symbol = marked_symbol(1);
+    axi_symbol  = marked_symbol(2);
+    core_pass   = pass_before(core_symbol);
+    axi_pass    = pass_before(axi_symbol);
+    if (core_pass < 0 || axi_pass <= core_pass || axi_pass >= case_passes - 1) begin
+      report_error($sformatf("case resets marks the core reset at symbol %0d and the AXI reset at %0d", core_symbol,
+                             axi_symbol));
+      finish_run();
+    end
     fork
       begin
-        if (core) begin
-          play_symbols(0, symbol - 1);
-          cut_symbol(symbol, PARTIAL_RES);
-          play_symbols(symbol, case_symbols - 1);
-        end
-        else begin
-          play_symbols(0, case_symbols - 1);
-        end
+        play_symbols(0, core_symbol - 1);
+        cut_symbol(core_symbol, PARTIAL_RES);
+        play_symbols(core_symbol, case_symbols - 1);
       end
       begin
-        wait_mid_pass(pass);
-        $display("cycle %0d: %s reset at output %0d of pass %0d, before symbol %0d", cycle, name, re_index, pass,
-                 symbol);
-        if (core) begin
-          core_reset_mid_pass();
-        end
-        else begin
-          axi_reset_mid_pass(pass);
-        end
+        wait_pass_output(core_pass, RES_PER_SLOT / 2);
+        $display("cycle %0d: core reset at output %0d of pass %0d, before symbol %0d", cycle, re_index, core_pass,
+                 core_symbol);
+        core_reset_mid_pass();
+        wait_pass_output(axi_pass, RES_PER_SLOT / 2);
+        $display("cycle %0d: AXI reset at output %0d of pass %0d, before symbol %0d", cycle, re_index, axi_pass,
+                 axi_symbol);
+        axi_reset_mid_pass(axi_pass);
+        divider_phase_in_pass(case_passes - 1);
       end
     join
     finish_case();
+    reads_over_stopped_clock();
   endtask
 
   // ==========================================================================
@@ -1861,12 +2002,13 @@ module ancud_ce_tb;
       write_reg(ADDR_SCRAMBLE, 32'h0);
     end
 
-    // Length of a table write, for the cuts below
+    // Length of a table write, for the cuts below, which go on to 6 cycles
+    // after its end
     axi_skew = 1'b0;
     write_accept_cycle = -1;
     start = cycle;
     write_expect(eesm_addr(entry), 32'h0, 4'hF, OKAY);
-    span = int'(cycle - start) + 4;
+    span = int'(cycle - start) + 6;
     $display("table write takes %0d cycles, cuts span %0d cycles", int'(cycle - start), span);
 
     // Resets in each cycle of a register and a table transfer
@@ -2563,137 +2705,6 @@ module ancud_ce_tb;
   endtask
 
   // ==========================================================================
-  // divphase
-  // ==========================================================================
-  // A table read is started, axi_clk is stopped offset cycles later, and the
-  // phase comes back for a core reset of minimum length. The read must still
-  // be answered, with its entry or with SLVERR, because axi_clk runs during
-  // the reset and the AXI side sees the core in reset.
-  task automatic read_over_stop(input int offset, input int entry, output bit refused);
-    logic [31:0] data;
-    logic [1:0]  resp;
-    bit          done;
-
-    wait_axi_drive();
-    axi_stall_allowed = 1'b1;
-    fork
-      axi_read(eesm_addr(entry), data, resp, done, 1'b1);
-      begin
-        repeat (offset) @(drive_point);
-        phase_mode = PHASE_LOW;
-        wait_cycles(24);
-        phase_mode = PHASE_TOGGLE;
-        @(drive_point);
-        hold_reset(RESET_CORE, CORE_RESET_MIN, AXI_RESET_MIN);
-      end
-    join
-    axi_stall_allowed = 1'b0;
-
-    $display("cycle %0d: table read with axi_clk stopped %0d cycles after its start: response %0d, data %08h", cycle,
-             offset, resp, data);
-    refused = done && resp === SLVERR;
-    if (!done || !((resp === OKAY && data === eesm_image[entry]) || (resp === SLVERR && data === 32'h0))) begin
-      report_error($sformatf("table read over a stopped axi_clk and a core reset at %0d: %08h, response %0d", offset,
-                             data, resp));
-    end
-  endtask
-
-  task automatic run_divider_phase();
-    logic [31:0] data;
-    logic [31:0] scramble;
-    logic [1:0]  read_resp;
-    logic [1:0]  write_resp;
-    bit          read_done;
-    bit          write_done;
-    logic [40:0] frozen;
-    int          outputs;
-    int          refusals;
-    bit          refused;
-
-    watchdog_limit = 300000;
-    fft_gaps = 1'b0;
-    start_case("workload", 1'b0);
-    figure_pass    = -1;
-    passes_allowed = 1;
-    scramble = init_value(ADDR_SCRAMBLE, 32'h0);
-    play_symbols(0, 1);
-    wait_outputs(2000);
-
-    // Phase stuck high keeps axi_clk at half rate
-    phase_mode = PHASE_HIGH;
-    wait_cycles(8);
-    check_reg(ADDR_ID, BLOCK_ID);
-    write_reg(ADDR_ICI_RATIO23, 32'h1234_5678);
-    check_reg(ADDR_ICI_RATIO23, 32'h1234_5678);
-    write_reg(ADDR_ICI_RATIO23, init_value(ADDR_ICI_RATIO23, 32'h0));
-    check_reg(ADDR_SCRAMBLE, scramble);
-
-    // Phase stuck low stops axi_clk, not the core
-    wait_axi_drive();
-    phase_mode = PHASE_LOW;
-    wait_cycles(4);
-    if (axi_edge_next) begin
-      report_error("bench divider mirror still expects axi_clk edges");
-    end
-    axi_stall_allowed = 1'b1;
-    outputs = re_index;
-    frozen  = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata};
-    fork
-      axi_read(ADDR_ID, data, read_resp, read_done, 1'b1);
-      axi_write(ADDR_SCRAMBLE, scramble ^ 32'h155, 4'hF, write_resp, write_done, 1'b1);
-      begin
-        repeat (300) begin
-          @(sample_point);
-          if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata}
-              !== frozen) begin
-            report_error("AXI outputs changed while axi_clk was stopped");
-            frozen = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rdata};
-          end
-          if (read_done || write_done) begin
-            report_error("AXI answered while axi_clk was stopped");
-          end
-        end
-        if (re_index < outputs + 100) begin
-          report_error($sformatf("%0d outputs in 300 cycles with axi_clk stopped", re_index - outputs));
-        end
-
-        // Phase back to normal
-        @(drive_point);
-        phase_mode = PHASE_TOGGLE;
-      end
-    join
-    axi_stall_allowed = 1'b0;
-    if (!read_done || read_resp !== OKAY || data !== BLOCK_ID) begin
-      report_error($sformatf("read held over the stopped axi_clk: %08h, response %0d", data, read_resp));
-    end
-    if (!write_done || write_resp !== OKAY) begin
-      report_error($sformatf("write held over the stopped axi_clk: response %0d", write_resp));
-    end
-    check_reg(ADDR_SCRAMBLE, scramble ^ 32'h155);
-    write_reg(ADDR_SCRAMBLE, scramble);
-    if (pass_index != 0 || !pass_open) begin
-      report_error("pass 0 ended before the divider checks were done");
-    end
-
-    wait_passes(1, 120000);
-    wait_cycles(500);
-
-    // Table reads over a stopped axi_clk and a core reset
-    note_step("divphase: table reads over a stopped axi_clk, then a core reset");
-    write_reg(ADDR_CTRL, 32'h0);
-    read_expect(ADDR_STATUS, 32'h0, 32'h1 << PASS_BUSY, OKAY);
-    refusals = 0;
-    for (int offset = 0; offset < 12; offset++) begin
-      read_over_stop(offset, 5 * offset, refused);
-      refusals += int'(refused);
-    end
-    if (refusals == 0) begin
-      report_error("no table read met the core reset; the stopped axi_clk check proves nothing");
-    end
-    read_expect(eesm_addr(60), eesm_image[60], 32'hFFFF_FFFF, OKAY);
-  endtask
-
-  // ==========================================================================
   // doppler
   // ==========================================================================
   // The loop update after a symbol's last RE holds the next first RE off,
@@ -2865,6 +2876,7 @@ module ancud_ce_tb;
     axi_write_lock     = 1'b0;
     axi_read_lock      = 1'b0;
     axi_skew           = 1'b0;
+    axi_free_time      = -1.0;
     fft_gaps           = 1'b0;
     zero_data          = 1'b0;
     lone_subcarrier    = -1;
@@ -2890,14 +2902,12 @@ module ancud_ce_tb;
 
     case (test)
       "workload":   run_workload();
-      "rst_core":   run_reset_case("rst_core", 1'b1);
-      "rst_axi":    run_reset_case("rst_axi", 1'b0);
+      "resets":     run_resets();
       "rst_min":    run_reset_minimum();
       "tables":     run_tables();
       "bist":       run_bist();
       "bist_fault": run_bist_fault();
       "edges":      run_edges();
-      "divphase":   run_divider_phase();
       "doppler":    run_doppler_step();
       default:      report_error($sformatf("unknown test %s", test));
     endcase

@@ -27,8 +27,7 @@ following table.
 | edge_k0_0 | 4 | 2 | 7 | 0 | 17 | 14 dB | -400 Hz, TRS on symbols 5 and 9 | 1, 3 |
 | edge_k0_3 | 8 | 2 | 18 | 3 | 1007 | 14 dB | 250 Hz, -1,300 Hz from symbol 4 | 3, 5 |
 | doppler_step | 72 | 1 | 4 | 2 | 611 | 0 dB | 300 Hz, +1,600 Hz from symbol 4, -1,600 Hz from symbol 40 | 71 |
-| rst_core | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
-| rst_axi | 10 | 5 | 0 | 1 | 423 | 12 dB | 700 Hz | 1, 3, 5, 7, 9 |
+| resets | 10 | 4 | 0 | 1 | 423 | 12 dB | 700 Hz | 3, 5, 7, 9 |
 
 The TRS slots of edge_k0_3 are slots 18 and 19, then slots 38 and 39, whose numbers in the frame
 are again 18 and 19. The second burst must find no lag partner in the first: symbol 4 makes no loop
@@ -47,9 +46,9 @@ The shifts of doppler_step, +-1,600 Hz, are those of a train at 350 km/h on a 4.
 57 at symbol 27 and 6 at symbol 67 and keeps it to the next step or the end of the case. The loop
 is LOCKED before the second step and still in ACQUIRE at the end of the case. A model or block whose shift aliases beyond +-1 kHz settles on other bins.
 
-The rst_core and rst_axi cases carry the workload stimulus. rst_core adds a core reset (`rst_n`)
-before symbol 4, and rst_axi an AXI reset (`axi_rst_n`) before symbol 4. The counts of every case
-are also in its `counts.hex`.
+The resets case carries the workload stimulus without the strobe after symbol 1, so that its first
+pass already finds four valid history symbols. It adds a core reset (`rst_n`) before symbol 4 and
+an AXI reset (`axi_rst_n`) before symbol 8. The counts of every case are also in its `counts.hex`.
 
 ## 2. Files
 
@@ -112,8 +111,8 @@ usable age 2 symbol, like the first pass of every case, and the Doppler loop res
 An AXI reset (bit 2) must be asserted after the first `sinr_valid` of the pass started by the
 preceding strobe, so that the strobe never meets CTRL.run = 0. The replay consists of every line of
 `axi_init.hex` whose address is below 0x1000, in file order, and it must be finished before the
-first RE of the marked symbol is offered. The expected results of rst_axi equal those of the
-workload, since the pass in progress runs from its own shadow copies.
+first RE of the marked symbol is offered. An AXI reset leaves the expected results unchanged,
+since the pass in progress runs from its own shadow copies.
 
 ## 4. AXI initialisation
 
