@@ -16,6 +16,7 @@ help:
 	@echo "cts grt drt eco final gds final-report layout        flow stages after placement, into the final database and GDS"
 	@echo "own-checks own-faults                                project's own checks of targets signoff does not measure"
 	@echo "handoff handoff-faults handoff-compare pin-order     hand-off views with their read-back, its faults, model against flat"
+	@echo "insertion                                          clock insertion by sink class at SS, TT and FF, for the integration notes"
 	@echo "signoff                                              every result from a clean checkout, signoff in all modes, own checks, hand-off"
 	@echo "unit-timing UNIT=name                                one unit synthesized and placed alone, worst slack"
 	@echo "ci                                                   the continuous-integration test command"

@@ -57,6 +57,18 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/h
 	    $(OPENROAD) -no_splash -exit flow/handoff_model.tcl,model_$*)
 
 # ============================================================================
+# Clock insertion
+# ============================================================================
+# Insertion by sink class at each corner, for the integration notes
+$(HANDOFF_DIR)/insertion_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/insertion.tcl $(SDC_FILES)
+	$(call handoff_run,env INPUT=$< SPEF=$(FLOW_DIR)/final.spef SDC=constraints/func.sdc CORNER=$* OUTPUT=$@ \
+	    $(OPENROAD) -no_splash -exit flow/insertion.tcl,insertion_$*)
+
+.PHONY: insertion
+insertion: $(foreach corner,ss tt ff,$(HANDOFF_DIR)/insertion_$(corner).txt)
+	@cat $^
+
+# ============================================================================
 # Targets
 # ============================================================================
 # Every view is read back by the tool that uses it, and any failure fails
