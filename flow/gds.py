@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -30,8 +31,34 @@ options.lefdef_config.lef_files = [
     *(f"{platform}/lef/{macro}.lef" for macro in ALLOWED_EMPTY),
 ]
 
+# The router leaves a few jogs shorter than a wire's width (18 nm) that end
+# with an explicit extension of 0. The database draws them with the default
+# half-width extension and KLayout's reader without, so the GDS lost 11 such
+# shapes in run I. Those ends are given the default extension.
+with open(def_file) as handle:
+    text = handle.read()
+
+
+jogs = []
+
+
+def short_jog(match):
+    start, end = int(match.group(1)), int(match.group(2))
+    if abs(start - end) >= 18:
+        return match.group(0)
+    jogs.append(match.group(0))
+    return match.group(0)[:-4] + " )"
+
+
+text = re.sub(r"\( (-?\d+) (?:-?\d+|\*) \)\s+\( (-?\d+) \* 0 \)", short_jog, text)
+text = re.sub(r"\( (?:-?\d+|\*) (-?\d+) \)\s+\( \* (-?\d+) 0 \)", short_jog, text)
+print(f"gds: {len(jogs)} short jogs ending with a zero extension given the default")
+routed_def = os.path.join(os.path.dirname(os.path.abspath(output)), "gds_input.def")
+with open(routed_def, "w") as handle:
+    handle.write(text)
+
 layout = db.Layout()
-layout.read(def_file, options)
+layout.read(routed_def, options)
 top_index = layout.cell(top).cell_index()
 
 # Cell abstracts from the LEF give way to the kit's layouts. The vias that
