@@ -212,6 +212,10 @@ proc clock_cells {} {
 # and pins, so the swap keeps every wire and cuts the insertion by about 15%
 # (227.2 to 194.1 ps on run I's placed tree). Later sessions find nothing
 # left to swap.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set clock_swaps 0
 foreach inst [clock_cells] {
     set master [$inst getMaster]
@@ -416,8 +420,22 @@ if {$::env(ECO_ROUTE) && ($failing || [llength $ties] > 0)} {
 
 close $log
 
-# Extracted parasitics stay out of the database, as after detailed routing
-foreach net [$block getNets] {
-    $net destroyParasitics
+# Extraction rewrites every routed wire in its own order, and run I's
+# database written after it had ends without their extension and shorts on
+# M6 that the router had not left. Only the threshold swaps leave this
+# session, as a list that flow/eco_apply.tcl makes on the routed database.
+# The rerouting step writes its database as it is.
+if {$::env(ECO_ROUTE)} {
+    foreach net [$block getNets] {
+        $net destroyParasitics
+    }
+    write_db $::env(OUTPUT)
 }
-write_db $::env(OUTPUT)
+set handle [open $::env(SWAPS) w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts $handle "$name [[$inst getMaster] getName]"
+    }
+}
+close $handle

@@ -211,7 +211,7 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_2_grt_scan.odb $(FLOW_DIR)/drt.sig
 ECO_THREADS       := 4
 ECO_ROUTE         ?= 0
 
-$(FLOW_DIR)/eco.sig: flow/eco.tcl flow/setup.tcl $(SDC_FILES) FORCE
+$(FLOW_DIR)/eco.sig: flow/eco.tcl flow/eco_apply.tcl flow/setup.tcl $(SDC_FILES) FORCE
 	$(call sign,THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE))
 
 # One session a mode, the test modes first: each keeps its own mode's floors,
@@ -219,18 +219,22 @@ $(FLOW_DIR)/eco.sig: flow/eco.tcl flow/setup.tcl $(SDC_FILES) FORCE
 $(FLOW_DIR)/10_0_eco_mbist.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/eco.sig
 	@mkdir -p $(REPORT_DIR)
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=mbist SDC=constraints/mbist.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 $(OPENROAD) -no_splash -exit flow/eco.tcl,10_0_eco_mbist)
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_0_eco_mbist)
 	@grep "^eco:" $(LOG_DIR)/10_0_eco_mbist.log
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_0_eco_mbist_apply)
 
 $(FLOW_DIR)/10_1_eco_scan.odb: $(FLOW_DIR)/10_0_eco_mbist.odb $(FLOW_DIR)/eco.sig
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=scan SDC=constraints/scan.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 $(OPENROAD) -no_splash -exit flow/eco.tcl,10_1_eco_scan)
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_1_eco_scan)
 	@grep "^eco:" $(LOG_DIR)/10_1_eco_scan.log
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_1_eco_scan_apply)
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_1_eco_scan.odb $(FLOW_DIR)/eco.sig
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=func SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
 	@grep "^eco:" $(LOG_DIR)/10_eco.log
+	@[ "$(ECO_ROUTE)" = 1 ] || env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl \
+	    > $(LOG_DIR)/10_eco_apply.log 2>&1 || { tail -30 $(LOG_DIR)/10_eco_apply.log; exit 1; }
 
 # ============================================================================
 # Final database, GDS and reports
