@@ -157,7 +157,37 @@ changed, and ``make final`` then built ``final.odb`` from ``10_eco.odb`` without
 database written is 187 MB against 174 MB read. The extracted parasitics are removed before it
 is written, and the remaining difference was not examined.
 
-4 Not checked
+4 Run I
+=======
+
+Run I's ECO stage runs once a mode (``mbist``, ``scan``, then ``func``) and first swaps the clock
+tree's cells to their SLVT twins (613 cells). The routed design read -104.1 ps of setup at SS
+after that swap, on reset-release paths that ``mbist`` and ``func`` share, and 34 swaps of
+repeaters from RVT to LVT in the ``mbist`` session met it::
+
+    eco: mbist routed    setup_ss  -104.1  tns_ss   -1259.6  hold_ss    33.4  hold_ff     4.0  slew     0  cap     0
+    eco: mbist swapped   setup_ss     0.0  tns_ss       0.0  hold_ss    33.4  hold_ff     4.0  slew     0  cap     0
+
+A separate extraction of the ``mbist`` session's database read +0.008 ps. The swaps stop at the
+first slack that is not negative, so the stage leaves no margin against a different extraction.
+Swapping against a few ps of added setup uncertainty, as in run ECO-B, would leave one.
+
+The rerouting step was tried again on a copy of run I's ECO database, with 30 ps added to the
+setup uncertainty so that swaps alone could not meet it, and with the wires of every net whose
+pins an edit changed removed before the incremental global route. The swaps took the design from
+-30.0 to -0.3 ps. The first ``insert_buffer`` on the routed database then stopped OpenROAD with a
+segmentation fault in ``odb::dbInsertBuffer::checkAndCreateBuffer``, so the detailed routing of
+the edited nets was not reached. The step stays off, and its wire-removal change is not in the
+flow.
+
+Run I also showed that the session's own database is not the routed one. The extraction rewrites
+each net's wire, and the database written after it had 27,607 router markers in a window where
+the routed database had none (``runs/closure.rst``, section 5.4). The sessions now write only their
+swap list, and ``flow/eco_apply.tcl`` makes the swaps on the routed database. The earlier
+rerouting attempt also extracted before it edited and routed, which may explain its 2.16 million
+violations. That was not tested.
+
+5 Not checked
 =============
 
 * The rerouting step has not completed a detailed routing run. Its cause of 2.16 million

@@ -195,3 +195,11 @@ macros) or the synthesized area.
      - n/a
      - n/a
      - 39,159 (51%)
+   * - Run I, ``make signoff THREADS=12`` of ``3694074`` (``runs/closure.rst``, section 5)
+     - sign-off in full; routing, DRC and LVS fail
+     - +0.008 (sign-off, every mode)
+     - 0.0
+     - 33.4 / 4.04 (extracted)
+     - 0
+     - 0 at the router, 538 by drt::check_drc
+     - 40,553 (53%), 105,161 cells
