@@ -370,3 +370,13 @@ Cells                      106,980       104,092       105,161
 * The ECO leaves no setup margin (+0.008 ps). Swapping against a few ps of added uncertainty
   would leave one.
 * Setup repair on the global routes repairs the worst endpoint only (``-repair_tns 0``).
+
+5.7 Layout checks after the fixes
+---------------------------------
+
+With ``13f1af0`` the clone of run I was rebuilt from the ECO stage (``make layout``: the swaps
+applied to the routed database, 8 short jogs given their extension in the GDS), and
+``signoff run --only routing,drc,lvs`` read routing 6 of 7, DRC 3 of 4 and LVS 7 of 8 items
+passed, each failing item being only a pending row with nothing left under it. Routing, DRC and
+LVS therefore pass on that database, and the rows are removed. No full ``make signoff`` of this
+commit has been run, so the design is still not signed off.

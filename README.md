@@ -17,9 +17,9 @@ and so do slew, clock slew, IR drop, power, equivalence, gate simulation and the
 routing, DRC and LVS fail. Every project check passes, the clock tree among them for the first
 time (312.0 ps of insertion, 60.2 ps of skew). The routing and DRC failures came mostly from the
 ECO stage, which wrote its database after an extraction had rewritten every routed wire, and the
-LVS failure from 11 short wire jogs that the GDS lost. Both are fixed in the scripts and not yet
-through a full run, and 538 router markers on the routed database itself remain without a found
-cause. Each miss stands in `signoff/pending` with its figure.
+LVS failure from 11 short wire jogs that the GDS lost. Both are fixed in the scripts, and a rebuild of run I from
+the ECO stage passes `signoff run --only routing,drc,lvs` (`runs/closure.rst`, section 5.7). No
+full `make signoff` of the fixed scripts has been run, so the design is not signed off. Each miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
