@@ -380,3 +380,32 @@ applied to the routed database, 8 short jogs given their extension in the GDS), 
 passed, each failing item being only a pending row with nothing left under it. Routing, DRC and
 LVS therefore pass on that database, and the rows are removed. No full ``make signoff`` of this
 commit has been run, so the design is still not signed off.
+
+5.8 Router markers against the sign-off deck
+--------------------------------------------
+
+The 538 markers that ``drt::check_drc`` reads on run I's ``10_route.odb`` were compared with the
+sign-off deck's own results on the same wires: the DRC folder of the layout check in 5.7 (161 of
+the die's 805 windows, its ``violations.txt``). The comparison is ``flow/marker_windows.py``; it
+stops with an error on a marker line it cannot parse, which was tried once on a broken report::
+
+    router markers 538, deck windows 161, deck markers 63450
+    router markers inside the deck's windows 331
+      with a deck marker on the same layer within 50 nm 12
+            4  Corner Spacing on M4 near M4.S.5
+            4  Lef58EolKeepOut on M6 near V5.M6.AUX.2
+            ...
+      with no deck marker near 319
+          134  Lef58EolKeepOut on M3
+           33  Metal Spacing on M3
+           27  Lef58EolKeepOut on M2
+           ...
+
+331 of the 538 markers lie in the windows that the deck ran on. The deck drew no marker near 319 of
+them, and the 12 that have one sit beside markers of rules that the stock blocks break too, which
+sign-off does not judge. All 83 metal-spacing markers name a single net (spacing within one net's
+own shapes), and the end-of-line keep-out markers are the router's LEF58 rule, which the deck does
+not have in that form. So the markers that the stand-alone checker adds are not spacing faults in
+the deck's terms, on the windows read. The 207 markers outside those windows were not checked by
+the deck in that run, and the reason the stand-alone checker and the router's last iteration
+disagree was not found.

@@ -81,7 +81,9 @@ Open:
   every routed wire. It now writes only its threshold swaps and makes them on the routed
   database (`flow/eco_apply.tcl`), which reads the routed database's own router markers and no
   more. `drt::check_drc` still finds 538 markers on the routed database, although the router
-  reported 0, and their cause is not found (`runs/closure.rst`, section 5.4).
+  reported 0. 319 of the 331 that lie in the windows the sign-off deck ran on have no deck marker
+  near them (`flow/marker_windows.py`, `runs/closure.rst`, section 5.8); why the checker and the
+  router disagree is not found.
 * LVS of run I: 11 short jogs lost from the GDS. `flow/gds.py` gives their ends the default
   extension, and `signoff run --only lvs` passes on the new GDS. Not yet in a full run.
 * Setup closes with +0.008 ps, because the ECO swaps stop at the first slack that is not
