@@ -69,8 +69,8 @@ coefficient banks, 20 the EESM table and 21 the BLER table.
 The march takes 2,560 cycles. The start decision, the collar switch and the drain of the compare
 pipeline add a few cycles, and a start written over AXI takes 2 cycles more to reach the
 controller. The limit is 3,000 cycles from the start to ``mbist_done`` (2.82 us at 941 ps). The
-bench of run E (``make signoff`` on commit ``1cae0a2``, ``test=bist`` at 941 ps) measured the
-following.
+bench of run J (``make signoff`` on commit ``5e94baf``, ``test=bist`` at 941 ps, the closing run)
+measured the following, as run E had on the first frozen RTL.
 
 =======================  ======  =======
 Start                    Cycles  Time
@@ -99,5 +99,6 @@ behavioural macro models, once without a fault and once for each macro with one 
 address (plusarg ``+mem_fault=<instance>:<address>:<bit>:<value>``). The addresses include 0 and
 255, and the stuck value alternates. A run passes when ``mbist_fail``, ``MBIST_STATUS`` and
 ``MBIST_FAIL`` flag exactly the corrupted macro and its ``MBIST_ADDR_i`` holds the fault address.
-In run E all 23 runs passed, so each of the 22 macros was reported with its address and no other
-macro was flagged, and every run took 2,569 cycles from the ``MBIST_CTRL`` write.
+In run J (the closing run) all 23 runs passed, as in run E, so each of the 22 macros was reported
+with its address and no other macro was flagged, and every run took 2,569 cycles from the
+``MBIST_CTRL`` write.

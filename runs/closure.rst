@@ -409,3 +409,13 @@ not have in that form. So the markers that the stand-alone checker adds are not 
 the deck's terms, on the windows read. The 207 markers outside those windows were not checked by
 the deck in that run, and the reason the stand-alone checker and the router's last iteration
 disagree was not found.
+
+6 Run J: the closing run
+========================
+
+Run J is ``make signoff THREADS=12`` on a clean clone of ``5e94baf``, which holds the ECO and GDS
+fixes of section 5. It gave ``SIGNOFF PASS ancud_ce`` in ``func``, ``mbist`` and ``scan``, with the
+lock compared; every own check, the 23 BIST fault runs and every hand-off read-back passed, and
+``signoff run --release`` on the same build passed too. Every stage's database equals run I's
+rebuilt one (section 5.7), so the figures of section 5 hold for it. The run, its verdict lines
+and what it left unchecked are in ``runs/release_1_0.rst``.

@@ -87,3 +87,24 @@ whose routing keeps 11 violations. They show that the hand-off works, and they a
 views to hand over. The SRAM models are typical only, so every model figure is an estimate. The
 simulation netlist was linked, not simulated, and the SDC files were read on the netlist but
 not used for a timing run of their own. The models cover mission mode only.
+
+5 Views of run J
+================
+
+``make signoff`` of run J (``runs/release_1_0.rst``) built the views from its final database
+(344.25 x 229.50 um) and read each back. Every check passed::
+
+    check handoff_gds    PASS  170 cells, top ancud_ce 344.25 x 229.50 um, fakeram_256x128, fakeram_256x64, fakeram7_256x32 referenced without layout as in the kit
+    check handoff_lef    PASS  ancud_ce 344.25 x 229.50 um, 306 signal pins against 306 netlist ports, VDD 14 straps, VSS 14 straps, 9 of M1-M9 obstructed
+    check handoff_liberty PASS  ancud_ce_ff.lib 193 inputs and 104 outputs timed, ancud_ce_ss.lib 193 inputs and 104 outputs timed, ancud_ce_tt.lib 193 inputs and 104 outputs timed, pins compared with the LEF
+    check handoff_netlist PASS  ancud_ce.v: 105183 instances, 107506 nets, 0 without a kit cell
+    check handoff_power_netlist PASS  ancud_ce.pg.v: 806537 instances linked to the kit's LEF, 0 supply pins off VDD and VSS
+    check handoff_spef_ss PASS  ancud_ce_ss.spef on ancud_ce.v: 107506 nets, 0 nets with loads unannotated, 229 unannotated drivers without a load, 0 partly annotated
+    check handoff_spef_ff PASS  ancud_ce_ff.spef on ancud_ce.v: 107506 nets, 0 nets with loads unannotated, 229 unannotated drivers without a load, 0 partly annotated
+    check handoff_sdc    PASS  3 modes read on ancud_ce.v, every interface port with a budget
+
+``make handoff-compare`` on the same database (in a hand-off folder of its own) gave the model
+against flat timing in *Ancud-CE Integration Notes*, section 8.3: the model is optimistic by 11 to
+28 ps at SS setup and by up to 146 ps at FF hold on the outputs. The SS and FF models of that
+folder equal the ones of ``make handoff`` byte for byte. ``make handoff-faults`` was not run again
+on these views; it ran on run F's (section 2).

@@ -203,3 +203,11 @@ macros) or the synthesized area.
      - 0
      - 0 at the router, 538 by drt::check_drc
      - 40,553 (53%), 105,161 cells
+   * - Run J, ``make signoff THREADS=12`` of ``5e94baf`` (``runs/release_1_0.rst``)
+     - sign-off in full, SIGNOFF PASS; ``--release`` passes
+     - +0.008 (sign-off, every mode)
+     - 0.0
+     - 35.3 / 4.04 (sign-off, extracted)
+     - 0
+     - 0 at the router; sign-off routing, DRC and LVS pass
+     - 40,553 (53%), 105,161 cells

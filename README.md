@@ -8,18 +8,15 @@ interpolates the channel to all 45,864 REs of a slot, and sends a per-RE SINR an
 out-of-sync indications to link adaptation. It is one flat ASAP7 level, `ancud_ce`, with 22 SRAM
 macros, a 941 ps core clock, a March C- memory BIST and 12 scan chains.
 
-![Routed layout of run I](runs/route.png)
+![Routed layout of run J](runs/route.png)
 
-The design is **not signed off**. The last end-to-end `make signoff` is run I, a clean clone of
-`3694074` with the frozen RTL (`runs/closure.rst`, section 5). It gave SIGNOFF FAIL on the layout
-alone: setup (+0.008 ps) and hold (+4.04 ps) pass in `func`, `mbist` and `scan` at both corners,
-and so do slew, clock slew, IR drop, power, equivalence, gate simulation and the bench, while
-routing, DRC and LVS fail. Every project check passes, the clock tree among them for the first
-time (312.0 ps of insertion, 60.2 ps of skew). The routing and DRC failures came mostly from the
-ECO stage, which wrote its database after an extraction had rewritten every routed wire, and the
-LVS failure from 11 short wire jogs that the GDS lost. Both are fixed in the scripts, and a rebuild of run I from
-the ECO stage passes `signoff run --only routing,drc,lvs` (`runs/closure.rst`, section 5.7). No
-full `make signoff` of the fixed scripts has been run, so the design is not signed off. Each miss stands in `signoff/pending` with its figure.
+The design is **signed off**: run J, `make signoff THREADS=12` on a clean clone of `5e94baf`,
+gave `SIGNOFF PASS ancud_ce` in `func`, `mbist` and `scan` at every corner, with the lock
+compared, and every project check, the BIST fault runs and the hand-off read-backs passed
+(`runs/release_1_0.rst`). `signoff run --release` on the same build is recorded there too.
+Setup passes with +0.008 ps and hold with +4.04 ps, so the block closes with no setup margin.
+Every database of run J equals run I's byte for byte; run I's records (`runs/closure.rst`,
+section 5) give the stage figures.
 
 ## RTL freeze
 
@@ -45,27 +42,27 @@ The table compares each target of the specification with the run that measured i
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | RTL of `9889b56` |
 | Doppler step to +1.6 and -1.6 kHz | settles as the model | 23 and 27 symbols, equal to the model | RTL of `9889b56` (test=doppler) |
-| History read to `sinr_` port | at most 16 cycles | 14 (probe), RTL assertion holds in every run | run I, own check `latency` |
-| March C- on 22 macros | at most 3,000 cycles | 2,567 (bench), 2,569 from the AXI start | RTL of `9889b56`; run I, own check `march_cycles` |
-| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | `make bist-faults` in run I |
+| History read to `sinr_` port | at most 16 cycles | 14 (probe), RTL assertion holds in every run | run J, own check `latency` |
+| March C- on 22 macros | at most 3,000 cycles | 2,567 (bench), 2,569 from the AXI start | RTL of `9889b56`; run J, own check `march_cycles` |
+| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | `make bist-faults` in run J |
 | Mutants caught | 26 of 30, 14 of 20 control | 100% and 90%; survivors 102 and 103 change no output | RTL of `9889b56` (`runs/verification.rst`) |
 | Line and branch coverage | 90% each | 99.35% lines, 98.05% branches | RTL of `9889b56` |
 | Bench run time | at most twelve runs, under 40 s | ten runs, 36.7 s on a loaded machine, 2,345,868 cycles | `make mutants`, `runs/verification.rst` section 9 |
-| Synthesized cells | at most 1.5 x 100,000 | 92,789 (105,161 routed) | run I |
-| Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run I, own check `outline` and sign-off goals |
-| Scan chains | 12, lengths within 5% | 12 chains of 714 to 715 flops; shift simulation of 8,775 bits passes | run I, own checks `scan_chains`, `scan_shift` |
-| Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run I, `signoff run` |
-| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run I, `signoff run` |
-| Clock insertion | 350 ps (420 ps `axi_clk`) | 312.0 ps at an SRAM clock pin, 270.0 ps `axi_clk` (extracted, SS) | run I, own check `clock_tree` |
-| Clock skew | 80 ps | 60.2 ps `clk`, 12.1 ps `axi_clk` | run I, own check `clock_tree` |
-| Port skew | 47.1 ps `clk`, 94.1 ps `axi_clk` (sign-off limit) | 17.3 ps `clk`, 6.6 ps `axi_clk` (SS) | run I, `signoff run` |
-| Clock slew | 60 ps | 39.3 ps at TT | run I, `signoff run` |
-| SLVT share | at most 25% of cells | 1.3% (clock cells swapped to SLVT) | run I, own check `vt_share` |
-| Static IR drop | at most 2.5% | 2.32% VDD, 2.46% VSS | run I, `signoff run` |
-| Routing layers | signals M1 to M7, supply M8 and M9 | highest signal layer M7 | run I, own check `route_layers` |
-| DRC, LVS | clean | fail: 46,132 DRC markers in 5 rules and 19 routing rule items, mostly from the ECO database's rewritten wires; LVS misses 11 jog shapes (fixed in `flow/gds.py`, `--only lvs` passes on the new GDS) | run I, `signoff run` |
-| Slew | 320 ps | 0 pins over, worst 309.5 ps (SS) | run I, `signoff run` |
-| Power | reported | 97.4 mW | run I, `signoff run` |
+| Synthesized cells | at most 1.5 x 100,000 | 92,789 (105,161 routed) | run J |
+| Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run J, own check `outline` and sign-off goals |
+| Scan chains | 12, lengths within 5% | 12 chains of 714 to 715 flops; shift simulation of 8,775 bits passes | run J, own checks `scan_chains`, `scan_shift` |
+| Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run J, `signoff run` |
+| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run J, `signoff run` |
+| Clock insertion | 350 ps (420 ps `axi_clk`) | 312.0 ps at an SRAM clock pin, 270.0 ps `axi_clk` (extracted, SS) | run J, own check `clock_tree` |
+| Clock skew | 80 ps | 60.2 ps `clk`, 12.1 ps `axi_clk` | run J, own check `clock_tree` |
+| Port skew | 47.1 ps `clk`, 94.1 ps `axi_clk` (sign-off limit) | 17.3 ps `clk`, 6.6 ps `axi_clk` (SS) | run J, `signoff run` |
+| Clock slew | 60 ps | 39.3 ps at TT | run J, `signoff run` |
+| SLVT share | at most 25% of cells | 1.3% (clock cells swapped to SLVT) | run J, own check `vt_share` |
+| Static IR drop | at most 2.5% | 2.32% VDD, 2.46% VSS | run J, `signoff run` |
+| Routing layers | signals M1 to M7, supply M8 and M9 | highest signal layer M7 | run J, own check `route_layers` |
+| DRC, LVS | clean | DRC 3 of 3 items, routing 6 of 6, LVS 7 of 7 | run J, `signoff run` |
+| Slew | 320 ps | 0 pins over, worst 309.5 ps (SS) | run J, `signoff run` |
+| Power | reported | 97.4 mW | run J, `signoff run` |
 
 ## What is closed and what is open
 
@@ -77,15 +74,10 @@ project's own checks (`tests/checks/`).
 
 Open:
 
-* Routing and DRC of run I. The ECO stage wrote its database after an extraction that rewrites
-  every routed wire. It now writes only its threshold swaps and makes them on the routed
-  database (`flow/eco_apply.tcl`), which reads the routed database's own router markers and no
-  more. `drt::check_drc` still finds 538 markers on the routed database, although the router
-  reported 0. 319 of the 331 that lie in the windows the sign-off deck ran on have no deck marker
-  near them (`flow/marker_windows.py`, `runs/closure.rst`, section 5.8); why the checker and the
-  router disagree is not found.
-* LVS of run I: 11 short jogs lost from the GDS. `flow/gds.py` gives their ends the default
-  extension, and `signoff run --only lvs` passes on the new GDS. Not yet in a full run.
+* `drt::check_drc` finds 538 markers on the routed database, although the router reported 0 and
+  sign-off's routing and DRC checks pass. 319 of the 331 that lie in the windows the sign-off
+  deck ran on have no deck marker near them (`flow/marker_windows.py`, `runs/closure.rst`,
+  section 5.8); why the checker and the router disagree is not found.
 * Setup closes with +0.008 ps, because the ECO swaps stop at the first slack that is not
   negative, and the global-route stage repairs setup at its worst endpoint only.
 * Hold repair at the global-route stage takes about 80 minutes: 92% of the buffers sit on scan
@@ -95,8 +87,8 @@ Open:
   the macros made placed timing worse and was removed (`runs/read_placement.rst`).
 * The ECO stage's rerouting half is off. Its `insert_buffer` on run I's routed database stopped
   OpenROAD with a segmentation fault (`runs/eco.rst`).
-* The hand-off views and figures of `doc/integration.rst` come from run I's final database, whose
-  GDS and SPEF carry the rewritten wires. Release 1.0 has not been made.
+* The SRAM macros have a typical timing view only, so the sign-off timing of paths through them and
+  the hand-off timing models are estimates at SS and FF.
 * DR-16 (pilot sequence origin) and DR-40 (history kept across a cell change, a rule for the
   modem) stay open as stated operating conditions.
 
@@ -125,7 +117,7 @@ through global placement with its constraint, macro, supply, floorplan and scan 
 | `make bist-faults` | March C- with one corrupted macro model per run, 22 runs |
 | `make synth floorplan pdn scan global-place stitch place` | flow stages into `build/flow/`, each from the last |
 | `make cts grt drt eco final gds final-report` | clock tree, routing, ECO, final database, GDS and per-mode reports |
-| `make signoff THREADS=12` | the command of runs E and I; `--record` rewrites `runs/signoff.csv` |
+| `make signoff THREADS=12` | the command of runs E, I and J; `--record` rewrites `runs/signoff.csv` |
 | `make own-checks`, `make own-faults` | the project's own checks, and their runs on broken netlists |
 | `make handoff`, `make handoff-faults` | hand-off views in `build/handoff/`, each read back by its tool, and the read-back on broken views |
 | `make handoff-compare`, `make pin-order` | timing model against flat timing at a few ports, and `doc/pin_order.rst` from the final database |
