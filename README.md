@@ -129,11 +129,11 @@ through global placement with its constraint, macro, supply, floorplan and scan 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level bench and the behavioural macro models |
+| `tb/` | top-level bench and the behavioural macro models (both locked), and the list of open sign-off items (`tb/pending`) |
 | `model/` | bit-exact Python model, case generator and unit checks |
 | `tests/` | generated cases, BIST fault simulation, own checks, check targets |
 | `constraints/` | SDC for the `func`, `mbist` and `scan` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS scripts |
-| `signoff/` | sign-off configuration, locked limits, bump feed points and the pending list |
+| `signoff/` | sign-off configuration, locked limits and bump feed points |
 | `doc/` | specification, interface, integration notes, memory-test note, design review |
 | `runs/` | table of runs, run records and the layout picture |
