@@ -13,6 +13,7 @@ help:
 	@echo "clean-flow                                           remove build/flow"
 	@echo "cases cases-check model-test                         model, generated cases and their staleness check"
 	@echo "bench mutants bist-faults early                      sign-off function checks, BIST fault runs, early sign-off"
+	@echo "enable-duty                                          clock-enable duty of every gate on the workload run"
 	@echo "cts grt drt eco final gds final-report layout        flow stages after placement, into the final database and GDS"
 	@echo "own-checks own-faults                                project's own checks of targets signoff does not measure"
 	@echo "handoff handoff-faults handoff-compare pin-order     hand-off views with their read-back, its faults, model against flat"

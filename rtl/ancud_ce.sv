@@ -260,6 +260,7 @@ module ancud_ce
   // ==========================================================================
   fft_ingest u_fft_ingest (
     .clk             (clk),
+    .test_mode       (test_mode),
     .core_rst_n      (core_rst_n[RESET_INGEST]),
     .fft_valid       (fft_valid),
     .fft_ready       (fft_ready),
@@ -299,6 +300,7 @@ module ancud_ce
 
   descrambler u_descrambler (
     .clk          (clk),
+    .test_mode    (test_mode),
     .core_rst_n   (core_rst_n[RESET_SCRAMBLER]),
     .symbol_start (symbol_start),
     .shadow_n_id  (shadow_n_id),
@@ -310,6 +312,7 @@ module ancud_ce
 
   ici_ls u_ici_ls (
     .clk             (clk),
+    .test_mode       (test_mode),
     .core_rst_n      (core_rst_n[RESET_ICI]),
     .symbol_start    (symbol_start),
     .write_slot      (write_slot),
@@ -340,6 +343,7 @@ module ancud_ce
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
     doppler_corr u_doppler_corr (
       .clk             (clk),
+      .test_mode       (test_mode),
       .core_rst_n      (core_rst_n[RESET_CORRELATOR + a]),
       .symbol_start    (symbol_start),
       .lag1_valid      (lag1_valid),
@@ -363,6 +367,7 @@ module ancud_ce
   // same cycle
   doppler_est u_doppler_est (
     .clk         (clk),
+    .test_mode   (test_mode),
     .core_rst_n  (core_rst_n[RESET_ESTIMATOR]),
     .sums_valid  (sums_valid[0]),
     .lag1_valid  (lag1_valid),
@@ -382,6 +387,7 @@ module ancud_ce
 
   doppler_loop u_doppler_loop (
     .clk           (clk),
+    .test_mode     (test_mode),
     .core_rst_n    (core_rst_n[RESET_LOOP]),
     .est_done      (est_done),
     .phi_valid     (phi_valid),
@@ -408,6 +414,7 @@ module ancud_ce
     .LANES (LANES)
   ) u_pilot_history (
     .clk             (clk),
+    .test_mode       (test_mode),
     .core_rst_n      (core_rst_n[RESET_HISTORY]),
     .hist_wr_en      (hist_wr_en),
     .hist_wr_slot    (hist_wr_slot),
@@ -453,6 +460,7 @@ module ancud_ce
     .LANES (LANES)
   ) u_pass_ctrl (
     .clk              (clk),
+    .test_mode        (test_mode),
     .core_rst_n       (core_rst_n[RESET_PASS]),
     .fft_strobe       (fft_strobe),
     .ctrl_run         (cfg_run),
@@ -505,6 +513,7 @@ module ancud_ce
 
   coef_table u_coef_table (
     .clk         (clk),
+    .test_mode   (test_mode),
     .core_rst_n  (core_rst_n[RESET_COEF]),
     .pass_bin    (pass_bin),
     .coef_fetch  (coef_fetch),
@@ -530,6 +539,7 @@ module ancud_ce
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     time_interp u_time_interp (
       .clk        (clk),
+      .test_mode  (test_mode),
       .core_rst_n (core_rst_n[RESET_TIME + j]),
       .h_valid    (h_valid[j]),
       .h_old      (h_old[j]),
@@ -544,6 +554,7 @@ module ancud_ce
       .LANES (LANES)
     ) u_freq_interp (
       .clk             (clk),
+      .test_mode       (test_mode),
       .core_rst_n      (core_rst_n[RESET_FREQ + j]),
       .t_valid         (t_valid[j]),
       .t_re            (t_re[j]),
@@ -564,6 +575,7 @@ module ancud_ce
     .LANES (LANES)
   ) u_sinr (
     .clk            (clk),
+    .test_mode      (test_mode),
     .core_rst_n     (core_rst_n[RESET_SINR]),
     .bist_busy      (bist_busy),
     .pass_start     (pass_start),
@@ -581,6 +593,7 @@ module ancud_ce
 
   eesm_rlm u_eesm_rlm (
     .clk              (clk),
+    .test_mode        (test_mode),
     .core_rst_n       (core_rst_n[RESET_RLM]),
     .bist_busy        (bist_busy),
     .pass_start       (pass_start),
@@ -630,6 +643,7 @@ module ancud_ce
 
   mbist u_mbist (
     .clk          (clk),
+    .test_mode    (test_mode),
     .rst_n        (core_rst_n[RESET_BIST]),
     .start_level  (mbist_start_q),
     .start_write  (bist_start),
@@ -658,6 +672,7 @@ module ancud_ce
   // ==========================================================================
   axi_regs u_axi_regs (
     .clk               (clk),
+    .test_mode         (test_mode),
     .core_rst_n        (core_rst_n[RESET_REGS]),
     .axi_clk           (axi_clk),
     .axi_rst_sync_n    (axi_rst_sync_n),

@@ -6,6 +6,7 @@ module axi_regs
   import ancud_ce_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   test_mode,
   input  logic                   core_rst_n,
   input  logic                   axi_clk,
   input  logic                   axi_rst_sync_n,

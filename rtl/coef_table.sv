@@ -6,6 +6,7 @@ module coef_table
   import ancud_ce_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  test_mode,
   input  logic                  core_rst_n,
 
   // Pass fetch

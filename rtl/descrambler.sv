@@ -6,6 +6,7 @@ module descrambler
   import ancud_ce_pkg::*;
 (
   input  logic       clk,
+  input  logic       test_mode,
   input  logic       core_rst_n,
 
   input  logic       symbol_start,

@@ -6,6 +6,7 @@ module fft_ingest
   import ancud_ce_pkg::*;
 (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         core_rst_n,
 
   // FFT port

@@ -6,6 +6,7 @@ module mbist
   import ancud_ce_pkg::*;
 (
   input  logic              clk,
+  input  logic              test_mode,
   input  logic              rst_n,
 
   input  logic              start_level,

@@ -9,6 +9,7 @@ module pass_ctrl
 )
 (
   input  logic                      clk,
+  input  logic                      test_mode,
   input  logic                      core_rst_n,
 
   // Start conditions

@@ -9,6 +9,7 @@ module pilot_history
 )
 (
   input  logic                                   clk,
+  input  logic                                   test_mode,
   input  logic                                   core_rst_n,
 
   // Write port

@@ -9,6 +9,7 @@ module sinr
 )
 (
   input  logic                    clk,
+  input  logic                    test_mode,
   input  logic                    core_rst_n,
 
   input  logic                    bist_busy,

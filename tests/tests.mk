@@ -52,3 +52,10 @@ ci: cases-check model-test mutants bist-faults ci-flow early
 # The committed picture is the flow's placed picture scaled to 640 pixels and 32 colours.
 runs/place.png: $(FLOW_DIR)/place.png
 	convert $< -resize 640x -colors 32 PNG8:$@
+
+# ============================================================================
+# Clock-enable duty on the workload
+# ============================================================================
+.PHONY: enable-duty
+enable-duty:
+	$(PYTHON) flow/enable_duty.py --build build/duty --table build/duty/enable_duty.txt
