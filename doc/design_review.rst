@@ -26,6 +26,11 @@ specification, and who worked cases through the changed loop, estimator, tag che
 coefficient rules. Its findings are DR-34 to DR-41, and the specification, the model and the RTL
 were corrected for all of them except DR-40, which rests on a rule for the modem.
 
+The register clock gates of release 1.1 (section 8.1 of the specification) had the same review.
+A reviewer who had only the requirements and the specification with that section worked resets,
+drains, scan, BIST, clock insertion, enable timing and the power aim through it. Its findings are
+DR-42 to DR-45.
+
 .. list-table:: Findings of the plan review and of the specification
    :header-rows: 1
    :widths: 6 36 8 32 18
@@ -444,6 +449,44 @@ were corrected for all of them except DR-40, which rests on a rule for the modem
        conversion, which the RTL had before. The gap from a pass end to the next TRS symbol is
        235 us in every document.
      - document review
+   * - DR-42
+     - In scan mode ``test_mode`` holds the test enable of every register clock gate at 1, in
+       capture too. A correlator sums gate whose enable is stuck at 1 makes the sums add the held
+       product in every cycle, yet good and faulty circuits capture the same values, so no scan
+       pattern can see a fault in an enable or in its cone.
+     - medium
+     - No change. The plan and this release tie the test enable to ``test_mode``, and the block
+       has no capture patterns of its own. An enable fault changes the outputs, which the bench
+       compares against the model in every run. Driving the test enable from ``scan_en`` would
+       cover the cones in capture and is left for a later release.
+     - all bench runs against the model; none in scan
+   * - DR-43
+     - The gates remove only the clock charge of idle gated flops, and no figure showed that they
+       reach the 90.0 mW aim. The five coefficient and BLER macros are read about once a symbol
+       but clock in every cycle, 2.86 mW each.
+     - medium
+     - The saving is measured on the workload with and without the gates (run records, power).
+       The macro clocks stay ungated, since the specification takes each macro's full power for
+       the static IR drop and this release keeps the macro power as it is.
+     - power on the workload, run records
+   * - DR-44
+     - The time and frequency interpolators were left ungated because they load in nearly every
+       cycle of a pass. Their weight digit copies change once a symbol, and between passes the
+       whole units clock with nothing to load.
+     - low
+     - The weight digit copies of each lane (112 flops) take a gate that opens one edge after
+       ``coef_load``. The interpolation stages stay on the ungated clock: a pass takes 89% of the
+       workload's cycles, so a pass enable would gate about a tenth of them.
+     - all bench runs against the model
+   * - DR-45
+     - Section 8.1 listed the reset synchronizers among the ungated flops but not the samplers of
+       ``mbist_start`` and ``fft_strobe`` or the FFT data register. A sampler behind a gate that
+       is closed while the block idles would miss a pin edge. The FFT ingest context follows
+       ``fft_ready`` and is open whenever the block waits, which its 11% duty hid.
+     - low
+     - The samplers and the FFT data register are on the ungated clock, and section 8.1 lists
+       them and says when the ingest gates are open.
+     - ``test=bist`` (start by pin), all runs (ingest)
 
 2 Runs
 ======

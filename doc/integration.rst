@@ -161,7 +161,8 @@ writes ``CTRL.tables_ready`` once it knows them to be good. After ``axi_rst_n`` 
 writes the configuration again before the next TRS symbol. The behaviour of each reset is given in
 *Ancud-CE Specification*, section 9.
 
-=======
+5.1 Change of serving cell
+--------------------------
 At a change of the serving cell or of its TRS layout, the modem must pulse ``rst_n`` before the
 new cell's first TRS symbol. Only the reset clears the history tags and the Doppler loop, and a
 stored symbol of the old cell can otherwise pass the lag checks of the new cell's first slot.
@@ -169,7 +170,7 @@ The tables are kept, and software writes ``CTRL.tables_ready`` again. The TRS mu
 l and l + 4 with l at most 5, since a pair on 6 and 10 starts no pass.
 
 6 Power grid and bumps
-===============
+======================
 The block's grid has M1 and M2 followpins, M5 and M6 straps, and an M8 and M9 mesh joined through
 M7 by via stacks. The M9 straps repeat every 25 um for each rail, with VDD and VSS in pairs 2 um
 apart. The chip feeds them from bumps over the block, as follows.
@@ -187,19 +188,19 @@ apart. The chip feeds them from bumps over the block, as follows.
 The limit on static IR drop is 2.5% of each rail (17.5 mV at 0.70 V), and the flat block takes the
 whole of it, from the pads to the cells. The drops of the levels of a hierarchy add, so the limit
 is shared out between them. The drop in the bumps, the package and the chip's own grid must
-therefore be counted above the 2.5% and cannot be taken from it. Run E read the figures below at
-96.0 mW, with 66.2 mW in the macros (3.0, 1.8 and 1.2 mW each, estimate, typical-only SRAM
-model).
+therefore be counted above the 2.5% and cannot be taken from it. Run J, the run of release 1.0,
+read the figures below at 97.4 mW on the workload at TT, with 66.1 mW in the macros (2.99 mW each
+from their Liberty, and 0.02 mW added to each 256x128 to reach the specified 3.0 mW; estimate,
+typical-only SRAM model).
 
 ====  ================  ========
 Rail  Worst IR drop     Limit
 ====  ================  ========
-VDD   14.0 mV (2.00%)   17.5 mV
-VSS   16.3 mV (2.32%)   17.5 mV
+VDD   16.2 mV (2.32%)   17.5 mV
+VSS   17.2 mV (2.46%)   17.5 mV
 ====  ================  ========
 
-Run E had the same columns, with its rows at y = 13.4 + 50j um on its smaller die. These figures
-hold only for bumps at the positions above with 16 um pads. A wider pitch, a smaller
+These figures hold only for bumps at the positions above with 16 um pads. A wider pitch, a smaller
 pad or a pad that misses its rail's strap needs a new analysis. The macro clocks are not gated,
 so the macro power does not drop between passes.
 
@@ -207,13 +208,14 @@ so the macro power does not drop between passes.
 ====================
 
 Scan insertion replaces all flops except those of the reset synchronizers by scan flops and
-stitches 12 chains by placement, with lengths within 5% of each other. Run E had 12 chains of
-704 to 705 flops. The chip's test controller drives ``scan_in[11:0]``, ``scan_en`` and
+stitches 12 chains by placement, with lengths within 5% of each other. Run J had 12 chains of
+714 to 715 flops. The chip's test controller drives ``scan_in[11:0]``, ``scan_en`` and
 ``test_mode`` and observes ``scan_out[11:0]``, shifting on ``clk`` at 100 MHz.
 
 ``test_mode`` must be 1 for scan shift and capture only, and 0 in function and memory BIST. It opens
-the ``axi_clk`` gate, which puts the AXI logic on ``clk``, and bypasses both reset synchronizers,
-which lets the reset pins act directly. The macros are not in the chains. Memory BIST is run through
+the ``axi_clk`` gate and every register clock gate, which puts the AXI logic on ``clk`` and clocks
+every flop at each edge, and bypasses both reset synchronizers, which lets the reset pins act
+directly. The macros are not in the chains. Memory BIST is run through
 ``mbist_start``, ``mbist_done`` and ``mbist_fail`` or through the registers, as described in
 *Ancud-CE Memory Test*.
 

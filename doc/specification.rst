@@ -804,6 +804,56 @@ against caps of 350 ps, 420 ps and 80 ps. Registers on each port sit within 30 p
 arrival. LVT is the first Vt for flops, clock buffers and hold buffers, and SLVT is used only where
 repair needs it.
 
+8.1 Register clock gates
+------------------------
+
+Register groups that hold for most cycles take ``clk`` through an integrated clock gate behind
+the ``clock_gate`` wrapper. The gates sit below the ``clk`` trunk at one level, and no gate feeds
+another gate. The table below lists them by unit, with the flops of the synthesized netlist and
+the high duty of their enables on the workload run of the testbench (``make enable-duty``).
+
+=======================  =====  =====  ================================================  ===========
+Unit                     Gates  Flops  Gated groups                                      Duty
+=======================  =====  =====  ================================================  ===========
+Doppler correlators      12     2,084  pilot operands, product pipeline, sums            1.6 to 6.3%
+Doppler estimator        1      325    CORDIC and estimator state                        0.09%
+Doppler loop             2      326    input copies, loop state                          under 0.05%
+ICI canceller and LS     28     1,381  pipeline, antenna copies, history word fields,    0.3 to 6.4%
+                                       previous RE, noise sums
+FFT ingest               14     489    RE counters, symbol context, pilot capture        1.6 to 11%
+Descrambler              4      145    Gold sequence seeds and generators                under 1.6%
+Pilot history            5      68     slot tags, lag read picks                         under 0.4%
+Pass control             4      178    shadow parameters, sequencer, read addresses,     under 45%
+                                       coefficient fetch
+Coefficient table        2      129    prefetched and loaded weight words                0.02%
+Time interpolators       2      224    weight digit copies, one gate a lane              0.02%
+SINR                     8      420    pass constants and the pipeline stages            under 45%
+EESM and RLM             9      317    pass constants, map value, accumulators, scan,    under 45%
+                                       products, BLER and results
+AXI4-Lite                1      32     table read data                                   0.3%
+Memory BIST              2      294    march sequence, compare and results; control      0.0%
+=======================  =====  =====  ================================================  ===========
+
+The ungated clock drives the macro clocks, the reset synchronizers, the divider flop, every
+register on ``axi_clk``, the flops that sample a port in every cycle (the FFT data register, the
+``fft_strobe`` and ``mbist_start`` samplers), the output valid flops, and the interpolation and
+SINR input stages that load in nearly every cycle of a pass. Of the FFT ingest groups, the RE
+counters and the symbol context follow ``fft_ready``, so they are open whenever the block waits
+for a symbol. Their duty of 11% holds only for the back-to-back symbols of the workload.
+
+Each enable is true in every cycle in which a register of its group can change, and in every
+cycle of the unit's reset, so a gated group resets on the same edges as before. Where an enable
+equals the group's load condition, the registers load at every gated edge and carry no feedback
+multiplexer. Enables come from registers through at most three gate levels. They are timed as the
+gates' own setup and hold checks in ``func`` and ``mbist``, against the gate's clock pin, which
+the tree reaches ahead of the flops. In scan mode ``test_mode`` drives the test enable of every
+gate, so every gate passes the clock in shift and in capture. A fault in an enable is therefore not
+seen by scan capture, and only the functional test covers it (DR-42 in *Ancud-CE Design Review*).
+
+Each gate is placed at the centre of the registers it drives. The tree builds a branch below each
+gate and balances it against the ungated registers, and the caps of section 8 apply through the
+gates to every flop and macro clock pin.
+
 9 Resets
 ========
 

@@ -117,3 +117,12 @@ max    = 344.26
 figure = "die_height_um"
 min    = 229.49
 max    = 229.51
+
+# ============================================================================
+# Release 1.1
+# ============================================================================
+# Power on the workload at TT with the clock, function and limits of release
+# 1.0, whose run J read 97.4 mW. The macro power stays as it is.
+[[goal]]
+figure = "power_mw"
+max    = 90.0
