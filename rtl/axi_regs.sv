@@ -234,6 +234,8 @@ module axi_regs
   logic [31:0] access_data_q;
   logic        tbl_req_q;
   logic        access_allowed;
+  logic        access_data_clock_enable;
+  logic        access_data_clk;
 
   // ==========================================================================
   // Core status (clk)
@@ -712,7 +714,6 @@ module axi_regs
       armed_q        <= 1'b0;
       ack_q          <= 1'b0;
       access_error_q <= 1'b0;
-      access_data_q  <= '0;
       tbl_req_q      <= 1'b0;
     end
     else begin
@@ -741,15 +742,6 @@ module axi_regs
         end
 
         ACCESS_CAPTURE: begin
-          if (window_sel_q != TABLE_COEF) begin
-            access_data_q <= tbl_map_rdata;
-          end
-          else if (window_upper_q) begin
-            access_data_q <= tbl_coef_rdata[63:32];
-          end
-          else begin
-            access_data_q <= tbl_coef_rdata[31:0];
-          end
           ack_q    <= 1'b1;
           access_q <= ACCESS_ACK;
         end
@@ -761,6 +753,31 @@ module axi_regs
           end
         end
       endcase
+    end
+  end
+
+  // Read data capture
+  assign access_data_clock_enable = !core_rst_n || access_q == ACCESS_CAPTURE;
+
+  clock_gate u_gate_access_data (
+    .clk         (clk),
+    .enable      (access_data_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (access_data_clk)
+  );
+
+  always_ff @(posedge access_data_clk) begin
+    if (!core_rst_n) begin
+      access_data_q <= '0;
+    end
+    else if (window_sel_q != TABLE_COEF) begin
+      access_data_q <= tbl_map_rdata;
+    end
+    else if (window_upper_q) begin
+      access_data_q <= tbl_coef_rdata[63:32];
+    end
+    else begin
+      access_data_q <= tbl_coef_rdata[31:0];
     end
   end
 
