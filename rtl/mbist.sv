@@ -90,12 +90,44 @@ module mbist
   logic [MACROS-1:0] fail_flag_q;
   logic [7:0]        fail_address_q [MACROS];
 
+  logic              march_active;
+  logic              control_clock_enable;
+  logic              control_clk;
+  logic              march_clock_enable;
+  logic              march_clk;
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+  // The march registers move only in RUN and DRAIN. DRAIN outlasts the
+  // compare pipeline, so every one of them is back at its idle value when
+  // the gate closes.
+  assign march_active       = state_q == RUN || state_q == DRAIN;
+  assign march_clock_enable = !rst_n || march_active;
+
+  clock_gate u_gate_march (
+    .clk         (clk),
+    .enable      (march_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (march_clk)
+  );
+
+  assign control_clock_enable = !rst_n || state_q != IDLE || refused_q || start_write
+                                || start_level != start_previous_q;
+
+  clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (control_clk)
+  );
+
   // ==========================================================================
   // Start request
   // ==========================================================================
   // The previous level resets to 1. A start pin held high through rst_n is
   // then not taken as a rising edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       start_previous_q <= 1'b1;
     end
@@ -123,7 +155,7 @@ module mbist
   // and 4). Each sweep then starts from the end the previous one reached.
   assign element_turns = (element_q == 3'd2) || (element_q == 3'd4);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clk) begin
     if (!rst_n || state_q != RUN) begin
       element_q <= 3'd0;
       address_q <= 8'd0;
@@ -146,7 +178,7 @@ module mbist
   // ==========================================================================
   // Operation register
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clk) begin
     if (!rst_n || state_q != RUN) begin
       op_ce_q     <= 1'b0;
       op_we_q     <= 1'b0;
@@ -191,7 +223,7 @@ module mbist
     logic valid_copy_q;
     logic expect_copy_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge march_clk) begin
       if (!rst_n) begin
         valid_copy_q  <= 1'b0;
         expect_copy_q <= 1'b0;
@@ -206,15 +238,26 @@ module mbist
     assign check2_expect[g] = expect_copy_q;
   end
 
+  // The read flags follow the macros' functional reads as well, so they
+  // stay on the free-running clock.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all0_q <= '0;
+      all1_q <= '0;
+    end
+    else begin
+      all0_q <= bist_all0;
+      all1_q <= bist_all1;
+    end
+  end
+
+  always_ff @(posedge march_clk) begin
     if (!rst_n) begin
       check1_valid_q  <= 1'b0;
       check1_expect_q <= 1'b0;
       check1_addr_q   <= 8'd0;
       check2_addr_q   <= 8'd0;
       check3_addr_q   <= 8'd0;
-      all0_q          <= '0;
-      all1_q          <= '0;
       mismatch_q      <= '0;
     end
     else begin
@@ -223,8 +266,6 @@ module mbist
       check1_addr_q   <= op_addr_q;
       check2_addr_q   <= check1_addr_q;
       check3_addr_q   <= check2_addr_q;
-      all0_q          <= bist_all0;
-      all1_q          <= bist_all1;
       for (int i = 0; i < MACROS; i++) begin
         if (check2_expect[macro_group(i)]) begin
           mismatch_q[i] <= check2_valid[macro_group(i)] & ~all1_q[i];
@@ -239,7 +280,7 @@ module mbist
   // ==========================================================================
   // Results per macro
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clk) begin
     if (!rst_n || accepted_q) begin
       fail_flag_q <= '0;
       for (int i = 0; i < MACROS; i++) begin
@@ -268,7 +309,7 @@ module mbist
   // that began in the start cycle.
   // busy has a copy of its own for fft_ready, which leaves on the far west
   // edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       state_q     <= IDLE;
       select_q    <= 1'b0;
