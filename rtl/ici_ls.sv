@@ -47,6 +47,41 @@ module ici_ls
   localparam int FIELD_BITS = ESTIMATE_BITS;
 
   // ==========================================================================
+  // Pipeline clock
+  // ==========================================================================
+  // The stages load in every cycle but change only while pilots flow. After
+  // a pilot_valid the other three antennas follow, and eleven stages later
+  // total_last_q has fallen, so the gate stays open for 14 cycles after each
+  // pilot_valid or symbol_start. The count starts full out of reset, because
+  // read_word_q moves in the first cycle after it.
+  localparam int DRAIN_CYCLES = 14;
+
+  logic [3:0] drain_count_q;
+  logic       pilot_window;
+  logic       pipeline_clock_enable;
+  logic       pipeline_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      drain_count_q <= 4'(DRAIN_CYCLES);
+    end else if (pilot_valid || symbol_start) begin
+      drain_count_q <= 4'(DRAIN_CYCLES);
+    end else if (drain_count_q != 4'd0) begin
+      drain_count_q <= drain_count_q - 4'd1;
+    end
+  end
+
+  assign pilot_window          = pilot_valid || symbol_start || drain_count_q != 4'd0;
+  assign pipeline_clock_enable = !core_rst_n || pilot_window;
+
+  clock_gate u_gate_pipeline (
+    .clk         (clk),
+    .enable      (pipeline_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (pipeline_clk)
+  );
+
+  // ==========================================================================
   // Antenna select
   // ==========================================================================
   // A pilot holds in the ingest registers for four cycles, one per antenna.
@@ -71,7 +106,7 @@ module ici_ls
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       follow_q <= '0;
     end else if (symbol_start) begin
@@ -87,7 +122,7 @@ module ici_ls
   logic [23:0] pick_sample_q;
   logic [25:0] pick_diff_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       pick_valid_q   <= 1'b0;
       pick_antenna_q <= '0;
@@ -148,7 +183,7 @@ module ici_ls
   logic [7:0] coefficient_real_copy_q;
   logic [7:0] coefficient_imag_copy_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       coefficient_real_copy_q <= '0;
       coefficient_imag_copy_q <= '0;
@@ -167,7 +202,7 @@ module ici_ls
   logic [20:0] leak_imag_sum_q;
   logic [20:0] leak_imag_carry_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       leak_valid_q      <= 1'b0;
       leak_antenna_q    <= '0;
@@ -201,7 +236,7 @@ module ici_ls
   logic signed [13:0] ici_q_real_q;
   logic signed [13:0] ici_q_imag_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       ici_valid_q   <= 1'b0;
       ici_antenna_q <= '0;
@@ -230,7 +265,7 @@ module ici_ls
   logic signed [14:0] cancel_real_q;
   logic signed [14:0] cancel_imag_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       cancel_valid_q   <= 1'b0;
       cancel_antenna_q <= '0;
@@ -261,7 +296,7 @@ module ici_ls
   logic signed [15:0] term_imag_imag_q;
   logic signed [15:0] term_imag_real_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       term_valid_q     <= 1'b0;
       term_antenna_q   <= '0;
@@ -318,7 +353,7 @@ module ici_ls
   logic [9:0]            ls_index_q;
   logic [FIELD_BITS-1:0] ls_estimate_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       ls_valid_q    <= 1'b0;
       ls_antenna_q  <= '0;
@@ -352,8 +387,19 @@ module ici_ls
     logic                       write_copy_q;
     logic                       last_copy_q;
     logic [FIELDS_PER_WORD-1:0] field_copy_q;
+    logic                       copy_clock_enable;
+    logic                       copy_clk;
 
-    always_ff @(posedge clk) begin
+    assign copy_clock_enable = !core_rst_n || pilot_window;
+
+    clock_gate u_gate_copy (
+      .clk         (clk),
+      .enable      (copy_clock_enable),
+      .test_enable (test_mode),
+      .gclk        (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
       if (!core_rst_n) begin
         estimate_copy_q <= '0;
         write_copy_q    <= 1'b0;
@@ -366,7 +412,7 @@ module ici_ls
     end
 
     // One-hot field, stepped like field_q
-    always_ff @(posedge clk) begin
+    always_ff @(posedge copy_clk) begin
       if (!core_rst_n) begin
         field_copy_q <= FIELDS_PER_WORD'(1);
       end else if (symbol_start) begin
@@ -379,6 +425,8 @@ module ici_ls
     // Word 163 has four pilots, and its fifth field repeats pilot 818.
     for (genvar field = 0; field < FIELDS_PER_WORD; field++) begin : g_field
       logic write_field;
+      logic word_field_clock_enable;
+      logic word_field_clk;
 
       if (field == FIELDS_PER_WORD - 1) begin : g_copy_field
         assign write_field = write_copy_q && (field_copy_q[field] || last_copy_q);
@@ -386,10 +434,19 @@ module ici_ls
         assign write_field = write_copy_q && field_copy_q[field];
       end
 
-      always_ff @(posedge clk) begin
+      assign word_field_clock_enable = !core_rst_n || write_field;
+
+      clock_gate u_gate_word_field (
+        .clk         (clk),
+        .enable      (word_field_clock_enable),
+        .test_enable (test_mode),
+        .gclk        (word_field_clk)
+      );
+
+      always_ff @(posedge word_field_clk) begin
         if (!core_rst_n) begin
           words_q[antenna][field] <= '0;
-        end else if (write_field) begin
+        end else begin
           words_q[antenna][field] <= estimate_copy_q;
         end
       end
@@ -399,7 +456,7 @@ module ici_ls
   logic [2:0] field_q;
   logic [7:0] word_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       field_q <= '0;
       word_q  <= '0;
@@ -439,7 +496,7 @@ module ici_ls
   logic       read_q;
   logic [7:0] read_word_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       stored_q       <= 1'b0;
       stored_field_q <= '0;
@@ -470,7 +527,7 @@ module ici_ls
   // those of word w + 1 three cycles after the last pilot of word w is
   // stored. The correlators have registered that pilot's fields by then, and
   // the held macro output serves the five pilots of the next word.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       read_q      <= 1'b0;
       read_word_q <= '0;
@@ -512,19 +569,35 @@ module ici_ls
   logic signed [12:0] delta_real_copy_q;
   logic signed [12:0] delta_imag_copy_q;
 
-  always_ff @(posedge clk) begin
+  logic previous_clock_enable;
+  logic previous_clk;
+
+  assign previous_clock_enable = !core_rst_n || ls_valid_q;
+
+  clock_gate u_gate_previous (
+    .clk         (clk),
+    .enable      (previous_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (!core_rst_n) begin
-      previous_q    <= '0;
-      delta_valid_q <= 1'b0;
-      delta_last_q  <= 1'b0;
+      previous_q <= '0;
+    end else begin
+      previous_q <= {ls_estimate_q, previous_q[ANTENNAS-1:1]};
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (!core_rst_n) begin
+      delta_valid_q     <= 1'b0;
+      delta_last_q      <= 1'b0;
       delta_real_q      <= '0;
       delta_imag_q      <= '0;
       delta_real_copy_q <= '0;
       delta_imag_copy_q <= '0;
     end else begin
-      if (ls_valid_q) begin
-        previous_q <= {ls_estimate_q, previous_q[ANTENNAS-1:1]};
-      end
       delta_valid_q <= ls_valid_q && ls_index_q != 10'd0 && !symbol_start;
       delta_last_q  <= pilot_done && last_pilot && !symbol_start;
       delta_real_q      <= delta_real;
@@ -579,7 +652,7 @@ module ici_ls
   logic [23:0] partial_imag_sum_q;
   logic [23:0] partial_imag_carry_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       partial_valid_q      <= 1'b0;
       partial_last_q       <= 1'b0;
@@ -600,7 +673,7 @@ module ici_ls
   logic [23:0] square_real_q;
   logic [23:0] square_imag_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       square_valid_q <= 1'b0;
       square_last_q  <= 1'b0;
@@ -622,29 +695,57 @@ module ici_ls
   logic [37:0] total_q;
   logic [31:0] noise_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       pair_valid_q <= 1'b0;
       pair_last_q  <= 1'b0;
       pair_q       <= '0;
       total_last_q <= 1'b0;
-      total_q      <= '0;
-      noise_q      <= '0;
     end else begin
       pair_valid_q <= square_valid_q && !symbol_start;
       pair_last_q  <= square_last_q && !symbol_start;
       pair_q       <= 25'(square_real_q) + 25'(square_imag_q);
-
       total_last_q <= pair_last_q && !symbol_start;
-      if (symbol_start) begin
-        total_q <= '0;
-      end else if (pair_valid_q) begin
-        total_q <= total_q + 38'(pair_q);
-      end
+    end
+  end
 
-      if (total_last_q) begin
-        noise_q <= 32'(total_q >> 13);
-      end
+  logic total_clock_enable;
+  logic noise_clock_enable;
+  logic total_clk;
+  logic noise_clk;
+
+  assign total_clock_enable = !core_rst_n || symbol_start || pair_valid_q;
+  assign noise_clock_enable = !core_rst_n || total_last_q;
+
+  clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (total_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (total_clk)
+  );
+
+  clock_gate u_gate_noise (
+    .clk         (clk),
+    .enable      (noise_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (noise_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    if (!core_rst_n) begin
+      total_q <= '0;
+    end else if (symbol_start) begin
+      total_q <= '0;
+    end else begin
+      total_q <= total_q + 38'(pair_q);
+    end
+  end
+
+  always_ff @(posedge noise_clk) begin
+    if (!core_rst_n) begin
+      noise_q <= '0;
+    end else begin
+      noise_q <= 32'(total_q >> 13);
     end
   end
 
