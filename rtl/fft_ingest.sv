@@ -92,16 +92,35 @@ module fft_ingest
       ready_q     <= 1'b0;
       receiving_q <= 1'b0;
       draining_q  <= 1'b0;
-      re_count_q  <= '0;
-      offset_q    <= '0;
     end else begin
       ready_q     <= !bist_busy && (receiving_next || (!draining_next && !pass_active && !fft_strobe));
       receiving_q <= receiving_next;
       draining_q  <= draining_next;
-      if (accept_symbol) begin
-        re_count_q <= fft_first ? 12'd1 : re_count_q + 12'd1;
-        offset_q   <= fft_first ? 13'd1 - 13'(k0) : offset_q + 13'd1;
-      end
+    end
+  end
+
+  // Symbol clock
+  // Every load of the RE counters and of the symbol context needs fft_ready,
+  // so ready_q opens the gate without the fft_ port on the enable path.
+  logic symbol_clock_enable;
+  logic symbol_clk;
+
+  assign symbol_clock_enable = !core_rst_n || ready_q;
+
+  clock_gate u_gate_symbol (
+    .clk         (clk),
+    .enable      (symbol_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    if (!core_rst_n) begin
+      re_count_q <= '0;
+      offset_q   <= '0;
+    end else if (accept_symbol) begin
+      re_count_q <= fft_first ? 12'd1 : re_count_q + 12'd1;
+      offset_q   <= fft_first ? 13'd1 - 13'(k0) : offset_q + 13'd1;
     end
   end
 
@@ -137,7 +156,14 @@ module fft_ingest
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      symbol_start_q    <= 1'b0;
+      symbol_start_q <= 1'b0;
+    end else begin
+      symbol_start_q <= accept_first;
+    end
+  end
+
+  always_ff @(posedge symbol_clk) begin
+    if (!core_rst_n) begin
       write_slot_q      <= 2'd0;
       lag1_slot_q       <= 2'd3;
       lag2_slot_q       <= 2'd2;
@@ -151,23 +177,20 @@ module fft_ingest
       partner2_valid_q  <= 1'b0;
       partner2_slot_q   <= '0;
       partner2_symbol_q <= '0;
-    end else begin
-      symbol_start_q <= accept_first;
-      if (accept_first) begin
-        write_slot_q      <= hist_ptr + 2'd1;
-        lag1_slot_q       <= hist_ptr;
-        lag2_slot_q       <= hist_ptr - 2'd1;
-        tag_symbol_q      <= fft_symbol;
-        tag_slot_q        <= fft_slot;
-        n_id_q            <= n_id;
-        ici_coef_q        <= ici_coef[8*doppler_class +: 8];
-        partner1_valid_q  <= hist_valid[hist_ptr];
-        partner1_slot_q   <= hist_slot_tag[5*hist_ptr +: 5];
-        partner1_symbol_q <= hist_symbol_tag[4*hist_ptr +: 4];
-        partner2_valid_q  <= hist_valid[hist_ptr - 2'd1];
-        partner2_slot_q   <= hist_slot_tag[5*second_partner +: 5];
-        partner2_symbol_q <= hist_symbol_tag[4*second_partner +: 4];
-      end
+    end else if (accept_first) begin
+      write_slot_q      <= hist_ptr + 2'd1;
+      lag1_slot_q       <= hist_ptr;
+      lag2_slot_q       <= hist_ptr - 2'd1;
+      tag_symbol_q      <= fft_symbol;
+      tag_slot_q        <= fft_slot;
+      n_id_q            <= n_id;
+      ici_coef_q        <= ici_coef[8*doppler_class +: 8];
+      partner1_valid_q  <= hist_valid[hist_ptr];
+      partner1_slot_q   <= hist_slot_tag[5*hist_ptr +: 5];
+      partner1_symbol_q <= hist_symbol_tag[4*hist_ptr +: 4];
+      partner2_valid_q  <= hist_valid[hist_ptr - 2'd1];
+      partner2_slot_q   <= hist_slot_tag[5*second_partner +: 5];
+      partner2_symbol_q <= hist_symbol_tag[4*second_partner +: 4];
     end
   end
 
@@ -293,23 +316,62 @@ module fft_ingest
     assign difference_real = 13'(signed'(upper[23:12])) - 13'(signed'(lower[23:12]));
     assign difference_imag = 13'(signed'(upper[11:0]))  - 13'(signed'(lower[11:0]));
 
-    always_ff @(posedge clk) begin
+    // Capture clocks
+    logic lower_clock_enable;
+    logic centre_clock_enable;
+    logic pilot_clock_enable;
+    logic lower_clk;
+    logic centre_clk;
+    logic pilot_clk;
+
+    assign lower_clock_enable  = !core_rst_n || lower_copy_q;
+    assign centre_clock_enable = !core_rst_n || centre_copy_q;
+    assign pilot_clock_enable  = !core_rst_n || send;
+
+    clock_gate u_gate_lower (
+      .clk         (clk),
+      .enable      (lower_clock_enable),
+      .test_enable (test_mode),
+      .gclk        (lower_clk)
+    );
+
+    clock_gate u_gate_centre (
+      .clk         (clk),
+      .enable      (centre_clock_enable),
+      .test_enable (test_mode),
+      .gclk        (centre_clk)
+    );
+
+    clock_gate u_gate_pilot (
+      .clk         (clk),
+      .enable      (pilot_clock_enable),
+      .test_enable (test_mode),
+      .gclk        (pilot_clk)
+    );
+
+    always_ff @(posedge lower_clk) begin
       if (!core_rst_n) begin
-        lower_q                   <= '0;
-        centre_q                  <= '0;
+        lower_q <= '0;
+      end else begin
+        lower_q <= sample;
+      end
+    end
+
+    always_ff @(posedge centre_clk) begin
+      if (!core_rst_n) begin
+        centre_q <= '0;
+      end else begin
+        centre_q <= sample;
+      end
+    end
+
+    always_ff @(posedge pilot_clk) begin
+      if (!core_rst_n) begin
         pilot_data_q[antenna]     <= '0;
         neighbour_diff_q[antenna] <= '0;
       end else begin
-        if (lower_copy_q) begin
-          lower_q <= sample;
-        end
-        if (centre_copy_q) begin
-          centre_q <= sample;
-        end
-        if (send) begin
-          pilot_data_q[antenna]     <= centre_q;
-          neighbour_diff_q[antenna] <= {difference_real, difference_imag};
-        end
+        pilot_data_q[antenna]     <= centre_q;
+        neighbour_diff_q[antenna] <= {difference_real, difference_imag};
       end
     end
   end
@@ -332,14 +394,33 @@ module fft_ingest
       counter_complete_copy_q <= 1'b0;
       counter_last_copy_q     <= 1'b0;
       counter_pending_copy_q  <= 1'b0;
-      pilot_count_q           <= '0;
       pilot_valid_q           <= 1'b0;
-      pilot_index_q           <= '0;
     end else begin
       counter_complete_copy_q <= complete_pilot;
       counter_last_copy_q     <= last_centre;
       counter_pending_copy_q  <= counter_last_copy_q;
       pilot_valid_q           <= counter_send;
+    end
+  end
+
+  // The last pilot can be sent after ready_q has fallen.
+  logic count_clock_enable;
+  logic count_clk;
+
+  assign count_clock_enable = !core_rst_n || ready_q || counter_send;
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!core_rst_n) begin
+      pilot_count_q <= '0;
+      pilot_index_q <= '0;
+    end else begin
       if (counter_send) begin
         pilot_index_q <= pilot_count_q;
         pilot_count_q <= pilot_count_q + 10'd1;
