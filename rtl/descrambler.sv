@@ -114,28 +114,73 @@ module descrambler
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      multiply_q        <= 1'b0;
-      sum_q             <= 1'b0;
-      load_q            <= 1'b0;
-      symbol_number_q   <= '0;
-      identity_factor_q <= '0;
-      product_sum_q     <= '0;
-      product_carry_q   <= '0;
-      c_init_q          <= '0;
+      multiply_q <= 1'b0;
+      sum_q      <= 1'b0;
+      load_q     <= 1'b0;
     end else begin
       multiply_q <= symbol_start;
       sum_q      <= multiply_q;
       load_q     <= sum_q;
-      if (symbol_start) begin
-        symbol_number_q   <= 9'(tag_slot) * 9'd14 + 9'(tag_symbol) + 9'd1;
-        identity_factor_q <= {shadow_n_id, 1'b1};
-      end
-      if (multiply_q) begin
-        {product_carry_q, product_sum_q} <= carry_save_product(identity_factor_q, symbol_number_q);
-      end
-      if (sum_q) begin
-        c_init_q <= {1'b0, product, identity_factor_q[10:1]};
-      end
+    end
+  end
+
+  // Stage clocks
+  logic factor_clock_enable;
+  logic product_clock_enable;
+  logic c_init_clock_enable;
+  logic factor_clk;
+  logic product_clk;
+  logic c_init_clk;
+
+  assign factor_clock_enable  = !core_rst_n || symbol_start;
+  assign product_clock_enable = !core_rst_n || multiply_q;
+  assign c_init_clock_enable  = !core_rst_n || sum_q;
+
+  clock_gate u_gate_factor (
+    .clk         (clk),
+    .enable      (factor_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (factor_clk)
+  );
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (product_clk)
+  );
+
+  clock_gate u_gate_c_init (
+    .clk         (clk),
+    .enable      (c_init_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (c_init_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    if (!core_rst_n) begin
+      symbol_number_q   <= '0;
+      identity_factor_q <= '0;
+    end else begin
+      symbol_number_q   <= 9'(tag_slot) * 9'd14 + 9'(tag_symbol) + 9'd1;
+      identity_factor_q <= {shadow_n_id, 1'b1};
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    if (!core_rst_n) begin
+      product_sum_q   <= '0;
+      product_carry_q <= '0;
+    end else begin
+      {product_carry_q, product_sum_q} <= carry_save_product(identity_factor_q, symbol_number_q);
+    end
+  end
+
+  always_ff @(posedge c_init_clk) begin
+    if (!core_rst_n) begin
+      c_init_q <= '0;
+    end else begin
+      c_init_q <= {1'b0, product, identity_factor_q[10:1]};
     end
   end
 
@@ -155,15 +200,27 @@ module descrambler
     end
   end
 
+  logic generator_clock_enable;
+  logic generator_clk;
+
+  assign generator_clock_enable = !core_rst_n || load_q || sign_advance;
+
+  clock_gate u_gate_generator (
+    .clk         (clk),
+    .enable      (generator_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (generator_clk)
+  );
+
   // Two chips per pilot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge generator_clk) begin
     if (!core_rst_n) begin
       x1_q <= '0;
       x2_q <= '0;
     end else if (load_q) begin
       x1_q <= X1_START;
       x2_q <= x2_start;
-    end else if (sign_advance) begin
+    end else begin
       x1_q <= step_x1(step_x1(x1_q));
       x2_q <= step_x2(step_x2(x2_q));
     end
