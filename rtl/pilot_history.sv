@@ -83,11 +83,23 @@ module pilot_history
   end
 
   // Tags mean something only while the slot's valid flag is set
-  always_ff @(posedge clk) begin
+  logic tag_clock_enable;
+  logic tag_clk;
+
+  assign tag_clock_enable = !core_rst_n || hist_sym_start;
+
+  clock_gate u_gate_tag (
+    .clk         (clk),
+    .enable      (tag_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (!core_rst_n) begin
       hist_slot_tag   <= '0;
       hist_symbol_tag <= '0;
-    end else if (hist_sym_start) begin
+    end else begin
       hist_slot_tag[fill_slot]   <= tag_slot;
       hist_symbol_tag[fill_slot] <= tag_symbol;
     end
@@ -403,11 +415,23 @@ module pilot_history
     logic [HISTORY_BITS-1:0]  lag1_word;
     logic [HISTORY_BITS-1:0]  lag2_word;
 
-    always_ff @(posedge clk) begin
+    logic lag_pick_clock_enable;
+    logic lag_pick_clk;
+
+    assign lag_pick_clock_enable = !core_rst_n || lag_rd_en;
+
+    clock_gate u_gate_lag_pick (
+      .clk         (clk),
+      .enable      (lag_pick_clock_enable),
+      .test_enable (test_mode),
+      .gclk        (lag_pick_clk)
+    );
+
+    always_ff @(posedge lag_pick_clk) begin
       if (!core_rst_n) begin
         lag1_pick_copy <= '0;
         lag2_pick_copy <= '0;
-      end else if (lag_rd_en) begin
+      end else begin
         for (int s = 0; s < HISTORY_SLOTS; s++) begin
           lag1_pick_copy[s] <= (lag1_slot == 2'(s));
           lag2_pick_copy[s] <= (lag2_slot == 2'(s));
