@@ -180,8 +180,19 @@ module pass_ctrl
   logic [1:0]               newest_q;
   logic                     older_q;
   logic [3:0]               base_q;
+  logic                     shadow_clock_enable;
+  logic                     shadow_clk;
 
-  always_ff @(posedge clk) begin
+  assign shadow_clock_enable = start || !core_rst_n;
+
+  clock_gate u_gate_shadow (
+    .clk         (clk),
+    .enable      (shadow_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (!core_rst_n) begin
       k0_q             <= RESET_K0;
       tap_split_q      <= RESET_TAP_SPLIT;
@@ -195,7 +206,7 @@ module pass_ctrl
       pass_eesm_offset <= RESET_EESM_OFFSET;
       pass_qin         <= RESET_QIN;
       pass_qout        <= RESET_QOUT;
-    end else if (start) begin
+    end else begin
       k0_q             <= cfg_k0;
       tap_split_q      <= cfg_tap_split;
       newest_q         <= hist_ptr;
@@ -232,6 +243,8 @@ module pass_ctrl
   logic        step_pilot;
   logic        head;
   logic        tail;
+  logic        sequencer_clock_enable;
+  logic        sequencer_clk;
 
   assign re_done     = (APL == 1) || phase_q;
   assign symbol_done = re_done && (re_q == 12'(LAST_RE));
@@ -251,28 +264,48 @@ module pass_ctrl
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      issue_q    <= 1'b0;
+      issue_q <= 1'b0;
+      phase_q <= 1'b0;
+    end else if (start_copy) begin
+      issue_q <= 1'b1;
+      phase_q <= 1'b0;
+    end else if (issue_q) begin
+      phase_q <= !re_done;
+      if (pass_done) begin
+        issue_q <= 1'b0;
+      end
+    end
+  end
+
+  // Position and taps
+  // The position moves only on a start or at the end of an RE, and the taps
+  // only on a start or at the end of a symbol.
+  assign sequencer_clock_enable = start_copy || (issue_q && re_done) || !core_rst_n;
+
+  clock_gate u_gate_sequencer (
+    .clk         (clk),
+    .enable      (sequencer_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk) begin
+    if (!core_rst_n) begin
       symbol_q   <= '0;
       re_q       <= '0;
-      phase_q    <= 1'b0;
       word_q     <= '0;
       field_q    <= '0;
       fraction_q <= '0;
       advance_q  <= 1'b0;
     end else if (start_copy) begin
-      issue_q    <= 1'b1;
       symbol_q   <= '0;
       re_q       <= '0;
-      phase_q    <= 1'b0;
       word_q     <= '0;
       field_q    <= '0;
       fraction_q <= 2'd0 - k0_q;
       advance_q  <= 1'b1;
-    end else if (issue_q) begin
-      phase_q <= !re_done;
-      if (pass_done) begin
-        issue_q <= 1'b0;
-      end else if (symbol_done) begin
+    end else if (issue_q && !pass_done) begin
+      if (symbol_done) begin
         symbol_q   <= symbol_q + 4'd1;
         re_q       <= '0;
         word_q     <= '0;
@@ -320,11 +353,17 @@ module pass_ctrl
   // first_issue_q is high while the sequencer issues a symbol's first read
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      tap_old_q     <= '0;
-      tap_new_q     <= '0;
       first_issue_q <= 1'b0;
     end else begin
       first_issue_q <= entering;
+    end
+  end
+
+  always_ff @(posedge sequencer_clk) begin
+    if (!core_rst_n) begin
+      tap_old_q <= '0;
+      tap_new_q <= '0;
+    end else begin
       if (entering && early && older_q) begin
         tap_old_q <= age2;
         tap_new_q <= age1;
@@ -342,9 +381,25 @@ module pass_ctrl
   // History read registers
   // ==========================================================================
   // One copy per lane, so each antenna channel pair gets its own driver.
+  //
+  // The sequencer and the taps move only on start_copy or at the end of an
+  // RE, and both leave issue_q high and phase_q low for the next cycle. The
+  // address, field, fraction, advance and tap copies follow in that cycle,
+  // so their gate opens only then.
   logic [1:0] read_fraction;
   logic       read_edge;
   logic       read_advance;
+  logic       read_clock_enable;
+  logic       read_clk;
+
+  assign read_clock_enable = (issue_q && !phase_q) || !core_rst_n;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
 
   for (genvar j = 0; j < LANES; j++) begin : g_read
     logic       en_copy;
@@ -354,13 +409,19 @@ module pass_ctrl
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        en_copy    <= 1'b0;
-        ant_copy   <= 1'b0;
+        en_copy  <= 1'b0;
+        ant_copy <= 1'b0;
+      end else begin
+        en_copy  <= issue_q;
+        ant_copy <= phase_q;
+      end
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (!core_rst_n) begin
         addr_copy  <= '0;
         field_copy <= '0;
       end else begin
-        en_copy    <= issue_q;
-        ant_copy   <= phase_q;
         addr_copy  <= word_q;
         field_copy <= field_q;
       end
@@ -374,16 +435,22 @@ module pass_ctrl
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      read_edge <= 1'b0;
+    end else begin
+      read_edge <= head || tail;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!core_rst_n) begin
       pass_old_slot <= '0;
       pass_new_slot <= '0;
       read_fraction <= '0;
-      read_edge     <= 1'b0;
       read_advance  <= 1'b0;
     end else begin
       pass_old_slot <= tap_old_q;
       pass_new_slot <= tap_new_q;
       read_fraction <= fraction_q;
-      read_edge     <= head || tail;
       read_advance  <= advance_q;
     end
   end
@@ -401,33 +468,47 @@ module pass_ctrl
   logic [3:0] next_symbol;
   logic       first_mirror;
   logic       next_mirror;
+  logic       fetch_next;
+  logic       fetch_clock_enable;
+  logic       fetch_clk;
 
   assign next_symbol  = coef_symbol + 4'd1;
   assign first_mirror = (cfg_tap_split != 4'd0) && !older_ok_q;
   assign next_mirror  = (next_symbol < tap_split_q) && !older_q;
 
+  assign fetch_next         = start || (coef_load && (coef_symbol != 4'(SYMBOLS - 1)));
+  assign fetch_clock_enable = fetch_next || !core_rst_n;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      coef_fetch  <= 1'b0;
+      coef_fetch <= 1'b0;
+      coef_load  <= 1'b0;
+    end else begin
+      coef_fetch <= fetch_next;
+      coef_load  <= first_issue_q;
+    end
+  end
+
+  clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (fetch_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (!core_rst_n) begin
       coef_symbol <= '0;
       coef_entry  <= '0;
       coef_mirror <= 1'b0;
-      coef_load   <= 1'b0;
+    end else if (start) begin
+      coef_symbol <= '0;
+      coef_entry  <= first_mirror ? mirror_base_q : 4'd0;
+      coef_mirror <= first_mirror;
     end else begin
-      coef_load <= first_issue_q;
-      if (start) begin
-        coef_fetch  <= 1'b1;
-        coef_symbol <= '0;
-        coef_entry  <= first_mirror ? mirror_base_q : 4'd0;
-        coef_mirror <= first_mirror;
-      end else if (coef_load && (coef_symbol != 4'(SYMBOLS - 1))) begin
-        coef_fetch  <= 1'b1;
-        coef_symbol <= next_symbol;
-        coef_entry  <= next_mirror ? base_q - next_symbol : next_symbol;
-        coef_mirror <= next_mirror;
-      end else begin
-        coef_fetch  <= 1'b0;
-      end
+      coef_symbol <= next_symbol;
+      coef_entry  <= next_mirror ? base_q - next_symbol : next_symbol;
+      coef_mirror <= next_mirror;
     end
   end
 
@@ -528,6 +609,9 @@ module pass_ctrl
     if (core_rst_n) begin
       read_reaches_port: assert (port_lead_next >= 0);
       port_in_order:     assert (!sinr_valid || ((sinr_symbol == expect_symbol) && (sinr_re == expect_re)));
+      read_copies_held:  assert (read_clock_enable || ((pass_rd_addr == {LANES{word_q}}) && (pass_rd_field == {LANES{field_q}})
+                                                      && (read_fraction == fraction_q) && (read_advance == advance_q)
+                                                      && (pass_old_slot == tap_old_q) && (pass_new_slot == tap_new_q)));
     end
   end
 
