@@ -199,12 +199,25 @@ module coef_table
   logic [COEF_BITS-1:0] next_word;
   logic                 next_mirror;
   logic [COEF_BITS-1:0] mirrored_word;
+  logic                 next_word_clock_enable;
+  logic                 next_word_clk;
+  logic                 coef_word_clock_enable;
+  logic                 coef_word_clk;
 
-  always_ff @(posedge clk) begin
+  assign next_word_clock_enable = fetch_q || !core_rst_n;
+
+  clock_gate u_gate_next_word (
+    .clk         (clk),
+    .enable      (next_word_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (next_word_clk)
+  );
+
+  always_ff @(posedge next_word_clk) begin
     if (!core_rst_n) begin
       next_word   <= '0;
       next_mirror <= 1'b0;
-    end else if (fetch_q) begin
+    end else begin
       next_word   <= read_word;
       next_mirror <= fetch_mirror_q;
     end
@@ -212,12 +225,21 @@ module coef_table
 
   assign mirrored_word = {next_word[63:48], 16'd0 - next_word[47:32], next_word[31:16], 16'd0 - next_word[15:0]};
 
-  always_ff @(posedge clk) begin
+  assign coef_word_clock_enable = coef_load || !core_rst_n;
+
+  clock_gate u_gate_coef_word (
+    .clk         (clk),
+    .enable      (coef_word_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (coef_word_clk)
+  );
+
+  always_ff @(posedge coef_word_clk) begin
     if (!core_rst_n) begin
       coef_word <= '0;
-    end else if (coef_load && next_mirror) begin
+    end else if (next_mirror) begin
       coef_word <= mirrored_word;
-    end else if (coef_load) begin
+    end else begin
       coef_word <= next_word;
     end
   end
