@@ -50,32 +50,59 @@ module sinr
   // r[2k-1] (r[-1] = 0), decoded once per pass rather than in the product's
   // cycle. Each digit select has one copy for the lower and one for the
   // upper half of a product row.
+  //
+  // The shadows change only at the edge that raises pass_start, so the
+  // copies are clocked only in that cycle.
   logic [1:0][8:0] digit_one_copy;
   logic [1:0][8:0] digit_two_copy;
   logic [1:0][8:0] digit_negative_copy;
   logic [31:0]     noise_copy;
   logic            pass_start_q;
   logic [16:0]     ratio_bits;
+  logic [8:0]      ratio_one;
+  logic [8:0]      ratio_two;
+  logic [8:0]      ratio_negative;
+  logic            constant_clock_enable;
+  logic            constant_clk;
 
   assign ratio_bits = {pass_ici_ratio, 1'b0};
 
+  always_comb begin
+    for (int k = 0; k < 9; k++) begin
+      ratio_one[k]      = digit_bits(ratio_bits, k) inside {3'b001, 3'b010, 3'b101, 3'b110};
+      ratio_two[k]      = digit_bits(ratio_bits, k) inside {3'b011, 3'b100};
+      ratio_negative[k] = digit_bits(ratio_bits, k) inside {3'b100, 3'b101, 3'b110};
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pass_start_q <= 1'b0;
+    end else begin
+      pass_start_q <= pass_start;
+    end
+  end
+
+  assign constant_clock_enable = pass_start || !core_rst_n;
+
+  clock_gate u_gate_constant (
+    .clk         (clk),
+    .enable      (constant_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk) begin
     if (!core_rst_n) begin
       digit_one_copy      <= '0;
       digit_two_copy      <= '0;
       digit_negative_copy <= '0;
       noise_copy          <= '0;
-      pass_start_q        <= 1'b0;
     end else begin
-      for (int k = 0; k < 9; k++) begin
-        for (int half = 0; half < 2; half++) begin
-          digit_one_copy[half][k]      <= digit_bits(ratio_bits, k) inside {3'b001, 3'b010, 3'b101, 3'b110};
-          digit_two_copy[half][k]      <= digit_bits(ratio_bits, k) inside {3'b011, 3'b100};
-          digit_negative_copy[half][k] <= digit_bits(ratio_bits, k) inside {3'b100, 3'b101, 3'b110};
-        end
-      end
-      noise_copy   <= pass_noise;
-      pass_start_q <= pass_start;
+      digit_one_copy      <= {2{ratio_one}};
+      digit_two_copy      <= {2{ratio_two}};
+      digit_negative_copy <= {2{ratio_negative}};
+      noise_copy          <= pass_noise;
     end
   end
 
@@ -194,10 +221,24 @@ module sinr
   logic        signal_valid;
   logic [33:0] signal;
 
-  always_ff @(posedge clk) begin
+  logic        held_power_clock_enable;
+  logic        held_power_clk;
+  logic        signal_clock_enable;
+  logic        signal_clk;
+
+  assign held_power_clock_enable = (power_valid && !power_phase) || !core_rst_n;
+
+  clock_gate u_gate_held_power (
+    .clk         (clk),
+    .enable      (held_power_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (held_power_clk)
+  );
+
+  always_ff @(posedge held_power_clk) begin
     if (!core_rst_n) begin
       held_power <= '0;
-    end else if (power_valid && !power_phase) begin
+    end else begin
       held_power <= lane_sum(power);
     end
   end
@@ -219,12 +260,25 @@ module sinr
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       signal_valid <= 1'b0;
-      signal       <= '0;
     end else begin
       signal_valid <= combine;
-      if (combine) begin
-        signal <= combine_reduced[0][33:0] + combine_reduced[1][33:0];
-      end
+    end
+  end
+
+  assign signal_clock_enable = combine || !core_rst_n;
+
+  clock_gate u_gate_signal (
+    .clk         (clk),
+    .enable      (signal_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (signal_clk)
+  );
+
+  always_ff @(posedge signal_clk) begin
+    if (!core_rst_n) begin
+      signal <= '0;
+    end else begin
+      signal <= combine_reduced[0][33:0] + combine_reduced[1][33:0];
     end
   end
 
@@ -267,19 +321,35 @@ module sinr
 
   assign ici_reduced = reduce_rows(ici_partial, 9, 2);
 
+  logic             ici_clock_enable;
+  logic             ici_clk;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ici_valid  <= 1'b0;
+      ici_valid <= 1'b0;
+    end else begin
+      ici_valid <= signal_valid;
+    end
+  end
+
+  assign ici_clock_enable = signal_valid || !core_rst_n;
+
+  clock_gate u_gate_ici (
+    .clk         (clk),
+    .enable      (ici_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (ici_clk)
+  );
+
+  always_ff @(posedge ici_clk) begin
+    if (!core_rst_n) begin
       ici_rows   <= '0;
       ici_signal <= '0;
       signal_top <= '0;
     end else begin
-      ici_valid <= signal_valid;
-      if (signal_valid) begin
-        ici_rows   <= {ici_reduced[1][49:0], ici_reduced[0][49:0]};
-        ici_signal <= signal;
-        signal_top <= top_one(signal);
-      end
+      ici_rows   <= {ici_reduced[1][49:0], ici_reduced[0][49:0]};
+      ici_signal <= signal;
+      signal_top <= top_one(signal);
     end
   end
 
@@ -300,18 +370,34 @@ module sinr
   assign disturbance_reduced = reduce_rows(disturbance_rows, 3, 2);
   assign disturbance_sum     = 34'((disturbance_reduced[0] + disturbance_reduced[1]) >> 16);
 
-  // D = 0 needs no special case, because L(0) and L(1) are both 0.
+  logic        disturbance_clock_enable;
+  logic        disturbance_clk;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       disturbance_valid <= 1'b0;
-      disturbance       <= '0;
-      signal_level      <= '0;
     end else begin
       disturbance_valid <= ici_valid;
-      if (ici_valid) begin
-        disturbance  <= disturbance_sum;
-        signal_level <= encode(ici_signal, signal_top);
-      end
+    end
+  end
+
+  assign disturbance_clock_enable = ici_valid || !core_rst_n;
+
+  clock_gate u_gate_disturbance (
+    .clk         (clk),
+    .enable      (disturbance_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (disturbance_clk)
+  );
+
+  // D = 0 needs no special case, because L(0) and L(1) are both 0.
+  always_ff @(posedge disturbance_clk) begin
+    if (!core_rst_n) begin
+      disturbance  <= '0;
+      signal_level <= '0;
+    end else begin
+      disturbance  <= disturbance_sum;
+      signal_level <= encode(ici_signal, signal_top);
     end
   end
 
@@ -327,38 +413,68 @@ module sinr
   logic [5:0]  signal_mantissa;
   logic [5:0]  noise_exponent;
   logic [5:0]  noise_mantissa;
+  logic        exponent_clock_enable;
+  logic        exponent_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      exponent_valid  <= 1'b0;
+      exponent_valid <= 1'b0;
+    end else begin
+      exponent_valid <= disturbance_valid;
+    end
+  end
+
+  assign exponent_clock_enable = disturbance_valid || !core_rst_n;
+
+  clock_gate u_gate_exponent (
+    .clk         (clk),
+    .enable      (exponent_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (exponent_clk)
+  );
+
+  always_ff @(posedge exponent_clk) begin
+    if (!core_rst_n) begin
       signal_exponent <= '0;
       signal_mantissa <= '0;
       noise_exponent  <= '0;
       noise_mantissa  <= '0;
     end else begin
-      exponent_valid <= disturbance_valid;
-      if (disturbance_valid) begin
-        {signal_exponent, signal_mantissa} <= signal_level;
-        {noise_exponent, noise_mantissa}   <= encode(disturbance, top_one(disturbance));
-      end
+      {signal_exponent, signal_mantissa} <= signal_level;
+      {noise_exponent, noise_mantissa}   <= encode(disturbance, top_one(disturbance));
     end
   end
 
   logic        db_valid;
   logic [10:0] signal_db;
   logic [10:0] noise_db;
+  logic        decibel_clock_enable;
+  logic        decibel_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      db_valid  <= 1'b0;
+      db_valid <= 1'b0;
+    end else begin
+      db_valid <= exponent_valid;
+    end
+  end
+
+  assign decibel_clock_enable = exponent_valid || !core_rst_n;
+
+  clock_gate u_gate_decibel (
+    .clk         (clk),
+    .enable      (decibel_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (decibel_clk)
+  );
+
+  always_ff @(posedge decibel_clk) begin
+    if (!core_rst_n) begin
       signal_db <= '0;
       noise_db  <= '0;
     end else begin
-      db_valid <= exponent_valid;
-      if (exponent_valid) begin
-        signal_db <= decibel({signal_exponent, log2_table(signal_mantissa)});
-        noise_db  <= decibel({noise_exponent, log2_table(noise_mantissa)});
-      end
+      signal_db <= decibel({signal_exponent, log2_table(signal_mantissa)});
+      noise_db  <= decibel({noise_exponent, log2_table(noise_mantissa)});
     end
   end
 
@@ -371,17 +487,15 @@ module sinr
   logic signed [12:0] difference;
   logic               first_output;
   logic               last_re;
+  logic               output_clock_enable;
+  logic               output_clk;
 
   assign difference = 13'(signal_db) - 13'(noise_db);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sinr_valid   <= 1'b0;
-      sinr_db      <= '0;
-      sinr_symbol  <= '0;
-      sinr_re      <= '0;
       first_output <= 1'b0;
-      last_re      <= 1'b0;
     end else begin
       sinr_valid <= db_valid && !bist_busy;
       if (pass_start_q) begin
@@ -389,17 +503,45 @@ module sinr
       end else if (db_valid) begin
         first_output <= 1'b0;
       end
-      if (db_valid) begin
-        sinr_db <= clamp(difference);
-        if (first_output || last_re) begin
-          sinr_symbol <= first_output ? 4'd0 : sinr_symbol + 4'd1;
-          sinr_re     <= '0;
-          last_re     <= 1'b0;
-        end else begin
-          sinr_re <= sinr_re + 12'd1;
-          last_re <= (sinr_re == 12'(SUBCARRIERS - 2));
-        end
+    end
+  end
+
+  assign output_clock_enable = db_valid || !core_rst_n;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!core_rst_n) begin
+      sinr_db     <= '0;
+      sinr_symbol <= '0;
+      sinr_re     <= '0;
+      last_re     <= 1'b0;
+    end else begin
+      sinr_db <= clamp(difference);
+      if (first_output || last_re) begin
+        sinr_symbol <= first_output ? 4'd0 : sinr_symbol + 4'd1;
+        sinr_re     <= '0;
+        last_re     <= 1'b0;
+      end else begin
+        sinr_re <= sinr_re + 12'd1;
+        last_re <= (sinr_re == 12'(SUBCARRIERS - 2));
       end
+    end
+  end
+
+  // ==========================================================================
+  // Gate checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      constants_held: assert (constant_clock_enable || ((noise_copy == pass_noise) && (digit_one_copy == {2{ratio_one}})
+                                                       && (digit_two_copy == {2{ratio_two}})
+                                                       && (digit_negative_copy == {2{ratio_negative}})));
     end
   end
 
