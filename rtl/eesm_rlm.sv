@@ -63,26 +63,44 @@ module eesm_rlm
   // Local copies of the pass shadows. They follow pass_ctrl one cycle late,
   // which is safe because the first RE of a pass reaches this unit 17 cycles
   // after pass_start, and the last use of the class comes before rlm_finish
-  // lets the next pass start.
+  // lets the next pass start. The shadows change only at the edge that
+  // raises pass_start, so the copies are clocked only in that cycle.
   logic [1:0]  class_copy;
   logic [11:0] offset_copy;
   logic [15:0] qin_copy;
   logic [15:0] qout_copy;
   logic        pass_start_q;
+  logic        constant_clock_enable;
+  logic        constant_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      class_copy   <= '0;
-      offset_copy  <= RESET_EESM_OFFSET;
-      qin_copy     <= RESET_QIN;
-      qout_copy    <= RESET_QOUT;
       pass_start_q <= 1'b0;
     end else begin
-      class_copy   <= pass_class;
-      offset_copy  <= pass_eesm_offset;
-      qin_copy     <= pass_qin;
-      qout_copy    <= pass_qout;
       pass_start_q <= pass_start;
+    end
+  end
+
+  assign constant_clock_enable = pass_start || !core_rst_n;
+
+  clock_gate u_gate_constant (
+    .clk         (clk),
+    .enable      (constant_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk) begin
+    if (!core_rst_n) begin
+      class_copy  <= '0;
+      offset_copy <= RESET_EESM_OFFSET;
+      qin_copy    <= RESET_QIN;
+      qout_copy   <= RESET_QOUT;
+    end else begin
+      class_copy  <= pass_class;
+      offset_copy <= pass_eesm_offset;
+      qin_copy    <= pass_qin;
+      qout_copy   <= pass_qout;
     end
   end
 
@@ -171,6 +189,8 @@ module eesm_rlm
   logic                value_scan_last;
   logic [MAP_BITS-1:0] value;
   logic [47:0]         accumulator;
+  logic                value_clock_enable;
+  logic                value_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -182,7 +202,6 @@ module eesm_rlm
       value_last      <= 1'b0;
       value_scan      <= 1'b0;
       value_scan_last <= 1'b0;
-      value           <= '0;
     end else begin
       map_re          <= index_valid;
       map_last        <= index_last;
@@ -192,38 +211,93 @@ module eesm_rlm
       value_last      <= map_last;
       value_scan      <= map_scan;
       value_scan_last <= map_scan_last;
-      if (map_re || map_scan) begin
-        value <= eesm_rdata;
-      end
+    end
+  end
+
+  assign value_clock_enable = map_re || map_scan || !core_rst_n;
+
+  clock_gate u_gate_value (
+    .clk         (clk),
+    .enable      (value_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    if (!core_rst_n) begin
+      value <= '0;
+    end else begin
+      value <= eesm_rdata;
     end
   end
 
   // The sum is split at bit 24. The carry out of the lower half joins the
   // upper half one cycle later, so the full sum is ready one cycle after the
-  // last RE, long before the scan compares it.
+  // last RE, long before the scan compares it. The upper half moves only
+  // while a carry or upper bits are waiting, so it has a gate of its own.
   logic [23:0] accumulator_low;
   logic        low_carry;
   logic [7:0]  upper_value;
   logic [23:0] accumulator_high;
+  logic [24:0] low_sum;
+  logic        accumulator_low_clock_enable;
+  logic        accumulator_low_clk;
+  logic        accumulator_high_clock_enable;
+  logic        accumulator_high_clk;
+
+  assign low_sum = 25'(accumulator_low) + 25'(value[23:0]);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      accumulator_low  <= '0;
-      low_carry        <= 1'b0;
-      upper_value      <= '0;
-      accumulator_high <= '0;
+      low_carry   <= 1'b0;
+      upper_value <= '0;
     end else if (pass_start_q) begin
-      accumulator_low  <= '0;
-      low_carry        <= 1'b0;
-      upper_value      <= '0;
-      accumulator_high <= '0;
+      low_carry   <= 1'b0;
+      upper_value <= '0;
     end else begin
       if (value_re) begin
-        {low_carry, accumulator_low} <= 25'(accumulator_low) + 25'(value[23:0]);
+        low_carry <= low_sum[24];
       end else begin
         low_carry <= 1'b0;
       end
-      upper_value      <= value_re ? value[31:24] : '0;
+      upper_value <= value_re ? value[31:24] : '0;
+    end
+  end
+
+  assign accumulator_low_clock_enable = value_re || pass_start_q || !core_rst_n;
+
+  clock_gate u_gate_accumulator_low (
+    .clk         (clk),
+    .enable      (accumulator_low_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (accumulator_low_clk)
+  );
+
+  always_ff @(posedge accumulator_low_clk) begin
+    if (!core_rst_n) begin
+      accumulator_low <= '0;
+    end else if (pass_start_q) begin
+      accumulator_low <= '0;
+    end else begin
+      accumulator_low <= low_sum[23:0];
+    end
+  end
+
+  assign accumulator_high_clock_enable = low_carry || (|upper_value) || pass_start_q || !core_rst_n;
+
+  clock_gate u_gate_accumulator_high (
+    .clk         (clk),
+    .enable      (accumulator_high_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (accumulator_high_clk)
+  );
+
+  always_ff @(posedge accumulator_high_clk) begin
+    if (!core_rst_n) begin
+      accumulator_high <= '0;
+    end else if (pass_start_q) begin
+      accumulator_high <= '0;
+    end else begin
       accumulator_high <= accumulator_high + 24'(upper_value) + 24'(low_carry);
     end
   end
@@ -236,6 +310,10 @@ module eesm_rlm
   // eff counts the entries j with EESM[j] * 45864 > acc, which compares the
   // mean map value without a divider. The product is formed as carry-save
   // rows, summed, compared and counted in four stages.
+  //
+  // The scan runs for some 70 cycles a pass. Its control flops share one
+  // gate, open from the last RE to the count, and at pass_start_q for the
+  // clear of the count.
   rows_t            product_partial;
   pair_t            product_pair;
   logic             rows_valid;
@@ -249,8 +327,24 @@ module eesm_rlm
   logic             greater;
   logic [6:0]       count;
   logic             count_done;
+  logic             scan_clock_enable;
+  logic             scan_clk;
+  logic             product_rows_clock_enable;
+  logic             product_rows_clk;
+  logic             product_clock_enable;
+  logic             product_clk;
 
-  always_ff @(posedge clk) begin
+  assign scan_clock_enable = value_last || scan_read || value_scan || rows_valid || product_valid
+                          || greater_valid || count_done || pass_start_q || !core_rst_n;
+
+  clock_gate u_gate_scan (
+    .clk         (clk),
+    .enable      (scan_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
     if (!core_rst_n) begin
       scan_read  <= 1'b0;
       scan_index <= '0;
@@ -275,14 +369,12 @@ module eesm_rlm
 
   assign product_pair = reduce_rows(product_partial, PRODUCT_ROWS);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (!core_rst_n) begin
       rows_valid    <= 1'b0;
       rows_last     <= 1'b0;
-      product_rows  <= '0;
       product_valid <= 1'b0;
       product_last  <= 1'b0;
-      product       <= '0;
       greater_valid <= 1'b0;
       greater_last  <= 1'b0;
       greater       <= 1'b0;
@@ -293,19 +385,47 @@ module eesm_rlm
       product_last  <= rows_last;
       greater_valid <= product_valid;
       greater_last  <= product_last;
-      if (value_scan) begin
-        product_rows <= {product_pair[1][47:0], product_pair[0][47:0]};
-      end
-      if (rows_valid) begin
-        product <= product_rows[0] + product_rows[1];
-      end
       if (product_valid) begin
         greater <= (product > accumulator);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign product_rows_clock_enable = value_scan || !core_rst_n;
+
+  clock_gate u_gate_product_rows (
+    .clk         (clk),
+    .enable      (product_rows_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (product_rows_clk)
+  );
+
+  always_ff @(posedge product_rows_clk) begin
+    if (!core_rst_n) begin
+      product_rows <= '0;
+    end else begin
+      product_rows <= {product_pair[1][47:0], product_pair[0][47:0]};
+    end
+  end
+
+  assign product_clock_enable = rows_valid || !core_rst_n;
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (!core_rst_n) begin
+      product <= '0;
+    end else begin
+      product <= product_rows[0] + product_rows[1];
+    end
+  end
+
+  always_ff @(posedge scan_clk) begin
     if (!core_rst_n) begin
       count      <= '0;
       count_done <= 1'b0;
@@ -355,38 +475,68 @@ module eesm_rlm
   // marks the cycle of that register. The pass controller drops pass_busy on
   // it, so pass_busy falls as rlm_valid rises.
   logic bler_fetched;
+  logic bler_clock_enable;
+  logic bler_clk;
+  logic result_clock_enable;
+  logic result_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       bler_fetched <= 1'b0;
       rlm_finish   <= 1'b0;
-      bler         <= '0;
     end else begin
       bler_fetched <= count_done;
       rlm_finish   <= bler_fetched;
-      if (bler_fetched) begin
-        bler <= bler_rdata[15:0];
-      end
+    end
+  end
+
+  assign bler_clock_enable = bler_fetched || !core_rst_n;
+
+  clock_gate u_gate_bler (
+    .clk         (clk),
+    .enable      (bler_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (bler_clk)
+  );
+
+  always_ff @(posedge bler_clk) begin
+    if (!core_rst_n) begin
+      bler <= '0;
+    end else begin
+      bler <= bler_rdata[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      rlm_valid       <= 1'b0;
+      rlm_valid <= 1'b0;
+    end else begin
+      rlm_valid <= rlm_finish && !bist_busy;
+    end
+  end
+
+  assign result_clock_enable = rlm_finish || !core_rst_n;
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!core_rst_n) begin
       rlm_in_sync     <= 1'b0;
       rlm_out_of_sync <= 1'b0;
       rlm_bler        <= '0;
       rlm_class       <= '0;
       rlm_eff_index   <= '0;
     end else begin
-      rlm_valid <= rlm_finish && !bist_busy;
-      if (rlm_finish) begin
-        rlm_in_sync     <= (bler <= qin_copy);
-        rlm_out_of_sync <= (bler >= qout_copy);
-        rlm_bler        <= bler;
-        rlm_class       <= class_copy;
-        rlm_eff_index   <= effective;
-      end
+      rlm_in_sync     <= (bler <= qin_copy);
+      rlm_out_of_sync <= (bler >= qout_copy);
+      rlm_bler        <= bler;
+      rlm_class       <= class_copy;
+      rlm_eff_index   <= effective;
     end
   end
 
@@ -427,6 +577,8 @@ module eesm_rlm
       scan_apart_from_res:   assert (!(index_valid && scan_read));
       bler_apart_from_table: assert (!(count_done && bler_table_hit));
       bist_only_when_idle:   assert (!(bist_sel && (eesm_ce || bler_ce)));
+      constants_held:        assert (constant_clock_enable || ((class_copy == pass_class) && (offset_copy == pass_eesm_offset)
+                                                              && (qin_copy == pass_qin) && (qout_copy == pass_qout)));
     end
   end
 
