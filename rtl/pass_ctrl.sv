@@ -278,7 +278,8 @@ module pass_ctrl
   end
 
   // Position and taps
-  // The position moves only on a start or at the end of an RE, and the taps
+  // The gate opens on a start and at the end of every RE. The position
+  // moves in each of these cycles but the last of the pass, and the taps
   // only on a start or at the end of a symbol.
   assign sequencer_clock_enable = start_copy || (issue_q && re_done) || !core_rst_n;
 
@@ -304,7 +305,7 @@ module pass_ctrl
       field_q    <= '0;
       fraction_q <= 2'd0 - k0_q;
       advance_q  <= 1'b1;
-    end else if (issue_q && !pass_done) begin
+    end else if (!pass_done) begin
       if (symbol_done) begin
         symbol_q   <= symbol_q + 4'd1;
         re_q       <= '0;
@@ -312,7 +313,7 @@ module pass_ctrl
         field_q    <= '0;
         fraction_q <= 2'd0 - k0_q;
         advance_q  <= 1'b1;
-      end else if (re_done) begin
+      end else begin
         re_q       <= next_re;
         fraction_q <= next_fraction;
         advance_q  <= step_pilot;
