@@ -94,21 +94,38 @@ module doppler_corr
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      pilot_valid_q  <= 1'b0;
+      pilot_valid_q <= 1'b0;
+    end else begin
+      pilot_valid_q <= take_copy_q && !start_copy_q;
+    end
+  end
+
+  // Pilot gate
+  logic estimate_clock_enable;
+  logic estimate_clk;
+
+  assign estimate_clock_enable = !core_rst_n || take_copy_q;
+
+  clock_gate u_gate_estimate (
+    .clk         (clk),
+    .enable      (estimate_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    if (!core_rst_n) begin
       pilot_last_q   <= 1'b0;
       estimate_q     <= '0;
       negated_real_q <= '0;
       partner1_q     <= '0;
       partner2_q     <= '0;
     end else begin
-      pilot_valid_q <= take_copy_q && !start_copy_q;
-      if (take_copy_q) begin
-        pilot_last_q   <= last_copy_q;
-        estimate_q     <= estimate;
-        negated_real_q <= -13'(signed'(estimate[23:12]));
-        partner1_q     <= lag1_copy_q ? pick_field(lag1_word, field_copy_q) : 24'd0;
-        partner2_q     <= lag2_copy_q ? pick_field(lag2_word, field_copy_q) : 24'd0;
-      end
+      pilot_last_q   <= last_copy_q;
+      estimate_q     <= estimate;
+      negated_real_q <= -13'(signed'(estimate[23:12]));
+      partner1_q     <= lag1_copy_q ? pick_field(lag1_word, field_copy_q) : 24'd0;
+      partner2_q     <= lag2_copy_q ? pick_field(lag2_word, field_copy_q) : 24'd0;
     end
   end
 
@@ -174,6 +191,35 @@ module doppler_corr
   end
 
   // ==========================================================================
+  // Pipeline clock gate
+  // ==========================================================================
+  // stage_stale_q marks the edges that moved the pilot registers or the
+  // phase schedule, delayed once for each stage from the operands to the
+  // terms. A stage holds a nonzero phase only while its bit is set, so
+  // start_copy_q needs no term. The bits set in reset, because the cd
+  // rounding constant reaches cd_sum_q and product_cd_q only after it.
+  logic [3:0] stage_stale_q;
+  logic       pipeline_clock_enable;
+  logic       pipeline_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stage_stale_q <= '1;
+    end else begin
+      stage_stale_q <= {stage_stale_q[2:0], take_copy_q || pilot_valid_q || (|phase_q)};
+    end
+  end
+
+  assign pipeline_clock_enable = !core_rst_n || (|stage_stale_q);
+
+  clock_gate u_gate_pipeline (
+    .clk         (clk),
+    .enable      (pipeline_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (pipeline_clk)
+  );
+
+  // ==========================================================================
   // Operands
   // ==========================================================================
   logic signed [11:0] operand_a_q;
@@ -185,7 +231,7 @@ module doppler_corr
   logic        [3:0]  operand_phase_q;
   logic               operand_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       operand_a_q      <= '0;
       operand_b_q      <= '0;
@@ -267,7 +313,7 @@ module doppler_corr
 
   assign square_bias = operand_phase_q[0] ? ROUNDING : 24'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       ab_sum_q        <= '0;
       ab_carry_q      <= '0;
@@ -300,7 +346,7 @@ module doppler_corr
   logic        [3:0]  product_phase_q;
   logic               product_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!core_rst_n) begin
       product_ab_q    <= '0;
       product_cd_q    <= '0;
@@ -328,10 +374,23 @@ module doppler_corr
 
   assign term_sum = 25'(product_ab_q) + 25'(product_cd_q);
 
+  // The square sum adds product_s_q in every cycle, also between pilots, so
+  // it stays on the free clock.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      term_q       <= '0;
       square_sum_q <= '0;
+    end else begin
+      if (product_phase_q[0]) begin
+        square_sum_q <= {2'd0, product_s_q};
+      end else begin
+        square_sum_q <= square_sum_q + {2'd0, product_s_q};
+      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (!core_rst_n) begin
+      term_q       <= '0;
       power_term_q <= '0;
       term_phase_q <= '0;
       term_last_q  <= 1'b0;
@@ -339,11 +398,6 @@ module doppler_corr
       term_q       <= 17'(term_sum >>> 8);
       term_phase_q <= start_copy_q ? 4'd0 : product_phase_q;
       term_last_q  <= product_last_q;
-      if (product_phase_q[0]) begin
-        square_sum_q <= {2'd0, product_s_q};
-      end else begin
-        square_sum_q <= square_sum_q + {2'd0, product_s_q};
-      end
       if (product_phase_q[3]) begin
         power_term_q <= 17'((square_sum_q + {2'd0, product_s_q}) >> 8);
       end
@@ -361,7 +415,20 @@ module doppler_corr
   logic        [25:0] p1_q;
   logic               sums_valid_q;
 
-  always_ff @(posedge clk) begin
+  // Sum gate
+  logic sums_clock_enable;
+  logic sums_clk;
+
+  assign sums_clock_enable = !core_rst_n || start_copy_q || (|term_phase_q) || sums_valid_q;
+
+  clock_gate u_gate_sums (
+    .clk         (clk),
+    .enable      (sums_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (!core_rst_n) begin
       r1_real_q    <= '0;
       r1_imag_q    <= '0;
