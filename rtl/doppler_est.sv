@@ -99,7 +99,32 @@ module doppler_est
     endcase
   end
 
+  // Clock gate
+  // x_q clears in the first idle cycle after DONE and the CORDIC addends
+  // follow in the second, so the gate stays open for two cycles after DONE
+  // and after reset.
+  logic [1:0] settle_q;
+  logic       estimator_clock_enable;
+  logic       estimator_clk;
+
   always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      settle_q <= 2'b11;
+    end else begin
+      settle_q <= {settle_q[0], step_q == DONE};
+    end
+  end
+
+  assign estimator_clock_enable = !core_rst_n || sums_valid || step_q != IDLE || (|settle_q);
+
+  clock_gate u_gate_estimator (
+    .clk         (clk),
+    .enable      (estimator_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (estimator_clk)
+  );
+
+  always_ff @(posedge estimator_clk) begin
     if (!core_rst_n) begin
       step_q  <= IDLE;
       add_q   <= 1'b0;
@@ -174,7 +199,7 @@ module doppler_est
   assign y_negative = y_q[33];
   assign antenna    = index_q[1:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimator_clk) begin
     if (!core_rst_n) begin
       x_addend_q <= '0;
       y_addend_q <= '0;
@@ -217,7 +242,7 @@ module doppler_est
   // ==========================================================================
   // Add cycle and CORDIC registers
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimator_clk) begin
     if (!core_rst_n) begin
       x_q <= '0;
       y_q <= '0;
@@ -263,7 +288,7 @@ module doppler_est
   logic        refined_q;
   logic [31:0] power_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimator_clk) begin
     if (!core_rst_n) begin
       alpha_q   <= '0;
       mag_q     <= '0;
@@ -301,7 +326,7 @@ module doppler_est
   assign seven_alpha = {alpha_q, 3'd0} - 19'(signed'(alpha_q));
   assign offset      = beta_q - coarse_q[13:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimator_clk) begin
     if (!core_rst_n) begin
       coarse_q <= '0;
       phi_q    <= '0;
