@@ -84,9 +84,36 @@ module doppler_loop
   logic        compare;
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+  // The copies load only on est_done in IDLE. Every other gated register
+  // changes only outside IDLE or on est_done.
+  logic copy_clock_enable;
+  logic copy_clk;
+  logic state_clock_enable;
+  logic state_clk;
+
+  assign copy_clock_enable  = !core_rst_n || (est_done && step_q == IDLE);
+  assign state_clock_enable = !core_rst_n || est_done || step_q != IDLE;
+
+  clock_gate u_gate_copy (
+    .clk         (clk),
+    .enable      (copy_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (copy_clk)
+  );
+
+  clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (state_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (state_clk)
+  );
+
+  // ==========================================================================
   // Input and parameter copies
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (!core_rst_n) begin
       update_q        <= 1'b0;
       refined_q       <= 1'b0;
@@ -98,7 +125,7 @@ module doppler_loop
       unlock_thresh_q <= RESET_UNLOCK;
       lock_count_q    <= RESET_LOCK_COUNT;
       class_thresh_q  <= RESET_CLASS;
-    end else if (est_done && step_q == IDLE) begin
+    end else begin
       update_q        <= phi_valid;
       refined_q       <= phi_refined;
       phi_q           <= phi;
@@ -112,7 +139,7 @@ module doppler_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!core_rst_n) begin
       step_q <= IDLE;
     end else begin
@@ -158,7 +185,7 @@ module doppler_loop
   assign theta_wide = 18'(signed'(theta_q));
   assign phi_wide   = 18'(signed'(phi_q));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!core_rst_n) begin
       error_q        <= '0;
       magnitude_q    <= '0;
@@ -214,7 +241,7 @@ module doppler_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!core_rst_n) begin
       omega_q    <= '0;
       theta_q    <= '0;
@@ -278,44 +305,58 @@ module doppler_loop
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!core_rst_n) begin
-      threshold_q  <= '0;
-      cycle_q      <= '0;
-      multiplier_q <= '0;
-      product_q    <= '0;
-      count_q      <= '0;
-      gated_q      <= 1'b0;
-      class_q      <= '0;
+      threshold_q <= '0;
+      cycle_q     <= '0;
+      product_q   <= '0;
+      class_q     <= '0;
     end else begin
       if (step_q == CLASS) begin
         if (compare) begin
-          threshold_q  <= threshold_q + 2'd1;
-          cycle_q      <= '0;
+          threshold_q <= threshold_q + 2'd1;
+          cycle_q     <= '0;
+          product_q   <= '0;
+        end else begin
+          cycle_q   <= cycle_q + 4'd1;
+          product_q <= product_next;
+        end
+      end else begin
+        threshold_q <= '0;
+        cycle_q     <= '0;
+        product_q   <= '0;
+      end
+      if (step_q == FINISH && update_q && !gated_q) begin
+        class_q <= count_q;
+      end
+    end
+  end
+
+  // The multiplier follows the raw register outside CLASS, and the count and
+  // the gate flag clear in every idle cycle, so these stay on the free clock.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      multiplier_q <= '0;
+      count_q      <= '0;
+      gated_q      <= 1'b0;
+    end else begin
+      if (step_q == CLASS) begin
+        if (compare) begin
           multiplier_q <= next_threshold;
-          product_q    <= '0;
           if (threshold_q == 2'd3) begin
             gated_q <= at_or_below;
           end else if (below_threshold) begin
             count_q <= count_q + 2'd1;
           end
         end else begin
-          cycle_q      <= cycle_q + 4'd1;
           multiplier_q <= {multiplier_q[6:0], 1'b0};
-          product_q    <= product_next;
         end
       end else begin
-        threshold_q  <= '0;
-        cycle_q      <= '0;
         multiplier_q <= class_thresh[7:0];
-        product_q    <= '0;
       end
       if (step_q == IDLE) begin
         count_q <= '0;
         gated_q <= 1'b0;
-      end
-      if (step_q == FINISH && update_q && !gated_q) begin
-        class_q <= count_q;
       end
     end
   end
@@ -324,7 +365,7 @@ module doppler_loop
   // Registered outputs
   // ==========================================================================
   // bin = clamp((theta >>> 9) + 32, 0, 63)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!core_rst_n) begin
       bin_q <= 6'd32;
     end else if (step_q == FINISH) begin
