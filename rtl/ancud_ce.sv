@@ -539,7 +539,6 @@ module ancud_ce
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     time_interp u_time_interp (
       .clk        (clk),
-      .test_mode  (test_mode),
       .core_rst_n (core_rst_n[RESET_TIME + j]),
       .h_valid    (h_valid[j]),
       .h_old      (h_old[j]),
@@ -554,7 +553,6 @@ module ancud_ce
       .LANES (LANES)
     ) u_freq_interp (
       .clk             (clk),
-      .test_mode       (test_mode),
       .core_rst_n      (core_rst_n[RESET_FREQ + j]),
       .t_valid         (t_valid[j]),
       .t_re            (t_re[j]),

@@ -9,7 +9,6 @@ module freq_interp
 )
 (
   input  logic         clk,
-  input  logic         test_mode,
   input  logic         core_rst_n,
 
   input  logic         t_valid,

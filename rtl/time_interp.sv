@@ -6,7 +6,6 @@ module time_interp
   import ancud_ce_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      test_mode,
   input  logic                      core_rst_n,
 
   input  logic                      h_valid,
