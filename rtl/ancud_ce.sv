@@ -539,7 +539,9 @@ module ancud_ce
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     time_interp u_time_interp (
       .clk        (clk),
+      .test_mode  (test_mode),
       .core_rst_n (core_rst_n[RESET_TIME + j]),
+      .coef_load  (coef_load),
       .h_valid    (h_valid[j]),
       .h_old      (h_old[j]),
       .h_new      (h_new[j]),

@@ -6,8 +6,10 @@ module time_interp
   import ancud_ce_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      test_mode,
   input  logic                      core_rst_n,
 
+  input  logic                      coef_load,
   input  logic                      h_valid,
   input  logic [ESTIMATE_BITS-1:0]  h_old,
   input  logic [ESTIMATE_BITS-1:0]  h_new,
@@ -52,7 +54,30 @@ module time_interp
     end
   end
 
+  // coef_word changes only at the edge after coef_load, and the copies one
+  // edge later, so their gate opens on a registered coef_load.
+  logic coef_loaded_q;
+  logic weights_clock_enable;
+  logic weights_clk;
+
   always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      coef_loaded_q <= 1'b0;
+    end else begin
+      coef_loaded_q <= coef_load;
+    end
+  end
+
+  assign weights_clock_enable = coef_loaded_q || !core_rst_n;
+
+  clock_gate u_gate_weights (
+    .clk         (clk),
+    .enable      (weights_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
     if (!core_rst_n) begin
       one_copy   <= '0;
       two_copy   <= '0;
