@@ -541,6 +541,7 @@ module ancud_ce
       .clk        (clk),
       .test_mode  (test_mode),
       .core_rst_n (core_rst_n[RESET_TIME + j]),
+      .coef_load  (coef_load),
       .h_valid    (h_valid[j]),
       .h_old      (h_old[j]),
       .h_new      (h_new[j]),
@@ -554,7 +555,6 @@ module ancud_ce
       .LANES (LANES)
     ) u_freq_interp (
       .clk             (clk),
-      .test_mode       (test_mode),
       .core_rst_n      (core_rst_n[RESET_FREQ + j]),
       .t_valid         (t_valid[j]),
       .t_re            (t_re[j]),
