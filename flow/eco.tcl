@@ -12,6 +12,11 @@ set rules      $platform/rcx_patterns.rules
 set mode       $::env(MODE)
 set log        [open $report_dir/eco_$mode.rpt w]
 
+# Setup swaps aim above zero, so that the signed-off database keeps a margin
+# against the extraction and the sign-off tool's small differences. Values are
+# in the SDC's unit (ps).
+set setup_target $::env(ECO_SETUP_TARGET)
+
 # ============================================================================
 # Procedures
 # ============================================================================
@@ -41,6 +46,16 @@ proc figures {tag} {
 
 proc worst_hold {} {
     return [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+}
+
+# Setup short of the target, summed over the endpoints below it
+proc setup_shortfall {} {
+    set shortfall 0.0
+    foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::setup_target \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        set shortfall [expr {$shortfall + $::setup_target - [$end slack]}]
+    }
+    return $shortfall
 }
 
 proc hold_tns {} {
@@ -92,8 +107,9 @@ proc variant {master step} {
 # a timing update frees the paths.
 proc path_cells {check corners} {
     set cells {}
+    set limit [expr {$check eq "max" ? $::setup_target : 0.0}]
     foreach corner $corners {
-        foreach end [find_timing_paths -path_delay $check -corner $corner -slack_max 0 \
+        foreach end [find_timing_paths -path_delay $check -corner $corner -slack_max $limit \
                          -group_path_count 200 -endpoint_path_count 1] {
             foreach pin [[$end path] pins] {
                 if {![$pin is_driver]} {
@@ -127,9 +143,9 @@ proc swap_paths {check step floor} {
                 continue
             }
             if {$check eq "max"} {
-                set cost [sta::total_negative_slack -corner slow -max]
+                set cost [setup_shortfall]
                 $inst swapMaster $other
-                set keep [expr {[sta::total_negative_slack -corner slow -max] > $cost + 0.01
+                set keep [expr {[setup_shortfall] < $cost - 0.01
                                 && [worst_hold] >= $floor}]
             } else {
                 set cost [hold_tns]
@@ -245,6 +261,7 @@ set hold_floor  [expr {min(0.0, min([dict get $start hold_ss], [dict get $start 
 # swap keeps every routed wire and the extracted parasitics stay valid.
 set setup_swaps [swap_paths max 1 $hold_floor]
 figures setup
+set setup_floor [expr {min($setup_target, max($setup_floor, [sta::worst_slack -corner slow -max]))}]
 set hold_swaps [swap_paths min -1 $setup_floor]
 puts $log "eco: threshold swaps $setup_swaps setup $hold_swaps hold"
 set swapped [figures swapped]

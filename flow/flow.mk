@@ -125,8 +125,11 @@ MAX_WIRE_UM       ?= 100
 # extraction (runs/estimates.rst). The hold uncertainty is in the SDC.
 # Placement estimate: 99th percentile of the hold error, 12.0 ps
 HOLD_MARGIN       ?= 12
-# Global routes: 99.9th percentile of the hold error, 26.8 ps
-GRT_HOLD_MARGIN   ?= 27
+# Global routes: 99th percentile of the hold error, 12.2 ps. The 99.9th
+# percentile (26.8 ps) put a buffer on nearly every scan shift hop, whose
+# slack is about 20 ps at zero skew. The few endpoints in the tail that
+# extraction finds short after routing are left to the ECO stage.
+GRT_HOLD_MARGIN   ?= 12
 # Global routes: 99th percentile of load slew, 1.265 times the estimate
 GRT_SLEW_MARGIN   ?= 21
 # Global routes: 99th percentile of wire cap, 1.361 times the estimate
@@ -210,28 +213,30 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_2_grt_scan.odb $(FLOW_DIR)/drt.sig
 # routing depends on it.
 ECO_THREADS       := 4
 ECO_ROUTE         ?= 0
+# Setup slack that the swaps aim for at SS, in ps
+ECO_SETUP_TARGET  ?= 5
 
 $(FLOW_DIR)/eco.sig: flow/eco.tcl flow/eco_apply.tcl flow/setup.tcl $(SDC_FILES) FORCE
-	$(call sign,THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE))
+	$(call sign,THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET))
 
 # One session a mode, the test modes first: each keeps its own mode's floors,
 # and mission mode, swapped last, is the one with the least setup to spare.
 $(FLOW_DIR)/10_0_eco_mbist.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/eco.sig
 	@mkdir -p $(REPORT_DIR)
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=mbist SDC=constraints/mbist.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_0_eco_mbist)
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_0_eco_mbist)
 	@grep "^eco:" $(LOG_DIR)/10_0_eco_mbist.log
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_0_eco_mbist_apply)
 
 $(FLOW_DIR)/10_1_eco_scan.odb: $(FLOW_DIR)/10_0_eco_mbist.odb $(FLOW_DIR)/eco.sig
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=scan SDC=constraints/scan.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_1_eco_scan)
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_1_eco_scan)
 	@grep "^eco:" $(LOG_DIR)/10_1_eco_scan.log
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_1_eco_scan_apply)
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_1_eco_scan.odb $(FLOW_DIR)/eco.sig
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=func SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
+	    THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
 	@grep "^eco:" $(LOG_DIR)/10_eco.log
 	@[ "$(ECO_ROUTE)" = 1 ] || env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl \
 	    > $(LOG_DIR)/10_eco_apply.log 2>&1 || { tail -30 $(LOG_DIR)/10_eco_apply.log; exit 1; }

@@ -43,6 +43,48 @@ foreach bterm [$block getBTerms] {
 }
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+# ============================================================================
+# Reset copies and clock gates
+# ============================================================================
+# Global placement leaves a release copy near its synchronizer and a clock
+# gate near its enable logic. Release 1.0's worst path ran from a copy at the
+# south edge through 21 buffers to the far lane it resets. Each core release
+# copy and each register clock gate moves to the centre of the pins it
+# drives; repair then buffers its net from there. The divider gate stays for
+# the clock tree step, which fixes it at the root.
+set moved 0
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [$inst getMaster]
+    if {![string match u_clock_reset.u_core_reset.g_copy* $name]
+        && !([string match ICG* [$master getName]] && $name ne "u_clock_reset.u_div_gate.u_icg")} {
+        continue
+    }
+    set output [$inst getFirstOutput]
+    set net    [$output getNet]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "place: $name drives no load"
+    }
+    set x [expr {$x / $count - [$master getWidth] / 2}]
+    set y [expr {$y / $count}]
+    $inst setLocation $x $y
+    puts [format "place: %s moved to the centre of %d loads, %.1f %.1f um" \
+        $name $count [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    incr moved
+}
+puts "place: $moved release copies and clock gates moved"
 repair_design
 
 # ============================================================================
