@@ -106,10 +106,14 @@ clock_tree_synthesis \
 # one AXI register hung on 145 um of branch wire in the gated tree, with a
 # clock slew of 69.7 ps at TT. Every sink found on a net that also drives
 # tree buffers moves to the nearest leaf net of the same root.
+#
+# A register clock gate starts a tree of its own. Its output net is walked
+# as a root, so a stray sink only ever moves to a leaf behind the same gate.
 proc tree_nets {root} {
     set branches {}
     set leaves {}
     set strays {}
+    set gates {}
     set pending [list $root]
     while {[llength $pending]} {
         set net [lindex $pending 0]
@@ -121,9 +125,15 @@ proc tree_nets {root} {
             if {![$load isInputSignal] || [string match clkload* [$inst getName]]} {
                 continue
             }
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
                 lappend pending [[$inst findITerm Y] getNet]
                 incr buffers
+            } elseif {[string match ICG* $master]} {
+                if {[[$load getMTerm] getName] eq "CLK"} {
+                    lappend gates [[$inst findITerm GCLK] getNet]
+                    incr buffers
+                }
             } else {
                 lappend sinks $load
             }
@@ -135,11 +145,15 @@ proc tree_nets {root} {
             lappend leaves $net
         }
     }
-    return [list $branches $leaves $strays]
+    return [list $branches $leaves $strays $gates]
 }
 
-foreach root [list $root_net [$block findNet axi_clk]] {
-    lassign [tree_nets $root] branches leaves strays
+set roots [list $root_net [$block findNet axi_clk]]
+while {[llength $roots]} {
+    set root  [lindex $roots 0]
+    set roots [lrange $roots 1 end]
+    lassign [tree_nets $root] branches leaves strays gates
+    lappend roots {*}$gates
     foreach sink $strays {
         lassign [[$sink getInst] getLocation] sink_x sink_y
         set nearest ""
@@ -155,6 +169,9 @@ foreach root [list $root_net [$block findNet axi_clk]] {
                     }
                 }
             }
+        }
+        if {$nearest eq ""} {
+            continue
         }
         puts [format "cts: %s moved from branch %s to leaf %s, %.1f um from its buffer" \
             [[$sink getInst] getName] [[$sink getNet] getName] [$nearest getName] [expr {$best / 1000.0}]]

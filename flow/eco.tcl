@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+open_clock_gates
 
 set block      [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)

@@ -12,6 +12,7 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+open_clock_gates
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 set_global_routing_layer_adjustment M2 0.40

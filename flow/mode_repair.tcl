@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+open_clock_gates
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 

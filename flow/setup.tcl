@@ -50,3 +50,26 @@ set_wire_rc -clock -resistance 0.0160 -capacitance 0.125
 # M8 and M9 carry no resistance in the platform, which stops drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ============================================================================
+# Clock gates in scan mode
+# ============================================================================
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# so the scan SDC's test_mode would leave every gated register untimed in the
+# flow's scan sessions, shift hold included. Those sessions hold each gate's
+# SE pin at 0 instead, which leaves ENA free and the clock passing. Sign-off
+# reads the SDC as it is and times the gates itself.
+proc open_clock_gates {} {
+    if {[file tail $::env(SDC)] ne "scan.sdc"} {
+        return
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set name [string map {[ \\[ ] \\]} [$inst getName]]
+            set_case_analysis 0 [get_pins $name/SE]
+            incr count
+        }
+    }
+    puts "setup: $count clock gates held open by SE at 0 for scan timing"
+}
