@@ -54,7 +54,7 @@ proc setup_shortfall {} {
     set shortfall 0.0
     foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::setup_target \
                      -group_path_count 1000 -endpoint_path_count 1] {
-        set shortfall [expr {$shortfall + $::setup_target - [$end slack]}]
+        set shortfall [expr {$shortfall + $::setup_target - [sta::time_sta_ui [$end slack]]}]
     }
     return $shortfall
 }
@@ -268,13 +268,50 @@ puts $log "eco: threshold swaps $setup_swaps setup $hold_swaps hold"
 set swapped [figures swapped]
 
 # ============================================================================
-# Buffers and tie cells
+# Hold buffers
 # ============================================================================
-# Only violations left after the swaps reach this step, and only when
-# ECO_ROUTE is 1. Every instance already placed is held while the new cells
-# are legalized, so no routed net changes its pins other than the ones
-# edited here. The step is off by default because its detailed routing
-# has not yet converged on this block.
+# Endpoints still short of hold after the swaps get delay buffers in front of
+# the pin. A BUFx2 RVT into a flop pin gives about 12 ps at FF and at most 30
+# ps at SS, so an endpoint takes one buffer for each 12 ps it lacks, where its
+# setup slack at SS covers 30 ps a buffer above the setup target. This
+# session has extracted the routed wires, and a session that has extracted
+# must not route, so the buffers are only listed here. flow/eco_route.tcl
+# inserts them on the routed database with the swaps applied.
+set hold_cell  BUFx2_ASAP7_75t_R
+set hold_step  12.0
+set hold_setup 30.0
+set planned    {}
+set refused    {}
+foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                     -group_path_count 5000 -endpoint_path_count 1] {
+        set pin   [$end pin]
+        set name  [get_full_name $pin]
+        set slack [sta::time_sta_ui [$end slack]]
+        set count [expr {int(ceil((2.0 - $slack) / $hold_step))}]
+        if {[dict exists $planned $name] && [dict get $planned $name] >= $count} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {[sta::sta_to_db_pin $pin] eq "NULL"
+            || ($setup ne "INF" && $setup < $setup_target + $count * $hold_setup)} {
+            dict set refused $name [format "hold %.1f setup %s" $slack $setup]
+            continue
+        }
+        dict set planned $name $count
+    }
+}
+set handle [open $::env(BUFFERS) w]
+dict for {name count} $planned {
+    puts $handle "$name $count"
+}
+close $handle
+puts $log "eco: hold buffers planned at [dict size $planned] endpoints, refused at [dict size $refused]: $refused"
+puts "eco: $mode  hold buffers planned at [dict size $planned] endpoints, refused at [dict size $refused]"
+
+# ============================================================================
+# Left after the swaps
+# ============================================================================
 set failing [expr {[dict get $swapped setup_ss] < 0.0}]
 set ties {}
 foreach inst [$block getInsts] {
@@ -285,170 +322,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
 puts $log [format "eco: left     setup %s  tie cells with several loads %d" \
     [expr {$failing ? "failing" : "met"}] [llength $ties]]
 puts [format "eco: left     setup %s  tie cells with several loads %d" \
     [expr {$failing ? "failing" : "met"}] [llength $ties]]
 
-if {$::env(ECO_ROUTE) && ($failing || [llength $ties] > 0)} {
-    set prints [wire_prints]
-    set status {}
-    foreach inst [$block getInsts] {
-        dict set status [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-        }
-    }
-
-    set_routing_layers -signal M2-M7 -clock M6-M7
-    set_global_routing_layer_adjustment M2 0.40
-    set_global_routing_layer_adjustment M3 0.30
-    set_global_routing_layer_adjustment M4-M7 0.20
-    global_route -start_incremental
-
-    # Tie cells, one for each load as in placement
-    if {[llength $ties] > 0} {
-        repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
-        repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
-    }
-
-    # Off-path loads of the widest net on each failing path behind a buffer
-    set buffered {}
-    if {$failing} {
-        foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                         -group_path_count 20 -endpoint_path_count 1] {
-            set pins [[$end path] pins]
-            set widest ""
-            set width 3
-            for {set index 0} {$index < [llength $pins] - 1} {incr index} {
-                set pin [lindex $pins $index]
-                if {![$pin is_driver]} {
-                    continue
-                }
-                set net [sta::sta_to_db_net [$pin net]]
-                if {[dict exists $buffered [$net getName]] || [$net getSigType] eq "CLOCK"} {
-                    continue
-                }
-                set next [sta::sta_to_db_pin [lindex $pins [expr {$index + 1}]]]
-                set loads {}
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal] && $iterm ne [lindex $next 0]} {
-                        lappend loads $iterm
-                    }
-                }
-                if {[llength $loads] > $width} {
-                    set width [llength $loads]
-                    set widest [list $net $loads]
-                }
-            }
-            if {$widest eq ""} {
-                continue
-            }
-            lassign $widest net loads
-            set x 0
-            set y 0
-            set names {}
-            foreach iterm $loads {
-                lassign [$iterm getAvgXY] ok load_x load_y
-                set x [expr {$x + $load_x}]
-                set y [expr {$y + $load_y}]
-                lappend names [$iterm getName]
-            }
-            set micron [$block getDbUnitsPerMicron]
-            set location [list [expr {$x / [llength $loads] / double($micron)}] \
-                              [expr {$y / [llength $loads] / double($micron)}]]
-            insert_buffer -net [$net getName] -load_pins [get_pins $names] \
-                -buffer_cell BUFx4_ASAP7_75t_L -location $location
-            dict set buffered [$net getName] [llength $loads]
-            puts $log "buffer [$net getName] [llength $loads] loads"
-        }
-    }
-
-    detailed_placement
-    global_route -end_incremental -verbose
-
-    # Placement of every earlier instance restored and checked
-    set moved 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $status $name]} {
-            continue
-        }
-        lassign [dict get $status $name] placement location
-        if {$location ne [$inst getLocation]} {
-            incr moved
-        }
-        $inst setPlacementStatus $placement
-    }
-    if {$moved > 0} {
-        error "eco: $moved placed instances moved"
-    }
-    check_placement -verbose
-
-    # Nets left without a wire are the ones to route
-    set touched {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-            lappend touched [$net getName]
-        }
-    }
-    puts $log "eco: [llength $touched] nets to route: $touched"
-
-    # Pin access may use M1, as in detailed routing
-    set_routing_layers -signal M1-M7
-    detailed_route \
-        -output_drc $report_dir/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    check_antennas -report_file $report_dir/antenna_eco.rpt
-    if {![design_is_routed]} {
-        error "eco: some nets are not routed"
-    }
-
-    # No more violations than detailed routing left
-    set before 0
-    if {[file exists $report_dir/route_drc.rpt]} {
-        set handle [open $report_dir/route_drc.rpt]
-        set before [regexp -all -line {^violation type} [read $handle]]
-        close $handle
-    }
-    set after [drt::detailed_route_num_drvs]
-    puts $log "eco: routing violations $before before, $after after"
-    if {$after > $before} {
-        error "eco: detailed routing left $after violations against $before"
-    }
-
-    # Every other net keeps its wire exactly
-    set changed {}
-    dict for {name print} [wire_prints] {
-        if {[dict exists $prints $name] && [dict get $prints $name] ne $print
-            && [lsearch -exact $touched $name] < 0} {
-            lappend changed $name
-        }
-    }
-    puts $log "eco: [llength $changed] other nets rerouted: $changed"
-
-    extract $report_dir/eco_final.spef
-    set final [figures routed_eco]
-    if {[dict get $final setup_ss] < $setup_floor || [worst_hold] < $hold_floor} {
-        error "eco: the buffered database times worse than the routed one"
-    }
-}
-
 close $log
 
 # Extraction rewrites every routed wire in its own order, and run I's
 # database written after it had ends without their extension and shorts on
-# M6 that the router had not left. Only the threshold swaps leave this
-# session, as a list that flow/eco_apply.tcl makes on the routed database.
-# The rerouting step writes its database as it is.
-if {$::env(ECO_ROUTE)} {
-    foreach net [$block getNets] {
-        $net destroyParasitics
-    }
-    write_db $::env(OUTPUT)
-}
+# M6 that the router had not left. Only the threshold swaps and the buffer
+# plan leave this session, as lists that flow/eco_apply.tcl and
+# flow/eco_route.tcl make on the routed database.
 set handle [open $::env(SWAPS) w]
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -208,38 +208,46 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_2_grt_scan.odb $(FLOW_DIR)/drt.sig
 # ============================================================================
 # Engineering change on the routed database
 # ============================================================================
-# Threshold swaps first, then, with ECO_ROUTE=1, buffers and tie cells with
-# only their own nets rerouted. The thread count is pinned because detailed
-# routing depends on it.
+# Each mode's session lists threshold swaps and hold buffers from the
+# extracted routed database. The swaps need no new routing. The buffers are
+# inserted last, with only their own nets routed. The thread count is pinned
+# because detailed routing depends on it.
 ECO_THREADS       := 4
-ECO_ROUTE         ?= 0
 # Setup slack that the swaps aim for at SS, in ps
 ECO_SETUP_TARGET  ?= 5
 
 $(FLOW_DIR)/eco.sig: flow/eco.tcl flow/eco_apply.tcl flow/setup.tcl $(SDC_FILES) FORCE
-	$(call sign,THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET))
+	$(call sign,THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET))
 
 # One session a mode, the test modes first: each keeps its own mode's floors,
 # and mission mode, swapped last, is the one with the least setup to spare.
 $(FLOW_DIR)/10_0_eco_mbist.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/eco.sig
 	@mkdir -p $(REPORT_DIR)
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=mbist SDC=constraints/mbist.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_0_eco_mbist)
+	    THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps BUFFERS=$@.buffers $(OPENROAD) -no_splash -exit flow/eco.tcl,10_0_eco_mbist)
 	@grep "^eco:" $(LOG_DIR)/10_0_eco_mbist.log
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_0_eco_mbist_apply)
 
 $(FLOW_DIR)/10_1_eco_scan.odb: $(FLOW_DIR)/10_0_eco_mbist.odb $(FLOW_DIR)/eco.sig
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=scan SDC=constraints/scan.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=0 ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_1_eco_scan)
+	    THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps BUFFERS=$@.buffers $(OPENROAD) -no_splash -exit flow/eco.tcl,10_1_eco_scan)
 	@grep "^eco:" $(LOG_DIR)/10_1_eco_scan.log
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_1_eco_scan_apply)
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_1_eco_scan.odb $(FLOW_DIR)/eco.sig
 	$(call run,env INPUT=$< OUTPUT=$@ MODE=func SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR) \
-	    THREADS=$(ECO_THREADS) ECO_ROUTE=$(ECO_ROUTE) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
+	    THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps BUFFERS=$@.buffers $(OPENROAD) -no_splash -exit flow/eco.tcl,10_eco)
 	@grep "^eco:" $(LOG_DIR)/10_eco.log
-	@[ "$(ECO_ROUTE)" = 1 ] || env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl \
-	    > $(LOG_DIR)/10_eco_apply.log 2>&1 || { tail -30 $(LOG_DIR)/10_eco_apply.log; exit 1; }
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_eco_apply)
+
+# Hold buffers listed by the three sessions, inserted and routed in one go
+$(FLOW_DIR)/eco_route.sig: flow/eco_route.tcl FORCE
+	$(call sign,THREADS=$(ECO_THREADS))
+
+$(FLOW_DIR)/10_3_eco_route.odb: $(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/eco_route.sig
+	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR) THREADS=$(ECO_THREADS) \
+	    BUFFER_LISTS="$(FLOW_DIR)/10_0_eco_mbist.odb.buffers $(FLOW_DIR)/10_1_eco_scan.odb.buffers $(FLOW_DIR)/10_eco.odb.buffers" \
+	    $(OPENROAD) -no_splash -exit flow/eco_route.tcl,10_3_eco_route)
 
 # ============================================================================
 # Final database, GDS and reports
@@ -247,7 +255,7 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_1_eco_scan.odb $(FLOW_DIR)/eco.sig
 $(FLOW_DIR)/finish.sig: flow/finish.tcl FORCE
 	$(call sign)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/finish.sig
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_3_eco_route.odb $(FLOW_DIR)/finish.sig
 	$(call run,env INPUT=$< OUTPUT=$@ DEF=$(FLOW_DIR)/final.def NETLIST=$(FLOW_DIR)/final.v \
 	    $(OPENROAD) -no_splash -exit flow/finish.tcl,11_final)
 
@@ -279,7 +287,7 @@ signoff/ancud_ce.bumps.toml: $(FLOW_DIR)/3_pdn.odb flow/bumps.py
 cts:          $(FLOW_DIR)/8_2_scan.odb
 grt:          $(FLOW_DIR)/9_grt.odb
 drt:          $(FLOW_DIR)/10_route.odb
-eco:          $(FLOW_DIR)/10_eco.odb
+eco:          $(FLOW_DIR)/10_3_eco_route.odb
 route:        grt drt
 final:        $(FLOW_DIR)/final.odb
 gds:          $(FLOW_DIR)/final.gds
