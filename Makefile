@@ -30,18 +30,23 @@ include tests/checks/checks.mk
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every result is built from the RTL to GDS, then the sign-off command runs in
-# all three modes, then the project's own checks and the hand-off views with
-# their read-back. All steps run even when one fails, and the target fails if
-# any of them did. The command's figures are recorded in runs/signoff.csv, to
-# be committed with the run.
+# Every result is built from the RTL to GDS. The sign-off command then runs
+# in all three modes while the project's own checks, the BIST fault runs and
+# the hand-off views with their read-back run beside it, since each only
+# reads the final database. All steps run even when one fails, and the
+# target fails if any of them did. The command's figures are recorded in
+# runs/signoff.csv, to be committed with the run.
 SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
 	$(MAKE) layout
+	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONF) $(SIGNOFF_RECORD) --out $(CHECK_DIR)/signoff || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONF) $(SIGNOFF_RECORD) --out $(CHECK_DIR)/signoff > $(CHECK_DIR)/signoff.log 2>&1 & \
+	command=$$!; \
 	$(MAKE) own-checks FINAL_ODB=$(FLOW_DIR)/final.odb SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v || status=1; \
 	$(MAKE) bist-faults || status=1; \
 	$(MAKE) handoff || status=1; \
+	wait $$command || status=1; \
+	cat $(CHECK_DIR)/signoff.log; \
 	exit $$status
