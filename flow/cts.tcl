@@ -83,9 +83,20 @@ set axi_root_net [[$axi_root_buffer findITerm Y] getNet]
 # LVT buffers throughout (the far west registers miss the insertion cap with
 # RVT). Obstruction awareness is off: it pushed branch points out of the
 # history band and left leaf nets of 120 um, 60 ps late.
+#
+# With its roots named, the builder gives a gated net no tree of its own, and
+# run M's first tree left each register clock gate driving its registers
+# through repair buffers alone. Every gate's output net is therefore named as
+# a root too.
+set tree_roots [list [$root_net getName] [$axi_root_net getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
+        lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis \
-    -clk_nets [list [$root_net getName] [$axi_root_net getName]] \
+    -clk_nets $tree_roots \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list [lrange $tree_buffers 0 2] \
     -sink_clustering_enable \
