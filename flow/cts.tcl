@@ -87,11 +87,18 @@ set axi_root_net [[$axi_root_buffer findITerm Y] getNet]
 # With its roots named, the builder gives a gated net no tree of its own, and
 # run M's first tree left each register clock gate driving its registers
 # through repair buffers alone. Every gate's output net is therefore named as
-# a root too.
+# a root too. The builder cannot find a net whose name holds brackets
+# (CTS-0056), so those nets take the name with each bracket and dot as an
+# underscore.
 set tree_roots [list [$root_net getName] [$axi_root_net getName]]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
-        lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set plain [string map {[ _ ] _ . _ \\ {}} [$gated_net getName]]
+        if {$plain ne [$gated_net getName]} {
+            $gated_net rename $plain
+        }
+        lappend tree_roots $plain
     }
 }
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
