@@ -78,32 +78,109 @@ $axi_root_buffer setPlacementStatus FIRM
 set axi_root_net [[$axi_root_buffer findITerm Y] getNet]
 
 # ============================================================================
+# Register clock gates
+# ============================================================================
+# A gate at the root of a tree of its own reaches its registers through
+# buffers that no ungated branch matches. Run M's first tree had 257 ps of
+# skew that way, and 6,719 hold buffers after it. Each gate is therefore
+# split into one gate for each cluster of at most 16 of its registers, at
+# the centre of the cluster, and stood in for by a flop during the build
+# like an SRAM clock pin. After the build each gate hangs on the net above
+# its stand-in's leaf and takes the place of a leaf buffer: an ICGx4 into 16
+# flops is within about 10 ps of a BUFx8 leaf buffer into 30 at SS.
+proc cluster {sinks size} {
+    if {[llength $sinks] <= $size} {
+        return [list $sinks]
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach sink $sinks x $xs y $ys {
+        lappend keyed [list [expr {$axis ? $y : $x}] $sink]
+    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [cluster [lrange $sorted $half end] $size]]
+}
+
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set proxy_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
+        lappend gates $inst
+    }
+}
+set gate_proxies {}
+foreach inst $gates {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    $inst swapMaster $gate_master
+    set part 0
+    foreach group [cluster $sinks 16] {
+        if {$part == 0} {
+            set icg $inst
+        } else {
+            set name [$inst getName]_cluster_$part
+            set icg [odb::dbInst_create $block $gate_master $name]
+            foreach pin {ENA SE} {
+                [$icg findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [string map {[ _ ] _ . _ \\ {}} $name]_clk]
+            $net setSigType CLOCK
+            [$icg findITerm GCLK] connect $net
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $net
+            }
+        }
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        $icg setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+        $icg setPlacementStatus PLACED
+        set proxy [odb::dbInst_create $block $proxy_master [$icg getName]_clock_proxy]
+        $proxy setLocation $x $y
+        $proxy setPlacementStatus PLACED
+        [$icg findITerm CLK] disconnect
+        [$proxy findITerm CLK] connect $root_net
+        lappend gate_proxies $proxy $icg
+        incr part
+    }
+}
+puts "cts: [llength $gates] register clock gates split into [expr {[llength $gate_proxies] / 2}] gates"
+global_connect
+detailed_placement
+
+# ============================================================================
 # Tree
 # ============================================================================
 # LVT buffers throughout (the far west registers miss the insertion cap with
 # RVT). Obstruction awareness is off: it pushed branch points out of the
 # history band and left leaf nets of 120 um, 60 ps late.
-#
-# With its roots named, the builder gives a gated net no tree of its own, and
-# run M's first tree left each register clock gate driving its registers
-# through repair buffers alone. Every gate's output net is therefore named as
-# a root too. The builder cannot find a net whose name holds brackets
-# (CTS-0056), so those nets take the name with each bracket and dot as an
-# underscore.
-set tree_roots [list [$root_net getName] [$axi_root_net getName]]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
-        set gated_net [[$inst findITerm GCLK] getNet]
-        set plain [string map {[ _ ] _ . _ \\ {}} [$gated_net getName]]
-        if {$plain ne [$gated_net getName]} {
-            $gated_net rename $plain
-        }
-        lappend tree_roots $plain
-    }
-}
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis \
-    -clk_nets $tree_roots \
+    -clk_nets [list [$root_net getName] [$axi_root_net getName]] \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list [lrange $tree_buffers 0 2] \
     -sink_clustering_enable \
@@ -222,6 +299,16 @@ foreach {proxy pin} $proxies {
     [$buffer findITerm Y] connect $macro_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+}
+
+# Each register clock gate takes its stand-in's place above the leaf
+foreach {proxy icg} $gate_proxies {
+    set leaf_net [[$proxy findITerm CLK] getNet]
+    lappend stand_in_leaves $leaf_net
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    set branch_net [[$leaf_buffer findITerm A] getNet]
+    odb::dbInst_destroy $proxy
+    [$icg findITerm CLK] connect $branch_net
 }
 
 # Leaf buffers left with dummy loads alone go
