@@ -81,96 +81,32 @@ set axi_root_net [[$axi_root_buffer findITerm Y] getNet]
 # Register clock gates
 # ============================================================================
 # A gate at the root of a tree of its own reaches its registers through
-# buffers that no ungated branch matches. Run M's first tree had 257 ps of
-# skew that way, and 6,719 hold buffers after it. Each gate is therefore
-# split into one gate for each cluster of at most 16 of its registers, at
-# the centre of the cluster, and stood in for by a flop during the build
-# like an SRAM clock pin. After the build each gate hangs on the net above
-# its stand-in's leaf and takes the place of a leaf buffer: an ICGx4 into 16
-# flops is within about 10 ps of a BUFx8 leaf buffer into 30 at SS.
-proc cluster {sinks size} {
-    if {[llength $sinks] <= $size} {
-        return [list $sinks]
-    }
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lassign [[$sink getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed {}
-    foreach sink $sinks x $xs y $ys {
-        lappend keyed [list [expr {$axis ? $y : $x}] $sink]
-    }
-    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [cluster [lrange $sorted $half end] $size]]
-}
-
+# buffers that no ungated branch matches: run M's first tree had 257 ps of
+# skew that way. The gated registers therefore join the ungated ones for the
+# build, with every gate taken out, and after the build each group of a
+# gate's registers on one leaf gets a gate of its own in place of the leaf
+# buffer, fed from the net above the leaf. An ICGx4 into a part of a leaf is
+# about as fast as the BUFx8 to BUFx16f leaf buffer into the whole leaf.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set proxy_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
-set gates {}
+set gated_sinks {}
+set gate_spares {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
-        lappend gates $inst
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $gate} {
+        continue
     }
-}
-set gate_proxies {}
-foreach inst $gates {
     set gated_net [[$inst findITerm GCLK] getNet]
-    set sinks {}
     foreach iterm [$gated_net getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
+            dict set gated_sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list $iterm $inst]
+            $iterm disconnect
+            $iterm connect $root_net
         }
     }
+    [$inst findITerm CLK] disconnect
     $inst swapMaster $gate_master
-    set part 0
-    foreach group [cluster $sinks 16] {
-        if {$part == 0} {
-            set icg $inst
-        } else {
-            set name [$inst getName]_cluster_$part
-            set icg [odb::dbInst_create $block $gate_master $name]
-            foreach pin {ENA SE} {
-                [$icg findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block [string map {[ _ ] _ . _ \\ {}} $name]_clk]
-            $net setSigType CLOCK
-            [$icg findITerm GCLK] connect $net
-            foreach sink $group {
-                $sink disconnect
-                $sink connect $net
-            }
-        }
-        set x 0
-        set y 0
-        foreach sink $group {
-            lassign [[$sink getInst] getLocation] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
-        }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        $icg setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
-        $icg setPlacementStatus PLACED
-        set proxy [odb::dbInst_create $block $proxy_master [$icg getName]_clock_proxy]
-        $proxy setLocation $x $y
-        $proxy setPlacementStatus PLACED
-        [$icg findITerm CLK] disconnect
-        [$proxy findITerm CLK] connect $root_net
-        lappend gate_proxies $proxy $icg
-        incr part
-    }
+    dict set gate_spares [$inst getName] [list $inst $gated_net]
 }
-puts "cts: [llength $gates] register clock gates split into [expr {[llength $gate_proxies] / 2}] gates"
-global_connect
-detailed_placement
+puts "cts: [dict size $gate_spares] register clock gates out of the build, [dict size $gated_sinks] registers"
 
 # ============================================================================
 # Tree
@@ -301,15 +237,48 @@ foreach {proxy pin} $proxies {
     $buffer setPlacementStatus PLACED
 }
 
-# Each register clock gate takes its stand-in's place above the leaf
-foreach {proxy icg} $gate_proxies {
-    set leaf_net [[$proxy findITerm CLK] getNet]
+# Each gate's registers on one leaf get a gate of their own, fed from the
+# net above the leaf. The first group of a gate keeps the gate and its net.
+set leaf_groups {}
+dict for {name entry} $gated_sinks {
+    lassign $entry iterm inst
+    dict lappend leaf_groups [list [[$iterm getNet] getName] [$inst getName]] $iterm
+}
+set parts 0
+dict for {key sinks} $leaf_groups {
+    lassign $key leaf_name gate_name
+    set leaf_net [$block findNet $leaf_name]
     lappend stand_in_leaves $leaf_net
     set leaf_buffer [[$leaf_net getFirstOutput] getInst]
     set branch_net [[$leaf_buffer findITerm A] getNet]
-    odb::dbInst_destroy $proxy
+    lassign [dict get $gate_spares $gate_name] inst gated_net
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        set icg $inst
+        set net $gated_net
+    } else {
+        set name ${gate_name}_leaf_[incr parts]
+        set icg [odb::dbInst_create $block $gate_master $name]
+        foreach pin {ENA SE} {
+            [$icg findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [string map {[ _ ] _ . _ \\ {}} $name]_clk]
+        $net setSigType CLOCK
+        [$icg findITerm GCLK] connect $net
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $icg setLocation [expr {$x / [llength $sinks] - [$gate_master getWidth] / 2}] [expr {$y / [llength $sinks]}]
+    $icg setPlacementStatus PLACED
     [$icg findITerm CLK] connect $branch_net
 }
+puts "cts: [dict size $leaf_groups] register clock gates on [llength [lsort -unique $stand_in_leaves]] leaves"
 
 # Leaf buffers left with dummy loads alone go
 foreach leaf_net [lsort -unique $stand_in_leaves] {
