@@ -245,6 +245,7 @@ dict for {name entry} $gated_sinks {
     dict lappend leaf_groups [list [[$iterm getNet] getName] [$inst getName]] $iterm
 }
 set parts 0
+set fed_branches {}
 dict for {key sinks} $leaf_groups {
     lassign $key leaf_name gate_name
     set leaf_net [$block findNet $leaf_name]
@@ -277,8 +278,68 @@ dict for {key sinks} $leaf_groups {
     $icg setLocation [expr {$x / [llength $sinks] - [$gate_master getWidth] / 2}] [expr {$y / [llength $sinks]}]
     $icg setPlacementStatus PLACED
     [$icg findITerm CLK] connect $branch_net
+    dict set fed_branches [$branch_net getName] $branch_net
 }
 puts "cts: [dict size $leaf_groups] register clock gates on [llength [lsort -unique $stand_in_leaves]] leaves"
+
+# A branch net that took many gates in place of a few leaf buffers is split
+# among copies of its own buffer, each fed from the same net above, so that
+# the depth stays and no branch drives more than 16 gates and leaf buffers.
+# Run M's first such tree had 64 loads and 112 ps of slew on one branch.
+proc cluster {sinks size} {
+    if {[llength $sinks] <= $size} {
+        return [list $sinks]
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach sink $sinks x $xs y $ys {
+        lappend keyed [list [expr {$width >= $height ? $x : $y}] $sink]
+    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [cluster [lrange $sorted $half end] $size]]
+}
+
+set copies 0
+dict for {name branch_net} $fed_branches {
+    set driver [[$branch_net getFirstOutput] getInst]
+    set above  [[$driver findITerm A] getNet]
+    set sinks  {}
+    foreach iterm [$branch_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [cluster $sinks 16]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy_[incr copies]]
+        set net  [odb::dbNet_create $block [$copy getName]_clk]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $above
+        [$copy findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $net
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "cts: $copies branch buffers copied to spread the gates"
 
 # Leaf buffers left with dummy loads alone go
 foreach leaf_net [lsort -unique $stand_in_leaves] {
