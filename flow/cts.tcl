@@ -282,6 +282,27 @@ dict for {key sinks} $leaf_groups {
 }
 puts "cts: [dict size $leaf_groups] register clock gates on [llength [lsort -unique $stand_in_leaves]] leaves"
 
+
+# Leaf buffers left with dummy loads alone go
+foreach leaf_net [lsort -unique $stand_in_leaves] {
+    set loads {}
+    foreach load [$leaf_net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+        }
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap inst $loads {$inst getName}] clkload*]]} {
+        continue
+    }
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    puts [format "cts: leaf buffer %s removed with %d dummy loads" [$leaf_buffer getName] [llength $loads]]
+    foreach inst $loads {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+}
+
 # A branch net that took many gates in place of a few leaf buffers is split
 # among copies of its own buffer, each fed from the same net above, so that
 # the depth stays and no branch drives more than 16 gates and leaf buffers.
@@ -340,26 +361,6 @@ dict for {name branch_net} $fed_branches {
     }
 }
 puts "cts: $copies branch buffers copied to spread the gates"
-
-# Leaf buffers left with dummy loads alone go
-foreach leaf_net [lsort -unique $stand_in_leaves] {
-    set loads {}
-    foreach load [$leaf_net getITerms] {
-        if {[$load isInputSignal]} {
-            lappend loads [$load getInst]
-        }
-    }
-    if {[llength [lsearch -all -inline -not -glob [lmap inst $loads {$inst getName}] clkload*]]} {
-        continue
-    }
-    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-    puts [format "cts: leaf buffer %s removed with %d dummy loads" [$leaf_buffer getName] [llength $loads]]
-    foreach inst $loads {
-        odb::dbInst_destroy $inst
-    }
-    odb::dbInst_destroy $leaf_buffer
-    odb::dbNet_destroy $leaf_net
-}
 
 # The gate sits at the root of the trunk
 $gate_clock connect $root_net
