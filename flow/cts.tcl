@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock tree, macro clock pins and post-tree repair
+# cts.tcl : clock tree, macro clock pins and register clock gates
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -393,30 +393,6 @@ puts [format "cts: axi_clk delayed by %d buffers, mean arrival %.1f ps against %
 
 report_clock_latency -clocks {clk axi_clk}
 report_clock_skew
-
-# ============================================================================
-# Timing repair
-# ============================================================================
-# Setup repair is bounded by passes, so that a netlist far off the period
-# cannot run for hours. Hold is repaired at both corners even where setup
-# fails, because a hold miss is a functional fault at any clock rate.
-#
-# The gates of one enable now sit on every leaf their registers share, so
-# each enable net reaches dozens of gates across its unit, or across the
-# die for the BIST gates (-295 ps at a march gate's enable unbuffered in run
-# M). Those nets are buffered first.
-repair_design
-detailed_placement
-estimate_parasitics -placement
-
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_PASSES)
-detailed_placement
-estimate_parasitics -placement
-
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 
 # ============================================================================
 # Trunk rule

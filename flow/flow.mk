@@ -138,14 +138,19 @@ TRUNK_LAYERS      := M6-M7
 REPORT_DIR        := $(FLOW_DIR)/reports
 PYTHON            ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(FLOW_DIR)/cts.sig: flow/cts.tcl flow/setup.tcl $(SDC_FILES) FORCE
+$(FLOW_DIR)/cts.sig: flow/cts.tcl flow/cts_repair.tcl flow/setup.tcl $(SDC_FILES) FORCE
 	$(call sign,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(HOLD_MARGIN))
 
-$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/cts.sig
+$(FLOW_DIR)/8_0_tree.odb: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/cts.sig
+	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    $(OPENROAD) -no_splash -exit flow/cts.tcl,8_0_tree)
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_0_tree.odb $(FLOW_DIR)/cts.sig
 	$(call run,env INPUT=$< OUTPUT=$@ SDC=constraints/func.sdc \
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	    SETUP_PASSES=$(SETUP_PASSES) HOLD_MARGIN=$(HOLD_MARGIN) \
-	    $(OPENROAD) -no_splash -exit flow/cts.tcl,8_cts)
+	    $(OPENROAD) -no_splash -exit flow/cts_repair.tcl,8_cts)
 
 # Test modes, whose switching nets and paths mission mode leaves out
 $(FLOW_DIR)/mode_repair.sig: flow/mode_repair.tcl flow/setup.tcl $(SDC_FILES) FORCE
