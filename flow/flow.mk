@@ -123,8 +123,12 @@ MAX_WIRE_UM       ?= 100
 
 # Margins for the estimate error alone, from run F's estimates against its
 # extraction (runs/estimates.rst). The hold uncertainty is in the SDC.
-# Placement estimate: 99th percentile of the hold error, 12.0 ps
-HOLD_MARGIN       ?= 12
+# After the tree, hold is repaired to zero on the placement estimate: the
+# global routes repair it again with their own margin, and a second margin
+# there only adds buffers that the better estimate would not need (run M:
+# 3,223 buffers at the tree with 12 ps, the 99th percentile of the
+# placement estimate's error).
+HOLD_MARGIN       ?= 0
 # Global routes: 99th percentile of the hold error, 12.2 ps. The 99.9th
 # percentile (26.8 ps) put a buffer on nearly every scan shift hop, whose
 # slack is about 20 ps at zero skew. The few endpoints in the tail that
