@@ -11,10 +11,12 @@ set_thread_count $::env(THREADS)
 # ============================================================================
 # Checker
 # ============================================================================
-drt::check_drc -output_file $report.drc -marker_name CHECK
-set category [$block findMarkerCategory CHECK]
-if {$category eq "NULL" || $category eq ""} {
-    error "marker_classes: the checker left no marker category"
+# A report of the checker from an earlier run of this script can be read
+# again with CHECK_REPORT, which saves the few minutes the check takes.
+if {[info exists ::env(CHECK_REPORT)]} {
+    file copy -force $::env(CHECK_REPORT) $report.drc
+} else {
+    drt::check_drc -output_file $report.drc
 }
 
 # ============================================================================
@@ -46,16 +48,17 @@ foreach line [$grid getGridY] {
 }
 
 proc edge_distance {box} {
+    lassign $box x0 y0 x1 y1
     set best 1e12
     foreach x $::tile_x {
-        set best [expr {min($best, abs([$box xMin] - $x), abs([$box xMax] - $x))}]
-        if {[$box xMin] <= $x && $x <= [$box xMax]} {
+        set best [expr {min($best, abs($x0 - $x), abs($x1 - $x))}]
+        if {$x0 <= $x && $x <= $x1} {
             set best 0
         }
     }
     foreach y $::tile_y {
-        set best [expr {min($best, abs([$box yMin] - $y), abs([$box yMax] - $y))}]
-        if {[$box yMin] <= $y && $y <= [$box yMax]} {
+        set best [expr {min($best, abs($y0 - $y), abs($y1 - $y))}]
+        if {$y0 <= $y && $y <= $y1} {
             set best 0
         }
     }
@@ -70,25 +73,27 @@ proc edge_distance {box} {
 set bin [expr {5 * $micron}]
 proc bin_add {table box value} {
     upvar #0 $table bins
-    for {set i [expr {[$box xMin] / $::bin}]} {$i <= [$box xMax] / $::bin} {incr i} {
-        for {set j [expr {[$box yMin] / $::bin}]} {$j <= [$box yMax] / $::bin} {incr j} {
+    lassign $box x0 y0 x1 y1
+    for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
+        for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
             lappend bins($i,$j) $value
         }
     }
 }
 
-proc near {a_box b_list reach} {
-    lassign $b_list x0 y0 x1 y1
-    return [expr {[$a_box xMin] <= $x1 + $reach && $x0 - $reach <= [$a_box xMax]
-                  && [$a_box yMin] <= $y1 + $reach && $y0 - $reach <= [$a_box yMax]}]
+proc near {a_box b_box reach} {
+    lassign $a_box ax0 ay0 ax1 ay1
+    lassign $b_box x0 y0 x1 y1
+    return [expr {$ax0 <= $x1 + $reach && $x0 - $reach <= $ax1
+                  && $ay0 <= $y1 + $reach && $y0 - $reach <= $ay1}]
 }
 
 # Macro outlines
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set rect [$inst getBBox]
+        lappend macros [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     }
 }
 
@@ -112,8 +117,9 @@ foreach net [$block getNets] {
             } else {
                 set layers [list [[$sbox getTechLayer] getName]]
             }
+            set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             foreach layer [lsort -unique $layers] {
-                bin_add supply_$layer $sbox [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                bin_add supply_$layer $box $box
             }
         }
     }
@@ -129,15 +135,17 @@ foreach inst [$block getInsts] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
             continue
         }
-        set box [$iterm getBBox]
-        bin_add pins $box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set rect [$iterm getBBox]
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        bin_add pins $box $box
     }
 }
 
 proc bin_near {table box reach} {
     upvar #0 $table bins
-    set i [expr {(([$box xMin] + [$box xMax]) / 2) / $::bin}]
-    set j [expr {(([$box yMin] + [$box yMax]) / 2) / $::bin}]
+    lassign $box x0 y0 x1 y1
+    set i [expr {(($x0 + $x1) / 2) / $::bin}]
+    set j [expr {(($y0 + $y1) / 2) / $::bin}]
     if {![info exists bins($i,$j)]} {
         return 0
     }
@@ -157,37 +165,34 @@ set halo  [expr {$micron / 2}]
 set handle [open $report w]
 puts $handle [format "%-22s %-5s %-7s %-6s %-6s %-6s %-6s %s" rule layer nets edge_um tile macro supply pin]
 set total 0
-foreach rule [$category getMarkerCategories] {
-    foreach marker [$rule getMarkers] {
-        set box   [$marker getBBox]
-        set layer [[$marker getTechLayer] getName]
-        set nets  {}
-        foreach source [$marker getSources] {
-            if {[$source getObjectType] eq "dbNet"} {
-                lappend nets [$source getName]
-            } elseif {[$source getObjectType] eq "dbITerm"} {
-                lappend nets [[$source getNet] getName]
-            }
+set handle_in [open $report.drc]
+set text [read $handle_in]
+close $handle_in
+set pattern {violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+set blocks [regexp -all -inline -- $pattern $text]
+if {[regexp -all {violation type:} $text] != [llength $blocks] / 8} {
+    error "marker_classes: [regexp -all {violation type:} $text] markers but [expr {[llength $blocks] / 8}] parsed"
+}
+foreach {all rule sources bx0 by0 bx1 by1 layer} $blocks {
+    set box [lmap value [list $bx0 $by0 $bx1 $by1] {expr {round($value * $micron)}}]
+    set nets [llength [lsort -unique [regexp -all -inline {net:\S+} $sources]]]
+    set edge [edge_distance $box]
+    set at_tile [expr {$edge <= $reach}]
+    set at_macro 0
+    lassign $box mx0 my0 mx1 my1
+    foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        set inside [expr {$mx0 >= $x0 + $halo && $mx1 <= $x1 - $halo && $my0 >= $y0 + $halo && $my1 <= $y1 - $halo}]
+        if {[near $box $macro $halo] && !$inside} {
+            set at_macro 1
         }
-        set nets [llength [lsort -unique $nets]]
-        set edge [edge_distance $box]
-        set at_tile [expr {$edge <= $halo}]
-        set at_macro 0
-        foreach macro $macros {
-            lassign $macro x0 y0 x1 y1
-            set inside [expr {[$box xMin] >= $x0 + $halo && [$box xMax] <= $x1 - $halo
-                              && [$box yMin] >= $y0 + $halo && [$box yMax] <= $y1 - $halo}]
-            if {[near $box $macro $halo] && !$inside} {
-                set at_macro 1
-            }
-        }
-        set at_supply [bin_near supply_$layer $box $reach]
-        set at_pin    [bin_near pins $box $reach]
-        puts $handle [format "%-22s %-5s %-7d %-6.3f %-6d %-6d %-6d %d" \
-            [string map {" " _} [$rule getName]] $layer $nets [expr {double($edge) / $micron}] \
-            $at_tile $at_macro $at_supply $at_pin]
-        incr total
     }
+    set at_supply [bin_near supply_$layer $box $reach]
+    set at_pin    [bin_near pins $box $reach]
+    puts $handle [format "%-22s %-5s %-7d %-6.3f %-6d %-6d %-6d %d" \
+        [string map {" " _} [string trim $rule]] $layer $nets [expr {double($edge) / $micron}] \
+        $at_tile $at_macro $at_supply $at_pin]
+    incr total
 }
 close $handle
 puts "marker_classes: $total markers written to $report"

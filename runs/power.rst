@@ -1,0 +1,137 @@
+===================
+Power recovery
+===================
+
+Release 1.0 (run J, commit ``5e94baf``, tag ``release-1.0``) read 97.4 mW on the workload at TT.
+The 22 macros take about 66.1 mW of it, 2.99 mW each from their Liberty while their clocks run and
+0.02 mW more on each 256x128 from the configuration, and that share stays. The rest, about 31 mW,
+is logic. This record gives where the logic power goes, what release 1.1 changes for it, and what
+the development runs of this work measured. Runs K, L and M are listed in ``runs/runs.rst``.
+
+1 Where the power goes
+======================
+
+Run K rebuilds release 1.0 from its tag at 12 threads, the settings of run J. Its stage databases
+are the inputs of the class table, which ``flow/power_classes.py`` makes from the power folder of
+a sign-off run (``instances.tsv`` and the clock and register groups of ``clocks.log``). Run K had
+not reached its sign-off power check when this record was written, so the class table is not
+recorded yet. The figures below were measured without it.
+
+Leakage does not depend on the workload. Summed from the TT Liberty over the instances of run K's
+tree database, and of run L's database after global routing with its hold buffers, it is:
+
+=========  ================  ================
+Flavour    Run K, tree (mW)  Run L, routes (mW)
+=========  ================  ================
+LVT        0.148             0.149
+RVT        0.002             0.004
+SLVT       0.014             0.026
+Total      0.164             0.179
+=========  ================  ================
+
+Leakage is therefore 0.2% of the block's power at TT. The register clock pins and the clock tree
+are the largest logic class. Each of the 8,577 flops of release 1.0 takes about 1.2 uW of clock
+pin power at 1.0625 GHz (0.49 fF of pin and about 0.5 fJ of internal energy an edge, SDFHx1 LVT at
+TT), about 10 mW in all, and the tree that drives them takes about as much again. That estimate
+comes from the Liberty alone. The measured split follows with run K's class table.
+
+2 Decisions
+===========
+
+The changes the release asks for were weighed against those figures.
+
+* Register clock gating pays. About three quarters of the flops hold in most cycles of the
+  workload, so most of their clock pin power and of the leaf tree behind the gates can go.
+* Fewer hold buffers change little power, since the buffers sit on scan shift hops whose data
+  toggles in about 2% of the cycles. They pay in area and in the run time of the global-route
+  stage, and are cut for those.
+* RVT by default is dropped. With all 0.18 mW of leakage at stake, and RVT leaking about a third
+  of LVT, it could save about 0.1 mW, while it would slow every path of a block that closes with
+  little setup margin.
+* The reset release copies and the setup target of the ECO are timing changes, not power ones.
+
+3 Register clock gates
+======================
+
+The RTL has 94 register clock gates behind the ``clock_gate`` wrapper (section 8.1 of *Ancud-CE
+Specification*), on 6,412 of the 8,692 flops of the synthesized netlist. That netlist has 86,044
+cells, against 92,789 for release 1.0, since the groups whose enable equals their load condition
+lost their feedback multiplexers. The enable duty of each
+gate on the workload is in ``runs/enable_duty.txt`` (``make enable-duty``). The locked bench
+passes unchanged, with the same slot cycles (91,727), and the mutants check passes with 90% of
+all mutants and 80% of control mutants caught. The seven survivors are listed in ``tb/pending``.
+A reviewer who had only the requirements and the specification found four faults in the change
+(DR-42 to DR-45 in *Ancud-CE Design Review*).
+
+The first tree of run M gave each gate a tree of its own behind it, which no ungated branch
+matched: the clock arrivals reported after it spread over 257 ps (139 to 396 ps), and repair
+after the tree added 6,719 hold buffers. The tree step now builds one tree over all registers
+with the gates taken out. Each group of a gate's registers on one leaf then gets an ICGx4 of its
+own, fed from the net above the leaf in place of the leaf buffer, and branches that take many
+gates are split among copies of their buffer. Run M's tree so built has 822 gates on 274 leaves.
+Its clock arrivals at SS, from the placement estimate, are below.
+
+=============  =====  ========  ==========  ==========  ========
+Sinks          Count  Min (ps)  Median (ps)  95% (ps)   Max (ps)
+=============  =====  ========  ==========  ==========  ========
+Ungated flops  1,786  271.5     294.5       331.5       339.0
+Gated flops    6,412  274.5     313.0       332.2       340.9
+Macro pins     22     287.4     309.6       344.4       344.9
+=============  =====  ========  ==========  ==========  ========
+
+The spread is 73 ps against the 80 ps limit and the latest pin 344.9 ps against 350 ps, before
+the ECO's clock cells go to SLVT. The gated flops sit 18 ps later than the ungated ones in the
+median, which is where the tree can still be balanced better.
+
+4 Hold buffers
+==============
+
+Release 1.0 repaired hold on the global routes to 27 ps, the 99.9th percentile of that estimate's
+error, and carried about 8,700 hold buffers. The global-route margin is now 12 ps, the 99th
+percentile, and the ECO sessions list any endpoint still short after their threshold swaps for
+buffers that ``flow/eco_route.tcl`` inserts on the routed database.
+
+Run L took release 1.0's RTL through the new margins and ECO at 4 threads.
+
+==========================  ==================  ==================
+Stage                       Run J               Run L
+==========================  ==================  ==================
+After the tree              2,026               2,004
+Global routes, ``func``     6,449               129
+Mode sessions               226                 72
+ECO                         none                none planned
+Total                       about 8,700         2,205
+==========================  ==================  ==================
+
+After routing and extraction, run L's ECO sessions read hold at FF of +3.0 ps in ``func`` and
+``mbist`` and +3.9 ps in ``scan`` with no buffer needed. Its global-route stage took 27.6 minutes
+at 4 threads, against 105 minutes for run J's at 12. The hold buffers after the tree are now the
+larger part. On the gated RTL of run M that step added 3,223 with a 12 ps margin, so the margin
+after the tree is now zero and the global routes alone keep 12 ps.
+
+The ECO's buffer insertion on the routed database crashed in release 1.0. A reproduction on a
+small routed block showed the cause: ``insert_buffer`` without ``-buffer_name`` hands a null
+instance name to ``dbInsertBuffer::checkAndCreateBuffer``, which reads it with ``strlen``. With
+the name given it works, but only in a session that has not extracted, since the extraction
+rewrites every routed wire and the router then fails its connectivity check. The ECO sessions
+therefore only list the buffers, and the insertion and routing run in a session of their own.
+Run L needed none, so that stage has run on the block only with an empty list.
+
+5 Setup margin and the reset release
+====================================
+
+Each core reset release copy and each register clock gate is now placed at the centre of the
+pins it drives before repair. On release 1.0's RTL (run L against run K) the placed worst setup
+slack at SS went from -34.5 ps to +9.3 ps, and after the tree from -8.0 ps to +0.5 ps. The ECO's
+threshold swaps now aim at +5 ps at SS instead of the first slack that is not negative. In run L
+the ``mbist`` session's swaps took the routed design from -7.2 ps to +7.1 ps after extraction,
+and ``func`` read +7.1 ps after them.
+
+6 Not run
+=========
+
+* The sign-off command on runs L and M, and run K's power check: the class table of section 1
+  and the power of the gated design are not measured yet.
+* Run M stopped after the tree and the global routes, so the gated design has not been routed.
+* Run L's ECO sessions count 37 pins over the slew limit after extraction, where run I's counted
+  none. They are not analysed yet.
