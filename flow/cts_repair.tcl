@@ -17,7 +17,11 @@ estimate_parasitics -placement
 # The gates of one enable sit on every leaf their registers share, so each
 # enable net reaches dozens of gates across its unit, or across the die for
 # the BIST gates (-295 ps at a march gate's enable unbuffered in run M).
+# The gates' test enable comes from test_mode, which every mode holds by
+# case analysis, so that net is repaired with the case lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 

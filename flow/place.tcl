@@ -85,7 +85,14 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "place: $moved release copies and clock gates moved"
+
+# test_mode is held by case analysis in every mode, so repair never buffers
+# the nets behind it, and they now reach release copies across the die (run
+# L: 37 pins up to 469 ps of slew on one inverter's net). They are repaired
+# with the case lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # ============================================================================
 # Legalization
