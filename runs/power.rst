@@ -127,11 +127,16 @@ threshold swaps now aim at +5 ps at SS instead of the first slack that is not ne
 the ``mbist`` session's swaps took the routed design from -7.2 ps to +7.1 ps after extraction,
 and ``func`` read +7.1 ps after them.
 
+Moving the copies had a cost that run L showed after extraction: 37 pins over the 320 ps slew
+limit, up to 469 ps, all on one inverter's net that reaches the gates beside each copy. The net
+comes from ``test_mode``, which every mode holds by case analysis, so no repair step ever buffered
+it. Placement and the repair after the tree now repair the nets behind ``test_mode`` with the
+case lifted, which also covers the test enables of the clock gates. That fix has not been through
+a run yet.
+
 6 Not run
 =========
 
 * The sign-off command on runs L and M, and run K's power check: the class table of section 1
   and the power of the gated design are not measured yet.
 * Run M stopped after the tree and the global routes, so the gated design has not been routed.
-* Run L's ECO sessions count 37 pins over the slew limit after extraction, where run I's counted
-  none. They are not analysed yet.
