@@ -10,13 +10,21 @@ macros, a 941 ps core clock, a March C- memory BIST and 12 scan chains.
 
 ![Routed layout of run J](runs/route.png)
 
-The design is **signed off**: run J, `make signoff THREADS=12` on a clean clone of `5e94baf`,
+Release 1.0 is **signed off**: run J, `make signoff THREADS=12` on a clean clone of `5e94baf`,
 gave `SIGNOFF PASS ancud_ce` in `func`, `mbist` and `scan` at every corner, with the lock
 compared, and every project check, the BIST fault runs and the hand-off read-backs passed
-(`runs/release_1_0.rst`). `signoff run --release` on the same build is recorded there too.
-Setup passes with +0.008 ps and hold with +4.04 ps, so the block closes with no setup margin.
-Every database of run J equals run I's byte for byte; run I's records (`runs/closure.rst`,
-section 5) give the stage figures.
+(`runs/release_1_0.rst`). `signoff run --release` on the same build is recorded there too. The
+release is the commit `ebfcf0f`, tagged `release-1.0`; `git checkout release-1.0` and
+`make signoff THREADS=12` build it again (run K of `runs/runs.rst` does that).
+
+**Release 1.1 is in progress on this branch and is not signed off.** It lowers the logic power
+at the same clock, function, ports and limits, with a goal of at most 90.0 mW on the workload
+(`signoff/ancud_ce.toml`). So far it has register clock gates in the RTL (94 gates on 6,412 of
+8,692 flops, section 8.1 of the specification, reviewed as DR-42 to DR-45), a clock tree step that
+hangs a gate in place of each leaf buffer, lower hold margins with an ECO stage for the endpoints
+still short after routing, release copies placed at their loads, and an ECO setup target of
++5 ps. The locked bench passes on the new RTL. No run has taken the gated RTL to sign-off yet;
+`runs/power.rst` gives what the development runs measured.
 
 ## RTL freeze
 
@@ -35,8 +43,9 @@ and F have the earlier 340.20 x 226.80 um die, runs H and I the frozen one (79,0
 
 ## Targets and results
 
-The table compares each target of the specification with the run that measured it. "RTL of
-`9889b56`" is `signoff run --only design,bench,coverage,mutants` on that commit.
+The table compares each target of the specification with release 1.0's run that measured it.
+"RTL of `9889b56`" is `signoff run --only design,bench,coverage,mutants` on that commit. The
+figures of release 1.1 replace them once it is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,6 +72,9 @@ The table compares each target of the specification with the run that measured i
 | DRC, LVS | clean | DRC 3 of 3 items, routing 6 of 6, LVS 7 of 7 | run J, `signoff run` |
 | Slew | 320 ps | 0 pins over, worst 309.5 ps (SS) | run J, `signoff run` |
 | Power | reported | 97.4 mW | run J, `signoff run` |
+| Power, release 1.1 goal | at most 90.0 mW | not measured on the gated RTL yet | `runs/power.rst` |
+| Hold buffers, release 1.1 | at most 2,000 | 2,205 on release 1.0's RTL with the new margins | run L, `runs/power.rst` |
+| Mutants caught, release 1.1 RTL | 26 of 30, 14 of 20 control | 90% and 80%; seven survivors listed in `tb/pending` | `make mutants` on the gated RTL |
 
 ## What is closed and what is open
 
@@ -74,19 +86,21 @@ project's own checks (`tests/checks/`).
 
 Open:
 
-* `drt::check_drc` finds 538 markers on the routed database, although the router reported 0 and
-  sign-off's routing and DRC checks pass. 319 of the 331 that lie in the windows the sign-off
-  deck ran on have no deck marker near them (`flow/marker_windows.py`, `runs/closure.rst`,
-  section 5.8); why the checker and the router disagree is not found.
-* Setup closes with +0.008 ps, because the ECO swaps stop at the first slack that is not
-  negative, and the global-route stage repairs setup at its worst endpoint only.
-* Hold repair at the global-route stage takes about 80 minutes: 92% of the buffers sit on scan
-  shift hops, and the 27 ps margin is the measured error of the estimate (`runs/estimates.rst`,
-  `runs/hold_and_clock.rst`). Each test-mode session on the global routes takes about 30 minutes.
+* Release 1.1 has not been through `make signoff`: the gated RTL has reached the global routes
+  only (run M), and the power goal, the hold-buffer goal (2,205 on run L) and the four-hour run
+  time are not shown yet.
+* `drt::check_drc` finds markers on every routed database that the router and sign-off do not
+  report (538 in run I, 479 in run L). In run L, 440 of them touch a cell pin, 406 name one net
+  only and 11 lie at the checker's tile edges (`flow/marker_classes.tcl`). Sign-off's DRC passed
+  on release 1.0, so none is known to be an error in the GDS; why the checker and the router
+  disagree is not found.
+* Release 1.0 closes setup with +0.008 ps. The ECO's swaps now aim at +5 ps (run L reached
+  +7.1 ps on release 1.0's RTL).
 * The history read nets are closed by repeaters on the global routes. Fencing their loads beside
   the macros made placed timing worse and was removed (`runs/read_placement.rst`).
-* The ECO stage's rerouting half is off. Its `insert_buffer` on run I's routed database stopped
-  OpenROAD with a segmentation fault (`runs/eco.rst`).
+* The ECO's hold buffers are inserted and routed by `flow/eco_route.tcl`. `insert_buffer` crashed
+  in release 1.0 because no instance name was given; with names it works on a small routed block,
+  but on this block the stage has run only with an empty list, since run L needed no buffer.
 * The SRAM macros have a typical timing view only, so the sign-off timing of paths through them and
   the hand-off timing models are estimates at SS and FF.
 * DR-16 (pilot sequence origin) and DR-40 (history kept across a cell change, a rule for the
@@ -122,6 +136,7 @@ through global placement with its constraint, macro, supply, floorplan and scan 
 | `make handoff`, `make handoff-faults` | hand-off views in `build/handoff/`, each read back by its tool, and the read-back on broken views |
 | `make handoff-compare`, `make pin-order` | timing model against flat timing at a few ports, and `doc/pin_order.rst` from the final database |
 | `make unit-timing UNIT=name` | one unit synthesized and placed alone, with its worst slack |
+| `make enable-duty` | the workload run with SAIF, and the duty of every clock gate's enable (`runs/enable_duty.txt`) |
 | `make ci-flow`, `make early` | CI flow into `build/flow-ci/` and early sign-off on it |
 
 ## Repository
