@@ -32,11 +32,14 @@ sources+=("$root"/tb/models/fakeram*.sv "$root/tests/bist/bist_fault_tb.sv" "$ce
 # Build
 # ============================================================================
 # The kit's cell file brings a timescale and specify blocks. The default
-# timescale is set here and its specify warnings are dropped.
+# timescale is set here and its specify warnings are dropped. An array whose
+# elements sit behind different clock gates, one element in each generate
+# branch, reads to Verilator as one signal with several drivers
+# (MULTIDRIVEN), though each element has one.
 rm -rf "$build"
 mkdir -p "$build"
 verilator --binary --timing -j "$threads" --top-module bist_fault_tb \
-    --timescale 1ps/1ps -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+    --timescale 1ps/1ps -Wno-SPECIFYIGN -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     -Mdir "$build/obj" -o bist_fault_tb "${sources[@]}" \
     >"$build/build.log" 2>&1 || { tail -20 "$build/build.log"; fail "build failed, see $build/build.log"; }
 binary="$build/obj/bist_fault_tb"
