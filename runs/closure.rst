@@ -410,6 +410,28 @@ the deck's terms, on the windows read. The 207 markers outside those windows wer
 the deck in that run, and the reason the stand-alone checker and the router's last iteration
 disagree was not found.
 
+5.9 Router markers by surroundings
+----------------------------------
+
+The stand-alone checker runs in tiles of 7 x 7 global-routing cells (3.99 um here), and sign-off
+leaves out the false markers it reports at tile edges. ``flow/marker_classes.tcl`` reruns the
+check and sorts each marker by rule and layer, its distance to the nearest tile edge, and whether
+it lies within 0.1 um of a cell pin or a supply shape of its layer, or within 0.5 um of a macro's
+edge. On run L's routed database (release 1.0's RTL through the release 1.1 flow) the checker read
+479 markers where the router's last iteration had none::
+
+    181  Lef58EolKeepOut on M3          42  Metal Spacing on M3
+     46  Lef58EolKeepOut on M2          38  Lef58EolKeepOut on M4
+     30  Lef58EolKeepOut on M6          29  Corner Spacing on M2
+    markers within 0.1 um of a cell pin 440, naming one net 406, of a supply shape 57,
+    within 0.1 um of a tile edge 11, near a macro edge 1
+
+So the markers are not the tile-edge kind, which would have been most of them. They sit at cell
+pins and are mostly spacing within one net's own shapes, where the router's pin access puts its
+vias and patches. Sign-off's own routing check and the DRC deck passed on release 1.0's layout,
+which had 538 such markers, so none of them is known to be an error in the GDS. Why the
+stand-alone checker judges the pin-access shapes that the router accepted was not found.
+
 6 Run J: the closing run
 ========================
 

@@ -187,7 +187,31 @@ swap list, and ``flow/eco_apply.tcl`` makes the swaps on the routed database. Th
 rerouting attempt also extracted before it edited and routed, which may explain its 2.16 million
 violations. That was not tested.
 
-5 Not checked
+5 Cause of the crash and the buffer stage of release 1.1
+======================================================
+
+``insert_buffer`` was run on a small routed ASAP7 block (the flow's ``gcd`` with all three
+thresholds, 416 instances, routed clean) in the same sequence as this stage: parasitics read at
+both corners, threshold swaps, placed cells held, ``global_route -start_incremental``. Under gdb it
+stopped in ``strlen`` with a null argument, called from ``dbBlock::makeNewInstName`` in
+``dbInsertBuffer::checkAndCreateBuffer``. Without ``-buffer_name`` the command passes no instance
+name, and the buffer is created with a null one. ``-net_name`` alone does not help. With
+``-buffer_name`` (and ``-net_name``) every variant tried worked.
+
+The same reproduction explains the 2.16 million violations. Extraction in the session rewrites
+the routed wires (416 of 428 nets changed, every patch lost), and detailed routing in that session
+then fails its connectivity check even with no edit. Routing after insertion works in a session
+that has not extracted: ``global_route -end_incremental`` gives the new nets their guides and
+removes the wires of the nets it reroutes, and detailed routing ended with 0 violations and every
+net routed. Without the incremental global route the new nets stay open while the router reports
+no violation.
+
+The ECO sessions of release 1.1 therefore only list what they decide, the swaps for
+``flow/eco_apply.tcl`` and the hold buffers for ``flow/eco_route.tcl``, which inserts the buffers
+with their names on the routed database and routes only their nets. The in-session rerouting path
+is gone. On this block the stage has run only with an empty list (run L).
+
+6 Not checked
 =============
 
 * The rerouting step has not completed a detailed routing run. Its cause of 2.16 million

@@ -147,6 +147,10 @@ Margin               Before  After  Measured error
 ``HOLD_MARGIN``       10 ps  12 ps  placement estimate, hold p99 12.0 ps at 16,246 endpoints
 ===================  ======  =====  ===========================================================
 
+Release 1.1 keeps the global routes' hold margin at the 99th percentile, 12 ps, and leaves the
+tail to the ECO's swaps and buffers after extraction. Hold after the tree is repaired to zero,
+since the global routes repair it again (``runs/power.rst``, section 4).
+
 Setup repair at global route keeps no margin. Its estimate is 16.9 ps pessimistic in the median,
 but 1% of the critical endpoints read up to 51 ps better than extracted.
 

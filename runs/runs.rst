@@ -211,3 +211,30 @@ macros) or the synthesized area.
      - 0
      - 0 at the router; sign-off routing, DRC and LVS pass
      - 40,553 (53%), 105,161 cells
+   * - Run K, ``make final THREADS=12`` of tag ``release-1.0`` on a clean clone (release 1.0 rebuilt)
+     - global routes and test modes at this record; sign-off power not yet run
+     - -34.5 placed, -8.0 after the tree
+     - not read
+     - 12.0 after the tree (placement estimate)
+     - 0
+     - not reached
+     - 39,314 after the tree
+   * - Run L, ``make final THREADS=4`` of ``de25924`` (release 1.0 RTL, release 1.1 flow: copies at
+       their loads, hold margins 12 ps, ECO target +5 ps) (``runs/power.rst``)
+     - final database; no sign-off
+     - +9.3 placed, +0.5 after the tree, -24.4 on the global routes, +7.1 after the ECO
+       (extracted, every mode)
+     - 0.0 after the ECO
+     - 30.1 / 3.0 (extracted, ECO)
+     - 0
+     - 0 at the router, 479 by drt::check_drc; 37 pins over the slew limit
+     - 40,090 (52%); 2,205 hold buffers
+   * - Run M, ``make final THREADS=4`` of the gated RTL at ``075d588``, restarted at the tree after
+       each change of the tree step (``runs/power.rst``)
+     - tree, test modes and global routes; stopped before detailed routing
+     - +5.6 placed, -21.1 after the tree, -0.7 after the ``mbist`` session
+     - not read
+     - 11.8 after the tree (placement estimate)
+     - not read
+     - not reached
+     - 39,362 after the test modes; 3,223 hold buffers after the tree
