@@ -850,9 +850,11 @@ the tree reaches ahead of the flops. In scan mode ``test_mode`` drives the test 
 gate, so every gate passes the clock in shift and in capture. A fault in an enable is therefore not
 seen by scan capture, and only the functional test covers it (DR-42 in *Ancud-CE Design Review*).
 
-Each gate is placed at the centre of the registers it drives. The tree builds a branch below each
-gate and balances it against the ungated registers, and the caps of section 8 apply through the
-gates to every flop and macro clock pin.
+The gates of the RTL are split on the clock tree. The tree is built over all registers with the
+gates taken out, and each gate's registers on one leaf then get a gate of their own, an ICGx4 fed
+from the net above the leaf in place of the leaf buffer. Gated and ungated registers therefore sit
+at the same depth, and the caps of section 8 apply through the gates to every flop and macro
+clock pin. The split gates share the enable and test enable of their RTL gate.
 
 9 Resets
 ========
