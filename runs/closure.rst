@@ -247,12 +247,12 @@ after hold repair, belong there. The ECO stage closed what it left in this run (
 
 The new test-mode sessions read, before and after their repair:
 
-=======  ========================  ========================  ===========  ==========
-Mode     Before (setup / hold ps)  After (setup / hold ps)   Hold buffers Minutes
-=======  ========================  ========================  ===========  ==========
-mbist    -16.49 / 18.92            -11.53 / 25.06            118          32
-scan     (no setup path) / 23.97   (no setup path) / 24.91   35           26
-=======  ========================  ========================  ===========  ==========
+=======  ========================  ========================  ============  =======
+Mode     Before (setup / hold ps)  After (setup / hold ps)   Hold buffers  Minutes
+=======  ========================  ========================  ============  =======
+mbist    -16.49 / 18.92            -11.53 / 25.06            118           32
+scan     (no setup path) / 23.97   (no setup path) / 24.91   35            26
+=======  ========================  ========================  ============  =======
 
 The ``mbist`` session found 62 pins over the slew limit and the ``scan`` session 52, on nets that
 mission mode holds constant. Both repaired them.

@@ -188,7 +188,7 @@ rerouting attempt also extracted before it edited and routed, which may explain 
 violations. That was not tested.
 
 5 Cause of the crash and the buffer stage of release 1.1
-======================================================
+========================================================
 
 ``insert_buffer`` was run on a small routed ASAP7 block (the flow's ``gcd`` with all three
 thresholds, 416 instances, routed clean) in the same sequence as this stage: parasitics read at

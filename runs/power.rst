@@ -11,29 +11,38 @@ the development runs of this work measured. Runs K, L and M are listed in ``runs
 1 Where the power goes
 ======================
 
-Run K rebuilds release 1.0 from its tag at 12 threads, the settings of run J. Its stage databases
-are the inputs of the class table, which ``flow/power_classes.py`` makes from the power folder of
-a sign-off run (``instances.tsv`` and the clock and register groups of ``clocks.log``). Run K had
-not reached its sign-off power check when this record was written, so the class table is not
-recorded yet. The figures below were measured without it.
+The class table below comes from ``flow/power_classes.py`` on the power folder of a sign-off run
+(``instances.tsv`` and the clock and register groups of ``clocks.log``). The split of the
+registers into clock pin and data comes from ``flow/power_clock_pins.tcl``, which repeats the
+sign-off power session with every register pin but the clock held still. The table is run L's:
+release 1.0's RTL through the release 1.1 flow, with 2,205 hold buffers in place of about 8,700,
+and ``signoff run --only power`` on its final database read 97.266 mW, against run J's 97.445 mW.
+Run K rebuilds release 1.0 itself from its tag, and had not reached its power check when this
+record was written.
 
-Leakage does not depend on the workload. Summed from the TT Liberty over the instances of run K's
-tree database, and of run L's database after global routing with its hold buffers, it is:
+=======================  ======  ==========  =====
+Class                    Cells   Power (mW)  Share
+=======================  ======  ==========  =====
+Macros                   22      65.881      68.0%
+Register clock pins      8,604   10.045      10.4%
+Clock tree buffers       620     8.936       9.2%
+Combinational logic      77,677  7.506       7.7%
+Register data            8,604   2.379       2.5%
+Repair buffers           9,315   2.167       2.2%
+Hold buffers             2,205   0.031       0.0%
+Divider clock gate       1       0.001       0.0%
+=======================  ======  ==========  =====
 
-=========  ================  ================
-Flavour    Run K, tree (mW)  Run L, routes (mW)
-=========  ================  ================
-LVT        0.148             0.149
-RVT        0.002             0.004
-SLVT       0.014             0.026
-Total      0.164             0.179
-=========  ================  ================
+The instance table leaves out the 0.32 mW that the configuration adds to the 256x128 macros, so
+it sums to 96.946 mW. The cell names of the routed netlist carry no unit, so the combinational
+logic could not be split by unit from them.
 
-Leakage is therefore 0.2% of the block's power at TT. The register clock pins and the clock tree
-are the largest logic class. Each of the 8,577 flops of release 1.0 takes about 1.2 uW of clock
-pin power at 1.0625 GHz (0.49 fF of pin and about 0.5 fJ of internal energy an edge, SDFHx1 LVT at
-TT), about 10 mW in all, and the tree that drives them takes about as much again. That estimate
-comes from the Liberty alone. The measured split follows with run K's class table.
+Leakage, within those figures, is 0.159 mW for the standard cells (LVT 0.112, SLVT 0.044, RVT
+0.003 mW) and 2.836 mW for the macros. Summed from the TT Liberty over the instances of run K's
+tree database it is 0.164 mW, so release 1.0 itself has the same leakage.
+
+The register clock pins and the tree that drives them take 19.0 mW, 61% of the logic power. Each
+flop's clock pin takes 1.2 uW on its own (SDFHx1 LVT at TT), whether its data changes or not.
 
 2 Decisions
 ===========
@@ -41,13 +50,14 @@ comes from the Liberty alone. The measured split follows with run K's class tabl
 The changes the release asks for were weighed against those figures.
 
 * Register clock gating pays. About three quarters of the flops hold in most cycles of the
-  workload, so most of their clock pin power and of the leaf tree behind the gates can go.
-* Fewer hold buffers change little power, since the buffers sit on scan shift hops whose data
-  toggles in about 2% of the cycles. They pay in area and in the run time of the global-route
-  stage, and are cut for those.
-* RVT by default is dropped. With all 0.18 mW of leakage at stake, and RVT leaking about a third
-  of LVT, it could save about 0.1 mW, while it would slow every path of a block that closes with
-  little setup margin.
+  workload, so most of their 10.0 mW of clock pin power and part of the leaf tree behind the
+  gates can go, less what the gates' own clock pins take.
+* Fewer hold buffers change little power: 2,205 of them take 0.031 mW, and run L, with 6,500 fewer,
+  read 0.18 mW less than run J. They pay in area and in the run time of the global-route stage,
+  and are cut for those.
+* RVT by default is dropped. The standard cells leak 0.16 mW in all, and with RVT leaking about a
+  third of LVT it could save about 0.1 mW, while it would slow every path of a block that closes
+  with little setup margin.
 * The reset release copies and the setup target of the ECO are timing changes, not power ones.
 
 3 Register clock gates
@@ -71,13 +81,13 @@ own, fed from the net above the leaf in place of the leaf buffer, and branches t
 gates are split among copies of their buffer. Run M's tree so built has 822 gates on 274 leaves.
 Its clock arrivals at SS, from the placement estimate, are below.
 
-=============  =====  ========  ==========  ==========  ========
-Sinks          Count  Min (ps)  Median (ps)  95% (ps)   Max (ps)
-=============  =====  ========  ==========  ==========  ========
-Ungated flops  1,786  271.5     294.5       331.5       339.0
-Gated flops    6,412  274.5     313.0       332.2       340.9
-Macro pins     22     287.4     309.6       344.4       344.9
-=============  =====  ========  ==========  ==========  ========
+=============  =====  ========  ===========  ========  ========
+Sinks          Count  Min (ps)  Median (ps)  95% (ps)  Max (ps)
+=============  =====  ========  ===========  ========  ========
+Ungated flops  1,786  271.5     294.5        331.5     339.0
+Gated flops    6,412  274.5     313.0        332.2     340.9
+Macro pins     22     287.4     309.6        344.4     344.9
+=============  =====  ========  ===========  ========  ========
 
 The spread is 73 ps against the 80 ps limit and the latest pin 344.9 ps against 350 ps, before
 the ECO's clock cells go to SLVT. The gated flops sit 18 ps later than the ungated ones in the
@@ -137,6 +147,6 @@ a run yet.
 6 Not run
 =========
 
-* The sign-off command on runs L and M, and run K's power check: the class table of section 1
-  and the power of the gated design are not measured yet.
+* The sign-off command in full on runs L and M, and run K's power check. Only run L's power was
+  measured, so the power of the gated design is not known yet.
 * Run M stopped after the tree and the global routes, so the gated design has not been routed.

@@ -163,6 +163,7 @@ macros) or the synthesized area.
      - 55.3 / 23.6 (estimate; 43.9 / 9.0 extracted)
      - 0
      - n/a
+     - not judged
    * - Run ECO-D, ``make eco`` on run F's routed database, stage of this branch (``runs/eco.rst``)
      - ECO stage, nothing to swap, rerouting off
      - +11.2 (extracted)
