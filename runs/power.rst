@@ -116,8 +116,13 @@ Total                       about 8,700         2,205
 After routing and extraction, run L's ECO sessions read hold at FF of +3.0 ps in ``func`` and
 ``mbist`` and +3.9 ps in ``scan`` with no buffer needed. Its global-route stage took 27.6 minutes
 at 4 threads, against 105 minutes for run J's at 12. The hold buffers after the tree are now the
-larger part. On the gated RTL of run M that step added 3,223 with a 12 ps margin, so the margin
-after the tree is now zero and the global routes alone keep 12 ps.
+larger part. On the gated RTL of run M that step added 3,223 with a 12 ps margin, the test-mode
+sessions 61 and the global routes 344, so the margin after the tree is now zero and the global
+routes alone keep 12 ps. 1,412 of run M's buffers after the tree sit in front of scan inputs:
+a chain, stitched by placement before the tree, hops between registers of different gates whose
+clocks arrive up to some tens of picoseconds apart. Run M's global-route stage took about 60
+minutes at 4 threads, 1,650 of its buffers repairing 476 slew misses, and left setup at -21.9 ps
+on the estimate.
 
 The ECO's buffer insertion on the routed database crashed in release 1.0. A reproduction on a
 small routed block showed the cause: ``insert_buffer`` without ``-buffer_name`` hands a null

@@ -232,10 +232,12 @@ macros) or the synthesized area.
      - 40,090 (52%); 2,205 hold buffers
    * - Run M, ``make final THREADS=4`` of the gated RTL at ``075d588``, restarted at the tree after
        each change of the tree step (``runs/power.rst``)
-     - tree, test modes and global routes; stopped before detailed routing
-     - +5.6 placed, -21.1 after the tree, -0.7 after the ``mbist`` session
-     - not read
-     - 11.8 after the tree (placement estimate)
-     - not read
+     - global routes in ``func``; stopped there
+     - +5.6 placed, -21.1 after the tree, -0.7 after the ``mbist`` session, -21.9 on the
+       global routes
+     - -0.30 on the global routes
+     - 9.6 on the global routes (estimate)
+     - 0
      - not reached
-     - 39,362 after the test modes; 3,223 hold buffers after the tree
+     - 39,362 after the test modes; hold buffers 3,223 after the tree, 61 in the test modes,
+       344 on the global routes
