@@ -11,38 +11,36 @@ the development runs of this work measured. Runs K, L and M are listed in ``runs
 1 Where the power goes
 ======================
 
-The class table below comes from ``flow/power_classes.py`` on the power folder of a sign-off run
-(``instances.tsv`` and the clock and register groups of ``clocks.log``). The split of the
-registers into clock pin and data comes from ``flow/power_clock_pins.tcl``, which repeats the
-sign-off power session with every register pin but the clock held still. The table is run L's:
-release 1.0's RTL through the release 1.1 flow, with 2,205 hold buffers in place of about 8,700,
-and ``signoff run --only power`` on its final database read 97.266 mW, against run J's 97.445 mW.
-Run K rebuilds release 1.0 itself from its tag, and had not reached its power check when this
-record was written.
+Run K rebuilt release 1.0 from its tag at 12 threads, and ``signoff run --only power`` on its
+final database read 97.445 mW, run J's figure exactly. The table below splits it by class, with
+run L beside it: release 1.0's RTL through the release 1.1 flow, with 2,205 hold buffers in place
+of 8,700, which read 97.266 mW. The classes come from ``flow/power_classes.py`` on the power folder
+of each run (``instances.tsv`` and the clock and register groups of ``clocks.log``). The split of
+the registers into clock pin and data comes from ``flow/power_clock_pins.tcl``, which repeats the
+sign-off power session with every register pin but the clock held still.
 
-=======================  ======  ==========  =====
-Class                    Cells   Power (mW)  Share
-=======================  ======  ==========  =====
-Macros                   22      65.881      68.0%
-Register clock pins      8,604   10.045      10.4%
-Clock tree buffers       620     8.936       9.2%
-Combinational logic      77,677  7.506       7.7%
-Register data            8,604   2.379       2.5%
-Repair buffers           9,315   2.167       2.2%
-Hold buffers             2,205   0.031       0.0%
-Divider clock gate       1       0.001       0.0%
-=======================  ======  ==========  =====
+===================  ===========  ==========  ===========  ==========
+Class                Run K cells  Run K (mW)  Run L cells  Run L (mW)
+===================  ===========  ==========  ===========  ==========
+Macros               22           65.882      22           65.881
+Register clock pins  8,604        10.050      8,604        10.045
+Clock tree buffers   619          8.926       620          8.936
+Combinational logic  77,822       7.630       77,677       7.506
+Register data        8,604        2.403       8,604        2.379
+Repair buffers       9,415        1.906       9,315        2.167
+Hold buffers         8,700        0.327       2,205        0.031
+Divider clock gate   1            0.001       1            0.001
+Total of the table                97.125                   96.946
+===================  ===========  ==========  ===========  ==========
 
-The instance table leaves out the 0.32 mW that the configuration adds to the 256x128 macros, so
-it sums to 96.946 mW. The cell names of the routed netlist carry no unit, so the combinational
-logic could not be split by unit from them.
+The instance table leaves out the 0.32 mW that the configuration adds to the 256x128 macros. The
+cell names of the routed netlist carry no unit, so the combinational logic could not be split by
+unit from them.
 
-Leakage, within those figures, is 0.159 mW for the standard cells (LVT 0.112, SLVT 0.044, RVT
-0.003 mW) and 2.836 mW for the macros. Summed from the TT Liberty over the instances of run K's
-tree database it is 0.164 mW, so release 1.0 itself has the same leakage.
-
-The register clock pins and the tree that drives them take 19.0 mW, 61% of the logic power. Each
-flop's clock pin takes 1.2 uW on its own (SDFHx1 LVT at TT), whether its data changes or not.
+Leakage, within those figures, is 0.157 mW for run K's standard cells (LVT 0.112, SLVT 0.041,
+RVT 0.004 mW) and 2.836 mW for the macros. The register clock pins and the tree that drives them
+take 19.0 mW, 61% of the logic power. Each flop's clock pin takes 1.2 uW on its own (SDFHx1 LVT at
+TT), whether its data changes or not.
 
 2 Decisions
 ===========
@@ -52,8 +50,8 @@ The changes the release asks for were weighed against those figures.
 * Register clock gating pays. About three quarters of the flops hold in most cycles of the
   workload, so most of their 10.0 mW of clock pin power and part of the leaf tree behind the
   gates can go, less what the gates' own clock pins take.
-* Fewer hold buffers change little power: 2,205 of them take 0.031 mW, and run L, with 6,500 fewer,
-  read 0.18 mW less than run J. They pay in area and in the run time of the global-route stage,
+* Fewer hold buffers change little power: run K's 8,700 take 0.33 mW and run L's 2,205 take
+  0.03 mW. They pay in area and in the run time of the global-route stage,
   and are cut for those.
 * RVT by default is dropped. The standard cells leak 0.16 mW in all, and with RVT leaking about a
   third of LVT it could save about 0.1 mW, while it would slow every path of a block that closes
@@ -152,6 +150,6 @@ a run yet.
 6 Not run
 =========
 
-* The sign-off command in full on runs L and M, and run K's power check. Only run L's power was
-  measured, so the power of the gated design is not known yet.
+* The sign-off command in full on runs K, L and M; only their power was measured, on K and L. The
+  power of the gated design is not known yet.
 * Run M stopped after the tree and the global routes, so the gated design has not been routed.

@@ -213,13 +213,14 @@ macros) or the synthesized area.
      - 0 at the router; sign-off routing, DRC and LVS pass
      - 40,553 (53%), 105,161 cells
    * - Run K, ``make final THREADS=12`` of tag ``release-1.0`` on a clean clone (release 1.0 rebuilt)
-     - global routes and test modes at this record; sign-off power not yet run
-     - -34.5 placed, -8.0 after the tree
-     - not read
-     - 12.0 after the tree (placement estimate)
+     - final database; ``signoff run --only power`` 97.445 mW, as run J
+     - -34.5 placed, -8.0 after the tree, 0.0 after the ECO (extracted, ``mbist`` and ``func``), as
+       run J
+     - 0.0 after the ECO
+     - 33.4 / 4.0 (extracted, ECO), as run J
      - 0
-     - not reached
-     - 39,314 after the tree
+     - 0 at the router
+     - 40,553 (53%); about 8,700 hold buffers
    * - Run L, ``make final THREADS=4`` of ``de25924`` (release 1.0 RTL, release 1.1 flow: copies at
        their loads, hold margins 12 ps, ECO target +5 ps) (``runs/power.rst``)
      - final database; no sign-off

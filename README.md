@@ -15,7 +15,8 @@ gave `SIGNOFF PASS ancud_ce` in `func`, `mbist` and `scan` at every corner, with
 compared, and every project check, the BIST fault runs and the hand-off read-backs passed
 (`runs/release_1_0.rst`). `signoff run --release` on the same build is recorded there too. The
 release is the commit `ebfcf0f`, tagged `release-1.0`; `git checkout release-1.0` and
-`make signoff THREADS=12` build it again (run K of `runs/runs.rst` does that).
+`make signoff THREADS=12` build it again (run K of `runs/runs.rst` rebuilt it to the final
+database and read the same power, 97.445 mW).
 
 **Release 1.1 is in progress on this branch and is not signed off.** It lowers the logic power
 at the same clock, function, ports and limits, with a goal of at most 90.0 mW on the workload
