@@ -1,6 +1,6 @@
-==========================================
+===============================================
 Run record: lane count from the first synthesis
-==========================================
+===============================================
 
 The lane count was set from the first full-size synthesis of the RTL at commit ``e7e7c69``
 (``make synth``, Yosys with the flow's script at the SS corner, LVT and RVT libraries, clock

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run record: placed timing closure at 941 ps
-==========================================
+===========================================
 
 1 Runs
 ======

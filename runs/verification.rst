@@ -146,7 +146,7 @@ in flight while ``axi_clk`` is stopped (``clk_div_phase`` held) when ``rst_n`` p
 aborted, and the port would wait for it. It stands as DR-26 in the design review.
 
 6 Checks of the second plan review
-===========================
+==================================
 
 The bench gained the checks of DR-26 to DR-38 (``doc/design_review.rst``) inside its twelve runs.
 ``rst_core`` now cuts the marked symbol with a minimum ``rst_n`` after RE 2,000 and sends the
@@ -451,3 +451,22 @@ branches (803 of 819), and the draw caught 100% of the general and 90% of the co
 survivors are those of section 8, with the same answers.
 
 Gate simulation was not run, because no netlist of the current RTL was built for it.
+
+10 Register clock gates
+=======================
+
+The gated RTL of release 1.1 was checked with the locked bench unchanged. ``signoff run --only
+lock,design,bench,coverage,mutants`` on it passes: the ten runs pass with the same figures
+(``bench_slot_cycles`` 91,727, BIST 2,567 cycles, Doppler settling 23 and 27 symbols), coverage
+reads 99.38% of lines (2,420 of 2,435) and 98.01% of branches (838 of 855), and the draw catches 90%
+of the general mutants (27 of 30, one proved equivalent) and 80% of the control mutants (16 of
+20). The seven survivors are listed in ``tb/pending`` with their places and what is known of them.
+Four of them sit in the new enables or next to them: a reset term of an enable inverted or stuck,
+which no run sees because the registers behind it load again before they are read, and a constant
+of the correlator's term phase that only a symbol start with pilots still in flight would show.
+Better tests for them belong to the next functional change of the bench, which is locked for this
+release.
+
+The four-state reset check (``tests/checks/reset_x.sh``) passes on the gated synthesized netlist
+of run M. Gate simulation, the scan shift check and equivalence were not run on the gated design,
+since no routed netlist of it exists yet.
