@@ -277,7 +277,7 @@ Time interpolation (weighted rows, then the sum)            2
 Frequency interpolation                                     1
 SINR input register beside the SINR logic                   1
 Channel power per antenna (square rows, then the sum)       2
-Antenna combine, ICI rows, noise and disturbance            3
+Antenna combine less estimate noise, ICI rows, disturbance  3
 Normalization, then both logarithms in 1/16 dB              2
 Difference and output register                              1
 Total                                                       13
@@ -291,7 +291,9 @@ reads for the RE. At ``LANES = 2`` the lane reads its first antenna one cycle ea
 The Doppler bin reaches the coefficient address through a register, and the word for symbol
 l + 1 is prefetched during symbol l. The bin update, the coefficient read and the interpolation
 therefore do not share a cycle, and the pass has no bubble at symbol boundaries. The multipliers
-are pipelined for 941 ps.
+are pipelined for 941 ps. The estimate noise U of a symbol is formed beside the pipeline, in three
+stages from the word's arrival in the time interpolators, and is applied from the symbol's first
+RE at the antenna combine, which that RE reaches later.
 
 5 Word formats
 ==============
@@ -395,7 +397,9 @@ The noise power of a symbol is formed from the differences of adjacent pilot est
     NP = (sum over a = 0..3, m = 1..818 of (hr(m) - hr(m-1))^2 + (hi(m) - hi(m-1))^2) >> 13
 
 For a flat channel NP is 4 x 818 x 2 / 8192 = 0.80 times the noise variance of one estimate. That
-offset (-0.98 dB) enters the SINR as a constant, which ``EESM_OFFSET`` and the tables absorb.
+offset (-0.98 dB) enters the SINR as a constant, which ``EESM_OFFSET`` and the tables absorb. The
+same factor gives the noise that the interpolated estimates carry, which section 6.9 removes from
+the signal power.
 
 6.4 Doppler correlators
 -----------------------
@@ -688,12 +692,28 @@ REs outside the pilot span take the nearest pilot alone.
 6.9 SINR
 --------
 
-The SINR of an RE combines the four antennas. ::
+The SINR of an RE combines the four antennas. Each interpolated estimate g carries the noise of the
+pilot estimates that it weighs. With the symbol's weight word and the RE's distance f from the
+pilot below it (section 6.8), that noise has a power of ``(|w_old|^2 + |w_new|^2) x ((4 - f)^2 +
+f^2) / 16`` times the noise variance of one estimate, which is NP / 0.8 (section 6.3). Its expected
+sum over the four antennas, E, is taken off the channel power before the ratio is formed. ::
 
-    S     = sum over a of gr^2 + gi^2                      34 bits
+    P     = sum over a of gr^2 + gi^2                      34 bits
+    G     = (wor^2 + woi^2 + wnr^2 + wni^2) >> 14          per symbol, 19 bits
+    U     = (5 x NP x G) >> 10                             per symbol, 36 bits
+    c     = 16 if k <= k0, k >= k0 + 3272 or f = 0,  10 if f = 1 or 3,  8 if f = 2
+    E     = (U x c) >> 8
+    S     = max(P - E, 0)                                  34 bits
     I     = (S x ratio[cls]) >> 16
     D     = NP + I,  D = 1 if D = 0                        35 bits
-    sinr  = clamp(dB16(S) - dB16(D), -2048, 2047)
+    sinr  = -2048 if S = 0, else clamp(dB16(S) - dB16(D), -2048, 2047)
+
+G takes the four fields of the word as read, so a mirrored symbol has the noise gain of its word.
+NP is below 2^24, because every estimate has 12 bits. An RE whose channel power lies within the
+noise of its own estimate can give S = 0, and then reads -128 dB, the lowest code. Below an SINR
+of about +10 dB the noise of the estimate spreads the SINR of single REs by several dB around the
+mean, so a mean of ``sinr_db`` over REs lies below the SINR of the channel there. The EESM map of
+section 6.10 takes the spread into account per RE.
 
 The logarithm is a base-2 logarithm with six fraction bits, scaled to 1/16 dB. ::
 

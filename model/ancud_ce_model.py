@@ -610,6 +610,20 @@ class AncudCe:
         blend = ((4 - fraction) * pilots[:, index] + fraction * pilots[:, following]) >> 2
         return np.where(inside, blend, pilots[:, index])
 
+    @staticmethod
+    def noise_unit(word, noise):
+        """U = (5 x NP x G) >> 10, G the time weights' noise gain in units of 2^-14."""
+        weights = [signed(word >> shift, 16) for shift in (48, 32, 16, 0)]
+        gain = sum(weight * weight for weight in weights) >> 14
+        return (5 * noise * gain) >> 10
+
+    @staticmethod
+    def spread_weights(k0):
+        """c(k) in sixteenths: the frequency weights' noise gain of RE k."""
+        offset = np.arange(SUBCARRIERS) - k0
+        inside = (offset > 0) & (offset < 4 * LAST_PILOT)
+        return np.where(inside, np.array([16, 10, 8, 10])[offset & 3], 16)
+
     def run_pass(self):
         self.pass_shadow = {address: self.registers[address] for address in PASS_REGISTERS}
         layout = self.pass_shadow[ADDR_LAYOUT]
@@ -632,6 +646,7 @@ class AncudCe:
         mirror_base = newest_symbol + self.tags[ages[1]][1]
         older = self.one_slot_partner(ages[2], slot, newest_symbol)
         result = PassResult(np.zeros(RES_PER_SLOT, dtype=np.int64), doppler_bin, cls, noise, newest, valid, older)
+        spread = self.spread_weights(k0)
 
         for symbol in range(SYMBOLS):
             mirror = symbol < tap_split and not older
@@ -650,12 +665,15 @@ class AncudCe:
             g_re = self.frequency_interpolate(t_re, k0)
             g_im = self.frequency_interpolate(t_im, k0)
 
-            # SINR
-            signal = (g_re * g_re + g_im * g_im).sum(axis=0)
+            # SINR, without the estimates' own noise
+            power = (g_re * g_re + g_im * g_im).sum(axis=0)
+            estimate_noise = (self.noise_unit(word, noise) * spread) >> 8
+            signal = np.maximum(power - estimate_noise, 0)
             interference = (signal * ratio) >> 16
             denominator = noise + interference
             denominator = np.where(denominator == 0, 1, denominator)
             sinr = np.clip(db16(signal) - db16(denominator), -2048, 2047)
+            sinr = np.where(signal == 0, -2048, sinr)
             result.sinr[symbol * SUBCARRIERS:(symbol + 1) * SUBCARRIERS] = sinr
 
         # EESM and effective index

@@ -55,6 +55,7 @@ class Case:
     slots:       tuple = ()
     steps:       tuple = ()
     trs:         tuple = tables.TRS_SYMBOLS
+    link_tables: bool = False
 
 
 def odd_symbols(count):
@@ -75,6 +76,7 @@ BURST_SECONDS  = 29 * SLOT_SECONDS
 WORKLOAD_SCENARIO = Scenario(seed=1101, snr_db=12.0, doppler_steps=((0.0, 700.0),))
 EDGE_0_SCENARIO   = Scenario(seed=2202, snr_db=14.0, doppler_steps=((0.0, -400.0),))
 EDGE_3_SCENARIO   = Scenario(seed=3303, snr_db=14.0, doppler_steps=((0.0, 250.0), (BURST_SECONDS, -1300.0)))
+LINK_SCENARIO     = Scenario(seed=5505, snr_db=-60.0, doppler_steps=((0.0, 1600.0),))
 STEP_SCENARIO     = Scenario(seed=4409, snr_db=0.0,  doppler_steps=((0.0, 300.0), (STEP_SECONDS[0], 1600.0),
                                                                      (STEP_SECONDS[1], -1600.0)))
 
@@ -88,11 +90,18 @@ CASES = (
     Case("doppler_step", 72,      4,    611,  2,  6,     -160,   STEP_SCENARIO,     (71,), steps=STEP_SYMBOLS),
     Case("resets",       10,      0,    423,  1,  5,     -160,   WORKLOAD_SCENARIO, (3, 5, 7, 9),
          core_resets=(4,), axi_resets=(8,)),
+    Case("link_loss",    2,       11,   88,   2,  5,     -160,   LINK_SCENARIO,     (1,), link_tables=True),
 )
 
 
 def configuration(case):
     """Register writes in the order of axi_init.hex, table windows excluded."""
+    if case.link_tables:
+        return [
+            (ADDR_SCRAMBLE,     case.n_id),
+            (ADDR_LAYOUT,       (case.tap_split << 4) | case.k0),
+            (ADDR_EESM_OFFSET,  case.eesm_offset & 0xFFF),
+        ]
     return [
         (ADDR_SCRAMBLE,     case.n_id),
         (ADDR_LAYOUT,       (case.tap_split << 4) | case.k0),
@@ -116,9 +125,11 @@ def table_writes(case):
     for word, value in enumerate(tables.coefficient_table(case.tap_split, case.trs)):
         writes.append((ADDR_COEF_WINDOW + 8 * word, value & 0xFFFFFFFF))
         writes.append((ADDR_COEF_WINDOW + 8 * word + 4, value >> 32))
-    for entry, value in enumerate(tables.eesm_map(case.eesm_offset)):
+    betas = tables.LINK_EESM_BETA if case.link_tables else tables.EESM_BETA
+    bler = tables.link_bler_map() if case.link_tables else tables.bler_map(case.eesm_offset)
+    for entry, value in enumerate(tables.eesm_map(case.eesm_offset, betas)):
         writes.append((ADDR_EESM_WINDOW + 4 * entry, value))
-    for entry, value in enumerate(tables.bler_map(case.eesm_offset)):
+    for entry, value in enumerate(bler):
         writes.append((ADDR_BLER_WINDOW + 4 * entry, value))
     return writes
 

@@ -22,6 +22,11 @@ EESM_BETA         = (6.0, 8.0, 11.0, 15.0)
 BLER_MIDPOINT_DB  = (4.0, 5.0, 6.5, 8.5)
 BLER_SLOPE_PER_DB = 1.1
 
+# Steeper maps for the link-loss case, with BLER 0.5 at entry 20 + 2c and
+# 1e-4 at the last entry
+LINK_EESM_BETA    = (1.0, 1.3, 1.8, 2.5)
+LINK_BLER_LAST    = 1e-4
+
 
 def bin_phase_per_slot(doppler_bin):
     """Centre of a Doppler bin as a fraction of a turn per slot (14 symbols), 62.5 Hz per bin."""
@@ -95,10 +100,10 @@ def map_sinr_db(offset_db16, entry):
     return offset_db16 / 16 + 0.5 * entry
 
 
-def eesm_map(offset_db16):
+def eesm_map(offset_db16, betas=EESM_BETA):
     """exp(-SINR / beta) of each class, SINR of entry i = offset + 0.5 dB * i."""
     table = []
-    for beta in EESM_BETA:
+    for beta in betas:
         for entry in range(MAP_ENTRIES):
             sinr = 10 ** (map_sinr_db(offset_db16, entry) / 10)
             table.append(int(round(math.exp(-sinr / beta) * 0xFFFFFFFF)))
@@ -112,5 +117,17 @@ def bler_map(offset_db16):
         for entry in range(MAP_ENTRIES):
             sinr_db = map_sinr_db(offset_db16, entry)
             bler = 1 / (1 + math.exp(BLER_SLOPE_PER_DB * (sinr_db - midpoint)))
+            table.append(min(0xFFFF, int(round(bler * 65536))))
+    return table
+
+
+def link_bler_map():
+    """BLER falling from 1 to 1e-4 across the entries, 0.5 at entry 20 + 2c."""
+    table = []
+    for cls in range(len(LINK_EESM_BETA)):
+        middle = 20 + 2 * cls
+        slope = math.log(1 / LINK_BLER_LAST) / (MAP_ENTRIES - 1 - middle)
+        for entry in range(MAP_ENTRIES):
+            bler = 1 / (1 + math.exp(slope * (entry - middle)))
             table.append(min(0xFFFF, int(round(bler * 65536))))
     return table

@@ -419,5 +419,43 @@ class BandEdges(unittest.TestCase):
         self.assertFalse(np.array_equal(block.time_interpolate(2, 1, word)[1], mirrored[1]))
 
 
+class EstimateNoise(unittest.TestCase):
+
+    def block_with_history(self, channel, sigma, seed):
+        """Three valid history symbols (slot 2 symbol 8, slot 3 symbols 4 and 8) of a flat channel."""
+        generator = np.random.default_rng(seed)
+        block = model.AncudCe()
+        block.coef_table[:] = np.array(tables.coefficient_table(5), dtype=np.uint64)
+        noise = generator.normal(0, sigma, block.history.shape)
+        block.history[:] = np.clip(np.round(channel + noise), -2048, 2047).astype(np.int64)
+        block.tags = [(2, 8), (3, 4), (3, 8), (0, 0)]
+        block.valid = [True, True, True, False]
+        block.hist_ptr = 2
+        block.noise = block.noise_power(block.history[2])
+        return block
+
+    def test_unit_weights(self):
+        word = 16384 << 48
+        self.assertEqual(model.AncudCe.noise_unit(word, 1000), 80000)
+        self.assertEqual((80000 * 16) >> 8, 5000)
+
+    def test_spread_weights(self):
+        spread = model.AncudCe.spread_weights(1)
+        self.assertEqual(list(spread[:7]), [16, 16, 10, 8, 10, 16, 10])
+        self.assertTrue(np.all(spread[1 + 4 * model.LAST_PILOT:] == 16))
+
+    def test_noise_alone(self):
+        # about half of the REs keep no signal once the estimate noise is removed
+        result = self.block_with_history(0, 40, 11).run_pass()
+        empty = np.mean(result.sinr == -2048)
+        self.assertTrue(0.35 < empty < 0.7, empty)
+
+    def test_strong_channel(self):
+        # four antennas of power 2 x 800^2 against NP = 0.8 x 2 x 10^2
+        result = self.block_with_history(800, 10, 12).run_pass()
+        expected = 10 * math.log10(4 * 2 * 800 ** 2 / (0.8 * 2 * 10 ** 2))
+        self.assertAlmostEqual(np.mean(result.sinr) / 16, expected, delta=0.3)
+
+
 if __name__ == "__main__":
     unittest.main()

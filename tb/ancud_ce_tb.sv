@@ -984,6 +984,12 @@ module ancud_ce_tb;
     if (pass_index < passes_allowed) begin
       check_value($sformatf("pass %0d rlm outputs", pass_index), got, rlm_memory[pass_data[pass_index]]);
     end
+
+    // Noise alone at the FFT port is a lost link, whatever the tables
+    if (case_name == "link_loss" && (rlm_out_of_sync !== 1'b1 || rlm_in_sync !== 1'b0)) begin
+      report_error($sformatf("pass %0d of link_loss: noise alone gives rlm_out_of_sync %b, rlm_in_sync %b",
+                             pass_index, rlm_out_of_sync, rlm_in_sync));
+    end
     $display("pass %0d: %0d outputs in %0d cycles, %0d SINR mismatches so far, rlm %08h", pass_index, re_index,
              pass_last_cycle - pass_first_cycle + 1, sinr_mismatches, got);
     if (pass_index == figure_pass) begin
@@ -2683,12 +2689,13 @@ module ancud_ce_tb;
   // edges
   // ==========================================================================
   task automatic run_edges();
-    string names [2];
-    names[0] = "edge_k0_0";
-    names[1] = "edge_k0_3";
+    string names [3];
+    names[0] = "link_loss";
+    names[1] = "edge_k0_0";
+    names[2] = "edge_k0_3";
     watchdog_limit = 900000;
     fft_gaps = 1'b1;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       start_case(names[i], 1'b0);
       figure_pass = -1;
       send_junk_prefix();

@@ -28,6 +28,7 @@ following table.
 | edge_k0_3 | 8 | 2 | 18 | 3 | 1007 | 14 dB | 250 Hz, -1,300 Hz from symbol 4 | 3, 5 |
 | doppler_step | 72 | 1 | 4 | 2 | 611 | 0 dB | 300 Hz, +1,600 Hz from symbol 4, -1,600 Hz from symbol 40 | 71 |
 | resets | 10 | 4 | 0 | 1 | 423 | 12 dB | 700 Hz | 3, 5, 7, 9 |
+| link_loss | 2 | 1 | 11 | 2 | 88 | noise alone (-60 dB) | 1,600 Hz | 1 |
 
 The TRS slots of edge_k0_3 are slots 18 and 19, then slots 38 and 39, whose numbers in the frame
 are again 18 and 19. The second burst must find no lag partner in the first: symbol 4 makes no loop
@@ -49,6 +50,13 @@ is LOCKED before the second step and still in ACQUIRE at the end of the case. A 
 The resets case carries the workload stimulus without the strobe after symbol 1, so that its first
 pass already finds four valid history symbols. It adds a core reset (`rst_n`) before symbol 4 and
 an AXI reset (`axi_rst_n`) before symbol 8. The counts of every case are also in its `counts.hex`.
+
+link_loss carries noise alone at the FFT port, 60 dB above the channel. It keeps the reset values
+of every register but `SCRAMBLE`, `LAYOUT` and `EESM_OFFSET` (-10 dB), and its tables are steep:
+EESM entries `(2^32 - 1) exp(-gamma_j / beta_c)` with beta 1.0, 1.3, 1.8 and 2.5, and a BLER
+that falls from 1 to 1e-4 across the entries, 0.5 at entry 20 + 2c. Its one pass must raise
+`rlm_out_of_sync` and not `rlm_in_sync`, which the testbench checks beside the model's values. The
+testbench plays it in the edges run, ahead of edge_k0_0 and edge_k0_3.
 
 ## 2. Files
 
