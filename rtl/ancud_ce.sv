@@ -178,6 +178,7 @@ module ancud_ce
   logic [1:0]                            pass_class;
   logic [31:0]                           pass_noise;
   logic [15:0]                           pass_ici_ratio;
+  logic [1:0]                            pass_k0;
   logic [11:0]                           pass_eesm_offset;
   logic [15:0]                           pass_qin;
   logic [15:0]                           pass_qout;
@@ -489,6 +490,7 @@ module ancud_ce
     .pass_class       (pass_class),
     .pass_noise       (pass_noise),
     .pass_ici_ratio   (pass_ici_ratio),
+    .pass_k0          (pass_k0),
     .pass_eesm_offset (pass_eesm_offset),
     .pass_qin         (pass_qin),
     .pass_qout        (pass_qout),
@@ -581,6 +583,9 @@ module ancud_ce
     .pass_start     (pass_start),
     .pass_noise     (pass_noise),
     .pass_ici_ratio (pass_ici_ratio),
+    .pass_k0        (pass_k0),
+    .coef_load      (coef_load),
+    .coef_word      (coef_word),
     .g_valid        (g_valid[0]),
     .g_phase        (g_phase[0]),
     .g_re           (g_re),

@@ -46,6 +46,7 @@ module pass_ctrl
   output logic [1:0]                pass_class,
   output logic [31:0]               pass_noise,
   output logic [15:0]               pass_ici_ratio,
+  output logic [1:0]                pass_k0,
   output logic [11:0]               pass_eesm_offset,
   output logic [15:0]               pass_qin,
   output logic [15:0]               pass_qout,
@@ -221,6 +222,8 @@ module pass_ctrl
       pass_qout        <= cfg_qout[doppler_class[1]][16 * doppler_class[0] +: 16];
     end
   end
+
+  assign pass_k0 = k0_q;
 
   // ==========================================================================
   // RE sequencer

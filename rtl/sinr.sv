@@ -16,6 +16,11 @@ module sinr
   input  logic                    pass_start,
   input  logic [31:0]             pass_noise,
   input  logic [15:0]             pass_ici_ratio,
+  input  logic [1:0]              pass_k0,
+
+  // Time weights of the next symbol
+  input  logic                    coef_load,
+  input  logic [COEF_BITS-1:0]    coef_word,
 
   // Lane channel estimates
   input  logic                    g_valid,
@@ -36,6 +41,8 @@ module sinr
 
   localparam logic [5:0][33:0] EXPONENT_BITS = exponent_masks();
   localparam logic [63:0]       ICI_MASK      = (64'(1) << 50) - 64'(1);
+  localparam int                LAST_RE       = SUBCARRIERS - 1;
+  localparam int                TAIL_RE       = 4 * LAST_PILOT;
 
   typedef logic [TREE_BITS-1:0] rows_t [TREE_ROWS];
 
@@ -57,6 +64,7 @@ module sinr
   logic [1:0][8:0] digit_two_copy;
   logic [1:0][8:0] digit_negative_copy;
   logic [31:0]     noise_copy;
+  logic [1:0]      k0_copy;
   logic            pass_start_q;
   logic [16:0]     ratio_bits;
   logic [8:0]      ratio_one;
@@ -98,11 +106,13 @@ module sinr
       digit_two_copy      <= '0;
       digit_negative_copy <= '0;
       noise_copy          <= '0;
+      k0_copy             <= '0;
     end else begin
       digit_one_copy      <= {2{ratio_one}};
       digit_two_copy      <= {2{ratio_two}};
       digit_negative_copy <= {2{ratio_negative}};
       noise_copy          <= pass_noise;
+      k0_copy             <= pass_k0;
     end
   end
 
@@ -209,17 +219,177 @@ module sinr
   end
 
   // ==========================================================================
+  // Estimate noise
+  // ==========================================================================
+  // The estimates carry the pilot noise, scaled by the symbol's time weights
+  // and the RE's frequency weights. Its expected power E = (U * c) >> 8, with
+  // U = (5 * NP * G) >> 10 for the symbol, is taken off S in the antenna
+  // combine. The weight word crosses the die into weight_copy, and U follows
+  // in two more stages, to wait in noise_unit until the combine has
+  // finished the previous symbol.
+  logic                 copy_valid;
+  logic                 gain_valid;
+  logic                 unit_valid;
+  logic                 unit_ready;
+  logic [COEF_BITS-1:0] weight_copy;
+  logic [18:0]          weight_gain;
+  logic [35:0]          noise_unit;
+  logic [37:0]          unit_five;
+  logic [2:0][34:0]     noise_current;
+  logic                 noise_fresh;
+  logic                 noise_loaded;
+  logic                 noise_take;
+  logic                 weight_clock_enable;
+  logic                 weight_clk;
+  logic                 noise_clock_enable;
+  logic                 noise_clk;
+  rows_t                square_partial_old;
+  rows_t                square_partial_new;
+  rows_t                square_reduced_old;
+  rows_t                square_reduced_new;
+  rows_t                gain_partial;
+  rows_t                gain_reduced;
+  rows_t                product_partial;
+  rows_t                product_first;
+  rows_t                unit_partial;
+  rows_t                unit_reduced;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      copy_valid <= 1'b0;
+      gain_valid <= 1'b0;
+      unit_valid <= 1'b0;
+      unit_ready <= 1'b0;
+    end else begin
+      copy_valid <= coef_load;
+      gain_valid <= copy_valid;
+      unit_valid <= gain_valid;
+      unit_ready <= unit_valid;
+    end
+  end
+
+  // G = wor^2 + woi^2 + wnr^2 + wni^2
+  always_comb begin
+    rows_t real_rows;
+    rows_t imaginary_rows;
+
+    square_partial_old = '{default: '0};
+    square_partial_new = '{default: '0};
+    real_rows          = partial_squares(fold(weight_copy[63:48]));
+    imaginary_rows     = partial_squares(fold(weight_copy[47:32]));
+    for (int r = 0; r < 9; r++) begin
+      square_partial_old[r]     = real_rows[r];
+      square_partial_old[9 + r] = imaginary_rows[r];
+    end
+    real_rows      = partial_squares(fold(weight_copy[31:16]));
+    imaginary_rows = partial_squares(fold(weight_copy[15:0]));
+    for (int r = 0; r < 9; r++) begin
+      square_partial_new[r]     = real_rows[r];
+      square_partial_new[9 + r] = imaginary_rows[r];
+    end
+  end
+
+  assign square_reduced_old = reduce_rows(square_partial_old, 18, 2);
+  assign square_reduced_new = reduce_rows(square_partial_new, 18, 2);
+
+  always_comb begin
+    gain_partial    = '{default: '0};
+    gain_partial[0] = square_reduced_old[0];
+    gain_partial[1] = square_reduced_old[1];
+    gain_partial[2] = square_reduced_new[0];
+    gain_partial[3] = square_reduced_new[1];
+  end
+
+  assign gain_reduced = reduce_rows(gain_partial, 4, 2);
+
+  // 5 * NP * G as the rows of NP * G, each once and shifted by two. NP stays
+  // below 2^24 because every estimate has 12 bits.
+  always_comb begin
+    product_partial = '{default: '0};
+    for (int r = 0; r < 18; r++) begin
+      product_partial[r] = TREE_BITS'(noise_copy[23:0] & {24{weight_gain[r]}}) << r;
+    end
+  end
+
+  assign product_first = reduce_rows(product_partial, 18, 2);
+
+  always_comb begin
+    unit_partial    = '{default: '0};
+    unit_partial[0] = product_first[0];
+    unit_partial[1] = product_first[1];
+    unit_partial[2] = TREE_BITS'(noise_copy[23:0] & {24{weight_gain[18]}}) << 18;
+    unit_partial[3] = product_first[0] << 2;
+    unit_partial[4] = product_first[1] << 2;
+    unit_partial[5] = TREE_BITS'(noise_copy[23:0] & {24{weight_gain[18]}}) << 20;
+  end
+
+  assign unit_reduced = reduce_rows(unit_partial, 6, 2);
+
+  assign weight_clock_enable = copy_valid || gain_valid || unit_valid || !core_rst_n;
+
+  clock_gate u_gate_weight (
+    .clk         (clk),
+    .enable      (weight_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    if (!core_rst_n) begin
+      weight_copy <= '0;
+      weight_gain <= '0;
+      noise_unit  <= '0;
+    end else begin
+      if (copy_valid) begin
+        weight_copy <= coef_word;
+      end
+      if (gain_valid) begin
+        weight_gain <= 19'((gain_reduced[0][32:0] + gain_reduced[1][32:0]) >> 14);
+      end
+      if (unit_valid) begin
+        noise_unit <= 36'((unit_reduced[0][46:0] + unit_reduced[1][46:0]) >> 10);
+      end
+    end
+  end
+
+  // c = 16, 10 and 8 sixteenths, kept negated as rows of the combine sum
+  assign unit_five          = (38'(noise_unit) << 2) + 38'(noise_unit);
+  assign noise_clock_enable = noise_take || !core_rst_n;
+
+  clock_gate u_gate_noise (
+    .clk         (clk),
+    .enable      (noise_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    if (!core_rst_n) begin
+      noise_current <= '0;
+    end else begin
+      noise_current[0] <= 35'd0 - 35'(noise_unit >> 4);
+      noise_current[1] <= 35'd0 - 35'(unit_five >> 7);
+      noise_current[2] <= 35'd0 - 35'(noise_unit >> 5);
+    end
+  end
+
+  // ==========================================================================
   // Antenna combine
   // ==========================================================================
   // With two antennas per lane the lane powers of the first antenna are
   // summed while they wait a cycle in held_power, and join the second
-  // antenna's powers as one row.
-  logic [33:0] held_power;
-  logic        combine;
-  rows_t       combine_partial;
-  rows_t       combine_reduced;
-  logic        signal_valid;
-  logic [33:0] signal;
+  // antenna's powers as one row. The estimate noise of the RE joins as a
+  // negative row, so signal holds S - E.
+  logic [33:0]        held_power;
+  logic               combine;
+  rows_t              combine_partial;
+  rows_t              combine_reduced;
+  logic               signal_valid;
+  logic signed [34:0] signal;
+  logic [11:0]        combine_re;
+  logic [11:0]        combine_re_next;
+  logic [2:0]         spread_select;
+  logic [34:0]        noise_row;
 
   logic        held_power_clock_enable;
   logic        held_power_clk;
@@ -245,6 +415,55 @@ module sinr
 
   assign combine = power_valid && ((APL == 1) || power_phase);
 
+  // RE count of the combine, with the spread class of the next RE: full
+  // weight outside the pilot span and on pilots, 10/16 beside a pilot and
+  // 8/16 midway
+  always_comb begin
+    if (pass_start) begin
+      combine_re_next = '0;
+    end else if (combine) begin
+      combine_re_next = (combine_re == 12'(LAST_RE)) ? 12'd0 : combine_re + 12'd1;
+    end else begin
+      combine_re_next = combine_re;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      combine_re    <= '0;
+      spread_select <= 3'b001;
+    end else begin
+      combine_re    <= combine_re_next;
+      spread_select <= spread_class(combine_re_next, k0_copy);
+    end
+  end
+
+  assign noise_row = ({35{spread_select[0]}} & noise_current[0]) | ({35{spread_select[1]}} & noise_current[1])
+                   | ({35{spread_select[2]}} & noise_current[2]);
+
+  // noise_unit moves into noise_current between two symbols. The check below
+  // holds that it always arrives before the symbol's first RE reaches the
+  // combine.
+  assign noise_take = noise_fresh && (combine_re == '0) && !combine;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      noise_fresh  <= 1'b0;
+      noise_loaded <= 1'b0;
+    end else begin
+      if (unit_ready) begin
+        noise_fresh <= 1'b1;
+      end else if (noise_take) begin
+        noise_fresh <= 1'b0;
+      end
+      if (noise_take) begin
+        noise_loaded <= 1'b1;
+      end else if (combine && (combine_re == '0)) begin
+        noise_loaded <= 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     combine_partial = '{default: '0};
     for (int j = 0; j < LANES; j++) begin
@@ -253,9 +472,10 @@ module sinr
     if (APL > 1) begin
       combine_partial[LANES] = TREE_BITS'(held_power);
     end
+    combine_partial[LANES + 1] = TREE_BITS'(signed'(noise_row));
   end
 
-  assign combine_reduced = reduce_rows(combine_partial, (APL > 1) ? LANES + 1 : LANES, 2);
+  assign combine_reduced = reduce_rows(combine_partial, LANES + 2, 2);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -278,7 +498,7 @@ module sinr
     if (!core_rst_n) begin
       signal <= '0;
     end else begin
-      signal <= combine_reduced[0][33:0] + combine_reduced[1][33:0];
+      signal <= combine_reduced[0][34:0] + combine_reduced[1][34:0];
     end
   end
 
@@ -299,6 +519,10 @@ module sinr
   logic [1:0][49:0] ici_rows;
   logic [33:0]      ici_signal;
   logic [33:0]      signal_top;
+  logic [33:0]      clean;
+
+  // S - E below zero leaves no signal
+  assign clean = signal[34] ? '0 : signal[33:0];
 
   always_comb begin
     logic [17:0] lower;
@@ -307,9 +531,9 @@ module sinr
 
     ici_partial = '{default: '0};
     for (int k = 0; k < 9; k++) begin
-      lower = ((signal[17:0] & {18{digit_one_copy[0][k]}}) | ({signal[16:0], 1'b0} & {18{digit_two_copy[0][k]}}))
+      lower = ((clean[17:0] & {18{digit_one_copy[0][k]}}) | ({clean[16:0], 1'b0} & {18{digit_two_copy[0][k]}}))
             ^ {18{digit_negative_copy[0][k]}};
-      upper = (({1'b0, signal[33:18]} & {17{digit_one_copy[1][k]}}) | (signal[33:17] & {17{digit_two_copy[1][k]}}))
+      upper = (({1'b0, clean[33:18]} & {17{digit_one_copy[1][k]}}) | (clean[33:17] & {17{digit_two_copy[1][k]}}))
             ^ {17{digit_negative_copy[1][k]}};
       multiple       = {{29{digit_negative_copy[1][k]}}, upper, lower};
       ici_partial[k] = (multiple << (2 * k)) & ICI_MASK;
@@ -348,8 +572,8 @@ module sinr
       signal_top <= '0;
     end else begin
       ici_rows   <= {ici_reduced[1][49:0], ici_reduced[0][49:0]};
-      ici_signal <= signal;
-      signal_top <= top_one(signal);
+      ici_signal <= clean;
+      signal_top <= top_one(clean);
     end
   end
 
@@ -359,6 +583,7 @@ module sinr
   logic        disturbance_valid;
   logic [33:0] disturbance;
   logic [11:0] signal_level;
+  logic        level_none;
 
   always_comb begin
     disturbance_rows    = '{default: '0};
@@ -395,9 +620,11 @@ module sinr
     if (!core_rst_n) begin
       disturbance  <= '0;
       signal_level <= '0;
+      level_none   <= 1'b0;
     end else begin
       disturbance  <= disturbance_sum;
       signal_level <= encode(ici_signal, signal_top);
+      level_none   <= (ici_signal == '0);
     end
   end
 
@@ -413,6 +640,7 @@ module sinr
   logic [5:0]  signal_mantissa;
   logic [5:0]  noise_exponent;
   logic [5:0]  noise_mantissa;
+  logic        exponent_none;
   logic        exponent_clock_enable;
   logic        exponent_clk;
 
@@ -439,8 +667,10 @@ module sinr
       signal_mantissa <= '0;
       noise_exponent  <= '0;
       noise_mantissa  <= '0;
+      exponent_none   <= 1'b0;
     end else begin
       {signal_exponent, signal_mantissa} <= signal_level;
+      exponent_none                      <= level_none;
       {noise_exponent, noise_mantissa}   <= encode(disturbance, top_one(disturbance));
     end
   end
@@ -448,6 +678,7 @@ module sinr
   logic        db_valid;
   logic [10:0] signal_db;
   logic [10:0] noise_db;
+  logic        db_none;
   logic        decibel_clock_enable;
   logic        decibel_clk;
 
@@ -472,8 +703,10 @@ module sinr
     if (!core_rst_n) begin
       signal_db <= '0;
       noise_db  <= '0;
+      db_none   <= 1'b0;
     end else begin
       signal_db <= decibel({signal_exponent, log2_table(signal_mantissa)});
+      db_none   <= exponent_none;
       noise_db  <= decibel({noise_exponent, log2_table(noise_mantissa)});
     end
   end
@@ -522,7 +755,7 @@ module sinr
       sinr_re     <= '0;
       last_re     <= 1'b0;
     end else begin
-      sinr_db <= clamp(difference);
+      sinr_db <= db_none ? 12'h800 : clamp(difference);
       if (first_output || last_re) begin
         sinr_symbol <= first_output ? 4'd0 : sinr_symbol + 4'd1;
         sinr_re     <= '0;
@@ -539,6 +772,8 @@ module sinr
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
+      noise_before_symbol: assert (!(combine && (combine_re == '0)) || noise_loaded);
+      noise_below_24_bits: assert (noise_copy[31:24] == '0);
       constants_held: assert (constant_clock_enable || ((noise_copy == pass_noise) && (digit_one_copy == {2{ratio_one}})
                                                        && (digit_two_copy == {2{ratio_two}})
                                                        && (digit_negative_copy == {2{ratio_negative}})));
@@ -620,6 +855,23 @@ module sinr
   // Bits r[2k+1], r[2k], r[2k-1] of the ratio, with r[-1] at bit 0
   function automatic logic [2:0] digit_bits(input logic [16:0] bits, input int k);
     return 3'(({2'b0, bits} >> (2 * k)) & 19'd7);
+  endfunction
+
+  // One-hot select of c = 16, 10 or 8 for RE k. Inside the pilot span
+  // (k0 < k < k0 + 3272) the distance to the pilot below is (k - k0) & 3.
+  function automatic logic [2:0] spread_class(input logic [11:0] re, input logic [1:0] k0);
+    logic       span;
+    logic [1:0] distance;
+
+    span     = (re > 12'(k0)) && (re < 12'(TAIL_RE) + 12'(k0));
+    distance = re[1:0] - k0;
+    if (!span || (distance == 2'd0)) begin
+      return 3'b001;
+    end else if (distance == 2'd2) begin
+      return 3'b100;
+    end else begin
+      return 3'b010;
+    end
   endfunction
 
   // One-hot of the top set bit, from a prefix OR
