@@ -171,9 +171,10 @@ l and l + 4 with l at most 5, since a pair on 6 and 10 starts no pass.
 
 6 Power grid and bumps
 ======================
-The block's grid has M1 and M2 followpins, M5 and M6 straps, and an M8 and M9 mesh joined through
-M7 by via stacks. The M9 straps repeat every 25 um for each rail, with VDD and VSS in pairs 2 um
-apart. The chip feeds them from bumps over the block, as follows.
+
+The block's supply pins are its M9 straps, 1.6 um wide, which repeat every 25 um for each rail with
+VDD and VSS in pairs 2 um apart. The layers below them are given in *Ancud-CE Specification*,
+section 11.7. The chip feeds the straps from bumps over the block, as follows.
 
 * Each rail has one bump every 50 um in both directions, with a 16 um pad.
 * The bump rows are centred on the die height. Along each row VDD and VSS alternate, about a
@@ -185,13 +186,16 @@ apart. The chip feeds them from bumps over the block, as follows.
 * The sign-off models each bump as feed points every 2 um along the 16 um of its strap under the
   pad (``signoff/ancud_ce.bumps.toml``, written by ``flow/bumps.py``).
 
-The limit on static IR drop is 2.5% of each rail (17.5 mV at 0.70 V), and the flat block takes the
-whole of it, from the pads to the cells. The drops of the levels of a hierarchy add, so the limit
-is shared out between them. The drop in the bumps, the package and the chip's own grid must
-therefore be counted above the 2.5% and cannot be taken from it. Run J, the run of release 1.0,
-read the figures below at 97.4 mW on the workload at TT, with 66.1 mW in the macros (2.99 mW each
-from their Liberty, and 0.02 mW added to each 256x128 to reach the specified 3.0 mW; estimate,
-typical-only SRAM model).
+The specification's limit on static IR drop is 2.5% of each rail (17.5 mV at 0.70 V). It covers
+the block's own grid only, that is, the drop from the feed points under the pads to the supply pins
+of every cell and macro, at the power of the workload at TT. The block is one level and uses the
+whole 2.5%. The bumps, the package and the chip's supply network are not part of it. Their drop
+adds to the block's, and the chip's own supply budget must hold it in addition to the 2.5%.
+
+Run J, the run that signed off release 1.0, read the figures below at 97.4 mW on the workload at
+TT, with 66.1 mW in the macros (2.99 mW each from their Liberty, and 0.02 mW added to each 256x128
+to reach the specified 3.0 mW). The macro power rests on the typical-only SRAM model, so the
+figures are estimates.
 
 ====  ================  ========
 Rail  Worst IR drop     Limit

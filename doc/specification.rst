@@ -1045,21 +1045,42 @@ pins have a typical view only).
 11.7 Power grid and bumps
 -------------------------
 
-The limit on static IR drop is 2.5% of each rail, 17.5 mV at the typical 0.70 V. The block is one
-level, and the whole budget applies from the bump to the cells. Each macro is taken at 3.0, 1.8 or
-1.2 mW. The macros' Liberty charges 2.99 mW to each macro while its clock runs (1.345 pJ per clock
-edge and 0.13 mW of leakage), and 0.02 mW is added to each 256x128 to reach 3.0 mW. The analysis
-carries 16 x 3.01 + 6 x 2.99 = 66.1 mW of macros (estimate).
+The limit on static IR drop is 2.5% of each rail, 17.5 mV at the typical 0.70 V. It applies to the
+block's own grid, from the bump feed points on M9 to the supply pins of the cells and macros
+(*Ancud-CE Integration Notes*, section 6). Each macro is taken at 3.0, 1.8 or 1.2 mW. The macros'
+Liberty charges 2.99 mW to each macro while its clock runs (1.345 pJ per clock edge and 0.13 mW of
+leakage), and 0.02 mW is added to each 256x128 to reach 3.0 mW. The analysis carries
+16 x 3.01 + 6 x 2.99 = 66.1 mW of macros (estimate).
+
+The grid is built from the straps below, and each layer is joined to the next one in the table by
+vias. Pitches are given for one rail, and the other rail's strap runs beside each one. The M9
+straps, 14 of each rail, are the block's supply pins.
+
+=====  ==========  ==========  =====================  ============================================
+Layer  Direction   Width (um)  Pitch per rail (um)    Use
+=====  ==========  ==========  =====================  ============================================
+M1     horizontal  0.018       0.54                   followpins on the cell rows
+M2     horizontal  0.018       0.54                   followpins on the cell rows
+M5     vertical    0.12        5.4                    straps, crossing the macros' M4 supply pins
+M6     horizontal  0.288       5.4                    straps
+M7     vertical    0.544       25                     joins M6 to M8
+M8     horizontal  1.6         25                     mesh, VDD and VSS 3.2 um apart
+M9     vertical    1.6         25                     mesh and supply pins, VDD and VSS 2 um apart
+=====  ==========  ==========  =====================  ============================================
 
 The 16 history macros draw 48 mW over 213.8 x 168 um = 0.036 mm2, or 1.34 W/mm2, and about
-1.6 W/mm2 with the channel logic (estimate). A bump grid of 50 um pitch per rail gives one bump of
-each rail per 2,500 um2, which carries 4.0 mW or 5.7 mA at 0.70 V in the history band. Fed at one
-point, that current crowds into one via stack, and the kit's figure at this density is a 2.7% drop.
-Spread over the M9 straps under a 16 um pad, it gives 1.3% (estimate from the plan review, not yet
-run on this design). The grid must therefore place at least two M9 straps of each rail under each
-pad, which holds for a strap pitch per rail of at most 8 um. The IR analysis models each bump as the
-source points on the M9 straps under its pad. Over the block outline the grid holds at least
-6 x 4 = 24 bumps per rail.
+1.6 W/mm2 with the channel logic (estimate). The bumps have a pitch of 50 um for each rail and
+16 um pads, so each bump serves 2,500 um2, which carries 4.0 mW or 5.7 mA at 0.70 V in the history
+band. The bump rows are centred on the die height. Along each row VDD and VSS bumps alternate,
+and each pad lies over one M9 strap of its rail, so every second strap of a rail runs under a
+column of its bumps. The die holds 7 x 5 = 35 bumps of each rail, at the positions given in the
+integration notes. The IR analysis models each bump as feed points every 2 um along the 16 um of
+its strap under the pad, nine per bump and 315 per rail, because a single point would crowd a
+bump's current into one via stack.
+
+Run J, which signed off release 1.0, read a worst static drop of 16.2 mV (2.32%) on VDD and
+17.2 mV (2.46%) on VSS against 17.5 mV, at 97.4 mW on the workload at the typical corner
+(estimate, as the macro power rests on the typical-only SRAM model).
 
 11.8 Pins
 ---------
