@@ -120,19 +120,21 @@ Each channel transfers at an ``axi_clk`` edge at which its valid and ready are b
 holds one write and one read at a time. The write address and data may arrive in either order or
 together, and the slave waits for both. After the address handshake ``axi_awready`` stays low, and
 after the data handshake ``axi_wready`` stays low, until the write response has been taken. After
-the read address handshake ``axi_arready`` stays low until the read data has been taken. Whether a
-ready is high before its valid arrives is free, and the master must not depend on either.
+the read address handshake ``axi_arready`` stays low until the read data has been taken. Outside the
+resets of section 3.4 each ready is high at every other ``axi_clk`` edge, so a valid waits for its
+ready only while the slave still holds the previous access of its channel.
 
 A response stays valid with its data until the master takes it. The response delay is counted in
 ``axi_clk`` cycles from the last of the request handshakes of the access.
 
-==================================  ===============
-Access                              Response within
-==================================  ===============
-Register read or write              2 cycles
-Table read or write                 8 cycles
-Refused or unmapped access          2 cycles
-==================================  ===============
+=====================================================  ===============
+Access                                                 Response within
+=====================================================  ===============
+Register read or write                                 2 cycles
+Unmapped access                                        2 cycles
+Table write without all byte enables                   2 cycles
+Table read or write, served or refused                 8 cycles
+=====================================================  ===============
 
 The slave does not answer EXOKAY or DECERR.
 
@@ -150,9 +152,23 @@ Port              Dir  Width  In reset  Meaning
 ================  ===  =====  ========  ===========================================================
 
 ``mbist_start`` passes two flops that reset to 1. A level held high through ``rst_n`` requests
-nothing. The start is accepted or refused at most 3 ``clk`` cycles after the edge that samples the
-transition, and an accepted run raises ``mbist_done`` at most 3,000 cycles after
-``MBIST_STATUS.busy`` rises.
+nothing. A write of ``MBIST_CTRL.start`` counts as a transition sampled at the first ``axi_clk``
+edge after the write's last request handshake, two ``clk`` cycles after it.
+
+The controller checks a start at the first ``clk`` edge after the edge that samples the transition
+and again at the second. The table gives what each outcome shows at the edges counted from the edge
+that samples the transition.
+
+=====  ==============================  ===============================  ===============================
+Edge   Accepted                        Refused by the first check       Refused by the second check
+=====  ==============================  ===============================  ===============================
+1      ``MBIST_STATUS.busy`` rises     \-                               ``MBIST_STATUS.busy`` rises
+2      ``mbist_done`` falls if high    ``MBIST_STATUS.refused`` is set  ``MBIST_STATUS.busy`` falls
+3      ``STATUS.tables_lost`` is set   \-                               ``MBIST_STATUS.refused`` is set
+=====  ==============================  ===============================  ===============================
+
+A start has therefore been accepted when ``busy`` is still high after the second edge. An accepted
+run raises ``mbist_done`` at most 3,000 cycles after ``MBIST_STATUS.busy`` rises.
 
 1.6 Scan port
 -------------
@@ -186,6 +202,8 @@ The registers are 32 bits wide at byte addresses. The rules below apply to all a
 * Registers marked "config" are reset by ``axi_rst_n``. Registers marked "core" are held in the core
   domain, are reset by ``rst_n`` and are read through the slave. While ``rst_n`` is asserted they
   read their reset values.
+* A register read returns the value held in the ``clk`` cycle before the first ``axi_clk`` edge
+  after its address handshake.
 * W1 fields read 0. W1C fields are cleared by writing 1, and an event that sets the bit in the
   same cycle wins.
 
@@ -383,7 +401,11 @@ BIST start during a BIST run                       refused
 BIST start and an RE in one cycle                  cannot meet, ``fft_ready`` is low while a start is
                                                    decided
 BIST start and ``fft_strobe`` in one cycle         BIST accepted if idle, strobe dropped
-``mbist_start`` and ``MBIST_CTRL.start`` together  one run
+``mbist_start`` and ``MBIST_CTRL.start`` together  one run. The later request sets
+                                                   ``MBIST_STATUS.refused``, unless the pin's
+                                                   transition is sampled at the first ``axi_clk``
+                                                   edge after the write's last request handshake,
+                                                   so that both reach the controller in one cycle
 Strobe during a BIST run                           dropped, as ``tables_lost`` is set
 Table access during a BIST run                     refused with SLVERR
 ``CTRL.tables_ready`` during a BIST run            ignored, ``tables_lost`` stays set
@@ -422,9 +444,14 @@ Case                                               Outcome
 Register access during ``rst_n``                   completes, core registers read reset values, writes
                                                    to core fields have no effect
 Table access during ``rst_n``                      SLVERR
-Table access interrupted by ``rst_n``              SLVERR, the entry may or may not be written
+Table access interrupted by ``rst_n``              SLVERR, with read data 0 for a read. The entry
+                                                   of a write may or may not be written
 Any access during ``axi_rst_n``                    no handshake, all ready and valid outputs low
 Access in flight when ``axi_rst_n`` falls          abandoned without response, the master is reset too
+Core W1 or W1C write when ``axi_rst_n`` falls      acts if ``axi_rst_n`` falls after the ``axi_clk``
+                                                   edge that raises its ``axi_bvalid``, else has no
+                                                   effect (``MBIST_CTRL.start``,
+                                                   ``CTRL.tables_ready``, the W1C bits)
 Table write in the core when ``axi_rst_n`` falls   the entry is written whole or not at all
 First access after ``rst_n``                       register accesses served as usual. A table access
                                                    whose address handshake completes 5 or more ``clk``
@@ -434,9 +461,11 @@ First access after ``axi_rst_n``                   waits for ready, which is low
                                                    up to the third after ``axi_rst_n`` rises and high
                                                    by the second ``axi_clk`` edge after that, then
                                                    served normally
-First RE after ``rst_n``                           waits for ``fft_ready``, which is low up to the
-                                                   third ``clk`` edge after ``rst_n`` rises and may be
-                                                   high from the fifth, then starts a symbol if it
+First RE after ``rst_n``                           waits for ``fft_ready``, which is low at every
+                                                   ``clk`` edge up to and including the fourth after
+                                                   ``rst_n`` rises and high at the fifth, unless a
+                                                   strobe sampled at the fourth edge has made a pass
+                                                   pending. The RE then starts a symbol if it
                                                    carries ``fft_first``
 First strobe after ``rst_n``                       dropped unless the two TRS symbols of one slot have
                                                    been ingested and ``CTRL.tables_ready`` written

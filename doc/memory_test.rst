@@ -67,17 +67,19 @@ coefficient banks, 20 the EESM table and 21 the BLER table.
 ==========
 
 The march takes 2,560 cycles. The start decision, the collar switch and the drain of the compare
-pipeline add a few cycles, and a start written over AXI takes 2 cycles more to reach the
-controller. The limit is 3,000 cycles from the start to ``mbist_done`` (2.82 us at 941 ps). The
-bench of run J (``make signoff`` on commit ``5e94baf``, ``test=bist`` at 941 ps, the closing run)
-measured the following, as run E had on the first frozen RTL.
+pipeline add a few cycles. A start written to ``MBIST_CTRL`` reaches the controller at the first
+``axi_clk`` edge after the write's last request handshake, two ``clk`` cycles after it, and is then
+decided as a ``mbist_start`` transition sampled at that edge (*Ancud-CE Interface*, section 1.5).
+The limit is 3,000 cycles from the start to ``mbist_done`` (2.82 us at 941 ps). The bench of run J
+(``make signoff`` on commit ``5e94baf``, ``test=bist`` at 941 ps, the closing run) measured the
+following, as run E had on the first frozen RTL.
 
-=======================  ======  =======
-Start                    Cycles  Time
-=======================  ======  =======
-``mbist_start`` edge     2,567   2.42 us
-``MBIST_CTRL`` write     2,569   2.42 us
-=======================  ======  =======
+=======================  ==================================================  ======  =======
+Start                    Counted from                                        Cycles  Time
+=======================  ==================================================  ======  =======
+``mbist_start`` edge     the ``clk`` edge that samples the transition        2,567   2.42 us
+``MBIST_CTRL`` write     the ``axi_clk`` edge of the last request handshake  2,569   2.42 us
+=======================  ==================================================  ======  =======
 
 The macro clocks are not gated, and the macros' Liberty charges power per clock edge, so a run
 adds no macro power (estimate, typical-only SRAM model).

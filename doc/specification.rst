@@ -212,6 +212,9 @@ Pass           ``LAYOUT.k0``, ``LAYOUT.tap_split``, ``ICI_RATIO01/23``,   pass s
                ``EESM_OFFSET``, ``QIN01/23``, ``QOUT01/23``
 =============  =========================================================  ============================
 
+A configuration write that lands in the cycle of a copy gives the copy either the old or the new
+value of each register that it writes, always whole.
+
 Note that ``k0`` is copied twice. A pass reads the pilots of the stored symbols at its own copy
 of ``k0``. ``LAYOUT.k0`` must therefore change only while ``CTRL.run`` is clear, and two symbols
 must be ingested with the new value before the next pass.
@@ -234,9 +237,13 @@ holds when ``axi_rst_n`` clears ``CTRL.run`` in the middle of a pass, because ``
 high until that pass ends.
 
 The checks are made again in the core when the access arrives there, because the AXI read channel
-runs beside the write channel that may set ``CTRL.run``. An access accepted there is in progress
-until its request is withdrawn, and a BIST start is refused meanwhile. A strobe during the access
-can still start a pass if ``CTRL.run`` is set after the check. The access reads or writes its
+runs beside the write channel that may set ``CTRL.run``. A BIST start and a table access are ordered
+by the ``clk`` edge that samples the ``mbist_start`` transition, counted from the ``axi_clk`` edge
+of the access's last request handshake. A start sampled no later than one cycle after that edge
+wins, and the access is refused. A start sampled 2 to 6 cycles after it is refused, and a later one
+runs after the access has been answered. A write of ``MBIST_CTRL.start`` counts as a transition
+sampled at the first ``axi_clk`` edge after its own last request handshake. A strobe during the
+access can still start a pass if ``CTRL.run`` is set after the check. The access reads or writes its
 macro at the ``clk`` edge after the check, and ``CTRL.run`` changes only at ``axi_clk`` edges, which
 are at least two ``clk`` cycles apart. The earliest start decision that can see a new value of the
 run bit therefore comes one cycle after that macro access. A refused access changes nothing,
@@ -522,11 +529,12 @@ while the TRS is sent in consecutive slots. ::
     theta  = sat16(theta + omega + (e >>> kp))            with the new omega
 
 ``theta`` is the tracked phase advance per slot in the units of ``phi``, and ``omega`` its change
-per update. ``theta`` saturates at +-32,767 (+-4 kHz) rather than wrapping, because ``phi`` is not
-ambiguous. The lock state then changes on ``|e|``. In ACQUIRE, ``lock_cnt`` counts updates with
-``|e| < lock_thresh`` (saturating at 15) and clears on any other, and the loop enters LOCKED when
-``lock_cnt >= lock_count``. In LOCKED, ``|e| > unlock_thresh`` returns it to ACQUIRE with
-``lock_cnt = 0``. The reset thresholds are 1,024 (125 Hz) and 4,096 (500 Hz).
+per update. ``theta`` saturates at -32,768 and +32,767 (-4 kHz and just below +4 kHz) rather than
+wrapping, because ``phi`` is not ambiguous. The lock state then changes on ``|e|``. In ACQUIRE,
+``lock_cnt`` counts updates with ``|e| < lock_thresh`` (saturating at 15) and clears on any other,
+and the loop enters LOCKED when ``lock_cnt >= lock_count``. In LOCKED, ``|e| > unlock_thresh``
+returns it to ACQUIRE with ``lock_cnt = 0``. The reset thresholds are 1,024 (125 Hz) and 4,096
+(500 Hz).
 
 Three cases differ from this rule.
 
@@ -541,7 +549,8 @@ Three cases differ from this rule.
   the loop state, which still holds the last shift.
 * Coarse-only update. It changes ``theta`` and ``omega`` with the gains of the lock state but
   leaves ``lock_cnt`` unchanged, and it returns LOCKED to ACQUIRE only when
-  ``|e| > 2 x unlock_thresh`` (1 kHz at reset). Its error is three times that of a refined
+  ``|e| > 2 x unlock_thresh`` (1 kHz at reset). It never enters LOCKED, even when ``lock_cnt``
+  already reaches a lowered ``lock_count``. Its error is three times that of a refined
   phase and carries the bias of the diffuse channel, so it neither counts toward lock nor breaks
   a lock on a spread that a refined update would not see.
 
@@ -946,13 +955,13 @@ register, and nothing in the core.
 9.5 First access after a reset
 ------------------------------
 
-An access offered in the first cycle after a reset waits for its ready and is then served
-normally. ``fft_ready`` is low at each ``clk`` edge up to and including the third edge after
-``rst_n`` rises, and can be high from the fifth. The slave's ready outputs are low at every
-``clk`` edge up to and including the third after ``axi_rst_n`` rises, and high by the second
-``axi_clk`` edge after that. A table access that reaches the core before the core leaves reset
-gets SLVERR, and one whose address handshake completes five or more ``clk`` cycles after ``rst_n``
-rises is served.
+An access offered in the first cycle after a reset waits for its ready and is then served normally.
+``fft_ready`` is low at every ``clk`` edge up to and including the fourth after ``rst_n`` rises, and
+high at the fifth unless a strobe sampled at the fourth edge has made a pass pending (section 3.1).
+The slave's ready outputs are low at every ``clk`` edge up to and including the third after
+``axi_rst_n`` rises, and high by the second ``axi_clk`` edge after that. A table access that reaches
+the core before the core leaves reset gets SLVERR, and one whose address handshake completes five or
+more ``clk`` cycles after ``rst_n`` rises is served.
 
 10 Modes
 ========
