@@ -212,6 +212,9 @@ Pass           ``LAYOUT.k0``, ``LAYOUT.tap_split``, ``ICI_RATIO01/23``,   pass s
                ``EESM_OFFSET``, ``QIN01/23``, ``QOUT01/23``
 =============  =========================================================  ============================
 
+A configuration write that lands in the cycle of a copy gives the copy either the old or the new
+value of each register that it writes, always whole.
+
 Note that ``k0`` is copied twice. A pass reads the pilots of the stored symbols at its own copy
 of ``k0``. ``LAYOUT.k0`` must therefore change only while ``CTRL.run`` is clear, and two symbols
 must be ingested with the new value before the next pass.
@@ -234,9 +237,13 @@ holds when ``axi_rst_n`` clears ``CTRL.run`` in the middle of a pass, because ``
 high until that pass ends.
 
 The checks are made again in the core when the access arrives there, because the AXI read channel
-runs beside the write channel that may set ``CTRL.run``. An access accepted there is in progress
-until its request is withdrawn, and a BIST start is refused meanwhile. A strobe during the access
-can still start a pass if ``CTRL.run`` is set after the check. The access reads or writes its
+runs beside the write channel that may set ``CTRL.run``. A BIST start and a table access are ordered
+by the ``clk`` edge that samples the ``mbist_start`` transition, counted from the ``axi_clk`` edge
+of the access's last request handshake. A start sampled no later than one cycle after that edge
+wins, and the access is refused. A start sampled 2 to 6 cycles after it is refused, and a later one
+runs after the access has been answered. A write of ``MBIST_CTRL.start`` counts as a transition
+sampled at the first ``axi_clk`` edge after its own last request handshake. A strobe during the
+access can still start a pass if ``CTRL.run`` is set after the check. The access reads or writes its
 macro at the ``clk`` edge after the check, and ``CTRL.run`` changes only at ``axi_clk`` edges, which
 are at least two ``clk`` cycles apart. The earliest start decision that can see a new value of the
 run bit therefore comes one cycle after that macro access. A refused access changes nothing,
@@ -526,11 +533,12 @@ while the TRS is sent in consecutive slots. ::
     theta  = sat16(theta + omega + (e >>> kp))            with the new omega
 
 ``theta`` is the tracked phase advance per slot in the units of ``phi``, and ``omega`` its change
-per update. ``theta`` saturates at +-32,767 (+-4 kHz) rather than wrapping, because ``phi`` is not
-ambiguous. The lock state then changes on ``|e|``. In ACQUIRE, ``lock_cnt`` counts updates with
-``|e| < lock_thresh`` (saturating at 15) and clears on any other, and the loop enters LOCKED when
-``lock_cnt >= lock_count``. In LOCKED, ``|e| > unlock_thresh`` returns it to ACQUIRE with
-``lock_cnt = 0``. The reset thresholds are 1,024 (125 Hz) and 4,096 (500 Hz).
+per update. ``theta`` saturates at -32,768 and +32,767 (-4 kHz and just below +4 kHz) rather than
+wrapping, because ``phi`` is not ambiguous. The lock state then changes on ``|e|``. In ACQUIRE,
+``lock_cnt`` counts updates with ``|e| < lock_thresh`` (saturating at 15) and clears on any other,
+and the loop enters LOCKED when ``lock_cnt >= lock_count``. In LOCKED, ``|e| > unlock_thresh``
+returns it to ACQUIRE with ``lock_cnt = 0``. The reset thresholds are 1,024 (125 Hz) and 4,096
+(500 Hz).
 
 Three cases differ from this rule.
 
@@ -545,7 +553,8 @@ Three cases differ from this rule.
   the loop state, which still holds the last shift.
 * Coarse-only update. It changes ``theta`` and ``omega`` with the gains of the lock state but
   leaves ``lock_cnt`` unchanged, and it returns LOCKED to ACQUIRE only when
-  ``|e| > 2 x unlock_thresh`` (1 kHz at reset). Its error is three times that of a refined
+  ``|e| > 2 x unlock_thresh`` (1 kHz at reset). It never enters LOCKED, even when ``lock_cnt``
+  already reaches a lowered ``lock_count``. Its error is three times that of a refined
   phase and carries the bias of the diffuse channel, so it neither counts toward lock nor breaks
   a lock on a spread that a refined update would not see.
 
@@ -966,13 +975,13 @@ register, and nothing in the core.
 9.5 First access after a reset
 ------------------------------
 
-An access offered in the first cycle after a reset waits for its ready and is then served
-normally. ``fft_ready`` is low at each ``clk`` edge up to and including the third edge after
-``rst_n`` rises, and can be high from the fifth. The slave's ready outputs are low at every
-``clk`` edge up to and including the third after ``axi_rst_n`` rises, and high by the second
-``axi_clk`` edge after that. A table access that reaches the core before the core leaves reset
-gets SLVERR, and one whose address handshake completes five or more ``clk`` cycles after ``rst_n``
-rises is served.
+An access offered in the first cycle after a reset waits for its ready and is then served normally.
+``fft_ready`` is low at every ``clk`` edge up to and including the fourth after ``rst_n`` rises, and
+high at the fifth unless a strobe sampled at the fourth edge has made a pass pending (section 3.1).
+The slave's ready outputs are low at every ``clk`` edge up to and including the third after
+``axi_rst_n`` rises, and high by the second ``axi_clk`` edge after that. A table access that reaches
+the core before the core leaves reset gets SLVERR, and one whose address handshake completes five or
+more ``clk`` cycles after ``rst_n`` rises is served.
 
 10 Modes
 ========
@@ -1065,21 +1074,42 @@ pins have a typical view only).
 11.7 Power grid and bumps
 -------------------------
 
-The limit on static IR drop is 2.5% of each rail, 17.5 mV at the typical 0.70 V. The block is one
-level, and the whole budget applies from the bump to the cells. Each macro is taken at 3.0, 1.8 or
-1.2 mW. The macros' Liberty charges 2.99 mW to each macro while its clock runs (1.345 pJ per clock
-edge and 0.13 mW of leakage), and 0.02 mW is added to each 256x128 to reach 3.0 mW. The analysis
-carries 16 x 3.01 + 6 x 2.99 = 66.1 mW of macros (estimate).
+The limit on static IR drop is 2.5% of each rail, 17.5 mV at the typical 0.70 V. It applies to the
+block's own grid, from the bump feed points on M9 to the supply pins of the cells and macros
+(*Ancud-CE Integration Notes*, section 6). Each macro is taken at 3.0, 1.8 or 1.2 mW. The macros'
+Liberty charges 2.99 mW to each macro while its clock runs (1.345 pJ per clock edge and 0.13 mW of
+leakage), and 0.02 mW is added to each 256x128 to reach 3.0 mW. The analysis carries
+16 x 3.01 + 6 x 2.99 = 66.1 mW of macros (estimate).
+
+The grid is built from the straps below, and each layer is joined to the next one in the table by
+vias. Pitches are given for one rail, and the other rail's strap runs beside each one. The M9
+straps, 14 of each rail, are the block's supply pins.
+
+=====  ==========  ==========  =====================  ============================================
+Layer  Direction   Width (um)  Pitch per rail (um)    Use
+=====  ==========  ==========  =====================  ============================================
+M1     horizontal  0.018       0.54                   followpins on the cell rows
+M2     horizontal  0.018       0.54                   followpins on the cell rows
+M5     vertical    0.12        5.4                    straps, crossing the macros' M4 supply pins
+M6     horizontal  0.288       5.4                    straps
+M7     vertical    0.544       25                     joins M6 to M8
+M8     horizontal  1.6         25                     mesh, VDD and VSS 3.2 um apart
+M9     vertical    1.6         25                     mesh and supply pins, VDD and VSS 2 um apart
+=====  ==========  ==========  =====================  ============================================
 
 The 16 history macros draw 48 mW over 213.8 x 168 um = 0.036 mm2, or 1.34 W/mm2, and about
-1.6 W/mm2 with the channel logic (estimate). A bump grid of 50 um pitch per rail gives one bump of
-each rail per 2,500 um2, which carries 4.0 mW or 5.7 mA at 0.70 V in the history band. Fed at one
-point, that current crowds into one via stack, and the kit's figure at this density is a 2.7% drop.
-Spread over the M9 straps under a 16 um pad, it gives 1.3% (estimate from the plan review, not yet
-run on this design). The grid must therefore place at least two M9 straps of each rail under each
-pad, which holds for a strap pitch per rail of at most 8 um. The IR analysis models each bump as the
-source points on the M9 straps under its pad. Over the block outline the grid holds at least
-6 x 4 = 24 bumps per rail.
+1.6 W/mm2 with the channel logic (estimate). The bumps have a pitch of 50 um for each rail and
+16 um pads, so each bump serves 2,500 um2, which carries 4.0 mW or 5.7 mA at 0.70 V in the history
+band. The bump rows are centred on the die height. Along each row VDD and VSS bumps alternate,
+and each pad lies over one M9 strap of its rail, so every second strap of a rail runs under a
+column of its bumps. The die holds 7 x 5 = 35 bumps of each rail, at the positions given in the
+integration notes. The IR analysis models each bump as feed points every 2 um along the 16 um of
+its strap under the pad, nine per bump and 315 per rail, because a single point would crowd a
+bump's current into one via stack.
+
+Run J, which signed off release 1.0, read a worst static drop of 16.2 mV (2.32%) on VDD and
+17.2 mV (2.46%) on VSS against 17.5 mV, at 97.4 mW on the workload at the typical corner
+(estimate, as the macro power rests on the typical-only SRAM model).
 
 11.8 Pins
 ---------
