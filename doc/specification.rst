@@ -291,9 +291,10 @@ reads for the RE. At ``LANES = 2`` the lane reads its first antenna one cycle ea
 The Doppler bin reaches the coefficient address through a register, and the word for symbol
 l + 1 is prefetched during symbol l. The bin update, the coefficient read and the interpolation
 therefore do not share a cycle, and the pass has no bubble at symbol boundaries. The multipliers
-are pipelined for 941 ps. The estimate noise U of a symbol is formed beside the pipeline, in three
-stages from the word's arrival in the time interpolators, and is applied from the symbol's first
-RE at the antenna combine, which that RE reaches later.
+are pipelined for 941 ps. The estimate noise U of a symbol is formed beside the pipeline in five
+register stages after its word is loaded, and applies from the symbol's first RE at the antenna
+combine. At ``LANES = 4`` it is ready in the cycle of the previous symbol's last RE, with no cycle
+to spare.
 
 5 Word formats
 ==============
@@ -699,7 +700,7 @@ f^2) / 16`` times the noise variance of one estimate, which is NP / 0.8 (section
 sum over the four antennas, E, is taken off the channel power before the ratio is formed. ::
 
     P     = sum over a of gr^2 + gi^2                      34 bits
-    G     = (wor^2 + woi^2 + wnr^2 + wni^2) >> 14          per symbol, 19 bits
+    G     = sum over the four fields w of (w >>> 7)^2       per symbol, 19 bits
     U     = (5 x NP x G) >> 10                             per symbol, 36 bits
     c     = 16 if k <= k0, k >= k0 + 3272 or f = 0,  10 if f = 1 or 3,  8 if f = 2
     E     = (U x c) >> 8
@@ -708,8 +709,8 @@ sum over the four antennas, E, is taken off the channel power before the ratio i
     D     = NP + I,  D = 1 if D = 0                        35 bits
     sinr  = -2048 if S = 0, else clamp(dB16(S) - dB16(D), -2048, 2047)
 
-G takes the four fields of the word as read, so a mirrored symbol has the noise gain of its word.
-NP is below 2^24, because every estimate has 12 bits. An RE whose channel power lies within the
+G takes the four fields after any negation (section 6.7) and stands for
+``(|w_old|^2 + |w_new|^2) x 2^14``. NP is below 2^24, because every estimate has 12 bits. An RE whose channel power lies within the
 noise of its own estimate can give S = 0, and then reads -128 dB, the lowest code. Below an SINR
 of about +10 dB the noise of the estimate spreads the SINR of single REs by several dB around the
 mean, so a mean of ``sinr_db`` over REs lies below the SINR of the channel there. The EESM map of

@@ -611,10 +611,13 @@ class AncudCe:
         return np.where(inside, blend, pilots[:, index])
 
     @staticmethod
-    def noise_unit(word, noise):
+    def noise_unit(word, noise, mirror=False):
         """U = (5 x NP x G) >> 10, G the time weights' noise gain in units of 2^-14."""
         weights = [signed(word >> shift, 16) for shift in (48, 32, 16, 0)]
-        gain = sum(weight * weight for weight in weights) >> 14
+        if mirror:
+            weights[1] = signed(-weights[1], 16)
+            weights[3] = signed(-weights[3], 16)
+        gain = sum((weight >> 7) ** 2 for weight in weights)
         return (5 * noise * gain) >> 10
 
     @staticmethod
@@ -667,7 +670,7 @@ class AncudCe:
 
             # SINR, without the estimates' own noise
             power = (g_re * g_re + g_im * g_im).sum(axis=0)
-            estimate_noise = (self.noise_unit(word, noise) * spread) >> 8
+            estimate_noise = (self.noise_unit(word, noise, mirror) * spread) >> 8
             signal = np.maximum(power - estimate_noise, 0)
             interference = (signal * ratio) >> 16
             denominator = noise + interference

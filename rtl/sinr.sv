@@ -224,86 +224,96 @@ module sinr
   // The estimates carry the pilot noise, scaled by the symbol's time weights
   // and the RE's frequency weights. Its expected power E = (U * c) >> 8, with
   // U = (5 * NP * G) >> 10 for the symbol, is taken off S in the antenna
-  // combine. The weight word crosses the die into weight_copy, and U follows
-  // in two more stages, to wait in noise_unit until the combine has
-  // finished the previous symbol.
-  logic                 copy_valid;
-  logic                 gain_valid;
-  logic                 unit_valid;
-  logic                 unit_ready;
-  logic [COEF_BITS-1:0] weight_copy;
-  logic [18:0]          weight_gain;
-  logic [35:0]          noise_unit;
-  logic [37:0]          unit_five;
-  logic [2:0][34:0]     noise_current;
-  logic                 noise_fresh;
-  logic                 noise_loaded;
-  logic                 noise_take;
-  logic                 weight_clock_enable;
-  logic                 weight_clk;
-  logic                 noise_clock_enable;
-  logic                 noise_clk;
-  rows_t                square_partial_old;
-  rows_t                square_partial_new;
-  rows_t                square_reduced_old;
-  rows_t                square_reduced_new;
-  rows_t                gain_partial;
-  rows_t                gain_reduced;
-  rows_t                product_partial;
-  rows_t                product_first;
-  rows_t                unit_partial;
-  rows_t                unit_reduced;
+  // combine. The top bits of the weight word cross the die into
+  // weight_tops, the rows and the sum of G follow, then the rows of NP * G,
+  // and U waits in noise_unit until the combine has finished the previous
+  // symbol.
+  logic                    copy_valid;
+  logic                    rows_valid;
+  logic                    gain_valid;
+  logic                    product_valid;
+  logic                    unit_valid;
+  logic                    unit_ready;
+  logic [3:0][8:0]         weight_tops;
+  logic [1:0][18:0]        gain_rows;
+  logic [18:0]             weight_gain;
+  logic [1:0][42:0]        product_rows;
+  logic [35:0]             noise_unit;
+  logic [37:0]             unit_five;
+  logic [2:0][34:0]        noise_current;
+  logic                    noise_fresh;
+  logic                    noise_loaded;
+  logic                    noise_take;
+  logic                    weight_clock_enable;
+  logic                    weight_clk;
+  logic                    noise_clock_enable;
+  logic                    noise_clk;
+  logic [18:0]             gain_sum;
+  rows_t                   gain_partial_old;
+  rows_t                   gain_partial_new;
+  rows_t                   gain_reduced_old;
+  rows_t                   gain_reduced_new;
+  rows_t                   gain_partial;
+  rows_t                   gain_reduced;
+  rows_t                   product_partial;
+  rows_t                   product_first;
+  rows_t                   product_last;
+  rows_t                   product_reduced;
+  rows_t                   unit_partial;
+  rows_t                   unit_reduced;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      copy_valid <= 1'b0;
-      gain_valid <= 1'b0;
-      unit_valid <= 1'b0;
-      unit_ready <= 1'b0;
+      copy_valid    <= 1'b0;
+      rows_valid    <= 1'b0;
+      gain_valid    <= 1'b0;
+      product_valid <= 1'b0;
+      unit_valid    <= 1'b0;
+      unit_ready    <= 1'b0;
     end else begin
-      copy_valid <= coef_load;
-      gain_valid <= copy_valid;
-      unit_valid <= gain_valid;
-      unit_ready <= unit_valid;
+      copy_valid    <= coef_load;
+      rows_valid    <= copy_valid;
+      gain_valid    <= rows_valid;
+      product_valid <= gain_valid;
+      unit_valid    <= product_valid;
+      unit_ready    <= unit_valid;
     end
   end
 
-  // G = wor^2 + woi^2 + wnr^2 + wni^2
+  // G = sum of (w >>> 7)^2 over the four fields, from their top nine bits,
+  // with the squarer rows of the channel power
   always_comb begin
-    rows_t real_rows;
-    rows_t imaginary_rows;
+    rows_t top_rows;
 
-    square_partial_old = '{default: '0};
-    square_partial_new = '{default: '0};
-    real_rows          = partial_squares(fold(weight_copy[63:48]));
-    imaginary_rows     = partial_squares(fold(weight_copy[47:32]));
-    for (int r = 0; r < 9; r++) begin
-      square_partial_old[r]     = real_rows[r];
-      square_partial_old[9 + r] = imaginary_rows[r];
-    end
-    real_rows      = partial_squares(fold(weight_copy[31:16]));
-    imaginary_rows = partial_squares(fold(weight_copy[15:0]));
-    for (int r = 0; r < 9; r++) begin
-      square_partial_new[r]     = real_rows[r];
-      square_partial_new[9 + r] = imaginary_rows[r];
+    gain_partial_old = '{default: '0};
+    gain_partial_new = '{default: '0};
+    for (int w = 0; w < 2; w++) begin
+      top_rows = partial_squares(fold(16'(signed'(weight_tops[w]))));
+      for (int r = 0; r < 9; r++) begin
+        gain_partial_old[9 * w + r] = top_rows[r];
+      end
+      top_rows = partial_squares(fold(16'(signed'(weight_tops[w + 2]))));
+      for (int r = 0; r < 9; r++) begin
+        gain_partial_new[9 * w + r] = top_rows[r];
+      end
     end
   end
 
-  assign square_reduced_old = reduce_rows(square_partial_old, 18, 2);
-  assign square_reduced_new = reduce_rows(square_partial_new, 18, 2);
+  assign gain_reduced_old = reduce_rows(gain_partial_old, 18, 2);
+  assign gain_reduced_new = reduce_rows(gain_partial_new, 18, 2);
 
   always_comb begin
     gain_partial    = '{default: '0};
-    gain_partial[0] = square_reduced_old[0];
-    gain_partial[1] = square_reduced_old[1];
-    gain_partial[2] = square_reduced_new[0];
-    gain_partial[3] = square_reduced_new[1];
+    gain_partial[0] = gain_reduced_old[0];
+    gain_partial[1] = gain_reduced_old[1];
+    gain_partial[2] = gain_reduced_new[0];
+    gain_partial[3] = gain_reduced_new[1];
   end
 
   assign gain_reduced = reduce_rows(gain_partial, 4, 2);
+  assign gain_sum     = gain_rows[0] + gain_rows[1];
 
-  // 5 * NP * G as the rows of NP * G, each once and shifted by two. NP stays
-  // below 2^24 because every estimate has 12 bits.
+  // NP * G, with NP below 2^24 because every estimate has 12 bits
   always_comb begin
     product_partial = '{default: '0};
     for (int r = 0; r < 18; r++) begin
@@ -314,18 +324,26 @@ module sinr
   assign product_first = reduce_rows(product_partial, 18, 2);
 
   always_comb begin
-    unit_partial    = '{default: '0};
-    unit_partial[0] = product_first[0];
-    unit_partial[1] = product_first[1];
-    unit_partial[2] = TREE_BITS'(noise_copy[23:0] & {24{weight_gain[18]}}) << 18;
-    unit_partial[3] = product_first[0] << 2;
-    unit_partial[4] = product_first[1] << 2;
-    unit_partial[5] = TREE_BITS'(noise_copy[23:0] & {24{weight_gain[18]}}) << 20;
+    product_last    = '{default: '0};
+    product_last[0] = product_first[0];
+    product_last[1] = product_first[1];
+    product_last[2] = TREE_BITS'(noise_copy[23:0] & {24{weight_gain[18]}}) << 18;
   end
 
-  assign unit_reduced = reduce_rows(unit_partial, 6, 2);
+  assign product_reduced = reduce_rows(product_last, 3, 2);
 
-  assign weight_clock_enable = copy_valid || gain_valid || unit_valid || !core_rst_n;
+  // 5 * NP * G = 4 * P + P
+  always_comb begin
+    unit_partial    = '{default: '0};
+    unit_partial[0] = TREE_BITS'(product_rows[0]) << 2;
+    unit_partial[1] = TREE_BITS'(product_rows[1]) << 2;
+    unit_partial[2] = TREE_BITS'(product_rows[0]);
+    unit_partial[3] = TREE_BITS'(product_rows[1]);
+  end
+
+  assign unit_reduced = reduce_rows(unit_partial, 4, 2);
+
+  assign weight_clock_enable = copy_valid || rows_valid || gain_valid || product_valid || unit_valid || !core_rst_n;
 
   clock_gate u_gate_weight (
     .clk         (clk),
@@ -336,18 +354,26 @@ module sinr
 
   always_ff @(posedge weight_clk) begin
     if (!core_rst_n) begin
-      weight_copy <= '0;
-      weight_gain <= '0;
-      noise_unit  <= '0;
+      weight_tops  <= '0;
+      gain_rows    <= '0;
+      weight_gain  <= '0;
+      product_rows <= '0;
+      noise_unit   <= '0;
     end else begin
       if (copy_valid) begin
-        weight_copy <= coef_word;
+        weight_tops <= {coef_word[63:55], coef_word[47:39], coef_word[31:23], coef_word[15:7]};
+      end
+      if (rows_valid) begin
+        gain_rows <= {gain_reduced[1][18:0], gain_reduced[0][18:0]};
       end
       if (gain_valid) begin
-        weight_gain <= 19'((gain_reduced[0][32:0] + gain_reduced[1][32:0]) >> 14);
+        weight_gain <= gain_sum;
+      end
+      if (product_valid) begin
+        product_rows <= {product_reduced[1][42:0], product_reduced[0][42:0]};
       end
       if (unit_valid) begin
-        noise_unit <= 36'((unit_reduced[0][46:0] + unit_reduced[1][46:0]) >> 10);
+        noise_unit <= 36'((unit_reduced[0][45:0] + unit_reduced[1][45:0]) >> 10);
       end
     end
   end
@@ -441,10 +467,12 @@ module sinr
   assign noise_row = ({35{spread_select[0]}} & noise_current[0]) | ({35{spread_select[1]}} & noise_current[1])
                    | ({35{spread_select[2]}} & noise_current[2]);
 
-  // noise_unit moves into noise_current between two symbols. The check below
-  // holds that it always arrives before the symbol's first RE reaches the
-  // combine.
-  assign noise_take = noise_fresh && (combine_re == '0) && !combine;
+  // noise_unit moves into noise_current with the last RE of the previous
+  // symbol, or in an idle cycle ahead of the first RE of a pass. At LANES = 4
+  // noise_fresh rises in the cycle of that last RE, with no cycle to spare,
+  // so a stage added above needs the word earlier. The check below holds
+  // that it always arrives in time.
+  assign noise_take = noise_fresh && (combine ? (combine_re == 12'(LAST_RE)) : (combine_re == '0));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
