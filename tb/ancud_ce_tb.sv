@@ -2317,6 +2317,25 @@ module ancud_ce_tb;
     mbist_start = 1'b0;
   endtask
 
+  // A rising edge on mbist_start, held for four cycles, with a one-cycle
+  // strobe sampled offset cycles after q, the first edge that samples the
+  // pin high
+  task automatic start_with_strobe(input int offset, output longint start);
+    @(drive_point);
+    mbist_start = 1'b1;
+    start = cycle + 1;
+    fork
+      wait_cycles(4);
+      begin
+        wait_cycles(offset);
+        fft_strobe = 1'b1;
+        @(drive_point);
+        fft_strobe = 1'b0;
+      end
+    join
+    mbist_start = 1'b0;
+  endtask
+
   // A BIST start by pin or by MBIST_CTRL.start at an offset from a common
   // axi_clk edge, with a table read started 4 cycles after that edge. Until
   // the read is answered exactly one of the two wins. A start decided before
@@ -2403,6 +2422,155 @@ module ancud_ce_tb;
     end
   endtask
 
+  // A strobe pulse of length cycles in the middle of a run. The read that
+  // follows at once takes STATUS two cycles after the edge that samples the
+  // pulse's first cycle, and a second read takes it 40 cycles later.
+  task automatic strobe_during_bist(input int strobe, input int length);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    longint      strobe_edge;
+
+    wait_axi_drive();
+    fft_strobe  = 1'b1;
+    strobe_edge = cycle + 1;
+    fork
+      axi_read(ADDR_STATUS, data, resp, done, 1'b1);
+      begin
+        wait_cycles(length);
+        fft_strobe = 1'b0;
+      end
+    join
+    $display("bist: strobe %0d of %0d cycles at cycle %0d during the run, STATUS %08h soon after", strobe, length,
+             strobe_edge, data);
+    check_value($sformatf("STATUS two cycles after strobe %0d during BIST", strobe), data, 32'h0000_300C);
+    wait_cycles(40);
+    read_reg(ADDR_STATUS, data);
+    check_value($sformatf("STATUS 40 cycles after strobe %0d during BIST", strobe), data, 32'h0000_300C);
+  endtask
+
+  function automatic string from_q(input longint offset);
+    return offset < 0 ? $sformatf("q - %0d", -offset) : $sformatf("q + %0d", offset);
+  endfunction
+
+  // A BIST start and a symbol whose first RE is offered for the edge at an
+  // offset from edge q, with one RE in every cycle after it. From the pin, q
+  // is the first edge to sample mbist_start high. From the register, q comes
+  // LEAD + 1 cycles after an axi_clk edge, and the edge at which the write's
+  // handshakes complete is printed. The start and the first RE must not
+  // share a decision. Either the start is refused and the REs follow without
+  // a gap, or no RE is taken before the run. Offering stops after length
+  // REs, and a core reset then cuts the symbol or the run short.
+  task automatic start_beside_first_re(input bit by_register, input int offset, input int length,
+                                       inout int refused, inout int ran);
+    localparam int LEAD = 4;
+    logic [31:0] status;
+    longint      start_edge;
+    longint      first_edge;
+    longint      last_edge;
+    int          taken;
+    int          waited;
+    bit          stop;
+    string       how;
+    string       at;
+
+    at         = from_q(offset);
+    how        = by_register ? "MBIST_CTRL.start" : "mbist_start";
+    write_accept_cycle = -1;
+    taken      = 0;
+    stop       = 1'b0;
+    first_edge = -1;
+    last_edge  = -1;
+    status     = '0;
+    if (by_register) begin
+      wait_axi_drive();
+    end
+    else begin
+      @(drive_point);
+    end
+    start_edge = cycle + LEAD + 1;
+    fork
+      begin
+        if (by_register) begin
+          write_reg(ADDR_MBIST_CTRL, 32'h1);
+        end
+        else begin
+          wait_cycles(LEAD);
+          mbist_start = 1'b1;
+          wait_cycles(4);
+          mbist_start = 1'b0;
+        end
+      end
+
+      begin
+        wait_cycles(LEAD + offset);
+        while (taken < length && !stop) begin
+          fft_valid  = 1'b1;
+          fft_first  = taken == 0;
+          fft_data   = fft_memory[taken];
+          fft_slot   = taken == 0 ? tag_memory[0][12:8] : 5'($urandom);
+          fft_symbol = taken == 0 ? tag_memory[0][3:0]  : 4'($urandom);
+          @(sample_point);
+          if (fft_ready && !stop) begin
+            first_edge = taken == 0 ? cycle + 1 : first_edge;
+            last_edge  = cycle + 1;
+            taken++;
+          end
+          @(drive_point);
+        end
+        fft_valid = 1'b0;
+        fft_first = 1'b0;
+      end
+
+      begin
+        wait_cycles(LEAD + START_DECISION + 8);
+        read_reg(ADDR_MBIST_STATUS, status);
+        if (status[MBIST_BUSY]) begin
+          stop = 1'b1;
+        end
+      end
+    join
+
+    if (by_register) begin
+      how = $sformatf("MBIST_CTRL.start (handshakes at %s)", from_q(write_accept_cycle - start_edge));
+    end
+    if (status[MBIST_BUSY]) begin
+      $display("bist: %s, first RE offered for %s: run first, %0d REs taken", how, at, taken);
+      ran++;
+      if (taken != 0) begin
+        report_error($sformatf("%s ran although a first RE offered for %s was taken at cycle %0d", how, at,
+                               first_edge));
+      end
+    end
+    else begin
+      $display("bist: %s, first RE offered for %s: start refused, %0d REs in %0d cycles", how, at, taken,
+               last_edge - first_edge + 1);
+      refused++;
+      if (!status[MBIST_REFUSED]) begin
+        report_error($sformatf("%s beside a first RE offered for %s neither ran nor was refused", how, at));
+      end
+      if (taken != length || last_edge - first_edge + 1 != longint'(length)) begin
+        report_error($sformatf("%s beside a first RE offered for %s: %0d REs in %0d cycles, not %0d in %0d", how,
+                               at, taken, last_edge - first_edge + 1, length, length));
+      end
+    end
+
+    if (status[MBIST_BUSY] || length < SUBCARRIERS) begin
+      pulse_reset(RESET_CORE);
+    end
+    else begin
+      write_reg(ADDR_MBIST_STATUS, 32'h1 << MBIST_REFUSED);
+    end
+    waited = 0;
+    while (!fft_ready && waited < 400) begin
+      @(sample_point);
+      waited++;
+    end
+    if (!fft_ready) begin
+      report_error("fft_ready stays low after a start beside a first RE");
+    end
+  endtask
+
   task automatic run_bist();
     longint      start;
     int          waited;
@@ -2461,8 +2629,20 @@ module ancud_ce_tb;
     check_core_pins();
     check_core_reset();
 
-    // BIST from the pin
-    start_from_pin(start);
+    // Strobes beside a start from the pin, CTRL.run clear
+    // A strobe sampled at q or q + 1 is pending when the start is decided and
+    // refuses it. The pass is then dropped, as the run bit is clear.
+    note_step("bist: strobes beside a start from the pin");
+    for (int offset = 0; offset <= 1; offset++) begin
+      start_with_strobe(offset, start);
+      wait_cycles(START_DECISION);
+      read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_REFUSED, 32'hF, OKAY);
+      read_expect(ADDR_STATUS, (32'h1 << TABLES_LOST) | (32'h1 << BIST_REFUSED), 32'h3F, OKAY);
+      write_reg(ADDR_MBIST_STATUS, 32'h1 << MBIST_REFUSED);
+    end
+
+    // BIST from the pin, with a strobe at q + 2 that the run drops
+    start_with_strobe(2, start);
     watch_bist(start, "mbist_start");
     check_bist_results();
 
@@ -2555,16 +2735,25 @@ module ancud_ce_tb;
 
     // BIST between two passes with CTRL.run set
     // No sinr_valid or rlm_valid may follow until CTRL.tables_ready is
-    // written, and a write of it during the run is ignored.
+    // written, and a write of it during the run is ignored. The history
+    // still holds the pair of pass 0, so a strobe at q + 2 would start a
+    // pass if the accepted run did not drop it.
     note_step("bist: BIST between two passes with CTRL.run set");
     check_reg(ADDR_CTRL, CTRL_RUN);
     passes_allowed = pass_index;
-    start_from_pin(start);
+    start_with_strobe(2, start);
     fork
       watch_bist(start, "mbist_start with CTRL.run set");
       begin
         wait_cycles(100);
         write_reg(ADDR_CTRL, CTRL_RUN | CTRL_READY);
+      end
+
+      // Strobes during the run are dropped at once and never overrun
+      begin
+        wait_cycles(200);
+        strobe_during_bist(1, 1);
+        strobe_during_bist(2, 2);
       end
     join
     check_bist_results();
@@ -2605,6 +2794,28 @@ module ancud_ce_tb;
     fft_idle();
     wait_passes(passes_allowed, 120000);
     wait_cycles(UPDATE_WAIT + 200);
+
+    // Starts beside a symbol's first RE
+    // From the pin the first RE steps from q - 2 to q + 4, and at q + 1 it
+    // opens a whole symbol, which must take 3,276 cycles. From the register
+    // it steps over the same span around the write. Both outcomes must occur
+    // on each path.
+    note_step("bist: starts beside a symbol's first RE");
+    register_checks = 1'b0;
+    won     = '{0, 0};
+    refused = '{0, 0};
+    for (int offset = -2; offset <= 4; offset++) begin
+      start_beside_first_re(1'b0, offset, offset == 1 ? SUBCARRIERS : 64, refused[0], won[0]);
+    end
+    for (int offset = 0; offset <= 5; offset++) begin
+      start_beside_first_re(1'b1, offset, 64, refused[1], won[1]);
+    end
+    for (int path = 0; path < 2; path++) begin
+      if (refused[path] == 0 || won[path] == 0) begin
+        report_error($sformatf("start path %0d beside a first RE: %0d refused and %0d ran first, where the sweep needs both",
+                               path, refused[path], won[path]));
+      end
+    end
   endtask
 
   // ==========================================================================
