@@ -55,9 +55,10 @@ Port              Dir  Width  In reset  Meaning
 A transfer takes place at a rising ``clk`` edge at which ``fft_valid`` and ``fft_ready`` are both
 high. ``fft_data``, ``fft_first``, ``fft_symbol`` and ``fft_slot`` are sampled only at a transfer.
 ``fft_ready`` does not depend combinationally on any ``fft_`` input. It is high when the core is out
-of reset, BIST is not running, no BIST start is being decided and no symbol end is in progress,
-and either a symbol is in progress or no pass is running or pending. Within a symbol it stays
-high, and the FFT can send the 3,276 REs of a symbol in 3,276 cycles. After the last RE it is low
+of reset, no BIST run is in progress or claimed (section 3.2) and no symbol end is in progress,
+and either a symbol is in progress or no pass is running or pending. A BIST start is never claimed
+within a symbol, so ``fft_ready`` stays high there, and the FFT can send the 3,276 REs of a symbol
+in 3,276 cycles. After the last RE it is low
 while the estimator and loop run, and the first RE of the next symbol can be accepted at most 160
 cycles after the last RE of the previous one.
 
@@ -371,7 +372,10 @@ Coefficient writes to +0 and +4                    +4 writes the value staged la
 3.2 BIST and datapath
 ---------------------
 
-BIST and the datapath share the macros through the collars.
+BIST and the datapath share the macros through the collars. Edge q is the first ``clk`` edge that
+samples ``mbist_start`` high, or for ``MBIST_CTRL.start`` the second ``clk`` edge after the write's
+last request handshake. The start is claimed at q + 1 and accepted or refused at q + 2, and
+``fft_ready`` is low from the claim until the start is refused or the run ends.
 
 =================================================  =====================================================
 Requests                                           Outcome
@@ -380,11 +384,16 @@ BIST start during a pass or with a pass pending    refused, ``MBIST_STATUS.refus
 BIST start during ingest of a symbol               refused
 BIST start during a table access                   refused
 BIST start during a BIST run                       refused
-BIST start and an RE in one cycle                  cannot meet, ``fft_ready`` is low while a start is
-                                                   decided
-BIST start and ``fft_strobe`` in one cycle         BIST accepted if idle, strobe dropped
+BIST start and a symbol's first RE                 a first RE transferred at or before q + 1 refuses
+                                                   the start, and ``fft_ready`` stays high through the
+                                                   symbol. A later first RE waits
+Strobe sampled at q or q + 1                       pass pending, BIST start refused
+Strobe sampled at q + 2                            pass pending for one cycle, dropped without an
+                                                   overrun if the start is accepted
 ``mbist_start`` and ``MBIST_CTRL.start`` together  one run
-Strobe during a BIST run                           dropped, as ``tables_lost`` is set
+Strobe during a BIST run                           dropped, ``pass_busy`` and ``pass_overrun`` stay
+                                                   clear. For strobes the run lasts from q + 3 to
+                                                   the edge at which ``mbist_done`` rises
 Table access during a BIST run                     refused with SLVERR
 ``CTRL.tables_ready`` during a BIST run            ignored, ``tables_lost`` stays set
 Register reads during a BIST run                   served, results read busy and cleared flags

@@ -128,10 +128,10 @@ Each macro sits behind a wrapper with its BIST collar. The macro clocks are neve
 
 A symbol is the 3,276 accepted REs that start with an RE carrying ``fft_first``. The tags
 ``fft_symbol`` and ``fft_slot`` are taken with that first RE. ``fft_ready`` is high when the core is
-out of reset, BIST is not running, no BIST start is being decided, no symbol end is in progress,
+out of reset, BIST neither runs nor claims a start (section 3.5), no symbol end is in progress,
 and either a symbol is in progress or no pass is running or pending. The first RE of a new symbol
-therefore waits while a pass runs and while the previous symbol ends, and the REs of a symbol in
-progress are not held.
+therefore waits while a pass runs and while the previous symbol ends. A BIST start is never
+claimed while a symbol is in progress, so the REs of a symbol in progress are not held.
 
 The history has four slots per antenna. ``hist_ptr`` points to the newest complete symbol and
 resets to 3. At the first RE of a symbol, the target slot ``s = (hist_ptr + 1) mod 4`` is chosen,
@@ -154,16 +154,17 @@ the next ``fft_first`` are accepted and ignored. A partial symbol ends only by c
 --------
 
 ``fft_strobe`` is sampled in every cycle. A strobe that finds a pass running or pending sets
-``STATUS.pass_overrun`` and is dropped. Any other strobe makes the pass pending. A strobe in the
-cycle in which a pass starts counts as one during the pass. A strobe in the cycle of ``rlm_valid``
-finds no pass and becomes pending.
+``STATUS.pass_overrun`` and is dropped. A strobe during a BIST run is dropped without an overrun
+(section 3.5). Any other strobe makes the pass pending. A strobe in the cycle in which a pass
+starts counts as one during the pass. A strobe in the cycle of ``rlm_valid`` finds no pass and
+becomes pending.
 
 A pending pass waits for the end of a symbol in progress, and it cannot meet a table access
 (section 3.4). The start conditions are then checked once.
 
 * ``CTRL.run`` is set.
 * ``STATUS.tables_lost`` is clear.
-* BIST is idle.
+* No BIST run is in progress.
 * The two newest history slots (ages 0 and 1) hold the TRS pair of one slot, that is, age 0 passes
   the in-slot check of section 6.4 against age 1.
 * The symbol tag of age 1 is at most 5.
@@ -254,13 +255,26 @@ A BIST run is started by a rising edge of ``mbist_start`` or by ``MBIST_CTRL.sta
 only while the datapath is idle, which means no pass running or pending, no symbol in ingest and no
 table access in progress. A refused start sets ``MBIST_STATUS.refused``. An accepted run clears the
 history valid flags, returns ``hist_ptr`` to 3 and sets ``STATUS.tables_lost``, and while it runs ``fft_ready``,
-``sinr_valid`` and ``rlm_valid`` are low. A strobe during the run is dropped. The algorithm,
-results and run time are given in *Ancud-CE Memory Test*.
+``sinr_valid`` and ``rlm_valid`` are low. The algorithm, results and run time are given in
+*Ancud-CE Memory Test*.
 
 The two sampling flops of ``mbist_start`` reset to 1. A pin held high through ``rst_n`` therefore
-starts no run, and only a transition from 0 to 1 after the reset does. A start request and an RE
-cannot meet, because ``fft_ready`` is low in the cycle in which a start is decided. A write of
+starts no run, and only a transition from 0 to 1 after the reset does. A write of
 ``CTRL.tables_ready`` during a run has no effect.
+
+A start is decided in two steps. With q the first ``clk`` edge that samples ``mbist_start`` high,
+the controller claims the start at edge q + 1 if the datapath is idle, and a first RE transferred
+at that edge counts as a symbol in ingest. From the claim on, ``fft_ready`` is low and no table
+access can start. At edge q + 2 the start is accepted, or refused if a pass became pending or a
+table access began at q + 1. A start by ``MBIST_CTRL.start`` is claimed at the third ``clk``
+edge after the last request handshake of the write and follows the same steps.
+
+A start and a symbol's first RE therefore never enter one decision. A first RE transferred at or
+before the claim edge refuses the start, and ``fft_ready`` stays high to the last RE of the symbol.
+A later first RE waits until the claim is refused or the run has ended. A strobe that arrives
+during the claim makes its pass pending, and if the start is accepted, the check at the next edge
+drops that pass. Strobes sampled after that, up to the edge at which ``mbist_done`` rises, are
+strobes during the run (section 3.2).
 
 4 Pipeline
 ==========

@@ -232,6 +232,7 @@ module ancud_ce
   logic [MACROS-1:0]                     bist_all1;
   logic                                  bist_busy;
   logic                                  bist_busy_ingest;
+  logic                                  bist_running;
   logic                                  bist_accepted;
   logic                                  bist_refused;
   logic [MACROS-1:0]                     bist_fail_flag;
@@ -465,7 +466,7 @@ module ancud_ce
     .fft_strobe       (fft_strobe),
     .ctrl_run         (cfg_run),
     .tables_lost      (tables_lost),
-    .bist_busy        (bist_busy),
+    .bist_running     (bist_running),
     .ingest_busy      (ingest_busy),
     .hist_valid       (hist_valid),
     .hist_ptr         (hist_ptr),
@@ -649,6 +650,7 @@ module ancud_ce
     .start_write  (bist_start),
     .pass_busy    (pass_busy),
     .ingest_busy  (ingest_busy),
+    .ingest_claim (ingest_claim),
     .table_busy   (table_busy),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -659,6 +661,7 @@ module ancud_ce
     .bist_all1    (bist_all1),
     .busy         (bist_busy),
     .busy_ingest  (bist_busy_ingest),
+    .running      (bist_running),
     .done         (mbist_done),
     .fail         (mbist_fail),
     .accepted     (bist_accepted),

@@ -13,6 +13,7 @@ module mbist
   input  logic              start_write,
   input  logic              pass_busy,
   input  logic              ingest_busy,
+  input  logic              ingest_claim,
   input  logic              table_busy,
 
   output logic              bist_sel,
@@ -25,6 +26,7 @@ module mbist
 
   output logic              busy,
   output logic              busy_ingest,
+  output logic              running,
   output logic              done,
   output logic              fail,
   output logic              accepted,
@@ -137,7 +139,7 @@ module mbist
   end
 
   assign start_request = (start_level & ~start_previous_q) | start_write;
-  assign datapath_idle = ~pass_busy & ~ingest_busy & ~table_busy;
+  assign datapath_idle = ~pass_busy & ~ingest_busy & ~ingest_claim & ~table_busy;
 
   // ==========================================================================
   // March C- sequence
@@ -304,9 +306,11 @@ module mbist
   // Control
   // ==========================================================================
   // A start is taken in IDLE and checked again in CLAIM, with busy already
-  // high. busy stops ingest, pass starts and table accesses from the CLAIM
-  // cycle on, and the second check catches a symbol, pass or table access
-  // that began in the start cycle.
+  // high. busy stops ingest and table accesses from the CLAIM cycle on, and
+  // the second check catches a pass or table access that began in the start
+  // cycle. fft_ready is still high at the IDLE decision, so a first RE taken
+  // at that edge (ingest_claim) refuses the start there, and the symbol
+  // streams on without a gap.
   // busy has a copy of its own for fft_ready, which leaves on the far west
   // edge.
   always_ff @(posedge control_clk) begin
@@ -386,6 +390,7 @@ module mbist
 
   assign busy        = busy_q;
   assign busy_ingest = busy_copy_q;
+  assign running     = march_active;
   assign done        = done_q;
   assign fail        = fail_q;
   assign accepted    = accepted_q;

@@ -16,7 +16,7 @@ module pass_ctrl
   input  logic                      fft_strobe,
   input  logic                      ctrl_run,
   input  logic                      tables_lost,
-  input  logic                      bist_busy,
+  input  logic                      bist_running,
   input  logic                      ingest_busy,
   input  logic [HISTORY_SLOTS-1:0]  hist_valid,
   input  logic [1:0]                hist_ptr,
@@ -128,11 +128,13 @@ module pass_ctrl
     end
   end
 
-  assign evaluate  = pending_q && !ingest_busy && !bist_busy;
-  assign start     = evaluate && ctrl_run && !tables_lost && pair_ok_q;
+  assign evaluate  = pending_q && !ingest_busy;
+  assign start     = evaluate && !bist_running && ctrl_run && !tables_lost && pair_ok_q;
 
   // A strobe that meets a running or pending pass is dropped with an overrun.
-  // A pending strobe that finds the pass conditions false is dropped quietly.
+  // A pending strobe that finds the pass conditions false is dropped quietly,
+  // and so is a strobe during a BIST run. A strobe at the edge that accepts
+  // a BIST start still becomes pending, and the run drops it at the next edge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pending_q    <= 1'b0;
@@ -141,7 +143,7 @@ module pass_ctrl
       pass_overrun <= fft_strobe && (pending_q || running_q);
       if (evaluate) begin
         pending_q <= 1'b0;
-      end else if (fft_strobe && !running_q) begin
+      end else if (fft_strobe && !running_q && !bist_running) begin
         pending_q <= 1'b1;
       end
     end
