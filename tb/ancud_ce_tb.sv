@@ -2317,10 +2317,10 @@ module ancud_ce_tb;
     mbist_start = 1'b0;
   endtask
 
-  // A rising edge on mbist_start, held for four cycles, with a one-cycle
-  // strobe sampled offset cycles after q, the first edge that samples the
-  // pin high
-  task automatic start_with_strobe(input int offset, output longint start);
+  // A rising edge on mbist_start, held for four cycles, with a strobe pulse
+  // of length cycles whose first cycle is sampled offset cycles after q, the
+  // first edge that samples the pin high
+  task automatic start_with_strobe(input int offset, input int length, output longint start);
     @(drive_point);
     mbist_start = 1'b1;
     start = cycle + 1;
@@ -2329,7 +2329,7 @@ module ancud_ce_tb;
       begin
         wait_cycles(offset);
         fft_strobe = 1'b1;
-        @(drive_point);
+        wait_cycles(length);
         fft_strobe = 1'b0;
       end
     join
@@ -2634,7 +2634,7 @@ module ancud_ce_tb;
     // refuses it. The pass is then dropped, as the run bit is clear.
     note_step("bist: strobes beside a start from the pin");
     for (int offset = 0; offset <= 1; offset++) begin
-      start_with_strobe(offset, start);
+      start_with_strobe(offset, 1, start);
       wait_cycles(START_DECISION);
       read_expect(ADDR_MBIST_STATUS, 32'h1 << MBIST_REFUSED, 32'hF, OKAY);
       read_expect(ADDR_STATUS, (32'h1 << TABLES_LOST) | (32'h1 << BIST_REFUSED), 32'h3F, OKAY);
@@ -2642,7 +2642,7 @@ module ancud_ce_tb;
     end
 
     // BIST from the pin, with a strobe at q + 2 that the run drops
-    start_with_strobe(2, start);
+    start_with_strobe(2, 1, start);
     watch_bist(start, "mbist_start");
     check_bist_results();
 
@@ -2737,11 +2737,12 @@ module ancud_ce_tb;
     // No sinr_valid or rlm_valid may follow until CTRL.tables_ready is
     // written, and a write of it during the run is ignored. The history
     // still holds the pair of pass 0, so a strobe at q + 2 would start a
-    // pass if the accepted run did not drop it.
+    // pass if the accepted run did not drop it. The strobe's second cycle,
+    // at q + 3, is one during the run and must not overrun.
     note_step("bist: BIST between two passes with CTRL.run set");
     check_reg(ADDR_CTRL, CTRL_RUN);
     passes_allowed = pass_index;
-    start_with_strobe(2, start);
+    start_with_strobe(2, 2, start);
     fork
       watch_bist(start, "mbist_start with CTRL.run set");
       begin
