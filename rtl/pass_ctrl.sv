@@ -133,14 +133,15 @@ module pass_ctrl
 
   // A strobe that meets a running or pending pass is dropped with an overrun.
   // A pending strobe that finds the pass conditions false is dropped quietly,
-  // and so is a strobe during a BIST run. A strobe at the edge that accepts
-  // a BIST start still becomes pending, and the run drops it at the next edge.
+  // and so is a strobe during a BIST run, even one that meets the pending
+  // pass of a strobe at the edge that accepted the run. That pass is dropped
+  // at the next edge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pending_q    <= 1'b0;
       pass_overrun <= 1'b0;
     end else begin
-      pass_overrun <= fft_strobe && (pending_q || running_q);
+      pass_overrun <= fft_strobe && !bist_running && (pending_q || running_q);
       if (evaluate) begin
         pending_q <= 1'b0;
       end else if (fft_strobe && !running_q && !bist_running) begin
