@@ -62,6 +62,10 @@ in 3,276 cycles. After the last RE it is low
 while the estimator and loop run, and the first RE of the next symbol can be accepted at most 160
 cycles after the last RE of the previous one.
 
+When nothing else holds it low, ``fft_ready`` is high again at the ``clk`` edge after the one that
+samples ``rlm_valid`` high, at the edge after the first one that samples ``mbist_done`` high, and at
+the second edge after a start decision that drops a pending pass, for any reason in section 3.3.
+
 ``fft_strobe`` is sampled at every ``clk`` edge, independent of the handshake. Each edge at which it
 is high counts as one strobe, and a pulse of two cycles is two strobes. The strobe of a slot is sent
 after the last RE of the slot's second TRS symbol has been transferred.
@@ -429,7 +433,8 @@ A strobe meets ingest and passes as follows.
 =================================================  =====================================================
 Strobe arrives                                     Outcome
 =================================================  =====================================================
-with no symbol or pass in progress                 start conditions checked at once
+with no symbol or pass in progress                 start conditions checked at the ``clk`` edge after
+                                                   the edge that samples the strobe
 during ingest of a symbol                          pass pending, conditions checked at the symbol end
 while a pass is pending                            ``pass_overrun`` set, strobe dropped
 during a pass, including its start cycle           ``pass_overrun`` set, strobe dropped
