@@ -2422,9 +2422,10 @@ module ancud_ce_tb;
     end
   endtask
 
-  // A strobe pulse of length cycles in the middle of a run. The read that
-  // follows at once takes STATUS two cycles after the edge that samples the
-  // pulse's first cycle, and a second read takes it 40 cycles later.
+  // A strobe pulse of length cycles in the middle of a run. A read issued
+  // two cycles ahead of the pulse takes STATUS in the cycle after the edge
+  // that samples the pulse's first cycle, and a second read takes it 40
+  // cycles later.
   task automatic strobe_during_bist(input int strobe, input int length);
     logic [31:0] data;
     logic [1:0]  resp;
@@ -2432,18 +2433,19 @@ module ancud_ce_tb;
     longint      strobe_edge;
 
     wait_axi_drive();
-    fft_strobe  = 1'b1;
-    strobe_edge = cycle + 1;
+    strobe_edge = cycle + 3;
     fork
       axi_read(ADDR_STATUS, data, resp, done, 1'b1);
       begin
+        wait_cycles(2);
+        fft_strobe = 1'b1;
         wait_cycles(length);
         fft_strobe = 1'b0;
       end
     join
-    $display("bist: strobe %0d of %0d cycles at cycle %0d during the run, STATUS %08h soon after", strobe, length,
-             strobe_edge, data);
-    check_value($sformatf("STATUS two cycles after strobe %0d during BIST", strobe), data, 32'h0000_300C);
+    $display("bist: strobe %0d of %0d cycles at cycle %0d during the run, STATUS %08h in the cycle after", strobe,
+             length, strobe_edge, data);
+    check_value($sformatf("STATUS in the cycle after strobe %0d during BIST", strobe), data, 32'h0000_300C);
     wait_cycles(40);
     read_reg(ADDR_STATUS, data);
     check_value($sformatf("STATUS 40 cycles after strobe %0d during BIST", strobe), data, 32'h0000_300C);
