@@ -156,9 +156,10 @@ DR-42 to DR-45.
      - medium
      - The window checks are repeated in the core. An access accepted there has used its macro
        before a later ``CTRL.run`` write can start a pass (section 3.4), a BIST start is refused
-       while one is in progress (DR-33), and ``fft_ready`` is low while a BIST start is decided.
+       while one is in progress (DR-33), and a symbol's first RE taken at a start's first check
+       refuses the start, while ``fft_ready`` is low from the claim to the decision (section 3.5).
      - ``test=bist`` (starts by pin and by ``MBIST_CTRL.start`` in each cycle of a table read,
-       start with REs offered). Table reads racing ``CTRL.run`` writes are not simulated, and the
+       starts with a first RE offered from q - 2 to q + 4). Table reads racing ``CTRL.run`` writes are not simulated, and the
        order of the macro access and a pass start rests on the argument of section 3.4.
    * - DR-14
      - NR sends the TRS in bursts of two slots every 10 to 80 ms. The first two symbols of a burst
@@ -518,13 +519,14 @@ The runs named above are listed below with what they check.
        and in the windows with ``CTRL.run`` clear
    * - ``test=bist``
      - starts refused while busy, a run with its results, the loss status afterwards; ``rst_n``
-       during and right after a run; starts by pin and register across a table read; a run
-       between passes with ``CTRL.run`` set and no output until the tables are back
+       during and right after a run; starts by pin and register across a table read; strobes
+       beside a start and during a run; starts by pin and register beside a symbol's first RE;
+       a run between passes with ``CTRL.run`` set and no output until the tables are back
    * - ``test=bist_fault``
      - a stuck bit in one history macro, reported over AXI with its macro index and address
    * - ``test=edges``
-     - k0 = 0 with the TRS on symbols 5 and 9, and k0 = 3 as two TRS bursts 10 ms apart, against
-       the model
+     - noise alone at the FFT port, which must give ``rlm_out_of_sync``; k0 = 0 with the TRS on
+       symbols 5 and 9, and k0 = 3 as two TRS bursts 10 ms apart, against the model
    * - ``test=doppler``
      - Doppler steps to +1.6 kHz and -1.6 kHz, DOPPLER register after each symbol, bin settling,
        loop update time, directed symbols at the quality gate and a TRS pair on 6 and 10

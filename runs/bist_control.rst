@@ -79,7 +79,7 @@ Branch coverage                     98.01%              98.01%
 Mutants caught (all, control)       90%, 80%            90%, 80%
 ==================================  ==================  ==================
 
-The seven survivors are those of ``tb/pending``. None of the drawn mutants lies in the changed
+The seven survivors were those that ``tb/pending`` listed at that commit. None of the drawn mutants lies in the changed
 lines, so each change was also undone by hand in a copy of the RTL. Without the running term of
 the pending strobe, STATUS read ``pass_busy`` in the cycle after each strobe (0x0000300D).
 Without the one of the overrun, the pulse of two cycles overran (STATUS 0x0000301C). Without the running term of the
