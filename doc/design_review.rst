@@ -154,7 +154,7 @@ DR-42 to DR-45.
        accepted. Each case puts two masters on a single-port macro or ingests a symbol during
        BIST.
      - medium
-     - The window checks are repeated in the core. An access accepted there has used its macro
+     - The window checks are made in the core. An access accepted there has used its macro
        before a later ``CTRL.run`` write can start a pass (section 3.4), a BIST start is refused
        while one is in progress (DR-33), and a symbol's first RE taken at a start's first check
        refuses the start, while ``fft_ready`` is low from the claim to the decision (section 3.5).

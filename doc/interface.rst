@@ -344,8 +344,8 @@ Index i     Macro
 
 A table access is refused with SLVERR, without a macro access and with read data 0, while
 ``CTRL.run`` is set, ``STATUS.pass_busy`` is set, BIST is running or its start is being decided,
-or the core is in reset. The check is repeated when the access reaches the core. A table write
-needs ``axi_wstrb`` = 0xF, else it gets SLVERR.
+or the core is in reset. The check is made in the core, at the ``clk`` edge that takes the access
+from the slave. A table write needs ``axi_wstrb`` = 0xF, else it gets SLVERR.
 
 * An EESM or BLER write stores the 32-bit entry in its macro. Bits 31:16 of a BLER entry are stored
   and not used.

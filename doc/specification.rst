@@ -237,8 +237,8 @@ last pass always finishes on the old tables, and a table write cannot meet a pas
 holds when ``axi_rst_n`` clears ``CTRL.run`` in the middle of a pass, because ``pass_busy`` stays
 high until that pass ends.
 
-The checks are made again in the core when the access arrives there, because the AXI read channel
-runs beside the write channel that may set ``CTRL.run``. A BIST start and a table access are ordered
+The checks are made in the core when the access arrives there, and not by the AXI slave, because the
+AXI read channel runs beside the write channel that may set ``CTRL.run``. A BIST start and a table access are ordered
 by the ``clk`` edge that samples the ``mbist_start`` transition, counted from the ``axi_clk`` edge
 of the access's last request handshake. A start sampled no later than one cycle after that edge
 wins, and the access is refused. A start sampled 2 to 6 cycles after it is refused, and a later one
