@@ -116,8 +116,8 @@ DR-42 to DR-45.
      - The history band draws about 1.6 W/mm2. Fed at one source point per bump at 50 um pitch,
        the kit's figure is a 2.7% drop, over the 2.5% limit.
      - high
-     - Each bump is modelled as the source points on the M9 straps under its 16 um pad, 1.3% on
-       the kit. The integration notes require the bump pitch and pad size.
+     - Each bump is modelled as the source points on the M9 strap under its 16 um pad
+       (specification 11.7). The integration notes require the bump pitch and pad size.
      - IR check of the first full pass (2.00% VDD, 2.32% VSS)
    * - DR-10
      - The 395 um from the clock pin to the far west registers take about 354 ps in seven RVT

@@ -495,8 +495,7 @@ Requests                                           Outcome
 =================================================  =====================================================
 Write and read of one register in one cycle        free, the read returns the old or new value
 W1C write and a setting event in one cycle         the bit stays set
-``CTRL.tables_ready`` and a BIST start in one      BIST wins, ``tables_lost`` stays set
-cycle
+``CTRL.tables_ready`` and BIST start in one cycle  BIST wins, ``tables_lost`` stays set
 Write to ``LAYOUT.k0`` while passes run            taken by the next symbol and the next pass, which
                                                    then disagree (change k0 with ``CTRL.run`` clear)
 =================================================  =====================================================
