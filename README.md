@@ -18,14 +18,24 @@ release is the commit `ebfcf0f`, tagged `release-1.0`; `git checkout release-1.0
 `make signoff THREADS=12` build it again (run K of `runs/runs.rst` rebuilt it to the final
 database and read the same power, 97.445 mW).
 
-**Release 1.1 is in progress on this branch and is not signed off.** It lowers the logic power
-at the same clock, function, ports and limits, with a goal of at most 90.0 mW on the workload
-(`signoff/ancud_ce.toml`). So far it has register clock gates in the RTL (94 gates on 6,412 of
-8,692 flops, section 8.1 of the specification, reviewed as DR-42 to DR-45), a clock tree step that
-hangs a gate in place of each leaf buffer, lower hold margins with an ECO stage for the endpoints
-still short after routing, release copies placed at their loads, and an ECO setup target of
-+5 ps. The locked bench passes on the new RTL. No run has taken the gated RTL to sign-off yet;
-`runs/power.rst` gives what the development runs measured.
+**The RTL of this branch is not signed off.** It differs from release 1.0 in two ways.
+
+* Three repairs of release 1.0's design. The SINR no longer counts the channel estimates' own
+  noise as signal, so noise alone at the FFT port now raises `rlm_out_of_sync`
+  (specification 6.3 and 6.9, `runs/sinr_noise.rst`). A strobe during a BIST run is dropped at
+  once, without a pending pass or an overrun, and a BIST start that meets a symbol's first RE is
+  refused without stalling the symbol (specification 3.1, 3.2 and 3.5, `runs/bist_control.rst`).
+  The specification, interface and integration notes were corrected beside them.
+* Release 1.1's power work, which lowers the logic power at the same clock, function, ports and
+  limits, with a goal of at most 90.0 mW on the workload (`signoff/ancud_ce.toml`): 94 register
+  clock gates on 6,412 of 8,692 flops (specification 8.1, DR-42 to DR-45), a clock tree step that
+  hangs a gate in place of each leaf buffer, lower hold margins with an ECO stage for the
+  endpoints still short after routing, release copies placed at their loads, and an ECO setup
+  target of +5 ps (`runs/power.rst`).
+
+The bench, coverage and mutants pass on this RTL. Run O, `make signoff THREADS=10` on a clean
+checkout of it, is its layout, and had not ended when this was written (`runs/runs.rst`). Run N
+took the RTL before the repairs through the same flow.
 
 ## RTL freeze
 
@@ -36,7 +46,9 @@ of the review of that change and of the bench's second-review checks (`doc/desig
 DR-14, DR-15, DR-17, DR-27 to DR-41). It has 92,789 cells after synthesis, 99.35% line and
 98.05% branch coverage with no exclusion, and CI measures both on every landing. Run I took it
 through the flow. From here on an RTL change needs a reason from a report, a review finding or a
-failing test, and is listed with it in `runs/`.
+failing test, and is listed with it in `runs/`. Since the freeze the RTL has gained release 1.1's
+clock gates (`runs/power.rst`) and the three repairs above (`runs/sinr_noise.rst`,
+`runs/bist_control.rst`).
 
 The die is fixed at 344.25 x 229.50 um (1.5:1), from run E's routed area at 53% of the core. The
 locked limits hold the die area to at most 79,010 um2, and `flow/floorplan.py` builds it. Runs E
@@ -44,21 +56,22 @@ and F have the earlier 340.20 x 226.80 um die, runs H and I the frozen one (79,0
 
 ## Targets and results
 
-The table compares each target of the specification with release 1.0's run that measured it.
-"RTL of `9889b56`" is `signoff run --only design,bench,coverage,mutants` on that commit. The
-figures of release 1.1 replace them once it is signed off.
+The table compares each target of the specification with the run that measured it. Rows measured
+on the RTL give this branch's RTL: "this RTL" is `make ci` in a rehearsal on a clean clone of
+`8dcd0a4` (`signoff run --only lock,design,bench,coverage,mutants`), whose RTL is that of run O.
+Rows of the layout give release 1.0's run J, which is what is signed off, until run O ends.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | RTL of `9889b56` |
-| Doppler step to +1.6 and -1.6 kHz | settles as the model | 23 and 27 symbols, equal to the model | RTL of `9889b56` (test=doppler) |
+| Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | this RTL |
+| Doppler step to +1.6 and -1.6 kHz | settles as the model | 23 and 27 symbols, equal to the model | this RTL (test=doppler) |
 | History read to `sinr_` port | at most 16 cycles | 14 (probe), RTL assertion holds in every run | run J, own check `latency` |
-| March C- on 22 macros | at most 3,000 cycles | 2,567 (bench), 2,569 from the AXI start | RTL of `9889b56`; run J, own check `march_cycles` |
-| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | `make bist-faults` in run J |
-| Mutants caught | 26 of 30, 14 of 20 control | 100% and 90%; survivors 102 and 103 change no output | RTL of `9889b56` (`runs/verification.rst`) |
-| Line and branch coverage | 90% each | 99.35% lines, 98.05% branches | RTL of `9889b56` |
-| Bench run time | at most twelve runs, under 40 s | ten runs, 36.7 s on a loaded machine, 2,345,868 cycles | `make mutants`, `runs/verification.rst` section 9 |
-| Synthesized cells | at most 1.5 x 100,000 | 92,789 (105,161 routed) | run J |
+| March C- on 22 macros | at most 3,000 cycles | 2,567 (bench), 2,569 from the AXI start | this RTL; run J, own check `march_cycles` |
+| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | this RTL (`make bist-faults`) |
+| Mutants caught | 26 of 30, 14 of 20 control | 93.3% and 75%; seven survivors listed in `tb/pending` | this RTL |
+| Line and branch coverage | 90% each | 99.49% lines, 98.20% branches | this RTL |
+| Bench run time | at most twelve runs, under 40 s | ten runs, 33.3 s on a loaded machine, 2,474,248 cycles | this RTL |
+| Synthesized cells | at most 1.5 x 100,000 | 92,514 (this RTL); 92,789 and 105,161 routed in run J | run O synthesis; run J |
 | Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run J, own check `outline` and sign-off goals |
 | Scan chains | 12, lengths within 5% | 12 chains of 714 to 715 flops; shift simulation of 8,775 bits passes | run J, own checks `scan_chains`, `scan_shift` |
 | Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run J, `signoff run` |
@@ -75,7 +88,6 @@ figures of release 1.1 replace them once it is signed off.
 | Power | reported | 97.4 mW | run J, `signoff run` |
 | Power, release 1.1 goal | at most 90.0 mW | not measured on the gated RTL yet | `runs/power.rst` |
 | Hold buffers, release 1.1 | at most 2,000 | 2,205 on release 1.0's RTL with the new margins | run L, `runs/power.rst` |
-| Mutants caught, release 1.1 RTL | 26 of 30, 14 of 20 control | 90% and 80%; seven survivors listed in `tb/pending` | `make mutants` on the gated RTL |
 
 ## What is closed and what is open
 
@@ -87,9 +99,18 @@ project's own checks (`tests/checks/`).
 
 Open:
 
-* Release 1.1 has not been through `make signoff`: the gated RTL has reached the global routes
-  only (run M), and the power goal, the hold-buffer goal (2,205 on run L) and the four-hour run
-  time are not shown yet.
+* This RTL has not been signed off. Run O is its `make signoff`, and had not ended when this was
+  written. The power goal, the hold-buffer goal (2,205 on run L) and the four-hour run time are
+  not shown yet.
+* On the gated RTL the enables of the split clock gates start setup repair short: in run N, whose
+  RTL lacks the repairs, the ICI pipeline gate's enable missed by 56.7 ps at the global routes
+  (TNS -0.96 ns). Its `!core_rst_n` term comes from a reset release copy through the reset
+  net's buffer chain to 50 gate copies, whose clock pins the tree reaches 85 ps before the
+  flops'. Whether the ECO closes it is not known yet.
+* A single RE's SINR still carries the noise of its own estimate below about +10 dB, so a mean
+  of `sinr_db` over REs lies far below the channel's SINR there (`runs/sinr_noise.rst`). Mutant
+  92 of the repaired RTL survives, as its term cannot act in the pipeline's fixed timing; this
+  is argued, not proven (`tb/pending`).
 * `drt::check_drc` finds markers on every routed database that the router and sign-off do not
   report (538 in run I, 479 in run L). In run L, 440 of them touch a cell pin, 406 name one net
   only and 11 lie at the checker's tile edges (`flow/marker_classes.tcl`). Sign-off's DRC passed
