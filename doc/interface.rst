@@ -126,8 +126,8 @@ holds one write and one read at a time. The write address and data may arrive in
 together, and the slave waits for both. After the address handshake ``axi_awready`` stays low, and
 after the data handshake ``axi_wready`` stays low, until the write response has been taken. After
 the read address handshake ``axi_arready`` stays low until the read data has been taken. Outside the
-resets of section 3.4 each ready is high at every other ``axi_clk`` edge, so a valid waits for its
-ready only while the slave still holds the previous access of its channel.
+resets of section 3.4 each ready is high whenever the slave holds no access of its channel, so a
+valid waits for its ready only while the previous access of its channel is in progress.
 
 A response stays valid with its data until the master takes it. The response delay is counted in
 ``axi_clk`` cycles from the last of the request handshakes of the access.
