@@ -207,7 +207,7 @@ $(FLOW_DIR)/9_2_grt_scan.odb: $(FLOW_DIR)/9_1_grt_mbist.odb $(FLOW_DIR)/grt_mode
 	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN) \
 	    $(OPENROAD) -no_splash -exit flow/grt_mode.tcl,9_2_grt_scan)
 
-$(FLOW_DIR)/drt.sig: flow/detail_route.tcl FORCE
+$(FLOW_DIR)/drt.sig: flow/detail_route.tcl flow/setup.tcl $(SDC_FILES) FORCE
 	$(call sign)
 
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_2_grt_scan.odb $(FLOW_DIR)/drt.sig
