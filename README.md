@@ -158,6 +158,7 @@ through global placement with its constraint, macro, supply, floorplan and scan 
 | `make handoff`, `make handoff-faults` | hand-off views in `build/handoff/`, each read back by its tool, and the read-back on broken views |
 | `make handoff-compare`, `make pin-order` | timing model against flat timing at a few ports, and `doc/pin_order.rst` from the final database |
 | `make unit-timing UNIT=name` | one unit synthesized and placed alone, with its worst slack |
+| `python3 model/link_levels.py` | the model's SINR and RLM outputs for one path at six SINRs (`runs/sinr_noise.rst`) |
 | `make enable-duty` | the workload run with SAIF, and the duty of every clock gate's enable (`runs/enable_duty.txt`) |
 | `make ci-flow`, `make early` | CI flow into `build/flow-ci/` and early sign-off on it |
 
