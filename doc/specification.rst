@@ -238,17 +238,17 @@ holds when ``axi_rst_n`` clears ``CTRL.run`` in the middle of a pass, because ``
 high until that pass ends.
 
 The checks are made in the core when the access arrives there, and not by the AXI slave, because the
-AXI read channel runs beside the write channel that may set ``CTRL.run``. A BIST start and a table access are ordered
-by the ``clk`` edge that samples the ``mbist_start`` transition, counted from the ``axi_clk`` edge
-of the access's last request handshake. A start sampled no later than one cycle after that edge
-wins, and the access is refused. A start sampled 2 to 6 cycles after it is refused, and a later one
-runs after the access has been answered. A write of ``MBIST_CTRL.start`` counts as a transition
-sampled at the first ``axi_clk`` edge after its own last request handshake. A strobe during the
-access can still start a pass if ``CTRL.run`` is set after the check. The access reads or writes its
-macro at the ``clk`` edge after the check, and ``CTRL.run`` changes only at ``axi_clk`` edges, which
-are at least two ``clk`` cycles apart. The earliest start decision that can see a new value of the
-run bit therefore comes one cycle after that macro access. A refused access changes nothing,
-including the coefficient staging register.
+AXI read channel runs beside the write channel that may set ``CTRL.run``. A BIST start and a table
+access are ordered by the ``clk`` edge that samples the ``mbist_start`` transition, counted from the
+``axi_clk`` edge of the access's last request handshake. A start sampled no later than one cycle
+after that edge wins, and the access is refused. A start sampled 2 to 6 cycles after it is refused,
+and a later one runs after the access has been answered. A write of ``MBIST_CTRL.start`` counts as a
+transition sampled at the first ``axi_clk`` edge after its own last request handshake. A strobe
+during the access can still start a pass if ``CTRL.run`` is set after the check. The access reads or
+writes its macro at the ``clk`` edge after the check, and ``CTRL.run`` changes only at ``axi_clk``
+edges, which are at least two ``clk`` cycles apart. The earliest start decision that can see a new
+value of the run bit therefore comes one cycle after that macro access. A refused access changes
+nothing, including the coefficient staging register.
 
 A coefficient word is 64 bits. A write to its lower half is held in a staging register and
 answered OKAY. A write to its upper half writes the upper half together with the staged lower half
