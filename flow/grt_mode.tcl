@@ -39,6 +39,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_PASS
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
     -cap_margin $::env(CAP_MARGIN)
+
+# The hold buffers cost setup on high-fanout nets such as the split gates'
+# enables and the BIST select, so setup is repaired again with every
+# violating endpoint in the repair.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
