@@ -871,7 +871,7 @@ Pass control             4      178    shadow parameters, sequencer, read addres
                                        coefficient fetch
 Coefficient table        2      129    prefetched and loaded weight words                0.02%
 Time interpolators       2      224    weight digit copies, one gate a lane              0.02%
-SINR                     8      420    pass constants and the pipeline stages            under 45%
+SINR                     10     711    pass constants, estimate noise, pipeline stages   under 45%
 EESM and RLM             9      317    pass constants, map value, accumulators, scan,    under 45%
                                        products, BLER and results
 AXI4-Lite                1      32     table read data                                   0.3%

@@ -242,3 +242,21 @@ macros) or the synthesized area.
      - not reached
      - 39,362 after the test modes; hold buffers 3,223 after the tree, 61 in the test modes,
        344 on the global routes
+   * - Run N, ``make signoff THREADS=8`` of ``c12cf61`` (gated RTL before the three repairs)
+       (``runs/gated_layout.rst``)
+     - RUNN_STAGE
+     - +5.6 placed, +0.3 after the tree, -56.7 on the global routes, -4.5 after the setup repair
+       ahead of routing
+     - -0.96 on the global routes
+     - 2.5 placed, 2.2 in ``scan`` on the global routes
+     - 0
+     - RUNN_DRC
+     - 39,950 (52%) on the global routes; 3,015 hold buffers by then
+   * - Run O, ``make signoff THREADS=10`` of ``9a11efb`` (repaired RTL) (``runs/gated_layout.rst``)
+     - RUNO_STAGE
+     - +8.2 placed, -24.7 after the tree, -87.0 in ``mbist`` after the tree
+     - RUNO_TNS
+     - 4.3 placed
+     - RUNO_OVF
+     - not reached
+     - 40,075 (52%) after the test modes

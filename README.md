@@ -27,8 +27,9 @@ database and read the same power, 97.445 mW).
   refused without stalling the symbol (specification 3.1, 3.2 and 3.5, `runs/bist_control.rst`).
   The specification, interface and integration notes were corrected beside them.
 * Release 1.1's power work, which lowers the logic power at the same clock, function, ports and
-  limits, with a goal of at most 90.0 mW on the workload (`signoff/ancud_ce.toml`): 94 register
-  clock gates on 6,412 of 8,692 flops (specification 8.1, DR-42 to DR-45), a clock tree step that
+  limits, with a goal of at most 90.0 mW on the workload (`signoff/ancud_ce.toml`): 96 register
+  clock gates on 6,715 of 9,017 flops in run O's synthesis (specification 8.1, DR-42 to DR-45), a
+  clock tree step that
   hangs a gate in place of each leaf buffer, lower hold margins with an ECO stage for the
   endpoints still short after routing, release copies placed at their loads, and an ECO setup
   target of +5 ps (`runs/power.rst`).
