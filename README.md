@@ -29,10 +29,9 @@ database and read the same power, 97.445 mW).
 * Release 1.1's power work, which lowers the logic power at the same clock, function, ports and
   limits, with a goal of at most 90.0 mW on the workload (`signoff/ancud_ce.toml`): 96 register
   clock gates on 6,715 of 9,017 flops in run O's synthesis (specification 8.1, DR-42 to DR-45), a
-  clock tree step that
-  hangs a gate in place of each leaf buffer, lower hold margins with an ECO stage for the
-  endpoints still short after routing, release copies placed at their loads, and an ECO setup
-  target of +5 ps (`runs/power.rst`).
+  clock tree step that hangs a gate in place of each leaf buffer, lower hold margins with an ECO
+  stage for the endpoints still short after routing, release copies placed at their loads, and an
+  ECO setup target of +5 ps (`runs/power.rst`).
 
 The bench, coverage and mutants pass on this RTL. Run O, `make signoff THREADS=10` on a clean
 checkout of it, is its layout, and had not ended when this was written (`runs/runs.rst`). Run N
