@@ -283,11 +283,15 @@ set hold_setup 30.0
 set planned    {}
 set refused    {}
 foreach corner {fast slow} {
+    # The path ends die with the next timing query (the setup slack below),
+    # so their pins and slacks are taken first.
+    set ends {}
     foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
                      -group_path_count 5000 -endpoint_path_count 1] {
-        set pin   [$end pin]
+        lappend ends [$end pin] [sta::time_sta_ui [$end slack]]
+    }
+    foreach {pin slack} $ends {
         set name  [get_full_name $pin]
-        set slack [sta::time_sta_ui [$end slack]]
         set count [expr {int(ceil((2.0 - $slack) / $hold_step))}]
         if {[dict exists $planned $name] && [dict get $planned $name] >= $count} {
             continue
