@@ -11,7 +11,8 @@ foreach line [split [string trim [read $handle]] "\n"] {
     if {$line eq ""} {
         continue
     }
-    lassign $line name master_name
+    # Instance names keep their backslashes, which a list read would drop.
+    lassign [regexp -all -inline {\S+} $line] name master_name
     set inst   [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
