@@ -22,17 +22,19 @@ Placement                        +5.6, hold +2.5, 50%            +8.2, hold +4.3
 Tree and its repair              +0.3, 1,137 hold buffers        -24.7, 1,369 hold buffers
 ``mbist`` after the tree         +1.7, 37 hold buffers           -87.0, 59 hold buffers
 ``scan`` after the tree          hold +0.1, 54 hold buffers      hold +0.0, 65 hold buffers
-Global routes, ``func``          -56.7 (TNS -0.96 ns), 1,640     RUNO_GRT
-                                 hold buffers, 0 overflow
-Global routes, ``mbist``         +5.1, 53 hold buffers           RUNO_GRT_MBIST
-Global routes, ``scan``          hold +2.2, 94 hold buffers      RUNO_GRT_SCAN
+Global routes, ``func``          -56.7 (TNS -0.96 ns), 1,640     -19.1 (TNS -0.11 ns), 1,770
+                                 hold buffers, 0 overflow        hold buffers, 0 overflow
+Global routes, ``mbist``         +5.1, 53 hold buffers           -39.0 before the repair, +1.6
+                                                                 after it
+Global routes, ``scan``          hold +2.2, 94 hold buffers      not finished
 Setup ahead of routing           -55.9 to -4.5 (TNS -20 ps)      not reached
-Detailed routing                 RUNN_DRT                        not reached
+Detailed routing                 0 violations, 0 antenna, 52%    not reached
 ===============================  ==============================  ==============================
 
 Run N's stages took 7 minutes for synthesis, 17 for global placement, 23 for placement, 12 for
-the tree, 29 for the test modes after it, 65 for the global routes and 36 and 31 for their test
-modes, with the machine shared with run O and the RTL work.
+the tree, 29 for the test modes after it, 65 for the global routes, 36 and 31 for their test
+modes and 57 for detailed routing (42 of them in the router, 5 hours of CPU), with the machine
+shared with run O and the RTL work. Run O's global-route stage took 90 minutes.
 
 Setup on the split gates' enables
 =================================
@@ -68,7 +70,36 @@ the FFT port on the west edge, away from the middle of the history band. The tes
 sessions on the global routes now end with a setup repair over every violating endpoint, which
 run O's sessions use.
 
+ECO on run N's routes
+=====================
+
+Run N's first ``mbist`` ECO session read setup +0.9 ps and hold -8.7 ps at SS and -12.2 ps at FF
+on the routes, and +5.1, +11.0 and -4.0 ps after the threshold swaps. Its hold-buffer plan, which
+no earlier run had needed on this block, then crashed with signal 11. On the same database and
+SPEF the plan's loop crashed at its second path end, right after the first end's ``get_property
+slack_max``, because that query frees the path ends that ``find_timing_paths`` returned. The plan
+now takes the pins and slacks first. The second session got past the plan, and
+``flow/eco_apply.tcl`` then found no instance for a name with brackets
+(``g_antenna\[1\].u_doppler_corr.partner1_q\[22\]$_SDFF_PN0_``), because reading the swap list as
+a Tcl list dropped the backslashes of the database name. It now splits the line on blanks.
+In the sessions that followed, the ECO read on the extracted routes, after the threshold swaps,
+setup +5.1 ps in ``mbist`` and ``func`` and +7,166 ps in ``scan`` (10 ns clock), hold +11.0 ps
+at SS in ``mbist`` and ``func`` and +8.4 ps in ``scan``, and hold at FF of -4.0 ps in ``mbist``
+and ``func`` and -5.5 ps in ``scan``. It planned one hold buffer at each of 5 endpoints in ``mbist``, 2 in ``scan``
+and 5 in ``func``, six pins in all and every one a scan input. The setup repair ahead of routing had therefore closed the split gates' enables, which
+the ECO's swaps could not have done. ``flow/eco_route.tcl`` inserted the six buffers and
+routed them incrementally. Its first pass left 47 violations, and the run had not finished
+routing when this was written.
+
 Not done
 ========
 
-RUNNO_TAIL
+* Run O had reached the ``scan`` session on the global routes when this was written, and the end
+  of the session stops it. No part of its layout was signed off. Its databases up to that stage are kept outside the repository, so that the next
+  ``make signoff`` of the same commit starts there.
+* Run N was a trial and is not signed off. Its RTL lacks the repairs.
+* The ``mbist`` setup of run O's BIST select and the split gates' enables rest on the new repairs
+  ahead of routing. Neither has been through routing and extraction in run O.
+* The outline check wants 53% +-0.5 of the core (76,545 um2). Run N routed at 39,951 um2 (52.2%),
+  below it. Run O had 40,799 um2 (53.3%) after the ``mbist`` session on the global routes, near the
+  upper bound, with routing and the ECO still to add.

@@ -244,19 +244,20 @@ macros) or the synthesized area.
        344 on the global routes
    * - Run N, ``make signoff THREADS=8`` of ``c12cf61`` (gated RTL before the three repairs)
        (``runs/gated_layout.rst``)
-     - RUNN_STAGE
+     - ECO: swaps in every mode, 6 hold buffers being routed; stopped with the session
      - +5.6 placed, +0.3 after the tree, -56.7 on the global routes, -4.5 after the setup repair
-       ahead of routing
+       ahead of routing, +5.1 after the ECO's swaps (extracted, ``mbist`` and ``func``)
      - -0.96 on the global routes
-     - 2.5 placed, 2.2 in ``scan`` on the global routes
+     - 2.5 placed; 11.0 / -4.0 after the ECO's swaps (extracted), before its buffers
      - 0
-     - RUNN_DRC
+     - 0 at the router after detailed routing
      - 39,950 (52%) on the global routes; 3,015 hold buffers by then
    * - Run O, ``make signoff THREADS=10`` of ``9a11efb`` (repaired RTL) (``runs/gated_layout.rst``)
-     - RUNO_STAGE
-     - +8.2 placed, -24.7 after the tree, -87.0 in ``mbist`` after the tree
-     - RUNO_TNS
+     - test-mode sessions on the global routes; stopped with the session
+     - +8.2 placed, -24.7 after the tree, -87.0 in ``mbist`` after the tree, -19.1 on the global
+       routes, +1.6 in ``mbist`` on them
+     - -0.11 on the global routes
      - 4.3 placed
-     - RUNO_OVF
+     - 0
      - not reached
      - 40,075 (52%) after the test modes

@@ -34,8 +34,9 @@ database and read the same power, 97.445 mW).
   ECO setup target of +5 ps (`runs/power.rst`).
 
 The bench, coverage and mutants pass on this RTL. Run O, `make signoff THREADS=10` on a clean
-checkout of it, is its layout, and had not ended when this was written (`runs/runs.rst`). Run N
-took the RTL before the repairs through the same flow.
+checkout of it, is its layout, and had reached the global routes when this was written
+(`runs/gated_layout.rst`). Run N took the RTL before the repairs through the same flow to the
+ECO after detailed routing.
 
 ## RTL freeze
 
@@ -99,14 +100,19 @@ project's own checks (`tests/checks/`).
 
 Open:
 
-* This RTL has not been signed off. Run O is its `make signoff`, and had not ended when this was
-  written. The power goal, the hold-buffer goal (2,205 on run L) and the four-hour run time are
-  not shown yet.
-* On the gated RTL the enables of the split clock gates start setup repair short: in run N, whose
-  RTL lacks the repairs, the ICI pipeline gate's enable missed by 56.7 ps at the global routes
-  (TNS -0.96 ns). Its `!core_rst_n` term comes from a reset release copy through the reset
-  net's buffer chain to 50 gate copies, whose clock pins the tree reaches 85 ps before the
-  flops'. Whether the ECO closes it is not known yet.
+* This RTL has not been signed off. Run O is its `make signoff`. When this was written it had
+  reached the `scan` session on the global routes, with `mbist` at +1.6 ps there, and the end of
+  the session stops it (`runs/gated_layout.rst`). The power goal, the hold-buffer goal
+  (2,205 on run L, 3,015 by the global routes in run N) and the four-hour run time are not shown
+  yet.
+* On the gated RTL, setup repair before routing left high-fanout paths short: the split ICI gate's
+  enables by 56.7 ps in run N's global routes, through the reset net's chain of repair buffers, and
+  the BIST select into the history macros' write data by 86.4 ps in run O's `mbist` session after
+  the tree, after the controller was placed toward the FFT port. The test-mode sessions and the
+  detailed-routing stage now end their repairs with every violating endpoint, which took run N's
+  func slack from -55.9 to -4.5 ps ahead of routing. Neither path has been signed off.
+* The ECO's hold-buffer plan and its swap list failed on their first use with work to do (run N)
+  and are mended; `flow/eco_route.tcl` has still inserted no buffer on this block.
 * A single RE's SINR still carries the noise of its own estimate below about +10 dB, so a mean
   of `sinr_db` over REs lies far below the channel's SINR there (`runs/sinr_noise.rst`). Mutant
   92 of the repaired RTL survives, as its term cannot act in the pipeline's fixed timing; this
