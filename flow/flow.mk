@@ -249,12 +249,19 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_1_eco_scan.odb $(FLOW_DIR)/eco.sig
 	@grep "^eco:" $(LOG_DIR)/10_eco.log
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_eco_apply)
 
-# Hold buffers listed by the three sessions, inserted and routed in one go
-$(FLOW_DIR)/eco_route.sig: flow/eco_route.tcl FORCE
-	$(call sign,THREADS=$(ECO_THREADS))
+# mbist setup repaired on the extracted wires and the hold buffers listed by
+# the three sessions inserted, then the design routed again from new global
+# routes. The thread count is pinned, as detailed routing depends on it.
+ECO_ROUTE_THREADS      := 10
+# mbist setup margin of the repair, in ps, for the change of the wires
+ECO_ROUTE_SETUP_MARGIN := 15
+
+$(FLOW_DIR)/eco_route.sig: flow/eco_route.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,THREADS=$(ECO_ROUTE_THREADS) SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN))
 
 $(FLOW_DIR)/10_3_eco_route.odb: $(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/eco_route.sig
-	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR) THREADS=$(ECO_THREADS) \
+	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR) THREADS=$(ECO_ROUTE_THREADS) \
+	    SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) \
 	    BUFFER_LISTS="$(FLOW_DIR)/10_0_eco_mbist.odb.buffers $(FLOW_DIR)/10_1_eco_scan.odb.buffers $(FLOW_DIR)/10_eco.odb.buffers" \
 	    $(OPENROAD) -no_splash -exit flow/eco_route.tcl,10_3_eco_route)
 
