@@ -265,13 +265,36 @@ $(FLOW_DIR)/10_3_eco_route.odb: $(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/eco_route.sig
 	    BUFFER_LISTS="$(FLOW_DIR)/10_0_eco_mbist.odb.buffers $(FLOW_DIR)/10_1_eco_scan.odb.buffers $(FLOW_DIR)/10_eco.odb.buffers" \
 	    $(OPENROAD) -no_splash -exit flow/eco_route.tcl,10_3_eco_route)
 
+# A second round of the sessions on the new routes, whose threshold swaps
+# need no routing. The full route of the ECO's stage also routes the clock
+# again, which moved hold at FF by a few ps at new endpoints in run O. The
+# buffers this round plans are listed in its logs and not inserted.
+$(FLOW_DIR)/10_4_0_hold_mbist.odb: $(FLOW_DIR)/10_3_eco_route.odb $(FLOW_DIR)/eco.sig
+	@mkdir -p $(REPORT_DIR)/hold
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=mbist SDC=constraints/mbist.sdc REPORT_DIR=$(REPORT_DIR)/hold \
+	    THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps BUFFERS=$@.buffers $(OPENROAD) -no_splash -exit flow/eco.tcl,10_4_0_hold_mbist)
+	@grep "^eco:" $(LOG_DIR)/10_4_0_hold_mbist.log
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_4_0_hold_mbist_apply)
+
+$(FLOW_DIR)/10_4_1_hold_scan.odb: $(FLOW_DIR)/10_4_0_hold_mbist.odb $(FLOW_DIR)/eco.sig
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=scan SDC=constraints/scan.sdc REPORT_DIR=$(REPORT_DIR)/hold \
+	    THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps BUFFERS=$@.buffers $(OPENROAD) -no_splash -exit flow/eco.tcl,10_4_1_hold_scan)
+	@grep "^eco:" $(LOG_DIR)/10_4_1_hold_scan.log
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_4_1_hold_scan_apply)
+
+$(FLOW_DIR)/10_4_hold.odb: $(FLOW_DIR)/10_4_1_hold_scan.odb $(FLOW_DIR)/eco.sig
+	$(call run,env INPUT=$< OUTPUT=$@ MODE=func SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR)/hold \
+	    THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps BUFFERS=$@.buffers $(OPENROAD) -no_splash -exit flow/eco.tcl,10_4_hold)
+	@grep "^eco:" $(LOG_DIR)/10_4_hold.log
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_4_hold_apply)
+
 # ============================================================================
 # Final database, GDS and reports
 # ============================================================================
 $(FLOW_DIR)/finish.sig: flow/finish.tcl FORCE
 	$(call sign)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_3_eco_route.odb $(FLOW_DIR)/finish.sig
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_4_hold.odb $(FLOW_DIR)/finish.sig
 	$(call run,env INPUT=$< OUTPUT=$@ DEF=$(FLOW_DIR)/final.def NETLIST=$(FLOW_DIR)/final.v \
 	    $(OPENROAD) -no_splash -exit flow/finish.tcl,11_final)
 
@@ -303,7 +326,7 @@ signoff/ancud_ce.bumps.toml: $(FLOW_DIR)/3_pdn.odb flow/bumps.py
 cts:          $(FLOW_DIR)/8_2_scan.odb
 grt:          $(FLOW_DIR)/9_grt.odb
 drt:          $(FLOW_DIR)/10_route.odb
-eco:          $(FLOW_DIR)/10_3_eco_route.odb
+eco:          $(FLOW_DIR)/10_4_hold.odb
 route:        grt drt
 final:        $(FLOW_DIR)/final.odb
 gds:          $(FLOW_DIR)/final.gds

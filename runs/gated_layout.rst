@@ -91,6 +91,60 @@ the ECO's swaps could not have done. ``flow/eco_route.tcl`` inserted the six buf
 routed them incrementally. Its first pass left 47 violations, and the run had not finished
 routing when this was written.
 
+Run O after the global routes
+=============================
+
+Run O went on in the next session from its ``scan`` session on the global routes, in the same
+build folder, with the checkout moved to the commits named below. Each stage whose scripts and
+constraints were unchanged was kept by its content signature.
+
+The ``scan`` session (``grt_mode.tcl``, 31 minutes) found 24 slew and one capacitance violation
+that only scan mode sees (up to 1,018 ps at the scan enable's loads), inserted 227 buffers for
+them and 16 more for long wires, and 68 hold buffers, and ended with hold +12.1 ps and the design
+area at 40,865 um2.
+
+The detailed-routing stage then stopped in its setup repair ahead of routing::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (66, 85) usage=65534 limit=3300
+
+The repair had started an incremental global route on the guides read with the database, and
+the router's usage count of one edge fell below zero. On those stored guides func read -101.4 ps
+at the split ICI gate's enables (``u_ici_ls.u_gate_pipeline.u_icg_leaf_592/ENA``); the same cells on
+``9_grt.odb``'s guides read +1.1 ps, and the difference is in the last nets' routes (the enable
+net's slew at the gate 146.4 ps against 54.6 ps). ``flow/detail_route.tcl`` now routes the design
+globally in its own session, with the global-route stage's options, before the repair
+(commit ``d037434``). On those routes func read -38.9 ps at 5 endpoints
+(``u_ici_ls.g_antenna[3].estimate_copy_q[2]``), and the repair (10 resizes, 2 buffers) took it to
++0.5 ps, hold +8.1 ps. Detailed routing ended with 0 violations after eight passes, 0 antenna
+violations, in 31 minutes of routing (4 h 36 min of CPU at 10 threads), peak 19.3 GB.
+
+The ECO sessions read on the extracted routes::
+
+    eco: mbist routed    setup_ss   -63.5  tns_ss   -3336.3  hold_ss   -13.6  hold_ff   -24.8
+    eco: scan  routed    setup_ss  7217.8  tns_ss       0.0  hold_ss    11.8  hold_ff   -21.9
+    eco: func  routed    setup_ss    11.5  tns_ss       0.0  hold_ss    -6.5  hold_ff   -17.8
+
+``mbist`` setup failed at the history macros of antenna 3 (``u_hist_a3_s0`` to ``s3``,
+``wd_in``), on the path from the BIST select flop through 20 repair buffers in series
+(``load_slew18555`` to ``load_slew18604``, 25 ps each) to the write-data multiplexers. On the
+routed database before the ECO it read -40.9 ps; the ECO's 476 clock cells swapped to SLVT move
+the macros' clock earlier and make it -63.5 ps. Threshold swaps cannot close it. The three
+sessions planned hold buffers at 220 endpoints (216 in ``mbist``, most of them scan inputs in
+``u_doppler_loop``, ``u_mbist`` and ``u_pass_ctrl``), and ``flow/eco_route.tcl``'s incremental
+detailed route of them stopped after four minutes::
+
+    [ERROR DRT-1231] Pin u_ici_ls.pick_sample_q\[5\]$_SDFF_PN0_/SE does not have access point
+
+on a net that the ECO had not touched.
+
+``flow/eco_route.tcl`` now repairs ``mbist`` setup on the extracted wires with a margin of 15 ps,
+inserts the planned hold buffers and one more at each scan input (whose setup has nanoseconds to
+spare), removes every detailed wire, routes the design globally again in its own session and
+routes every signal net in detail from the new guides, as the routing stage does (commit
+``7690fc9``). In run O the repair took ``mbist`` from -63.6 ps to +15.1 ps on the extracted wires
+(46 buffers, 17 resizes), 407 hold buffers went in at the 220 endpoints, and ``mbist`` read
+-9.8 ps setup and +3.6 ps hold on the new global routes, which are an estimate.
+
 Not done
 ========
 
