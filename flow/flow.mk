@@ -288,13 +288,22 @@ $(FLOW_DIR)/10_4_hold.odb: $(FLOW_DIR)/10_4_1_hold_scan.odb $(FLOW_DIR)/eco.sig
 	@grep "^eco:" $(LOG_DIR)/10_4_hold.log
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_4_hold_apply)
 
+# The second round's hold buffers, routed incrementally
+$(FLOW_DIR)/eco_hold_route.sig: flow/eco_hold_route.tcl flow/setup.tcl FORCE
+	$(call sign,THREADS=$(ECO_ROUTE_THREADS))
+
+$(FLOW_DIR)/10_5_hold_route.odb: $(FLOW_DIR)/10_4_hold.odb $(FLOW_DIR)/eco_hold_route.sig
+	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR)/hold THREADS=$(ECO_ROUTE_THREADS) \
+	    BUFFER_LISTS="$(FLOW_DIR)/10_4_0_hold_mbist.odb.buffers $(FLOW_DIR)/10_4_1_hold_scan.odb.buffers $(FLOW_DIR)/10_4_hold.odb.buffers" \
+	    $(OPENROAD) -no_splash -exit flow/eco_hold_route.tcl,10_5_hold_route)
+
 # ============================================================================
 # Final database, GDS and reports
 # ============================================================================
 $(FLOW_DIR)/finish.sig: flow/finish.tcl FORCE
 	$(call sign)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_4_hold.odb $(FLOW_DIR)/finish.sig
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_5_hold_route.odb $(FLOW_DIR)/finish.sig
 	$(call run,env INPUT=$< OUTPUT=$@ DEF=$(FLOW_DIR)/final.def NETLIST=$(FLOW_DIR)/final.v \
 	    $(OPENROAD) -no_splash -exit flow/finish.tcl,11_final)
 
@@ -326,7 +335,7 @@ signoff/ancud_ce.bumps.toml: $(FLOW_DIR)/3_pdn.odb flow/bumps.py
 cts:          $(FLOW_DIR)/8_2_scan.odb
 grt:          $(FLOW_DIR)/9_grt.odb
 drt:          $(FLOW_DIR)/10_route.odb
-eco:          $(FLOW_DIR)/10_4_hold.odb
+eco:          $(FLOW_DIR)/10_5_hold_route.odb
 route:        grt drt
 final:        $(FLOW_DIR)/final.odb
 gds:          $(FLOW_DIR)/final.gds
