@@ -6,7 +6,9 @@
 # every other cell held, and only their nets and the nets of the cells
 # beside them are routed again. An incremental route of run O's first
 # round stopped with DRT-1231 on a pin beside a new buffer, so the wires of
-# every net with a pin within 3 um of a new buffer are removed first.
+# every net with a pin within 3 um of a new buffer are removed first. A pin
+# that still has no access point stops the route; flow.mk then runs the
+# stage again with that pin's net routed anew too, as often as four times.
 
 source [file dirname [info script]]/setup.tcl
 set block  [ord::get_db_block]
@@ -107,6 +109,18 @@ foreach inst [$block getInsts] {
             }
             break
         }
+    }
+}
+# Pins that a previous try of this stage found without an access point
+# (DRT-1231): their nets are routed again as well.
+foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(RETRY_PINS)] ? $::env(RETRY_PINS) : ""}]] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        error "eco_hold_route: no pin $name"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
     }
 }
 set destroyed 0

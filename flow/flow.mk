@@ -289,13 +289,26 @@ $(FLOW_DIR)/10_4_hold.odb: $(FLOW_DIR)/10_4_1_hold_scan.odb $(FLOW_DIR)/eco.sig
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_4_hold_apply)
 
 # The second round's hold buffers, routed incrementally
-$(FLOW_DIR)/eco_hold_route.sig: flow/eco_hold_route.tcl flow/setup.tcl FORCE
+$(FLOW_DIR)/eco_hold_route.sig: flow/eco_hold_route.tcl flow/eco_hold_pins.txt flow/setup.tcl FORCE
 	$(call sign,THREADS=$(ECO_ROUTE_THREADS))
 
+# A try that stops on a pin without an access point (DRT-1231) is run again
+# with that pin's net routed anew too; any other failure ends the stage. The
+# pins found by earlier runs are in flow/eco_hold_pins.txt.
 $(FLOW_DIR)/10_5_hold_route.odb: $(FLOW_DIR)/10_4_hold.odb $(FLOW_DIR)/eco_hold_route.sig
-	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR)/hold THREADS=$(ECO_ROUTE_THREADS) \
-	    BUFFER_LISTS="$(FLOW_DIR)/10_4_0_hold_mbist.odb.buffers $(FLOW_DIR)/10_4_1_hold_scan.odb.buffers $(FLOW_DIR)/10_4_hold.odb.buffers" \
-	    $(OPENROAD) -no_splash -exit flow/eco_hold_route.tcl,10_5_hold_route)
+	@echo "flow: $(notdir $@)"
+	@pins="$$(grep -v '^#' flow/eco_hold_pins.txt)"; for try in 1 2 3 4; do \
+	    log=$(LOG_DIR)/10_5_hold_route_$$try.log; \
+	    if env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR)/hold THREADS=$(ECO_ROUTE_THREADS) RETRY_PINS="$$pins" \
+	        BUFFER_LISTS="$(FLOW_DIR)/10_4_0_hold_mbist.odb.buffers $(FLOW_DIR)/10_4_1_hold_scan.odb.buffers $(FLOW_DIR)/10_4_hold.odb.buffers" \
+	        $(OPENROAD) -no_splash -exit flow/eco_hold_route.tcl > $$log 2>&1; then \
+	        cp $$log $(LOG_DIR)/10_5_hold_route.log; exit 0; \
+	    fi; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	    if [ -z "$$pin" ]; then tail -30 $$log; exit 1; fi; \
+	    echo "flow: 10_5_hold_route try $$try stopped on $$pin without an access point"; \
+	    pins="$$pins $$pin"; \
+	done; tail -30 $$log; exit 1
 
 # ============================================================================
 # Final database, GDS and reports
