@@ -26,9 +26,15 @@ Global routes, ``func``          -56.7 (TNS -0.96 ns), 1,640     -19.1 (TNS -0.1
                                  hold buffers, 0 overflow        hold buffers, 0 overflow
 Global routes, ``mbist``         +5.1, 53 hold buffers           -39.0 before the repair, +1.6
                                                                  after it
-Global routes, ``scan``          hold +2.2, 94 hold buffers      not finished
-Setup ahead of routing           -55.9 to -4.5 (TNS -20 ps)      not reached
-Detailed routing                 0 violations, 0 antenna, 52%    not reached
+Global routes, ``scan``          hold +2.2, 94 hold buffers      hold +12.1, 68 hold buffers
+Setup ahead of routing           -55.9 to -4.5 (TNS -20 ps)      -38.9 to +0.5 (new global routes)
+Detailed routing                 0 violations, 0 antenna, 52%    0 violations, 0 antenna, 53.4%
+ECO on the routes                +5.1, hold FF -4.0 before 6      ``mbist`` -63.5 (extracted);
+                                 buffers; buffers not routed     repair, 407 hold buffers, full
+                                                                 route: setup met, hold FF -4.6
+Final database, ``signoff run``  not reached                     FAIL: hold FF -3.7 (func,
+                                                                 mbist), scan_en hold -17.5,
+                                                                 2 slew pins at 371 ps
 ===============================  ==============================  ==============================
 
 Run N's stages took 7 minutes for synthesis, 17 for global placement, 23 for placement, 12 for
@@ -145,15 +151,141 @@ routes every signal net in detail from the new guides, as the routing stage does
 (46 buffers, 17 resizes), 407 hold buffers went in at the 220 endpoints, and ``mbist`` read
 -9.8 ps setup and +3.6 ps hold on the new global routes, which are an estimate.
 
+That route gave 0 violations after six passes (28 minutes of routing, 4 h 13 min of CPU) and 0 antenna violations, with the
+design area at 40,899 um2 (53.43% of the core). Its final database met setup in every mode and
+hold at SS, and missed hold at FF (the flow's final report, extracted)::
+
+    func   hold_wns_ff_ps         -4.6
+    mbist  hold_wns_ff_ps         -4.6
+    scan   hold_wns_ff_ps         -3.1
+
+at 14 endpoints in func, none of which the first round had planned
+(``g_antenna[0].u_doppler_corr.s_carry_q[12]/SI`` the worst, then scan inputs in ``u_sinr`` and
+data inputs in ``u_pass_ctrl`` and ``u_doppler_loop``). The full route had routed the clock nets
+again too, which moved the arrivals at those registers by a few ps. A second round of the
+ECO's sessions on these routes (``10_4_*``, commit ``36f1da1``) swapped thresholds in ``mbist``
+(hold at FF -4.6 to -1.9 ps) and planned one buffer at each of 6 endpoints: two release copies'
+reset pins and a scan enable in ``scan`` (-6.2 ps), and three scan inputs and one data input.
+``flow/eco_hold_route.tcl`` inserts them with every other cell held, removes the wires of the
+1,010 nets with a pin within 3 um of a new buffer, against the DRT-1231 of the first round, and
+routes incrementally (commit ``2698881``). Its first try stopped in the third pass::
+
+    [ERROR DRT-1231] Pin u_axi_regs.aw_addr_q\[8\]$_SDFFE_PN0P_/SI does not have access point
+
+on a scan input whose net it had not touched. The stage now runs again, as often as four times,
+with such a pin's net routed anew too, and ``flow/eco_hold_pins.txt`` lists that pin from the
+start (commit ``e6f1bf2``). With it the route ended with 0 violations after six passes in
+13 minutes (1 h 49 min of CPU at 10 threads).
+
+Sign-off of run O's first final database
+========================================
+
+``make signoff`` went on from that final database (the stages before ``10_4`` of commit
+``36f1da1``): ``signoff run --record`` in all three modes, the own checks, the BIST fault runs
+and the hand-off views, in the build folder of run O (the second round above ran in a copy of
+that folder). The command's verdict lines were::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  bench        13 of 13 items passed, 105 s
+    PASS  placement    4 of 4 items passed, 109 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  coverage     3 of 3 items passed, 147 s
+    PASS  lvs          7 of 7 items passed, 498 s
+    PASS  grid         7 of 7 items passed, 1041 s
+    PASS  drc          3 of 3 items passed, 2427 s
+    PASS  mutants      2 of 2 items passed, 2450 s
+    PASS  crossings    7 of 7 items passed, 2502 s
+    PASS  rtl          6 of 6 items passed, 2543 s
+    PASS  gatesim      20 of 20 items passed, 2673 s
+    PASS  parasitics   3 of 3 items passed, 3077 s
+    FAIL  electrical   10 of 19 items passed, 3078 s
+            fail slew/func/SS: 2 pins over; worst _127618_/B1 0.371 ns (at most 0.32), _126921_/A2 0.3709 ns (at most 0.32)
+    FAIL  slack        61 of 66 items passed, 3082 s
+            fail hold/func/FF: -0.003734 ns (at least 0), u_sinr.ici_rows[81]$_SDFF_PN0_/QN to u_sinr.ici_rows[41]$_SDFF_PN0_/SI; 8 of 21324 endpoints miss, by 0.01615 ns in all
+            fail hold/mbist/FF: -0.003734 ns (at least 0), u_sinr.ici_rows[81]$_SDFF_PN0_/QN to u_sinr.ici_rows[41]$_SDFF_PN0_/SI; 8 of 21453 endpoints miss, by 0.01615 ns in all
+            fail hold/scan/SS: -0.011352 ns (at least 0), scan_en to g_antenna[1].u_doppler_corr.s_sum_q[7]$_SDFF_PN0_/SE; 22 of 30443 endpoints miss, by 0.1273 ns in all
+            fail hold/scan/FF: -0.017513 ns (at least 0), scan_en to g_antenna[1].u_doppler_corr.s_sum_q[7]$_SDFF_PN0_/SE; 30 of 30443 endpoints miss, by 0.2628 ns in all
+    PASS  corners      14 of 14 items passed, 3082 s
+    PASS  exceptions   3 of 3 items passed, 3998 s
+    PASS  constrained  26 of 26 items passed, 3998 s
+    FAIL  clocks       18 of 21 items passed, 3998 s
+            fail slew/func/TT: 60.901 ps (at most 60), g_antenna[2].u_doppler_corr.operand_a_q[10]$_SDFF_PN0_/CLK; 6 of 9017 pins over
+    PASS  sdc          29 of 29 items passed, 3999 s
+    PASS  macros       15 of 15 items passed, 4003 s
+    PASS  power        3 of 3 items passed, 4168 s
+    PASS  ir           2 of 2 items passed, 4725 s
+    PASS  routing      6 of 6 items passed, 5033 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... power_mw=88.902 period_ns=0.941 setup_slack_ns=0.008689 hold_slack_ns=-0.017513 ...
+    SIGNOFF FAIL ancud_ce (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its other figures: power 88.9 mW on the workload at TT (release 1.1's goal of at most 90.0 mW
+is among the goals that passed; 97.4 mW in release 1.0), clock power 8.4 mW, static drop 2.30%
+on VDD and 2.29% on VSS, port skew 31.9 ps on ``clk`` and 3.1 ps on ``axi_clk`` at SS, clock
+skew 69.5 ps, clock latency 279.6 ps, wire length 941,176 um. The command rewrote
+``runs/signoff.csv`` with these figures (``--record``); that file is not committed from this
+run, so it keeps the figures of release 1.0's run J, the run that signed off.
+
+The slew misses are the same on every mode and corner (the TT and FF lines are left out above):
+one net of the history read select, ``net23330``, driven by the repair buffer ``wire23342``
+(BUFx16f) to three AO221 loads beside ``u_hist_a0_s3``, whose route from the ECO's full route
+is long enough for 371 ps at its far end. The flow's ECO round counted the same two pins
+(``slew 2``) and has no step that repairs slew after routing.
+
+The hold misses of func and mbist at FF are 8 endpoints by at most 3.7 ps, most of them among
+the 6 that the second round buffers. The flow's timing read them 1.8 ps better than sign-off
+(``hold_ff -1.9`` after the swaps), so a plan that aims at +2 ps leaves too little.
+
+The scan misses are new with the gated RTL. Sign-off times ``scan_en`` from the port budget's
+reference register (``u_sinr.product_rows[10]``, clocked through the gate
+``u_sinr.u_gate_weight.u_icg_leaf_751`` at 177.9 ps at FF) to the scan enables of registers
+behind other gates (``g_antenna[1].u_doppler_corr.u_gate_pipeline.u_icg_leaf_71``, 225.2 ps),
+so the spread of the gated leaves' arrivals, 47 ps here, comes into the hold check of the port.
+The flow's scan sessions read hold +0.4 ps at SS and -6.2 ps at FF on these routes, and
+planned no buffer on the ``scan_en`` path. Why the flow and sign-off differ by 11 to 12 ps on
+it has not been found; the flow's reference pin and sign-off's are the first thing to compare.
+
+The own checks passed on this database (build paths and the lists of cells left out are cut from the lines)::
+
+    check scan_shift     PASS  12 chains, 9202 bits compared over 1516 cycles, 8990 flops; Icarus on the netlist of final.odb (362 s)
+    check reset_x        PASS  12 one-bit outputs known in each of 32 cycles after rst_n (4 cycles) and axi_rst_n (6 cycles) in 3 orders from unknown flops (45 s)
+    check clock_tree     PASS  clk 8545 sinks insertion 337.6 ps (limit 350) skew 77.6 ps; axi_clk 494 sinks insertion 292.4 ps (limit 420) skew 7.0 ps; 22 macro clock pins; SS, extracted (127 s)
+    check outline        PASS  die 344.25 x 229.50 um, 1.500:1; utilization 53.43% (cells 14657, taps 259, macros 25983 um2 over core 76545 um2, 680508 fill and 0 decap cells left out) (12 s)
+    check vt_share       PASS  SLVT 1.7% of 102279 cells (limit 25%); LVT 90467, RVT 10051, SLVT 1761 (11 s)
+    check latency        PASS  read_to_port_cycles 14 cycles (limit 16; 1 figure, 14) (318 s)
+    check march_cycles   PASS  bist_cycles 2569 cycles (limit 3000; 3 figures, 2569, 2567, 2567) (6 s)
+    check scan_chains    PASS  12 chains of 749 to 750 flops, spread 0.13%, 8990 of 8990 scan flops; 27 synchronizer flops off the chains, no chain ends on a first stage (14 s)
+    check route_layers   PASS  104695 signal and clock nets, highest metal M7; supply on M8, M9 (41 s)
+
+and the 23 BIST fault runs passed (each macro reported with its address, 2,569 cycles from the
+``MBIST_CTRL`` write to ``mbist_done``). The clock skew of 77.6 ps lies close to the limit of
+80 ps. The hand-off views were written and each was read back by its tool (GDS, LEF, the three
+Liberty models, the netlists, both SPEF files and the three SDCs: 8 read-back checks, all PASS).
+
 Not done
 ========
 
-* Run O had reached the ``scan`` session on the global routes when this was written, and the end
-  of the session stops it. No part of its layout was signed off. Its databases up to that stage are kept outside the repository, so that the next
-  ``make signoff`` of the same commit starts there.
+* Run O is not signed off. Its first final database fails ``slack`` (hold at FF in func and
+  mbist, ``scan_en`` hold in scan), ``clocks`` (clock slew at 6 gated leaves) and ``electrical``
+  (2 slew pins). The second ECO round buffers only the FF hold misses that the flow's own timing
+  saw; it does not reach the ``scan_en`` hold, the two slew pins or the clock slew, so it is not
+  expected to pass. Its ``make signoff``, in a copy of the build folder, had routed those buffers
+  with 0 violations (its first try, with the pin of the stopped try listed) and read hold at FF
+  +0.1 ps in func and mbist and -0.1 ps in scan in the flow's final report, and its
+  ``signoff run`` had not ended when this was written.
+* What the next round needs, from the misses above: the cause of the 11 to 12 ps between the
+  flow's and sign-off's hold on ``scan_en`` (the reference pin of the port budget), a slew repair
+  after routing, the clock slew of the gated leaves in ``u_doppler_corr``, and a hold plan with
+  more than +2 ps of aim, since the flow read FF hold 1.8 ps better than sign-off.
+* The ECO's full route moves the clock wires too, so every hold figure from before it is void
+  after it; it is the cause of the second round.
 * Run N was a trial and is not signed off. Its RTL lacks the repairs.
-* The ``mbist`` setup of run O's BIST select and the split gates' enables rest on the new repairs
-  ahead of routing. Neither has been through routing and extraction in run O.
-* The outline check wants 53% +-0.5 of the core (76,545 um2). Run N routed at 39,951 um2 (52.2%),
-  below it. Run O had 40,799 um2 (53.3%) after the ``mbist`` session on the global routes, near the
-  upper bound, with routing and the ECO still to add.
+* The outline check passes at 53.43% of the core against 53.5% at most, and the own clock-tree
+  check at 77.6 ps of skew against 80 ps: the next repairs have little room in either.
+* The BIST select drives the write data of 16 history macros through one flop; the repairs
+  strung 20 buffers in series on it. Its ``mbist`` setup rests on the ECO's repair, with 8.7 ps
+  of setup slack left over all modes in sign-off.

@@ -252,12 +252,16 @@ macros) or the synthesized area.
      - 0
      - 0 at the router after detailed routing
      - 39,950 (52%) on the global routes; 3,015 hold buffers by then
-   * - Run O, ``make signoff THREADS=10`` of ``9a11efb`` (repaired RTL) (``runs/gated_layout.rst``)
-     - test-mode sessions on the global routes; stopped with the session
-     - +8.2 placed, -24.7 after the tree, -87.0 in ``mbist`` after the tree, -19.1 on the global
-       routes, +1.6 in ``mbist`` on them
-     - -0.11 on the global routes
-     - 4.3 placed
+   * - Run O, ``make signoff THREADS=10`` of ``9a11efb`` (repaired RTL), continued on ``d037434``,
+       ``7690fc9`` and ``36f1da1`` (``runs/gated_layout.rst``)
+     - final database and ``signoff run`` in all modes: FAIL (slack, electrical); second ECO
+       round in a copy of the build folder
+     - +8.2 placed, -24.7 after the tree, -19.1 on the global routes, +1.6 in ``mbist`` on them,
+       +0.5 ahead of routing; ``mbist`` -63.5 after routing (extracted), +15.1 after the ECO's
+       repair; final setup met in every mode
+     - -0.11 on the global routes; 0 final
+     - 4.3 placed; final 16.2 / -4.6 (flow), sign-off -3.7 at FF in func and mbist, -17.5 in
+       scan (``scan_en``)
      - 0
-     - not reached
-     - 40,075 (52%) after the test modes
+     - 0 at the router, 0 antenna; sign-off DRC and LVS pass
+     - 40,899 (53.43%) final; 407 hold buffers in the ECO

@@ -34,9 +34,18 @@ database and read the same power, 97.445 mW).
   ECO setup target of +5 ps (`runs/power.rst`).
 
 The bench, coverage and mutants pass on this RTL. Run O, `make signoff THREADS=10` on a clean
-checkout of it, is its layout, and had reached the global routes when this was written
-(`runs/gated_layout.rst`). Run N took the RTL before the repairs through the same flow to the
-ECO after detailed routing.
+checkout of it, is its layout; it went on over two sessions while four flow fixes landed
+(`d037434`, `7690fc9`, `36f1da1`, `2698881`). Its final database routed with 0 violations at
+53.43% of the core and met setup in every mode, and every own check, the 23 BIST fault runs and
+the hand-off read-backs passed on it. `signoff run` on it gave **SIGNOFF FAIL**: 25 checks passed (DRC, LVS, routing, equivalence,
+the gate-level bench, crossings, IR drop, power and the goals among them) and `slack`, `clocks`
+and `electrical` failed, on hold at FF by 3.7 ps in `func` and `mbist` and by up to 17.5 ps from
+`scan_en` in `scan`, clock slew of 60.9 ps against 60 at 6 pins, and slew at 2 pins
+(`runs/gated_layout.rst`). A second ECO round, which buffers the FF hold misses that the flow
+saw, was being routed in a copy of the build folder when this was written. Run N took the RTL
+before the repairs through the same flow to the ECO after detailed routing.
+
+![Routed layout of run O, not signed off](runs/route_run_o.png)
 
 ## RTL freeze
 
@@ -60,35 +69,37 @@ and F have the earlier 340.20 x 226.80 um die, runs H and I the frozen one (79,0
 The table compares each target of the specification with the run that measured it. Rows measured
 on the RTL give this branch's RTL: "this RTL" is `make ci` in a rehearsal on a clean clone of
 `8dcd0a4` (`signoff run --only lock,design,bench,coverage,mutants`), whose RTL is that of run O.
-Rows of the layout give release 1.0's run J, which is what is signed off, until run O ends.
+Rows of the layout give release 1.0's run J, which is what is signed off. The last column gives
+run O's final database, the layout of this RTL, which is not signed off (`signoff run`, own checks
+and `make bist-faults` of that run, `runs/gated_layout.rst`).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | this RTL |
-| Doppler step to +1.6 and -1.6 kHz | settles as the model | 23 and 27 symbols, equal to the model | this RTL (test=doppler) |
-| History read to `sinr_` port | at most 16 cycles | 14 (probe), RTL assertion holds in every run | run J, own check `latency` |
-| March C- on 22 macros | at most 3,000 cycles | 2,567 (bench), 2,569 from the AXI start | this RTL; run J, own check `march_cycles` |
-| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | this RTL (`make bist-faults`) |
-| Mutants caught | 26 of 30, 14 of 20 control | 93.3% and 75%; seven survivors listed in `tb/pending` | this RTL |
-| Line and branch coverage | 90% each | 99.49% lines, 98.20% branches | this RTL |
-| Bench run time | at most twelve runs, under 40 s | ten runs, 33.3 s on a loaded machine, 2,474,248 cycles | this RTL |
-| Synthesized cells | at most 1.5 x 100,000 | 92,514 (this RTL); 92,789 and 105,161 routed in run J | run O synthesis; run J |
-| Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run J, own check `outline` and sign-off goals |
-| Scan chains | 12, lengths within 5% | 12 chains of 714 to 715 flops; shift simulation of 8,775 bits passes | run J, own checks `scan_chains`, `scan_shift` |
-| Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run J, `signoff run` |
-| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run J, `signoff run` |
-| Clock insertion | 350 ps (420 ps `axi_clk`) | 312.0 ps at an SRAM clock pin, 270.0 ps `axi_clk` (extracted, SS) | run J, own check `clock_tree` |
-| Clock skew | 80 ps | 60.2 ps `clk`, 12.1 ps `axi_clk` | run J, own check `clock_tree` |
-| Port skew | 47.1 ps `clk`, 94.1 ps `axi_clk` (sign-off limit) | 17.3 ps `clk`, 6.6 ps `axi_clk` (SS) | run J, `signoff run` |
-| Clock slew | 60 ps | 39.3 ps at TT | run J, `signoff run` |
-| SLVT share | at most 25% of cells | 1.3% (clock cells swapped to SLVT) | run J, own check `vt_share` |
-| Static IR drop | at most 2.5% | 2.32% VDD, 2.46% VSS | run J, `signoff run` |
-| Routing layers | signals M1 to M7, supply M8 and M9 | highest signal layer M7 | run J, own check `route_layers` |
-| DRC, LVS | clean | DRC 3 of 3 items, routing 6 of 6, LVS 7 of 7 | run J, `signoff run` |
-| Slew | 320 ps | 0 pins over, worst 309.5 ps (SS) | run J, `signoff run` |
-| Power | reported | 97.4 mW | run J, `signoff run` |
-| Power, release 1.1 goal | at most 90.0 mW | not measured on the gated RTL yet | `runs/power.rst` |
-| Hold buffers, release 1.1 | at most 2,000 | 2,205 on release 1.0's RTL with the new margins | run L, `runs/power.rst` |
+| Target | Limit | Measured | Run | Run O (not signed off) |
+|---|---|---|---|---|
+| Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | this RTL | 91,727 (`signoff run` bench) |
+| Doppler step to +1.6 and -1.6 kHz | settles as the model | 23 and 27 symbols, equal to the model | this RTL (test=doppler) | as this RTL (same RTL) |
+| History read to `sinr_` port | at most 16 cycles | 14 (probe), RTL assertion holds in every run | run J, own check `latency` | 14, own check `latency` |
+| March C- on 22 macros | at most 3,000 cycles | 2,567 (bench), 2,569 from the AXI start | this RTL; run J, own check `march_cycles` | 2,567 (bench), 2,569 from the AXI start |
+| BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | this RTL (`make bist-faults`) | 22 of 22 |
+| Mutants caught | 26 of 30, 14 of 20 control | 93.3% and 75%; seven survivors listed in `tb/pending` | this RTL | `mutants` PASS |
+| Line and branch coverage | 90% each | 99.49% lines, 98.20% branches | this RTL | `coverage` PASS |
+| Bench run time | at most twelve runs, under 40 s | ten runs, 33.3 s on a loaded machine, 2,474,248 cycles | this RTL | `bench` PASS (42 s, on a machine loaded with another run's routing) |
+| Synthesized cells | at most 1.5 x 100,000 | 92,514 (this RTL); 92,789 and 105,161 routed in run J | run O synthesis; run J | 92,362 synthesized, 102,279 routed |
+| Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run J, own check `outline` and sign-off goals | 344.25 x 229.50 um, 53.43% |
+| Scan chains | 12, lengths within 5% | 12 chains of 714 to 715 flops; shift simulation of 8,775 bits passes | run J, own checks `scan_chains`, `scan_shift` | 12 chains of 749 to 750 flops; shift of 9,202 bits passes |
+| Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run J, `signoff run` | +8.7 ps |
+| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run J, `signoff run` | **-3.7 ps (FF, func and mbist); -17.5 ps from `scan_en` (FF, scan)** |
+| Clock insertion | 350 ps (420 ps `axi_clk`) | 312.0 ps at an SRAM clock pin, 270.0 ps `axi_clk` (extracted, SS) | run J, own check `clock_tree` | 337.6 ps, 292.4 ps `axi_clk` (own check) |
+| Clock skew | 80 ps | 60.2 ps `clk`, 12.1 ps `axi_clk` | run J, own check `clock_tree` | 77.6 ps `clk`, 7.0 ps `axi_clk` (own check); 69.5 ps in `signoff run` |
+| Port skew | 47.1 ps `clk`, 94.1 ps `axi_clk` (sign-off limit) | 17.3 ps `clk`, 6.6 ps `axi_clk` (SS) | run J, `signoff run` | 31.9 ps `clk`, 3.1 ps `axi_clk` (SS) |
+| Clock slew | 60 ps | 39.3 ps at TT | run J, `signoff run` | **60.9 ps at TT, 6 pins over** |
+| SLVT share | at most 25% of cells | 1.3% (clock cells swapped to SLVT) | run J, own check `vt_share` | 1.7% |
+| Static IR drop | at most 2.5% | 2.32% VDD, 2.46% VSS | run J, `signoff run` | 2.30% VDD, 2.29% VSS |
+| Routing layers | signals M1 to M7, supply M8 and M9 | highest signal layer M7 | run J, own check `route_layers` | M7 |
+| DRC, LVS | clean | DRC 3 of 3 items, routing 6 of 6, LVS 7 of 7 | run J, `signoff run` | DRC 3 of 3, routing 6 of 6, LVS 7 of 7 |
+| Slew | 320 ps | 0 pins over, worst 309.5 ps (SS) | run J, `signoff run` | **2 pins over, 371 ps (SS)** |
+| Power | reported | 97.4 mW | run J, `signoff run` | 88.9 mW |
+| Power, release 1.1 goal | at most 90.0 mW | 97.4 mW on release 1.0's RTL | run J, `runs/power.rst` | 88.9 mW (goal passed in `signoff run`) |
+| Hold buffers, release 1.1 | at most 2,000 | 2,205 on release 1.0's RTL with the new margins | run L, `runs/power.rst` | not counted; the ECO added 407 |
 
 ## What is closed and what is open
 
@@ -100,19 +111,28 @@ project's own checks (`tests/checks/`).
 
 Open:
 
-* This RTL has not been signed off. Run O is its `make signoff`. When this was written it had
-  reached the `scan` session on the global routes, with `mbist` at +1.6 ps there, and the end of
-  the session stops it (`runs/gated_layout.rst`). The power goal, the hold-buffer goal
-  (2,205 on run L, 3,015 by the global routes in run N) and the four-hour run time are not shown
-  yet.
-* On the gated RTL, setup repair before routing left high-fanout paths short: the split ICI gate's
-  enables by 56.7 ps in run N's global routes, through the reset net's chain of repair buffers, and
-  the BIST select into the history macros' write data by 86.4 ps in run O's `mbist` session after
-  the tree, after the controller was placed toward the FFT port. The test-mode sessions and the
-  detailed-routing stage now end their repairs with every violating endpoint, which took run N's
-  func slack from -55.9 to -4.5 ps ahead of routing. Neither path has been signed off.
-* The ECO's hold-buffer plan and its swap list failed on their first use with work to do (run N)
-  and are mended; `flow/eco_route.tcl` has still inserted no buffer on this block.
+* This RTL has not been signed off. Run O's final database fails `signoff run` in `slack`,
+  `electrical` and `clocks` (`runs/gated_layout.rst`):
+  * hold at FF, -3.7 ps at 8 endpoints in `func` and `mbist`, which the flow read 1.8 ps better;
+  * hold of `scan_en` into the scan enables of gated registers, -11.4 ps at SS and -17.5 ps at FF
+    on up to 30 endpoints. Sign-off times the port from the budget's reference register, and the
+    gated leaves' arrivals spread 47 ps about it; the flow's scan sessions read it 11 to 12 ps
+    better and buffered nothing on it, and why they differ is not found;
+  * slew at 2 pins of one history read-select net, 371 ps against 320, after the ECO's full
+    route; the flow has no slew repair after routing;
+  * clock slew at 6 register clock pins behind gates in `u_doppler_corr`, 60.9 ps at TT against 60.
+  The flow's stages after the global routes changed in this run: the setup repair ahead of
+  detailed routing now starts from a global route of its own session (an incremental route from
+  the stored guides stopped with GRT-0228), the ECO stage repairs `mbist` setup on the extracted
+  wires and routes the design again in full (the BIST select's 20 buffers in series into the
+  history macros of antenna 3 missed by 63.6 ps after routing, and an incremental route of 220
+  hold buffers stopped with DRT-1231), and a second ECO round swaps thresholds and routes its few
+  hold buffers incrementally, running again when a pin has no access point. Run O's power,
+  88.9 mW, meets the release 1.1 goal of 90.0 mW on a layout that is not signed off. The
+  hold-buffer goal (2,205 on run L; run O's ECO alone added 407) and the four-hour run time are
+  not met; run O's stages took about eight hours over two sessions, failed tries included.
+* Run O's clock skew, 77.6 ps in the own check against 80 ps, and its utilization, 53.43%
+  against 53.5% at most, leave little room for the next round of repairs.
 * A single RE's SINR still carries the noise of its own estimate below about +10 dB, so a mean
   of `sinr_db` over REs lies far below the channel's SINR there (`runs/sinr_noise.rst`). Mutant
   92 of the repaired RTL survives, as its term cannot act in the pipeline's fixed timing; this
@@ -126,9 +146,6 @@ Open:
   +7.1 ps on release 1.0's RTL).
 * The history read nets are closed by repeaters on the global routes. Fencing their loads beside
   the macros made placed timing worse and was removed (`runs/read_placement.rst`).
-* The ECO's hold buffers are inserted and routed by `flow/eco_route.tcl`. `insert_buffer` crashed
-  in release 1.0 because no instance name was given; with names it works on a small routed block,
-  but on this block the stage has run only with an empty list, since run L needed no buffer.
 * The SRAM macros have a typical timing view only, so the sign-off timing of paths through them and
   the hand-off timing models are estimates at SS and FF.
 * DR-16 (pilot sequence origin) and DR-40 (history kept across a cell change, a rule for the
