@@ -34,16 +34,19 @@ database and read the same power, 97.445 mW).
   ECO setup target of +5 ps (`runs/power.rst`).
 
 The bench, coverage and mutants pass on this RTL. Run O, `make signoff THREADS=10` on a clean
-checkout of it, is its layout; it went on over two sessions while four flow fixes landed
-(`d037434`, `7690fc9`, `36f1da1`, `2698881`). Its final database routed with 0 violations at
-53.43% of the core and met setup in every mode, and every own check, the 23 BIST fault runs and
-the hand-off read-backs passed on it. `signoff run` on it gave **SIGNOFF FAIL**: 25 checks passed (DRC, LVS, routing, equivalence,
-the gate-level bench, crossings, IR drop, power and the goals among them) and `slack`, `clocks`
-and `electrical` failed, on hold at FF by 3.7 ps in `func` and `mbist` and by up to 17.5 ps from
-`scan_en` in `scan`, clock slew of 60.9 ps against 60 at 6 pins, and slew at 2 pins
-(`runs/gated_layout.rst`). A second ECO round, which buffers the FF hold misses that the flow
-saw, was being routed in a copy of the build folder when this was written. Run N took the RTL
-before the repairs through the same flow to the ECO after detailed routing.
+checkout of it, is its layout. It went on over two sessions while the flow's stages after the
+global routes were mended (`d037434`, `7690fc9`, `36f1da1`, `2698881`, `e6f1bf2`). The final
+database of its first ECO round (built by the stages of `36f1da1` before `10_4`) routed with 0
+violations at 53.43% of the core and met setup in every mode, and every own check, the 23 BIST
+fault runs and the hand-off read-backs passed on it. `signoff run` on it gave **SIGNOFF FAIL**:
+25 checks passed (DRC, LVS, routing, equivalence, the gate-level bench, crossings, IR drop,
+power and the goals among them) and `slack`, `clocks` and `electrical` failed, on hold at FF by
+3.7 ps in `func` and `mbist` and by up to 17.5 ps from `scan_en` in `scan`, clock slew of
+60.9 ps against 60 at 6 pins, and slew at 2 pins (`runs/gated_layout.rst`). The flow's second
+ECO round, which buffers the FF hold misses that the flow saw, routed in a copy of the build
+folder; its `signoff run` had not ended when this was written, and it does not address the
+other misses. Run N took the RTL before the repairs through the same flow to the ECO after
+detailed routing.
 
 ![Routed layout of run O, not signed off](runs/route_run_o.png)
 
