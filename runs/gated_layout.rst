@@ -247,7 +247,13 @@ behind other gates (``g_antenna[1].u_doppler_corr.u_gate_pipeline.u_icg_leaf_71`
 so the spread of the gated leaves' arrivals, 47 ps here, comes into the hold check of the port.
 The flow's scan sessions read hold +0.4 ps at SS and -6.2 ps at FF on these routes, and
 planned no buffer on the ``scan_en`` path. Why the flow and sign-off differ by 11 to 12 ps on
-it has not been found; the flow's reference pin and sign-off's are the first thing to compare.
+it has not been found. A probe on the final database with the flow's scan view (``setup.tcl``,
+``open_clock_gates``, the final SPEF at both corners) shows that the reference register is not
+sign-off's: with the SDC read before the parasitics, as ``flow/eco.tcl`` reads it, the budget
+counts from ``g_antenna[2].u_doppler_corr.square_sum_q[10]`` (worst hold at FF -6.2 ps), and with
+the parasitics first from ``g_lane[0].u_time_interp.saved_rows[12]`` (-3.7 ps). The register is
+picked from the arrivals at the time the SDC is read, so the flow's sessions and sign-off time
+``scan_en`` from different registers; that is the first lead, not a finding.
 
 The own checks passed on this database (build paths and the lists of cells left out are cut from the lines)::
 
