@@ -279,10 +279,21 @@ Not done
   mbist, ``scan_en`` hold in scan), ``clocks`` (clock slew at 6 gated leaves) and ``electrical``
   (2 slew pins). The second ECO round buffers only the FF hold misses that the flow's own timing
   saw; it does not reach the ``scan_en`` hold, the two slew pins or the clock slew, so it is not
-  expected to pass. Its ``make signoff``, in a copy of the build folder, had routed those buffers
+  expected to pass. Its ``make signoff``, in a copy of the build folder, routed those buffers
   with 0 violations (its first try, with the pin of the stopped try listed) and read hold at FF
-  +0.1 ps in func and mbist and -0.1 ps in scan in the flow's final report, and its
-  ``signoff run`` had not ended when this was written.
+  +0.1 ps in func and mbist and -0.1 ps in scan in the flow's final report. Its ``signoff run``
+  had reached these lines when this was written::
+
+      PASS  drc          3 of 3 items passed, 2174 s
+      PASS  gatesim      20 of 20 items passed, 2435 s
+      FAIL  electrical   10 of 19 items passed, 2969 s
+              fail slew/func/SS: 2 pins over; worst _127618_/B1 0.3709 ns (at most 0.32), _126921_/A2 0.3708 ns (at most 0.32)
+      FAIL  slack        63 of 66 items passed, 2970 s
+              fail hold/scan/SS: -0.013879 ns (at least 0), scan_en to g_antenna[1].u_doppler_corr.s_sum_q[7]$_SDFF_PN0_/SE; 22 of 30443 endpoints miss, by 0.142 ns in all
+              fail hold/scan/FF: -0.020013 ns (at least 0), scan_en to g_antenna[1].u_doppler_corr.s_sum_q[7]$_SDFF_PN0_/SE; 22 of 30443 endpoints miss, by 0.2549 ns in all
+
+  so the second round closed hold in func and mbist, and the ``scan_en`` hold (now -20.0 ps at
+  FF) and the two slew pins stay. The rest of that run was not recorded.
 * What the next round needs, from the misses above: the cause of the 11 to 12 ps between the
   flow's and sign-off's hold on ``scan_en`` (the reference pin of the port budget), a slew repair
   after routing, the clock slew of the gated leaves in ``u_doppler_corr``, and a hold plan with

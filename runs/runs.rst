@@ -254,8 +254,9 @@ macros) or the synthesized area.
      - 39,950 (52%) on the global routes; 3,015 hold buffers by then
    * - Run O, ``make signoff THREADS=10`` of ``9a11efb`` (repaired RTL), continued on ``d037434``,
        ``7690fc9`` and ``36f1da1`` (``runs/gated_layout.rst``)
-     - final database and ``signoff run`` in all modes: FAIL (slack, electrical); second ECO
-       round in a copy of the build folder
+     - final database and ``signoff run`` in all modes: FAIL (slack, clocks, electrical); second
+       ECO round in a copy of the build folder: hold in func and mbist passes, ``scan_en`` hold
+       and 2 slew pins fail
      - +8.2 placed, -24.7 after the tree, -19.1 on the global routes, +1.6 in ``mbist`` on them,
        +0.5 ahead of routing; ``mbist`` -63.5 after routing (extracted), +15.1 after the ECO's
        repair; final setup met in every mode

@@ -44,8 +44,9 @@ power and the goals among them) and `slack`, `clocks` and `electrical` failed, o
 3.7 ps in `func` and `mbist` and by up to 17.5 ps from `scan_en` in `scan`, clock slew of
 60.9 ps against 60 at 6 pins, and slew at 2 pins (`runs/gated_layout.rst`). The flow's second
 ECO round, which buffers the FF hold misses that the flow saw, routed in a copy of the build
-folder; its `signoff run` had not ended when this was written, and it does not address the
-other misses. Run N took the RTL before the repairs through the same flow to the ECO after
+folder, and its `signoff run` then passed hold in `func` and `mbist` (`slack` 63 of 66 items)
+and failed `scan_en` hold (-20.0 ps at FF) and the same two slew pins; the rest of that run had
+not ended when this was written. Run N took the RTL before the repairs through the same flow to the ECO after
 detailed routing.
 
 ![Routed layout of run O, not signed off](runs/route_run_o.png)
@@ -117,6 +118,7 @@ Open:
 * This RTL has not been signed off. Run O's final database fails `signoff run` in `slack`,
   `electrical` and `clocks` (`runs/gated_layout.rst`):
   * hold at FF, -3.7 ps at 8 endpoints in `func` and `mbist`, which the flow read 1.8 ps better;
+    the second ECO round's buffers closed it in sign-off;
   * hold of `scan_en` into the scan enables of gated registers, -11.4 ps at SS and -17.5 ps at FF
     on up to 30 endpoints. Sign-off times the port from the budget's reference register, and the
     gated leaves' arrivals spread 47 ps about it; the flow's scan sessions read it 11 to 12 ps
