@@ -91,7 +91,7 @@ and `make bist-faults` of that run, `runs/gated_layout.rst`).
 | Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run J, own check `outline` and sign-off goals | 344.25 x 229.50 um, 53.43% |
 | Scan chains | 12, lengths within 5% | 12 chains of 714 to 715 flops; shift simulation of 8,775 bits passes | run J, own checks `scan_chains`, `scan_shift` | 12 chains of 749 to 750 flops; shift of 9,202 bits passes |
 | Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run J, `signoff run` | +8.7 ps |
-| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run J, `signoff run` | **-3.7 ps (FF, func and mbist); -17.5 ps from `scan_en` (FF, scan)** |
+| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run J, `signoff run` | **-3.7 ps (FF, func and mbist); -17.5 ps from `scan_en` (FF, scan)**; after the second ECO round func and mbist pass, `scan_en` -20.0 ps |
 | Clock insertion | 350 ps (420 ps `axi_clk`) | 312.0 ps at an SRAM clock pin, 270.0 ps `axi_clk` (extracted, SS) | run J, own check `clock_tree` | 337.6 ps, 292.4 ps `axi_clk` (own check) |
 | Clock skew | 80 ps | 60.2 ps `clk`, 12.1 ps `axi_clk` | run J, own check `clock_tree` | 77.6 ps `clk`, 7.0 ps `axi_clk` (own check); 69.5 ps in `signoff run` |
 | Port skew | 47.1 ps `clk`, 94.1 ps `axi_clk` (sign-off limit) | 17.3 ps `clk`, 6.6 ps `axi_clk` (SS) | run J, `signoff run` | 31.9 ps `clk`, 3.1 ps `axi_clk` (SS) |
