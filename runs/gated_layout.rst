@@ -180,8 +180,7 @@ start (commit ``e6f1bf2``). With it the route ended with 0 violations after six 
 Sign-off of run O's first final database
 ========================================
 
-``make signoff`` went on from that final database (the stages before ``10_4`` of commit
-``36f1da1``): ``signoff run --record`` in all three modes, the own checks, the BIST fault runs
+``make signoff`` went on from that final database (the flow of commit ``7690fc9``): ``signoff run --record`` in all three modes, the own checks, the BIST fault runs
 and the hand-off views, in the build folder of run O (the second round above ran in a copy of
 that folder). The command's verdict lines were::
 

@@ -36,7 +36,7 @@ database and read the same power, 97.445 mW).
 The bench, coverage and mutants pass on this RTL. Run O, `make signoff THREADS=10` on a clean
 checkout of it, is its layout. It went on over two sessions while the flow's stages after the
 global routes were mended (`d037434`, `7690fc9`, `36f1da1`, `2698881`, `e6f1bf2`). The final
-database of its first ECO round (built by the stages of `36f1da1` before `10_4`) routed with 0
+database of its first ECO round (built by the flow of `7690fc9`) routed with 0
 violations at 53.43% of the core and met setup in every mode, and every own check, the 23 BIST
 fault runs and the hand-off read-backs passed on it. `signoff run` on it gave **SIGNOFF FAIL**:
 25 checks passed (DRC, LVS, routing, equivalence, the gate-level bench, crossings, IR drop,
