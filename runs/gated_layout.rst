@@ -291,8 +291,12 @@ Not done
               fail hold/scan/SS: -0.013879 ns (at least 0), scan_en to g_antenna[1].u_doppler_corr.s_sum_q[7]$_SDFF_PN0_/SE; 22 of 30443 endpoints miss, by 0.142 ns in all
               fail hold/scan/FF: -0.020013 ns (at least 0), scan_en to g_antenna[1].u_doppler_corr.s_sum_q[7]$_SDFF_PN0_/SE; 22 of 30443 endpoints miss, by 0.2549 ns in all
 
+      FAIL  clocks       18 of 21 items passed, 3720 s
+              fail slew/func/TT: 60.902 ps (at most 60), g_antenna[2].u_doppler_corr.operand_a_q[10]$_SDFF_PN0_/CLK; 6 of 9017 pins over
+
   so the second round closed hold in func and mbist, and the ``scan_en`` hold (now -20.0 ps at
-  FF) and the two slew pins stay. The rest of that run was not recorded.
+  FF), the two slew pins and the clock slew stay. The checks after ``clocks`` had not ended
+  when this was written and are not recorded.
 * What the next round needs, from the misses above: the cause of the 11 to 12 ps between the
   flow's and sign-off's hold on ``scan_en`` (the reference pin of the port budget), a slew repair
   after routing, the clock slew of the gated leaves in ``u_doppler_corr``, and a hold plan with

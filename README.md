@@ -45,8 +45,8 @@ power and the goals among them) and `slack`, `clocks` and `electrical` failed, o
 60.9 ps against 60 at 6 pins, and slew at 2 pins (`runs/gated_layout.rst`). The flow's second
 ECO round, which buffers the FF hold misses that the flow saw, routed in a copy of the build
 folder, and its `signoff run` then passed hold in `func` and `mbist` (`slack` 63 of 66 items)
-and failed `scan_en` hold (-20.0 ps at FF) and the same two slew pins; the rest of that run had
-not ended when this was written. Run N took the RTL before the repairs through the same flow to the ECO after
+and failed `scan_en` hold (-20.0 ps at FF), the same two slew pins and the same clock slew; its
+last checks had not ended when this was written. Run N took the RTL before the repairs through the same flow to the ECO after
 detailed routing.
 
 ![Routed layout of run O, not signed off](runs/route_run_o.png)
