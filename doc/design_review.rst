@@ -157,7 +157,8 @@ DR-42 to DR-45.
      - The window checks are made in the core. An access accepted there has used its macro
        before a later ``CTRL.run`` write can start a pass (section 3.4), a BIST start is refused
        while one is in progress (DR-33), and a symbol's first RE taken at a start's first check
-       refuses the start, while ``fft_ready`` is low from the claim to the decision (section 3.5).
+       refuses the start, while ``fft_ready`` is low from the claim to the edge after the
+       decision (section 3.5).
      - ``test=bist`` (starts by pin and by ``MBIST_CTRL.start`` in each cycle of a table read,
        starts with a first RE offered from q - 2 to q + 4). Table reads racing ``CTRL.run`` writes are not simulated, and the
        order of the macro access and a pass start rests on the argument of section 3.4.

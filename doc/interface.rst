@@ -63,8 +63,9 @@ while the estimator and loop run, and the first RE of the next symbol can be acc
 cycles after the last RE of the previous one.
 
 When nothing else holds it low, ``fft_ready`` is high again at the ``clk`` edge after the one that
-samples ``rlm_valid`` high, at the edge after the first one that samples ``mbist_done`` high, and at
-the second edge after a start decision that drops a pending pass, for any reason in section 3.3.
+samples ``rlm_valid`` high, at the edge after the first one that samples ``mbist_done`` high, at
+the second edge after a start decision that refuses a claimed BIST start (q + 4, section 3.2), and
+at the second edge after a start decision that drops a pending pass, for any reason in section 3.3.
 
 ``fft_strobe`` is sampled at every ``clk`` edge, independent of the handshake. Each edge at which it
 is high counts as one strobe, and a pulse of two cycles is two strobes. The strobe of a slot is sent
@@ -396,8 +397,9 @@ Coefficient writes to +0 and +4                    +4 writes the value staged la
 
 BIST and the datapath share the macros through the collars. Edge q is the first ``clk`` edge that
 samples ``mbist_start`` high, or for ``MBIST_CTRL.start`` the second ``clk`` edge after the write's
-last request handshake. The start is claimed at q + 1 and accepted or refused at q + 2, and
-``fft_ready`` is low from the claim until the start is refused or the run ends.
+last request handshake. The start is claimed at q + 1 and accepted or refused at q + 2.
+A claim holds ``fft_ready`` low at edges q + 2 and q + 3. After a refusal it is high again at
+q + 4, and after an accepted start it stays low until the run ends (section 1.2).
 
 =================================================  =====================================================
 Requests                                           Outcome

@@ -278,7 +278,9 @@ edge after the last request handshake of the write and follows the same steps.
 
 A start and a symbol's first RE therefore never enter one decision. A first RE transferred at or
 before the claim edge refuses the start, and ``fft_ready`` stays high to the last RE of the symbol.
-A later first RE waits until the claim is refused or the run has ended. A strobe that arrives
+A later first RE waits for ``fft_ready``. It is low at edges q + 2 and q + 3, high again at
+q + 4 after a refusal, and after an accepted start high at the edge after the first one that
+samples ``mbist_done`` high (*Ancud-CE Interface* section 1.2). A strobe that arrives
 during the claim makes its pass pending, and if the start is accepted, the check at the next edge
 drops that pass. Strobes sampled after that, up to the edge at which ``mbist_done`` rises, are
 strobes during the run (section 3.2).
