@@ -1,9 +1,12 @@
 # ============================================================================
-# eco_hold_route.tcl : the second round's hold buffers, routed incrementally
+# eco_hold_route.tcl : hold and slew buffers of a late ECO round, routed
+# incrementally
 # ============================================================================
-# The second round of the ECO sessions runs on the routes of the ECO's full
-# route and plans buffers at a few endpoints only. They are inserted with
-# every other cell held, and only their nets and the nets of the cells
+# The second and last rounds of the ECO sessions run on the routes of the
+# ECO's full route and plan buffers at a few pins only: hold buffers in
+# front of a pin, and slew buffers that split a net halfway between its
+# driver and its loads (SPLITS, from flow/eco_final.tcl). They are inserted
+# with every other cell held, and only their nets and the nets of the cells
 # beside them are routed again. An incremental route of run O's first
 # round stopped with DRT-1231 on a pin beside a new buffer, so the wires of
 # every net with a pin within 3 um of a new buffer are removed first. A pin
@@ -38,7 +41,24 @@ foreach path $::env(BUFFER_LISTS) {
 }
 puts "eco_hold_route: [dict size $planned] endpoints to buffer"
 
-if {[dict size $planned] == 0} {
+# Nets to split, one name a line, as the database names them
+set splits {}
+foreach path [expr {[info exists ::env(SPLITS)] ? $::env(SPLITS) : ""}] {
+    set handle [open $path]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        if {[llength [regexp -all -inline {\S+} $line]] != 1} {
+            error "eco_hold_route: unparsed line in $path: $line"
+        }
+        dict set splits [string trim $line] 1
+    }
+    close $handle
+}
+puts "eco_hold_route: [dict size $splits] nets to split"
+
+if {[dict size $planned] == 0 && [dict size $splits] == 0} {
     write_db $::env(OUTPUT)
     exit
 }
@@ -83,6 +103,47 @@ dict for {name count} $planned {
     }
 }
 puts "eco_hold_route: $inserted hold buffers inserted"
+
+# A slew buffer halfway between the driver and the centre of the loads
+# drives every load, so each half of the wire carries about a quarter of
+# the whole wire's RC delay. It is the driver's own cell where the driver
+# is a buffer, so that it drives the loads as strongly, and a BUFx4f after
+# a logic cell.
+foreach name [dict keys $splits] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_hold_route: no net $name"
+    }
+    set driver ""
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {[$iterm isOutputSignal]} {
+            set driver [list $x $y]
+            set split_cell [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $split_cell]} {
+                set split_cell BUFx4f_ASAP7_75t_R
+            }
+        } else {
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr count
+        }
+    }
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    if {$driver eq "" || $count == 0 || [llength $loads] != $count} {
+        error "eco_hold_route: net $name has no driver or its $count loads are not found in the timing graph"
+    }
+    set location [list [expr {([lindex $driver 0] + $sx / $count) / 2.0 / $micron}] \
+                       [expr {([lindex $driver 1] + $sy / $count) / 2.0 / $micron}]]
+    insert_buffer -net $name -load_pins $loads -buffer_cell $split_cell \
+        -location $location -buffer_name eco_slew -net_name eco_slew_net
+    puts [format "eco_hold_route: net %s split by a %s at (%.1f, %.1f) um for %d loads" $name $split_cell {*}$location $count]
+}
 global_connect
 
 detailed_placement

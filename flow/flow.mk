@@ -295,20 +295,68 @@ $(FLOW_DIR)/eco_hold_route.sig: flow/eco_hold_route.tcl flow/eco_hold_pins.txt f
 # A try that stops on a pin without an access point (DRT-1231) is run again
 # with that pin's net routed anew too; any other failure ends the stage. The
 # pins found by earlier runs are in flow/eco_hold_pins.txt.
-$(FLOW_DIR)/10_5_hold_route.odb: $(FLOW_DIR)/10_4_hold.odb $(FLOW_DIR)/eco_hold_route.sig
+# $(call hold_route,stage,report folder,buffer lists,split lists)
+define hold_route
 	@echo "flow: $(notdir $@)"
 	@pins="$$(grep -v '^#' flow/eco_hold_pins.txt)"; for try in 1 2 3 4; do \
-	    log=$(LOG_DIR)/10_5_hold_route_$$try.log; \
-	    if env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR)/hold THREADS=$(ECO_ROUTE_THREADS) RETRY_PINS="$$pins" \
-	        BUFFER_LISTS="$(FLOW_DIR)/10_4_0_hold_mbist.odb.buffers $(FLOW_DIR)/10_4_1_hold_scan.odb.buffers $(FLOW_DIR)/10_4_hold.odb.buffers" \
+	    log=$(LOG_DIR)/$(1)_$$try.log; \
+	    if env INPUT=$< OUTPUT=$@ REPORT_DIR=$(2) THREADS=$(ECO_ROUTE_THREADS) RETRY_PINS="$$pins" \
+	        BUFFER_LISTS="$(3)" SPLITS="$(4)" \
 	        $(OPENROAD) -no_splash -exit flow/eco_hold_route.tcl > $$log 2>&1; then \
-	        cp $$log $(LOG_DIR)/10_5_hold_route.log; exit 0; \
+	        cp $$log $(LOG_DIR)/$(1).log; exit 0; \
 	    fi; \
 	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
 	    if [ -z "$$pin" ]; then tail -30 $$log; exit 1; fi; \
-	    echo "flow: 10_5_hold_route try $$try stopped on $$pin without an access point"; \
+	    echo "flow: $(1) try $$try stopped on $$pin without an access point"; \
 	    pins="$$pins $$pin"; \
 	done; tail -30 $$log; exit 1
+endef
+
+$(FLOW_DIR)/10_5_hold_route.odb: $(FLOW_DIR)/10_4_hold.odb $(FLOW_DIR)/eco_hold_route.sig
+	$(call hold_route,10_5_hold_route,$(REPORT_DIR)/hold,$(FLOW_DIR)/10_4_0_hold_mbist.odb.buffers $(FLOW_DIR)/10_4_1_hold_scan.odb.buffers $(FLOW_DIR)/10_4_hold.odb.buffers,)
+
+# ============================================================================
+# Last ECO round, timed as sign-off reads the block
+# ============================================================================
+# Sign-off found three misses on run O's final database that the earlier
+# sessions could not see: the clock slew at TT, which they do not time;
+# scan_en hold into registers behind the 476 clock gates that
+# open_clock_gates in flow/setup.tcl leaves closed; and the slew of nets
+# that the ECO's full route led long ways on M2 and M3. A TT session swaps
+# clock gates to a faster threshold, three mode sessions plan hold and slew
+# buffers with every gate open and the SDC read after the parasitics, and
+# the buffers are routed incrementally. The gate fix stays out of
+# flow/setup.tcl, whose change would start every stage from placement again.
+# Clock slew aimed for at TT, in ps, against sign-off's 60 ps
+CLOCK_SLEW_TARGET ?= 57
+# Load slew aimed for at SS, in ps, against sign-off's 320 ps
+FINAL_SLEW_TARGET ?= 300
+
+$(FLOW_DIR)/eco_clock_gates.sig: flow/eco_clock_gates.tcl flow/eco_apply.tcl constraints/func.sdc constraints/ports.sdc FORCE
+	$(call sign,THREADS=$(ECO_THREADS) CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET))
+
+$(FLOW_DIR)/10_6_gates.odb: $(FLOW_DIR)/10_5_hold_route.odb $(FLOW_DIR)/eco_clock_gates.sig
+	@mkdir -p $(REPORT_DIR)/final
+	$(call run,env INPUT=$< SDC=constraints/func.sdc REPORT_DIR=$(REPORT_DIR)/final THREADS=$(ECO_THREADS) \
+	    CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_clock_gates.tcl,10_6_gates)
+	@grep "^eco_clock_gates:" $(LOG_DIR)/10_6_gates.log
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,10_6_gates_apply)
+
+$(FLOW_DIR)/eco_final.sig: flow/eco_final.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SLEW_TARGET=$(FINAL_SLEW_TARGET))
+
+# Hold buffers (.buffers) and slew buffers (.splits) planned in each mode
+$(FLOW_DIR)/10_6_final_%.buffers: $(FLOW_DIR)/10_6_gates.odb $(FLOW_DIR)/eco_final.sig
+	$(call run,env INPUT=$< MODE=$* SDC=constraints/$*.sdc REPORT_DIR=$(REPORT_DIR)/final THREADS=$(ECO_THREADS) \
+	    ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SLEW_TARGET=$(FINAL_SLEW_TARGET) \
+	    BUFFERS=$@.new SPLITS=$(basename $@).splits $(OPENROAD) -no_splash -exit flow/eco_final.tcl,10_6_final_$*)
+	@grep "^eco_final:" $(LOG_DIR)/10_6_final_$*.log
+	@mv $@.new $@
+
+FINAL_PLANS := $(foreach mode,func mbist scan,$(FLOW_DIR)/10_6_final_$(mode).buffers)
+
+$(FLOW_DIR)/10_7_final_route.odb: $(FLOW_DIR)/10_6_gates.odb $(FINAL_PLANS) $(FLOW_DIR)/eco_hold_route.sig
+	$(call hold_route,10_7_final_route,$(REPORT_DIR)/final,$(FINAL_PLANS),$(FINAL_PLANS:.buffers=.splits))
 
 # ============================================================================
 # Final database, GDS and reports
@@ -316,7 +364,7 @@ $(FLOW_DIR)/10_5_hold_route.odb: $(FLOW_DIR)/10_4_hold.odb $(FLOW_DIR)/eco_hold_
 $(FLOW_DIR)/finish.sig: flow/finish.tcl FORCE
 	$(call sign)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_5_hold_route.odb $(FLOW_DIR)/finish.sig
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_7_final_route.odb $(FLOW_DIR)/finish.sig
 	$(call run,env INPUT=$< OUTPUT=$@ DEF=$(FLOW_DIR)/final.def NETLIST=$(FLOW_DIR)/final.v \
 	    $(OPENROAD) -no_splash -exit flow/finish.tcl,11_final)
 
@@ -348,7 +396,7 @@ signoff/ancud_ce.bumps.toml: $(FLOW_DIR)/3_pdn.odb flow/bumps.py
 cts:          $(FLOW_DIR)/8_2_scan.odb
 grt:          $(FLOW_DIR)/9_grt.odb
 drt:          $(FLOW_DIR)/10_route.odb
-eco:          $(FLOW_DIR)/10_5_hold_route.odb
+eco:          $(FLOW_DIR)/10_7_final_route.odb
 route:        grt drt
 final:        $(FLOW_DIR)/final.odb
 gds:          $(FLOW_DIR)/final.gds
