@@ -358,13 +358,36 @@ FINAL_PLANS := $(foreach mode,func mbist scan,$(FLOW_DIR)/10_6_final_$(mode).buf
 $(FLOW_DIR)/10_7_final_route.odb: $(FLOW_DIR)/10_6_gates.odb $(FINAL_PLANS) $(FLOW_DIR)/eco_hold_route.sig
 	$(call hold_route,10_7_final_route,$(REPORT_DIR)/final,$(FINAL_PLANS),$(FINAL_PLANS:.buffers=.splits))
 
+# The incremental route moves hold by a few ps where it routes the clock
+# nets beside the new buffers again (run P: -3.4 ps at FF in func after it).
+# Threshold swaps, which keep every wire, bring those endpoints back to the
+# hold target, one session a mode, mbist first, where setup is tightest.
+$(FLOW_DIR)/eco_hold_swaps.sig: flow/eco_hold_swaps.tcl flow/eco_apply.tcl flow/setup.tcl $(SDC_FILES) FORCE
+	$(call sign,THREADS=$(ECO_THREADS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET))
+
+define hold_swaps
+	$(call run,env INPUT=$< MODE=$(1) SDC=constraints/$(1).sdc REPORT_DIR=$(REPORT_DIR)/final THREADS=$(ECO_THREADS) \
+	    ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_hold_swaps.tcl,$(basename $(notdir $@)))
+	@grep "^eco_hold_swaps:" $(LOG_DIR)/$(basename $(notdir $@)).log
+	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,$(basename $(notdir $@))_apply)
+endef
+
+$(FLOW_DIR)/10_8_0_swaps_mbist.odb: $(FLOW_DIR)/10_7_final_route.odb $(FLOW_DIR)/eco_hold_swaps.sig
+	$(call hold_swaps,mbist)
+
+$(FLOW_DIR)/10_8_1_swaps_func.odb: $(FLOW_DIR)/10_8_0_swaps_mbist.odb $(FLOW_DIR)/eco_hold_swaps.sig
+	$(call hold_swaps,func)
+
+$(FLOW_DIR)/10_8_swaps.odb: $(FLOW_DIR)/10_8_1_swaps_func.odb $(FLOW_DIR)/eco_hold_swaps.sig
+	$(call hold_swaps,scan)
+
 # ============================================================================
 # Final database, GDS and reports
 # ============================================================================
 $(FLOW_DIR)/finish.sig: flow/finish.tcl FORCE
 	$(call sign)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_7_final_route.odb $(FLOW_DIR)/finish.sig
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_8_swaps.odb $(FLOW_DIR)/finish.sig
 	$(call run,env INPUT=$< OUTPUT=$@ DEF=$(FLOW_DIR)/final.def NETLIST=$(FLOW_DIR)/final.v \
 	    $(OPENROAD) -no_splash -exit flow/finish.tcl,11_final)
 
@@ -396,7 +419,7 @@ signoff/ancud_ce.bumps.toml: $(FLOW_DIR)/3_pdn.odb flow/bumps.py
 cts:          $(FLOW_DIR)/8_2_scan.odb
 grt:          $(FLOW_DIR)/9_grt.odb
 drt:          $(FLOW_DIR)/10_route.odb
-eco:          $(FLOW_DIR)/10_7_final_route.odb
+eco:          $(FLOW_DIR)/10_8_swaps.odb
 route:        grt drt
 final:        $(FLOW_DIR)/final.odb
 gds:          $(FLOW_DIR)/final.gds
