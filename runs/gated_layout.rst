@@ -1,6 +1,6 @@
-=======================================================
-Run record: the gated RTL through routing, runs N and O
-=======================================================
+==============================================================
+Run record: the gated RTL through routing, runs N, O, P and Q
+==============================================================
 
 Runs
 ====
@@ -9,7 +9,8 @@ Run N is ``make signoff THREADS=8`` on a clean checkout of ``c12cf61``, the gate
 three repairs, run as a trial of the release 1.1 flow past the global routes. Run O is
 ``make signoff THREADS=10`` on a clean checkout of the repaired RTL (``9a11efb``), started after
 the last RTL change. Its checkout was moved forward to later commits while it ran, each of which
-changed only documents, the bench or scripts of stages that it had not reached.
+changed only documents, the bench or scripts of stages that it had not reached. Runs P and Q
+continue run O's database with a last ECO round (section "The last ECO round: runs P and Q").
 
 The table below gives the figures of each stage at SS in the stage's own mode, from the stage
 logs. Slack is in ps.
@@ -252,7 +253,8 @@ sign-off's: with the SDC read before the parasitics, as ``flow/eco.tcl`` reads i
 counts from ``g_antenna[2].u_doppler_corr.square_sum_q[10]`` (worst hold at FF -6.2 ps), and with
 the parasitics first from ``g_lane[0].u_time_interp.saved_rows[12]`` (-3.7 ps). The register is
 picked from the arrivals at the time the SDC is read, so the flow's sessions and sign-off time
-``scan_en`` from different registers; that is the first lead, not a finding.
+``scan_en`` from different registers; that is the first lead, not a finding. (The last ECO round
+below found the cause, and it is not this one.)
 
 The own checks passed on this database (build paths and the lists of cells left out are cut from the lines)::
 
@@ -271,9 +273,207 @@ and the 23 BIST fault runs passed (each macro reported with its address, 2,569 c
 80 ps. The hand-off views were written and each was read back by its tool (GDS, LEF, the three
 Liberty models, the netlists, both SPEF files and the three SDCs: 8 read-back checks, all PASS).
 
+The last ECO round: runs P and Q
+================================
+
+Probes on the second round's final database (``flow/setup.tcl`` and the flow's SPEF, or one corner
+with sign-off's order of reading) found the cause of each of the three misses:
+
+* ``scan_en`` hold. The flow's scan sessions never timed the 22 scan enables that sign-off
+  found short. ``open_clock_gates`` in ``flow/setup.tcl`` holds each clock gate's SE at 0 so
+  that the clock passes in scan mode, but it names each pin from the database, whose instance
+  names keep their backslashes, and its ``get_pins`` adds a second escape and finds nothing for
+  the 476 of 860 gates in generate blocks (``g_antenna[*]``, ``g_lane[*]``). Those gates stay
+  closed by ``test_mode``, and every register behind them is untimed in the flow's scan view:
+  ``report_checks`` from ``scan_en`` to ``g_antenna[1].u_doppler_corr.s_sum_q[7]/SE`` gives "No
+  paths found". With every SE pin held at 0 through its pin object, the same view reads scan
+  hold -26.0 ps at SS and -22.9 ps at FF on these routes (sign-off: -13.9 and -20.0). Of the
+  860 gates, 476 have brackets in their names, and after ``open_clock_gates`` exactly 476 SE
+  pins read 1; the same count is the test by which ``flow/eco_final.tcl`` stops, so that test
+  was seen to fail on the flow's old way of opening the gates. The
+  reference register of the port budgets, the earlier lead, is not the cause: read after the
+  parasitics, the flow's two-corner pick lies 3.2 ps (FF) and 13.7 ps (SS) earlier than the
+  one-corner pick that sign-off makes at each corner, which makes the flow's port paths look
+  worse, not better.
+* Clock slew. The flow times SS and FF only; sign-off's limit of 60 ps is at TT. A session at TT
+  read 60.90 ps at the 30 registers behind ``g_antenna[2].u_doppler_corr.u_gate_pipeline.u_icg_leaf_118``
+  (ICGx4 RVT, 22.9 fF), as sign-off did.
+* Slew. The ECO's full route led ``net23330`` 248 um, 191 um of it on M2 and M3 with 117 vias,
+  between a driver and two loads 100 um apart. No stage repairs slew on the extracted wires.
+
+``flow/setup.tcl`` is left as it is in these runs: every stage's signature includes it, so its
+change would start the layout again from placement. The stages after ``10_5`` get the mends
+instead (``6c81837`` and ``c56346c``):
+
+* ``10_6_gates`` (``flow/eco_clock_gates.tcl``): a TT session swaps each clock gate whose
+  registers see more than 57 ps to the next faster threshold of the same outline and pins.
+* ``10_6_final_<mode>`` (``flow/eco_final.tcl``): one session a mode extracts, reads the SDC
+  after the parasitics, holds every gate open by its SE pin object (and stops unless all 860
+  read 0), raises the hold target of paths from input ports where the session's reference
+  register reads later than the one-corner pick, plans hold buffers (those that every endpoint
+  on one buffer's output net needs go in front of that buffer's input), and plans a buffer
+  halfway along each net with a load above 300 ps at SS.
+* ``10_7_final_route`` (``flow/eco_hold_route.tcl``): the buffers are inserted and routed
+  incrementally, as the second round's were, with the wires of the nets beside them removed.
+* ``10_8_*`` (``flow/eco_hold_swaps.tcl``, run Q): the cells of each path still below +2 ps of
+  hold are swapped to the next slower threshold, mbist, func and scan in turn.
+
+Run P is ``make signoff THREADS=10`` on a clean checkout of ``6c81837``, whose build folder began
+as a copy of the second round's. The stages up to
+``10_4`` kept their results by their signatures; ``10_5`` ran again, since its script had
+changed, and gave the same 6 buffers and the same plans after it. Its figures, from the stage
+logs::
+
+    eco_clock_gates: 860 gates, worst register clock slew at TT 60.90 ps, target 57.0 ps
+    eco_clock_gates: g_antenna[2].u_doppler_corr.u_gate_pipeline.u_icg_leaf_118 ICGx4_ASAP7_75t_R to ICGx4_ASAP7_75t_L, 60.90 to 52.69 ps
+    eco_clock_gates: g_antenna[3].u_doppler_corr.u_gate_pipeline.u_icg_leaf_157 ICGx4_ASAP7_75t_R to ICGx4_ASAP7_75t_L, 58.49 to 50.58 ps
+    eco_clock_gates: 2 swaps, worst register clock slew at TT 56.80 ps, 0 pins above the target
+    eco_final: func  routed  setup_ss     8.5  hold_ss    16.4  hold_ff     0.1  slew     2
+    eco_final: func  20 hold buffers planned at 20 pins, refused at 0:
+    eco_final: func  slew 308.2 ps on _064582_, split planned
+    eco_final: func  slew 312.1 ps on net17065, split planned
+    eco_final: func  slew 317.9 ps on net23121, split planned
+    eco_final: func  slew 370.9 ps on net23330, split planned
+    eco_final: scan  860 clock gates held open by SE at 0
+    eco_final: scan  routed  setup_ss  7267.7  hold_ss   -26.0  hold_ff   -22.9  slew     2
+    eco_final: scan  reference of clk at slow: g_lane[0].u_time_interp.saved_rows[43]$_SDFF_PN0_/CLK, -13.7 ps from the one-corner pick
+    eco_final: scan  reference of clk at fast: g_lane[0].u_time_interp.saved_rows[43]$_SDFF_PN0_/CLK, -3.2 ps from the one-corner pick
+    eco_final: scan  2 buffers in front of scan_en_port_buffer10913/A for 22 endpoints on net10901
+    eco_final: scan  18 hold buffers planned at 17 pins, refused at 0:
+    eco_hold_route: 26 endpoints to buffer
+    eco_hold_route: 4 nets to split
+    eco_hold_route: 27 hold buffers inserted
+    eco_hold_route: net net23330 split by a BUFx16f_ASAP7_75t_R at (109.1, 78.2) um for 2 loads
+    eco_hold_route: wires of 7067 nets beside the new buffers removed
+    eco_hold_route: routing violations 0
+
+(mbist planned as func; the other three splits are left out). The incremental route took 22
+minutes. The flow's final report then read setup met and hold at FF -3.4 ps in func and mbist,
+at 5 endpoints in ``u_doppler_loop`` and ``g_antenna[2].u_doppler_corr`` that no plan had
+listed: the route had removed and laid again the clock wires beside the new buffers.
+Run P's ``signoff run`` was stopped after its ``rtl`` check, when run Q's database was ready, to
+give run Q the machine; its later checks did not run.
+
+Run Q is ``make signoff THREADS=10`` on a clean checkout of ``c56346c``, whose build folder began
+as a copy of run P's. The stages up to ``10_7`` kept their results by their signatures, and the
+new ``10_8`` sessions read::
+
+    eco_hold_swaps: mbist routed  setup_ss     9.5  hold_ss    15.9  hold_ff    -3.4
+    eco_hold_swaps: mbist swapped setup_ss     9.5  hold_ss    15.9  hold_ff     2.1
+    eco_hold_swaps: mbist  16 swaps; short of the target after them: 0
+    eco_hold_swaps: func  routed  setup_ss     9.5  hold_ss    15.9  hold_ff     2.1
+    eco_hold_swaps: func  0 swaps; short of the target after them: 0
+    eco_hold_swaps: scan  860 clock gates held open by SE at 0
+    eco_hold_swaps: scan  routed  setup_ss  7201.4  hold_ss     9.8  hold_ff     2.2
+    eco_hold_swaps: scan  0 swaps; short of the target after them: 0
+
+The 16 swaps are launch flops, SDFHx1 from LVT to RVT. A trial of the same script on run P's
+database, each mode from the same input, printed ``setup_ss -1428.2`` in scan after its swaps,
+while the same 15 swaps applied alone in a fresh session left scan setup at +7,201.4 ps; the
+figure of that session is not understood, and run Q's chained sessions did not show it. The
+flow's final reports then read setup met in every mode, hold +15.9 ps at SS and +2.1 ps at FF in
+func and mbist. The scan report reads -0.2 ps at FF at ``u_fft_ingest.data_q[63]/D`` from
+``fft_data[63]``: ``flow/final_report.tcl`` reads the SDC before the parasitics and opens no
+clock gate, so it times the ports from another reference register and leaves every gated register
+out; the ``10_8`` scan session read +2.2 ps.
+
+Run Q's ``signoff run --record`` in all three modes gave these verdict lines (the build path is
+cut to ``build/``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  bench        13 of 13 items passed, 120 s
+    PASS  coverage     3 of 3 items passed, 150 s
+    PASS  lvs          7 of 7 items passed, 564 s
+    PASS  crossings    7 of 7 items passed, 1750 s
+    PASS  mutants      2 of 2 items passed, 1937 s
+    PASS  drc          3 of 3 items passed, 1972 s
+    PASS  power        3 of 3 items passed, 2131 s
+    PASS  rtl          6 of 6 items passed, 2211 s
+    PASS  gatesim      20 of 20 items passed, 2272 s
+    PASS  placement    4 of 4 items passed, 2858 s
+    PASS  parasitics   3 of 3 items passed, 3124 s
+    PASS  electrical   19 of 19 items passed, 3124 s
+    PASS  slack        66 of 66 items passed, 3129 s
+    PASS  corners      14 of 14 items passed, 3129 s
+    PASS  grid         7 of 7 items passed, 3247 s
+    PASS  ir           2 of 2 items passed, 3720 s
+    PASS  exceptions   3 of 3 items passed, 4512 s
+    PASS  constrained  26 of 26 items passed, 4513 s
+    PASS  clocks       21 of 21 items passed, 4513 s
+    PASS  sdc          29 of 29 items passed, 4514 s
+    PASS  macros       15 of 15 items passed, 4650 s
+    FAIL  routing      5 of 7 items passed, 4934 s
+            fail rules/Metal_Spacing/M6: 14 in build/checks/signoff/routing/violations.txt: _007267_ and clknet_4_0_0_clk_root at 52.761 50.240 um, _007267_ and clknet_4_0_0_clk_root at 52.764 50.240 um, _007267_ and clknet_4_0_0_clk_root at 60.732 50.240 um and 11 more
+            fail rules/Metal_Spacing/M7: 5 in build/checks/signoff/routing/violations.txt: clknet_1_1_1_clk_root and u_pilot_history.u_hist_a3_s1.rdata[28] at 230.464 84.592 um, clknet_4_4_0_clk_root and clknet_leaf_43_clk_root at 24.064 96.176 um, clknet_4_4_0_clk_root and net22736 at 79.296 103.867 um and 2 more
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... power_mw=88.899 period_ns=0.941 setup_slack_ns=0.009462 hold_slack_ns=0.002171 ...
+    SIGNOFF FAIL ancud_ce (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+So the three misses of run O are closed: hold passes in every mode and corner (worst +2.2 ps at
+FF, in func, mbist and scan), no pin is over the slew limit (worst 298.8 ps at SS), and the
+clock slew is 56.9 ps at TT. The one check that fails is ``routing``: 19 spacing markers on M6
+and M7, each involving a clock net, 14 of them involving the tree's branch and
+trunk nets (``clknet_1_*``, ``clknet_2_*``, ``clknet_4_*``) and 5 leaf nets
+(``clknet_5_9__leaf``, ``clknet_5_13__leaf``, ``clknet_5_15__leaf``). The tree's trunk routes on
+M6 and M7 with a non-default rule, and sign-off holds those nets to the LEF's spacing. The
+router of ``10_7`` reported 0 violations, and sign-off's DRC of the GDS passed. Run O's first
+final database, routed in full, passed ``routing`` (6 of 6); the second round's incremental
+route (``10_5``) was not checked by ``routing`` before its run was stopped. Which incremental
+route left the markers, and why the router did not count them, is not found. A ``signoff run
+--only routing`` on the second round's final database was started when this was written and
+has no result here.
+
+Its other figures: power 88.9 mW on the workload at TT (66.2 mW in the macros, 8.4 mW of
+clock), static drop 2.30% on VDD and 2.29% on VSS, port skew 31.6 ps on ``clk`` and 3.2 ps on
+``axi_clk`` at SS, clock skew 70.2 ps, clock latency 280.0 ps, wire length 940,892 um, setup
++9.5 ps at SS. The command rewrote ``runs/signoff.csv`` with these figures (``--record``); that
+file is not committed from this run, since it is not signed off.
+
+The own checks passed on run Q's final database (build paths cut)::
+
+    check scan_shift     PASS  12 chains, 9202 bits compared over 1516 cycles, 8990 flops; Icarus on the netlist of build/flow/final.odb (377 s)
+    check reset_x        PASS  12 one-bit outputs known in each of 32 cycles after rst_n (4 cycles) and axi_rst_n (6 cycles) in 3 orders from unknown flops; Icarus on build/flow/1_synth.v (48 s)
+    check clock_tree     PASS  clk 8545 sinks insertion 339.2 ps (limit 350) skew 78.5 ps; axi_clk 494 sinks insertion 293.4 ps (limit 420) skew 7.6 ps; 22 macro clock pins; SS, extracted (171 s)
+    check outline        PASS  die 344.25 x 229.50 um, 1.500:1; utilization 53.44% (cells 14661, taps 259, macros 25983 um2 over core 76545 um2, 680392 fill and 0 decap cells left out) (7 s)
+    check vt_share       PASS  SLVT 1.7% of 102316 cells (limit 25%); LVT 90438, RVT 10117, SLVT 1761; 689298 macros, taps and fill left out (8 s)
+    check latency        PASS  read_to_port_cycles 14 cycles (limit 16; 1 figure, 14) in build/checks-own/bench/workload.log (252 s)
+    check march_cycles   PASS  bist_cycles 2569 cycles (limit 3000; 3 figures, 2569, 2567, 2567) in build/checks-own/bench/bist.log (5 s)
+    check scan_chains    PASS  12 chains of 749 to 750 flops, spread 0.13%, 8990 of 8990 scan flops; 27 synchronizer flops off the chains, no chain ends on a first stage (12 s)
+    check route_layers   PASS  104732 signal and clock nets, highest metal M7; supply on M8, M9 (28 s)
+
+The 23 BIST fault runs passed (2,569 cycles each from the ``MBIST_CTRL`` write), and the
+hand-off views were written and read back, 8 checks, all PASS (``check handoff_gds`` to ``check
+handoff_sdc``; both SPEF files with 0 nets with loads unannotated). ``make insertion
+handoff-compare`` on the same database gave a ``clk`` register insertion of 223.3 to 339.2 ps at
+SS (mean 280.0 ps) and a model that reads 12 to 28 ps more setup slack than flat timing at SS;
+the integration notes keep release 1.0's figures, as run Q is not signed off.
+
+The clock skew of the own check, 78.5 ps against 80 ps, and the outline, 53.44% against 53.5%,
+leave little room. Run Q's stages after the copy took 11 minutes for ``10_8`` and 7 for the
+final database, GDS, extraction and reports; ``signoff run`` took 82 minutes, beside the own
+checks, the BIST fault runs and the hand-off views. Run P's ``10_5`` to ``10_7`` took 51 minutes.
+
 Not done
 ========
 
+* Run Q is not signed off: ``signoff run`` fails ``routing`` on 19 spacing markers on M6 and M7,
+  each involving a clock net, which the router did not count. Every other check passes. Which
+  incremental route left them and why the router missed them is not found; the next step is
+  ``signoff run --only routing`` on the second round's database (``10_5``), then a reroute of
+  the marked nets with the clock wires kept, and ``make signoff`` again.
+* ``open_clock_gates`` in ``flow/setup.tcl`` still leaves 476 clock gates closed in the scan
+  sessions of the tree, the global routes and the first two ECO rounds, and
+  ``flow/final_report.tcl`` opens none, so those stages and the flow's scan report time no
+  register behind those gates. Only the last ECO round times them. The fix in ``setup.tcl``
+  waits for a layout run from placement.
+* The incremental route of ``10_7`` removes the wires of every net beside a new buffer, clock
+  nets among them, and moved hold by up to 3.4 ps at FF; ``10_8`` swaps thresholds for it. The
+  scan session of a trial of ``flow/eco_hold_swaps.tcl`` printed ``setup_ss -1428.2`` after its
+  swaps, which the same swaps applied alone did not show; that figure is not understood.
 * Run O is not signed off. Its first final database fails ``slack`` (hold at FF in func and
   mbist, ``scan_en`` hold in scan), ``clocks`` (clock slew at 6 gated leaves) and ``electrical``
   (2 slew pins). The second ECO round buffers only the FF hold misses that the flow's own timing
@@ -295,17 +495,14 @@ Not done
               fail slew/func/TT: 60.902 ps (at most 60), g_antenna[2].u_doppler_corr.operand_a_q[10]$_SDFF_PN0_/CLK; 6 of 9017 pins over
 
   so the second round closed hold in func and mbist, and the ``scan_en`` hold (now -20.0 ps at
-  FF), the two slew pins and the clock slew stay. The checks after ``clocks`` had not ended
-  when this was written and are not recorded.
-* What the next round needs, from the misses above: the cause of the 11 to 12 ps between the
-  flow's and sign-off's hold on ``scan_en`` (the reference pin of the port budget), a slew repair
-  after routing, the clock slew of the gated leaves in ``u_doppler_corr``, and a hold plan with
-  more than +2 ps of aim, since the flow read FF hold 1.8 ps better than sign-off.
+  FF), the two slew pins and the clock slew stay. ``power`` passed after them (3,850 s); ``ir``,
+  ``routing`` and ``goals`` had not ended when that run was stopped and are not recorded. The
+  last ECO round above (runs P and Q) closed those three misses.
 * The ECO's full route moves the clock wires too, so every hold figure from before it is void
   after it; it is the cause of the second round.
 * Run N was a trial and is not signed off. Its RTL lacks the repairs.
-* The outline check passes at 53.43% of the core against 53.5% at most, and the own clock-tree
-  check at 77.6 ps of skew against 80 ps: the next repairs have little room in either.
+* The outline check passes at 53.44% of the core against 53.5% at most in run Q, and the own
+  clock-tree check at 78.5 ps of skew against 80 ps: the next repairs have little room in either.
 * The BIST select drives the write data of 16 history macros through one flop; the repairs
-  strung 20 buffers in series on it. Its ``mbist`` setup rests on the ECO's repair, with 8.7 ps
-  of setup slack left over all modes in sign-off.
+  strung 20 buffers in series on it. Its ``mbist`` setup rests on the ECO's repair, with 9.5 ps
+  of setup slack left over all modes in run Q's sign-off.

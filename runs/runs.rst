@@ -266,3 +266,24 @@ macros) or the synthesized area.
      - 0
      - 0 at the router, 0 antenna; sign-off DRC and LVS pass
      - 40,899 (53.43%) final; 407 hold buffers in the ECO
+   * - Run P, ``make signoff THREADS=10`` on a clean checkout of ``6c81837``, build folder copied
+       from run O's second round (``runs/gated_layout.rst``)
+     - last ECO round routed (2 clock gate swaps, 27 hold buffers, 4 nets split); ``signoff run``
+       stopped after ``rtl``
+     - final setup met in every mode
+     - 0 final
+     - final 15.9 / -3.4 (flow, func and mbist)
+     - 0
+     - 0 at the router after the incremental route of 7,067 nets
+     - 40,903 (53%) final
+   * - Run Q, ``make signoff THREADS=10`` on a clean checkout of ``c56346c``, build folder copied
+       from run P's (``runs/gated_layout.rst``)
+     - final database and ``signoff run`` in all modes: FAIL (routing, 19 spacing markers on M6
+       and M7 at clock nets); 27 checks pass, own checks, BIST fault runs and hand-off read-backs
+       pass
+     - +9.5 in sign-off, every mode
+     - 0 final
+     - sign-off +15.9 at SS in scan, +2.2 at FF in every mode
+     - 0
+     - 0 at the router; sign-off DRC and LVS pass, ``routing`` fails
+     - 40,903 (53.44%) final; 16 threshold swaps for hold after the last route

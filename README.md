@@ -33,23 +33,26 @@ database and read the same power, 97.445 mW).
   stage for the endpoints still short after routing, release copies placed at their loads, and an
   ECO setup target of +5 ps (`runs/power.rst`).
 
-The bench, coverage and mutants pass on this RTL. Run O, `make signoff THREADS=10` on a clean
-checkout of it, is its layout. It went on over two sessions while the flow's stages after the
-global routes were mended (`d037434`, `7690fc9`, `36f1da1`, `2698881`, `e6f1bf2`). The final
-database of its first ECO round (built by the flow of `7690fc9`) routed with 0
-violations at 53.43% of the core and met setup in every mode, and every own check, the 23 BIST
-fault runs and the hand-off read-backs passed on it. `signoff run` on it gave **SIGNOFF FAIL**:
-25 checks passed (DRC, LVS, routing, equivalence, the gate-level bench, crossings, IR drop,
-power and the goals among them) and `slack`, `clocks` and `electrical` failed, on hold at FF by
-3.7 ps in `func` and `mbist` and by up to 17.5 ps from `scan_en` in `scan`, clock slew of
-60.9 ps against 60 at 6 pins, and slew at 2 pins (`runs/gated_layout.rst`). The flow's second
-ECO round, which buffers the FF hold misses that the flow saw, routed in a copy of the build
-folder, and its `signoff run` then passed hold in `func` and `mbist` (`slack` 63 of 66 items)
-and failed `scan_en` hold (-20.0 ps at FF), the same two slew pins and the same clock slew; its
-last checks had not ended when this was written. Run N took the RTL before the repairs through the same flow to the ECO after
-detailed routing.
+The bench, coverage and mutants pass on this RTL. Its layout is runs O, P and Q
+(`runs/gated_layout.rst`). Run O, `make signoff THREADS=10` on a clean checkout of the repaired
+RTL, went over two sessions while the flow's stages after the global routes were mended
+(`d037434`, `7690fc9`, `36f1da1`, `2698881`, `e6f1bf2`); its `signoff run` failed hold of
+`scan_en` in `scan`, the clock slew at TT and the slew of two pins. Probes found the causes:
+`open_clock_gates` in `flow/setup.tcl` leaves 476 of 860 clock gates closed in the flow's scan
+sessions, so the registers behind them were never timed there; the flow does not time TT; and
+no stage repaired slew after routing. A last ECO round (`6c81837`, `c56346c`) mends all three
+after the second round: clock gates to a faster threshold at TT, hold and slew buffers planned
+with every gate open, an incremental route, and threshold swaps for the hold that route moved.
+Run Q, `make signoff THREADS=10` on a clean checkout of `c56346c` with its build folder copied
+from runs O and P (the stages whose inputs had not changed kept their results), gave
+**SIGNOFF FAIL** with 27 of 28 checks passing: hold, slew, clock slew, DRC, LVS, IR drop, power
+and the goals pass, and `routing` fails on 19 spacing markers on M6 and M7, each involving a
+clock net, which the router did not count. Every own check, the 23 BIST fault runs and the 8
+hand-off read-backs passed on it. Run N took the RTL before the repairs through the same flow
+to the ECO after detailed routing. Every ECO stage of these runs is a stage of `make signoff`
+(`flow/flow.mk`); no ECO script or metal patch is kept outside the flow.
 
-![Routed layout of run O, not signed off](runs/route_run_o.png)
+![Routed layout of run Q, not signed off](runs/route_run_q.png)
 
 ## RTL freeze
 
@@ -74,10 +77,10 @@ The table compares each target of the specification with the run that measured i
 on the RTL give this branch's RTL: "this RTL" is `make ci` in a rehearsal on a clean clone of
 `8dcd0a4` (`signoff run --only lock,design,bench,coverage,mutants`), whose RTL is that of run O.
 Rows of the layout give release 1.0's run J, which is what is signed off. The last column gives
-run O's final database, the layout of this RTL, which is not signed off (`signoff run`, own checks
+run Q's final database, the layout of this RTL, which is not signed off (`signoff run`, own checks
 and `make bist-faults` of that run, `runs/gated_layout.rst`).
 
-| Target | Limit | Measured | Run | Run O (not signed off) |
+| Target | Limit | Measured | Run | Run Q (not signed off) |
 |---|---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 91,728 cycles | 91,727 | this RTL | 91,727 (`signoff run` bench) |
 | Doppler step to +1.6 and -1.6 kHz | settles as the model | 23 and 27 symbols, equal to the model | this RTL (test=doppler) | as this RTL (same RTL) |
@@ -86,24 +89,24 @@ and `make bist-faults` of that run, `runs/gated_layout.rst`).
 | BIST reports a corrupted macro and its address | every macro | 22 of 22, no false flag | this RTL (`make bist-faults`) | 22 of 22 |
 | Mutants caught | 26 of 30, 14 of 20 control | 93.3% and 75%; seven survivors listed in `tb/pending` | this RTL | `mutants` PASS |
 | Line and branch coverage | 90% each | 99.49% lines, 98.20% branches | this RTL | `coverage` PASS |
-| Bench run time | at most twelve runs, under 40 s | ten runs, 33.3 s on a loaded machine, 2,474,248 cycles | this RTL | `bench` PASS (42 s, on a machine loaded with another run's routing) |
-| Synthesized cells | at most 1.5 x 100,000 | 92,514 (this RTL); 92,789 and 105,161 routed in run J | run O synthesis; run J | 92,362 synthesized, 102,279 routed |
-| Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run J, own check `outline` and sign-off goals | 344.25 x 229.50 um, 53.43% |
+| Bench run time | at most twelve runs, under 40 s | ten runs, 33.3 s on a loaded machine, 2,474,248 cycles | this RTL | `bench` PASS |
+| Synthesized cells | at most 1.5 x 100,000 | 92,514 (this RTL); 92,789 and 105,161 routed in run J | run O synthesis; run J | 92,362 synthesized, 102,316 routed |
+| Outline | 1.5:1 at 53% | 344.25 x 229.50 um (79,005 um2), 52.98% | run J, own check `outline` and sign-off goals | 344.25 x 229.50 um, 53.44% |
 | Scan chains | 12, lengths within 5% | 12 chains of 714 to 715 flops; shift simulation of 8,775 bits passes | run J, own checks `scan_chains`, `scan_shift` | 12 chains of 749 to 750 flops; shift of 9,202 bits passes |
-| Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run J, `signoff run` | +8.7 ps |
-| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run J, `signoff run` | **-3.7 ps (FF, func and mbist); -17.5 ps from `scan_en` (FF, scan)**; after the second ECO round func and mbist pass, `scan_en` -20.0 ps |
-| Clock insertion | 350 ps (420 ps `axi_clk`) | 312.0 ps at an SRAM clock pin, 270.0 ps `axi_clk` (extracted, SS) | run J, own check `clock_tree` | 337.6 ps, 292.4 ps `axi_clk` (own check) |
-| Clock skew | 80 ps | 60.2 ps `clk`, 12.1 ps `axi_clk` | run J, own check `clock_tree` | 77.6 ps `clk`, 7.0 ps `axi_clk` (own check); 69.5 ps in `signoff run` |
-| Port skew | 47.1 ps `clk`, 94.1 ps `axi_clk` (sign-off limit) | 17.3 ps `clk`, 6.6 ps `axi_clk` (SS) | run J, `signoff run` | 31.9 ps `clk`, 3.1 ps `axi_clk` (SS) |
-| Clock slew | 60 ps | 39.3 ps at TT | run J, `signoff run` | **60.9 ps at TT, 6 pins over** |
+| Routed setup, every mode and corner | 0 ps | +0.008 ps (no margin left by the ECO) | run J, `signoff run` | +9.5 ps |
+| Routed hold, every mode and corner | 0 ps | +4.04 ps (FF); +33.4 ps at SS in the final report | run J, `signoff run` | +2.2 ps (FF); run O had -20.0 ps from `scan_en` |
+| Clock insertion | 350 ps (420 ps `axi_clk`) | 312.0 ps at an SRAM clock pin, 270.0 ps `axi_clk` (extracted, SS) | run J, own check `clock_tree` | 339.2 ps, 293.4 ps `axi_clk` (own check) |
+| Clock skew | 80 ps | 60.2 ps `clk`, 12.1 ps `axi_clk` | run J, own check `clock_tree` | 78.5 ps `clk`, 7.6 ps `axi_clk` (own check); 70.2 ps in `signoff run` |
+| Port skew | 47.1 ps `clk`, 94.1 ps `axi_clk` (sign-off limit) | 17.3 ps `clk`, 6.6 ps `axi_clk` (SS) | run J, `signoff run` | 31.6 ps `clk`, 3.2 ps `axi_clk` (SS) |
+| Clock slew | 60 ps | 39.3 ps at TT | run J, `signoff run` | 56.9 ps at TT |
 | SLVT share | at most 25% of cells | 1.3% (clock cells swapped to SLVT) | run J, own check `vt_share` | 1.7% |
 | Static IR drop | at most 2.5% | 2.32% VDD, 2.46% VSS | run J, `signoff run` | 2.30% VDD, 2.29% VSS |
 | Routing layers | signals M1 to M7, supply M8 and M9 | highest signal layer M7 | run J, own check `route_layers` | M7 |
-| DRC, LVS | clean | DRC 3 of 3 items, routing 6 of 6, LVS 7 of 7 | run J, `signoff run` | DRC 3 of 3, routing 6 of 6, LVS 7 of 7 |
-| Slew | 320 ps | 0 pins over, worst 309.5 ps (SS) | run J, `signoff run` | **2 pins over, 371 ps (SS)** |
+| DRC, LVS | clean | DRC 3 of 3 items, routing 6 of 6, LVS 7 of 7 | run J, `signoff run` | DRC 3 of 3, LVS 7 of 7; **routing 5 of 7, 19 spacing markers at clock nets** |
+| Slew | 320 ps | 0 pins over, worst 309.5 ps (SS) | run J, `signoff run` | 0 pins over, worst 298.8 ps (SS) |
 | Power | reported | 97.4 mW | run J, `signoff run` | 88.9 mW |
 | Power, release 1.1 goal | at most 90.0 mW | 97.4 mW on release 1.0's RTL | run J, `runs/power.rst` | 88.9 mW (goal passed in `signoff run`) |
-| Hold buffers, release 1.1 | at most 2,000 | 2,205 on release 1.0's RTL with the new margins | run L, `runs/power.rst` | not counted; the ECO added 407 |
+| Hold buffers, release 1.1 | at most 2,000 | 2,205 on release 1.0's RTL with the new margins | run L, `runs/power.rst` | not counted; the ECO rounds added 407, 6 and 27 |
 
 ## What is closed and what is open
 
@@ -115,28 +118,30 @@ project's own checks (`tests/checks/`).
 
 Open:
 
-* This RTL has not been signed off. Run O's final database fails `signoff run` in `slack`,
-  `electrical` and `clocks` (`runs/gated_layout.rst`):
-  * hold at FF, -3.7 ps at 8 endpoints in `func` and `mbist`, which the flow read 1.8 ps better;
-    the second ECO round's buffers closed it in sign-off;
-  * hold of `scan_en` into the scan enables of gated registers, -11.4 ps at SS and -17.5 ps at FF
-    on up to 30 endpoints. Sign-off times the port from the budget's reference register, and the
-    gated leaves' arrivals spread 47 ps about it; the flow's scan sessions read it 11 to 12 ps
-    better and buffered nothing on it, and why they differ is not found;
-  * slew at 2 pins of one history read-select net, 371 ps against 320, after the ECO's full
-    route; the flow has no slew repair after routing;
-  * clock slew at 6 register clock pins behind gates in `u_doppler_corr`, 60.9 ps at TT against 60.
-  The flow's stages after the global routes changed in this run: the setup repair ahead of
-  detailed routing now starts from a global route of its own session (an incremental route from
-  the stored guides stopped with GRT-0228), the ECO stage repairs `mbist` setup on the extracted
-  wires and routes the design again in full (the BIST select's 20 buffers in series into the
-  history macros of antenna 3 missed by 63.6 ps after routing, and an incremental route of 220
-  hold buffers stopped with DRT-1231), and a second ECO round swaps thresholds and routes its few
-  hold buffers incrementally, running again when a pin has no access point. Run O's power,
-  88.9 mW, meets the release 1.1 goal of 90.0 mW on a layout that is not signed off. The
-  hold-buffer goal (2,205 on run L; run O's ECO alone added 407) and the four-hour run time are
-  not met; run O's stages took about eight hours over two sessions, failed tries included.
-* Run O's clock skew, 77.6 ps in the own check against 80 ps, and its utilization, 53.43%
+* This RTL has not been signed off. Run Q's final database fails `signoff run` in `routing`
+  only: 19 spacing markers on M6 and M7, each involving a clock net (14 at the tree's branch and
+  trunk nets, which route on M6 and M7 with a non-default rule, and 5 at leaf nets). The router
+  of the last incremental route counted 0 violations, sign-off's DRC of the GDS passes, and run
+  O's first final database, routed in full, passed `routing`. Which of the two incremental routes
+  left the markers, and why the router missed them, is not found (`runs/gated_layout.rst`).
+* `open_clock_gates` in `flow/setup.tcl` leaves 476 of 860 clock gates closed in the scan
+  sessions of the tree, the global routes and the first two ECO rounds, and
+  `flow/final_report.tcl` opens none, so the flow's scan figures before the last ECO round and
+  its scan report leave the registers behind those gates out. The last ECO round times them
+  (`flow/eco_final.tcl`, `flow/eco_hold_swaps.tcl`); the fix in `setup.tcl` would start every
+  stage again from placement and waits for the next full layout run.
+* The flow's stages after the global routes changed in run O and after it: the setup repair
+  ahead of detailed routing starts from a global route of its own session (an incremental route
+  from the stored guides stopped with GRT-0228), the ECO stage repairs `mbist` setup on the
+  extracted wires and routes the design again in full, a second round routes its few hold
+  buffers incrementally, and a last round swaps clock gates for the clock slew at TT, buffers
+  hold and slew with every gate open, routes them incrementally, and swaps thresholds for the
+  hold that the route moved (up to 3.4 ps at FF, as it routes the clock wires beside new
+  buffers again). Run Q's power, 88.9 mW, meets the release 1.1 goal of 90.0 mW on a layout
+  that is not signed off. The hold-buffer goal (2,205 on run L; run O's ECO rounds added 407, 6
+  and 27) and the four-hour run time are not met; runs O to Q took about eleven hours of stages
+  over three sessions, failed tries included.
+* Run Q's clock skew, 78.5 ps in the own check against 80 ps, and its utilization, 53.44%
   against 53.5% at most, leave little room for the next round of repairs.
 * A single RE's SINR still carries the noise of its own estimate below about +10 dB, so a mean
   of `sinr_db` over REs lies far below the channel's SINR there (`runs/sinr_noise.rst`). Mutant
