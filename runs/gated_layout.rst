@@ -421,11 +421,20 @@ trunk nets (``clknet_1_*``, ``clknet_2_*``, ``clknet_4_*``) and 5 leaf nets
 (``clknet_5_9__leaf``, ``clknet_5_13__leaf``, ``clknet_5_15__leaf``). The tree's trunk routes on
 M6 and M7 with a non-default rule, and sign-off holds those nets to the LEF's spacing. The
 router of ``10_7`` reported 0 violations, and sign-off's DRC of the GDS passed. Run O's first
-final database, routed in full, passed ``routing`` (6 of 6); the second round's incremental
-route (``10_5``) was not checked by ``routing`` before its run was stopped. Which incremental
-route left the markers, and why the router did not count them, is not found. A ``signoff run
---only routing`` on the second round's final database was started when this was written and
-has no result here.
+final database, routed in full, passed ``routing`` (6 of 6). ``signoff run --only routing`` on
+the second round's final database (``10_5``, incremental) found 3 markers of the same kind::
+
+    FAIL  routing      5 of 7 items passed, 920 s
+            fail rules/Metal_Spacing/M6: 2 in .../violations.txt: clkbuf_5_8__f_clk_root_copy_35_clk and clknet_4_4_0_clk_root at 8.939 96.032 um, clknet_4_3_0_clk_root and clknet_5_6__leaf_clk_root at 98.772 50.896 um
+            fail rules/Metal_Spacing/M7: 1 in .../violations.txt: clknet_4_4_0_clk_root and clknet_leaf_43_clk_root at 24.064 96.176 um
+
+Two of them are among run Q's 19, and the third was routed again by ``10_7``. So both
+incremental routes leave such markers, and the full route did not. In 18 of run Q's 19 pairs one
+net is a clock net with no pin within 3 um of any ECO buffer, so neither incremental route
+removed its wires, and the other net has such a pin (probe on the final database with the reach
+of ``flow/eco_hold_route.tcl``; it counts all 444 ECO buffers, the first round's among them, so
+it overstates which nets the incremental routes laid again). The incremental routes thus seem to
+space new wires too close to kept clock wires without counting it; why is not found.
 
 Its other figures: power 88.9 mW on the workload at TT (66.2 mW in the macros, 8.4 mW of
 clock), static drop 2.30% on VDD and 2.29% on VSS, port skew 31.6 ps on ``clk`` and 3.2 ps on
@@ -461,10 +470,12 @@ Not done
 ========
 
 * Run Q is not signed off: ``signoff run`` fails ``routing`` on 19 spacing markers on M6 and M7,
-  each involving a clock net, which the router did not count. Every other check passes. Which
-  incremental route left them and why the router missed them is not found; the next step is
-  ``signoff run --only routing`` on the second round's database (``10_5``), then a reroute of
-  the marked nets with the clock wires kept, and ``make signoff`` again.
+  each involving a clock net, which the router did not count. Every other check passes. Both
+  incremental routes (``10_5``: 3 markers, ``10_7``) left markers, in 18 of run Q's 19 pairs
+  between a net laid again and the kept wires of a clock net; why the router misses them is
+  not found. The next step is to route those nets again with their
+  neighbours, or to route the last round's edits in full as ``10_3`` does, and ``make signoff``
+  again.
 * ``open_clock_gates`` in ``flow/setup.tcl`` still leaves 476 clock gates closed in the scan
   sessions of the tree, the global routes and the first two ECO rounds, and
   ``flow/final_report.tcl`` opens none, so those stages and the flow's scan report time no

@@ -122,8 +122,10 @@ Open:
   only: 19 spacing markers on M6 and M7, each involving a clock net (14 at the tree's branch and
   trunk nets, which route on M6 and M7 with a non-default rule, and 5 at leaf nets). The router
   of the last incremental route counted 0 violations, sign-off's DRC of the GDS passes, and run
-  O's first final database, routed in full, passed `routing`. Which of the two incremental routes
-  left the markers, and why the router missed them, is not found (`runs/gated_layout.rst`).
+  O's first final database, routed in full, passed `routing`. Both incremental routes left such
+  markers (the second round's database has 3), in 18 of run Q's 19 pairs between a net laid
+  again and the kept wires of a clock net; why the router misses them is not found
+  (`runs/gated_layout.rst`).
 * `open_clock_gates` in `flow/setup.tcl` leaves 476 of 860 clock gates closed in the scan
   sessions of the tree, the global routes and the first two ECO rounds, and
   `flow/final_report.tcl` opens none, so the flow's scan figures before the last ECO round and
