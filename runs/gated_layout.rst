@@ -434,7 +434,14 @@ net is a clock net with no pin within 3 um of any ECO buffer, so neither increme
 removed its wires, and the other net has such a pin (probe on the final database with the reach
 of ``flow/eco_hold_route.tcl``; it counts all 444 ECO buffers, the first round's among them, so
 it overstates which nets the incremental routes laid again). The incremental routes thus seem to
-space new wires too close to kept clock wires without counting it; why is not found.
+space new wires too close to kept clock wires without counting it; why is not found. A probe on
+run Q's routed database removed the wires of the 14 other nets of the pairs and routed them
+again incrementally (0 violations at the router): ``signoff run --only routing`` on it found 20
+markers, the first ones at the very same places (``_007267_`` and ``clknet_4_0_0_clk_root`` at
+52.761 50.240 um). The router holds these places legal. The trunk nets carry the flow's
+non-default rule ``clock_trunk`` (triple width and double spacing on M6 and M7,
+``flow/cts.tcl``), and sign-off holds them to the LEF's spacing instead; whether that rule's
+spacing is below what the LEF asks of a wire that wide has not been checked.
 
 Its other figures: power 88.9 mW on the workload at TT (66.2 mW in the macros, 8.4 mW of
 clock), static drop 2.30% on VDD and 2.29% on VSS, port skew 31.6 ps on ``clk`` and 3.2 ps on
