@@ -358,6 +358,19 @@ FINAL_PLANS := $(foreach mode,func mbist scan,$(FLOW_DIR)/10_6_final_$(mode).buf
 $(FLOW_DIR)/10_7_final_route.odb: $(FLOW_DIR)/10_6_gates.odb $(FINAL_PLANS) $(FLOW_DIR)/eco_hold_route.sig
 	$(call hold_route,10_7_final_route,$(REPORT_DIR)/final,$(FINAL_PLANS),$(FINAL_PLANS:.buffers=.splits))
 
+# The trunk rule of flow/cts.tcl spaces M6 and M7 trunk wires 0.064 um from
+# their neighbours, below the LEF's 0.072 um beside a wire that wide, and
+# the incremental routes above kept the rule's spacing (run Q: 19 markers
+# in sign-off's routing check). The rule is raised to the LEF's spacing and
+# the nets found too close to a trunk are routed again.
+$(FLOW_DIR)/eco_trunk_spacing.sig: flow/eco_trunk_spacing.tcl flow/setup.tcl FORCE
+	$(call sign,THREADS=$(ECO_ROUTE_THREADS))
+
+$(FLOW_DIR)/10_7_1_trunk_spacing.odb: $(FLOW_DIR)/10_7_final_route.odb $(FLOW_DIR)/eco_trunk_spacing.sig
+	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR)/final THREADS=$(ECO_ROUTE_THREADS) \
+	    $(OPENROAD) -no_splash -exit flow/eco_trunk_spacing.tcl,10_7_1_trunk_spacing)
+	@grep "^eco_trunk_spacing: .*pairs closer\|^eco_trunk_spacing: wires of\|^eco_trunk_spacing: routing" $(LOG_DIR)/10_7_1_trunk_spacing.log | cut -c1-300
+
 # The incremental route moves hold by a few ps where it routes the clock
 # nets beside the new buffers again (run P: -3.4 ps at FF in func after it).
 # Threshold swaps, which keep every wire, bring those endpoints back to the
@@ -372,7 +385,7 @@ define hold_swaps
 	$(call run,env INPUT=$< OUTPUT=$@ SWAPS=$@.swaps $(OPENROAD) -no_splash -exit flow/eco_apply.tcl,$(basename $(notdir $@))_apply)
 endef
 
-$(FLOW_DIR)/10_8_0_swaps_mbist.odb: $(FLOW_DIR)/10_7_final_route.odb $(FLOW_DIR)/eco_hold_swaps.sig
+$(FLOW_DIR)/10_8_0_swaps_mbist.odb: $(FLOW_DIR)/10_7_1_trunk_spacing.odb $(FLOW_DIR)/eco_hold_swaps.sig
 	$(call hold_swaps,mbist)
 
 $(FLOW_DIR)/10_8_1_swaps_func.odb: $(FLOW_DIR)/10_8_0_swaps_mbist.odb $(FLOW_DIR)/eco_hold_swaps.sig
