@@ -10,8 +10,8 @@
 # rounds laid some wires 0.064 um from a trunk. This stage raises the rule's
 # spacing on M6 and M7 to the LEF's for the rule's width, measures every M6
 # and M7 shape against the shapes of the trunk nets, routes the nets found
-# too close again, and measures once more: any pair still closer than the
-# LEF's spacing stops the stage.
+# too close again beside keep-out strips, and measures once more: any pair
+# still closer than the LEF's spacing stops the stage.
 #
 # A pair of two trunk nets reroutes the shorter of them, and a trunk too
 # close to a supply strap reroutes the trunk.
@@ -249,6 +249,156 @@ global_route -start_incremental
 dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
 }
+
+# ============================================================================
+# Keep-out strips
+# ============================================================================
+# The router holds a new wire 0.064 um from a kept trunk wire even with the
+# rule raised (a probe on run Q's database laid the 14 nets again at the same
+# places), so thin routing blockages keep the new wires away while they are
+# routed. On M6 and M7 a wire on the second track beside a 0.096 um trunk lies
+# 0.064 um from it. A strip 0.008 um thick, 0.072 um from each side and end
+# of every wide trunk shape, lies inside any such wire, so the router moves
+# it one track further. The side strips reach past the trunk's ends by half
+# the spacing, where a wire on that track would be too close at the corner.
+# A strip stays 0.048 um clear of every kept shape (above the end-of-line
+# window of 0.04 um), and the LEF's spacing clear of a kept wide shape, so
+# that no kept wire breaks a rule against it; where that cannot be, the
+# strip is cut. The strips are removed after the route.
+set strip_thickness 8
+set strip_clearance 48
+proc kept_bins {layers} {
+    global block bin_size
+    upvar kept kept
+    array unset kept
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {![$sbox isVia] && [[$sbox getTechLayer] getName] in $layers} {
+                        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                        set layer [[$sbox getTechLayer] getName]
+                        lassign $box x0 y0 x1 y1
+                        for {set bx [expr {($x0 - 200) / $bin_size}]} {$bx <= ($x1 + 200) / $bin_size} {incr bx} {
+                            for {set by [expr {($y0 - 200) / $bin_size}]} {$by <= ($y1 + 200) / $bin_size} {incr by} {
+                                lappend kept($layer,$bx,$by) $box
+                            }
+                        }
+                    }
+                }
+            }
+            continue
+        }
+        dict for {layer boxes} [wire_shapes $net $layers] {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                for {set bx [expr {($x0 - 200) / $bin_size}]} {$bx <= ($x1 + 200) / $bin_size} {incr bx} {
+                    for {set by [expr {($y0 - 200) / $bin_size}]} {$by <= ($y1 + 200) / $bin_size} {incr by} {
+                        lappend kept($layer,$bx,$by) $box
+                    }
+                }
+            }
+        }
+    }
+}
+kept_bins $layers
+
+# Intervals of [lo, hi] left after removing [cut_lo, cut_hi]
+proc cut_intervals {intervals cut_lo cut_hi} {
+    set left {}
+    foreach interval $intervals {
+        lassign $interval lo hi
+        if {$cut_hi <= $lo || $cut_lo >= $hi} {
+            lappend left $interval
+            continue
+        }
+        if {$cut_lo > $lo} {
+            lappend left [list $lo $cut_lo]
+        }
+        if {$cut_hi < $hi} {
+            lappend left [list $cut_hi $hi]
+        }
+    }
+    return $left
+}
+
+set obstructions_before [llength [$block getObstructions]]
+set strips {}
+set cut 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk"} {
+        continue
+    }
+    dict for {layer boxes} [wire_shapes $net $layers] {
+        set tech_layer [$tech findLayer $layer]
+        set min_width [$tech_layer getWidth]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set width [expr {min($x1 - $x0, $y1 - $y0)}]
+            if {$width <= $min_width} {
+                continue
+            }
+            set space [$tech_layer getSpacing $width]
+            set reach [expr {($space + 1) / 2}]
+            set t $strip_thickness
+            # {axis fixed_lo fixed_hi lo hi}: axis x runs along x at fixed y
+            set candidates [list \
+                [list x [expr {$y1 + $space}] [expr {$y1 + $space + $t}] [expr {$x0 - $reach}] [expr {$x1 + $reach}]] \
+                [list x [expr {$y0 - $space - $t}] [expr {$y0 - $space}] [expr {$x0 - $reach}] [expr {$x1 + $reach}]] \
+                [list y [expr {$x1 + $space}] [expr {$x1 + $space + $t}] [expr {$y0 - $reach}] [expr {$y1 + $reach}]] \
+                [list y [expr {$x0 - $space - $t}] [expr {$x0 - $space}] [expr {$y0 - $reach}] [expr {$y1 + $reach}]]]
+            foreach candidate $candidates {
+                lassign $candidate axis f0 f1 lo hi
+                set intervals [list [list $lo $hi]]
+                if {$axis eq "x"} {
+                    set sx0 $lo; set sx1 $hi; set sy0 $f0; set sy1 $f1
+                } else {
+                    set sx0 $f0; set sx1 $f1; set sy0 $lo; set sy1 $hi
+                }
+                set near {}
+                for {set bx [expr {$sx0 / $bin_size}]} {$bx <= $sx1 / $bin_size} {incr bx} {
+                    for {set by [expr {$sy0 / $bin_size}]} {$by <= $sy1 / $bin_size} {incr by} {
+                        if {[info exists kept($layer,$bx,$by)]} {
+                            lappend near {*}$kept($layer,$bx,$by)
+                        }
+                    }
+                }
+                foreach other [lsort -unique $near] {
+                    lassign $other ox0 oy0 ox1 oy1
+                    set other_width [expr {min($ox1 - $ox0, $oy1 - $oy0)}]
+                    set clearance [expr {$other_width > $min_width ? max($strip_clearance, [$tech_layer getSpacing $other_width]) : $strip_clearance}]
+                    # Strictly inside the clearance: the strip's own trunk
+                    # shape lies exactly the spacing away and cuts nothing.
+                    if {$axis eq "x"} {
+                        if {$oy0 - $clearance < $sy1 && $oy1 + $clearance > $sy0} {
+                            set intervals [cut_intervals $intervals [expr {$ox0 - $clearance}] [expr {$ox1 + $clearance}]]
+                        }
+                    } else {
+                        if {$ox0 - $clearance < $sx1 && $ox1 + $clearance > $sx0} {
+                            set intervals [cut_intervals $intervals [expr {$oy0 - $clearance}] [expr {$oy1 + $clearance}]]
+                        }
+                    }
+                }
+                if {[llength $intervals] != 1 || $intervals ne [list [list $lo $hi]]} {
+                    incr cut
+                }
+                foreach interval $intervals {
+                    lassign $interval ilo ihi
+                    if {$ihi - $ilo < $t} {
+                        continue
+                    }
+                    if {$axis eq "x"} {
+                        lappend strips [odb::dbObstruction_create $block $tech_layer $ilo $f0 $ihi $f1]
+                    } else {
+                        lappend strips [odb::dbObstruction_create $block $tech_layer $f0 $ilo $f1 $ihi]
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco_trunk_spacing: [llength $strips] keep-out strips beside the trunks, $cut of them cut at kept shapes"
+
 global_route -end_incremental -verbose
 
 set_routing_layers -signal M1-M7
@@ -264,6 +414,15 @@ set violations [drt::detailed_route_num_drvs]
 puts "eco_trunk_spacing: routing violations $violations"
 if {$violations > 0} {
     error "eco_trunk_spacing: detailed routing left $violations violations"
+}
+
+foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+}
+set obstructions_after [llength [$block getObstructions]]
+puts "eco_trunk_spacing: keep-out strips removed, $obstructions_after obstructions left, $obstructions_before before the strips"
+if {$obstructions_after != $obstructions_before} {
+    error "eco_trunk_spacing: [expr {$obstructions_after - $obstructions_before}] obstructions left behind"
 }
 
 set pairs [trunk_pairs]

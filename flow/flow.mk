@@ -362,14 +362,15 @@ $(FLOW_DIR)/10_7_final_route.odb: $(FLOW_DIR)/10_6_gates.odb $(FINAL_PLANS) $(FL
 # their neighbours, below the LEF's 0.072 um beside a wire that wide, and
 # the incremental routes above kept the rule's spacing (run Q: 19 markers
 # in sign-off's routing check). The rule is raised to the LEF's spacing and
-# the nets found too close to a trunk are routed again.
+# the nets found too close to a trunk are routed again, beside keep-out
+# strips that the router cannot cross, since it ignores the raised rule.
 $(FLOW_DIR)/eco_trunk_spacing.sig: flow/eco_trunk_spacing.tcl flow/setup.tcl FORCE
 	$(call sign,THREADS=$(ECO_ROUTE_THREADS))
 
 $(FLOW_DIR)/10_7_1_trunk_spacing.odb: $(FLOW_DIR)/10_7_final_route.odb $(FLOW_DIR)/eco_trunk_spacing.sig
 	$(call run,env INPUT=$< OUTPUT=$@ REPORT_DIR=$(REPORT_DIR)/final THREADS=$(ECO_ROUTE_THREADS) \
 	    $(OPENROAD) -no_splash -exit flow/eco_trunk_spacing.tcl,10_7_1_trunk_spacing)
-	@grep "^eco_trunk_spacing: .*pairs closer\|^eco_trunk_spacing: wires of\|^eco_trunk_spacing: routing" $(LOG_DIR)/10_7_1_trunk_spacing.log | cut -c1-300
+	@grep "^eco_trunk_spacing: .*pairs closer\|^eco_trunk_spacing: wires of\|^eco_trunk_spacing: routing\|^eco_trunk_spacing: .*strips" $(LOG_DIR)/10_7_1_trunk_spacing.log | cut -c1-300
 
 # The incremental route moves hold by a few ps where it routes the clock
 # nets beside the new buffers again (run P: -3.4 ps at FF in func after it).
