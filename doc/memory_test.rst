@@ -70,9 +70,9 @@ The march takes 2,560 cycles. The start decision, the collar switch and the drai
 pipeline add a few cycles. A start written to ``MBIST_CTRL`` reaches the controller at the first
 ``axi_clk`` edge after the write's last request handshake, two ``clk`` cycles after it, and is then
 decided as a ``mbist_start`` transition sampled at that edge (*Ancud-CE Interface*, section 1.5).
-The limit is 3,000 cycles from the start to ``mbist_done`` (2.82 us at 941 ps). The bench of run J
-(``make signoff`` on commit ``5e94baf``, ``test=bist`` at 941 ps, the closing run) measured the
-following, as run E had on the first frozen RTL.
+The limit is 3,000 cycles from the start to ``mbist_done`` (2.82 us at 941 ps). The bench of run R
+(``make signoff`` on commit ``db7c9e7``, ``test=bist`` at 941 ps, the run that signed this RTL
+off) measured the following, as runs E and J had on the earlier RTL.
 
 =======================  ==================================================  ======  =======
 Start                    Counted from                                        Cycles  Time
@@ -101,6 +101,6 @@ behavioural macro models, once without a fault and once for each macro with one 
 address (plusarg ``+mem_fault=<instance>:<address>:<bit>:<value>``). The addresses include 0 and
 255, and the stuck value alternates. A run passes when ``mbist_fail``, ``MBIST_STATUS`` and
 ``MBIST_FAIL`` flag exactly the corrupted macro and its ``MBIST_ADDR_i`` holds the fault address.
-In run J (the closing run) all 23 runs passed, as in run E, so each of the 22 macros was reported
-with its address and no other macro was flagged, and every run took 2,569 cycles from the
-``MBIST_CTRL`` write.
+In run R (the run that signed this RTL off) all 23 runs passed, as in runs E and J, so each of the
+22 macros was reported with its address and no other macro was flagged, and every run took 2,569
+cycles from the ``MBIST_CTRL`` write.

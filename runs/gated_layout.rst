@@ -1,6 +1,6 @@
-==============================================================
-Run record: the gated RTL through routing, runs N, O, P and Q
-==============================================================
+=================================================================
+Run record: the gated RTL through routing, runs N, O, P, Q and R
+=================================================================
 
 Runs
 ====
@@ -10,7 +10,9 @@ three repairs, run as a trial of the release 1.1 flow past the global routes. Ru
 ``make signoff THREADS=10`` on a clean checkout of the repaired RTL (``9a11efb``), started after
 the last RTL change. Its checkout was moved forward to later commits while it ran, each of which
 changed only documents, the bench or scripts of stages that it had not reached. Runs P and Q
-continue run O's database with a last ECO round (section "The last ECO round: runs P and Q").
+continue run O's database with a last ECO round (section "The last ECO round: runs P and Q"), and
+run R adds a stage that routes again the wires left too close to the clock trunks (section
+"Trunk spacing: run R").
 
 The table below gives the figures of each stage at SS in the stage's own mode, from the stage
 logs. Slack is in ps.
@@ -30,7 +32,7 @@ Global routes, ``mbist``         +5.1, 53 hold buffers           -39.0 before th
 Global routes, ``scan``          hold +2.2, 94 hold buffers      hold +12.1, 68 hold buffers
 Setup ahead of routing           -55.9 to -4.5 (TNS -20 ps)      -38.9 to +0.5 (new global routes)
 Detailed routing                 0 violations, 0 antenna, 52%    0 violations, 0 antenna, 53.4%
-ECO on the routes                +5.1, hold FF -4.0 before 6      ``mbist`` -63.5 (extracted);
+ECO on the routes                +5.1, hold FF -4.0 before 6     ``mbist`` -63.5 (extracted);
                                  buffers; buffers not routed     repair, 407 hold buffers, full
                                                                  route: setup met, hold FF -4.6
 Final database, ``signoff run``  not reached                     FAIL: hold FF -3.7 (func,
@@ -440,14 +442,15 @@ again incrementally (0 violations at the router): ``signoff run --only routing``
 markers, the first ones at the very same places (``_007267_`` and ``clknet_4_0_0_clk_root`` at
 52.761 50.240 um). The router holds these places legal. The trunk nets carry the flow's
 non-default rule ``clock_trunk`` (triple width and double spacing on M6 and M7,
-``flow/cts.tcl``), and sign-off holds them to the LEF's spacing instead; whether that rule's
-spacing is below what the LEF asks of a wire that wide has not been checked.
+``flow/cts.tcl``), and sign-off holds them to the LEF's spacing instead; that rule's spacing is
+below what the LEF asks of a wire that wide (section "Trunk spacing: run R").
 
 Its other figures: power 88.9 mW on the workload at TT (66.2 mW in the macros, 8.4 mW of
 clock), static drop 2.30% on VDD and 2.29% on VSS, port skew 31.6 ps on ``clk`` and 3.2 ps on
 ``axi_clk`` at SS, clock skew 70.2 ps, clock latency 280.0 ps, wire length 940,892 um, setup
 +9.5 ps at SS. The command rewrote ``runs/signoff.csv`` with these figures (``--record``); that
-file is not committed from this run, since it is not signed off.
+file was not committed from this run, since it is not signed off. Its layout picture is
+``runs/route_run_q.png``.
 
 The own checks passed on run Q's final database (build paths cut)::
 
@@ -473,16 +476,162 @@ leave little room. Run Q's stages after the copy took 11 minutes for ``10_8`` an
 final database, GDS, extraction and reports; ``signoff run`` took 82 minutes, beside the own
 checks, the BIST fault runs and the hand-off views. Run P's ``10_5`` to ``10_7`` took 51 minutes.
 
+Trunk spacing: run R
+====================
+
+Run Q's 19 routing markers have one cause. The trunk rule ``clock_trunk`` of ``flow/cts.tcl``
+makes M6 and M7 wires 0.096 um wide, three times the minimum, at twice the minimum spacing,
+0.064 um. The LEF's spacing table for M6 and M7 asks 0.072 um beside any wire wider than
+0.033 um (``SPACINGTABLE PARALLELRUNLENGTH 0.0 WIDTH 0.0 0.032 WIDTH 0.033 0.072``), and
+sign-off holds the trunk nets to that table. On the routing grid of 0.064 um, a wire on the
+second track beside a trunk lies 0.064 um from it. The router held such wires legal.
+
+Probes on run Q's ``10_8`` database (``flow/setup.tcl``, 7 or 10 threads; pairs of shapes closer
+than the LEF's spacing counted by the measurement of the stage below, run alone, which found 35
+on that database):
+
+* The rule's spacing, read from the database, was 64 database units on M6 and M7 against the
+  LEF's 72 for a width of 96.
+* With the rule raised to 72 and nothing removed, an incremental route counted 1 violation,
+  mended it, and left 33 of the 35 pairs: it did not treat the kept wires beside the trunks as
+  violations.
+* With the rule raised to 72 and the wires of the 14 other nets of the pairs removed, the router
+  laid them again at the same places and counted 0, and 37 pairs were left; ``signoff run
+  --only routing`` on that database found 19 markers again, one of them at a new place
+  (``clknet_5_6__leaf_clk_root`` and ``clknet_leaf_2_axi_clk_root``), which the measurement
+  found too.
+* With those 14 nets given a rule of their own, 0.072 um on M6 and M7, the router still left 7
+  pairs, and again counted 0.
+
+So the router does not hold a wire it lays to a kept trunk's rule. ``flow/eco_trunk_spacing.tcl``
+(``24bf7f8``, ``db7c9e7``), a new stage ``10_7_1_trunk_spacing`` between the last incremental
+route and the threshold swaps:
+
+* raises the rule's spacing on M6 and M7 to the LEF's for the rule's width;
+* measures every M6 and M7 shape of every net and supply strap against the trunk nets' shapes,
+  with the LEF's spacing for the wider of the two (segments and the metal of vias);
+* removes the wires of the nets found too close and puts a routing blockage 0.008 um thick
+  0.072 um beside each side and end of every wide trunk shape, cut back where it would come
+  within 0.048 um of a kept shape (or the LEF's spacing of a kept wide one), so that a new wire
+  cannot take the second track beside a trunk;
+* routes those nets incrementally, removes the blockages, measures again, and stops if any pair
+  is left, if the router counts a violation or if a blockage remains.
+
+On run Q's ``10_8`` database the measurement found 35 pairs of shapes between 14 nets and 9
+trunk nets, at the places of sign-off's 19 markers, and on the second probe's database it found
+the new pair that sign-off found there. That is the stage's closing check seen to fail on bad
+inputs.
+
+Run R is ``make signoff THREADS=10`` on a clean checkout of ``db7c9e7``, whose build folder began
+as a copy of run Q's without its ``10_8`` and final results. The stages up to ``10_7`` kept their
+results by their signatures, and the new stage and the ``10_8`` sessions read::
+
+    eco_trunk_spacing: M6 rule width 96 spacing 64, LEF spacing for that width 72, rule spacing now 72 (database units)
+    eco_trunk_spacing: M7 rule width 96 spacing 64, LEF spacing for that width 72, rule spacing now 72 (database units)
+    eco_trunk_spacing: 66 trunk nets, 2796 shapes on M6 M7
+    eco_trunk_spacing: 39056 shapes on M6 M7 measured against the trunks
+    eco_trunk_spacing: before: 35 pairs closer than the LEF's spacing
+    eco_trunk_spacing: wires of 14 nets removed: _007267_ clkbuf_5_8__f_clk_root_copy_35_clk clknet_leaf_2_axi_clk_root clknet_leaf_43_clk_root net14123 net15526 net16983 net22736 net23244 ...
+    eco_trunk_spacing: 3387 keep-out strips beside the trunks, 924 of them cut at kept shapes
+    eco_trunk_spacing: routing violations 0
+    eco_trunk_spacing: keep-out strips removed, 0 obstructions left, 0 before the strips
+    eco_trunk_spacing: after: 0 pairs closer than the LEF's spacing
+    eco_hold_swaps: mbist routed  setup_ss     8.9  hold_ss    15.9  hold_ff    -3.5
+    eco_hold_swaps: mbist swapped setup_ss     8.9  hold_ss    15.9  hold_ff     2.0
+    eco_hold_swaps: mbist  16 swaps; short of the target after them: 0
+    eco_hold_swaps: func  routed  setup_ss     8.9  hold_ss    15.9  hold_ff     2.0
+    eco_hold_swaps: func  0 swaps; short of the target after them: 0
+    eco_hold_swaps: scan  860 clock gates held open by SE at 0
+    eco_hold_swaps: scan  routed  setup_ss  7201.4  hold_ss     9.7  hold_ff     2.1
+    eco_hold_swaps: scan  0 swaps; short of the target after them: 0
+
+The router's passes counted 50, 7, 5 and 0 violations, and the stage took 18 minutes at 10
+threads. ``signoff run --only routing`` on the stage's database with fill added (before the
+threshold swaps, which keep every wire) passed, 6 of 6, in a run of its own.
+
+Run R's ``signoff run --record`` in all three modes, with the lock compared, gave these verdict
+lines::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  bench        13 of 13 items passed, 118 s
+    PASS  coverage     3 of 3 items passed, 121 s
+    PASS  mutants      2 of 2 items passed, 1151 s
+    PASS  rtl          6 of 6 items passed, 1237 s
+    PASS  placement    4 of 4 items passed, 1565 s
+    PASS  gatesim      20 of 20 items passed, 1686 s
+    PASS  grid         7 of 7 items passed, 1938 s
+    PASS  power        3 of 3 items passed, 2053 s
+    PASS  lvs          7 of 7 items passed, 2227 s
+    PASS  crossings    7 of 7 items passed, 2238 s
+    PASS  drc          3 of 3 items passed, 2614 s
+    PASS  parasitics   3 of 3 items passed, 2646 s
+    PASS  electrical   19 of 19 items passed, 2646 s
+    PASS  slack        66 of 66 items passed, 2648 s
+    PASS  corners      14 of 14 items passed, 2648 s
+    PASS  macros       15 of 15 items passed, 2648 s
+    PASS  exceptions   3 of 3 items passed, 3564 s
+    PASS  constrained  26 of 26 items passed, 3564 s
+    PASS  clocks       21 of 21 items passed, 3564 s
+    PASS  sdc          29 of 29 items passed, 3564 s
+    PASS  ir           2 of 2 items passed, 3665 s
+    PASS  routing      6 of 6 items passed, 3915 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... power_mw=88.899 period_ns=0.941 setup_slack_ns=0.008864 hold_slack_ns=0.002056 ...
+    SIGNOFF PASS ancud_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold passes at every corner in every mode, worst +2.1 ps at FF (``u_mbist.g_group[4].valid_copy_q``
+to ``u_mbist.mismatch_q[16]``, in func, mbist and scan) and +15.9 ps at SS; setup +8.9 ps at SS
+in func and mbist (0.6 ps less than run Q, from the nets routed again). No pin is over the slew
+limit (worst 298.8 ps at SS), the clock slew is 56.9 ps at TT, the port skew 31.6 ps on ``clk``
+and 3.3 ps on ``axi_clk`` at SS (37.4 ps in scan, against 500 ps there), the clock skew 70.2 ps
+and the clock latency 280.0 ps at SS. Power is 88.9 mW on the workload at TT (66.2 mW in the
+macros, 8.4 mW of clock), under the release 1.1 goal of 90.0 mW, and the static drop 2.30% on
+VDD and 2.29% on VSS. Wire length is 940,896 um, and ``routing`` passes 6 of 6, with the note
+that nets with a non-default rule were held to the LEF's spacing. The command rewrote
+``runs/signoff.csv`` with these figures (``--record``), and that file is committed from this run.
+
+The own checks passed on run R's final database (build paths cut)::
+
+    check scan_shift     PASS  12 chains, 9202 bits compared over 1516 cycles, 8990 flops; Icarus on the netlist of build/flow/final.odb (320 s)
+    check reset_x        PASS  12 one-bit outputs known in each of 32 cycles after rst_n (4 cycles) and axi_rst_n (6 cycles) in 3 orders from unknown flops; Icarus on build/flow/1_synth.v (39 s)
+    check clock_tree     PASS  clk 8545 sinks insertion 339.3 ps (limit 350) skew 78.5 ps; axi_clk 494 sinks insertion 293.3 ps (limit 420) skew 7.5 ps; 22 macro clock pins; SS, extracted (127 s)
+    check outline        PASS  die 344.25 x 229.50 um, 1.500:1; utilization 53.44% (cells 14661, taps 259, macros 25983 um2 over core 76545 um2, 680392 fill and 0 decap cells left out) (7 s)
+    check vt_share       PASS  SLVT 1.7% of 102316 cells (limit 25%); LVT 90438, RVT 10117, SLVT 1761; 689298 macros, taps and fill left out (7 s)
+    check latency        PASS  read_to_port_cycles 14 cycles (limit 16; 1 figure, 14) in build/checks-own/bench/workload.log (227 s)
+    check march_cycles   PASS  bist_cycles 2569 cycles (limit 3000; 3 figures, 2569, 2567, 2567) in build/checks-own/bench/bist.log (3 s)
+    check scan_chains    PASS  12 chains of 749 to 750 flops, spread 0.13%, 8990 of 8990 scan flops; 27 synchronizer flops off the chains, no chain ends on a first stage (11 s)
+    check route_layers   PASS  104732 signal and clock nets, highest metal M7; supply on M8, M9 (23 s)
+
+The 23 BIST fault runs passed (``run_bist_faults: all 23 runs passed``, 2,569 cycles each from the
+``MBIST_CTRL`` write), and the hand-off views were written and read back, 8 checks, all PASS
+(``check handoff_gds`` to ``check handoff_sdc``; both SPEF files with 0 nets with loads
+unannotated and 152 drivers without a load). ``make insertion pin-order handoff-compare RUN="run
+R"`` on the same build gave the insertion, the pin order and the model comparison of *Ancud-CE
+Integration Notes*, sections 2 and 8, which now carry run R's figures: a ``clk`` register
+insertion of 223.3 to 339.3 ps at SS (mean 280.0 ps), model insertion delays of 225.4 to 311.0 ps
+at SS, and a model that reads 12 to 28 ps more setup slack than flat timing at SS. The layout
+picture ``runs/route_run_r.png`` is run R's ``build/flow/final.png`` (``flow/route_picture.tcl``),
+scaled to 640 pixels by ImageMagick's ``convert``.
+
+Run R's stages after the copy took 18 minutes for ``10_7_1``, 8 for ``10_8`` and 7 for the final
+database, GDS, extraction and reports; ``signoff run`` took 65 minutes, beside the own checks, the
+BIST fault runs and the hand-off views. A CI rehearsal on a clean clone of ``db7c9e7`` with an
+empty HOME passed in 22.2 minutes while that ``signoff run`` ran.
+
 Not done
 ========
 
-* Run Q is not signed off: ``signoff run`` fails ``routing`` on 19 spacing markers on M6 and M7,
-  each involving a clock net, which the router did not count. Every other check passes. Both
-  incremental routes (``10_5``: 3 markers, ``10_7``) left markers, in 18 of run Q's 19 pairs
-  between a net laid again and the kept wires of a clock net; why the router misses them is
-  not found. The next step is to route those nets again with their
-  neighbours, or to route the last round's edits in full as ``10_3`` does, and ``make signoff``
-  again.
+* Run Q is not signed off: ``signoff run`` fails ``routing`` on 19 spacing markers on M6 and M7
+  beside the trunks. Run R mends them with stage ``10_7_1``. Why the router does not hold a wire
+  it lays beside a kept trunk to the trunk's rule, raised or not, is not found, and
+  ``flow/cts.tcl`` still creates the rule at 0.064 um until the next layout run from the tree.
+* Run R's build folder began as a copy of run Q's, built over runs O and P; a build of
+  ``db7c9e7`` from an empty folder has not been run. ``signoff run --release`` has not been run on
+  run R.
 * ``open_clock_gates`` in ``flow/setup.tcl`` still leaves 476 clock gates closed in the scan
   sessions of the tree, the global routes and the first two ECO rounds, and
   ``flow/final_report.tcl`` opens none, so those stages and the flow's scan report time no

@@ -287,3 +287,14 @@ macros) or the synthesized area.
      - 0
      - 0 at the router; sign-off DRC and LVS pass, ``routing`` fails
      - 40,903 (53.44%) final; 16 threshold swaps for hold after the last route
+   * - Run R, ``make signoff THREADS=10`` on a clean checkout of ``db7c9e7``, build folder copied
+       from run Q's (``runs/gated_layout.rst``)
+     - final database and ``signoff run`` in all modes: PASS; own checks, BIST fault runs and
+       hand-off read-backs pass
+     - +8.9 in sign-off, every mode
+     - 0 final
+     - sign-off +15.9 at SS, +2.1 in every mode at FF
+     - 0
+     - 0 at the router after routing 14 nets again beside the trunks; sign-off routing, DRC and
+       LVS pass
+     - 40,903 (53.44%) final; 16 threshold swaps for hold after the last route
